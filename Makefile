@@ -1,0 +1,12 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+BUILD ?= build
+PYTHON ?= python3
+
+help:
+	@echo "targets: cells synth floorplan pdn place ci-flow bench model signoff"
+
+-include tools/tools.mk
+include $(wildcard mk/*.mk)
+
+.PHONY: help

@@ -1,0 +1,173 @@
+bcp_engine specification
+========================
+
+``bcp_engine`` is one Boolean constraint propagation engine of the SAT accelerator, which runs 32 of them in parallel on cube-and-conquer sub-problems. Each engine sits beside its own search controller and conflict-analysis block. It keeps the assignment of up to 1,024 variables in flops, holds the watch lists and clauses of one sub-problem in eight single-port SRAMs, and walks the watch list of every literal that becomes false, whether the controller assigned it or the engine implied it. The block is built flat on ASAP7 with the approved cell list, at 850 MHz. What is seen at the ports and registers is specified in the Interface document.
+
+Function
+--------
+
+The engine does two-watched-literal unit propagation. A decision from the controller enters the trail, writes the assignment table and sends the falsified literal to the walker of its bank (``literal[1:0]``). The walker reads the literal's list head and then one watch entry a cycle. A watch whose blocker literal is true is skipped. Otherwise the walker fetches the clause, tests the candidates one a cycle for a replacement watch, and relinks the entry into the list of the new literal, which can live in any bank. A clause with no replacement and its other watch unassigned is unit, so its other watch is implied, with the clause as reason. If the other watch is false, the clause is a conflict.
+
+Implied literals are written into the table in the next cycle, queued in the trail ahead of the controller's commands, and walked like decisions. Every implication and conflict also leaves on the implication port, up to four a cycle.
+
+================================ ==========================
+Figure                           Value
+================================ ==========================
+variables (``NUM_VARS``)         1,024, accepted 640 to 1,024
+trail entries                    64
+walkers and banks                4
+watch SRAM per bank              256 x 64
+clause SRAM per bank             256 x 128
+literals per clause row          up to 11
+table read ports                 4
+implications a cycle             up to 4
+peak visits a cycle              4
+sustained visits a cycle         at least 1.5
+================================ ==========================
+
+Units
+-----
+
+=================== ===================== =====================================================
+Unit                Module                Contents
+=================== ===================== =====================================================
+trail               ``bcp_trail``         command queue and implied-literal queue (64 entries together), table writes at dispatch, dispatch by bank, fence, flush and quiescence
+assignment table    ``bcp_assign_table``  2 x ``NUM_VARS`` flops, four read ports, a write port from the trail and one from each walker
+walker (x4)         ``bcp_walker``        list chase, blocker check, clause fetch, candidate test, relink, unit and conflict detection, hand-back queue
+watch bank (x4)     ``bcp_watch_bank``    watch SRAM, port arbiter, pending-row table, half-filled row register, free list, head-read record
+clause bank (x4)    ``bcp_clause_bank``   clause SRAM, port arbiter, clause lock
+fetch crossbar      ``bcp_fetch_xbar``    4 x 4 fetch and swap requests, 4 x 4 128-bit responses, registered at both ends
+relink crossbar     ``bcp_relink_xbar``   4 x 4 inserts against credits, responses to the source walker
+implication output  ``bcp_imp_out``       merges up to four lanes a cycle into ``imp_data``
+load port           ``bcp_load``          clause and watch row writes and free-list set-up in the load state
+APB                 ``bcp_apb``           APB slave in the ``pclk`` domain, request and acknowledge handshake
+registers           ``bcp_regs``          control, status and counters in the ``clk`` domain
+wrappers            ``bcp_sram_256x64``, ``bcp_sram_256x128``, ``bcp_clock_gate``, ``bcp_sync``, ``bcp_reset_sync``, ``bcp_clock_mux``
+=================== ===================== =====================================================
+
+Every macro, clock gate, synchronizer and the test clock mux is instantiated only through its wrapper. The microarchitecture of each unit is described in the Microarchitecture document.
+
+Protocol rules
+--------------
+
+#. Two walkers that fetch one clause are serialized by the clause lock in its bank. The second reads the row after the first one's swap. The lock is released at the swap, whatever the outcome of the insert.
+#. An insert into the list of a literal R that has become false is decided by the target bank in the head-write cycle. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit and the entry is not linked. Otherwise it is linked, and R's coming walk sees it.
+#. If the walker of a handed-back watch keeps the watch on R, it links the entry into R's list with a keep insert. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A flush links every pending hand-back the same way.
+#. The visits of one list retire in list order, and an unlink rewrites the last kept entry (or the head).
+#. Every read-modify-write of a watch row is atomic at the bank's port.
+#. A flush drops only commands and implied literals accepted before it, answers each dropped fence, lets every visit reach a safe point where no relink is half done, and ends with its own marker.
+#. An insert with no free entry in the target bank is answered with no space. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped.
+#. A new decision level, an unassign and a fence wait until the engine is quiescent.
+#. Same-cycle writes of one variable have a fixed priority: the trail, then walkers 0 to 3. Each later write is compared with the table and with the earlier writes of that cycle.
+#. A core reset enters the load state and invalidates the loaded database. Only ``ld_ready`` can be high there.
+
+Capacity
+--------
+
+A bank holds the list heads of its ``NUM_VARS / 2`` literals, seven 9-bit heads to a 64-bit row, so ``HEAD_ROWS = ceil(NUM_VARS / 14)``. The other rows hold two 32-bit watch entries each.
+
+======================== ============ ============
+Figure                   1,024 vars   640 vars
+======================== ============ ============
+head rows                74           46
+entry slots per bank     364          420
+reserve per bank         72           72
+usable entries per bank  292          348
+usable clauses           584          696
+======================== ============ ============
+
+Each clause has two watches, and the load program spreads them evenly over the banks. Relinks then move watches between banks at random. Over a run of the workload a bank's count drifts like a random walk of a few thousand steps of probability about one quarter each way, and the design review measured 48 to 80 entries of drift. A reserve of 72 entries, one fifth of a bank, covers that with the load balanced to within a few entries. The workload records each bank's fewest free entries in ``BANK_FREE``, so the reserve is checked on every run.
+
+Bank port budget
+----------------
+
+The watch SRAM has one port. Each visit costs these accesses in its own bank and the target bank.
+
+=========================== ========== ================================================
+Event                       Accesses   Notes
+=========================== ========== ================================================
+skip (true blocker)         1          entry read
+head read                   1          once a list, about 0.25 a visit on the workload
+relink, insert              2 to 3     head row read and write, entry written from the half-filled row register or after a row read
+relink, unlink              1 to 2     rewrite of the last kept entry or the head
+implication or conflict     0          the watch stays
+=========================== ========== ================================================
+
+A relink averages about 3.3 accesses, so four ports carry about 1.5 visits a cycle when a third of the visits relink. The estimate on the workload is in the Throughput document.
+
+Pipeline and budgets
+--------------------
+
+The period is 1,176 ps. Setup uncertainty of 35 ps and a 5% late derate leave about 1,085 ps for a register-to-register path at SS, 0.63 V, 100 C. The SRAMs have a typical view only, so they carry a 10% derate: clock to output 240 ps, setup and hold 55 ps each.
+
+================================================== ============================================================
+Path                                               Budget
+================================================== ============================================================
+table flop to walker check register                one cycle: read mux, polarity, compare and wire, with the table address predecoded a cycle before
+table write (trail or walker) to every walker      the next cycle
+watch SRAM output to its own address pins          one cycle for the next-pointer chase, the pointer registered across any cycle without a read
+decision and implication ports (470 ps outside)    a register at the pin on both sides
+load port (650 ps outside)                         a register at the pin
+APB (4.5 ns outside, 300 ps uncertainty)           ``pclk`` domain, one register stage
+================================================== ============================================================
+
+Relink schedule without contention, when the first candidate replaces the watch. Cycle 0 is the entry read at the SRAM pins. The relink must end by cycle 12.
+
+====== ==========================================================================
+Cycle  Step
+====== ==========================================================================
+0, 1   entry read, registered
+2      blocker check; clause fetch request issued in parallel, dropped on a true blocker
+3      request across the fetch crossbar
+4, 5   clause read, registered
+6      row back across the fetch crossbar; first candidate predecoded
+7      first candidate tested; insert request issued
+8      insert across the relink crossbar
+9, 10  head row read, registered
+11     entry written into the bank's half-filled row
+12     head row written; swap command to the clause bank; unlink in the source bank
+====== ==========================================================================
+
+An implied literal reaches the next list's first entry read about 11 cycles after the entry read that found it, since it is fed back inside the engine.
+
+Clocks and resets
+-----------------
+
+``clk`` drives everything but the APB slave. ``pclk`` crosses only through the APB handshake, whose request and acknowledge pass two-flop synchronizers while the address, data and read data are held. Both resets are asserted asynchronously and released through ``bcp_reset_sync``. Every other flop has a synchronous reset or none, because the ASAP7 scan flops have no asynchronous reset. Every ready output is gated by the asynchronously asserted reset, so it falls in the cycle in which the reset is asserted. The minimum reset lengths are in the Interface document.
+
+In the ``shift`` mode (``test_mode`` = 1) the ``pclk`` domain runs on ``clk`` through ``bcp_clock_mux``, the reset synchronizers are bypassed, and ``scan_en`` opens every clock gate. Every flop but the synchronizer stages is on one of 16 scan chains, whose lengths differ by at most 10%.
+
+=========== =========== =========== ============================ ==================
+Clock       Mode        Period      Setup and hold uncertainty   Source
+=========== =========== =========== ============================ ==================
+clk         func        1.1765 ns   35 and 8 ps                  ``clk`` port
+pclk        func        10 ns       300 and 8 ps                 ``pclk`` port
+clk         shift       10 ns       35 and 8 ps                  ``clk`` port
+=========== =========== =========== ============================ ==================
+
+Port budgets count from the mean clock arrival at the registers, so the port registers are clocked near the mean. The clock tree uses LVT cells, and the SRAM clock pins hang on the register tree.
+
+Approved cells
+--------------
+
+A script builds the approved cell list from the installed kit at build time. It removes every xp33 cell, every SLVT flop, latch and clock gate, and every AND-OR or OR-AND cell (inverting, non-inverting or compound) in which either transistor network has a series stack three high, with the stack height computed from the Liberty function. NAND and NOR gates are not in the rule. SLVT combinational cells stay, at most 35% of instances. Synthesis and every later stage take the removed cells as dont-use, and an audit counts them in any netlist.
+
+Floorplan
+---------
+
+Utilization is (standard-cell area + macro area) over (core area - keep-out), 52% at RTL freeze. The outline is a rectangle about 1.4:1, wide. The first cut, from about 7,700 um2 of cells and 8,427 um2 of macros, is about 212 x 151 um, and the die is resized at RTL freeze from the measured area.
+
+- A macro band runs along the north edge, with six slots west of the keep-out: C0, the pair W0 over W1, C1, C2, the pair W2 over W3, C3 (C is a 256x128 of 16.72 x 84 um, W a 256x64 of 16.72 x 42 um). The macros are placed in R0 or MX, so every macro's pins face west, and each slot has a channel on its west side for the SRAM interface registers and their hold buffers. Halos are 2 um. M5 to M7 route over the macros, which block M1 to M4.
+- A logic band runs along the south edge: the assignment table in the middle, two walkers on each side within about 30 um of it, the crossbars between the table and the macro band, the trail and the decision and implication registers at the west end.
+- The keep-out is the 30 x 30 um north-east corner, a placement blockage and a routing blockage on M1 to M7. M8 and M9 straps pass over it.
+- The decision and implication ports are on the west edge. The load port, APB and the test ports are on the south edge, and ``clk`` enters in the middle of the south edge.
+
+Power
+-----
+
+M1 and M2 carry the followpins, M5 and M6 the straps, M8 and M9 power straps only, and the block's supply pins are on M9. Each SRAM gets a macro grid on M5 over its M4 rails. Static IR drop is at most 3% per rail, judged with 6 mW for each 256x128 and 4 mW for each 256x64 SRAM. Signals route on M1 to M7.
+
+Verification
+------------
+
+The reference model and this specification come before the RTL. Murphi models of the relink and fetch messages and of the walker and bank pipeline run under ``make model``. The self-checking testbench is written from the Interface document and checks against the model. Its runs and what each covers are listed in the Verification document, and the design review's findings are mapped to tests in the Design review document.
