@@ -42,7 +42,7 @@ implication output  ``bcp_imp_out``       merges up to four lanes a cycle into `
 load port           ``bcp_load``          clause and watch row writes and free-list set-up in the load state
 APB                 ``bcp_apb``           APB slave in the ``pclk`` domain, request and acknowledge handshake
 registers           ``bcp_regs``          control, status and counters in the ``clk`` domain
-wrappers            ``bcp_sram_256x64``, ``bcp_sram_256x128``, ``bcp_clock_gate``, ``bcp_sync``, ``bcp_reset_sync``, ``bcp_clock_mux``
+wrappers            (six modules)         ``bcp_sram_256x64``, ``bcp_sram_256x128``, ``bcp_clock_gate``, ``bcp_sync``, ``bcp_reset_sync``, ``bcp_clock_mux``
 =================== ===================== =====================================================
 
 Every macro, clock gate, synchronizer and the test clock mux is instantiated only through its wrapper. The microarchitecture of each unit is described in the Microarchitecture document.
