@@ -1,0 +1,179 @@
+Protocol models
+===============
+
+Two Murphi models check the relink protocol before the walker RTL is written. ``model/murphi/relink.m`` holds the messages of relink and clause fetch between walkers, clause banks and watch banks. ``model/murphi/pipeline.m`` holds one walker and its watch bank cycle by cycle, with the tables that make the bank's read-modify-writes atomic. Both are checked with rumur, whose C output is compiled with ``gcc -O2 -mcx16`` and run on three threads.
+
+============================ =========================================================
+Target                       Action
+============================ =========================================================
+``make model``               builds and checks both models in ``build/model``; fails if rumur is missing, a property fails or a run passes 300 s
+``make model-faults``        builds every planted fault and expects each run to fail with its own message
+============================ =========================================================
+
+Neither target runs in CI, and neither installs anything (the Debian package is ``rumur``).
+
+Message model
+-------------
+
+Contents
+~~~~~~~~
+
+The model has two banks, each with a walker, a watch bank and a clause bank, and a controller that follows the specification's command rules.
+
+============== ======================================================================
+Unit           State
+============== ======================================================================
+trail          implied literals (dispatched first) and one queued command (ASSIGN with or without the new-level bit, FENCE)
+walker         input literal, walk position (literal, last kept entry, current entry), one visit, hand-back queue with one place a source bank
+clause bank    clause rows, the clause lock and its owner
+watch bank     list heads, three entry slots (free, linked, reserved), head-read record
+crossbars      one fetch and one swap a walker, one insert and one response a source and target, one credit a source and target
+controller     ASSIGN, FENCE, FLUSH after a conflict lane, UNASSIGN of every variable once quiescent, core reset after the error stop
+============== ======================================================================
+
+There are three variables (six literals, bank ``variable mod 2``) and two clauses, (v0, v1, v2) in bank 0 and (not v1, not v0, not v2) in bank 1, loaded with slots 0 and 1 watched. Both watches of each clause start in different banks, both candidates are in bank 0, and bank 0 has three entry slots for up to four watches. Two walkers can therefore fetch one clause, two relinks can meet in one bank, an insert can meet a walk of its literal, and a bank can run out of entries. A walker or clause bank that receives a row, a response or a swap that its state does not expect stops the run with an error.
+
+Properties
+~~~~~~~~~~
+
+================================================ =====================================================================
+Property                                         Form
+================================================ =====================================================================
+lists are well formed                            every list ends, holds only linked entries and holds every linked entry once
+ownership                                        every watch is in exactly one list, insert message or hand-back
+reserved entries                                 every reserved entry belongs to exactly one hand-back
+data                                             a clause with no visit, insert, swap or hand-back in flight has each watch in the list of its row slot, with a blocker from its row
+walk order                                       the last kept entry points at the current entry (or the head does)
+propagation at a fence                           a FENCE is answered only when quiescent, and then every clause is satisfied or has two watched literals that are not false
+no deadlock                                      rumur's stuttering check
+no livelock                                      from every state the engine can return to quiescence or the error stop
+================================================ =====================================================================
+
+The fence property checks rules 2 and 3 of the plan from the outside: a watch that is linked after its list was read, and never visited, leaves a unit clause behind at the fence.
+
+Size and run time
+~~~~~~~~~~~~~~~~~
+
+3,830,784 states and 9,244,272 rules in 103 s on three threads. A queue of two commands gave 8,048,352 states in 237 s, which leaves too little margin, so the model keeps one.
+
+Pipeline model
+--------------
+
+Contents
+~~~~~~~~
+
+One rule is one clock cycle. The bank has one single-port SRAM with a head row holding two lists (0 and 1) and two entry rows of two slots. List 0 starts with watch 1 in slot 1 and watch 2 in slot 3, so both entry rows are half full, and list 1 is empty. List 0 is dispatched at the start and list 1 at a cycle the model chooses. Two inserts arrive from the relink crossbar at any cycles, each into either list. The walker holds two visits in flight, and each visit finishes at any cycle after its entry read, either staying or leaving.
+
+============================= ==================================================================
+Element                       Behaviour in the model
+============================= ==================================================================
+port                          one access a cycle, in the order retirement, inserts, walker operations, hand-backs, chase, head read
+read                          data registered two cycles after the read
+pending-row table             a row read for a read-modify-write is pending until its write; other readers and writers of that row wait
+half-filled row register      an entry whose row partner is free is written whole without a read; a live partner makes the insert read the row first
+forwarding                    every row write updates the walker's copies of that row (the last kept entry's row)
+insert                        head read, entry write (next pointer from the head read), head write; hand-back decided in the head-write cycle from the head-read record
+retirement                    in list order, one visit a cycle
+unlink                        one write of the last kept entry's row, or a head read-modify-write when nothing was kept
+KEEP insert                   head read, entry write, head write, never handed back
+walker operations             unlinks and KEEP inserts, applied one at a time in retirement order
+============================= ==================================================================
+
+Properties
+~~~~~~~~~~
+
+===================================== ================================================================
+Property                              Form
+===================================== ================================================================
+no lost read-modify-write (R1)        every watch in a list is reachable exactly once; a handed-back watch is in no list and in exactly one hand-back; a watch that left or has not arrived is reachable from no list
+lists are well formed                 every list ends and reaches only live entries, each once
+list-order retirement (R2)            an assertion on the order of retirement
+hand-back rule (R3, KEEP)             once the bank has drained, every watch in a walked list was visited
+no deadlock                           from every state the bank can drain (every insert placed, both lists walked, nothing queued)
+===================================== ================================================================
+
+Size and run time
+~~~~~~~~~~~~~~~~~
+
+18,494 states and 61,142 rules in about 1 s. Every safety property holds, but the drain property fails (see Open), so ``make model`` fails on this model.
+
+What the models leave out
+-------------------------
+
+- The message model has one visit in flight a walker and one candidate a clause, so no space stops the engine at once. Retry on the next candidate is not modelled.
+- The controller unassigns every variable at once. PROPAGATE, DEFERRED lanes (the trail is never full), the load port and resets in mid-traffic are not modelled.
+- The message model has two banks, not four. With two clauses a KEEP insert never lands ahead of a walk in progress, so that case is checked only in the pipeline model.
+- The pipeline model has no clause bank and no crossbar timing. Inserts arrive at any cycle, visits finish at any cycle after their read, and there is no flush or no-space case.
+- In the pipeline model a walker reads the next list's head only after the current list's visits have retired and its operations are done. The RTL can overlap lists if it keeps a last kept entry for each.
+- Planted fault 1 of the message model (a hand-back that stays is sent as an ordinary insert) is kept in the model but is not run by ``make model-faults``. It makes a livelock, which rumur reports only after it has explored the whole state space, and the run did not finish within 400 s.
+
+Decisions
+---------
+
+These points were open in the plan, and the models fix them. The specification must state them.
+
+1. A hand-back reserves its entry slot in the target bank when the bank decides it. A KEEP insert therefore links a slot that it already holds and never meets no space.
+2. The head-read record of a literal is set by the walker's head read and cleared by the literal's dispatch and by UNASSIGN of its variable, so it is set only while the literal is false.
+3. Each source and target bank pair has one insert credit. It returns with a committed or no-space response, or when the target walker takes the hand-back from its queue.
+4. A walker's swap command reaches its clause bank before the walker's next fetch is served, because the fetch crossbar keeps each walker's requests in order.
+5. The walker holds the clause lock while it retries a candidate after no space. At the error stop the lock stays held until a core reset.
+6. Implications found while a flush drains are written to the table and sent, but they are not queued for walking, so the drain ends.
+7. A KEEP insert of a list whose walk has kept no entry yet becomes the walk's last kept entry, because it is now the entry ahead of the walk.
+8. A walker's unlinks and KEEP inserts are applied one at a time in retirement order (from the counterexample below).
+9. An unlink after a kept entry is one write of that entry's row from the walker's copy, which the bank keeps current by forwarding. It waits while that row has a pending read-modify-write.
+10. An insert whose entry row has a live partner half reads the row first through the pending-row table. Only a row with a free partner half is written without a read.
+
+Counterexamples
+---------------
+
+One counterexample came from the design as first modelled. The walker's operations sat in a two-place queue and the bank served the lower place first, not the older operation.
+
+::
+
+   list 0: head -> slot 1 (watch 1) -> slot 3 (watch 2)
+   watch 1 leaves, unlink queued (head := 3); watch 2 leaves, unlink queued (head := 0)
+   the first unlink completes; an insert of watch 4 into list 0 is handed back in slot 1
+   the hand-back visit stays: KEEP queued in the freed lower place
+   KEEP runs first: head := 1 (watch 4); then the older unlink writes head := 0
+   invariant "no read-modify-write is lost" fails: watch 4 is in no list
+
+The fix is decision 8. The planted faults below each give a counterexample of this kind.
+
+=========== ====================================================== ============================================================
+Model:fault Planted fault                                          Counterexample
+=========== ====================================================== ============================================================
+relink:2    the bank never hands back                              v1 := 0 walks list(2), which relinks clause 0 into list(4). v2 := 0 reads head(4) before the insert's head write, and the insert is committed behind it. The FENCE is answered with clause 0 unit and v0 not implied.
+relink:3    the clause lock is released when the row is sent       v1 := 0 relinks clause 0 into list(4), and v2 := 0 reads head(4) first, so the watch is handed back. The hand-back visit fetches clause 0 before the first walker's swap, and the row does not hold literal 4.
+relink:4    the head-read record survives UNASSIGN                 list(4) is walked and the level is unassigned. A later relink into list(4) while v2 is unassigned is handed back, and the hand-back assertion fails.
+pipeline:1  no pending-row table                                   two inserts into lists 0 and 1 read the head row in cycles 1 and 2. Each writes its own head, and the second write restores the first list's old head.
+pipeline:2  no forwarding                                          an insert writes slot 2 beside the kept entry in slot 1. The unlink of slot 3 then writes row 1 from its old copy, and slot 2 is freed while list 1 still points at it.
+pipeline:3  retirement as visits finish                            watch 2 (second) leaves before watch 1 (first). Watch 1 then leaves and unlinks from the head with the next pointer it read, so the head points at freed slot 3.
+pipeline:4  hand-back decided at the head read                     not shown: the run explores the same 18,494 states as the design and fails only on the drain property, so this fault is not in ``make model-faults``.
+pipeline:5  KEEP leaves the last kept entry at the head            watch 1 leaves (unlink from the head), an insert into list 0 is handed back and kept at the head, and watch 2 leaves. Its unlink from the head drops the kept watch.
+=========== ====================================================== ============================================================
+
+Directed tests
+--------------
+
+The testbench must turn each counterexample into a directed case.
+
+=================================== =========================================================================
+Test                                Case
+=================================== =========================================================================
+``dir_keep_after_unlink_order``     two relinks out of one list from its head, then a hand-back into that list that stays; the kept watch must remain listed
+``dir_handback_window_sweep``       an assign that makes the insert's target literal false, swept across every cycle of the relink; the fence must find no unit clause
+``dir_clause_lock_two_walkers``     both watched literals of one clause made false in one ASSIGN; the clause row and both lists must agree afterwards
+``dir_unassign_clears_head_record`` walk a list, unassign the level, then relink into that literal; no hand-back may occur
+``dir_head_row_two_inserts``        two relinks into two literals of one head row, in consecutive cycles; both entries stay linked
+``dir_entry_row_insert_unlink``     an insert into the free half of a row whose other half is the walk's last kept entry, while the walk unlinks the next entry
+``dir_out_of_order_retire``         a relink followed by a skip in one list, the skip finishing first; the list must stay intact
+``dir_keep_ahead_of_walk``          a hand-back that stays, taken while the walk of its list has kept nothing and still has entries to unlink
+``dir_handback_no_livelock``        a hand-back whose watch stays on its literal; the following FENCE must be answered
+``dir_flush_drain_implications``    a conflict while other walkers still imply; FLUSH_DONE must arrive and the stale implications must be in the table
+=================================== =========================================================================
+
+Open
+----
+
+- The pipeline model fails its drain property (``liveness "the bank drains"``) in the design configuration. Its reported trace ends with an insert into list 1 holding the head row and entry row 1 pending, a second insert waiting for the head row, and the walk of list 0 with one visit left to retire. Worked by hand, that state can still drain, so the cause may be in the model rather than in the pipeline. Until it is found, the model proves the safety properties only, and R3 has no pipeline-level counterexample (planted fault 4).
+- The livelock of the message model's fault 1 is not checked within the time limit.
