@@ -1,0 +1,51 @@
+# command lines of the synthesis, layout and equivalence tools
+
+SYNTHESIS_TOOL ?= gatesyn
+LAYOUT_TOOL ?= laypnr
+EQUIVALENCE_TOOL ?= eqcheck
+
+# the layout tool's own settings for placement
+export PLACE_HOOK := tools/place_global_hook.tcl
+
+# $(call synthesize,LOG)
+define synthesize
+	@mkdir -p $(dir $(1))
+	$(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)
+endef
+
+# $(call layout,SCRIPT,LOG)
+define layout
+	@mkdir -p $(dir $(2))
+	$(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+# $(call check_equivalence,NETLIST,FOLDER): the netlist against the rtl in functional mode, scan held off and its
+# outputs left out; the checker refuses linked paths and inputs in its own folder, so it runs in the real folder
+# with its inputs one level below
+define check_equivalence
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTHESIS_TOOL) ref --top $(DESIGN_TOP) -G NUM_VARS=$(NUM_VARS) $(foreach dir,$(RTL_INCLUDES),-I $(dir)) \
+		$(foreach lib,$(LIB_FILES),--lib $(lib)) --remove-port scan_out -o $(2)/in/reference.v \
+		--findings $(2)/in/findings.txt $(RTL_FILES) > $(2)/reference.log 2>&1 || { tail -20 $(2)/reference.log; exit 1; }
+	$(PYTHON) flow/remove_ports.py $(1) $(2)/in/netlist.v scan_out
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/reference.v.boxes']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['$(realpath $(FLOW_DIR))/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 600"; \
+	  echo "report_json: result.json"; } > $(2)/job.yaml
+	cd "$$(realpath $(2))" && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	@tail -3 $(2)/equivalence.log
+endef
+comma := ,
