@@ -1,0 +1,191 @@
+# libraries, layers and checks shared by every layout stage
+
+set result_dir $::env(FLOW_DIR)
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(CELL_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+
+set dont_use_file [open $::env(DONT_USE_FILE)]
+set dont_use [split [string trim [read $dont_use_file]] "\n"]
+close $dont_use_file
+
+proc load_stage {name} {
+  if {[string match *.odb $name]} {
+    read_db $name
+  } else {
+    read_verilog $name
+    link_design $::env(DESIGN_TOP)
+  }
+  set_dont_use [lmap name $::dont_use {
+    if {[get_lib_cells -quiet */$name] eq ""} continue
+    set name
+  }]
+  source $::env(PLATFORM_DIR)/setRC.tcl
+
+  # the platform leaves the power-only layers without resistance
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
+    set_routing_layers -signal M2-M7 -clock M2-M7
+  }
+}
+
+# every warning while reading the constraints is a failure, so that no line can match nothing unnoticed
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-} $messages]
+  if {$warnings > 0} {
+    error "$sdc gave $warnings warnings"
+  }
+}
+
+proc check_constraints {} {
+  set text [with_output_to_variable report {check_setup -verbose}]
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "check_setup is not clean"
+  }
+}
+
+# cells added by a step get their supplies here, and a supply pin left open, or a grid shape that reaches no
+# supply pin, stops the flow
+proc check_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "open supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "$open supply pins are not connected"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net
+  }
+}
+
+# synchronizer stages are found by structure: a first stage takes its data straight from a flop of another clock
+# domain, and a second stage straight from a first stage; straight means through cells whose other inputs hold
+# still, driven only by ports and ties (the test bypass of a reset synchronizer, for one)
+proc clock_root {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $net
+}
+
+proc is_sequential {inst} {
+  expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]}
+}
+
+proc holds_still {net} {
+  if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+    return 1
+  }
+  set key [$net getName]
+  if {![dict exists $::still $key]} {
+    dict set ::still $key 0
+    set cell [[$net getFirstOutput] getInst]
+    set still [expr {![is_sequential $cell]}]
+    foreach iterm [$cell getITerms] {
+      if {$still && [$iterm isInputSignal] && ![holds_still [$iterm getNet]]} {
+        set still 0
+      }
+    }
+    dict set ::still $key $still
+  }
+  dict get $::still $key
+}
+
+proc source_flop {inst} {
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    if {[regexp {^(DFF|SDF)} [[$cell getMaster] getName]]} {
+      return $cell
+    }
+    if {[is_sequential $cell]} {
+      return ""
+    }
+    set moving {}
+    foreach iterm [$cell getITerms] {
+      if {[$iterm isInputSignal] && ![holds_still [$iterm getNet]]} {
+        lappend moving [$iterm getNet]
+      }
+    }
+    if {[llength $moving] != 1} {
+      return ""
+    }
+    set net [lindex $moving 0]
+  }
+  return ""
+}
+
+proc find_synchronizers {} {
+  set ::still [dict create]
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+  set domain [dict create]
+  foreach flop $flops {
+    dict set domain [$flop getName] [[clock_root [[$flop findITerm CLK] getNet]] getName]
+  }
+  set first [dict create]
+  foreach flop $flops {
+    set source [source_flop $flop]
+    if {$source ne "" && [dict exists $domain [$source getName]]
+        && [dict get $domain [$source getName]] ne [dict get $domain [$flop getName]]} {
+      dict set first [$flop getName] 1
+    }
+  }
+  set stages $first
+  foreach flop $flops {
+    set source [source_flop $flop]
+    if {$source ne "" && [dict exists $first [$source getName]]} {
+      dict set stages [$flop getName] 2
+    }
+  }
+  return $stages
+}
+
+# the scan flop that replaces a flop, or nothing for a flop that stays off the chains: the synchronizer stages, and
+# the reset synchronizers, which hold the only flops with an asynchronous clear, which no scan flop has
+proc scan_twin {inst} {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> size vt]} {
+    return ""
+  }
+  if {![info exists ::synchronizers]} {
+    set ::synchronizers [find_synchronizers]
+  }
+  if {[dict exists $::synchronizers [$inst getName]]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster SDFHx${size}_ASAP7_75t_$vt]
+}
+
+proc save_stage {name} {
+  write_db $::result_dir/$name.odb
+  write_def $::result_dir/$name.def
+}

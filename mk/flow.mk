@@ -1,0 +1,172 @@
+# layout flow of bcp_engine through placement
+
+DESIGN_TOP := bcp_engine
+DESIGN_JSON ?= design.json
+FLOW_DIR ?= $(BUILD)/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS ?= 4
+
+# rtl from the design description; RTL_FILES stands in while it is missing
+ifneq ($(wildcard $(DESIGN_JSON)),)
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)")).get("inc") or []))')
+endif
+RTL_FILES ?=
+RTL_INCLUDES ?=
+NUM_VARS ?= 1024
+
+# slow corner libraries and views
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+FLOW_SDC ?= constraints/bcp_engine.func.sdc
+PYTHON_OPENROAD ?= openroad -python
+PLACED_DEF := $(FLOW_DIR)/4_place_global.def
+
+# DFFHQx4 has no scan twin, so synthesis must map every flop to DFFHQN
+FLOW_DONT_USE := DFFHQx4_ASAP7_75t_*
+DONT_USE_FILE := $(FLOW_DIR)/dont_use.txt
+
+# floorplan
+CORE_UTILIZATION ?= 52
+CORE_ASPECT ?= 1.4
+CORE_MARGIN ?= 2.16
+KEEPOUT_SIZE ?= 30
+MACRO_HALO ?= 2
+DIE_SIZE ?=
+
+# scan
+SCAN_CHAINS ?= 16
+
+# placement
+PLACE_DENSITY ?= 0.62
+
+export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
+export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
+export SCAN_CHAINS PLACE_DENSITY
+export SDC_FILE := $(FLOW_SDC)
+export SYNTH_LIBS := $(LIB_FILES)
+export SYNTH_DIR := $(FLOW_DIR)
+
+FLOW_SETTINGS = $(DESIGN_TOP) $(NUM_VARS) $(LIB_FILES) $(CELL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT) \
+  $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY)
+
+# a stage is redone when the content of its inputs changes: its stamp is rewritten only then
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(FLOW_SETTINGS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: synth floorplan pdn place_global place picture ci-flow check-floorplan check-floorplan-bad check-constraints-bad \
+  bad-constraints-floorplan FORCE
+
+$(DONT_USE_FILE): $(BUILD)/cells/dont_use.txt
+	@mkdir -p $(@D)
+	{ cat $<; printf '%s\n' '$(FLOW_DONT_USE)'; } > $@
+
+# synthesis
+synth: $(FLOW_DIR)/1_synth.v
+
+$(FLOW_DIR)/synth.stamp: $(RTL_FILES) $(FLOW_SDC) $(DONT_USE_FILE) tools/synth.tcl FORCE
+	@test -n "$(RTL_FILES)" || { echo "no rtl: $(DESIGN_JSON) is missing and RTL_FILES is empty"; exit 1; }
+	$(stamp)
+
+$(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
+	$(call synthesize,$(FLOW_DIR)/logs/1_synth.log)
+
+# floorplan, macros, pins, taps and scan flops
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/2_floorplan.log)
+
+# power grid
+pdn: $(FLOW_DIR)/3_pdn.odb
+
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/2_floorplan.odb $(FLOW_SDC) flow/common.tcl flow/pdn.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/pdn.stamp
+	$(call layout,flow/pdn.tcl,$(FLOW_DIR)/logs/3_pdn.log)
+
+# global placement and scan stitching
+place_global: $(FLOW_DIR)/4_place_global.odb
+
+$(FLOW_DIR)/place_global.stamp: $(FLOW_DIR)/3_pdn.odb $(FLOW_SDC) flow/common.tcl flow/place_global.tcl flow/scan_stitch.tcl \
+  $(PLACE_HOOK) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/place_global.stamp
+	$(call layout,flow/place_global.tcl,$(FLOW_DIR)/logs/4_place_global.log)
+
+# repair and detailed placement
+place: $(FLOW_DIR)/5_place.odb
+
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/4_place_global.odb $(FLOW_SDC) flow/common.tcl flow/place.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp
+	$(call layout,flow/place.tcl,$(FLOW_DIR)/logs/5_place.log)
+
+# a picture of the placement; the layout tool draws none, so the open one reads the DEF
+picture: $(FLOW_DIR)/reports/5_place.png
+
+$(FLOW_DIR)/reports/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null
+
+# floorplan and scan targets on the placed design
+CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
+  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --keepout $(KEEPOUT_SIZE) \
+  --halo $(MACRO_HALO) --chains $(SCAN_CHAINS)
+
+check-floorplan: $(FLOW_DIR)/4_place_global.odb
+	$(CHECK_FLOORPLAN) $(FLOW_DIR)/4_place_global.def
+
+# a deliberate bad input that the check must refuse
+check-floorplan-bad: $(FLOW_DIR)/4_place_global.odb
+	$(PYTHON) tests/cases/floorplan_bad.py $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/floorplan_bad.def
+	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/floorplan_bad.def > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
+		echo "the floorplan check passed a bad floorplan"; exit 1; fi
+	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks'; do \
+		grep -q "$$fault" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
+	@echo "the floorplan check refused the bad floorplan for each planted fault"
+
+# deliberate bad constraints that the floorplan stage must refuse
+check-constraints-bad: $(FLOW_DIR)/1_synth.v $(DONT_USE_FILE)
+	@mkdir -p $(FLOW_DIR)/bad_constraints
+	@cp $(FLOW_DIR)/1_synth.v $(FLOW_DIR)/bad_constraints/
+	@for case in unmatched:warnings unconstrained:check_setup; do \
+		name=$${case%%:*}; message=$${case#*:}; log=$(FLOW_DIR)/logs/constraints_$$name.log; \
+		if $(MAKE) --no-print-directory FLOW_DIR=$(FLOW_DIR)/bad_constraints DONT_USE_FILE=$(DONT_USE_FILE) \
+			FLOW_SDC=tests/cases/constraints_$$name.sdc \
+			bad-constraints-floorplan > $$log 2>&1; then echo "the flow took tests/cases/constraints_$$name.sdc"; exit 1; fi; \
+		grep -q "$$message" $$log || { echo "the flow refused tests/cases/constraints_$$name.sdc for another reason"; exit 1; }; \
+		echo "the flow refused tests/cases/constraints_$$name.sdc, as it must"; done
+
+bad-constraints-floorplan:
+	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/2_floorplan.log)
+
+ci-flow: $(FLOW_DIR)/4_place_global.odb $(FLOW_DIR)/equivalence/pass check-floorplan check-floorplan-bad check-constraints-bad
+
+# equivalence of the last netlist of the flow with the rtl
+$(FLOW_DIR)/equivalence.stamp: $(FLOW_DIR)/4_place_global.odb $(RTL_FILES) flow/remove_ports.py FORCE
+	$(stamp)
+
+$(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/equivalence.stamp
+	$(call check_equivalence,$(FLOW_DIR)/4_place_global.v,$(FLOW_DIR)/equivalence)
+	touch $@

@@ -1,0 +1,323 @@
+"""Hold a placed bcp_engine to the floorplan and scan targets.
+
+Run under openroad -python with the technology and cell LEFs and the placed DEF.
+Every violation is printed, and the exit status is 1 if there was any.
+"""
+
+import argparse
+import os
+import re
+import sys
+
+import odb
+
+WEST_PORTS = ("dec_", "imp_")
+SOUTH_PORTS = ("ld_", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr",
+               "test_mode", "scan_en", "scan_in", "scan_out", "clk", "pclk", "rst_n", "presetn")
+SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
+MACRO_ORIENTS = {"R0", "MX"}
+
+parser = argparse.ArgumentParser()
+parser.add_argument("def_file")
+parser.add_argument("--tech-lef", required=True)
+parser.add_argument("--lef", action="append", default=[])
+parser.add_argument("--utilization", type=float, required=True, help="target in percent")
+parser.add_argument("--utilization-tolerance", type=float, default=4.0, help="percentage points")
+parser.add_argument("--keepout", type=float, required=True, help="side of the north-east keep-out in um")
+parser.add_argument("--halo", type=float, required=True, help="um")
+parser.add_argument("--chains", type=int, required=True)
+parser.add_argument("--chain-spread", type=float, default=10.0, help="percent")
+args = parser.parse_args()
+
+violations = []
+
+
+def fail(text):
+    violations.append(text)
+    print("FAIL", text)
+
+
+db = odb.dbDatabase.create()
+odb.read_lef(db, args.tech_lef)
+for lef in args.lef:
+    odb.read_lef(db, lef)
+chip = odb.read_def(db.getTech(), args.def_file)
+if chip is None:
+    print(f"cannot read {args.def_file}")
+    sys.stdout.flush()
+    os._exit(2)
+block = chip.getBlock()
+dbu = block.getDbUnitsPerMicron()
+
+
+def um(value):
+    return value / dbu
+
+
+def overlaps(box, x1, y1, x2, y2):
+    return box.xMin() < x2 and box.xMax() > x1 and box.yMin() < y2 and box.yMax() > y1
+
+
+die = block.getDieArea()
+core = block.getCoreArea()
+keepout = (die.xMax() - round(args.keepout * dbu), die.yMax() - round(args.keepout * dbu), die.xMax(), die.yMax())
+keepout_core = max(0, min(core.xMax(), keepout[2]) - max(core.xMin(), keepout[0])) * \
+    max(0, min(core.yMax(), keepout[3]) - max(core.yMin(), keepout[1]))
+
+insts = list(block.getInsts())
+macros = [inst for inst in insts if inst.getMaster().isBlock()]
+cells = [inst for inst in insts if not inst.getMaster().isBlock()]
+unplaced = [inst.getName() for inst in insts if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "COVER")]
+if unplaced:
+    fail(f"{len(unplaced)} instances are not placed, such as {unplaced[0]}")
+
+# utilization over the core less the keep-out, of the cells with a function: taps and end caps are left out
+logic_cells = [inst for inst in cells if inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")]
+cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in logic_cells)
+macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros)
+core_area = core.dx() * core.dy() - keepout_core
+utilization = 100.0 * (cell_area + macro_area) / core_area
+print(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, cells {len(logic_cells)} ({cell_area / dbu / dbu:.0f} um2), "
+      f"macros {len(macros)} ({macro_area / dbu / dbu:.0f} um2), utilization {utilization:.1f}%")
+if abs(utilization - args.utilization) > args.utilization_tolerance:
+    fail(f"utilization {utilization:.1f}% is not within {args.utilization_tolerance} points of {args.utilization}%")
+
+# keep-out: no cell, no shape on M1 to M7, and both blockages in place
+for inst in insts:
+    if overlaps(inst.getBBox(), *keepout):
+        fail(f"{inst.getName()} lies in the keep-out")
+placement_blocked = any(
+    blockage.getBBox().xMin() <= keepout[0] and blockage.getBBox().yMin() <= keepout[1]
+    and blockage.getBBox().xMax() >= keepout[2] and blockage.getBBox().yMax() >= keepout[3]
+    for blockage in block.getBlockages())
+if not placement_blocked:
+    fail("no placement blockage covers the keep-out")
+obstructed = {obstruction.getBBox().getTechLayer().getName() for obstruction in block.getObstructions()
+              if obstruction.getBBox().getTechLayer() is not None
+              and obstruction.getBBox().xMin() <= keepout[0] and obstruction.getBBox().yMin() <= keepout[1]
+              and obstruction.getBBox().xMax() >= keepout[2] and obstruction.getBBox().yMax() >= keepout[3]}
+for layer in sorted(SIGNAL_LAYERS - obstructed):
+    fail(f"no routing blockage on {layer} covers the keep-out")
+for net in block.getNets():
+    for special in net.getSWires():
+        for wire in special.getWires():
+            if wire.isVia():
+                via = wire.getBlockVia() or wire.getTechVia()
+                layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+            else:
+                layers = {wire.getTechLayer().getName()}
+            if layers & SIGNAL_LAYERS and overlaps(wire, *keepout):
+                fail(f"{net.getName()} has a shape on {'/'.join(sorted(layers))} in the keep-out")
+                break
+
+# ports on their edges, signals on M1 to M7 only
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    supply = bterm.getSigType() in ("POWER", "GROUND")
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            layer = box.getTechLayer().getName()
+            if supply:
+                if layer != "M9":
+                    fail(f"supply pin {name} on {layer}, not M9")
+                continue
+            if layer not in SIGNAL_LAYERS:
+                fail(f"pin {name} on {layer}")
+            if name.startswith(WEST_PORTS) and box.xMin() != die.xMin():
+                fail(f"pin {name} is not on the west edge")
+            elif name.startswith(SOUTH_PORTS) and box.yMin() != die.yMin():
+                fail(f"pin {name} is not on the south edge")
+            if overlaps(box, *keepout):
+                fail(f"pin {name} lies in the keep-out")
+    if not supply and not bterm.getBPins():
+        fail(f"port {name} has no pin")
+for net in block.getNets():
+    if net.getSigType() in ("POWER", "GROUND"):
+        continue
+    wire = net.getWire()
+    if wire is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while (opcode := decoder.next()) != odb.dbWireDecoder.END_DECODE:
+        layer = decoder.getLayer()
+        if layer is not None and layer.getType() == "ROUTING" and layer.getName() not in SIGNAL_LAYERS:
+            fail(f"net {net.getName()} is routed on {layer.getName()}")
+            break
+
+# macros: inside the core, on the placement grid, turned R0 or MX, apart, with their halos clear
+site = block.getRows()[0].getSite()
+for inst in macros:
+    box = inst.getBBox()
+    name = inst.getName()
+    if inst.getOrient() not in MACRO_ORIENTS:
+        fail(f"macro {name} is turned {inst.getOrient()}")
+    if box.xMin() < core.xMin() or box.yMin() < core.yMin() or box.xMax() > core.xMax() or box.yMax() > core.yMax():
+        fail(f"macro {name} reaches outside the core")
+    if (box.xMin() - core.xMin()) % site.getWidth() or (box.yMin() - core.yMin()) % site.getHeight():
+        fail(f"macro {name} is off the placement grid")
+    if overlaps(box, *keepout):
+        fail(f"macro {name} lies in the keep-out")
+    halo = round(args.halo * dbu)
+    clear = (box.xMin() - halo, box.yMin() - halo, box.xMax() + halo, box.yMax() + halo)
+    for other in macros:
+        if other is not inst and overlaps(other.getBBox(), box.xMin(), box.yMin(), box.xMax(), box.yMax()):
+            fail(f"macros {name} and {other.getName()} overlap")
+    for cell in cells:
+        if overlaps(cell.getBBox(), *clear):
+            fail(f"{cell.getName()} lies in the halo of {name}")
+            break
+
+# scan chains from each scan_in to its scan_out; only synchronizer stages, found by structure as the flow finds
+# them, and the reset synchronizers' flops with an asynchronous clear stay plain
+def clock_root(net):
+    while net is not None and net.getFirstOutput() is not None:
+        cell = net.getFirstOutput().getInst()
+        master = cell.getMaster().getName()
+        if re.match(r"(BUF|HB|INV|CKINV)", master):
+            net = cell.findITerm("A").getNet()
+        elif master.startswith("ICG"):
+            net = cell.findITerm("CLK").getNet()
+        else:
+            break
+    return net
+
+
+def is_sequential(inst):
+    return inst.getMaster().isBlock() or re.match(r"(DFF|SDF|DHL|DLL|ICG)", inst.getMaster().getName()) is not None
+
+
+still = {}
+
+
+def holds_still(net):
+    """A net that only ports and ties drive, through logic."""
+    if net is None or net.getFirstOutput() is None:
+        return True
+    key = net.getName()
+    if key not in still:
+        still[key] = False
+        cell = net.getFirstOutput().getInst()
+        still[key] = not is_sequential(cell) and all(
+            holds_still(iterm.getNet()) for iterm in cell.getITerms() if iterm.isInputSignal())
+    return still[key]
+
+
+def source_flop(inst):
+    """The flop that drives a flop's data through cells whose other inputs hold still."""
+    pin = inst.findITerm("D")
+    net = pin.getNet() if pin is not None else None
+    while net is not None and net.getFirstOutput() is not None:
+        cell = net.getFirstOutput().getInst()
+        if re.match(r"(DFF|SDF)", cell.getMaster().getName()):
+            return cell
+        if is_sequential(cell):
+            return None
+        moving = [iterm.getNet() for iterm in cell.getITerms()
+                  if iterm.isInputSignal() and not holds_still(iterm.getNet())]
+        if len(moving) != 1:
+            return None
+        net = moving[0]
+    return None
+
+
+sys.setrecursionlimit(100000)
+flops = [inst for inst in cells if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
+domain = {inst.getName(): clock_root(inst.findITerm("CLK").getNet()).getName() for inst in flops}
+first_stages = set()
+for inst in flops:
+    source = source_flop(inst)
+    if source is not None and domain.get(source.getName(), domain[inst.getName()]) != domain[inst.getName()]:
+        first_stages.add(inst.getName())
+synchronizers = set(first_stages)
+for inst in flops:
+    source = source_flop(inst)
+    if source is not None and source.getName() in first_stages:
+        synchronizers.add(inst.getName())
+print(f"synchronizer stages {len(synchronizers)}, of them first stages {len(first_stages)}")
+
+scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDF")}
+for inst in cells:
+    master = inst.getMaster().getName()
+    if not re.match(r"(DFF|DHL|DLL)", master) or master.startswith("DFFASRHQN"):
+        continue
+    if inst.getName() not in synchronizers:
+        fail(f"flop {inst.getName()} is not a scan flop")
+for name in sorted(synchronizers & scan_flops):
+    fail(f"synchronizer stage {name} is on a chain")
+lengths = []
+seen = set()
+
+
+def chain_loads(net, end):
+    """The scan flops and the scan output that a net reaches, through buffers and inverters."""
+    flops = []
+    reaches_end = net.getId() == end.getId()
+    for iterm in net.getITerms():
+        if not iterm.isInputSignal():
+            continue
+        inst = iterm.getInst()
+        if iterm.getMTerm().getName() == "SI":
+            flops.append(inst)
+        elif re.match(r"(BUF|HB|INV|CKINV)", inst.getMaster().getName()):
+            for output in inst.getITerms():
+                if output.isOutputSignal() and output.getNet() is not None:
+                    more, found = chain_loads(output.getNet(), end)
+                    flops += more
+                    reaches_end = reaches_end or found
+    return flops, reaches_end
+
+
+for index in range(args.chains):
+    scan_in = block.findBTerm(f"scan_in[{index}]")
+    scan_out = block.findBTerm(f"scan_out[{index}]")
+    if scan_in is None or scan_out is None or scan_in.getNet() is None or scan_out.getNet() is None:
+        fail(f"chain {index} has no scan_in or scan_out port")
+        continue
+    net = scan_in.getNet()
+    end = scan_out.getNet()
+    length = 0
+    last = None
+    while True:
+        flops, reaches_end = chain_loads(net, end)
+        if length > 0 and reaches_end and not flops:
+            break
+        if len(flops) != 1 or reaches_end:
+            fail(f"chain {index} breaks after {length} flops at net {net.getName()}")
+            length = None
+            break
+        flop = flops[0]
+        if flop.getName() in seen:
+            fail(f"chain {index} runs into {flop.getName()} again")
+            length = None
+            break
+        seen.add(flop.getName())
+        length += 1
+        last = flop
+        output = flop.findITerm("QN")
+        net = output.getNet() if output is not None else None
+        if net is None:
+            fail(f"chain {index} ends at {flop.getName()}, whose output is open")
+            length = None
+            break
+    if length is None:
+        continue
+    if last.getName() in first_stages:
+        fail(f"chain {index} ends on synchronizer stage {last.getName()}")
+    lengths.append(length)
+missing = scan_flops - seen
+if missing:
+    fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
+if lengths:
+    spread = 100.0 * (max(lengths) - min(lengths)) / min(lengths) if min(lengths) else 100.0
+    print(f"chains {len(lengths)}, lengths {min(lengths)} to {max(lengths)} ({spread:.1f}% apart)")
+    if spread > args.chain_spread:
+        fail(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {args.chain_spread}%")
+if len(lengths) != args.chains:
+    fail(f"{len(lengths)} complete chains, not {args.chains}")
+
+print(f"check_floorplan: {'FAIL' if violations else 'PASS'} ({len(violations)} violations)")
+
+# openroad's interpreter reports sys.exit as an error, whatever the status
+sys.stdout.flush()
+os._exit(1 if violations else 0)

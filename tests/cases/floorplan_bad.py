@@ -1,0 +1,22 @@
+"""Deliberate bad input for scripts/check_floorplan.py: never a floorplan to build on.
+
+Copies a placed DEF with three faults that the check must report: the first clause SRAM turned MY,
+one standard cell moved into the keep-out, and the scan input of chain 0 cut off from its load.
+"""
+
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+text = open(source).read()
+
+die = re.search(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", text, re.M)
+right, top = int(die.group(3)), int(die.group(4))
+
+text, turned = re.subn(r"(- \S+ fakeram_256x128 \+ \w+ \( \d+ \d+ \) )N ", r"\1FN ", text, count=1)
+text, moved = re.subn(r"(- \S+ (?:NAND2|INV|BUF)\w+ .*?\+ PLACED \( )\d+ \d+( \) \w+ ;)",
+                      rf"\g<1>{right - 5000} {top - 5000}\2", text, count=1)
+text, cut = re.subn(r"^(    - scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ \w+ \)", r"\1", text, count=1, flags=re.M)
+if not (turned and moved and cut):
+    sys.exit(f"floorplan_bad.py: could not plant every fault in {source} ({turned} {moved} {cut})")
+open(target, "w").write(text)
