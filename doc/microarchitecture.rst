@@ -1,0 +1,244 @@
+Microarchitecture
+=================
+
+The engine is built from one trail, one assignment table, four walkers with their watch banks and clause banks, two 4x4 crossbars, the implication output and the load unit. A false literal enters a walker, which chases its watch list in its own watch bank one entry a cycle. Each entry becomes a visit. A visit tests its blocker, fetches the clause from the clause bank named by the clause pointer, tests the clause's other literals one a cycle, and either relinks the watch into another literal's list or reports an implication or a conflict. Implied literals go back to the trail and from there to the walker of their negation, without leaving the engine. Every port but APB is in the ``clk`` domain.
+
+All sizes follow from ``NUM_VARS`` (1,024 unless set between 640 and 1,024). ``HEAD_ROWS`` is ``ceil(NUM_VARS / 14)``, a bank holds ``NUM_VARS / 2`` list heads and ``2 * (256 - HEAD_ROWS)`` entry slots, and the assignment table holds ``2 * NUM_VARS`` flops.
+
+Units
+-----
+
+==================== =====================================================================
+Module               Contents
+==================== =====================================================================
+``bcp_trail``        decision pin register, command queue (16), implied queue (48), command stage, implication resolution, lane register
+``bcp_assign_table`` assigned and value flops, five read ports, five write ports
+``bcp_walker``       literal queue (4), hand-back queue (16), four visits in flight, test pipeline, request registers, in-order retirement
+``bcp_watch_bank``   256x64 SRAM, port sequencer, insert queue (2), free list, last-written row, record of head reads
+``bcp_clause_bank``  256x128 SRAM, fetch queue (2), command queue (2), eight row locks, output queue (2)
+``bcp_fetch_xbar``   fetch, swap and unlock requests to the clause banks; rows back to the walkers
+``bcp_relink_xbar``  inserts to the watch banks; outcomes back to the walkers
+``bcp_imp_out``      lane queue (32), beat formation, pin and skid registers
+``bcp_load``         load pin register, bank writes, RUN, capacity and load errors
+==================== =====================================================================
+
+``bcp_pkg`` holds the lane kinds, opcodes, request formats, the number of visits in flight (``VISITS``) and the head-row arithmetic. The head of head index h is in row ``h / 7``, computed as ``(h * 293) >> 11``, which is exact for every h below 512.
+
+Trail
+~~~~~
+
+``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
+
+The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN or UNASSIGN with a second literal takes one pass per literal.
+
+A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it.
+
+A FLUSH in the pin register marks every queued command except earlier flushes as dropped and holds the command stage for that cycle. From the next cycle the walkers stop at a safe point, the implied queue is emptied and takes nothing more, and the walkers' literal queues are emptied. Dropped commands are removed in order, each dropped FENCE sending FENCE_FLUSHED. The FLUSH itself, when it reaches the head, waits for quiescence like a FENCE and then sends FLUSH_DONE. Commands accepted after the FLUSH stay behind it in the queue.
+
+Walker events are resolved in the cycle after their test. The table reports whether each implication was written, dropped or met the other value. A written implication is pushed into the implied queue if there is room and sent as IMPLIED, otherwise sent as DEFERRED. During a flush it is sent as IMPLIED and not queued. The first ERROR event sets the sticky error, which stops the command stage and the implied queue and holds ``dec_ready`` low. The five lanes of a cycle (the trail's own and one per walker) are registered before the implication output.
+
+Assignment table
+~~~~~~~~~~~~~~~~
+
+Each walker and the trail has a read port. A read port takes the variable as two one-hot halves of 32 (``var[9:5]`` and ``var[4:0]``) from a register loaded in the cycle before, so the read is an AND-OR tree, the polarity and the true or false compare in one cycle. A write at one clock edge is seen by every read in the next cycle.
+
+The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. At most one write per variable takes effect in a cycle.
+
+The flops are clock gated in 32 groups of 32 variables through ``bcp_clock_gate``, with ``scan_en`` as the test enable. A group's clock runs in the cycles in which a write hits the group and while the core reset is asserted.
+
+Walker
+~~~~~~
+
+A walker takes a literal from its queue, reads the head row and follows the next pointers. The SRAM output feeds the address of the next read directly, so a list is read at one entry a cycle. When the watch bank gives the port to another request, or no visit slot is free, the pointer is registered and the read is issued later. An entry read is issued only when a visit slot will be free for its data.
+
+Up to ``VISITS`` = 4 visits are in flight, in a ring that retires in the order of entry. Each visit passes through these states:
+
+============== ================================================================
+State          Meaning
+============== ================================================================
+CHECK          blocker not yet tested
+FETCH          clause fetch not yet sent
+WAIT_ROW       fetch sent, row not back
+TEST           candidate k (from 2) or, at k equal to the length, the other watch
+INSERT         insert not yet sent
+WAIT_INSERT    insert sent, outcome not back
+SWAP, UNLOCK   swap or unlock not yet sent to the clause bank
+MOVED, KEPT    done, waiting to retire
+============== ================================================================
+
+One literal is tested a cycle. The test register is loaded, in this order of priority, from a visit entering the ring (its blocker), from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate) and from the oldest visit that waits for a test. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
+
+The walker has one register each for clause requests, inserts and bank operations. An insert of an older visit goes ahead of one found in the current test, so the data of the insert register never waits for the table read. A swap or unlock takes the clause request register from a fetch that the crossbar cannot yet deliver, and that fetch is sent again later. This avoids a deadlock, because the fetch can be waiting for a clause lock that only such a command releases.
+
+Visits retire in ring order. The walker keeps the last entry kept in the current list, which starts at the list head. A moved visit is unlinked from that predecessor with its own next pointer and its slot is freed. A kept visit becomes the predecessor. A visit that sends its swap or unlock retires in the same cycle when it is the oldest.
+
+A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, which the walker sends through the same ordered register as its unlinks. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
+
+During a flush the walker starts no list and no chase, drops the rest of the current list, and lets every visit in flight finish. Once the ring is empty it links every queued hand-back with a keep link.
+
+Watch bank
+~~~~~~~~~~
+
+The SRAM port serves, in this order, load writes, a burst in progress, and a new request chosen round robin among the walk read, the head of the insert queue and the walker's bank operation. A burst runs in consecutive cycles with nothing between, so every read-modify-write is atomic without a table of pending rows:
+
+================ ============================================================
+Burst            Cycles
+================ ============================================================
+insert, keep     head row read; entry write (or entry row read); (entry row write); head row write
+unlink           predecessor row read; predecessor row write
+================ ============================================================
+
+The modified words come from the SRAM output of the cycle before, through a field select of at most seven to one, or from a registered copy of the head row.
+
+The free list holds one bit per entry slot. Every cycle the lowest row with a free half is found and registered, with its two free bits. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
+
+The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle and no entry. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
+
+Clause bank
+~~~~~~~~~~~
+
+A fetch locks its row in one of eight lock entries and reads it. A fetch whose row is locked, or that finds all locks used, waits in the fetch queue, and either of its two entries can go first. A swap reads the locked row and writes it back in the next cycle with the two slots exchanged, and releases the lock. An unlock releases the lock without a port cycle. Swaps and unlocks have their own queue and never wait for fetches. Rows go to a two-entry output queue, and a fetch is read only when that queue has room for it.
+
+Crossbars
+~~~~~~~~~
+
+Both crossbars arbitrate round robin per destination. The fetch crossbar carries requests from the walkers' request registers to the clause banks' queues, honouring separate ready signals for fetches and for swaps and unlocks, and rows from the banks' output queues to the walkers, one row per walker a cycle. The 125-bit rows are registered at both ends. The relink crossbar carries inserts from the walkers' insert registers to the watch banks' insert queues, and returns each bank's registered outcome to every walker, which takes the outcomes that name it.
+
+Implication output
+~~~~~~~~~~~~~~~~~~
+
+Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
+
+Load
+~~~~
+
+``ld_valid``, ``ld_addr`` and ``ld_data`` are registered at the pins and written into the addressed bank in the next cycle. ``ld_ready`` is high only in the load state and before RUN is requested. RUN takes effect two cycles after the last accepted beat has been written, and CAPACITY_LOW is then set if a bank has fewer free entries than ``RESERVE`` (72).
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``bcp_reset_sync`` releases ``rst_n`` and ``presetn`` synchronously. Every flop outside the synchronizers has a synchronous reset or none. ``dec_ready``, ``ld_ready`` and ``imp_valid`` are gated with the output of a second synchronizer of ``rst_n``, which serves only these three gates, so that they do not sit at the far end of the reset tree. They fall as soon as ``rst_n`` falls. The two synchronizers of ``rst_n`` can leave reset a cycle apart, and the readies stay low until both have, because the registers behind the gates are held by the core reset. Synthesis must keep both synchronizers, since they are equal from reset on. The APB domain runs on ``pclk``, or on ``clk`` through ``bcp_clock_mux`` in test mode. ``scan_out`` is tied to 0 in the RTL because the chains are stitched in the flow.
+
+Schedules
+---------
+
+Relink
+~~~~~~
+
+The relink schedule without contention, when the first candidate replaces the watch, counts from the entry read at the SRAM pins (cycle 0). It was measured in simulation on a single clause.
+
+===== =================================================================
+Cycle Step
+===== =================================================================
+0     entry read at the source bank's pins
+1     entry registered; visit allocated; blocker predecoded
+2     blocker tested; fetch request registered
+3     request across the fetch crossbar
+4     clause row read
+5     row registered in the clause bank's output queue
+6     row across the fetch crossbar, registered; first candidate predecoded
+7     first candidate tested; insert request registered
+8     insert across the relink crossbar; record looked up
+9     head row read in the target bank
+10    entry written into a free half, without a read; outcome registered
+11    head row written; outcome at the walker
+12    swap command and unlink registered, in list order
+13    swap across the fetch crossbar; unlink reads the predecessor row
+14    unlink writes the predecessor row; swap reads the clause row
+15    swap writes the clause row and releases the lock
+===== =================================================================
+
+When the allocated half's row mate is in use and is not the last row written, the entry write takes a read first and every later step moves by one cycle.
+
+Implication
+~~~~~~~~~~~
+
+====== ===============================================================
+Cycle  Step (clause of two literals; one cycle more per false candidate)
+====== ===============================================================
+0      entry read
+6      row registered; other watch predecoded
+7      other watch tested unassigned; event registered
+8      table written; implied queue written; lane registered
+9      literal sent to its walker's queue
+10     head row read
+11     first entry of the next list read
+====== ===============================================================
+
+A three-literal clause reaches the next list's first entry read at cycle 12.
+
+Watch-bank port budget
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============================== ================================
+Work                            Port cycles
+=============================== ================================
+visit (skip or not)             1 in the source bank
+list start                      1 head read
+relink, target bank             3 (4 when the row must be read)
+relink, source bank unlink      2
+hand-back                       0
+keep link                       3 (4 when the row must be read)
+=============================== ================================
+
+A relink therefore costs 5 port cycles in two banks beside the visit's own read, against 3.3 in the estimate of the specification, because an unlink reads the predecessor row before writing it.
+
+Protocol cases
+--------------
+
+The design review's findings R1 to R16 and the later cases on overlapping levels, flush, fences, the hand-back loop and same-cycle writes are handled as follows.
+
+======================================= ================================================================
+Case                                    Handling
+======================================= ================================================================
+R1 two relinks share a row              every read-modify-write is one uninterrupted burst of the port
+R2 visits finish out of order           visits retire in ring order; unlinks use the last kept entry
+R3 insert into a list being walked      record of head reads, looked up when the insert heads the queue;
+                                        the port is held from the head read to the head write
+R4 implication latency                  implied literals return inside the engine, 11 to 12 cycles
+R5 capacity drift                       CAPACITY_LOW at RUN; no-space answer and ERROR in operation
+R6 hand-back deadlock                   hand-back queue of 4 x VISITS, enough for every insert in
+                                        flight; swaps and unlocks displace blocked fetches
+R7 flush of queued work                 drop marks at the pin register; FENCE_FLUSHED in order;
+                                        FLUSH_DONE at quiescence; later commands held behind it
+R8 reset in a relink, load and assign   core reset enters the load state and frees every entry;
+                                        ``ld_ready`` and ``dec_ready`` are never high together
+R9 ready after reset assertion          readies gated with the asynchronously asserted reset
+R10 approved cells                      not an RTL matter
+R11 relink latency                      fetch with the blocker test; entry written without a read
+R12 swap and outcome paths              swap command on the locked row; outcomes on the crossbar
+R13 bank index                          bank is ``literal[1:0]``
+R14 SRAM models and idle reads          chased pointer registered across every cycle without a read
+R15, R16 hold and port budgets          registers at the pins; otherwise not an RTL matter
+overlapping decision levels             new-level ASSIGN waits at the head for quiescence
+implications during a flush             written and sent as stale IMPLIED lanes, not queued
+fence                                   implied literals go first; FENCE, new-level ASSIGN and
+                                        UNASSIGN wait for quiescence, last beat taken included
+hand-back loop                          hand-backs enter the ring between lists; a kept one is linked
+                                        by a keep link after the list's visits, never handed back; a
+                                        flush links the queued ones once the ring is empty
+same-cycle writes                       trail first, then walkers 0 to 3; each later write compared
+                                        with the previous cycle's writes and the earlier ones
+======================================= ================================================================
+
+The hand-back queue depth follows from the record rule. A walker reads a new head only while its hand-back queue is empty, and an insert is handed back only if it tested its literal before that literal became false, which is before the head read. Every insert that can reach the queue while it is not empty was therefore in flight when it last was empty, and at most ``4 * VISITS`` inserts are in flight.
+
+Size
+----
+
+A synthesis at SS with the approved RVT cells, used as an estimate, gave 129,400 cells and 18,660 flops for the whole block, against 50,000 cells in the estimate of the specification, and met 850 MHz by its estimate of the layout within 6 ps (the path from the port reset synchronizer to ``ld_ready``). The table and the four pairs of walker and watch bank make up three quarters of it.
+
+===================== ======== =========
+Unit                  Flops    Cells
+===================== ======== =========
+assignment table      2,108    32,100
+watch bank (each)     1,235    8,600
+walker (each)         1,686    7,900
+trail                 1,345    8,300
+implication output    1,012    6,800
+clause bank (each)    409      2,200
+fetch crossbar        16       2,800
+relink crossbar       8        1,000
+register bank, APB    697      3,100
+load                  147      340
+===================== ======== =========

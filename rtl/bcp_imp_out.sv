@@ -1,0 +1,151 @@
+module bcp_imp_out
+  import bcp_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  input  logic [4:0]       lane_valid,
+  input  logic [4:0][31:0] lane_data,
+  output logic             lane_ok,
+
+  output logic             imp_valid,
+  output logic [127:0]     imp_data,
+  input  logic             imp_ready,
+
+  output logic             empty
+);
+
+  localparam int DEPTH = 32;
+
+  // A lane is approved up to four cycles before it arrives here, five lanes a cycle.
+  localparam int RESERVE = 20;
+
+  // lane i of the queue is in bank i mod 4, so a beat reads one row of each bank
+  logic [31:0] buffer [4][DEPTH/4];
+  logic [4:0]  buffer_read;
+  logic [4:0]  buffer_write;
+  logic [5:0]  buffer_count;
+  logic [2:0]  push_count;
+  logic [2:0]  pop_count;
+  logic [4:0]  push_place [5];
+
+  assign lane_ok = buffer_count <= 6'(DEPTH - RESERVE);
+
+  always_comb begin
+    logic [2:0] position;
+    position = '0;
+    for (int lane = 0; lane < 5; lane++) begin
+      push_place[lane] = buffer_write + 5'(position);
+      if (lane_valid[lane]) begin
+        position = position + 3'd1;
+      end
+    end
+    push_count = position;
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 5; lane++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        for (int row = 0; row < DEPTH / 4; row++) begin
+          if (lane_valid[lane] && push_place[lane] == 5'(4 * row + bank)) begin
+            buffer[bank][row] <= lane_data[lane];
+          end
+        end
+      end
+    end
+  end
+
+  logic [31:0] bank_word [4];
+  logic [31:0] lane_word [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] lane;
+      logic [2:0] row;
+      lane = 2'(bank) - buffer_read[1:0];
+      row = 3'((buffer_read + 5'(lane)) >> 2);
+      bank_word[bank] = buffer[bank][row];
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      logic [1:0] bank;
+      bank = buffer_read[1:0] + 2'(lane);
+      lane_word[lane] = bank_word[bank];
+    end
+  end
+
+  // next beat: a marker or an error alone, otherwise up to four lanes in order
+  logic         beat_valid;
+  logic [127:0] beat_data;
+  logic         upstream_ready;
+
+  always_comb begin
+    logic stop;
+    beat_valid = buffer_count != '0;
+    beat_data = '0;
+    pop_count = '0;
+    stop = 1'b0;
+    if (beat_valid) begin
+      beat_data[31:0] = lane_word[0];
+      pop_count = 3'd1;
+      stop = lane_word[0][31];
+      for (int lane = 1; lane < 4; lane++) begin
+        if (!stop && 6'(lane) < buffer_count && !lane_word[lane][31]) begin
+          beat_data[32*lane +: 32] = lane_word[lane];
+          pop_count = 3'(lane + 1);
+        end else begin
+          stop = 1'b1;
+        end
+      end
+    end
+  end
+
+  // pin register with a skid register, so imp_ready only reaches these two
+  logic         out_valid;
+  logic [127:0] out_data;
+  logic         skid_valid;
+  logic [127:0] skid_data;
+  logic         take;
+
+  assign upstream_ready = !skid_valid;
+  assign take = beat_valid && upstream_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      buffer_read <= '0;
+      buffer_write <= '0;
+      buffer_count <= '0;
+    end else begin
+      buffer_write <= buffer_write + 5'(push_count);
+      if (take) begin
+        buffer_read <= buffer_read + 5'(pop_count);
+      end
+      buffer_count <= buffer_count + 6'(push_count) - (take ? 6'(pop_count) : 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (!out_valid || imp_ready) begin
+      out_valid <= skid_valid || take;
+      skid_valid <= 1'b0;
+    end else if (take) begin
+      skid_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!out_valid || imp_ready) begin
+      out_data <= skid_valid ? skid_data : beat_data;
+    end
+    if (out_valid && !imp_ready && take) begin
+      skid_data <= beat_data;
+    end
+  end
+
+  assign imp_valid = out_valid;
+  assign imp_data = out_data;
+  assign empty = buffer_count == '0 && !out_valid && !skid_valid;
+
+endmodule

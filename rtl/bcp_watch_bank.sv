@@ -1,0 +1,551 @@
+module bcp_watch_bank
+  import bcp_pkg::*;
+#(
+  parameter int NUM_VARS = 1024,
+  parameter int HEAD_ROWS = 74
+) (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // load port
+  input  logic            load_valid,
+  input  logic [7:0]      load_row,
+  input  logic [63:0]     load_data,
+
+  // walk reads of the own walker
+  input  logic            walk_request,
+  input  logic [7:0]      walk_row,
+  input  logic            walk_head,
+  input  logic [8:0]      walk_index,
+  output logic            walk_grant,
+  output logic [63:0]     read_data,
+
+  // inserts from the relink crossbar
+  input  logic            insert_valid,
+  input  insert_request_t insert,
+  input  logic [1:0]      insert_source,
+  output logic            insert_ready,
+  output logic            response_valid,
+  output logic [1:0]      response_walker,
+  output logic [TAG_BITS-1:0] response_tag,
+  output logic [1:0]      response_outcome,
+
+  // hand-back to the own walker
+  output logic            handback_valid,
+  output handback_t       handback,
+
+  // unlinks and keep links of the own walker, in order
+  input  logic            local_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  local_op_t       local_op,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic            local_done,
+  output logic            local_failed,
+
+  // no insert is in flight when the engine is quiescent, so no insert can meet a record made before
+  input  logic            quiescent,
+
+  output logic [8:0]      free_count,
+  output logic            idle
+);
+
+  localparam int HEADS = NUM_VARS / 2;
+  localparam int ENTRY_ROWS = 256 - HEAD_ROWS;
+  localparam int SLOTS = 2 * ENTRY_ROWS;
+  localparam int INSERT_DEPTH = 2;
+
+  // memory port
+  logic        memory_enable;
+  logic        memory_write;
+  logic [7:0]  memory_address;
+  logic [63:0] memory_wdata;
+
+  bcp_sram_256x64 u_memory (
+    .clk   (clk),
+    .ce    (memory_enable),
+    .we    (memory_write),
+    .addr  (memory_address),
+    .wdata (memory_wdata),
+    .rdata (read_data)
+  );
+
+  // insert queue
+  insert_request_t queue_entry [INSERT_DEPTH];
+  logic [1:0]      queue_source [INSERT_DEPTH];
+  logic [1:0]      queue_count;
+  logic            queue_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  insert_request_t head_insert;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [1:0]      head_source;
+
+  assign insert_ready = queue_count < 2'(INSERT_DEPTH);
+
+  assign head_insert = queue_entry[0];
+  assign head_source = queue_source[0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+    end else begin
+      queue_count <= queue_count + 2'(insert_valid && insert_ready) - 2'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_pop) begin
+      queue_entry[0] <= queue_entry[1];
+      queue_source[0] <= queue_source[1];
+    end
+    if (insert_valid && insert_ready) begin
+      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
+        queue_entry[0] <= insert;
+        queue_source[0] <= insert_source;
+      end else begin
+        queue_entry[1] <= insert;
+        queue_source[1] <= insert_source;
+      end
+    end
+  end
+
+  // record of head reads since the engine was last quiescent
+  logic [HEADS-1:0] record;
+  logic             lookup_valid;
+  logic             lookup_record;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || quiescent) begin
+      record <= '0;
+    end else if (walk_grant && walk_head) begin
+      record[walk_index] <= 1'b1;
+    end
+  end
+
+  // The record is looked up for the insert that heads the queue in the next cycle. A head read granted in
+  // this cycle is counted at once, so a burst that starts in the next cycle sees it.
+  logic [8:0] next_head;
+  logic       next_valid;
+
+  always_comb begin
+    next_valid = 1'b1;
+    next_head = insert.head;
+    if (!queue_pop && queue_count != 2'd0) begin
+      next_head = queue_entry[0].head;
+    end else if (queue_pop && queue_count == 2'd2) begin
+      next_head = queue_entry[1].head;
+    end else if (!(insert_valid && insert_ready)) begin
+      next_valid = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lookup_valid <= 1'b0;
+      lookup_record <= 1'b0;
+    end else begin
+      lookup_valid <= next_valid;
+      lookup_record <= record[next_head] || (walk_grant && walk_head && walk_index == next_head);
+    end
+  end
+
+  // free entries
+  logic [SLOTS-1:0] free;
+  logic             free_set;
+  logic [8:0]       free_set_slot;
+  logic             free_take;
+  logic [8:0]       free_take_slot;
+  logic [8:0]       load_free_before;
+  logic [8:0]       load_free_after;
+  logic             load_entry_row;
+
+  function automatic int slot_offset(input logic [8:0] slot);
+    slot_offset = 2 * (int'(slot[8:1]) - HEAD_ROWS) + int'(slot[0]);
+  endfunction
+
+  function automatic logic [1:0] row_free(input logic [SLOTS-1:0] bits, input logic [7:0] row);
+    row_free = '0;
+    for (int index = 0; index < ENTRY_ROWS; index++) begin
+      if (row == 8'(index + HEAD_ROWS)) begin
+        row_free = bits[2*index +: 2];
+      end
+    end
+  endfunction
+
+  assign load_entry_row = load_valid && load_row >= 8'(HEAD_ROWS);
+
+  always_comb begin
+    load_free_before = '0;
+    load_free_after = '0;
+    if (load_entry_row) begin
+      load_free_before = 9'(row_free(free, load_row)[0]) + 9'(row_free(free, load_row)[1]);
+      load_free_after = 9'(!load_data[31]) + 9'(!load_data[63]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free <= '1;
+      free_count <= 9'(SLOTS);
+    end else begin
+      if (load_entry_row) begin
+        free[slot_offset({load_row, 1'b0})] <= !load_data[31];
+        free[slot_offset({load_row, 1'b1})] <= !load_data[63];
+      end
+      if (free_take) begin
+        free[slot_offset(free_take_slot)] <= 1'b0;
+      end
+      if (free_set) begin
+        free[slot_offset(free_set_slot)] <= 1'b1;
+      end
+      free_count <= free_count + load_free_after - load_free_before + 9'(free_set) - 9'(free_take);
+    end
+  end
+
+  // entry row written last, so an insert into its free half needs no read
+  logic        last_valid;
+  logic [7:0]  last_row;
+  logic [63:0] last_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_valid <= 1'b0;
+    end else if (memory_enable && memory_write && memory_address >= 8'(HEAD_ROWS)) begin
+      last_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (memory_enable && memory_write && memory_address >= 8'(HEAD_ROWS)) begin
+      last_row <= memory_address;
+      last_data <= memory_wdata;
+    end
+  end
+
+  // allocation candidate, refreshed every cycle
+  localparam logic [1:0] ALLOCATE_NONE = 2'd0;
+  localparam logic [1:0] ALLOCATE_LAST = 2'd1;
+  localparam logic [1:0] ALLOCATE_EMPTY = 2'd2;
+  localparam logic [1:0] ALLOCATE_READ = 2'd3;
+
+  logic [1:0] allocate_kind;
+  logic [8:0] allocate_slot;
+  logic [1:0] candidate_kind;
+  logic [8:0] candidate_slot;
+
+  // lowest row with a free half; its other half decides whether the write needs a read first
+  always_comb begin
+    logic [255:0] row_any;
+    logic [511:0] row_bits;
+    first_row_t   first;
+    row_any = '0;
+    row_bits = '0;
+    for (int row = 0; row < ENTRY_ROWS; row++) begin
+      row_any[row] = free[2*row] || free[2*row + 1];
+      row_bits[2*row +: 2] = free[2*row +: 2];
+    end
+    first = first_row(row_any, row_bits);
+    candidate_kind = ALLOCATE_NONE;
+    candidate_slot = {8'(first.index + 8'(HEAD_ROWS)), !first.bits[0]};
+    if (first.found) begin
+      if (&first.bits) begin
+        candidate_kind = ALLOCATE_EMPTY;
+      end else if (last_valid && last_row == candidate_slot[8:1]) begin
+        candidate_kind = ALLOCATE_LAST;
+      end else begin
+        candidate_kind = ALLOCATE_READ;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate_kind <= ALLOCATE_NONE;
+    end else begin
+      allocate_kind <= candidate_kind;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    allocate_slot <= candidate_slot;
+  end
+
+  // port sequencer: a walk read, or an insert, keep link or unlink done as one uninterrupted burst
+  typedef enum logic [2:0] {
+    PORT_IDLE,
+    PORT_ALLOCATE,
+    PORT_ENTRY_WRITE,
+    PORT_HEAD_WRITE,
+    PORT_UNLINK_WRITE
+  } port_state_t;
+
+  port_state_t state;
+  logic [1:0]  turn;
+  logic        burst_keep;
+  logic [7:0]  burst_row;
+  logic [2:0]  burst_field;
+  logic [10:0] burst_blocker;
+  logic [9:0]  burst_clause;
+  logic [1:0]  burst_source;
+  logic [TAG_BITS-1:0] burst_tag;
+  logic [8:0]  burst_slot;
+  logic [8:0]  burst_next;
+  logic [8:0]  burst_free;
+  logic        burst_entry_half;
+  logic        burst_head_unlink;
+  logic [63:0] head_data;
+
+  logic        handback_now;
+  logic        insert_request;
+  logic        local_request;
+  logic        start_walk;
+  logic        start_insert;
+  logic        start_local;
+
+  logic        local_busy;
+
+  assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record;
+  assign insert_request = lookup_valid && !lookup_record;
+  assign local_request = local_valid && !local_busy;
+
+  // round robin among the three requesters
+  always_comb begin
+    start_walk = 1'b0;
+    start_insert = 1'b0;
+    start_local = 1'b0;
+    if (state == PORT_IDLE && !load_valid) begin
+      case (turn)
+        2'd0: begin
+          if (walk_request) start_walk = 1'b1;
+          else if (insert_request) start_insert = 1'b1;
+          else if (local_request) start_local = 1'b1;
+        end
+        2'd1: begin
+          if (insert_request) start_insert = 1'b1;
+          else if (local_request) start_local = 1'b1;
+          else if (walk_request) start_walk = 1'b1;
+        end
+        default: begin
+          if (local_request) start_local = 1'b1;
+          else if (walk_request) start_walk = 1'b1;
+          else if (insert_request) start_insert = 1'b1;
+        end
+      endcase
+    end
+  end
+
+  assign walk_grant = start_walk;
+  assign queue_pop = start_insert || handback_now;
+
+  function automatic logic [63:0] set_head(input logic [63:0] row, input logic [2:0] field, input logic [8:0] slot);
+    set_head = row;
+    for (int index = 0; index < 7; index++) begin
+      if (field == 3'(index)) begin
+        set_head[9*index +: 9] = slot;
+      end
+    end
+  endfunction
+
+  function automatic logic [8:0] get_head(input logic [63:0] row, input logic [2:0] field);
+    get_head = '0;
+    for (int index = 0; index < 7; index++) begin
+      if (field == 3'(index)) begin
+        get_head = row[9*index +: 9];
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] make_entry(input logic [10:0] blocker, input logic [9:0] clause, input logic [8:0] next);
+    make_entry = {1'b1, 1'b0, next, clause, blocker};
+  endfunction
+
+  logic [8:0]  old_head;
+  logic [31:0] new_entry;
+  logic [63:0] entry_row;
+  logic        entry_half;
+
+  always_comb begin
+    entry_half = state == PORT_ALLOCATE ? allocate_slot[0] : burst_slot[0];
+    old_head = get_head(state == PORT_ALLOCATE ? read_data : head_data, burst_field);
+    new_entry = make_entry(burst_blocker, burst_clause, old_head);
+    entry_row = '0;
+    if (allocate_kind == ALLOCATE_LAST) begin
+      entry_row = last_data;
+    end
+    if (state == PORT_ENTRY_WRITE) begin
+      entry_row = read_data;
+    end
+    if (entry_half) begin
+      entry_row[63:32] = new_entry;
+    end else begin
+      entry_row[31:0] = new_entry;
+    end
+  end
+
+  // port drive
+  always_comb begin
+    memory_enable = 1'b0;
+    memory_write = 1'b0;
+    memory_address = '0;
+    memory_wdata = '0;
+    if (load_valid) begin
+      memory_enable = 1'b1;
+      memory_write = 1'b1;
+      memory_address = load_row;
+      memory_wdata = load_data;
+    end else begin
+      case (state)
+        PORT_IDLE: begin
+          if (start_walk) begin
+            memory_enable = 1'b1;
+            memory_address = walk_row;
+          end else if (start_insert) begin
+            memory_enable = 1'b1;
+            memory_address = head_insert.head_row;
+          end else if (start_local) begin
+            memory_enable = 1'b1;
+            memory_address = local_op.row;
+          end
+        end
+        PORT_ALLOCATE: begin
+          if (allocate_kind != ALLOCATE_NONE) begin
+            memory_enable = 1'b1;
+            memory_write = allocate_kind != ALLOCATE_READ;
+            memory_address = allocate_slot[8:1];
+            memory_wdata = entry_row;
+          end
+        end
+        PORT_ENTRY_WRITE: begin
+          memory_enable = 1'b1;
+          memory_write = 1'b1;
+          memory_address = burst_slot[8:1];
+          memory_wdata = entry_row;
+        end
+        PORT_HEAD_WRITE: begin
+          memory_enable = 1'b1;
+          memory_write = 1'b1;
+          memory_address = burst_row;
+          memory_wdata = set_head(head_data, burst_field, burst_slot);
+        end
+        default: begin
+          memory_enable = 1'b1;
+          memory_write = 1'b1;
+          memory_address = burst_row;
+          if (burst_head_unlink) begin
+            memory_wdata = set_head(read_data, burst_field, burst_next);
+          end else begin
+            memory_wdata = read_data;
+            if (burst_entry_half) begin
+              memory_wdata[61:53] = burst_next;
+            end else begin
+              memory_wdata[29:21] = burst_next;
+            end
+          end
+        end
+      endcase
+    end
+  end
+
+  assign free_take = state == PORT_ALLOCATE && allocate_kind != ALLOCATE_NONE;
+  assign free_take_slot = allocate_slot;
+  assign free_set = state == PORT_UNLINK_WRITE;
+  assign free_set_slot = burst_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= PORT_IDLE;
+      turn <= '0;
+    end else begin
+      case (state)
+        PORT_IDLE: begin
+          if (start_walk) turn <= 2'd1;
+          if (start_insert) turn <= 2'd2;
+          if (start_local) turn <= 2'd0;
+          if (start_insert || (start_local && local_op.kind == LOCAL_KEEP)) begin
+            state <= PORT_ALLOCATE;
+          end else if (start_local) begin
+            state <= PORT_UNLINK_WRITE;
+          end
+        end
+        PORT_ALLOCATE: begin
+          if (allocate_kind == ALLOCATE_NONE) state <= PORT_IDLE;
+          else if (allocate_kind == ALLOCATE_READ) state <= PORT_ENTRY_WRITE;
+          else state <= PORT_HEAD_WRITE;
+        end
+        PORT_ENTRY_WRITE: state <= PORT_HEAD_WRITE;
+        default: state <= PORT_IDLE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_insert) begin
+      burst_keep <= 1'b0;
+      burst_row <= head_insert.head_row;
+      burst_field <= head_insert.head_field;
+      burst_blocker <= head_insert.blocker;
+      burst_clause <= head_insert.clause;
+      burst_source <= head_source;
+      burst_tag <= head_insert.tag;
+    end
+    if (start_local) begin
+      burst_keep <= 1'b1;
+      burst_row <= local_op.row;
+      burst_field <= local_op.field;
+      burst_blocker <= local_op.blocker;
+      burst_clause <= local_op.clause;
+      burst_next <= local_op.next;
+      burst_free <= local_op.free_slot;
+      burst_entry_half <= local_op.field[0];
+      burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
+    end
+    if (state == PORT_ALLOCATE) begin
+      head_data <= read_data;
+      burst_slot <= allocate_slot;
+    end
+  end
+
+  // a local op stays valid at the walker until it is done
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      local_busy <= 1'b0;
+    end else if (start_local) begin
+      local_busy <= 1'b1;
+    end else if (local_done) begin
+      local_busy <= 1'b0;
+    end
+  end
+
+  assign local_done = burst_keep && local_busy
+                      && ((state == PORT_ALLOCATE && allocate_kind == ALLOCATE_NONE)
+                          || state == PORT_HEAD_WRITE || state == PORT_UNLINK_WRITE);
+  assign local_failed = burst_keep && state == PORT_ALLOCATE && allocate_kind == ALLOCATE_NONE;
+
+  // responses and hand-backs
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_valid <= 1'b0;
+      handback_valid <= 1'b0;
+    end else begin
+      response_valid <= handback_now || (state == PORT_ALLOCATE && !burst_keep);
+      handback_valid <= handback_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (handback_now) begin
+      response_walker <= head_source;
+      response_tag <= head_insert.tag;
+      response_outcome <= INSERT_HANDED_BACK;
+      handback.head <= head_insert.head;
+      handback.blocker <= head_insert.blocker;
+      handback.clause <= head_insert.clause;
+    end else begin
+      response_walker <= burst_source;
+      response_tag <= burst_tag;
+      response_outcome <= allocate_kind == ALLOCATE_NONE ? INSERT_NO_SPACE : INSERT_COMMITTED;
+    end
+  end
+
+  assign idle = state == PORT_IDLE && queue_count == 2'd0 && !local_busy && !response_valid && !handback_valid;
+
+endmodule
