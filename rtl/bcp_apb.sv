@@ -12,6 +12,7 @@ module bcp_apb (
   output logic        pslverr,
 
   input  logic        core_rst_n,
+  input  logic        test_mode,
 
   output logic        apb_request,
   output logic [9:0]  apb_addr,
@@ -43,10 +44,12 @@ module bcp_apb (
     .q   (acknowledge)
   );
 
-  bcp_sync #(.WIDTH(1)) u_core_ready_sync (
-    .clk (pclk),
-    .d   (core_rst_n),
-    .q   (core_ready)
+  // A core reset must reach an access already in flight, so the pclk copy is asserted asynchronously.
+  bcp_reset_sync u_core_ready_sync (
+    .clk       (pclk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_ready)
   );
 
   assign access = psel && penable && !ready_q;

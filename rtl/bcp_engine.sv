@@ -105,6 +105,7 @@ module bcp_engine
     .pready          (pready),
     .pslverr         (pslverr),
     .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
     .apb_request     (apb_request),
     .apb_addr        (apb_addr),
     .apb_write       (apb_write),
