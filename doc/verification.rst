@@ -1,0 +1,207 @@
+Verification
+============
+
+The engine is verified at its ports by one self-checking testbench, ``bcp_tb``, written from the interface specification (doc/interface.rst) and not from the RTL. The bench loads a clause database through the load port, starts the engine with ``CTRL.RUN``, sends commands on the decision port and checks every lane that comes back. It knows the database from the same memory images that it loads, keeps its own view of the assignment table, and computes unit propagation itself, so that no expected lane sequence has to be stored. A reference model in Python writes the images and the expected search trace of the sustained workload.
+
+The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files but writes none, uses no DPI, sets no parameter of the design and looks at nothing inside it.
+
+Testbench
+---------
+
+================================ ==============================================================
+File                             Contents
+================================ ==============================================================
+``tb/bcp_tb_pkg.sv``             field encodings, opcodes, lane kinds, register addresses
+``tb/bcp_db.sv``                 class ``bcp_db``: clauses and list lengths decoded from the images
+``tb/bcp_checker.sv``            class ``bcp_checker``: view of the table, lane checks, closure
+``tb/bcp_apb_master.sv``         APB master on ``pclk``, abandons a transfer when ``presetn`` falls
+``tb/bcp_tb.sv``                 clocks, resets, the design, port drivers and the port monitor
+``tb/bcp_tb_control.svh``        the search controller of the workload and the random controller
+``tb/bcp_tb_tasks.svh``          loading, register access, counter checks, resets
+``tb/bcp_tb_tests.svh``          the runs
+================================ ==============================================================
+
+``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
+
+Each run ends with ``BENCH PASS`` or ``BENCH FAIL:`` and the reason, with the cycle number. Every run has a watchdog on the cycle count, every wait for a marker has a time-out, and a controller that sees no marker for 20,000 cycles fails the run.
+
+Checks
+------
+
+The view
+~~~~~~~~
+
+The checker holds, for every variable, whether it is assigned, its value, whether a decision or a lane set it, the reason clause and the decision level. An ASSIGN enters the view when it is transferred. An UNASSIGN enters it when all earlier work is known to be finished: at once if every FENCE and FLUSH sent has been answered and no ASSIGN or PROPAGATE was sent since, otherwise when the marker that precedes it arrives. An UNASSIGN behind a FENCE that comes back as FENCE_FLUSHED was dropped with it and is discarded. The controllers keep to these rules, and the checker fails a run that breaks them (an UNASSIGN with unfenced work ahead of it, or a FLUSH with unassigns still waiting).
+
+An ASSIGN stays pending until a later marker arrives. While it is pending, an implication of its variable may reach the table first. The same value is then accepted, and the other value must be answered later by a CONFLICT lane with the no-reason flag for that ASSIGN, which a FENCE_DONE checks.
+
+Lanes
+~~~~~
+
+The implications of a beat enter the view before any lane of the beat is checked, so that a lane may depend on another one of the same beat. Then:
+
+=================== ===================================================================================
+Lane                Checked
+=================== ===================================================================================
+any                 unused bits are 0, ``imp_valid`` only with a non-EMPTY lane, kinds 4 to 7 alone in lane 0
+IMPLIED, DEFERRED   the variable was unassigned in the view (or only held by a pending ASSIGN), the reason
+                    clause exists and contains the literal, and every other literal of it is false
+CONFLICT            with a reason: the clause contains the literal and all its literals are false.
+                    No-reason: a pending ASSIGN of that literal meets the other value, clause field 0
+FENCE_DONE          answers the oldest outstanding FENCE, with its tag; the closure check below
+FENCE_FLUSHED       answers a FENCE that a later FLUSH could have dropped
+FLUSH_DONE          answers the oldest outstanding FLUSH, with its tag
+ERROR               code 1, at most once; after it no marker may arrive
+=================== ===================================================================================
+
+Two IMPLIED lanes of one variable, or an IMPLIED of a variable that already holds the other value, fail the run. A run that expects a FENCE to be still queued when its FLUSH arrives (a flush a few cycles into a chain of 40 implications) requires FENCE_FLUSHED.
+
+Closure at a fence
+~~~~~~~~~~~~~~~~~~
+
+At each FENCE_DONE the received assignment is compared with the closure of its decisions under unit propagation, which the checker computes over every clause of the database. An implied literal whose reason no longer holds (its level was undone around it) counts as a decision. The closure must contain no false clause, and the two assignments must be equal in every variable, which also means that no clause is unit. The check is skipped while a CONFLICT lane has come since the last FLUSH_DONE, while a DEFERRED literal has not been sent back with PROPAGATE ahead of the fence, and when an ASSIGN was sent after the fence. Every run prints how many closures it compared and how many fences it skipped.
+
+Counters and registers
+~~~~~~~~~~~~~~~~~~~~~~
+
+At idle points the counters are read over APB and compared with the bench's own counts since the last ``CTRL.CLEAR`` or core reset:
+
+================ ===============================================================================
+Counter          Rule
+================ ===============================================================================
+IMPLIED          IMPLIED and DEFERRED lanes received, exactly
+CONFLICTS        CONFLICT lanes received, exactly
+DEFERRED         DEFERRED lanes received, exactly
+COMMANDS         decision transfers, exactly
+BAD_COMMANDS     reserved opcodes and PROPAGATEs of literals that are not true, exactly
+VISITS           at least SKIPS + RELINKS + DROPPED + IMPLIED + CONFLICT lanes with a reason,
+                 and equal to the sum of BANK_VISITS0 to 3
+HANDBACKS        at most VISITS
+BUSY_CYCLES      at most the cycles run
+BANK_FREE        after RUN, ``2 * (256 - HEAD_ROWS)`` less the entries loaded, now and fewest;
+                 fewest never above now
+================ ===============================================================================
+
+Where the lists walked are known, the counts are exact: a walk of four lists of 5, 3, 2 and 7 entries whose blockers are all true must give those numbers in BANK_VISITS0 to 3, VISITS and SKIPS. A single relink must move one entry from one bank's BANK_FREE to the other's. STATUS is checked before and after RUN, CONFIG against ``HEAD_ROWS = ceil(NUM_VARS / 14)``, and the database is refused if it needs a variable at or above NUM_VARS.
+
+Ports and resets
+~~~~~~~~~~~~~~~~
+
+A beat that was not taken must be held with the same data, ``dec_ready`` and ``ld_ready`` must never be high together, ``ld_ready`` must stay low after RUN, and no ready output may be unknown after reset. ``dec_ready``, ``ld_ready`` and ``imp_valid`` must be low 10 ps after ``rst_n`` falls and at every edge while it is low. ``ld_ready`` must rise within 8 cycles of the release. ``pready`` and ``pslverr`` must be low 10 ps after ``presetn`` falls and while it is low. An APB read that ends with ``pslverr`` must read 0, and reserved addresses must read 0 after a write.
+
+Reference model
+---------------
+
+``model/bcp_model.py`` holds the encodings, the database builder, a decoder that checks the images field by field, unit propagation and the search controller. The builder places clauses in clause rows, skipping pointer 0 so that it never names a clause, and builds every list in a chosen order. Heads are packed seven to a row in the low ``HEAD_ROWS`` rows and entries two to a row above them, each with its in-use bit. ``balance_watches`` chooses the watched pair of each clause so that no bank holds more than the 292 usable entries. The search is chronological DPLL: the lowest unassigned variable is decided false, and after a conflict the newest level not yet flipped is undone with the levels above it and its decision flipped.
+
+``model/gen_cases.py`` writes the images under ``tests/cases/bench`` (``make cases``), one folder for each database with a clause and a watch image for each bank, decodes each image again, and checks the outcomes that the directed runs rely on. The images are for NUM_VARS = 1,024 and use variables below 640, so that they also fit the smallest accepted configuration. The sustained workload's clauses come from the script's own generator with a fixed seed.
+
+============ ======== ===================================================================
+Database     Clauses  Purpose
+============ ======== ===================================================================
+basic        67       chains, the opposite-implication and shared-clause cases, skip lists
+                      for the visit counters, one single relink, a chain of 40 and a
+                      conflict two links deep
+lists        24       list F of every bank (a slow relink, a fast relink, a skip, a fast
+                      relink) and eight clauses fetched by two walkers at once
+rows         185      relinks from three banks into one head row of bank 1, and relinks
+                      inside bank 0 whose only free slots share rows with the entries unlinked
+sweep        112      112 copies of (x, y, r) for the relink sweep, rotated over the banks
+deferred     360      four literals each implying 90 others
+full         184      bank 3 with all 364 entries in use, a clause that must relink into it and
+                      one whose second candidate lies in another bank
+random       560      clauses of length 2 to 11, most satisfied by a planted assignment
+random_wide  560      the same over 240 variables spread up to 1,023
+backlog      248      clauses over 60 variables of each bank, with a satisfying assignment order
+workload     584      random 3-SAT over 139 variables, 292 entries in every bank
+============ ======== ===================================================================
+
+Test plan
+---------
+
+Every run also applies all the checks above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Run
+     - Covers
+     - Review case
+   * - ``+test=directed``
+     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. 200 cycles of ``imp_ready`` low, then 25% ready. List F of each bank with out-of-order completion, and eight clauses each fetched by two walkers at once.
+     - R2, R5, R7, R11, R13, R14; second review cases 1, 2, 3 and 5
+   * - ``+test=relink``
+     - Three relinks onto one head row. Four relinks in a bank whose free slots share rows with the entries unlinked. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0. 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
+     - R1, R3, R6; second review case 4
+   * - ``+test=errors``
+     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each.
+     - R5
+   * - ``+test=random +seed=1`` and ``+seed=2``
+     - Random levels of assigns with gaps (seed 2 on variables spread over all 1,024 when NUM_VARS allows), backtracking, flushes at random points, conflicting and repeated assigns, malformed commands, random ``imp_ready`` (55% and 85%), random APB reads and writes, and counter checks every 40 levels.
+     - R14
+   * - ``+test=reset_core +seed=3``
+     - Core reset at each cycle 0 to 17 of a relink, then reload. Core reset at random phases and lengths in random traffic with a command and a load beat pending, an APB read inside a 200 ns reset (pslverr), and a load beat and an APB read in the first cycle after the release. An assign and load beats held together while the engine leaves the load state. Core reset alone at each of eight pclk cycles of an APB read, which must end with pslverr and 0 if the reset fell before ``pready`` rose.
+     - R8, R9
+   * - ``+test=reset_apb +seed=4``
+     - ``presetn`` alone, six times, during an APB read or a CTRL.CLEAR write, with the core running random traffic. The first APB read after the release must complete without pslverr.
+     - R9
+   * - ``+test=reset_both +seed=5``
+     - Both resets together for 40 ns at random phases after random traffic, and at each of eight pclk cycles of an APB transfer, each followed by a reload and a check.
+     - R8, R9
+   * - ``+test=workload``
+     - The sustained workload (below).
+     - R4, R5, R13
+
+The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
+
+Sustained workload
+------------------
+
+The workload is a random 3-SAT instance of 584 clauses over 139 variables (4.2 clauses a variable), at the usable capacity of 292 entries in every bank. The bench's controller answers in the cycle after each marker and never lowers ``imp_ready``. A level is an ASSIGN with the new-level bit followed by a FENCE. On a CONFLICT lane it sends FLUSH, and after FLUSH_DONE it unassigns every variable of the undone levels, stale implications included, two to a command, then assigns the flipped decision and a FENCE. Each level's decision and outcome must equal the model's trace, which is capped at 500 levels. The run prints ``FIGURE watch_visits_per_kcycle``, VISITS per 1,000 ``clk`` cycles from the first command to the last marker, the visits and the free-entry high-water of every bank, and is the activity run for power.
+
+Running
+-------
+
+==================== ==================================================================
+Target               Does
+==================== ==================================================================
+``make cases``       writes ``tests/cases/bench`` from the model
+``make bench``       builds the bench with Verilator and runs every run of design.json
+``make bench-poppy`` runs every run in the four-state simulator (its command is in tools/)
+==================== ==================================================================
+
+Both targets write their logs to ``build/tb``. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
+
+The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
+
+Not covered
+-----------
+
+- The order in which a walker tests candidates is not specified, so free-entry counts are checked exactly only where a clause has one candidate.
+- The internal relink cycles are seen only through the fence latency and the hand-back count, so the sweep cannot show which offsets took the hand-back path.
+- A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
+- Scan (``test_mode``, ``scan_en``) is held at 0. The scan shift simulation is a separate script.
+- NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
+
+Results
+-------
+
+On the RTL as it stood when this bench was first run against it, in Verilator and in the four-state simulator alike:
+
+======================= ======== ===================================================================
+Run                     Result   Figures and notes
+======================= ======== ===================================================================
+directed                pass     one relink adds 16 cycles before the fence (bound 17)
+relink                  pass     hand-backs seen in the sweep
+errors                  pass     293 DEFERRED lanes of 360 implications
+random, seeds 1 and 2   pass     about 230 levels each, 20 to 30 flushes
+reset_core              fail     an APB read that a core reset meets 4 or 5 pclk cycles after it
+                                 starts ends with data and no pslverr
+reset_apb               pass
+reset_both              pass
+workload                pass     313 watch visits per 1,000 cycles over 500 levels, against the
+                                 goal of 1,500
+======================= ======== ===================================================================
+
+Line and branch coverage of the RTL by all runs was 99% and 98%.
