@@ -1,6 +1,10 @@
 include = "signoff/bcp_engine.limits.toml"
 design = "design.json"
 
+[files]
+synth = "build/flow/1_synth.v"
+def = "build/flow/5_place.def"
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -16,3 +20,27 @@ sdc = ["constraints/bcp_engine.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bcp_engine.shift.sdc"]
+
+[[inserted]]
+ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "the scan chains are stitched by the layout flow after global placement"
+
+# scan ports, on the test clock
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "scan_en"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+
+# functional ports in shift mode, strobed on the test clock
+[[timing.port]]
+name = ["dec_*", "imp_*", "ld_*", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr", "rst_n", "presetn"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]", "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]", "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "registers are word aligned and only CTRL bits 1:0 can be written"
