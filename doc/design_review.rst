@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked five cases through the protocol (S1 to S5). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case, and says whether it exists and passes on the current RTL.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Two relinks into one bank read the same packed head row and write it back in turn, so the second write restores the old head and the first new entry is lost. An insert and an unlink that share an entry row lose a write the same way.
+     - high
+     - Every read-modify-write of a watch row is atomic at the bank's port. The RTL runs each one as an uninterrupted burst of the port.
+     - ``relink``: three relinks onto one head row, four relinks whose free slots share rows with the unlinked entries. Pipeline model: no read-modify-write is lost.
+   * - R2
+     - List F is head, A, B. B's visit finishes first and unlinks B, then A's unlink writes the head from its old copy and points it at a freed slot.
+     - high
+     - Visits of one walker retire in list order, and an unlink rewrites the last kept entry.
+     - ``directed``: list F of each bank with out-of-order completion. Pipeline model: retirement order.
+   * - R3
+     - A watch relinked to R is tested while R is unassigned. R becomes false and its walker reads head(R) before the insert's head write, so the watch is never visited for R.
+     - high
+     - The target bank decides in the head-write cycle from its record of head reads. If head(R) was read since R's dispatch, the watch is handed to R's walker.
+     - ``relink``: an assign of R at offsets 0 to 27 after the relinking assign, each followed by an assign that must find the watch. Message model.
+   * - R4
+     - Implications round the controller cost about 14 cycles a level, and the planned workload then gives at most 0.92 visits a cycle. Relinks of six or more port accesses cap the four ports near 1.1.
+     - high
+     - Implied literals are fed back inside the engine, free lists are flops, a half-filled row register saves a row read, unassign carries two variables. The estimate gives 0.58 visits a cycle at eight visits in flight, so the target of 1.5 is still missed (see the Throughput document).
+     - ``workload`` prints ``watch_visits_per_kcycle``; the specification's goal ``bench_watch_visits_per_kcycle`` is open.
+   * - R5
+     - 512 heads leave 364 entries a bank. A database near the raw capacity overfills a bank once relinks drift, and the workload stops on the free-list error.
+     - high
+     - The usable capacity keeps a reserve of 72 entries a bank, the load program balances the banks, and the workload runs at the usable capacity.
+     - ``errors``: a full bank, second candidate, ERROR lane. ``workload``: fewest free entries of every bank.
+   * - R6
+     - A walker waits to hand a watch to a walker whose input is full, while that walker waits on an insert queued behind the first one, or on a clause lock it holds.
+     - high
+     - Hand-back queues are served before trail dispatch and sized for every visit in flight, inserts are sent against credits, and the clause lock is released at the swap whatever the insert's outcome.
+     - ``relink``: 40 literals of one bank back to back, then 160 at once. Message model: deadlock.
+   * - R7
+     - After a conflict the controller sends flush, unassigns and a fence within the drain. Emptying the queue drops them, and the fence never returns.
+     - high
+     - A flush drops only what was accepted before it, answers dropped fences, drains to a safe point and ends with its own marker.
+     - ``directed``: conflict, flush, unassigns and a fence within the drain.
+   * - R8
+     - A core reset between the writes of one relink leaves a watch in no list or two, and the ports reopen on that database. An idle engine takes a load beat and an assign on one edge.
+     - high
+     - A core reset enters the load state and invalidates the database. ``dec_ready`` is low there and ``ld_ready`` is high only there.
+     - ``reset_core``: reset at each cycle of a relink, then reload; an assign and load beats held together.
+   * - R9
+     - ``rst_n`` falls inside a cycle and registered readies stay high to the next edge, so a command and a load beat are lost. An APB read during core reset stalls the bus.
+     - high
+     - Readies are gated by the asynchronously asserted reset. An APB access that meets a core reset ends with ``pslverr``. ``rst_n`` lasts at least 40 ns.
+     - ``reset_core``, ``reset_apb``, ``reset_both``.
+   * - R10
+     - The first wording of the approved-cell rule keeps OAI31xp67 and the compound O2A1O1Ixp5 and A2O1A1O1Ixp25.
+     - high
+     - The stack height is computed from each cell's Liberty function, compound forms included.
+     - ``make test-cells``: the known cases, and the audit failing on a netlist that holds OAI31xp67.
+   * - R11
+     - The relink writes half a row at cycle 11 without a read, and tests the candidate at 7 although the row arrives at the end of 6, so the relink takes 13 to 14 cycles.
+     - medium
+     - The clause fetch is issued with the blocker check and the entry is written from the half-filled row register. The relink ends at cycle 12.
+     - ``directed``: one relink adds at most 17 cycles before its fence (1 + 13 + 3).
+   * - R12
+     - No path carries the rewritten clause row to another bank, nor the insert's outcome back to the source walker.
+     - medium
+     - The clause bank keeps each locked row and applies a swap command. The relink crossbar returns committed, handed back or no space.
+     - Message model. ``relink`` and ``errors``.
+   * - R13
+     - A bank index of ``{var[0], neg}`` sends 91% of false literals to two banks under a negative-first controller.
+     - medium
+     - A literal is ``{neg, var}``, so its bank is ``var[1:0]``.
+     - ``directed`` and ``workload``: ``BANK_VISITS0`` to 3.
+   * - R14
+     - The kit's SRAM models OR a write into the old row and drive X when disabled, so one idle cycle wipes the chased pointer in simulation.
+     - medium
+     - The wrappers are simulated with plain-write models, and the chased pointer is registered across idle cycles.
+     - Every run; ``directed`` with 200 cycles of ``imp_ready`` low.
+   * - R15
+     - The SRAM figures quoted as derated were the raw typical ones, and at FF the interface registers miss the 55 ps hold on about 850 SRAM inputs.
+     - medium
+     - The budget uses 240, 55 and 55 ps, and the hold buffers are in the cell estimate and the channels.
+     - FF hold slack in the whole sign-off run (not run yet).
+   * - R16
+     - With the trail in the north-west and the clock entering mid-south, the ``ld_ready`` path has 24 ps left with LVT clock cells.
+     - medium
+     - Port budgets count from the mean clock arrival, port registers are clocked near the mean, and the clock tree uses LVT cells.
+     - Port skew and port slack in the whole sign-off run (not run yet).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Clause (!a, !b, d) is watched at !a and !b with blocker d. Assigns of a, b and d as three levels are dispatched back to back, d is written before the blocker checks, and both visits skip the clause. Undoing level 3 leaves the clause with two false watches, and a later conflict is missed.
+     - high
+     - An ASSIGN with the new-level bit waits until the engine is quiescent. Assigns of one level may still overlap.
+     - ``directed``: (!a1, !b1, d1) decided level by level.
+   * - S2
+     - Implications sent between a flush and its marker are taken as stale, but they stay in the table, so later visits skip clauses on a variable without a reason.
+     - high
+     - The specification says that these implications have changed the table and that the controller must unassign them with the level it undoes.
+     - ``directed``: flushes at 12 offsets into a chain of 40, stale implications unassigned.
+   * - S3
+     - With (!a, b) and (!b, c), assign a then fence. The implied b queues behind the fence, which either blocks it or answers before c.
+     - high
+     - Implied literals dispatch ahead of queued commands, and a fence is answered only when the engine is quiescent. A DEFERRED literal needs PROPAGATE and another fence.
+     - ``directed``: the marker after b and c. ``errors``: DEFERRED, then PROPAGATE.
+   * - S4
+     - A watch handed back to R's walker must stay on R, but its insert into R's list is handed back again, and this repeats until R is unassigned.
+     - high
+     - A keep insert links the watch into R's list after R's current visits retire, and is never handed back. A flush links pending hand-backs the same way.
+     - ``relink``: the sweep with the other watch unassigned, true and false. Message model.
+   * - S5
+     - Two walkers read x as unassigned in one cycle and write x and !x in the next, and both leave as implications.
+     - high
+     - Same-cycle writes have a fixed priority (trail, then walkers 0 to 3), and each later one is compared with the table and the earlier writes, so it becomes a drop or a conflict.
+     - ``directed``: opposite implications from two walkers at offsets 0 to 5.
