@@ -72,8 +72,10 @@
       "+test=directed",
       "+test=relink",
       "+test=errors",
+      "+test=table",
       "+test=random +seed=1",
       "+test=random +seed=2",
+      "+test=random +seed=2 +heavy",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",
       "+test=reset_both +seed=5",

@@ -94,7 +94,7 @@ Reference model
 
 ``model/bcp_model.py`` holds the encodings, the database builder, a decoder that checks the images field by field, unit propagation and the search controller. The builder places clauses in clause rows, skipping pointer 0 so that it never names a clause, and builds every list in a chosen order. Heads are packed seven to a row in the low ``HEAD_ROWS`` rows and entries two to a row above them, each with its in-use bit. ``balance_watches`` chooses the watched pair of each clause so that no bank holds more than the 292 usable entries. The search is chronological DPLL: the lowest unassigned variable is decided false, and after a conflict the newest level not yet flipped is undone with the levels above it and its decision flipped.
 
-``model/gen_cases.py`` writes the images under ``tests/cases/bench`` (``make cases``), one folder for each database with a clause and a watch image for each bank, decodes each image again, and checks the outcomes that the directed runs rely on. The images are for NUM_VARS = 1,024 and use variables below 640, so that they also fit the smallest accepted configuration. The sustained workload's clauses come from the script's own generator with a fixed seed.
+``model/gen_cases.py`` writes the images under ``tests/cases/bench`` (``make cases``), one folder for each database with a clause and a watch image for each bank, decodes each image again, and checks the outcomes that the directed runs rely on. The images are for NUM_VARS = 1,024. All but random_wide and the upper table halves use variables below 640, so that they also fit the smallest accepted configuration, and those two are loaded only when CONFIG reports 1,024 variables. The sustained workload's clauses come from the script's own generator with a fixed seed.
 
 ============ ======== ===================================================================
 Database     Clauses  Purpose
@@ -102,11 +102,13 @@ Database     Clauses  Purpose
 basic        67       chains, the opposite-implication and shared-clause cases, skip lists
                       for the visit counters, one single relink, a chain of 40 and a
                       conflict two links deep
-lists        24       list F of every bank (a slow relink, a fast relink, a skip, a fast
-                      relink) and eight clauses fetched by two walkers at once
+lists        60       list F of every bank (a slow relink, a fast relink, a skip, a fast
+                      relink), list G of every bank (relinks inside the bank between a skip
+                      and an implication), sixteen clauses fetched by two walkers at once,
+                      and a clause of each bank with both watches in that bank
 rows         185      relinks from three banks into one head row of bank 1, and relinks
                       inside bank 0 whose only free slots share rows with the entries unlinked
-sweep        112      112 copies of (x, y, r) for the relink sweep, rotated over the banks
+sweep        160      160 copies of (x, y, r) for the relink sweep, rotated over the banks
 deferred     360      four literals each implying 90 others
 full         184      bank 3 with all 364 entries in use, a clause that must relink into it and
                       one whose second candidate lies in another bank
@@ -114,6 +116,8 @@ random       560      clauses of length 2 to 11, most satisfied by a planted ass
 random_wide  560      the same over 240 variables spread up to 1,023
 backlog      248      clauses over 60 variables of each bank, with a satisfying assignment order
 workload     584      random 3-SAT over 139 variables, 292 entries in every bank
+table_K_H    508      four chains of 128 variables through half H of the 1,024, in which the
+                      predecessor of a variable lies K banks above it
 ============ ======== ===================================================================
 
 Test plan
@@ -129,16 +133,19 @@ Every run also applies all the checks above.
      - Covers
      - Review case
    * - ``+test=directed``
-     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. 200 cycles of ``imp_ready`` low, then 25% ready. List F of each bank with out-of-order completion, and eight clauses each fetched by two walkers at once.
-     - R2, R5, R7, R11, R13, R14; second review cases 1, 2, 3 and 5
+     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F and G of each bank with out-of-order completion and exact VISITS and SKIPS, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank.
+     - R2, R5, R7, R11, R13, R14, S1, S2, S3, S5
    * - ``+test=relink``
-     - Three relinks onto one head row. Four relinks in a bank whose free slots share rows with the entries unlinked. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0. 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
-     - R1, R3, R6; second review case 4
+     - Three relinks onto one head row. Four relinks in a bank whose free slots share rows with the entries unlinked. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0. The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank. 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
+     - R1, R3, R6, S4
    * - ``+test=errors``
      - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each.
-     - R5
-   * - ``+test=random +seed=1`` and ``+seed=2``
-     - Random levels of assigns with gaps (seed 2 on variables spread over all 1,024 when NUM_VARS allows), backtracking, flushes at random points, conflicting and repeated assigns, malformed commands, random ``imp_ready`` (55% and 85%), random APB reads and writes, and counter checks every 40 levels.
+     - R5, S3
+   * - ``+test=table``
+     - Each variable implied true by a chain going forward and false by the same chain going back, through eight databases, so that every variable is written by every walker with both values and unassigned again. Every variable also assigned as literal A and as literal B of an ASSIGN, with both values. Halves above NUM_VARS are left out.
+     - none (the assignment table)
+   * - ``+test=random`` with ``+seed=1``, ``+seed=2`` and ``+seed=2 +heavy``
+     - Random levels of assigns with gaps (even seeds on variables spread over all 1,024 when NUM_VARS allows, ``+heavy`` with levels of up to 18 assigns), backtracking, flushes at random points, conflicting and repeated assigns, malformed commands, random ``imp_ready`` (55% for odd seeds, 85% for even ones), random APB reads and writes, and counter checks every 40 levels.
      - R14
    * - ``+test=reset_core +seed=3``
      - Core reset at each cycle 0 to 17 of a relink, then reload. Core reset at random phases and lengths in random traffic with a command and a load beat pending, an APB read inside a 200 ns reset (pslverr), and a load beat and an APB read in the first cycle after the release. An assign and load beats held together while the engine leaves the load state. Core reset alone at each of eight pclk cycles of an APB read, which must end with pslverr and 0 if the reset fell before ``pready`` rose.
@@ -187,21 +194,21 @@ Not covered
 Results
 -------
 
-On the RTL as it stood when this bench was first run against it, in Verilator and in the four-state simulator alike:
+On the RTL at the time of writing, every run passed in Verilator and in the four-state simulator:
 
-======================= ======== ===================================================================
-Run                     Result   Figures and notes
-======================= ======== ===================================================================
-directed                pass     one relink adds 16 cycles before the fence (bound 17)
-relink                  pass     hand-backs seen in the sweep
-errors                  pass     293 DEFERRED lanes of 360 implications
-random, seeds 1 and 2   pass     about 230 levels each, 20 to 30 flushes
-reset_core              fail     an APB read that a core reset meets 4 or 5 pclk cycles after it
-                                 starts ends with data and no pslverr
-reset_apb               pass
-reset_both              pass
-workload                pass     313 watch visits per 1,000 cycles over 500 levels, against the
-                                 goal of 1,500
-======================= ======== ===================================================================
+======================= =====================================================================
+Run                     Figures and notes
+======================= =====================================================================
+directed                one relink adds 15 to 16 cycles before the fence (bound 17)
+relink                  hand-backs at one offset of the sweep, then 20 in the second pass
+errors                  293 DEFERRED lanes of 360 implications
+table                   every variable written by every walker with both values
+random, three seeds     about 235 levels each, 10 to 90 conflicts
+reset_core              passes since the APB side answers an access that a core reset
+                        meets with pslverr (it did not at first)
+reset_apb, reset_both   pass
+workload                about 310 watch visits per 1,000 cycles over 500 levels, against
+                        the goal of 1,500
+======================= =====================================================================
 
-Line and branch coverage of the RTL by all runs was 99% and 98%.
+All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 26 of 30 over all modules and 14 of 20 in control logic were caught, which meets both bars.

@@ -95,9 +95,29 @@ def db_lists():
     db = m.Database()
     for bank in range(4):
         lists_group(db, bank, 1 + 12 * bank)
-    for i in range(8):
-        p, q, w = v(i % 4, 50 + i), v((i + 1) % 4, 60 + i), v((i + 2) % 4, 70 + i)
-        db.add([neg(p), neg(q), pos(w)], bank=i % 2)
+    for i in range(16):
+        p, q, w = v(i % 4, 50 + i), v((i + 1) % 4, 70 + i), v((i + 2) % 4, 90 + i)
+        db.add([neg(p), neg(q), pos(w)], bank=(i // 4) % 4)
+
+    # list G of each bank: relinks inside the bank between kept entries
+    for bank in range(4):
+        base = 120 + 8 * bank
+        g, t = v(bank, base), v((bank + 1) % 4, base)
+        ys = [v((bank + 2) % 4, base + 1 + j) for j in range(5)]
+        cs = [v(bank, base + 1 + j) for j in range(5)]
+        other = v((bank + 3) % 4, base + 1)
+        entries = [db.add([pos(g), pos(ys[0]), pos(cs[0])]),
+                   db.add([pos(g), pos(t)]),
+                   db.add([pos(g), pos(ys[1]), pos(cs[1])]),
+                   db.add([pos(g), pos(ys[2])]),
+                   db.add([pos(g), pos(ys[3]), pos(cs[3])]),
+                   db.add([pos(g), pos(ys[4]), pos(other)])]
+        db.order_list(pos(g), entries)
+
+    # both watches in one bank, so that one walker meets the clause twice
+    for bank in range(4):
+        a, b, c = v(bank, 110), v(bank, 111), v((bank + 1) % 4, 112)
+        db.add([pos(a), pos(b), pos(c)], bank=(bank + 2) % 4)
     return db
 
 
@@ -152,13 +172,43 @@ def db_rows():
     return db
 
 
+# chains through every variable: in chain k the predecessor of a variable
+# lies k banks above it, so that over k = 0..3 each variable is implied by
+# every walker, true going forward and false going back
+
+def db_table(k, half, rng):
+    per_bank = []
+    for bank in range(4):
+        own = [x for x in range(512 * half, 512 * half + 512) if x % 4 == bank]
+        rng.shuffle(own)
+        per_bank.append(own)
+    chains = []
+    for start in range(4):
+        chain, bank = [], start
+        for _ in range(128):
+            chain.append(per_bank[bank].pop())
+            bank = (bank - k) % 4
+        chains.append(chain)
+    if any(per_bank):
+        raise ValueError("table chains left variables out")
+    db = m.Database()
+    for chain in chains:
+        for i in range(len(chain) - 1):
+            db.add([neg(chain[i]), pos(chain[i + 1])])
+    return db, chains
+
+
 # relink against an assign of the new literal, at every offset
 
 def db_sweep():
     db = m.Database()
-    for i in range(4 * SWEEP_OFFSETS):
-        x, y, r = v((i + 1) % 4, 10 + i), v((i + 2) % 4, 10 + i), v(i % 4, 10 + i)
-        db.add([pos(x), pos(y), pos(r)], bank=(i % 4))
+    for i in range(4 * SWEEP_OFFSETS + 48):
+        if i < 4 * SWEEP_OFFSETS:
+            bank = (i + i // SWEEP_OFFSETS) % 4
+        else:
+            bank = (i - 4 * SWEEP_OFFSETS) // 12
+        x, y, r = v((bank + 1) % 4, 10 + i), v((bank + 2) % 4, 10 + i), v(bank, 10 + i)
+        db.add([pos(x), pos(y), pos(r)], bank=bank)
     return db
 
 
@@ -329,6 +379,12 @@ def main():
     databases["backlog"] = backlog
     workload = db_workload()
     databases["workload"] = workload
+    rng = random.Random(1024)
+    chains = {}
+    for k in range(4):
+        for half in range(2):
+            name = "table_%d_%d" % (k, half)
+            databases[name], chains[name] = db_table(k, half, rng)
 
     summary = []
     for name, db in databases.items():
@@ -338,6 +394,9 @@ def main():
             raise ValueError("%s is over the usable entries" % name)
 
     write_hex(root / "backlog" / "assign.hex", order, 3, "literals assigned true, 40 of each bank in turn")
+    for name, table_chains in chains.items():
+        ends = [c[0] for c in table_chains] + [c[-1] for c in table_chains]
+        write_hex(root / name / "ends.hex", ends, 3, "first variables of the four chains, then their last")
 
     clauses = [c.lits for c in workload.clauses]
     trace, result, _ = m.dpll(clauses, WORKLOAD_VARS, WORKLOAD_LEVELS)

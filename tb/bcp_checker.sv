@@ -2,8 +2,8 @@ package bcp_checker_pkg;
   import bcp_tb_pkg::*;
   import bcp_db_pkg::*;
 
-  // The bench's view of the assignment table, built from the commands sent
-  // and the lanes received, and every check made on the implication port.
+  // the bench's view of the assignment table, built from the commands sent
+  // and the lanes received, and every check made on the implication port
   class bcp_checker;
     bcp_db db;
     longint cycle;
@@ -42,6 +42,8 @@ package bcp_checker_pkg;
     // counts since the last counter clear
     longint n_commands;
     longint n_bad;
+    longint bad_queued;
+    longint bad_slack;
     longint n_implied;
     longint n_deferred;
     longint n_conflicts;
@@ -82,6 +84,8 @@ package bcp_checker_pkg;
     function void clear_counts();
       n_commands = 0;
       n_bad = 0;
+      bad_queued = 0;
+      bad_slack = 0;
       n_implied = 0;
       n_deferred = 0;
       n_conflicts = 0;
@@ -153,11 +157,16 @@ package bcp_checker_pkg;
             for (int i = 0; i < deferred.size(); i++)
               if (deferred[i] == word[10:0] && deferred_seq[i] == 0)
                 deferred_seq[i] = seq;
-          end else
+          end else begin
             n_bad++;
+            bad_queued++;
+          end
         end
         OP_FLUSH: begin
           marker_t mk;
+          // a malformed command still queued may be dropped by the flush before it is judged
+          bad_slack += bad_queued;
+          bad_queued = 0;
           if (unassigns.size() != 0)
             fail("bench: FLUSH sent while unassigns wait for a marker");
           foreach (markers[i])
@@ -180,7 +189,10 @@ package bcp_checker_pkg;
           markers.push_back(mk);
           last_marker_seq = seq;
         end
-        default: n_bad++;
+        default: begin
+          n_bad++;
+          bad_queued++;
+        end
       endcase
     endfunction
 
@@ -396,6 +408,7 @@ package bcp_checker_pkg;
       last_marker_cycle = cycle;
 
       if (kind == K_FENCE_DONE) begin
+        bad_queued = 0;
         check_fence(mk);
         retire_assigns(mk.seq, 1);
         apply_unassigns(mk.seq, 1);
@@ -442,9 +455,9 @@ package bcp_checker_pkg;
       check_closure($sformatf("FENCE_DONE %0d", mk.tag));
     endfunction
 
-    // The received assignment must equal the closure of its decisions.  An
+    // the received assignment must equal the closure of its decisions; an
     // implied literal whose reason no longer holds (its level was undone
-    // around it) counts as a decision.
+    // around it) counts as a decision
     function void check_closure(string where);
       bit ca[MAX_VARS];
       bit cv[MAX_VARS];

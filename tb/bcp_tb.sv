@@ -340,6 +340,7 @@ module bcp_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "workload": test_workload();
+      "table": test_table();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed) begin

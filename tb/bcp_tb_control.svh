@@ -140,6 +140,7 @@
   int r_pause_every = 40;
   int r_since_pause = 0;
   int r_max_gap = 2;
+  int r_extra_max = 6;
   int r_vars[$];
   int r_opened = 0;
   int r_flushes = 0;
@@ -175,7 +176,7 @@
       return;
     end
     push_assigns(first, 1, random_gap());
-    extra = $urandom_range(0, 6);
+    extra = $urandom_range(0, r_extra_max);
     for (int i = 0; i < extra; i++) begin
       int pick = $urandom_range(0, 19);
       int x;

@@ -132,14 +132,17 @@
 
   // every counter against the lanes and commands seen, at an idle point
   task automatic do_check_counters(string where);
-    longint visits, skips, relinks, dropped, handbacks, busy, sum, bank_visits;
+    longint visits, skips, relinks, dropped, handbacks, busy, sum, bank_visits, bad;
     bit [31:0] status;
     wait_idle();
     expect_counter("IMPLIED", A_IMPLIED, chk.n_implied);
     expect_counter("CONFLICTS", A_CONFLICTS, chk.n_conflicts);
     expect_counter("DEFERRED", A_DEFERRED, chk.n_deferred);
     expect_counter("COMMANDS", A_COMMANDS, chk.n_commands);
-    expect_counter("BAD_COMMANDS", A_BAD_COMMANDS, chk.n_bad);
+    read_counter(A_BAD_COMMANDS, bad);
+    if (bad > chk.n_bad || bad < chk.n_bad - chk.bad_slack)
+      bench_fail($sformatf("cycle %0d: BAD_COMMANDS reads %0d, the bench counted %0d (%0d of them flushed)",
+                           cycle, bad, chk.n_bad, chk.bad_slack));
     read_counter(A_VISITS, visits);
     read_counter(A_SKIPS, skips);
     read_counter(A_RELINKS, relinks);

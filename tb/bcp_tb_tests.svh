@@ -132,6 +132,18 @@
       bench_fail("levels: the third assign must wait for d1 and meet it as a conflict without reason");
     clear_all();
 
+    // a1, b1 and d1 as three levels: d1 must be implied before its own assign
+    begin
+      longint start = cycle;
+      push_cmd(cmd_assign(pos(VA1), 1));
+      push_cmd(cmd_assign(pos(VB1), 1));
+      push_cmd(cmd_assign(pos(VD1), 1));
+      fence();
+      if (chk.implied_cycle[VD1] <= start)
+        bench_fail("levels: d1 was not implied ahead of the assign of d1");
+      clear_all();
+    end
+
     // without the bit the conflict may take either form, but it is seen
     conflicts0 = chk.n_conflicts;
     push_cmd(cmd_assign(pos(VA1), 1));
@@ -289,17 +301,69 @@
     clear_all();
   endtask
 
-  // eight clauses, each fetched by two walkers at once, in two clause banks
+  int g_moved[4] = '{0, 1, 3, 4};
+
+  // list G of each bank: three relinks inside the bank, one to another bank,
+  // a skip and an implication, in that list order
+  task automatic d_local_relinks(int bank);
+    int base = 120 + 8 * bank;
+    int g = v(bank, base);
+    longint relinks0, relinks1, visits0, visits1, skips0, skips1;
+    chk.current_level = 1;
+    push_cmd(cmd_assign(pos(v((bank + 1) % 4, base)), 1));
+    fence();
+    read_counter(A_RELINKS, relinks0);
+    read_counter(A_VISITS, visits0);
+    read_counter(A_SKIPS, skips0);
+    chk.current_level = 2;
+    push_cmd(cmd_assign(neg(g), 1));
+    fence();
+    expect_true(pos(v((bank + 2) % 4, base + 3)), $sformatf("list G, bank %0d", bank));
+    read_counter(A_RELINKS, relinks1);
+    if (relinks1 - relinks0 != 4)
+      bench_fail($sformatf("list G, bank %0d: %0d relinks, expected 4", bank, relinks1 - relinks0));
+
+    // walk it again, then find the four moved watches
+    push_cmd(cmd_unassign(g, 1, v((bank + 2) % 4, base + 3)));
+    fence();
+    push_cmd(cmd_assign(neg(g), 1));
+    fence();
+    expect_true(pos(v((bank + 2) % 4, base + 3)), $sformatf("list G again, bank %0d", bank));
+    push_cmd(cmd_assign(neg(v(bank, base + 1)), 1, 1, neg(v(bank, base + 2))));
+    push_cmd(cmd_assign(neg(v(bank, base + 4)), 0, 1, neg(v((bank + 3) % 4, base + 1))));
+    fence();
+    foreach (g_moved[j])
+      expect_true(pos(v((bank + 2) % 4, base + 1 + g_moved[j])), $sformatf("list G moved watch, bank %0d", bank));
+    read_counter(A_VISITS, visits1);
+    read_counter(A_SKIPS, skips1);
+    if (visits1 - visits0 != 12 || skips1 - skips0 != 2)
+      bench_fail($sformatf("list G, bank %0d: %0d visits and %0d skips, expected 12 and 2",
+                           bank, visits1 - visits0, skips1 - skips0));
+    clear_all();
+  endtask
+
+  // sixteen clauses, each fetched by two walkers at once, four in each clause bank
   task automatic d_lock_storm();
     longint implied0 = chk.n_implied;
     chk.current_level = 1;
-    for (int i = 0; i < 8; i++)
-      push_cmd(cmd_assign(pos(v(i % 4, 50 + i)), i == 0, 1, pos(v((i + 1) % 4, 60 + i))));
+    for (int i = 0; i < 16; i++)
+      push_cmd(cmd_assign(pos(v(i % 4, 50 + i)), i == 0, 1, pos(v((i + 1) % 4, 70 + i))));
     fence();
-    for (int i = 0; i < 8; i++)
-      expect_true(pos(v((i + 2) % 4, 70 + i)), "clauses fetched twice");
-    if (chk.n_implied - implied0 != 8)
-      bench_fail($sformatf("clauses fetched twice: %0d implications, expected 8", chk.n_implied - implied0));
+    for (int i = 0; i < 16; i++)
+      expect_true(pos(v((i + 2) % 4, 90 + i)), "clauses fetched twice");
+    if (chk.n_implied - implied0 != 16)
+      bench_fail($sformatf("clauses fetched twice: %0d implications, expected 16", chk.n_implied - implied0));
+    clear_all();
+
+    // both watches of a clause in one bank, false together
+    implied0 = chk.n_implied;
+    for (int bank = 0; bank < 4; bank++)
+      push_cmd(cmd_assign(neg(v(bank, 110)), bank == 0, 1, neg(v(bank, 111))));
+    fence();
+    for (int bank = 0; bank < 4; bank++)
+      expect_true(pos(v((bank + 1) % 4, 112)), "both watches in one bank");
+    if (chk.n_implied - implied0 != 4)
+      bench_fail($sformatf("both watches in one bank: %0d implications, expected 4", chk.n_implied - implied0));
     clear_all();
   endtask
 
@@ -418,8 +482,10 @@
     d_stalls();
     check_counters("directed");
     reload("lists");
-    for (int bank = 0; bank < 4; bank++)
+    for (int bank = 0; bank < 4; bank++) begin
       d_out_of_order(bank);
+      d_local_relinks(bank);
+    end
     d_lock_storm();
     check_counters("lists");
   endtask
@@ -467,50 +533,66 @@
   endtask
 
   // copy i of (x, y, r): x relinks to r while !r arrives d cycles later
+  task automatic sweep_case(int i, int variant, int d, int bank);
+    int x = v((bank + 1) % 4, 10 + i);
+    int y = v((bank + 2) % 4, 10 + i);
+    int r = v(bank, 10 + i);
+    chk.current_level = 1;
+    push_cmd(cmd_assign(neg(x), 1));
+    case (variant)
+      0, 3: push_cmd(cmd_assign(neg(r)), d);
+      1: push_cmd(cmd_assign(neg(r), 0, 1, pos(y)), d);
+      default: push_cmd(cmd_assign(neg(r), 0, 1, neg(y)), d);
+    endcase
+    if (variant == 3) begin
+      // a flush while the watch may be on its way back to r's walker
+      int tag = push_flush((d * 7) % 6);
+      int vars[$];
+      wait_tag(tag);
+      vars_from_level(1, vars);
+      push_unassigns(vars);
+    end
+    fence();
+    if (variant == 0)
+      expect_true(pos(y), $sformatf("sweep offset %0d", d));
+    if (variant == 2) begin
+      if (!chk.conflict_seen)
+        bench_fail($sformatf("sweep offset %0d: (x, y, r) all false but no CONFLICT", d));
+      flush_and_clear();
+    end else
+      clear_all();
+
+    // a later assign must still find the watch
+    push_cmd(cmd_assign(neg(y), 1, 1, neg(r)));
+    fence();
+    expect_true(pos(x), $sformatf("sweep offset %0d variant %0d bank %0d, later assign", d, variant, bank));
+    clear_all();
+  endtask
+
   task automatic t_sweep();
-    longint handbacks;
+    longint handbacks, previous;
+    int handback_offset = -1;
     clear_counters();
     for (int variant = 0; variant < 4; variant++)
       for (int d = 0; d < SWEEP; d++) begin
-        int i = variant * SWEEP + d;
-        int x = v((i + 1) % 4, 10 + i);
-        int y = v((i + 2) % 4, 10 + i);
-        int r = v(i % 4, 10 + i);
-        chk.current_level = 1;
-        push_cmd(cmd_assign(neg(x), 1));
-        case (variant)
-          0, 3: push_cmd(cmd_assign(neg(r)), d);
-          1: push_cmd(cmd_assign(neg(r), 0, 1, pos(y)), d);
-          default: push_cmd(cmd_assign(neg(r), 0, 1, neg(y)), d);
-        endcase
-        if (variant == 3) begin
-          // a flush while the watch may be on its way back to r's walker
-          int tag = push_flush((d * 7) % 6);
-          int vars[$];
-          wait_tag(tag);
-          vars_from_level(1, vars);
-          push_unassigns(vars);
-        end
-        fence();
-        if (variant == 0)
-          expect_true(pos(y), $sformatf("sweep offset %0d", d));
-        if (variant == 2) begin
-          if (!chk.conflict_seen)
-            bench_fail($sformatf("sweep offset %0d: (x, y, r) all false but no CONFLICT", d));
-          flush_and_clear();
-        end else
-          clear_all();
-
-        // a later assign must still find the watch
-        push_cmd(cmd_assign(neg(y), 1, 1, neg(r)));
-        fence();
-        expect_true(pos(x), $sformatf("sweep offset %0d variant %0d, later assign", d, variant));
-        clear_all();
+        read_counter(A_HANDBACKS, previous);
+        sweep_case(variant * SWEEP + d, variant, d, (d + variant) % 4);
+        read_counter(A_HANDBACKS, handbacks);
+        if (handbacks > previous && handback_offset < 0)
+          handback_offset = d;
       end
-    read_counter(A_HANDBACKS, handbacks);
-    $display("sweep: %0d hand-backs over %0d offsets", handbacks, 4 * SWEEP);
-    if (handbacks == 0)
+    $display("sweep: %0d hand-backs over %0d offsets, the first at offset %0d", handbacks, 4 * SWEEP, handback_offset);
+    if (handback_offset < 0)
       bench_fail("sweep: no hand-back at any offset of the relink");
+
+    // every variant in every bank at the offset that hands back, and either side of it
+    for (int bank = 0; bank < 4; bank++)
+      for (int variant = 0; variant < 4; variant++)
+        for (int side = 0; side < 3; side++)
+          sweep_case(4 * SWEEP + 12 * bank + 3 * variant + side, variant,
+                     handback_offset + side - 1 < 0 ? 0 : handback_offset + side - 1, bank);
+    read_counter(A_HANDBACKS, previous);
+    $display("sweep: %0d hand-backs after the second pass", previous);
     check_counters("sweep");
   endtask
 
@@ -547,6 +629,70 @@
     t_sweep();
     reload("backlog");
     t_backlog();
+  endtask
+
+  // every variable implied by every walker, both values
+
+  bit [9:0] chain_ends[0:7];
+
+  task automatic test_table();
+    bit [31:0] config_word;
+    bit first = 1;
+    watchdog_cycles = 400000;
+    start_up();
+    reg_read(A_CONFIG, config_word);
+    for (int k = 0; k < 4; k++)
+      for (int half = 0; half < 2; half++) begin
+        string name = $sformatf("table_%0d_%0d", k, half);
+        bit [10:0] lits[$];
+        if (512 * half + 512 > config_word[10:0])
+          continue;
+        if (first)
+          load_db(name);
+        else
+          reload(name);
+        first = 0;
+        $readmemh({"tests/cases/bench/", name, "/ends.hex"}, chain_ends);
+
+        chk.current_level = 1;
+        for (int i = 0; i < 4; i++)
+          lits.push_back(pos(chain_ends[i]));
+        push_assigns(lits);
+        fence(60000);
+        if (chk.count_assigned() != 512)
+          bench_fail($sformatf("%s forward: %0d variables assigned, expected 512", name, chk.count_assigned()));
+        clear_all();
+
+        lits.delete();
+        for (int i = 4; i < 8; i++)
+          lits.push_back(neg(chain_ends[i]));
+        push_assigns(lits);
+        fence(60000);
+        if (chk.count_assigned() != 512)
+          bench_fail($sformatf("%s backward: %0d variables assigned, expected 512", name, chk.count_assigned()));
+        clear_all();
+
+        // every variable as literal A and as literal B of an ASSIGN, both values;
+        // all true or all false satisfies every chain clause
+        if (k == 0)
+          for (int pass = 0; pass < 4; pass++) begin
+            lits.delete();
+            for (int x = 512 * half; x < 512 * half + 512; x += 2)
+              if (pass % 2 == 0) begin
+                lits.push_back({1'(pass / 2), 10'(x)});
+                lits.push_back({1'(pass / 2), 10'(x + 1)});
+              end else begin
+                lits.push_back({1'(pass / 2), 10'(x + 1)});
+                lits.push_back({1'(pass / 2), 10'(x)});
+              end
+            push_assigns(lits);
+            fence(60000);
+            if (chk.count_assigned() != 512)
+              bench_fail($sformatf("%s, every variable assigned: %0d assigned", name, chk.count_assigned()));
+            clear_all();
+          end
+      end
+    check_counters("table");
   endtask
 
   // errors: no free entry, load errors, a filled trail
@@ -672,6 +818,7 @@
     load_gap_max = 0;
     ready_pct = (seed % 2) ? 55 : 85;
     r_max_gap = (seed % 2) ? 4 : 1;
+    r_extra_max = $test$plusargs("heavy") ? 16 : 6;
     apb_noise = 1;
     random_setup("random", 300);
     random_run(350000);
