@@ -22,6 +22,15 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# units kept apart for a count by module
+set units {}
+if {[info exists ::env(SYNTH_UNITS)]} {
+  set units $::env(SYNTH_UNITS)
+}
+if {[llength $units] > 0} {
+  set_keep_hierarchy -ports {*}$units
+}
+
 set rtl_options [list -top $top -parameter NUM_VARS=$::env(NUM_VARS)]
 foreach dir $::env(RTL_INCLUDES) {
   lappend rtl_options -include $dir
@@ -35,6 +44,9 @@ synthesize -stages $result_dir/stages
 
 report_results
 report_design_area
+if {[llength $units] > 0} {
+  report_cell_usage
+}
 report_checks -path_count 20 -format end
 report_checks -path_count 5
 write_netlist -flat -noattr $result_dir/1_synth.v
