@@ -52,7 +52,7 @@ PLACE_DENSITY ?= 0.62
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
-export SCAN_CHAINS PLACE_DENSITY
+export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS
 export SDC_FILE := $(FLOW_SDC)
 export SYNTH_LIBS := $(LIB_FILES)
 export SYNTH_DIR := $(FLOW_DIR)
@@ -170,3 +170,15 @@ $(FLOW_DIR)/equivalence.stamp: $(FLOW_DIR)/4_place_global.odb $(RTL_FILES) flow/
 $(FLOW_DIR)/equivalence/pass: $(FLOW_DIR)/equivalence.stamp
 	$(call check_equivalence,$(FLOW_DIR)/4_place_global.v,$(FLOW_DIR)/equivalence)
 	touch $@
+
+# cells and flops by unit, from a run that keeps the units apart
+UNITS_DIR ?= $(BUILD)/units
+UNITS := bcp_assign_table bcp_watch_bank bcp_clause_bank bcp_walker bcp_trail bcp_fetch_xbar bcp_relink_xbar \
+  bcp_imp_out bcp_load bcp_regs bcp_apb
+
+units: $(DONT_USE_FILE)
+	@mkdir -p $(UNITS_DIR)
+	$(MAKE) --no-print-directory FLOW_DIR=$(UNITS_DIR) SYNTH_UNITS="$(UNITS)" DONT_USE_FILE=$(DONT_USE_FILE) synth
+	$(PYTHON) scripts/unit_table.py $(UNITS_DIR)/logs/1_synth.log
+
+.PHONY: units
