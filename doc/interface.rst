@@ -44,7 +44,7 @@ The decision, implication and load ports have a register at the pin on both side
 Encoding
 --------
 
-``NUM_VARS`` is the number of variables (1,024 unless the configuration register says otherwise). A variable is a 10-bit index below ``NUM_VARS``.
+``NUM_VARS`` is the number of variables, fixed when the engine is built, from 640 to 1,024. The default build has 640, and the configuration register gives the value. A variable is a 10-bit index below ``NUM_VARS``.
 
 ================ ======= ==================================================
 Item             Bits    Fields
@@ -76,16 +76,16 @@ Watch memory
 
 Each bank has a 256 x 64 watch memory. The low ``HEAD_ROWS`` rows hold the list heads of the bank's literals, seven to a row, and the other rows hold watch entries, two to a row.
 
-=========================== ==================================================
-Item                        Value at ``NUM_VARS`` = 1,024
-=========================== ==================================================
-literals per bank           ``NUM_VARS / 2`` = 512
-``HEAD_ROWS``               ``ceil(NUM_VARS / 14)`` = 74
-entry slots per bank        ``2 * (256 - HEAD_ROWS)`` = 364
-reserve per bank            72
-usable entries per bank     292
-usable clauses, four banks  584
-=========================== ==================================================
+=========================== ========================== ========== ==========
+Item                        Rule                       640 vars   1,024 vars
+=========================== ========================== ========== ==========
+literals per bank           ``NUM_VARS / 2``           320        512
+``HEAD_ROWS``               ``ceil(NUM_VARS / 14)``    46         74
+entry slots per bank        ``2 * (256 - HEAD_ROWS)``  420        364
+reserve per bank                                       72         72
+usable entries per bank     slots less the reserve     348        292
+usable clauses, four banks                             696        584
+=========================== ========================== ========== ==========
 
 The head of the literal with head index h is in row ``h / 7``, bits ``9j+8:9j`` with ``j = h mod 7``. It holds the watch slot of the list's first entry, or 0 for an empty list. Bit 63 of a head row is 0.
 

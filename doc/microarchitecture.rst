@@ -3,7 +3,7 @@ Microarchitecture
 
 The engine is built from one trail, one assignment table, four walkers with their watch banks and clause banks, two 4x4 crossbars, the implication output and the load unit. A false literal enters a walker, which chases its watch list in its own watch bank one entry a cycle. Each entry becomes a visit. A visit tests its blocker, fetches the clause from the clause bank named by the clause pointer, tests the clause's other literals one a cycle, and either relinks the watch into another literal's list or reports an implication or a conflict. Implied literals go back to the trail and from there to the walker of their negation, without leaving the engine. Every port but APB is in the ``clk`` domain.
 
-All sizes follow from ``NUM_VARS`` (1,024 unless set between 640 and 1,024). ``HEAD_ROWS`` is ``ceil(NUM_VARS / 14)``, a bank holds ``NUM_VARS / 2`` list heads and ``2 * (256 - HEAD_ROWS)`` entry slots, and the assignment table holds ``2 * NUM_VARS`` flops.
+All sizes follow from ``NUM_VARS``, which is 640 by default and can be set up to 1,024. ``HEAD_ROWS`` is ``ceil(NUM_VARS / 14)``, a bank holds ``NUM_VARS / 2`` list heads and ``2 * (256 - HEAD_ROWS)`` entry slots, and the assignment table holds ``2 * NUM_VARS`` flops.
 
 Units
 -----

@@ -13,7 +13,7 @@ Implied literals are written into the table in the next cycle, queued in the tra
 ================================ ==========================
 Figure                           Value
 ================================ ==========================
-variables (``NUM_VARS``)         1,024, accepted 640 to 1,024
+variables (``NUM_VARS``)         640, accepted 640 to 1,024
 trail entries                    64
 walkers and banks                4
 watch SRAM per bank              256 x 64
@@ -64,7 +64,7 @@ Protocol rules
 Capacity
 --------
 
-A bank holds the list heads of its ``NUM_VARS / 2`` literals, seven 9-bit heads to a 64-bit row, so ``HEAD_ROWS = ceil(NUM_VARS / 14)``. The other rows hold two 32-bit watch entries each.
+A bank holds the list heads of its ``NUM_VARS / 2`` literals, seven 9-bit heads to a 64-bit row, so ``HEAD_ROWS = ceil(NUM_VARS / 14)``. The other rows hold two 32-bit watch entries each. The default build has 640 variables, which comes nearest the planned size.
 
 ======================== ============ ============
 Figure                   1,024 vars   640 vars

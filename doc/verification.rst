@@ -94,7 +94,7 @@ Reference model
 
 ``model/bcp_model.py`` holds the encodings, the database builder, a decoder that checks the images field by field, unit propagation and the search controller. The builder places clauses in clause rows, skipping pointer 0 so that it never names a clause, and builds every list in a chosen order. Heads are packed seven to a row in the low ``HEAD_ROWS`` rows and entries two to a row above them, each with its in-use bit. ``balance_watches`` chooses the watched pair of each clause so that no bank holds more than the 292 usable entries. The search is chronological DPLL: the lowest unassigned variable is decided false, and after a conflict the newest level not yet flipped is undone with the levels above it and its decision flipped.
 
-``model/gen_cases.py`` writes the images under ``tests/cases/bench`` (``make cases``), one folder for each database with a clause and a watch image for each bank, decodes each image again, and checks the outcomes that the directed runs rely on. The images are for NUM_VARS = 1,024 and use variables below 640, so that they also fit the smallest accepted configuration. The sustained workload's clauses come from the script's own generator with a fixed seed.
+``model/gen_cases.py`` writes the images under ``tests/cases/bench`` (``make cases``), one folder for each database with a clause and a watch image for each bank, decodes each image again, and checks the outcomes that the directed runs rely on. The images are made for one ``NUM_VARS`` (``--num-vars``, 640 by default, which ``make cases`` takes from the build), because the head rows and the entry rows follow from it. The testbench decodes them with the ``IMAGE_VARS`` of its package and fails a run whose CONFIG register gives other head rows. Every database but ``random_wide`` uses variables below 640, and ``random_wide``, which spreads its variables over all of ``NUM_VARS``, is loaded only at 1,024. The sustained workload's clauses come from the script's own generator with a fixed seed.
 
 ============ ======== ===================================================================
 Database     Clauses  Purpose
@@ -104,14 +104,14 @@ basic        67       chains, the opposite-implication and shared-clause cases, 
                       conflict two links deep
 lists        24       list F of every bank (a slow relink, a fast relink, a skip, a fast
                       relink) and eight clauses fetched by two walkers at once
-rows         185      relinks from three banks into one head row of bank 1, and relinks
+rows         213      relinks from three banks into one head row of bank 1, and relinks
                       inside bank 0 whose only free slots share rows with the entries unlinked
 sweep        112      112 copies of (x, y, r) for the relink sweep, rotated over the banks
 deferred     360      four literals each implying 90 others
-full         184      bank 3 with all 364 entries in use, a clause that must relink into it and
+full         212      bank 3 with all 420 entries in use, a clause that must relink into it and
                       one whose second candidate lies in another bank
 random       560      clauses of length 2 to 11, most satisfied by a planted assignment
-random_wide  560      the same over 240 variables spread up to 1,023
+random_wide  560      the same over 240 variables spread over all of ``NUM_VARS``
 backlog      248      clauses over 60 variables of each bank, with a satisfying assignment order
 workload     584      random 3-SAT over 139 variables, 292 entries in every bank
 ============ ======== ===================================================================

@@ -28,7 +28,7 @@ endef
 
 cases:
 	$(PYTHON) model/bcp_model.py
-	$(PYTHON) model/gen_cases.py --out tests/cases/bench
+	$(PYTHON) model/gen_cases.py --out tests/cases/bench --num-vars $(NUM_VARS)
 
 bench:
 	$(bench_lists)

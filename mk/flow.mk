@@ -13,7 +13,7 @@ RTL_INCLUDES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open
 endif
 RTL_FILES ?=
 RTL_INCLUDES ?=
-NUM_VARS ?= 1024
+NUM_VARS ?= 640
 
 # slow corner libraries and views
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM

@@ -1,7 +1,7 @@
 module bcp_assign_table
   import bcp_pkg::*;
 #(
-  parameter int NUM_VARS = 1024
+  parameter int NUM_VARS = 640
 ) (
   input  logic          clk,
   input  logic          rst_n,

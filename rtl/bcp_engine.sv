@@ -1,7 +1,7 @@
 module bcp_engine
   import bcp_pkg::*;
 #(
-  parameter int NUM_VARS = 1024,
+  parameter int NUM_VARS = 640,
   parameter int RESERVE = 72
 ) (
   input  logic         clk,

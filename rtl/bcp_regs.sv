@@ -1,6 +1,6 @@
 module bcp_regs #(
-  parameter int NUM_VARS = 1024,
-  parameter int HEAD_ROWS = 74
+  parameter int NUM_VARS = 640,
+  parameter int HEAD_ROWS = 46
 ) (
   input  logic          clk,
   input  logic          rst_n,

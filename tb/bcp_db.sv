@@ -16,8 +16,8 @@ package bcp_db_pkg;
 
     function new(string name);
       this.name = name;
-      num_vars = 1024;
-      head_rows = 74;
+      num_vars = IMAGE_VARS;
+      head_rows = (IMAGE_VARS + 13) / 14;
     endfunction
 
     function void set_clause_row(int bank, int row, bit [127:0] word);
@@ -42,7 +42,7 @@ package bcp_db_pkg;
     // walk every list of one bank and count its entries
     function void set_watch_image(int bank, bit [63:0] rows[ROWS]);
       int live = 0;
-      for (int h = 0; h < 512; h++) begin
+      for (int h = 0; h < 2 * ((num_vars + 3) / 4); h++) begin
         bit [10:0] literal = {h[0], 8'(h >> 1), 2'(bank)};
         bit [8:0] slot = rows[h / 7][9 * (h % 7) +: 9];
         int count = 0;

@@ -132,8 +132,8 @@ module bcp_tb;
   int reset_edges = 0;
   bit engine_running = 0;
   bit ld_release_check = 0;
-  int num_vars_dut = 1024;
-  int head_rows_dut = 74;
+  int num_vars_dut = IMAGE_VARS;
+  int head_rows_dut = (IMAGE_VARS + 13) / 14;
 
   bit [127:0] img_clause [0:1023];
   bit [63:0] img_watch [0:1023];

@@ -5,6 +5,9 @@ package bcp_tb_pkg;
   localparam int MAX_CLAUSES = 1024;
   localparam int RESERVE = 72;
 
+  // the images under tests/cases/bench are made for this NUM_VARS (make cases)
+  localparam int IMAGE_VARS = 640;
+
   // lane kinds
   localparam bit [2:0] K_EMPTY = 3'd0;
   localparam bit [2:0] K_IMPLIED = 3'd1;

@@ -327,6 +327,8 @@
     head_rows_dut = data[23:16];
     if (num_vars_dut < 640 || num_vars_dut > 1024 || head_rows_dut != (num_vars_dut + 13) / 14)
       bench_fail($sformatf("CONFIG reads NUM_VARS %0d HEAD_ROWS %0d", num_vars_dut, head_rows_dut));
+    if (head_rows_dut != db.head_rows)
+      bench_fail($sformatf("the images are made for HEAD_ROWS %0d but CONFIG reads %0d", db.head_rows, head_rows_dut));
     if (db.max_var >= num_vars_dut)
       bench_fail($sformatf("database %s needs variable %0d but NUM_VARS is %0d", name, db.max_var, num_vars_dut));
     db.num_vars = num_vars_dut;
