@@ -20,22 +20,44 @@ module bcp_imp_out
   // A lane is approved up to four cycles before it arrives here, five lanes a cycle.
   localparam int RESERVE = 20;
 
+  // Lanes are stored without bits 27:21, which every lane kind leaves 0.
+  localparam int WORD_BITS = 25;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [WORD_BITS-1:0] pack(input logic [31:0] lane);
+    pack = {lane[31:28], lane[20:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [31:0] unpack(input logic [WORD_BITS-1:0] word);
+    unpack = {word[24:21], 7'd0, word[20:0]};
+  endfunction
+
   // lane i of the queue is in bank i mod 4, so a beat reads one row of each bank
-  logic [31:0] buffer [4][DEPTH/4];
-  logic [4:0]  buffer_read;
-  logic [4:0]  buffer_write;
-  logic [5:0]  buffer_count;
-  logic [2:0]  push_count;
-  logic [2:0]  pop_count;
-  logic [4:0]  push_place [5];
+  logic [WORD_BITS-1:0] buffer [4][DEPTH/4];
+  logic [4:0]           buffer_read;
+  logic [4:0]           buffer_write;
+  logic [5:0]           buffer_count;
+  logic [2:0]           push_count;
+  logic [2:0]           pop_count;
 
   assign lane_ok = buffer_count <= 6'(DEPTH - RESERVE);
+
+  // valid lanes packed to the front, in lane order
+  logic [WORD_BITS-1:0] packed_word [5];
 
   always_comb begin
     logic [2:0] position;
     position = '0;
+    for (int place = 0; place < 5; place++) begin
+      packed_word[place] = '0;
+    end
     for (int lane = 0; lane < 5; lane++) begin
-      push_place[lane] = buffer_write + 5'(position);
+      for (int place = 0; place <= lane; place++) begin
+        if (lane_valid[lane] && position == 3'(place)) begin
+          packed_word[place] = pack(lane_data[lane]);
+        end
+      end
       if (lane_valid[lane]) begin
         position = position + 3'd1;
       end
@@ -43,20 +65,38 @@ module bcp_imp_out
     push_count = position;
   end
 
+  // Each bank takes at most one lane of the first four places, and the bank of the first place also
+  // takes the fifth, one row further on.
+  logic                 bank_push [4];
+  logic [2:0]           bank_row [4];
+  logic [WORD_BITS-1:0] bank_push_word [4];
+  logic                 fifth_push;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] place;
+      place = 2'(bank) - buffer_write[1:0];
+      bank_push[bank] = 3'(place) < push_count;
+      bank_row[bank] = 3'((buffer_write + 5'(place)) >> 2);
+      bank_push_word[bank] = packed_word[3'(place)];
+    end
+    fifth_push = push_count == 3'd5;
+  end
+
   always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 5; lane++) begin
-      for (int bank = 0; bank < 4; bank++) begin
-        for (int row = 0; row < DEPTH / 4; row++) begin
-          if (lane_valid[lane] && push_place[lane] == 5'(4 * row + bank)) begin
-            buffer[bank][row] <= lane_data[lane];
-          end
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int row = 0; row < DEPTH / 4; row++) begin
+        if (bank_push[bank] && bank_row[bank] == 3'(row)) begin
+          buffer[bank][row] <= bank_push_word[bank];
+        end else if (fifth_push && buffer_write[1:0] == 2'(bank) && bank_row[bank] + 3'd1 == 3'(row)) begin
+          buffer[bank][row] <= packed_word[4];
         end
       end
     end
   end
 
-  logic [31:0] bank_word [4];
-  logic [31:0] lane_word [4];
+  logic [WORD_BITS-1:0] bank_word [4];
+  logic [WORD_BITS-1:0] lane_word [4];
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
@@ -74,9 +114,9 @@ module bcp_imp_out
   end
 
   // next beat: a marker or an error alone, otherwise up to four lanes in order
-  logic         beat_valid;
-  logic [127:0] beat_data;
-  logic         upstream_ready;
+  logic                     beat_valid;
+  logic [4*WORD_BITS-1:0]   beat_data;
+  logic                     upstream_ready;
 
   always_comb begin
     logic stop;
@@ -85,12 +125,12 @@ module bcp_imp_out
     pop_count = '0;
     stop = 1'b0;
     if (beat_valid) begin
-      beat_data[31:0] = lane_word[0];
+      beat_data[WORD_BITS-1:0] = lane_word[0];
       pop_count = 3'd1;
-      stop = lane_word[0][31];
+      stop = lane_word[0][WORD_BITS-1];
       for (int lane = 1; lane < 4; lane++) begin
-        if (!stop && 6'(lane) < buffer_count && !lane_word[lane][31]) begin
-          beat_data[32*lane +: 32] = lane_word[lane];
+        if (!stop && 6'(lane) < buffer_count && !lane_word[lane][WORD_BITS-1]) begin
+          beat_data[WORD_BITS*lane +: WORD_BITS] = lane_word[lane];
           pop_count = 3'(lane + 1);
         end else begin
           stop = 1'b1;
@@ -100,11 +140,11 @@ module bcp_imp_out
   end
 
   // pin register with a skid register, so imp_ready only reaches these two
-  logic         out_valid;
-  logic [127:0] out_data;
-  logic         skid_valid;
-  logic [127:0] skid_data;
-  logic         take;
+  logic                   out_valid;
+  logic [4*WORD_BITS-1:0] out_data;
+  logic                   skid_valid;
+  logic [4*WORD_BITS-1:0] skid_data;
+  logic                   take;
 
   assign upstream_ready = !skid_valid;
   assign take = beat_valid && upstream_ready;
@@ -145,7 +185,14 @@ module bcp_imp_out
   end
 
   assign imp_valid = out_valid;
-  assign imp_data = out_data;
+
+  // bits 27:21 of every lane are 0 at the pins
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      imp_data[32*lane +: 32] = unpack(out_data[WORD_BITS*lane +: WORD_BITS]);
+    end
+  end
+
   assign empty = buffer_count == '0 && !out_valid && !skid_valid;
 
 endmodule
