@@ -159,22 +159,20 @@ module bcp_assign_table
     logic [31:0] next_assigned;
     logic [31:0] next_value;
 
+    // At most one write of a variable takes effect in a cycle, so the ports are merged with an OR and need
+    // no priority here.
     always_comb begin
       group_enable = !rst_n;
       hit = '0;
-      next_assigned = assigned[32*group +: 32];
-      next_value = value[32*group +: 32];
+      next_assigned = '0;
+      next_value = '0;
       for (int port = 0; port < 5; port++) begin
-        if (write_enable[port] && write_group[port][group]) begin
-          group_enable = 1'b1;
-          hit = hit | write_index[port];
-          for (int index = 0; index < 32; index++) begin
-            if (write_index[port][index]) begin
-              next_assigned[index] = write_set[port];
-              next_value[index] = write_value[port];
-            end
-          end
-        end
+        logic [31:0] port_hit;
+        port_hit = (write_enable[port] && write_group[port][group]) ? write_index[port] : 32'd0;
+        group_enable = group_enable || (write_enable[port] && write_group[port][group]);
+        hit = hit | port_hit;
+        next_assigned = next_assigned | (write_set[port] ? port_hit : 32'd0);
+        next_value = next_value | (write_value[port] ? port_hit : 32'd0);
       end
     end
 
