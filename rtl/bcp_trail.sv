@@ -253,14 +253,37 @@ module bcp_trail
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int walker = 0; walker < 4; walker++) begin
-      for (int index = 0; index < IMPLIED_DEPTH; index++) begin
-        if (push_take[walker] && implied_next(implied_write, 3'(push_offset[walker])) == 6'(index)) begin
-          implied_head[index] <= {walker_event[walker].literal[9:2], !walker_event[walker].literal[10]};
-          implied_bank[index] <= walker_event[walker].literal[1:0];
-          implied_live[index] <= imply_written[walker];
+  // Place i of the queue is in bank i mod 4, and the places of one cycle are consecutive, so each bank
+  // takes at most one walker's literal a cycle.
+  logic        bank_take [4];
+  logic [5:0]  bank_place [4];
+  logic [10:0] bank_literal [4];
+  logic        bank_live [4];
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [1:0] offset;
+      offset = 2'(bank) - implied_write[1:0];
+      bank_take[bank] = 1'b0;
+      bank_place[bank] = implied_next(implied_write, 3'(offset));
+      bank_literal[bank] = '0;
+      bank_live[bank] = 1'b0;
+      for (int walker = 0; walker < 4; walker++) begin
+        if (push_take[walker] && push_offset[walker] == offset) begin
+          bank_take[bank] = 1'b1;
+          bank_literal[bank] = walker_event[walker].literal;
+          bank_live[bank] = imply_written[walker];
         end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < IMPLIED_DEPTH; index++) begin
+      if (bank_take[index % 4] && bank_place[index % 4] == 6'(index)) begin
+        implied_head[index] <= {bank_literal[index % 4][9:2], !bank_literal[index % 4][10]};
+        implied_bank[index] <= bank_literal[index % 4][1:0];
+        implied_live[index] <= bank_live[index % 4];
       end
     end
   end
