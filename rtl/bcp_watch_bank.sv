@@ -148,55 +148,59 @@ module bcp_watch_bank
     end
   end
 
-  // free entries
-  logic [SLOTS-1:0] free;
-  logic             free_set;
-  logic [8:0]       free_set_slot;
-  logic             free_take;
-  logic [8:0]       free_take_slot;
-  logic [8:0]       load_free_before;
-  logic [8:0]       load_free_after;
-  logic             load_entry_row;
+  // free entries, one bit for each slot of an entry row, indexed by the slot itself
+  logic [511:0] free;
+  logic         free_set;
+  logic [8:0]   free_set_slot;
+  logic         free_take;
+  logic [8:0]   free_take_slot;
+  logic [8:0]   load_free_before;
+  logic [8:0]   load_free_after;
+  logic         load_entry_row;
+  logic [1:0]   load_row_free;
 
-  function automatic int slot_offset(input logic [8:0] slot);
-    slot_offset = 2 * (int'(slot[8:1]) - HEAD_ROWS) + int'(slot[0]);
-  endfunction
+  // a take is made in the allocate cycle and a release in the unlink write, so they never meet
+  logic       free_change;
+  logic [8:0] free_change_slot;
 
-  function automatic logic [1:0] row_free(input logic [SLOTS-1:0] bits, input logic [7:0] row);
-    row_free = '0;
-    for (int index = 0; index < ENTRY_ROWS; index++) begin
-      if (row == 8'(index + HEAD_ROWS)) begin
-        row_free = bits[2*index +: 2];
-      end
-    end
-  endfunction
+  assign free_change = free_take || free_set;
+  assign free_change_slot = free_set ? free_set_slot : free_take_slot;
 
   assign load_entry_row = load_valid && load_row >= 8'(HEAD_ROWS);
+  assign load_row_free = free[2*load_row +: 2];
 
   always_comb begin
     load_free_before = '0;
     load_free_after = '0;
     if (load_entry_row) begin
-      load_free_before = 9'(row_free(free, load_row)[0]) + 9'(row_free(free, load_row)[1]);
+      load_free_before = 9'(load_row_free[0]) + 9'(load_row_free[1]);
       load_free_after = 9'(!load_data[31]) + 9'(!load_data[63]);
+    end
+  end
+
+  for (genvar slot = 0; slot < 512; slot++) begin : g_free
+    if (slot >= 2 * HEAD_ROWS) begin : g_entry
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          free[slot] <= 1'b1;
+        end else begin
+          if (load_entry_row && load_row == 8'(slot / 2)) begin
+            free[slot] <= !load_data[32 * (slot % 2) + 31];
+          end
+          if (free_change && free_change_slot == 9'(slot)) begin
+            free[slot] <= free_set;
+          end
+        end
+      end
+    end else begin : g_head
+      assign free[slot] = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      free <= '1;
       free_count <= 9'(SLOTS);
     end else begin
-      if (load_entry_row) begin
-        free[slot_offset({load_row, 1'b0})] <= !load_data[31];
-        free[slot_offset({load_row, 1'b1})] <= !load_data[63];
-      end
-      if (free_take) begin
-        free[slot_offset(free_take_slot)] <= 1'b0;
-      end
-      if (free_set) begin
-        free[slot_offset(free_set_slot)] <= 1'b1;
-      end
       free_count <= free_count + load_free_after - load_free_before + 9'(free_set) - 9'(free_take);
     end
   end
@@ -235,17 +239,13 @@ module bcp_watch_bank
   // lowest row with a free half; its other half decides whether the write needs a read first
   always_comb begin
     logic [255:0] row_any;
-    logic [511:0] row_bits;
     first_row_t   first;
-    row_any = '0;
-    row_bits = '0;
-    for (int row = 0; row < ENTRY_ROWS; row++) begin
+    for (int row = 0; row < 256; row++) begin
       row_any[row] = free[2*row] || free[2*row + 1];
-      row_bits[2*row +: 2] = free[2*row +: 2];
     end
-    first = first_row(row_any, row_bits);
+    first = first_row(row_any, free);
     candidate_kind = ALLOCATE_NONE;
-    candidate_slot = {8'(first.index + 8'(HEAD_ROWS)), !first.bits[0]};
+    candidate_slot = {first.index, !first.bits[0]};
     if (first.found) begin
       if (&first.bits) begin
         candidate_kind = ALLOCATE_EMPTY;
