@@ -128,24 +128,35 @@ package bcp_pkg;
   endfunction
 
   function automatic first_row_t first_row(input logic [255:0] any, input logic [511:0] bits);
-    logic [15:0]  group_any;
-    logic [15:0]  group_first;
-    logic [255:0] row_first;
+    logic [15:0] group_any;
+    logic [15:0] group_first;
+    logic [15:0] group_rows;
+    logic [31:0] group_bits;
+    logic [15:0] row_first;
     group_any = '0;
     for (int group = 0; group < 16; group++) begin
       group_any[group] = |any[16*group +: 16];
     end
     group_first = lowest_one(group_any);
-    for (int group = 0; group < 16; group++) begin
-      row_first[16*group +: 16] = group_first[group] ? lowest_one(any[16*group +: 16]) : 16'd0;
-    end
-    first_row.found = |group_any;
+
+    // the rows and free bits of the first group, then the first row within it
+    group_rows = '0;
+    group_bits = '0;
     first_row.index = '0;
+    for (int group = 0; group < 16; group++) begin
+      if (group_first[group]) begin
+        group_rows = group_rows | any[16*group +: 16];
+        group_bits = group_bits | bits[32*group +: 32];
+        first_row.index[7:4] = first_row.index[7:4] | 4'(group);
+      end
+    end
+    row_first = lowest_one(group_rows);
+    first_row.found = |group_any;
     first_row.bits = '0;
-    for (int row = 0; row < 256; row++) begin
+    for (int row = 0; row < 16; row++) begin
       if (row_first[row]) begin
-        first_row.index = first_row.index | 8'(row);
-        first_row.bits = first_row.bits | bits[2*row +: 2];
+        first_row.index[3:0] = first_row.index[3:0] | 4'(row);
+        first_row.bits = first_row.bits | group_bits[2*row +: 2];
       end
     end
   endfunction
