@@ -95,17 +95,25 @@ module bcp_walker
     CHASE_WAIT
   } chase_state_t;
 
-  function automatic logic [10:0] slot_literal(input logic [ROW_BITS-1:0] row, input logic [3:0] slot);
-    slot_literal = '0;
-    for (int index = 0; index < 11; index++) begin
-      if (slot == 4'(index)) begin
-        slot_literal = row[11*index +: 11];
-      end
-    end
-  endfunction
-
   function automatic logic [10:0] other_watch(input logic [21:0] watches, input logic watch);
     other_watch = watch ? watches[10:0] : watches[21:11];
+  endfunction
+
+  // A visit keeps its row without the watch of the list, which is never tested: the length, candidates 2
+  // to 10, and the other watch in the low bits.
+  localparam int KEPT_BITS = ROW_BITS - 11;
+
+  function automatic logic [KEPT_BITS-1:0] kept_row(input logic [ROW_BITS-1:0] row, input logic watch);
+    kept_row = {row[124:22], other_watch(row[21:0], watch)};
+  endfunction
+
+  function automatic logic [10:0] slot_literal(input logic [KEPT_BITS-1:0] row, input logic [3:0] slot);
+    slot_literal = '0;
+    for (int index = 2; index < 11; index++) begin
+      if (slot == 4'(index)) begin
+        slot_literal = row[11*(index-1) +: 11];
+      end
+    end
   endfunction
 
   function automatic logic [10:0] list_literal(input logic [8:0] head);
@@ -192,7 +200,7 @@ module bcp_walker
   logic [8:0]          slot_next [VISITS];
   logic [10:0]         slot_blocker [VISITS];
   logic [9:0]          slot_clause [VISITS];
-  logic [ROW_BITS-1:0] slot_row [VISITS];
+  logic [KEPT_BITS-1:0] slot_row [VISITS];
   logic                slot_watch [VISITS];
   logic [3:0]          slot_candidate [VISITS];
   logic [10:0]         slot_candidate_literal [VISITS];
@@ -353,12 +361,12 @@ module bcp_walker
 
   always_comb begin
     follow_candidate = test_candidate + 4'd1;
-    follow_length = slot_row[test_tag][124:121];
+    follow_length = slot_row[test_tag][KEPT_BITS-1 -: 4];
     follow_kind = TEST_CANDIDATE;
     follow_literal = slot_literal(slot_row[test_tag], follow_candidate);
     if (follow_candidate >= follow_length) begin
       follow_kind = slot_no_space[test_tag] ? TEST_ERROR : TEST_OTHER;
-      follow_literal = other_watch(slot_row[test_tag][21:0], slot_watch[test_tag]);
+      follow_literal = slot_row[test_tag][10:0];
     end
   end
 
@@ -400,7 +408,7 @@ module bcp_walker
         waiting_search = slot;
       end
     end
-    final_test = slot_candidate[waiting_search] >= slot_row[waiting_search][124:121];
+    final_test = slot_candidate[waiting_search] >= slot_row[waiting_search][KEPT_BITS-1 -: 4];
     if (slot_state[waiting_search] == SLOT_CHECK) begin
       waiting_search_kind = TEST_BLOCKER;
       waiting_search_literal = slot_blocker[waiting_search];
@@ -409,7 +417,7 @@ module bcp_walker
       waiting_search_literal = slot_literal(slot_row[waiting_search], slot_candidate[waiting_search]);
     end else begin
       waiting_search_kind = slot_no_space[waiting_search] ? TEST_ERROR : TEST_OTHER;
-      waiting_search_literal = other_watch(slot_row[waiting_search][21:0], slot_watch[waiting_search]);
+      waiting_search_literal = slot_row[waiting_search][10:0];
     end
   end
 
@@ -604,7 +612,7 @@ module bcp_walker
       insert.head <= insert_head;
       insert.head_row <= head_row(insert_head);
       insert.head_field <= head_field(insert_head);
-      insert.blocker <= other_watch(slot_row[insert_source][21:0], slot_watch[insert_source]);
+      insert.blocker <= slot_row[insert_source][10:0];
       insert.clause <= slot_clause[insert_source];
       insert.tag <= insert_source;
     end
@@ -849,7 +857,7 @@ module bcp_walker
     end
 
     if (row_valid) begin
-      slot_row[row_tag] <= row_data;
+      slot_row[row_tag] <= kept_row(row_data, arrive_watch);
       slot_watch[row_tag] <= arrive_watch;
       slot_candidate[row_tag] <= 4'd2;
     end
