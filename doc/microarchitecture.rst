@@ -12,7 +12,7 @@ Units
 Module               Contents
 ==================== =====================================================================
 ``bcp_trail``        decision pin register, command queue (16), implied queue (48), command stage, implication resolution, lane register
-``bcp_assign_table`` assigned and value flops, five read ports, five write ports
+``bcp_assign_table`` assigned and value flops, five read ports, five write ports merged without priority
 ``bcp_walker``       literal queue (4), hand-back queue (16), four visits in flight, test pipeline, request registers, in-order retirement
 ``bcp_watch_bank``   256x64 SRAM, port sequencer, insert queue (2), free list, last-written row, record of head reads
 ``bcp_clause_bank``  256x128 SRAM, fetch queue (2), command queue (2), eight row locks, output queue (2)
@@ -29,7 +29,7 @@ Trail
 
 ``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
 
-The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN or UNASSIGN with a second literal takes one pass per literal.
+The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN or UNASSIGN with a second literal takes one pass per literal.
 
 A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it.
 
@@ -42,7 +42,7 @@ Assignment table
 
 Each walker and the trail has a read port. A read port takes the variable as two one-hot halves of 32 (``var[9:5]`` and ``var[4:0]``) from a register loaded in the cycle before, so the read is an AND-OR tree, the polarity and the true or false compare in one cycle. A write at one clock edge is seen by every read in the next cycle.
 
-The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. At most one write per variable takes effect in a cycle.
+The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. At most one write per variable takes effect in a cycle, so the flops merge the five write ports with an OR and have no priority of their own. The priority lives only in the resolution above.
 
 The flops are clock gated in 32 groups of 32 variables through ``bcp_clock_gate``, with ``scan_en`` as the test enable. A group's clock runs in the cycles in which a write hits the group and while the core reset is asserted.
 
@@ -66,7 +66,7 @@ SWAP, UNLOCK   swap or unlock not yet sent to the clause bank
 MOVED, KEPT    done, waiting to retire
 ============== ================================================================
 
-One literal is tested a cycle. The test register is loaded, in this order of priority, from a visit entering the ring (its blocker), from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate) and from the oldest visit that waits for a test. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
+A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from a visit entering the ring (its blocker), from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate) and from the oldest visit that waits for a test. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
 
 The walker has one register each for clause requests, inserts and bank operations. An insert of an older visit goes ahead of one found in the current test, so the data of the insert register never waits for the table read. A swap or unlock takes the clause request register from a fetch that the crossbar cannot yet deliver, and that fetch is sent again later. This avoids a deadlock, because the fetch can be waiting for a clause lock that only such a command releases.
 
@@ -90,7 +90,7 @@ unlink           predecessor row read; predecessor row write
 
 The modified words come from the SRAM output of the cycle before, through a field select of at most seven to one, or from a registered copy of the head row.
 
-The free list holds one bit per entry slot. Every cycle the lowest row with a free half is found and registered, with its two free bits. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
+The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the allocate cycle) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
 
 The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle and no entry. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
@@ -107,7 +107,7 @@ Both crossbars arbitrate round robin per destination. The fetch crossbar carries
 Implication output
 ~~~~~~~~~~~~~~~~~~
 
-Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
+Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. The valid lanes of a cycle are first packed to the front in lane order, so each bank takes the word of at most one of the first four places, and the bank of the first place also takes the fifth in its next row. Bits 27:21 are 0 in every lane kind, so the queue, the skid register and the pin register hold 25 bits a lane, and these bits of ``imp_data`` are driven 0 without a register. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
 
 Load
 ~~~~
