@@ -96,11 +96,22 @@ module bcp_trail
     end
   end
 
-  // command queue
-  // bits 25:22 of a command are unused fields
+  // Commands are queued without bits 25:22, which no command reads, and without opcode bit 31, which is
+  // 0 for every opcode that is queued.
+  localparam int COMMAND_BITS = 27;
+
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] command [COMMAND_DEPTH];
+  function automatic logic [COMMAND_BITS-1:0] pack_command(input logic [31:0] data);
+    pack_command = {data[30:26], data[21:0]};
+  endfunction
   /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [31:0] unpack_command(input logic [COMMAND_BITS-1:0] stored);
+    unpack_command = {1'b0, stored[26:22], 4'd0, stored[21:0]};
+  endfunction
+
+  // command queue
+  logic [COMMAND_BITS-1:0] command [COMMAND_DEPTH];
   logic [COMMAND_DEPTH-1:0] command_live;
   logic [COMMAND_DEPTH-1:0] command_drop;
   logic [3:0]  command_read;
@@ -117,7 +128,7 @@ module bcp_trail
   logic [3:0]  head_opcode;
 
   assign command_push = input_valid && input_known;
-  assign head_command = command[command_read];
+  assign head_command = unpack_command(command[command_read]);
   assign head_drop = command_drop[command_read];
   assign head_opcode = head_command[31:28];
   assign command_count_next = command_count_now + 5'(command_push) - 5'(command_pop);
@@ -138,7 +149,7 @@ module bcp_trail
       // FLUSH drops every command queued before it except earlier flushes
       if (input_flush) begin
         for (int index = 0; index < COMMAND_DEPTH; index++) begin
-          if (command_live[index] && command[index][31:28] != OP_FLUSH
+          if (command_live[index] && unpack_command(command[index])[31:28] != OP_FLUSH
               && !(command_pop && 4'(index) == command_read)) begin
             command_drop[index] <= 1'b1;
           end
@@ -154,7 +165,7 @@ module bcp_trail
 
   always_ff @(posedge clk) begin
     if (command_push) begin
-      command[command_write] <= input_data;
+      command[command_write] <= pack_command(input_data);
     end
   end
 
