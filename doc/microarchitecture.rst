@@ -27,7 +27,7 @@ Module               Contents
 Trail
 ~~~~~
 
-``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
+``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue, which stores 27 bits of each: the unused bits 25:22 and opcode bit 31, which is 0 for every queued opcode, are left out. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
 
 The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN or UNASSIGN with a second literal takes one pass per literal.
 

@@ -12,24 +12,24 @@ The table comes from the ``units`` target, which runs the project's synthesis wi
     make units                                        # 640 variables, build/units
     make units NUM_VARS=1024 UNITS_DIR=build/units_1024
 
-===================== ================= ================= ================= =================
+===================== ================= ================= ================= ================================
 Unit (instances)      Before, 1,024     After, 1,024      After, 640        Flops, 1,024 before / 640 after
-===================== ================= ================= ================= =================
-assignment table      38,862            32,580            21,168            2,108 / 1,340
+===================== ================= ================= ================= ================================
+assignment table      38,862            31,885            21,134            2,108 / 1,340
 watch bank (4)        31,216            28,932            30,756            4,948 / 4,404
-walker (4)            29,606            28,715            28,664            6,764 / 6,588
+walker (4)            29,606            28,694            28,741            6,764 / 6,588
 implication output    8,675             5,666             5,666             1,298 / 1,018
 clause bank (4)       8,544             8,528             8,528             1,636 / 1,636
-trail                 7,413             4,916             4,934             1,390 / 1,390
+trail                 7,413             4,916             4,854             1,390 / 1,374
 registers             2,774             2,774             2,773             642 / 642
 fetch crossbar        2,418             2,480             2,480             16 / 16
 relink crossbar       896               894               897               8 / 8
 load                  329               329               329               147 / 147
 APB                   206               206               206               55 / 55
-top level             55                56                55                7 / 7
-total cells           130,994           116,076           106,456
-total flops           19,019            18,563            17,251
-===================== ================= ================= ================= =================
+top level             55                56                56                7 / 7
+total cells           130,994           115,360           106,420
+total flops           19,019            18,547            17,235
+===================== ================= ================= ================= ================================
 
 A unit kept apart is built with a guessed share of the period, so these counts run a few per cent above the flat run, and their slack is not meaningful. The flat run (``make synth``) gives the totals and timing:
 
@@ -44,6 +44,7 @@ implied queue written by banks            107,885   17,332    met, 0 ps        -
 free list by slot, one change port        105,207   17,332    met, +6 ps       -255 ps
 free row found by group first             103,663   17,332    met, +5 ps       -242 ps
 visit row without its own watch           103,934   17,156    met, +2 ps       -197 ps
+commands queued in 27 bits                104,193   17,140    met, +9 ps       -257 ps
 ========================================= ========= ========= ================ =====================
 
 The layout estimate is the synthesis's own figure for the 1,176 ps clock at the SS corner with wires, clock tree and port buffers (FLOW-040). The last column is the worst slack by ideal clocks and fan-out wires before any repair. It moves by a hundred picoseconds from run to run as the worst path moves between the table writes, the walkers' test select and the banks' record lookup. The worst path of the first run, from a walker's event register through the same-cycle resolution into the table flops, left the top of the list once the table's writes were merged:
@@ -51,7 +52,9 @@ The layout estimate is the synthesis's own figure for the 1,176 ps clock at the 
 ::
 
     before  Endpoint u_table.g_group[30].group_value[2]$_DFFE_PP_/D, slack -297.2018, from g_bank[1].u_walker.walker_event[20]
-    after   Endpoint g_bank[1].u_watch_bank.lookup_record$_SDFF_PP0_/D, slack -196.7930, from u_relink_xbar.turn[2]
+    after   Endpoint u_imp_out.buffer[2][3][0]$_DFFE_PP_/D, slack -257.1616, from u_imp_out.buffer_write[1]
+
+In the last run the worst ideal path is the lane queue's write pointer, which drives 53 loads unbuffered before it reaches the bank rows of the queue. Buffering that net is left to layout, which the layout estimate counts, and registering each bank's write row would remove the adder from the path if layout does not close it.
 
 Changes
 -------
@@ -74,6 +77,9 @@ Watch bank free list
 Walker
     A visit stores its row without the watch of its own list, which it never tests, so the other watch needs no select when it is tested or sent as the blocker. Gain 900 cells and 176 flops over the four walkers.
 
+Trail command queue
+    Only opcodes 1 to 5 are queued, so bit 31 is stored no more, with the unused bits 25:22 that synthesis had already dropped. Gain 80 cells and 16 flops.
+
 Testbench
 ---------
 
@@ -84,4 +90,4 @@ Not done and unchecked
 
 The total is still above the specification's ceiling of 100,000 and about twice the plan. The assignment table remains the largest single unit, with its four walker write ports and five read ports. Reducing the walker writes to one port needs a bounded store of delayed writes, read bypass on every walker port and a guarantee against starving walker 3, and was not attempted. The free list, the hand-back queues (16 entries a walker) and the visits' rows are the next largest stores.
 
-Only synthesis and the Verilator bench were run. Placement, the equivalence check and sign-off were not run on the new RTL, and the bench was not run at 1,024 after the change of default (synthesis and lint at 1,024 were). The flat run's ideal worst slack, about -200 ps, was already -297 ps in the RTL as written, while the layout estimate stays met.
+Only synthesis and the Verilator bench were run. Placement, the equivalence check and sign-off were not run on the new RTL. At 1,024 the RTL was linted and synthesized, and the bench passed its nine runs in a scratch copy built with ``NUM_VARS`` = 1,024 and images made with ``--num-vars 1024`` (``random_wide`` was loaded there). The flat run's ideal worst slack, about -200 to -260 ps, was already -297 ps in the RTL as written, while the layout estimate stays met.
