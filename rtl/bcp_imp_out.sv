@@ -66,21 +66,33 @@ module bcp_imp_out
   end
 
   // Each bank takes at most one lane of the first four places, and the bank of the first place also
-  // takes the fifth, one row further on.
+  // takes the fifth, one row further on. Every bank keeps the row of its next place in a register, to
+  // keep an adder off the path from the write pointer.
   logic                 bank_push [4];
+  logic                 bank_fifth [4];
   logic [2:0]           bank_row [4];
   logic [WORD_BITS-1:0] bank_push_word [4];
-  logic                 fifth_push;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] place;
       place = 2'(bank) - buffer_write[1:0];
       bank_push[bank] = 3'(place) < push_count;
-      bank_row[bank] = 3'((buffer_write + 5'(place)) >> 2);
+      bank_fifth[bank] = push_count == 3'd5 && place == 2'd0;
       bank_push_word[bank] = packed_word[3'(place)];
     end
-    fifth_push = push_count == 3'd5;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_row[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        bank_row[bank] <= bank_row[bank] + 3'(bank_push[bank]) + 3'(bank_fifth[bank]);
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -88,7 +100,7 @@ module bcp_imp_out
       for (int row = 0; row < DEPTH / 4; row++) begin
         if (bank_push[bank] && bank_row[bank] == 3'(row)) begin
           buffer[bank][row] <= bank_push_word[bank];
-        end else if (fifth_push && buffer_write[1:0] == 2'(bank) && bank_row[bank] + 3'd1 == 3'(row)) begin
+        end else if (bank_fifth[bank] && bank_row[bank] + 3'd1 == 3'(row)) begin
           buffer[bank][row] <= packed_word[4];
         end
       end
