@@ -18,17 +18,17 @@ Unit (instances)      Before, 1,024     After, 1,024      After, 640        Flop
 assignment table      38,862            31,885            21,134            2,108 / 1,340
 watch bank (4)        31,216            28,932            30,756            4,948 / 4,404
 walker (4)            29,606            28,694            28,741            6,764 / 6,588
-implication output    8,675             5,666             5,666             1,298 / 1,018
+implication output    8,675             5,642             5,642             1,298 / 1,027
 clause bank (4)       8,544             8,528             8,528             1,636 / 1,636
-trail                 7,413             4,916             4,854             1,390 / 1,374
+trail                 7,413             4,854             4,873             1,390 / 1,374
 registers             2,774             2,774             2,773             642 / 642
 fetch crossbar        2,418             2,480             2,480             16 / 16
 relink crossbar       896               894               897               8 / 8
 load                  329               329               329               147 / 147
 APB                   206               206               206               55 / 55
 top level             55                56                56                7 / 7
-total cells           130,994           115,360           106,420
-total flops           19,019            18,547            17,235
+total cells           130,994           115,274           106,415
+total flops           19,019            18,556            17,244
 ===================== ================= ================= ================= ================================
 
 A unit kept apart is built with a guessed share of the period, so these counts run a few per cent above the flat run, and their slack is not meaningful. The flat run (``make synth``) gives the totals and timing:
@@ -45,6 +45,7 @@ free list by slot, one change port        105,207   17,332    met, +6 ps       -
 free row found by group first             103,663   17,332    met, +5 ps       -242 ps
 visit row without its own watch           103,934   17,156    met, +2 ps       -197 ps
 commands queued in 27 bits                104,193   17,140    met, +9 ps       -257 ps
+lane queue rows registered by bank        103,449   17,149    met, +4 ps       -239 ps
 ========================================= ========= ========= ================ =====================
 
 The layout estimate is the synthesis's own figure for the 1,176 ps clock at the SS corner with wires, clock tree and port buffers (FLOW-040). The last column is the worst slack by ideal clocks and fan-out wires before any repair. It moves by a hundred picoseconds from run to run as the worst path moves between the table writes, the walkers' test select and the banks' record lookup. The worst path of the first run, from a walker's event register through the same-cycle resolution into the table flops, left the top of the list once the table's writes were merged:
@@ -52,9 +53,9 @@ The layout estimate is the synthesis's own figure for the 1,176 ps clock at the 
 ::
 
     before  Endpoint u_table.g_group[30].group_value[2]$_DFFE_PP_/D, slack -297.2018, from g_bank[1].u_walker.walker_event[20]
-    after   Endpoint u_imp_out.buffer[2][3][0]$_DFFE_PP_/D, slack -257.1616, from u_imp_out.buffer_write[1]
+    after   Endpoint g_bank[0].u_walker.local_op[46]$_DFFE_PP_/D, slack -238.6885, from g_bank[0].u_watch_bank.state[2]
 
-In the last run the worst ideal path is the lane queue's write pointer, which drives 53 loads unbuffered before it reaches the bank rows of the queue. Buffering that net is left to layout, which the layout estimate counts, and registering each bank's write row would remove the adder from the path if layout does not close it.
+The packed lane queue first put its write pointer on the worst path (-257 ps), through an adder and 53 loads to the queue's write enables. Each bank now keeps the row of its next place in a register, and the path left the worst twenty. The worst path is now the bank's local-op done signal into the walker's local-op register, which the RTL as written already had.
 
 Changes
 -------
@@ -63,7 +64,7 @@ Changes
     ``NUM_VARS`` is 640 by default, so ``HEAD_ROWS`` is 46, a bank has 420 entry slots and 348 usable entries, and CONFIG reads 640 and 46. The table drops to 1,280 flops and each record of head reads to 320 bits. The free list grows to 420 bits a bank, so the watch banks grow slightly. The bench's images depend on ``HEAD_ROWS``, so the generator takes ``--num-vars`` (it reproduces the earlier images exactly at 1,024) and the testbench decodes them with its ``IMAGE_VARS`` and checks that against CONFIG. Gain 13,200 cells and 1,300 flops.
 
 Implication output
-    Every lane kind leaves bits 27:21 at 0. The queue, the skid register and the pin register keep 25 bits a lane, and those pins are driven 0. The valid lanes of a cycle are packed to the front first, so each bank of the queue selects between two words instead of five lanes. Gain 3,300 cells and 280 flops.
+    Every lane kind leaves bits 27:21 at 0. The queue, the skid register and the pin register keep 25 bits a lane, and those pins are driven 0. The valid lanes of a cycle are packed to the front first, so each bank of the queue selects between two words instead of five lanes, and each bank keeps the row of its next place in a register. Gain 3,030 cells and 270 flops.
 
 Assignment table
     The resolution already lets at most one write of a variable take effect in a cycle. The flops now merge the five ports with an OR instead of a five-deep priority chain. Gain 3,250 cells, and the walker event to table path shortened.
