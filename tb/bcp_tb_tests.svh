@@ -534,9 +534,9 @@
 
   // copy i of (x, y, r): x relinks to r while !r arrives d cycles later
   task automatic sweep_case(int i, int variant, int d, int bank);
-    int x = v((bank + 1) % 4, 10 + i);
-    int y = v((bank + 2) % 4, 10 + i);
-    int r = v(bank, 10 + i);
+    int x = v((bank + 1) % 4, i);
+    int y = v((bank + 2) % 4, i);
+    int r = v(bank, i);
     chk.current_level = 1;
     push_cmd(cmd_assign(neg(x), 1));
     case (variant)
