@@ -49,3 +49,6 @@ define check_equivalence
 	@tail -3 $(2)/equivalence.log
 endef
 comma := ,
+
+# four-state simulation of one bench run: $(call bench_sim,FILE_LIST,SEED,PLUSARGS)
+bench_sim = poppy sim -f $(1) --top bcp_tb --seed $(2) $(3)
