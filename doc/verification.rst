@@ -175,7 +175,7 @@ Target               Does
 ==================== ==================================================================
 ``make cases``       writes ``tests/cases/bench`` from the model
 ``make bench``       builds the bench with Verilator and runs every run of design.json
-``make bench-poppy`` runs every run in the four-state simulator (its command is in tools/)
+``make bench-4state`` runs every run in the four-state simulator (its command is in tools/)
 ==================== ==================================================================
 
 Both targets write their logs to ``build/tb``. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.

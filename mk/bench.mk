@@ -43,15 +43,15 @@ bench:
 	$(call bench_judge,verilator)
 
 # bench_sim(LIST, SEED, PLUSARGS) is the simulator's command, set in tools/
-bench-poppy:
+bench-4state:
 	$(bench_lists)
 	@test -n "$(call bench_sim,x,1,y)" || { echo "bench_sim is not defined: see tools/"; exit 1; }
-	@rm -f $(BENCH_OUT)/poppy_*.log
+	@rm -f $(BENCH_OUT)/fourstate_*.log
 	@n=0; while read -r args; do \
 		n=$$((n + 1)); \
-		$(call bench_sim,$(BENCH_LIST),$$n,$$args +period_ns=1.1765) > $(BENCH_OUT)/poppy_$$n.log 2>&1; \
-		echo "$$args: $$(grep -v '^- ' $(BENCH_OUT)/poppy_$$n.log | tail -n 1)"; \
+		$(call bench_sim,$(BENCH_LIST),$$n,$$args +period_ns=1.1765) > $(BENCH_OUT)/fourstate_$$n.log 2>&1; \
+		echo "$$args: $$(grep -v '^- ' $(BENCH_OUT)/fourstate_$$n.log | tail -n 1)"; \
 	done < $(BENCH_RUNS)
-	$(call bench_judge,poppy)
+	$(call bench_judge,fourstate)
 
-.PHONY: cases bench bench-poppy
+.PHONY: cases bench bench-4state
