@@ -6,4 +6,9 @@ foreach lef $::env(CELL_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.2 $::env(PICTURE_FILE)
+# cells, macros and blockages only; the grid hides the placement
+save_image -resolution 0.25 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/* false} \
+  -display_option {Instances/Physical/* false} \
+  $::env(PICTURE_FILE)

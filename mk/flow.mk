@@ -182,3 +182,8 @@ units: $(DONT_USE_FILE)
 	$(PYTHON) scripts/unit_table.py $(UNITS_DIR)/logs/1_synth.log
 
 .PHONY: units
+
+# the README's picture, a small copy of the placement's (Debian's imagemagick)
+readme-picture: $(FLOW_DIR)/reports/5_place.png
+	convert $< -resize 640x -colors 16 runs/layout.png
+.PHONY: readme-picture
