@@ -52,3 +52,9 @@ comma := ,
 
 # four-state simulation of one bench run: $(call bench_sim,FILE_LIST,SEED,PLUSARGS)
 bench_sim = poppy sim -f $(1) --top bcp_tb --seed $(2) $(3)
+
+# the tools that the flow and its checks call
+check-tools:
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL); do \
+		command -v $$tool > /dev/null || { echo "check-tools: $$tool not found"; exit 1; }; done
+.PHONY: check-tools
