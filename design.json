@@ -79,7 +79,8 @@
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",
       "+test=reset_both +seed=5",
-      "+test=workload"
+      "+test=workload",
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -21,7 +21,7 @@ File                             Contents
 ``tb/bcp_tb_tests.svh``          the runs
 ================================ ==============================================================
 
-``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
+``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. With ``test_mode`` high the APB master runs on ``clk``, and ``pclk`` can be parked high or low. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
 
 Each run ends with ``BENCH PASS`` or ``BENCH FAIL:`` and the reason, with the cycle number. Every run has a watchdog on the cycle count, every wait for a marker has a time-out, and a controller that sees no marker for 20,000 cycles fails the run.
 
@@ -112,6 +112,8 @@ sweep        160      160 copies of (x, y, r) for the relink sweep, rotated over
 deferred     360      four literals each implying 90 others
 full         212      bank 3 with all 420 entries in use, a clause that must relink into it and
                       one whose second candidate lies in another bank
+dense        392      banks 1 and 2 in use up to row 239, where two one-entry lists end the
+                      bank, and in each a clause whose only new watch lies in that bank
 random       560      clauses of length 2 to 11, most satisfied by a planted assignment
 random_wide  560      the same over 240 variables spread over all of ``NUM_VARS``
 backlog      248      clauses over 60 variables of each bank, with a satisfying assignment order
@@ -139,7 +141,7 @@ Every run also applies all the checks above.
      - Three relinks onto one head row. Four relinks in a bank whose free slots share rows with the entries unlinked. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0. The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank. 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
      - R1, R3, R6, S4
    * - ``+test=errors``
-     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each.
+     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
      - R5, S3
    * - ``+test=table``
      - Each variable implied true by a chain going forward and false by the same chain going back, through eight databases, so that every variable is written by every walker with both values and unassigned again. Every variable also assigned as literal A and as literal B of an ASSIGN, with both values. Halves above NUM_VARS are left out.
@@ -159,6 +161,9 @@ Every run also applies all the checks above.
    * - ``+test=workload``
      - The sustained workload (below).
      - R4, R5, R13
+   * - ``+test=testmode``
+     - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
+     - none (the test clock mux)
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
 
@@ -188,7 +193,7 @@ Not covered
 - The order in which a walker tests candidates is not specified, so free-entry counts are checked exactly only where a clause has one candidate.
 - The internal relink cycles are seen only through the fence latency and the hand-back count, so the sweep cannot show which offsets took the hand-back path.
 - A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
-- Scan (``test_mode``, ``scan_en``) is held at 0. The scan shift simulation is a separate script.
+- ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift simulation is a separate script.
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
 
 Results
@@ -209,6 +214,7 @@ reset_core              passes since the APB side answers an access that a core 
 reset_apb, reset_both   pass
 workload                about 310 watch visits per 1,000 cycles over 500 levels, against
                         the goal of 1,500
+testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
 
-All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 26 of 30 over all modules and 14 of 20 in control logic were caught, which meets both bars.
+All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.

@@ -250,6 +250,31 @@ def db_full():
     return db
 
 
+# banks 1 and 2 filled up to the last slot of row 239, so that a relink into either bank must take row 240
+
+def db_dense():
+    db = m.Database(NUM_VARS)
+    rng = random.Random(11)
+    first = m.head_rows(NUM_VARS)
+    for bank in (1, 2):
+        fill_vars = [v(bank, k) for k in range(1, 61)]
+        pairs = set()
+        while len(pairs) < 239 - first:
+            x, y = sorted(rng.sample(fill_vars, 2))
+            if (x, y) in pairs:
+                continue
+            pairs.add((x, y))
+            db.add([pos(x), pos(y)])
+
+        # the two negative literals sort last, so their entries take row 239
+        db.add([neg(v(bank, 100)), pos(v(0, 100 + bank))])
+        db.add([neg(v(bank, 101)), pos(v(3, 100 + bank))])
+
+        # its only candidate lies in the filled bank
+        db.add([pos(v(0, 110 + bank)), pos(v(3, 110 + bank)), pos(v(bank, 110))])
+    return db
+
+
 # random clauses of every length, satisfied by a planted assignment
 
 def planted(rng, variables, count, lengths, plant):
@@ -377,7 +402,7 @@ def main():
     basic = db_basic()
     check_basic(basic)
     databases = {"basic": basic, "lists": db_lists(), "rows": db_rows(), "sweep": db_sweep(),
-                 "deferred": db_deferred(), "full": db_full(), "random": db_random(),
+                 "deferred": db_deferred(), "full": db_full(), "dense": db_dense(), "random": db_random(),
                  "random_wide": db_random_wide()}
     backlog, order = db_backlog()
     databases["backlog"] = backlog
@@ -394,7 +419,7 @@ def main():
     for name, db in databases.items():
         in_use = write_db(root, name, db)
         summary.append("%-9s %4d clauses, entries a bank %s" % (name, len(db.clauses), in_use))
-        if name not in ("rows", "full") and max(in_use) > m.usable_entries(NUM_VARS):
+        if name not in ("rows", "full", "dense") and max(in_use) > m.usable_entries(NUM_VARS):
             raise ValueError("%s is over the usable entries" % name)
 
     write_hex(root / "backlog" / "assign.hex", order, 3, "literals assigned true, 40 of each bank in turn")

@@ -2,6 +2,8 @@ module bcp_apb_master
   import bcp_tb_pkg::*;
 (
   input  logic        pclk,
+  input  logic        clk,
+  input  logic        test_mode,
   input  logic        presetn,
   output logic        psel,
   output logic        penable,
@@ -25,6 +27,14 @@ module bcp_apb_master
     pwdata = 0;
   end
 
+  // in test mode the transfers are timed on clk
+  task automatic next_edge();
+    if (test_mode)
+      @(posedge clk or negedge presetn);
+    else
+      @(posedge pclk or negedge presetn);
+  endtask
+
   // one transfer; it is abandoned when presetn falls
   task automatic access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                         output bit [31:0] rdata, output bit err, output bit abandoned);
@@ -33,7 +43,10 @@ module bcp_apb_master
     err = 0;
     abandoned = 0;
     while (busy)
-      @(posedge pclk);
+      if (test_mode)
+        @(posedge clk);
+      else
+        @(posedge pclk);
     busy = 1;
     if (!presetn) begin
       abandoned = 1;
@@ -45,11 +58,11 @@ module bcp_apb_master
     pwrite <= write;
     paddr <= addr;
     pwdata <= write ? wdata : 32'd0;
-    @(posedge pclk or negedge presetn);
+    next_edge();
     if (presetn) begin
       penable <= 1;
       forever begin
-        @(posedge pclk or negedge presetn);
+        next_edge();
         if (!presetn)
           break;
         if (pready === 1'b1) begin
@@ -60,7 +73,7 @@ module bcp_apb_master
         end
         waited++;
         if (waited > 200)
-          bench_fail($sformatf("APB %s of 0x%03h: no pready after 200 pclk cycles", write ? "write" : "read", addr));
+          bench_fail($sformatf("APB %s of 0x%03h: no pready after 200 cycles", write ? "write" : "read", addr));
       end
     end
     if (!presetn) begin

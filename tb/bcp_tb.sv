@@ -68,6 +68,8 @@ module bcp_tb;
 
   bcp_apb_master apb (
     .pclk(pclk),
+    .clk(clk),
+    .test_mode(test_mode),
     .presetn(presetn),
     .psel(psel),
     .penable(penable),
@@ -101,11 +103,26 @@ module bcp_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // pclk can be parked at a level, which only test mode allows
+  bit pclk_parked = 0;
+  bit pclk_level = 0;
+
   initial begin
     #0.001;
     #(pclk_phase_ns);
-    forever #5.0 pclk = ~pclk;
+    forever begin
+      #5.0;
+      pclk = pclk_parked ? pclk_level : ~pclk;
+    end
   end
+
+  // in test mode the APB side runs on clk, and so does every APB access of the bench
+  task automatic apb_edge();
+    if (test_mode)
+      @(posedge clk);
+    else
+      @(posedge pclk);
+  endtask
 
   // shared bench state
 
@@ -341,6 +358,7 @@ module bcp_tb;
       "reset_both": test_reset_both();
       "workload": test_workload();
       "table": test_table();
+      "testmode": test_testmode();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed) begin

@@ -65,7 +65,7 @@
       apb_request_t request;
       bit [31:0] rdata;
       bit err, abandoned;
-      @(posedge pclk);
+      apb_edge();
       while (apb_requests.size()) begin
         request = apb_requests.pop_front();
         apb.access(request.write, request.addr, request.data, rdata, err, abandoned);
@@ -85,7 +85,7 @@
     request.id = id;
     apb_requests.push_back(request);
     while (!apb_result.exists(id))
-      @(posedge pclk);
+      apb_edge();
     rdata = apb_rdata[id];
     {abandoned, err} = apb_result[id];
     apb_rdata.delete(id);
@@ -377,10 +377,10 @@
       bit err, abandoned;
       bit [11:0] addr;
       int pick;
-      @(posedge pclk);
+      apb_edge();
       if (!apb_noise || presetn !== 1'b1)
         continue;
-      repeat ($urandom_range(0, 20)) @(posedge pclk);
+      repeat ($urandom_range(0, 20)) apb_edge();
       if (!apb_noise)
         continue;
       pick = $urandom_range(0, 9);

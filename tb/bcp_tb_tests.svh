@@ -742,6 +742,10 @@
 
     reload("deferred");
     t_deferred();
+    load_all_rows = 1;
+    reload("dense");
+    load_all_rows = 0;
+    t_dense();
     check_counters("errors");
   endtask
 
@@ -766,6 +770,32 @@
         expect_true(pos(v((bank + 1 + i % 3) % 4, 2 + (bank * 90 + i) / 3)), "deferred");
     check_counters("deferred");
     clear_all();
+  endtask
+
+  // Banks 1 and 2 are full up to row 239, and every empty row is loaded as well. A relink into either
+  // bank must take row 240 and leave the two entries of row 239 on their own lists.
+  task automatic t_dense();
+    for (int bank = 1; bank <= 2; bank++) begin
+      int start, fewest, now;
+      read_bank_free(bank, start, fewest);
+      chk.current_level = 1;
+      push_cmd(cmd_assign(neg(v(0, 110 + bank)), 1));
+      fence();
+      read_bank_free(bank, now, fewest);
+      if (now != start - 1)
+        bench_fail($sformatf("BANK_FREE%0d reads %0d after one relink into it, from %0d", bank, now, start));
+      chk.current_level = 2;
+      push_cmd(cmd_assign(pos(v(bank, 100)), 1, 1, pos(v(bank, 101))));
+      fence();
+      expect_true(pos(v(0, 100 + bank)), "entry below the relinked one");
+      expect_true(pos(v(3, 100 + bank)), "entry beside the relinked one");
+      chk.current_level = 3;
+      push_cmd(cmd_assign(neg(v(3, 110 + bank)), 1));
+      fence();
+      expect_true(pos(v(bank, 110)), "relinked watch");
+      clear_all();
+    end
+    check_counters("dense");
   endtask
 
   // random traffic against the closure
@@ -1065,6 +1095,69 @@
   // sustained workload: the bench's search against the model's trace
 
   bit [31:0] trace_words[0:1023];
+
+  // test mode with scan_en low: the APB side runs on clk, whatever pclk does
+
+  bit [11:0] tm_addrs[$];
+  bit [31:0] tm_expected[$];
+
+  // each round is queued at once, so that every transfer starts right after the one before
+  task automatic testmode_rounds(int rounds, string where);
+    for (int round = 0; round < rounds; round++) begin
+      int ids[$];
+      int order[$];
+      foreach (tm_addrs[i])
+        order.push_back(i);
+      order.shuffle();
+      foreach (order[k]) begin
+        apb_request_t request;
+        request.write = 0;
+        request.addr = tm_addrs[order[k]];
+        request.data = 0;
+        request.id = ++apb_next_id;
+        ids.push_back(request.id);
+        apb_requests.push_back(request);
+      end
+      foreach (ids[k]) begin
+        int waited = 0;
+        while (!apb_result.exists(ids[k])) begin
+          @(posedge clk);
+          if (++waited > 2000)
+            bench_fail($sformatf("test mode, %s: APB read of 0x%03h never ended", where, tm_addrs[order[k]]));
+        end
+        if (apb_result[ids[k]] != 0 || apb_rdata[ids[k]] != tm_expected[order[k]])
+          bench_fail($sformatf("test mode, %s: APB read of 0x%03h gave 0x%08h (pslverr %0d), expected 0x%08h", where,
+                               tm_addrs[order[k]], apb_rdata[ids[k]], apb_result[ids[k]][0], tm_expected[order[k]]));
+        apb_rdata.delete(ids[k]);
+        apb_result.delete(ids[k]);
+      end
+    end
+  endtask
+
+  task automatic test_testmode();
+    bit [31:0] data;
+    watchdog_cycles = 60000;
+    test_mode = 1;
+    start_up();
+    load_db("basic");
+    quick_check();
+    d_walker_visits();
+    tm_addrs = '{A_CONFIG, reserved_reads[1], A_STATUS, A_COMMANDS, A_IMPLIED, A_VISITS,
+                 A_BANK_FREE0, A_BANK_FREE0 + 12'd4, A_BANK_FREE0 + 12'd8, A_BANK_FREE0 + 12'd12};
+    foreach (tm_addrs[i]) begin
+      reg_read(tm_addrs[i], data);
+      tm_expected.push_back(data);
+    end
+    testmode_rounds(6, "pclk running");
+    pclk_parked = 1;
+    pclk_level = 1;
+    testmode_rounds(3, "pclk parked high");
+    pclk_level = 0;
+    testmode_rounds(3, "pclk parked low");
+    pclk_parked = 0;
+    quick_check();
+    check_counters("testmode");
+  endtask
 
   task automatic test_workload();
     longint visits, window;
