@@ -222,7 +222,9 @@ module bcp_engine
   logic            lane_ok;
   logic            trail_idle;
 
-  bcp_trail u_trail (
+  bcp_trail #(
+    .NUM_VARS (NUM_VARS)
+  ) u_trail (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .running           (!load_state),
@@ -446,7 +448,8 @@ module bcp_engine
     );
 
     bcp_walker #(
-      .INDEX (bank)
+      .INDEX    (bank),
+      .NUM_VARS (NUM_VARS)
     ) u_walker (
       .clk              (clk),
       .rst_n            (core_rst_n),

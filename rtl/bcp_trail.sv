@@ -1,6 +1,8 @@
 module bcp_trail
   import bcp_pkg::*;
-(
+#(
+  parameter int NUM_VARS = 640
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            running,
@@ -50,6 +52,13 @@ module bcp_trail
   output logic [2:0]      dropped_count,
   output logic [2:0]      deferred_count
 );
+
+  // the table reads only the groups that exist, so only those address bits are registered
+  localparam int ADDRESS_BITS = 32 + (NUM_VARS + 31) / 32;
+
+  logic [ADDRESS_BITS-1:0] address_q;
+
+  assign table_address = 64'(address_q);
 
   localparam int COMMAND_DEPTH = 16;
   localparam int IMPLIED_DEPTH = 48;
@@ -406,7 +415,7 @@ module bcp_trail
       stage_step <= pick_step;
       stage_literal <= pick_literal;
       stage_tag <= head_command[15:0];
-      table_address <= predecode(pick_literal[9:0]);
+      address_q <= ADDRESS_BITS'(predecode(pick_literal[9:0]));
     end
   end
 

@@ -1,7 +1,8 @@
 module bcp_walker
   import bcp_pkg::*;
 #(
-  parameter int INDEX = 0
+  parameter int INDEX = 0,
+  parameter int NUM_VARS = 640
 ) (
   input  logic            clk,
   input  logic            rst_n,
@@ -63,6 +64,13 @@ module bcp_walker
   output logic            skip_count,
   output logic            relink_count
 );
+
+  // the table reads only the groups that exist, so only those address bits are registered
+  localparam int ADDRESS_BITS = 32 + (NUM_VARS + 31) / 32;
+
+  logic [ADDRESS_BITS-1:0] address_q;
+
+  assign table_address = 64'(address_q);
 
   localparam int LITERAL_DEPTH = 4;
   localparam int HANDBACK_BITS = $clog2(HANDBACK_DEPTH);
@@ -491,7 +499,7 @@ module bcp_walker
     test_kind <= next_test_kind;
     test_candidate <= next_test_candidate;
     test_literal <= next_test_literal;
-    table_address <= predecode(next_test_literal[9:0]);
+    address_q <= ADDRESS_BITS'(predecode(next_test_literal[9:0]));
   end
 
   // test outcomes
