@@ -161,7 +161,13 @@ check-constraints-bad: $(FLOW_DIR)/1_synth.v $(DONT_USE_FILE)
 bad-constraints-floorplan:
 	$(call layout,flow/floorplan.tcl,$(FLOW_DIR)/logs/2_floorplan.log)
 
-ci-flow: $(FLOW_DIR)/4_place_global.odb $(FLOW_DIR)/equivalence/pass check-floorplan check-floorplan-bad check-constraints-bad
+ci-flow: ci-place equivalence
+
+# the flow through global placement and its own checks
+ci-place: $(FLOW_DIR)/4_place_global.odb check-floorplan check-floorplan-bad check-constraints-bad
+
+equivalence: $(FLOW_DIR)/equivalence/pass
+.PHONY: ci-place equivalence
 
 # equivalence of the last netlist of the flow with the rtl
 $(FLOW_DIR)/equivalence.stamp: $(FLOW_DIR)/4_place_global.odb $(RTL_FILES) flow/remove_ports.py FORCE

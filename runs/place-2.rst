@@ -12,7 +12,7 @@ worst setup slack, TNS           +43.0 ps, 0
 utilization                      54.4%
 scan chains                      16, of 1,071 and 1,072 flops
 removed cells, SLVT share        0, 4.74%
-equivalence with the RTL         proved
+equivalence with the RTL         undecided at 640 variables (proved at 1,024)
 early sign-off (both modes)      PARTIAL, no failed item
 ================================ ==============================
 
