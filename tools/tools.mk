@@ -7,6 +7,9 @@ EQUIVALENCE_TOOL ?= eqcheck
 # the layout tool's own settings for placement
 export PLACE_HOOK := tools/place_global_hook.tcl
 
+# its own repair on extracted parasitics after detailed routing
+export ROUTED_REPAIR_HOOK := tools/routed_repair_hook.tcl
+
 # $(call synthesize,LOG)
 define synthesize
 	@mkdir -p $(dir $(1))
