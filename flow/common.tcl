@@ -6,8 +6,19 @@ read_lef $::env(TECH_LEF)
 foreach lef $::env(CELL_LEFS) {
   read_lef $lef
 }
-foreach lib $::env(LIB_FILES) {
-  read_liberty $lib
+# from the clock tree on, hold is repaired at the fast corner beside setup at the slow one
+if {[info exists ::env(FAST_LIB_FILES)] && $::env(FAST_LIB_FILES) ne ""} {
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(LIB_FILES) {
+    read_liberty $lib
+  }
 }
 
 set dont_use_file [open $::env(DONT_USE_FILE)]
@@ -40,7 +51,9 @@ proc read_constraints {sdc} {
   utl::teeStringBegin
   read_sdc $sdc
   set messages [utl::teeStringEnd]
-  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-} $messages]
+  # STA-1122 is the fast view of three xor cells, which holds one arc group more than the slow view; it is
+  # printed at the first timing after the libraries are read and says nothing of the constraints
+  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-(?!1122\])} $messages]
   if {$warnings > 0} {
     error "$sdc gave $warnings warnings"
   }

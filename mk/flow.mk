@@ -25,6 +25,15 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
 LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
+
+# fast corner, for hold from the clock tree on; the srams have one view for every corner
+FAST_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
+FAST_LIB_VIEWS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -50,15 +59,20 @@ SCAN_CHAINS ?= 16
 # placement
 PLACE_DENSITY ?= 0.62
 
+# clock tree and repair; slew in ps at the register clock pins, hold margin in ps at the fast corner
+CTS_MAX_SLEW ?= 50
+HOLD_MARGIN ?= 10
+
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
-export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS
+export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN
 export SDC_FILE := $(FLOW_SDC)
 export SYNTH_LIBS := $(LIB_FILES)
 export SYNTH_DIR := $(FLOW_DIR)
 
 FLOW_SETTINGS = $(DESIGN_TOP) $(NUM_VARS) $(LIB_FILES) $(CELL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT) \
-  $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY)
+  $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY) \
+  $(FAST_LIB_VIEWS) $(CTS_MAX_SLEW) $(HOLD_MARGIN)
 
 # a stage is redone when the content of its inputs changes: its stamp is rewritten only then
 define stamp
@@ -67,7 +81,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn place_global place picture ci-flow check-floorplan check-floorplan-bad check-constraints-bad \
+.PHONY: synth floorplan pdn place_global place cts route repair final gds picture ci-flow check-floorplan check-floorplan-bad check-constraints-bad \
   bad-constraints-floorplan FORCE
 
 $(DONT_USE_FILE): $(BUILD)/cells/dont_use.txt
@@ -120,6 +134,57 @@ $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/4_place_global.odb $(FLOW_SDC) flow/common.
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp
 	$(call layout,flow/place.tcl,$(FLOW_DIR)/logs/5_place.log)
+
+# clock tree, with repair at both corners
+cts: $(FLOW_DIR)/6_cts.odb
+
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/5_place.odb $(FLOW_SDC) flow/common.tcl flow/cts.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/6_cts.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
+$(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.stamp
+	$(call layout,flow/cts.tcl,$(FLOW_DIR)/logs/6_cts.log)
+
+# global routing, repair on its wires, detailed routing
+route: $(FLOW_DIR)/7_route.odb
+
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/common.tcl flow/route.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/7_route.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
+$(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/route.stamp
+	$(call layout,flow/route.tcl,$(FLOW_DIR)/logs/7_route.log)
+
+# the last setup and hold repair, on extracted wires of the routed design
+repair: $(FLOW_DIR)/8_repair.odb
+
+$(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/7_route.odb $(FLOW_SDC) flow/common.tcl flow/repair.tcl $(ROUTED_REPAIR_HOOK) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/8_repair.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
+$(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/repair.stamp
+	$(call layout,flow/repair.tcl,$(FLOW_DIR)/logs/8_repair.log)
+
+# filler cells, the final database, netlist and DEF, and timing on extracted wires
+final: $(FLOW_DIR)/9_final.odb
+
+$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/8_repair.odb $(FLOW_SDC) flow/common.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/9_final.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
+$(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/final.stamp
+	$(call layout,flow/finish.tcl,$(FLOW_DIR)/logs/9_final.log)
+
+# gds with the kit's cell layouts merged in
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_PYTHON ?= $(PYTHON_EXE)
+
+gds: $(FLOW_DIR)/9_final.gds
+
+$(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py
+	$(GDS_PYTHON) flow/gds.py $(FLOW_DIR)/9_final.def $@ $(PLATFORM_DIR)/KLayout/asap7.lyt $(TECH_LEF) $(CELL_LEFS) \
+		-- $(CELL_GDS) > $(FLOW_DIR)/logs/gds.log 2>&1 || { cat $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
+	@tail -3 $(FLOW_DIR)/logs/gds.log
 
 # a picture of the placement; the layout tool draws none, so the open one reads the DEF
 picture: $(FLOW_DIR)/reports/5_place.png
@@ -193,3 +258,9 @@ units: $(DONT_USE_FILE)
 readme-picture: $(FLOW_DIR)/reports/5_place.png
 	convert $< -resize 640x -colors 16 runs/layout.png
 .PHONY: readme-picture
+
+# a script of one's own on the flow's settings and both corners: make flow-script SCRIPT=FILE
+flow-script: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
+flow-script:
+	$(call layout,$(SCRIPT),$(FLOW_DIR)/logs/script.log)
+.PHONY: flow-script

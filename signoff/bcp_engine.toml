@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/1_synth.v"
-def = "build/flow/5_place.def"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"

@@ -1,0 +1,37 @@
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage $result_dir/6_cts.odb
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints $::env(SDC_FILE)
+set_wire_rc -clock -layer M5
+
+# global routing on M2 to M7; the lower layers carry most of the pin access, so they keep more in reserve
+set_global_routing_layer_adjustment M2 0.5
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.15
+file mkdir $result_dir/reports
+global_route -congestion_report_file $result_dir/reports/7_route_congestion.rpt
+
+# repair on the global routes, which are then mended where cells changed
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -congestion_report_file $result_dir/reports/7_route_congestion_repaired.rpt
+check_placement -verbose
+check_supplies
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# the kit has no antenna rules, so this reports nothing unless its technology view gains some
+repair_antennas
+check_antennas
+
+detailed_route -output_drc $result_dir/reports/7_route_drc.rpt -verbose 1
+save_stage 7_route
