@@ -53,6 +53,9 @@ comma := ,
 # four-state simulation of one bench run: $(call bench_sim,FILE_LIST,SEED,PLUSARGS)
 bench_sim = poppy sim -f $(1) --top bcp_tb --seed $(2) $(3)
 
+# four-state simulation of a netlist with untimed cell models: $(call gate_sim,FILE_LIST,TOP,PLUSARGS)
+gate_sim = poppy sim -f $(1) --top $(2) -nospecify --threads $(THREADS) $(3)
+
 # the tools that the flow and its checks call
 check-tools:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL); do \
