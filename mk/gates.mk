@@ -5,7 +5,9 @@ GATES_DIR = $(BUILD)/gates
 GATE_CELLS = $(GATES_DIR)/cells
 GATE_TIMEOUT ?= 900
 SCAN_WINDOW ?= 2048
+RESET_CYCLES ?= 400
 BAD_CHAIN ?= 5
+BAD_RESET_FLOP ?= u_imp_out.out_valid$$_DFFE_PP_
 KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_VTS = R L SL SRAM
 SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
@@ -32,7 +34,7 @@ endef
 gate_run = start=$$(date +%s); \
 	timeout $(GATE_TIMEOUT) $(call gate_sim,$(1),$(2),$(3)) > $(4) 2>&1; status=$$?; \
 	echo "$(2): exit $$status after $$(( $$(date +%s) - start )) s, log $(4)"; \
-	grep -E 'PASS|FAIL' $(4); \
+	grep -E 'PASS|FAIL|rose' $(4); \
 	test $$status -eq 0 && grep -qx '$(5) PASS' $(4)
 
 # the chains as traced in the netlist given, which the bad run also takes as its expectation
@@ -63,4 +65,20 @@ scan-sim-bad: $(GATE_CELLS)/stamp
 	@test $$(grep -c 'chain *[0-9]* FAIL' $(GATES_DIR)/scan_bad.log) -eq 1 || { echo "scan-sim-bad: other chains failed too"; exit 1; }
 	@echo "scan-sim-bad: the scan simulation refused chain $(BAD_CHAIN) alone, as it must"
 
-.PHONY: scan-sim scan-sim-bad
+reset-sim: $(GATE_CELLS)/stamp
+	$(gate_netlist)
+	$(call gate_files,tb/reset_tb.sv,$(GATE_NETLIST),$(GATES_DIR)/reset.f)
+	@$(call gate_run,$(GATES_DIR)/reset.f,reset_tb,+cycles=$(RESET_CYCLES),$(GATES_DIR)/reset.log,RESET)
+
+# the reset of imp_valid's register removed in a copy of the netlist: the simulation must see imp_valid unknown
+reset-sim-bad: $(GATE_CELLS)/stamp
+	$(gate_netlist)
+	$(call gate_files,tb/reset_tb.sv,$(GATES_DIR)/reset_bad.v,$(GATES_DIR)/reset_bad.f)
+	$(PYTHON) tests/cases/netlist_bad.py reset $(GATE_NETLIST) $(GATES_DIR)/reset_bad.v --flop '$(BAD_RESET_FLOP)' \
+		$(foreach lib,$(CELL_LIBS),--lib $(lib))
+	@if $(call gate_run,$(GATES_DIR)/reset_bad.f,reset_tb,+cycles=$(RESET_CYCLES),$(GATES_DIR)/reset_bad.log,RESET); then \
+		echo "reset-sim-bad: the reset simulation passed a register without reset"; exit 1; fi
+	@grep -q 'imp_valid FAIL: unknown' $(GATES_DIR)/reset_bad.log || { echo "reset-sim-bad: imp_valid was not refused"; exit 1; }
+	@echo "reset-sim-bad: the reset simulation refused imp_valid, as it must"
+
+.PHONY: scan-sim scan-sim-bad reset-sim reset-sim-bad
