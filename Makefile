@@ -4,7 +4,7 @@ BUILD ?= build
 PYTHON ?= python3
 
 help:
-	@echo "targets: cells synth floorplan pdn place ci-flow bench model signoff"
+	@echo "targets: cells synth floorplan pdn place ci-flow bench scan-sim reset-sim model signoff"
 
 -include tools/tools.mk
 include $(wildcard mk/*.mk)

@@ -172,18 +172,70 @@ Sustained workload
 
 The workload is a random 3-SAT instance of 584 clauses over 139 variables (4.2 clauses a variable), at the usable capacity of 292 entries in every bank. The bench's controller answers in the cycle after each marker and never lowers ``imp_ready``. A level is an ASSIGN with the new-level bit followed by a FENCE. On a CONFLICT lane it sends FLUSH, and after FLUSH_DONE it unassigns every variable of the undone levels, stale implications included, two to a command, then assigns the flipped decision and a FENCE. Each level's decision and outcome must equal the model's trace, which is capped at 500 levels. The run prints ``FIGURE watch_visits_per_kcycle``, VISITS per 1,000 ``clk`` cycles from the first command to the last marker, the visits and the free-entry high-water of every bank, and is the activity run for power.
 
+Netlist simulations
+-------------------
+
+Two short testbenches run on a netlist of the flow in the four-state simulator: the scan shift and the reset. They take the placed netlist ``build/flow/5_place.v`` unless ``GATE_NETLIST`` names another, such as the routed one. The cells are simulated with the kit's behavioural models, timing checks and delays left out, and the SRAMs with the models in ``tb/models``. Every flop and memory row starts unknown. The kit has models of its RVT cells only, so the build copies them under the LVT, SLVT and SRAM suffixes.
+
+Scan shift
+~~~~~~~~~~
+
+``scripts/scan_chains.py`` traces each chain in the netlist from ``scan_in`` to ``scan_out``, through the SI and QN pins of the scan flops and any buffers and inverters between them, and gives the testbench each chain's length and whether it inverts. The trace itself fails when a chain forks or ends anywhere but its own ``scan_out``, when a scan flop lies on no chain, when the lengths differ by more than 10%, or when a flop other than a synchronizer stage is not a scan flop.
+
+``tb/scan_tb.sv`` holds ``test_mode`` and ``scan_en`` at 1 and the other inputs idle, runs ``clk`` at the shift period of 10 ns, and shifts its own pseudo-random stream into each chain for the length of the longest chain plus 2,048 cycles (``SCAN_WINDOW``). A bit driven into ``scan_in`` before a rising edge must appear at ``scan_out`` exactly the chain's length of cycles later, inverted if the chain inverts. The bits before that are unknown and are not compared. Every bit of the window must be known and equal, and otherwise the chain fails, with the length and polarity at which the stream does leave the chain, if any. The run prints one PASS or FAIL line for each chain and ends with ``SCAN PASS`` or ``SCAN FAIL``.
+
+Reset
+~~~~~
+
+``tb/reset_tb.sv`` runs ``clk`` at 1.1765 ns and ``pclk`` at 10 ns in functional mode (``test_mode`` and ``scan_en`` at 0), with every other input low. ``rst_n`` falls at 5.3 ns and ``presetn`` at 12.7 ns, and each is held low for its minimum length of 40 ns. The control outputs are checked as follows:
+
+================================ =====================================================================
+Output                           Checked
+================================ =====================================================================
+``dec_ready``, ``imp_valid``,    low 10 ps after ``rst_n`` falls and at every falling edge of ``clk``
+``ld_ready``                     while it is low
+``pready``, ``pslverr``          low 10 ps after ``presetn`` falls and at every falling edge of ``clk``
+                                 while it is low
+all five                         neither X nor Z at each of the 400 falling edges of ``clk`` after both
+                                 resets are released (``RESET_CYCLES``)
+``ld_ready``                     high within 8 cycles of the release of ``rst_n``
+================================ =====================================================================
+
+The data outputs are not checked. The run prints how many of their bits are still unknown, and ends with ``RESET PASS`` or ``RESET FAIL``.
+
+Bad netlists
+~~~~~~~~~~~~
+
+Each check has a target that runs it on a copy of the netlist with one planted fault, made by ``tests/cases/netlist_bad.py``, and passes only if the check refuses that copy for that fault.
+
+================== ========================================================= ==========================================
+Target             Fault                                                     Must give
+================== ========================================================= ==========================================
+``scan-sim-bad``   the SI pin of the middle flop of chain 5 moved to the     the trace reports the fork, and the
+                   net that feeds its predecessor's SI pin, so the chain     simulation fails chain 5 and no other
+                   skips one flop
+``reset-sim-bad``  the input of the D driver of ``imp_valid``'s register     ``imp_valid`` unknown after reset
+                   that carries the core reset tied to its released value
+================== ========================================================= ==========================================
+
+The script finds the reset input by three-valued propagation through the cells' Liberty functions: a reset net is one that has one value with both resets asserted and the other with both released. The scan bad run compares against the chains traced in the unbroken netlist.
+
 Running
 -------
 
-==================== ==================================================================
-Target               Does
-==================== ==================================================================
-``make cases``       writes ``tests/cases/bench`` from the model
-``make bench``       builds the bench with Verilator and runs every run of design.json
-``make bench-4state`` runs every run in the four-state simulator (its command is in tools/)
-==================== ==================================================================
+======================= ==========================================================================
+Target                  Does
+======================= ==========================================================================
+``make cases``          writes ``tests/cases/bench`` from the model
+``make bench``          builds the bench with Verilator and runs every run of design.json
+``make bench-4state``   runs every run in the four-state simulator (its command is in tools/)
+``make scan-sim``       traces the scan chains of the netlist and simulates the shift
+``make scan-sim-bad``   the scan check on a copy of the netlist with one chain broken
+``make reset-sim``      simulates both resets on the netlist
+``make reset-sim-bad``  the reset check on a copy of the netlist with one register's reset removed
+======================= ==========================================================================
 
-Both targets write their logs to ``build/tb``. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
+The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. The netlist targets are not part of ``make ci``. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
 
 The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
 
@@ -193,7 +245,7 @@ Not covered
 - The order in which a walker tests candidates is not specified, so free-entry counts are checked exactly only where a clause has one candidate.
 - The internal relink cycles are seen only through the fence latency and the hand-back count, so the sweep cannot show which offsets took the hand-back path.
 - A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
-- ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift simulation is a separate script.
+- ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift is simulated on the netlist only (Netlist simulations), and capture through the scan flops is not simulated at all.
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
 
 Results
@@ -218,3 +270,22 @@ testmode                120 back-to-back reads, each equal to the same read alon
 ======================= =====================================================================
 
 All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
+
+The netlist simulations were run on the placed netlist of commit 7c26694 (``build/flow/5_place.v``, 112,993 instances with 8 SRAMs, 17,137 scan flops and 12 synchronizer stages), with four threads:
+
+================= ==========================================================================================
+Target            Result
+================= ==========================================================================================
+``scan-sim``      Passes. Fifteen chains of 1,071 flops invert and one of 1,072 does not. Each chain
+                  compared 2,048 or 2,049 bits, and its first known bit left after exactly its length.
+                  The simulation of 3,120 shift cycles took 2 s and 0.4 GB, and the whole target 5 s.
+``scan-sim-bad``  Refused. The trace reports chain 5 forking after ``g_bank[0].u_walker.chase_slot[7]``.
+                  In the simulation chain 5 fails with 1,024 of 2,049 bits wrong, because the stream
+                  leaves after 1,070 shifts without inversion, and the other 15 chains pass.
+``reset-sim``     Passes in under 1 s. All five outputs are low during their resets and known at all
+                  400 edges, ``ld_ready`` rises 5 cycles after the release of ``rst_n``, and no bit of
+                  ``imp_data`` or ``prdata`` is left unknown.
+``reset-sim-bad`` Refused. ``imp_valid`` is unknown at all 400 edges and the other four outputs pass.
+================= ==========================================================================================
+
+Both checks also pass on the globally placed netlist of the same commit (``4_place_global.v``).
