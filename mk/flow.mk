@@ -186,13 +186,13 @@ $(FLOW_DIR)/9_final.gds: $(FLOW_DIR)/9_final.odb flow/gds.py
 		-- $(CELL_GDS) > $(FLOW_DIR)/logs/gds.log 2>&1 || { cat $(FLOW_DIR)/logs/gds.log; rm -f $@; exit 1; }
 	@tail -3 $(FLOW_DIR)/logs/gds.log
 
-# a picture of the placement; the layout tool draws none, so the open one reads the DEF
-picture: $(FLOW_DIR)/reports/5_place.png
+# pictures of the placement and of the final layout; the layout tool draws none, so the open one reads the DEF
+picture: $(FLOW_DIR)/reports/5_place.png $(FLOW_DIR)/reports/9_final.png
 
-$(FLOW_DIR)/reports/5_place.png: $(FLOW_DIR)/5_place.odb flow/picture.tcl
+$(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$(FLOW_DIR)/5_place.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture.log flow/picture.tcl > /dev/null
+	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture_$*.log flow/picture.tcl > /dev/null
 
 # floorplan and scan targets on the placed design
 CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
@@ -255,7 +255,7 @@ units: $(DONT_USE_FILE)
 .PHONY: units
 
 # the README's picture, a small copy of the placement's (Debian's imagemagick)
-readme-picture: $(FLOW_DIR)/reports/5_place.png
+readme-picture: $(FLOW_DIR)/reports/9_final.png
 	convert $< -resize 640x -colors 16 runs/layout.png
 .PHONY: readme-picture
 
