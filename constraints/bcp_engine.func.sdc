@@ -68,8 +68,9 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 1176.5 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
-# the apb request and acknowledge cross through two-flop synchronizers, and the address, data and read data
-# they qualify are held for the whole handshake, so each crossing is bounded by one core period
+# the apb request and acknowledge cross through two-flop synchronizers, the address, data and read data they
+# qualify are held for the whole handshake, and the core reset clears the apb side's own reset synchronizer
+# asynchronously, so each crossing is bounded by one core period
 set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]

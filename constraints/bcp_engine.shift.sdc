@@ -5,7 +5,8 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# scan_en stays free, so that both shift and capture paths are timed
+# test mode runs the apb side on clk and bypasses the reset synchronizers. scan_en stays free, so that both
+# shift and capture paths are timed
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
