@@ -78,7 +78,7 @@ reason = "the pclk side loads the request fields before it raises the request an
 scheme = "qualified"
 from = ["u_regs.apb_rdata"]
 to = ["u_apb.read_data"]
-reason = "the clk side writes the read data a cycle before it raises the acknowledge and holds it until the request falls, and the pclk side captures it in SEND once u_apb.u_acknowledge_sync shows the acknowledge"
+reason = "the clk side writes the read data on the edge that raises the acknowledge and holds it until the acknowledge falls, and the pclk side captures it in SEND only once the acknowledge has passed both stages of u_apb.u_acknowledge_sync"
 
 # resets, in functional mode only
 # shift mode times rst_n and presetn on the test clock, which also clocks the apb side, so no reset crosses there
