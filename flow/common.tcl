@@ -47,16 +47,33 @@ proc load_stage {name} {
 }
 
 # every warning while reading the constraints is a failure, so that no line can match nothing unnoticed
-proc read_constraints {sdc} {
+proc read_constraints {sdc {mode ""}} {
   utl::teeStringBegin
-  read_sdc $sdc
+  if {$mode eq ""} {
+    read_sdc $sdc
+  } else {
+    read_sdc -mode $mode $sdc
+  }
   set messages [utl::teeStringEnd]
   # STA-1122 is the fast view of three xor cells, which holds one arc group more than the slow view; it is
-  # printed at the first timing after the libraries are read and says nothing of the constraints
-  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-(?!1122\])} $messages]
+  # printed at the first timing after the libraries are read and says nothing of the constraints. STA-1556
+  # says that a mode has several scenes, which both corners are
+  set warnings [regexp -all -line {^\[(WARNING|ERROR) STA-(?!1122\]|1556\])} $messages]
   if {$warnings > 0} {
     error "$sdc gave $warnings warnings"
   }
+}
+
+# from the clock tree on, the functional mode is timed at both corners and the shift mode in scenes of its own,
+# so that repair also mends hold on the scan enable and the resets, which the functional mode holds still
+proc read_modes {} {
+  set_mode func
+  read_constraints $::env(SDC_FILE) func
+  set_mode shift
+  define_scene shift_slow -mode shift -liberty $::env(LIB_FILES)
+  define_scene shift_fast -mode shift -liberty $::env(FAST_LIB_FILES)
+  read_constraints $::env(SHIFT_SDC_FILE) shift
+  set_mode func
 }
 
 proc check_constraints {} {

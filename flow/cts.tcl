@@ -22,7 +22,18 @@ set clock_buffers [lmap size {4 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_L $size}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -max_slew $::env(CTS_MAX_SLEW)
 
-# each sram clock pin joins the leaf net of the nearest register of the ungated tree
+# each sram clock pin joins the leaf net of the nearest register of the ungated tree, found through buffers
+# alone
+proc ungated {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    if {![string match BUF* [[$cell getMaster] getName]]} {
+      break
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  expr {$net eq [[ord::get_db_block] findNet clk]}
+}
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -33,7 +44,7 @@ foreach inst [$block getInsts] {
   set net [[$inst findITerm CLK] getNet]
   set driver [$net getFirstOutput]
   if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  if {[clock_root $net] ne [$block findNet clk]} continue
+  if {![ungated $net]} continue
   lappend leaves [list $net {*}[center $inst]]
 }
 foreach sram $srams {
@@ -55,9 +66,9 @@ foreach sram $srams {
 }
 
 # port budgets follow the tree from here on
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_modes
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_design

@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $result_dir/8_repair.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_modes
+set_propagated_clock [all_clocks]
 
 # filler cells only: decaps placed after routing can break spacing to the wires
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]

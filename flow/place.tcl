@@ -4,6 +4,9 @@ load_stage $result_dir/4_place_global.odb
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# a buffer at every port that switches, so that no port meets logic directly
+buffer_ports -inputs -outputs
+
 # electrical repair buffers scan_en and the other large nets into trees
 repair_design
 repair_timing -setup -setup_margin 0

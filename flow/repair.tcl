@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $result_dir/7_route.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_modes
+set_propagated_clock [all_clocks]
 
 # the estimates of the earlier stages miss the routed wires by tens of picoseconds on short paths from the
 # ports, so the last setup and hold misses are repaired on extracted wires, with the changed nets routed again

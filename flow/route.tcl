@@ -1,9 +1,9 @@
 source [file join [file dirname [info script]] common.tcl]
 
 load_stage $result_dir/6_cts.odb
-set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
-read_constraints $::env(SDC_FILE)
+read_modes
+set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
 # global routing on M2 to M7; the lower layers carry most of the pin access, so they keep more in reserve

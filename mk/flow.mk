@@ -38,6 +38,7 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 FLOW_SDC ?= constraints/bcp_engine.func.sdc
+SHIFT_SDC ?= constraints/bcp_engine.shift.sdc
 PYTHON_OPENROAD ?= openroad -python
 PLACED_DEF := $(FLOW_DIR)/4_place_global.def
 
@@ -67,6 +68,7 @@ export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES 
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
 export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN
 export SDC_FILE := $(FLOW_SDC)
+export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export SYNTH_LIBS := $(LIB_FILES)
 export SYNTH_DIR := $(FLOW_DIR)
 
@@ -138,7 +140,7 @@ $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp
 # clock tree, with repair at both corners
 cts: $(FLOW_DIR)/6_cts.odb
 
-$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/5_place.odb $(FLOW_SDC) flow/common.tcl flow/cts.tcl FORCE
+$(FLOW_DIR)/cts.stamp: $(SHIFT_SDC) $(FLOW_DIR)/5_place.odb $(FLOW_SDC) flow/common.tcl flow/cts.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/6_cts.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
@@ -148,7 +150,7 @@ $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.stamp
 # global routing, repair on its wires, detailed routing
 route: $(FLOW_DIR)/7_route.odb
 
-$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/common.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/route.stamp: $(SHIFT_SDC) $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/common.tcl flow/route.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/7_route.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
@@ -158,7 +160,7 @@ $(FLOW_DIR)/7_route.odb: $(FLOW_DIR)/route.stamp
 # the last setup and hold repair, on extracted wires of the routed design
 repair: $(FLOW_DIR)/8_repair.odb
 
-$(FLOW_DIR)/repair.stamp: $(FLOW_DIR)/7_route.odb $(FLOW_SDC) flow/common.tcl flow/repair.tcl $(ROUTED_REPAIR_HOOK) FORCE
+$(FLOW_DIR)/repair.stamp: $(SHIFT_SDC) $(FLOW_DIR)/7_route.odb $(FLOW_SDC) flow/common.tcl flow/repair.tcl $(ROUTED_REPAIR_HOOK) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/8_repair.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
@@ -168,7 +170,7 @@ $(FLOW_DIR)/8_repair.odb: $(FLOW_DIR)/repair.stamp
 # filler cells, the final database, netlist and DEF, and timing on extracted wires
 final: $(FLOW_DIR)/9_final.odb
 
-$(FLOW_DIR)/final.stamp: $(FLOW_DIR)/8_repair.odb $(FLOW_SDC) flow/common.tcl flow/finish.tcl FORCE
+$(FLOW_DIR)/final.stamp: $(SHIFT_SDC) $(FLOW_DIR)/8_repair.odb $(FLOW_SDC) flow/common.tcl flow/finish.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/9_final.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
