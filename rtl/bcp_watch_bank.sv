@@ -110,8 +110,13 @@ module bcp_watch_bank
 
   // record of head reads since the engine was last quiescent
   logic [HEADS-1:0] record;
+  logic [511:0]     record_read;
   logic             lookup_valid;
   logic             lookup_record;
+
+  // Below 1,024 variables a head index can pass the last head. Such a head is read as never visited, where
+  // a read past the end would give x.
+  assign record_read = 512'(record);
 
   always_ff @(posedge clk) begin
     if (!rst_n || quiescent) begin
@@ -144,7 +149,7 @@ module bcp_watch_bank
       lookup_record <= 1'b0;
     end else begin
       lookup_valid <= next_valid;
-      lookup_record <= record[next_head] || (walk_grant && walk_head && walk_index == next_head);
+      lookup_record <= record_read[next_head] || (walk_grant && walk_head && walk_index == next_head);
     end
   end
 
