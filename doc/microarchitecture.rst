@@ -92,7 +92,7 @@ The modified words come from the SRAM output of the cycle before, through a fiel
 
 The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the allocate cycle) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
 
-The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle and no entry. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
+The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle and no entry. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
 Clause bank
 ~~~~~~~~~~~
