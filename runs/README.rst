@@ -15,3 +15,4 @@ Records
 
 - ``area.rst``: the first synthesis at 1,024 variables, the choice of 640, and the cuts that took the block from 126,000 to 103,000 synthesized cells.
 - ``place-2.rst``: the first placement of the merged RTL on the planned floorplan, with its worst paths.
+- ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.

@@ -16,6 +16,8 @@ equivalence with the RTL         undecided at 640 variables (proved at 1,024)
 early sign-off (both modes)      PARTIAL, no failed item
 ================================ ==============================
 
+The equivalence proof was undecided because a watch bank read its record of head reads past the end at 640 variables, which left an x in the reference. After the fix it passes in 18 to 24 s instead of running out its 600 s budget (record equivalence-640, section Cause).
+
 The synthesis's own slack before any repair was -238.7 ps by ideal wires. The placer's repair resized 7,340 cells, most of them to a faster Vt, and ended with no negative slack.
 
 Named paths
