@@ -27,6 +27,8 @@ proof after detailed placement                   not run                proved i
 proof after global placement at 1,024 variables  proved in 28 s         proved in 23 s
 flow from synthesis through the proof            about 11 min           66 s
 testbench runs                                   12 of 12 pass          12 of 12 pass
+four-state testbench runs                        not repeated           12 of 12 pass
+mutants caught (all, control)                    27 of 30, 15 of 20     27 of 30, 15 of 20
 ================================================ ====================== ======================
 
 Before repair, the lookup of bank 1 is now the worst endpoint of synthesis (-302.5 ps by ideal wires, from the relink crossbar's turn register). The placer's repair closes it, and the worst slack after repair is 5 ps better than before. The proof times were taken with four threads.
@@ -34,4 +36,4 @@ Before repair, the lookup of bank 1 is now the worst endpoint of synthesis (-302
 Not checked
 -----------
 
-No netlist has been routed yet, so the routed proof is still to come. The proof after detailed placement was run by hand with the same job, since no target runs it. The four-state bench runs were not repeated.
+No netlist has been routed yet, so the routed proof is still to come. The proof after detailed placement was run by hand with the same job, since no target runs it.
