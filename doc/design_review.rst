@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked five cases through the protocol (S1 to S5). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, and the message model passes. The pipeline model fails its bank-drain property (see the Protocol models document), the goal of R4 is missed, and the whole sign-off run that covers R15 and R16 has not been made yet.
+The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked five cases through the protocol (S1 to S5). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, and both protocol models pass. The goal of R4 is missed, and the whole sign-off run that covers R15 and R16 has not been made yet.
 
 First review
 ------------

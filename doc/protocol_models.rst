@@ -72,7 +72,7 @@ read                          data registered two cycles after the read
 pending-row table             a row read for a read-modify-write is pending until its write; other readers and writers of that row wait
 half-filled row register      an entry whose row partner is free is written whole without a read; a live partner makes the insert read the row first
 forwarding                    every row write updates the walker's copies of that row (the last kept entry's row)
-insert                        head read, entry write (next pointer from the head read), head write; hand-back decided in the head-write cycle from the head-read record
+insert                        head read, entry write (next pointer from the head read), head write; hand-back decided in the head-write cycle from the head-read record. An insert that read its entry row holds that row's pending mark until its own entry write
 retirement                    in list order, one visit a cycle
 unlink                        one write of the last kept entry's row, or a head read-modify-write when nothing was kept
 KEEP insert                   head read, entry write, head write, never handed back
@@ -92,10 +92,36 @@ hand-back rule (R3, KEEP)             once the bank has drained, every watch in 
 no deadlock                           from every state the bank can drain (every insert placed, both lists walked, nothing queued)
 ===================================== ================================================================
 
+The drain property is rumur's ``liveness``: from every reachable state some sequence of cycles reaches a drained bank. Inputs and visit outcomes are free choices of that sequence, so no fairness assumption is needed, and a failure means a state from which no choice drains the bank.
+
 Size and run time
 ~~~~~~~~~~~~~~~~~
 
-18,494 states and 61,142 rules in about 1 s. Every safety property holds, but the drain property fails (see Open), so ``make model`` fails on this model.
+19,187 states and 62,529 rules in about 1 s. Every property holds.
+
+The drain failure
+~~~~~~~~~~~~~~~~~
+
+The first version of the model failed the drain property. rumur reports the path to a state from which the bank cannot drain. Worked cycle by cycle from the end of that path, with no more inputs possible (both inserts have arrived):
+
+=========== ====================================================================================
+Cycle       Step
+=========== ====================================================================================
+1 to 3      The walk reads the head of list 0, and the chase gets slot 1.
+4, 5        Watch 1 (slot 1) and watch 2 (slot 3) are visited. The insert of watch 3 into list 1 arrives.
+6           The insert reads the head row, which is pending from then on.
+7           Watch 2 finishes and leaves. The insert takes slot 2, whose partner slot 1 is live, so it must read row 1.
+8           Watch 1 stays and retires as the last kept entry. The insert reads row 1 (pending). The insert of watch 4 into list 1 arrives and waits for the head row.
+9           Watch 2 retires, and its unlink, a write of row 1, waits for row 1.
+10, 11      The first insert writes row 1 and then the head row, and both marks are cleared.
+12, 13      The second insert reads the head row and takes slot 4, whose partner slot 3 is still live. In cycle 13 the unlink writes row 1 and frees slot 3.
+14          The second insert reads row 2, which is pending from then on.
+15 onwards  The entry write finds slot 3 free, treats the write as one without a read, and waits for row 2's pending mark, which is its own.
+=========== ====================================================================================
+
+The model re-derived the insert's path at the entry write from the partner's state at that time, and the partner had been freed in between. The insert still held the row's pending mark, so it waited on itself. A pending-row table releases an entry at the write of the access that set it, so the fault was in the model and not in the pipeline. The insert now records at allocation whether it read the row, and its entry write waits on the pending mark only when it did not. The old guard is kept as planted fault 6, which the drain property catches with the same 18,494 states as before.
+
+The RTL has no such state. Its watch bank runs every insert, KEEP insert and unlink as one uninterrupted burst of the port, so no other access can free a partner half between an insert's row read and its entry write.
 
 What the models leave out
 -------------------------
@@ -122,6 +148,7 @@ These points were open in the plan, and the models fix them. The specification m
 8. A walker's unlinks and KEEP inserts are applied one at a time in retirement order (from the counterexample below).
 9. An unlink after a kept entry is one write of that entry's row from the walker's copy, which the bank keeps current by forwarding. It waits while that row has a pending read-modify-write.
 10. An insert whose entry row has a live partner half reads the row first through the pending-row table. Only a row with a free partner half is written without a read.
+11. A pending-row mark belongs to the access that set it and is cleared by that access's write, even where the row's other half is freed in between (from the pipeline model's drain failure).
 
 Counterexamples
 ---------------
@@ -148,8 +175,9 @@ relink:4    the head-read record survives UNASSIGN                 list(4) is wa
 pipeline:1  no pending-row table                                   two inserts into lists 0 and 1 read the head row in cycles 1 and 2. Each writes its own head, and the second write restores the first list's old head.
 pipeline:2  no forwarding                                          an insert writes slot 2 beside the kept entry in slot 1. The unlink of slot 3 then writes row 1 from its old copy, and slot 2 is freed while list 1 still points at it.
 pipeline:3  retirement as visits finish                            watch 2 (second) leaves before watch 1 (first). Watch 1 then leaves and unlinks from the head with the next pointer it read, so the head points at freed slot 3.
-pipeline:4  hand-back decided at the head read                     not shown: the run explores the same 18,494 states as the design and fails only on the drain property, so this fault is not in ``make model-faults``.
+pipeline:4  hand-back decided at the head read                     not shown: the run passes with the same 19,187 states as the design. The walk's head read waits while the head row is pending, and an insert holds the head row from its head read to its head write, so the record cannot change between the two. Rule 3 of the plan holds here because of the pending-row table, and this fault is not in ``make model-faults``.
 pipeline:5  KEEP leaves the last kept entry at the head            watch 1 leaves (unlink from the head), an insert into list 0 is handed back and kept at the head, and watch 2 leaves. Its unlink from the head drops the kept watch.
+pipeline:6  the insert's own pending mark blocks its entry write   the drain failure above: an insert that read its entry row waits on its own mark once the partner half is freed, and the bank never drains.
 =========== ====================================================== ============================================================
 
 Directed tests
@@ -175,5 +203,5 @@ Test                                Case
 Open
 ----
 
-- The pipeline model fails its drain property (``liveness "the bank drains"``) in the design configuration. Its reported trace ends with an insert into list 1 holding the head row and entry row 1 pending, a second insert waiting for the head row, and the walk of list 0 with one visit left to retire. Worked by hand, that state can still drain, so the cause may be in the model rather than in the pipeline. Until it is found, the model proves the safety properties only, and R3 has no pipeline-level counterexample (planted fault 4).
+- R3 has no pipeline-level counterexample, because the pending-row table already orders the walk's head read against every insert (planted fault 4). The message model's fault 2 is its counterexample.
 - The livelock of the message model's fault 1 is not checked within the time limit.

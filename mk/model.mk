@@ -12,7 +12,8 @@ MODEL_FAULTS = \
 	pipeline:1:no.read-modify-write.is.lost \
 	pipeline:2:lists.end.and.reach.only.live.entries \
 	pipeline:3:lists.end.and.reach.only.live.entries \
-	pipeline:5:no.read-modify-write.is.lost
+	pipeline:5:no.read-modify-write.is.lost \
+	pipeline:6:the.bank.drains
 
 RUMUR_FLAGS_relink =
 RUMUR_FLAGS_pipeline = --deadlock-detection stuck

@@ -13,6 +13,7 @@ const
   --   3 visits retire as they finish, not in list order
   --   4 the hand-back is decided at the head read, not at the head write
   --   5 a KEEP insert ahead of the walk leaves the last kept entry at the head
+  --   6 an insert that read its entry row takes the row's pending mark for another's once the other half is freed
   FAULT: 0;
 
 type
@@ -55,6 +56,7 @@ type
     watch: WatchId;
     slot: Link;
     early_handback: boolean;
+    row_read: boolean;
     head: RowImage;
     entry: RowImage;
   end;
@@ -350,7 +352,8 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
           allocated[slot] := true;
           m.slot := slot;
           -- the register knows a row whose other half is free; a live other half is read first
-          if allocated[partner(slot)] then
+          m.row_read := allocated[partner(slot)];
+          if m.row_read then
             m.stage := EntryRead;
           else
             m.entry := memory[row_of(slot)];
@@ -366,7 +369,8 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
         case EntryData:
           m.stage := EntryWrite;
         case EntryWrite:
-          if !port & (allocated[partner(m.slot)] | !pending[row_of(m.slot)]) then
+          -- a row read by this insert is pending on its own account, even if the other half was freed since
+          if !port & ((FAULT = 6 ? allocated[partner(m.slot)] : m.row_read) | !pending[row_of(m.slot)]) then
             port := true;
             image := m.entry;
             image[half_of(m.slot)].watch := m.watch;
@@ -539,6 +543,7 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
           inserts[k].list := arrive - 1;
           inserts[k].watch := 2 + arrivals;
           inserts[k].early_handback := false;
+          undefine inserts[k].row_read;
           undefine inserts[k].slot;
           undefine inserts[k].head;
           undefine inserts[k].entry;
