@@ -213,6 +213,67 @@ def db_sweep():
     return db
 
 
+# hand-backs that stay behind relinks of their list, the head-read record, two walkers on one clause, and
+# an insert beside a kept entry whose next entry is unlinked
+
+HANDBACK_COPIES = 12
+ENTRY_ROW_K = 159
+
+
+def handback_copy(db, k, bank, leaving):
+    """(x, y, r) relinking from x to r, with leaving entries at the head of the list of r."""
+    x, y, r = v((bank + 1) % 4, k), v((bank + 2) % 4, k), v(bank, k)
+    relinked = db.add([pos(x), pos(y), pos(r)], bank=bank)
+    entries = []
+    for j in range(leaving):
+        a, c = v((bank + 1 + j % 3) % 4, k + 1 + j), v((bank + 2 + j % 3) % 4, k + 1 + j)
+        entries.append(db.add([pos(r), pos(a), pos(c)], bank=(bank + j) % 4))
+    if entries:
+        db.order_list(pos(r), entries)
+    return relinked
+
+
+def db_handback():
+    db = m.Database(NUM_VARS)
+
+    # the head-read record: four plain copies at k 0 to 3
+    for bank in range(4):
+        handback_copy(db, bank, bank, 0)
+
+    # one clause, four candidates away from its two watches, at k 4 to 7
+    for i in range(4):
+        bank = i % 4
+        lits = [pos(v(bank, 4 + i)), pos(v((bank + 1) % 4, 4 + i)),
+                pos(v((bank + 2) % 4, 4 + i)), pos(v((bank + 3) % 4, 4 + i))]
+        db.add(lits, bank=(bank + 2) % 4)
+
+    # two leaving entries ahead of the hand-back, then four: eight gaps, then one gap in every bank
+    k = 8
+    for leaving in (2, 4):
+        for d in range(HANDBACK_COPIES):
+            handback_copy(db, k, d % 4 if d < 8 else d - 8, leaving)
+            k += 1 + leaving
+    if k >= ENTRY_ROW_K - 1:
+        raise ValueError("handback copies run into the entry-row case")
+
+    # bank 0: the list of L holds K (a skip on t) and then U, which relinks to u in bank 0. The last
+    # literal of the bank is L, and its two entries take the last two slots in the order U, K, so K sits
+    # in a low half whose high half is the lowest free slot of the bank, and U's insert lands beside K.
+    big = ENTRY_ROW_K
+    lit_l, t, h, u = neg(v(0, big)), v(1, big), v(2, big), v(0, big - 1)
+    kept = db.add([lit_l, pos(t)], bank=1)
+    unlinked = db.add([lit_l, pos(h), pos(u)], bank=2)
+    db.order_list(lit_l, [kept, unlinked])
+    if db.entries_per_bank()[0] % 2 == 0:
+        db.add([pos(v(0, big - 2)), pos(v(1, big - 2))], bank=3)
+    first = m.head_rows(NUM_VARS)
+    order = [(row << 1) | half for row in range(first, m.ROWS) for half in (0, 1)]
+    used = db.entries_per_bank()[0]
+    order[used - 2], order[used - 1] = order[used - 1], order[used - 2]
+    db.slot_plan[0] = order
+    return db
+
+
 # four walkers each imply 90 literals, to fill the trail
 
 def db_deferred():
@@ -402,7 +463,7 @@ def main():
     basic = db_basic()
     check_basic(basic)
     databases = {"basic": basic, "lists": db_lists(), "rows": db_rows(), "sweep": db_sweep(),
-                 "deferred": db_deferred(), "full": db_full(), "dense": db_dense(), "random": db_random(),
+                 "handback": db_handback(), "deferred": db_deferred(), "full": db_full(), "dense": db_dense(), "random": db_random(),
                  "random_wide": db_random_wide()}
     backlog, order = db_backlog()
     databases["backlog"] = backlog

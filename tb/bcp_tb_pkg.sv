@@ -51,9 +51,12 @@ package bcp_tb_pkg;
   localparam int ST_LOAD_ERROR = 5;
 
   bit bench_failed = 0;
+  string bench_case = "";
 
   function automatic void bench_fail(string msg);
-    if (!bench_failed)
+    if (!bench_failed && bench_case != "")
+      $display("BENCH FAIL: %s: %s", bench_case, msg);
+    else if (!bench_failed)
       $display("BENCH FAIL: %s", msg);
     bench_failed = 1;
     $finish;

@@ -56,6 +56,17 @@
     clear_all();
   endtask
 
+  // named cases print their name when they start and their result when they pass
+  task automatic case_begin(string name);
+    bench_case = name;
+    $display("CASE %s: start at cycle %0d", name, cycle);
+  endtask
+
+  task automatic case_pass(string result);
+    $display("CASE %s: pass, %s", bench_case, result);
+    bench_case = "";
+  endtask
+
   task automatic wait_conflict(int timeout = 5000);
     int waited = 0;
     while (!chk.conflict_seen) begin
@@ -436,6 +447,50 @@
     end
   endtask
 
+  // a conflict two links deep while the chain of 40 is still implied on the other walkers; every
+  // implication that arrived before FLUSH_DONE must stand in the table, so an ASSIGN of its other value
+  // must come back as a CONFLICT without reason
+  task automatic d_flush_drain();
+    int flush_tag, stale;
+    longint conflict_cycle, no_reason0;
+    bit [10:0] opposite[$];
+    case_begin("dir_flush_drain_implications");
+    chk.current_level = 1;
+    push_cmd(cmd_assign(pos(chain(0)), 1));
+    push_cmd(cmd_assign(pos(VK0)), 40);
+    wait_conflict();
+    conflict_cycle = cycle;
+    flush_tag = push_flush();
+    wait_tag(flush_tag);
+    if (chk.tag_kind[flush_tag] != K_FLUSH_DONE)
+      bench_fail("the FLUSH was not answered with FLUSH_DONE");
+
+    stale = 0;
+    for (int k = 1; k <= 40; k++)
+      if (chk.assigned[chain(k)]) begin
+        opposite.push_back(neg(chain(k)));
+        if (chk.implied_cycle[chain(k)] >= conflict_cycle)
+          stale++;
+      end
+    if (stale == 0)
+      bench_fail("no implication of the chain arrived after the CONFLICT lane");
+    if (chk.assigned[chain(40)])
+      bench_fail("the chain ran to its end, so the flush cut nothing");
+
+    no_reason0 = chk.n_conflicts - chk.n_reason_conflicts;
+    foreach (opposite[i])
+      push_cmd(cmd_assign(opposite[i]));
+    for (int waited = 0; chk.n_conflicts - chk.n_reason_conflicts - no_reason0 < opposite.size(); waited++) begin
+      @(posedge clk);
+      if (waited > 2000)
+        bench_fail($sformatf("%0d of %0d implications made before FLUSH_DONE were not in the table",
+                             opposite.size() - (chk.n_conflicts - chk.n_reason_conflicts - no_reason0), opposite.size()));
+    end
+    flush_and_clear();
+    case_pass($sformatf("%0d chain implications before FLUSH_DONE, %0d after the CONFLICT lane, all in the table",
+                        opposite.size(), stale));
+  endtask
+
   // the chain with imp_ready held low, then at random
   task automatic d_stalls();
     stall_cycles = 200;
@@ -479,13 +534,16 @@
     d_single_relink();
     d_conflict_drain();
     d_flush_chain();
+    d_flush_drain();
     d_stalls();
     check_counters("directed");
     reload("lists");
-    for (int bank = 0; bank < 4; bank++) begin
+    case_begin("dir_out_of_order_retire");
+    for (int bank = 0; bank < 4; bank++)
       d_out_of_order(bank);
+    case_pass("list F of every bank intact, three moved watches found in each");
+    for (int bank = 0; bank < 4; bank++)
       d_local_relinks(bank);
-    end
     d_lock_storm();
     check_counters("lists");
   endtask
@@ -573,6 +631,7 @@
     longint handbacks, previous;
     int handback_offset = -1;
     clear_counters();
+    case_begin("dir_handback_window_sweep");
     for (int variant = 0; variant < 4; variant++)
       for (int d = 0; d < SWEEP; d++) begin
         read_counter(A_HANDBACKS, previous);
@@ -584,8 +643,10 @@
     $display("sweep: %0d hand-backs over %0d offsets, the first at offset %0d", handbacks, 4 * SWEEP, handback_offset);
     if (handback_offset < 0)
       bench_fail("sweep: no hand-back at any offset of the relink");
+    case_pass($sformatf("%0d offsets in four variants, hand-backs from offset %0d", SWEEP, handback_offset));
 
     // every variant in every bank at the offset that hands back, and either side of it
+    case_begin("dir_handback_no_livelock");
     for (int bank = 0; bank < 4; bank++)
       for (int variant = 0; variant < 4; variant++)
         for (int side = 0; side < 3; side++)
@@ -593,7 +654,172 @@
                      handback_offset + side - 1 < 0 ? 0 : handback_offset + side - 1, bank);
     read_counter(A_HANDBACKS, previous);
     $display("sweep: %0d hand-backs after the second pass", previous);
+    if (previous <= handbacks)
+      bench_fail("no hand-back in the second pass");
+    case_pass($sformatf("%0d hand-backs, every fence behind them answered", previous - handbacks));
     check_counters("sweep");
+  endtask
+
+  // the handback database, as model/gen_cases.py places it
+  localparam int HANDBACK_GAPS = 8;
+  localparam int HANDBACK_FIRST_GAP = 5;
+  localparam int ENTRY_ROW_K = 159;
+
+  // List L of bank 0 holds K, a skip on t, then U, which relinks to u in bank 0. The load leaves K in a
+  // low half whose high half is the bank's lowest free slot, so U's insert lands beside K just before
+  // U's unlink rewrites K's row.
+  task automatic h_entry_row();
+    int lv = v(0, ENTRY_ROW_K);
+    int t = v(1, ENTRY_ROW_K);
+    int h = v(2, ENTRY_ROW_K);
+    int u = v(0, ENTRY_ROW_K - 1);
+    int free0, fewest0, now, fewest;
+    longint relinks0, relinks1;
+    case_begin("dir_entry_row_insert_unlink");
+    read_bank_free(0, free0, fewest0);
+    read_counter(A_RELINKS, relinks0);
+    chk.current_level = 1;
+    push_cmd(cmd_assign(pos(t), 1));
+    fence();
+    chk.current_level = 2;
+    push_cmd(cmd_assign(pos(lv), 1));
+    fence();
+    read_counter(A_RELINKS, relinks1);
+    read_bank_free(0, now, fewest);
+    if (relinks1 - relinks0 != 1 || now != free0)
+      bench_fail($sformatf("%0d relinks and BANK_FREE0 %0d from %0d, expected one relink inside bank 0",
+                           relinks1 - relinks0, now, free0));
+    clear_all();
+
+    // K must still be listed on L, and U on u
+    push_cmd(cmd_assign(pos(lv), 1));
+    fence();
+    expect_true(pos(t), "the kept entry");
+    clear_all();
+    push_cmd(cmd_assign(neg(u), 1, 1, neg(h)));
+    fence();
+    expect_true(neg(lv), "the inserted entry");
+    clear_all();
+    case_pass("the kept entry and the entry inserted beside it are both still listed");
+  endtask
+
+  // walk r, unassign it and relink into r at once: r is not false, so nothing may be handed back
+  task automatic h_unassign_record();
+    case_begin("dir_unassign_clears_head_record");
+    for (int bank = 0; bank < 4; bank++) begin
+      int x = v((bank + 1) % 4, bank);
+      int y = v((bank + 2) % 4, bank);
+      int r = v(bank, bank);
+      longint handbacks0, handbacks1, relinks0, relinks1;
+      read_counter(A_HANDBACKS, handbacks0);
+      read_counter(A_RELINKS, relinks0);
+      chk.current_level = 1;
+      push_cmd(cmd_assign(neg(r), 1));
+      void'(push_fence());
+      push_cmd(cmd_unassign(r));
+      push_cmd(cmd_assign(neg(x), 1));
+      fence();
+      read_counter(A_HANDBACKS, handbacks1);
+      read_counter(A_RELINKS, relinks1);
+      if (handbacks1 != handbacks0 || relinks1 - relinks0 != 1)
+        bench_fail($sformatf("bank %0d: %0d hand-backs and %0d relinks, expected none and one",
+                             bank, handbacks1 - handbacks0, relinks1 - relinks0));
+      clear_all();
+      push_cmd(cmd_assign(neg(y), 1, 1, neg(r)));
+      fence();
+      expect_true(pos(x), $sformatf("relinked watch, bank %0d", bank));
+      clear_all();
+    end
+    case_pass("no hand-back in any bank, every relinked watch found");
+  endtask
+
+  // (a, b, c, d) watched at a and b, both made false by one ASSIGN: each walker relinks one watch, and
+  // each of c and d must then find the other one
+  task automatic h_clause_lock();
+    case_begin("dir_clause_lock_two_walkers");
+    for (int bank = 0; bank < 4; bank++) begin
+      int a = v(bank, 4 + bank);
+      int b = v((bank + 1) % 4, 4 + bank);
+      int c = v((bank + 2) % 4, 4 + bank);
+      int d = v((bank + 3) % 4, 4 + bank);
+      longint relinks0, relinks1;
+      read_counter(A_RELINKS, relinks0);
+      chk.current_level = 1;
+      push_cmd(cmd_assign(neg(a), 1, 1, neg(b)));
+      fence();
+      read_counter(A_RELINKS, relinks1);
+      if (relinks1 - relinks0 != 2)
+        bench_fail($sformatf("bank %0d: %0d relinks, expected one from each walker", bank, relinks1 - relinks0));
+      clear_all();
+      push_cmd(cmd_assign(neg(a), 1, 1, neg(b)));
+      push_cmd(cmd_assign(neg(c)));
+      fence();
+      expect_true(pos(d), $sformatf("clause lock, bank %0d, watch on c", bank));
+      clear_all();
+      push_cmd(cmd_assign(neg(a), 1, 1, neg(b)));
+      push_cmd(cmd_assign(neg(d)));
+      fence();
+      expect_true(pos(c), $sformatf("clause lock, bank %0d, watch on d", bank));
+      clear_all();
+    end
+    case_pass("two relinks of one clause in every bank, row and lists agree");
+  endtask
+
+  // (x, y, r) relinks from x to r while r's walk relinks the entries ahead of it; a watch handed back
+  // implies y and stays, and must then be found on r
+  task automatic h_keep_copy(int bank, int gap, int k, ref int handed);
+    int x = v((bank + 1) % 4, k);
+    int y = v((bank + 2) % 4, k);
+    int r = v(bank, k);
+    longint previous, now;
+    read_counter(A_HANDBACKS, previous);
+    chk.current_level = 1;
+    push_cmd(cmd_assign(neg(x), 1));
+    push_cmd(cmd_assign(neg(r)), gap);
+    fence();
+    expect_true(pos(y), $sformatf("bank %0d, gap %0d", bank, gap));
+    read_counter(A_HANDBACKS, now);
+    handed = now > previous;
+    clear_all();
+    push_cmd(cmd_assign(neg(y), 1, 1, neg(r)));
+    fence();
+    expect_true(pos(x), $sformatf("bank %0d, gap %0d, the kept watch", bank, gap));
+    clear_all();
+  endtask
+
+  // a sweep of gaps, then the first gap that hands back once in every bank
+  task automatic h_keep(string name, int leaving, inout int k);
+    int handed;
+    int first_gap = -1;
+    int banks = 0;
+    case_begin(name);
+    for (int d = 0; d < HANDBACK_GAPS; d++) begin
+      h_keep_copy(d % 4, HANDBACK_FIRST_GAP + d, k, handed);
+      if (handed && first_gap < 0)
+        first_gap = HANDBACK_FIRST_GAP + d;
+      k += 1 + leaving;
+    end
+    if (first_gap < 0)
+      bench_fail($sformatf("no hand-back at gaps %0d to %0d", HANDBACK_FIRST_GAP, HANDBACK_FIRST_GAP + HANDBACK_GAPS - 1));
+    for (int bank = 0; bank < 4; bank++) begin
+      h_keep_copy(bank, first_gap, k, handed);
+      banks += handed;
+      k += 1 + leaving;
+    end
+    if (banks == 0)
+      bench_fail($sformatf("no hand-back when gap %0d was repeated in each bank", first_gap));
+    case_pass($sformatf("%0d leaving entries, first hand-back at gap %0d, then in %0d of 4 banks, every kept watch found",
+                        leaving, first_gap, banks));
+  endtask
+
+  task automatic t_handback();
+    int k = 8;
+    h_entry_row();
+    h_unassign_record();
+    h_clause_lock();
+    h_keep("dir_keep_after_unlink_order", 2, k);
+    h_keep("dir_keep_ahead_of_walk", 4, k);
+    check_counters("handback");
   endtask
 
   bit [10:0] backlog_lits[0:159];
@@ -624,7 +850,11 @@
     watchdog_cycles = 300000;
     start_up();
     load_db("rows");
+    case_begin("dir_head_row_two_inserts");
     t_rows();
+    case_pass("three relinks onto head row 14 of bank 1 and four into shared entry rows of bank 0, every moved watch found");
+    reload("handback");
+    t_handback();
     reload("sweep");
     t_sweep();
     reload("backlog");
