@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked five cases through the protocol (S1 to S5). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, and both protocol models pass. The goal of R4 is missed, and the whole sign-off run that covers R15 and R16 has not been made yet.
+The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked five cases through the protocol (S1 to S5). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed, and the whole sign-off run that covers R15 and R16 has not been made yet.
 
 First review
 ------------
@@ -19,17 +19,17 @@ First review
      - Two relinks into one bank read the same packed head row and write it back in turn, so the second write restores the old head and the first new entry is lost. An insert and an unlink that share an entry row lose a write the same way.
      - high
      - Every read-modify-write of a watch row is atomic at the bank's port. The RTL runs each one as an uninterrupted burst of the port.
-     - ``relink``: three relinks onto one head row, four relinks whose free slots share rows with the unlinked entries. Pipeline model: no read-modify-write is lost.
+     - ``relink``: ``dir_head_row_two_inserts`` (three relinks onto one head row, four relinks whose free slots share rows with the unlinked entries) and ``dir_entry_row_insert_unlink``. Pipeline model: no read-modify-write is lost.
    * - R2
      - List F is head, A, B. B's visit finishes first and unlinks B, then A's unlink writes the head from its old copy and points it at a freed slot.
      - high
      - Visits of one walker retire in list order, and an unlink rewrites the last kept entry.
-     - ``directed``: list F of each bank with out-of-order completion. Pipeline model: retirement order.
+     - ``directed``: ``dir_out_of_order_retire``, list F of each bank with out-of-order completion. Pipeline model: retirement order.
    * - R3
      - A watch relinked to R is tested while R is unassigned. R becomes false and its walker reads head(R) before the insert's head write, so the watch is never visited for R.
      - high
      - The target bank decides in the head-write cycle from its record of head reads. If head(R) was read since R's dispatch, the watch is handed to R's walker.
-     - ``relink``: an assign of R at offsets 0 to 27 after the relinking assign, each followed by an assign that must find the watch. Message model.
+     - ``relink``: ``dir_handback_window_sweep``, an assign of R at offsets 0 to 27 after the relinking assign, each followed by an assign that must find the watch, and ``dir_unassign_clears_head_record``. Message model.
    * - R4
      - Implications round the controller cost about 14 cycles a level, and the planned workload then gives at most 0.92 visits a cycle. Relinks of six or more port accesses cap the four ports near 1.1.
      - high
@@ -49,7 +49,7 @@ First review
      - After a conflict the controller sends flush, unassigns and a fence within the drain. Emptying the queue drops them, and the fence never returns.
      - high
      - A flush drops only what was accepted before it, answers dropped fences, drains to a safe point and ends with its own marker.
-     - ``directed``: conflict, flush, unassigns and a fence within the drain.
+     - ``directed``: conflict, flush, unassigns and a fence within the drain, and ``dir_flush_drain_implications``.
    * - R8
      - A core reset between the writes of one relink leaves a watch in no list or two, and the ports reopen on that database. An idle engine takes a load beat and an assign on one edge.
      - high
@@ -74,7 +74,7 @@ First review
      - No path carries the rewritten clause row to another bank, nor the insert's outcome back to the source walker.
      - medium
      - The clause bank keeps each locked row and applies a swap command. The relink crossbar returns committed, handed back or no space.
-     - Message model. ``relink`` and ``errors``.
+     - Message model. ``relink`` (``dir_clause_lock_two_walkers``) and ``errors``.
    * - R13
      - A bank index of ``{var[0], neg}`` sends 91% of false literals to two banks under a negative-first controller.
      - medium
@@ -117,7 +117,7 @@ Second review
      - Implications sent between a flush and its marker are taken as stale, but they stay in the table, so later visits skip clauses on a variable without a reason.
      - high
      - The specification says that these implications have changed the table and that the controller must unassign them with the level it undoes.
-     - ``directed``: flushes at 12 offsets into a chain of 40, stale implications unassigned.
+     - ``directed``: flushes at 12 offsets into a chain of 40, stale implications unassigned, and ``dir_flush_drain_implications``, where every stale implication must be found in the table.
    * - S3
      - With (!a, b) and (!b, c), assign a then fence. The implied b queues behind the fence, which either blocks it or answers before c.
      - high
@@ -127,7 +127,7 @@ Second review
      - A watch handed back to R's walker must stay on R, but its insert into R's list is handed back again, and this repeats until R is unassigned.
      - high
      - A keep insert links the watch into R's list after R's current visits retire, and is never handed back. A flush links pending hand-backs the same way.
-     - ``relink``: the sweep with the other watch unassigned, true and false. Message model.
+     - ``relink``: the sweep with the other watch unassigned, true and false, ``dir_handback_no_livelock``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. Message model and pipeline model.
    * - S5
      - Two walkers read x as unassigned in one cycle and write x and !x in the next, and both leave as implications.
      - high

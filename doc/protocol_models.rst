@@ -183,22 +183,22 @@ pipeline:6  the insert's own pending mark blocks its entry write   the drain fai
 Directed tests
 --------------
 
-The testbench must turn each counterexample into a directed case.
+Each counterexample is a named case of the testbench, built from the specification's rules and checked by the bench's checker and closure at every fence. A case prints its name when it starts and its result when it passes, and a failure inside it names the case. The bench sees the engine only at its ports, so it cannot tell where in a walk a hand-back landed. HANDBACKS shows that one happened, and the hand-back cases fail if none did.
 
-=================================== =========================================================================
-Test                                Case
-=================================== =========================================================================
-``dir_keep_after_unlink_order``     two relinks out of one list from its head, then a hand-back into that list that stays; the kept watch must remain listed
-``dir_handback_window_sweep``       an assign that makes the insert's target literal false, swept across every cycle of the relink; the fence must find no unit clause
-``dir_clause_lock_two_walkers``     both watched literals of one clause made false in one ASSIGN; the clause row and both lists must agree afterwards
-``dir_unassign_clears_head_record`` walk a list, unassign the level, then relink into that literal; no hand-back may occur
-``dir_head_row_two_inserts``        two relinks into two literals of one head row, in consecutive cycles; both entries stay linked
-``dir_entry_row_insert_unlink``     an insert into the free half of a row whose other half is the walk's last kept entry, while the walk unlinks the next entry
-``dir_out_of_order_retire``         a relink followed by a skip in one list, the skip finishing first; the list must stay intact
-``dir_keep_ahead_of_walk``          a hand-back that stays, taken while the walk of its list has kept nothing and still has entries to unlink
-``dir_handback_no_livelock``        a hand-back whose watch stays on its literal; the following FENCE must be answered
-``dir_flush_drain_implications``    a conflict while other walkers still imply; FLUSH_DONE must arrive and the stale implications must be in the table
-=================================== =========================================================================
+=================================== ============ ==============================================================
+Test                                Run          Case
+=================================== ============ ==============================================================
+``dir_keep_after_unlink_order``     ``relink``   (x, y, r) relinks from x to r while the walk of r relinks the two entries at its head, at eight gaps and then at the first gap that hands back in each bank. The hand-back implies y and stays, and a later assign of y and r must imply x.
+``dir_handback_window_sweep``       ``relink``   the assign of r swept over 28 gaps after the relinking assign, with the other watch unassigned, true, false or flushed, and a later assign that must find the watch
+``dir_clause_lock_two_walkers``     ``relink``   (a, b, c, d) watched at a and b, both made false by one ASSIGN, in each bank. Each walker must relink one watch, and c and d must each then imply the other.
+``dir_unassign_clears_head_record`` ``relink``   the walk of r, its UNASSIGN and the relinking assign sent back to back, in each bank. HANDBACKS must not move, and the relinked watch must be found.
+``dir_head_row_two_inserts``        ``relink``   three relinks from three banks onto head row 14 of bank 1, with four relinks inside bank 0 into rows shared with the entries they unlink
+``dir_entry_row_insert_unlink``     ``relink``   list L of bank 0 holds a skipped entry K and then U, which relinks inside bank 0. K's other half is the bank's lowest free slot, so U's insert lands beside K before U's unlink rewrites K's row. Both must stay listed.
+``dir_out_of_order_retire``         ``directed`` list F of each bank (a slow relink, a fast relink, a skip, a fast relink), the skip finishing before the slow relink, with exact VISITS and SKIPS
+``dir_keep_ahead_of_walk``          ``relink``   as ``dir_keep_after_unlink_order``, with four entries of r to relink ahead of the hand-back
+``dir_handback_no_livelock``        ``relink``   every variant of the window sweep in every bank at the gap that hands back and either side of it. At least one hand-back must occur, and every FENCE behind one must be answered.
+``dir_flush_drain_implications``    ``directed`` the chain of 40 started, and 40 cycles later a conflict two links deep. After FLUSH_DONE an ASSIGN of the other value of every chain implication received must come back as a CONFLICT without reason.
+=================================== ============ ==============================================================
 
 Open
 ----

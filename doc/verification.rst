@@ -108,6 +108,10 @@ lists        60       list F of every bank (a slow relink, a fast relink, a skip
                       and a clause of each bank with both watches in that bank
 rows         213      relinks from three banks into one head row of bank 1, and relinks
                       inside bank 0 whose only free slots share rows with the entries unlinked
+handback     107      copies of (x, y, r) behind two or four entries of r that relink, a
+                      clause with two candidates for two walkers, and in bank 0 a skipped
+                      entry whose other half is the lowest free slot, followed by an entry
+                      that relinks inside the bank
 sweep        160      160 copies of (x, y, r) for the relink sweep, rotated over the banks
 deferred     360      four literals each implying 90 others
 full         212      bank 3 with all 420 entries in use, a clause that must relink into it and
@@ -135,11 +139,11 @@ Every run also applies all the checks above.
      - Covers
      - Review case
    * - ``+test=directed``
-     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F and G of each bank with out-of-order completion and exact VISITS and SKIPS, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank.
+     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. The named case ``dir_flush_drain_implications``. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F of each bank with out-of-order completion and exact VISITS and SKIPS (``dir_out_of_order_retire``), lists G, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank.
      - R2, R5, R7, R11, R13, R14, S1, S2, S3, S5
    * - ``+test=relink``
-     - Three relinks onto one head row. Four relinks in a bank whose free slots share rows with the entries unlinked. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0. The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank. 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
-     - R1, R3, R6, S4
+     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
+     - R1, R3, R6, R12, S4
    * - ``+test=errors``
      - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
      - R5, S3
@@ -164,6 +168,8 @@ Every run also applies all the checks above.
    * - ``+test=testmode``
      - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
      - none (the test clock mux)
+
+The named cases are the directed tests of the Protocol models document, and each is described there. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
 
@@ -205,7 +211,9 @@ On the RTL at the time of writing, every run passed in Verilator and in the four
 Run                     Figures and notes
 ======================= =====================================================================
 directed                one relink adds 15 to 16 cycles before the fence (bound 17)
-relink                  hand-backs at one offset of the sweep, then 20 in the second pass
+relink                  hand-backs at one offset of the sweep, then 16 in the second pass. In
+                        both keep cases the first hand-back is at gap 8, and that gap hands
+                        back in all four banks
 errors                  293 DEFERRED lanes of 360 implications
 table                   every variable written by every walker with both values
 random, three seeds     about 235 levels each, 10 to 90 conflicts
