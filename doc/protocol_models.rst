@@ -197,7 +197,7 @@ Test                                Run          Case
 ``dir_out_of_order_retire``         ``directed`` list F of each bank (a slow relink, a fast relink, a skip, a fast relink), the skip finishing before the slow relink, with exact VISITS and SKIPS
 ``dir_keep_ahead_of_walk``          ``relink``   as ``dir_keep_after_unlink_order``, with four entries of r to relink ahead of the hand-back
 ``dir_handback_no_livelock``        ``relink``   every variant of the window sweep in every bank at the gap that hands back and either side of it. At least one hand-back must occur, and every FENCE behind one must be answered.
-``dir_flush_drain_implications``    ``directed`` the chain of 40 started, and 40 cycles later a conflict two links deep. After FLUSH_DONE an ASSIGN of the other value of every chain implication received must come back as a CONFLICT without reason.
+``dir_flush_drain_implications``    ``directed`` the chain of 40 started, and 20 to 41 cycles later a conflict two links deep, answered by a FLUSH. After FLUSH_DONE an ASSIGN of the other value of every chain implication received must come back as a CONFLICT without reason, and at least one implication must have left during the drain.
 =================================== ============ ==============================================================
 
 Open

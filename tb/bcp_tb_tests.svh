@@ -447,48 +447,50 @@
     end
   endtask
 
-  // a conflict two links deep while the chain of 40 is still implied on the other walkers; every
-  // implication that arrived before FLUSH_DONE must stand in the table, so an ASSIGN of its other value
-  // must come back as a CONFLICT without reason
+  // a conflict two links deep while the chain of 40 is still implied on the other walkers, at eight
+  // phases of the chain; every implication that arrived before FLUSH_DONE must stand in the table, so
+  // an ASSIGN of its other value must come back as a CONFLICT without reason
   task automatic d_flush_drain();
-    int flush_tag, stale;
-    longint conflict_cycle, no_reason0;
-    bit [10:0] opposite[$];
+    int received = 0;
+    int drained = 0;
     case_begin("dir_flush_drain_implications");
-    chk.current_level = 1;
-    push_cmd(cmd_assign(pos(chain(0)), 1));
-    push_cmd(cmd_assign(pos(VK0)), 40);
-    wait_conflict();
-    conflict_cycle = cycle;
-    flush_tag = push_flush();
-    wait_tag(flush_tag);
-    if (chk.tag_kind[flush_tag] != K_FLUSH_DONE)
-      bench_fail("the FLUSH was not answered with FLUSH_DONE");
+    for (int phase = 0; phase < 8; phase++) begin
+      int flush_tag;
+      longint flush_cycle, no_reason0;
+      bit [10:0] opposite[$];
+      chk.current_level = 1;
+      push_cmd(cmd_assign(pos(chain(0)), 1));
+      push_cmd(cmd_assign(pos(VK0)), 20 + 3 * phase);
+      wait_conflict();
+      flush_tag = push_flush();
+      wait_tag(flush_tag);
+      if (chk.tag_kind[flush_tag] != K_FLUSH_DONE)
+        bench_fail("the FLUSH was not answered with FLUSH_DONE");
+      flush_cycle = sent_cycle(cmd_flush(16'(flush_tag)));
+      for (int k = 1; k <= 40; k++)
+        if (chk.assigned[chain(k)]) begin
+          opposite.push_back(neg(chain(k)));
+          drained += chk.implied_cycle[chain(k)] > flush_cycle;
+        end
+      if (chk.assigned[chain(40)])
+        bench_fail($sformatf("phase %0d: the chain ran to its end, so the flush cut nothing", phase));
 
-    stale = 0;
-    for (int k = 1; k <= 40; k++)
-      if (chk.assigned[chain(k)]) begin
-        opposite.push_back(neg(chain(k)));
-        if (chk.implied_cycle[chain(k)] >= conflict_cycle)
-          stale++;
+      no_reason0 = chk.n_conflicts - chk.n_reason_conflicts;
+      foreach (opposite[i])
+        push_cmd(cmd_assign(opposite[i]));
+      for (int waited = 0; chk.n_conflicts - chk.n_reason_conflicts - no_reason0 < opposite.size(); waited++) begin
+        @(posedge clk);
+        if (waited > 2000)
+          bench_fail($sformatf("phase %0d: %0d of %0d chain implications received before FLUSH_DONE are not in the table", phase,
+                               opposite.size() - (chk.n_conflicts - chk.n_reason_conflicts - no_reason0), opposite.size()));
       end
-    if (stale == 0)
-      bench_fail("no implication of the chain arrived after the CONFLICT lane");
-    if (chk.assigned[chain(40)])
-      bench_fail("the chain ran to its end, so the flush cut nothing");
-
-    no_reason0 = chk.n_conflicts - chk.n_reason_conflicts;
-    foreach (opposite[i])
-      push_cmd(cmd_assign(opposite[i]));
-    for (int waited = 0; chk.n_conflicts - chk.n_reason_conflicts - no_reason0 < opposite.size(); waited++) begin
-      @(posedge clk);
-      if (waited > 2000)
-        bench_fail($sformatf("%0d of %0d implications made before FLUSH_DONE were not in the table",
-                             opposite.size() - (chk.n_conflicts - chk.n_reason_conflicts - no_reason0), opposite.size()));
+      received += opposite.size();
+      flush_and_clear();
     end
-    flush_and_clear();
-    case_pass($sformatf("%0d chain implications before FLUSH_DONE, %0d after the CONFLICT lane, all in the table",
-                        opposite.size(), stale));
+    if (drained == 0)
+      bench_fail("no implication left between a FLUSH and its FLUSH_DONE");
+    case_pass($sformatf("%0d chain implications before FLUSH_DONE, %0d of them during the drain, all in the table",
+                        received, drained));
   endtask
 
   // the chain with imp_ready held low, then at random
