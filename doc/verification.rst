@@ -193,6 +193,20 @@ Both targets write their logs to ``build/tb``. A single run can be repeated with
 
 The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
 
+Each named case was seen to fail on a copy of the RTL with one planted fault, run with the cases ahead of it left out where an earlier case failed first:
+
+=================================================================== ====================================
+Planted fault                                                       Case that failed
+=================================================================== ====================================
+a hand-back that stays is never linked back                         ``dir_keep_after_unlink_order``
+an unlink after a kept entry clears the other half of its row       ``dir_entry_row_insert_unlink``
+implications during a flush are sent but not written to the table   ``dir_flush_drain_implications``
+the head-read record is cleared only by a core reset                ``dir_unassign_clears_head_record``
+a clause fetch ignores the clause lock                              ``dir_clause_lock_two_walkers``
+=================================================================== ====================================
+
+With every case in place, the last two faults are first caught by ``dir_head_row_two_inserts``. That case, which also relinks into rows shared with unlinked entries, passes with the unlink fault, because its unlinks start from the head.
+
 Not covered
 -----------
 
