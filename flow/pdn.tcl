@@ -22,8 +22,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east to west, so M6 reaches the top straps through a stack up to M9; the default
-# via arrays break the cut spacing there
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+# via arrays break the cut spacing there, and more than two columns make M7 landings wider than its
+# 0.64 um limit
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # macro grid over the sram rails, which run east to west on M4
