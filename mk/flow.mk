@@ -52,7 +52,8 @@ CORE_ASPECT ?= 1.4
 CORE_MARGIN ?= 2.16
 KEEPOUT_SIZE ?= 30
 MACRO_HALO ?= 2
-DIE_SIZE ?=
+# outline at rtl freeze, derived from the measured cell and macro area for 52% utilization at 1.4:1
+DIE_SIZE ?= 253.584 181.44
 
 # scan
 SCAN_CHAINS ?= 16

@@ -1,10 +1,14 @@
 include = "signoff/bcp_engine.limits.toml"
 design = "design.json"
 
+# the layout's folder; -D flow=FOLDER judges another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-def = "build/flow/9_final.def"
-gds = "build/flow/9_final.gds"
+synth = "$flow/1_synth.v"
+def = "$flow/9_final.def"
+gds = "$flow/9_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
