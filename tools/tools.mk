@@ -61,6 +61,6 @@ gate_sim = poppy sim -f $(1) --top $(2) -nospecify --threads $(THREADS) $(3)
 
 # the tools that the flow and its checks call
 check-tools:
-	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL); do \
+	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) poppy; do \
 		command -v $$tool > /dev/null || { echo "check-tools: $$tool not found"; exit 1; }; done
 .PHONY: check-tools
