@@ -4,7 +4,7 @@
 chain: the scan input of the middle flop of one chain is moved to the net that feeds its predecessor's
 scan input, so the chain skips one flop.
 reset: the input of a flop's D driver that carries the synchronized reset is tied to its released value,
-so the flop is never reset.
+or, where the reset comes through the enable logic, D takes the flop's own output, so the flop is never reset.
 """
 
 import argparse
@@ -122,7 +122,13 @@ def remove_reset(netlist, flop_name, libs):
             print(f"{flop_name}: pin {pin} of {gate.name} ({gate.master}) on reset net {net} "
                   f"tied to {released[net]}, its released value")
             return
-    sys.exit(f"netlist_bad.py: no input of {gate.name}, the D driver of {flop_name}, carries a reset")
+    # the reset can also reach the flop through its enable logic, out of reach of one gate: D then takes the
+    # flop's own output, so the flop keeps what it held, unknown from the start
+    output = flop.pins.get("QN") or flop.pins.get("Q")
+    if output is None:
+        sys.exit(f"netlist_bad.py: no input of {gate.name}, the D driver of {flop_name}, carries a reset")
+    netlist.replace_pin(flop, "D", output)
+    print(f"{flop_name}: no input of {gate.name} carries a reset, so D takes the flop's own output {output}")
 
 
 def main():
