@@ -4,8 +4,11 @@ load_stage $result_dir/4_place_global.odb
 read_constraints $::env(SDC_FILE)
 estimate_parasitics -placement
 
-# a buffer at every port that switches, so that no port meets logic directly
+# a buffer at every port that switches, so that no port meets logic directly; scan_en switches in shift
+# mode, so its case analysis is lifted while the ports are buffered
+unset_case_analysis [get_ports scan_en]
 buffer_ports -inputs -outputs
+set_case_analysis 0 [get_ports scan_en]
 
 # electrical repair buffers scan_en and the other large nets into trees
 repair_design
