@@ -1,13 +1,15 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty, by ideal clocks before the tree. Area is the placed standard-cell area without the macros (8,427 um2). Stages not reached are left empty.
+One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's, DRC the sign-off deck's markers in rules that stock blocks keep. Area is the placed standard-cell area without the macros (8,427 um2).
 
 ========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 Run        Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
 ========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 place-1    2117854  1,024     placement      +28.6     0       not run  not run    not run   127,178 synth, 13,880
 place-2    a8345ff  640       placement      +43.0     0       not run  not run    not run   111,949 placed, 13,629
+route-1    282433f  640       sign-off       +53.1     0       -70.6    0          95        114,617 placed, 13,917
+route-2    bb0255d  640       sign-off       +74.9     0       +12.3    0          0         114,614 placed, 14,065
 ========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -15,4 +17,6 @@ Records
 
 - ``area.rst``: the first synthesis at 1,024 variables, the choice of 640, and the cuts that took the block from 126,000 to 103,000 synthesized cells.
 - ``place-2.rst``: the first placement of the merged RTL on the planned floorplan, with its worst paths.
+- ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.
+- ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.
