@@ -22,8 +22,9 @@ set clock_buffers [lmap size {4 6f 8 12f 16f} {format BUFx%s_ASAP7_75t_L $size}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -max_slew $::env(CTS_MAX_SLEW)
 
-# each sram clock pin joins the leaf net of the nearest register of the ungated tree, found through buffers
-# alone
+# each sram clock pin gets a buffer of its own beside the leaf buffer of the nearest register of the ungated
+# tree, fed from the same net, so that it arrives with the registers around it; on the leaf net itself the
+# macro pin and its wire slowed the edges of the registers there past the clock slew limit
 proc ungated {net} {
   while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
     set cell [[$net getFirstOutput] getInst]
@@ -47,6 +48,8 @@ foreach inst [$block getInsts] {
   if {![ungated $net]} continue
   lappend leaves [list $net {*}[center $inst]]
 }
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set index 0
 foreach sram $srams {
   set pin [$sram findITerm clk]
   lassign [$pin getAvgXY] found pin_x pin_y
@@ -60,10 +63,22 @@ foreach sram $srams {
       set best_distance $distance
     }
   }
-  $pin connect $best
-  puts [format "%s clk on %s, %.1f um from its register" [$sram getName] [$best getName] \
-    [expr {$best_distance / 1000.0}]]
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $sram_buffer sram_clock_buffer_$index]
+  $buffer setLocation [expr {($pin_x + [lindex [center $leaf_buffer] 0]) / 2}] $pin_y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block sram_clock_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  puts [format "%s clk from %s, beside %s, %.1f um from its register" [$sram getName] [$parent getName] \
+    [$leaf_buffer getName] [expr {$best_distance / 1000.0}]]
+  incr index
 }
+detailed_placement
 
 # port budgets follow the tree from here on
 set ::clock_tree_built 1
