@@ -31,7 +31,7 @@ pwdata          in    32      APB write data
 prdata          out   32      APB read data
 pready          out   1       APB ready
 pslverr         out   1       APB error
-test_mode       in    1       0 in functional use; 1 runs the APB side on ``clk`` and ignores ``pclk``
+test_mode       in    1       0 in functional use; 1 runs the APB side on ``clk`` and ignores ``pclk``; changes only while both resets are asserted or both clocks are stopped
 scan_en         in    1       0 in functional use
 scan_in         in    16      scan chain inputs
 scan_out        out   16      scan chain outputs

@@ -1,0 +1,67 @@
+Layout flow
+===========
+
+The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in ``build/flow``, and is redone only when the content of its inputs or of the flow's settings changes. The layout scripts are in ``flow/``, the settings in ``mk/flow.mk``, and the tools that run each stage are named in ``tools/README.rst``.
+
+============ ==================== ==============================================================================
+Stage        Database             Work
+============ ==================== ==============================================================================
+synthesis    ``1_synth.v``        RTL to the approved cells, with every flop mapped to a cell that has a scan twin
+floorplan    ``2_floorplan``      die, keep-out, rows, macro band, halos, taps, pins, scan flops swapped in
+pdn          ``3_pdn``            power grid
+place_global ``4_place_global``   global placement, chains stitched by location, timing-driven placement
+place        ``5_place``          port buffers, electrical repair, setup repair, detailed placement
+cts          ``6_cts``            clock trees, SRAM clock buffers, constraints read again, setup and hold repair
+route        ``7_route``          global routing, repair on its wires, antenna check, detailed routing
+repair       ``8_repair``         setup and hold repair on extracted wires, changed nets routed again
+final        ``9_final``          filler cells, final DEF and netlist, timing on extracted wires
+gds          ``9_final.gds``      the DEF streamed out with the kit's cell layouts
+============ ==================== ==============================================================================
+
+``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration document). A run takes about five minutes on four threads.
+
+Floorplan
+---------
+
+The die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are placed on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle.
+
+Power grid
+----------
+
+================= ============================================ ===========================================
+Layer             Shapes                                       Connection
+================= ============================================ ===========================================
+M1, M2            followpins of 0.018 um                       M1 to M2 and M2 to M5
+M5                straps of 0.12 um, pitch 10.8 um             to M6; over each SRAM at a pitch of 2.16 um, to its M4 rails
+M6                straps of 0.288 um, pitch 10.8 um            to M9 by a stack of two cut columns
+M8, M9            straps of 1.6 um, pitch 21.6 um              to each other; block supply pins on M9
+================= ============================================ ===========================================
+
+M6 and M8 both run east to west, so M6 reaches the top straps through a stack up to M9. With more than two columns of cuts its M7 landings are wider than M7's limit of 0.64 um.
+
+Clock tree
+----------
+
+``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5. The SRAM clock pins are taken off the clock net while the tree is built, so that the macros get no tree of their own. Each then gets a buffer of its own (BUFx6f, LVT), fed from the same net as the leaf buffer of its nearest register whose clock reaches ``clk`` through buffers alone, so the SRAM is clocked with the registers around it, never behind a clock gate, and the leaf nets carry registers alone. The ``pclk`` tree is built behind the test clock mux.
+
+After the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. From here on the functional mode is timed at the slow and fast corners, and the shift mode in two scenes of its own, so that repair also mends hold on ``scan_en`` and removal at the reset synchronizers, which the functional mode holds still. Hold is repaired with a margin of 10 ps.
+
+Routing
+-------
+
+Signals and clocks route on M2 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, and 15% above. The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
+
+Checks of the flow's own
+------------------------
+
+================================= ===============================================================
+Check                             Holds
+================================= ===============================================================
+``scripts/check_floorplan.py``    utilization, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
+``scripts/audit_cells.py``        no removed cell, SLVT share at most 35%
+``make scan-sim``                 every chain shifts a pattern from ``scan_in`` to ``scan_out``
+``make reset-sim``                no control output unknown after both resets, in four states
+``make equivalence-final``        the routed netlist equals the RTL
+================================= ===============================================================
+
+``make signoff`` runs the sign-off command and these checks on the final layout.
