@@ -10,6 +10,7 @@ place-1    2117854  1,024     placement      +28.6     0       not run  not run 
 place-2    a8345ff  640       placement      +43.0     0       not run  not run    not run   111,949 placed, 13,629
 route-1    282433f  640       sign-off       +53.1     0       -70.6    0          95        114,617 placed, 13,917
 route-2    bb0255d  640       sign-off       +74.9     0       +12.3    0          0         114,614 placed, 14,065
+route-3    46b924f  640       sign-off       +50.2     0       +12.8    0          0         113,433 placed, 13,883
 ========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -19,4 +20,5 @@ Records
 - ``place-2.rst``: the first placement of the merged RTL on the planned floorplan, with its worst paths.
 - ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.
 - ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.
+- ``route-3.rst``: the SRAM clock buffers and the third whole sign-off run, which ends open on the throughput goal alone.
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.
