@@ -7,32 +7,28 @@ module reset_tb;
   localparam real RESET_NS = 40.0;
   localparam int CONTROLS = 5;
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b1;
-  logic         pclk = 1'b0;
-  logic         presetn = 1'b1;
-  logic         dec_valid = 1'b0;
-  wire          dec_ready;
-  logic [31:0]  dec_data = '0;
-  wire          imp_valid;
-  logic         imp_ready = 1'b0;
-  wire  [127:0] imp_data;
-  logic         ld_valid = 1'b0;
-  wire          ld_ready;
-  logic [11:0]  ld_addr = '0;
-  logic [127:0] ld_data = '0;
-  logic         psel = 1'b0;
-  logic         penable = 1'b0;
-  logic         pwrite = 1'b0;
-  logic [11:0]  paddr = '0;
-  logic [31:0]  pwdata = '0;
-  wire  [31:0]  prdata;
-  wire          pready;
-  wire          pslverr;
-  logic         test_mode = 1'b0;
-  logic         scan_en = 1'b0;
-  logic [15:0]  scan_in = '0;
-  wire  [15:0]  scan_out;
+  `include "gate_ports.svh"
+
+  initial begin
+    clk = 1'b0;
+    rst_n = 1'b1;
+    pclk = 1'b0;
+    presetn = 1'b1;
+    dec_valid = 1'b0;
+    dec_data = '0;
+    imp_ready = 1'b0;
+    ld_valid = 1'b0;
+    ld_addr = '0;
+    ld_data = '0;
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
 
   bcp_engine dut (.*);
 
