@@ -221,7 +221,9 @@ Target             Fault                                                     Mus
                    net that feeds its predecessor's SI pin, so the chain     simulation fails chain 5 and no other
                    skips one flop
 ``reset-sim-bad``  the input of the D driver of ``imp_valid``'s register     ``imp_valid`` unknown after reset
-                   that carries the core reset tied to its released value
+                   that carries the core reset tied to its released value,
+                   or, where the reset comes through the enable logic,
+                   D fed from the register's own output
 ================== ========================================================= ==========================================
 
 The script finds the reset input by three-valued propagation through the cells' Liberty functions: a reset net is one that has one value with both resets asserted and the other with both released. The scan bad run compares against the chains traced in the unbroken netlist.
@@ -241,7 +243,7 @@ Target                  Does
 ``make reset-sim-bad``  the reset check on a copy of the netlist with one register's reset removed
 ======================= ==========================================================================
 
-The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. The netlist targets are not part of ``make ci``. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
+The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
 
 The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
 
