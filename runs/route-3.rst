@@ -30,6 +30,8 @@ wire length                      830,329 um           814,679 um
 
 The project's own checks on the same layout all pass: cell audit (0 removed cells, 5.90% SLVT), floorplan check (51.4% by the specification's definition), scan shift of all 16 chains, the four-state reset simulation, and the equivalence proof of the routed netlist against the RTL (30 s).
 
+``make signoff`` at commit 1bd6384, whose layout is the same as route-3's because only documents and the netlist benches changed, rebuilt the views, ran the command and the project's checks in one go. It gave ``SIGNOFF OPEN`` with 28 checks passed, the record check now among them (17 of 17 figures within 2% of ``runs/signoff.csv``), and ``sign-off and own checks: 6 passed, 0 failed``.
+
 Not judged
 ----------
 
