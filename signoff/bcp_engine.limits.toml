@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# planned size is about 50,000 placed cells; the ceiling is twice that
+# twice the first estimate of about 50,000 placed cells. the plan is corrected to the measured size at
+# 640 variables, about 104,000 synthesized, which the size check's ratio of 1.5 still admits
 cells = 100000
 
 [limits]
@@ -68,3 +69,8 @@ load_ff = 4
 [[goal]]
 figure = "bench_watch_visits_per_kcycle"
 min = 1500
+
+# outline frozen at rtl freeze: 253.584 x 181.44 um, 52% utilization at 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 46011
