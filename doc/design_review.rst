@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked five cases through the protocol (S1 to S5). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
+The plan was reviewed twice, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
 
 First review
 ------------
@@ -133,3 +133,8 @@ Second review
      - high
      - Same-cycle writes have a fixed priority (trail, then walkers 0 to 3), and each later one is compared with the table and the earlier writes, so it becomes a drop or a conflict.
      - ``directed``: opposite implications from two walkers at offsets 0 to 5.
+   * - S6
+     - The throughput budget of R4 counts the walking and the fence of a decision but no cycles for the UNASSIGN commands that follow every conflict, each of which waits until the engine is quiescent, and it names no workload on which the 1.5 visits a cycle are measured. On a backtrack that undoes 37 variables the 19 commands cost more than the fence, so the budget overstates the rate.
+     - medium
+     - The workload is fixed (random 3-SAT near the threshold at the usable capacity, solved to the end by a controller in the bench), UNASSIGN carries two variables, and the cycle model counts the flush turnaround with its UNASSIGN commands (Throughput estimate, section Bounds and estimate).
+     - ``workload``: ``FIGURE watch_visits_per_kcycle``, and the cycle model's flush column. The outcome is a miss: the model gives 577 visits per 1,000 cycles at eight in flight, of which 13.1 cycles of a decision's 107 go to the flush and its UNASSIGN commands, and the RTL of commit 6daf96e measures 308 (run throughput-1).
