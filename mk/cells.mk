@@ -29,9 +29,12 @@ cells: $(CELLS_DIR)/dont_use.txt
 $(CELLS_DIR)/dont_use.txt: scripts/cell_list.py
 	$(PYTHON) scripts/cell_list.py --out $(CELLS_DIR)
 
+# the final routed netlist unless another is given
+NETLIST ?= $(FLOW_DIR)/9_final.v
+AUDIT_REPORT ?= $(FLOW_DIR)/reports/audit.txt
+
 audit: cells
-	@if [ -z "$(NETLIST)" ]; then echo "audit: give the netlist as NETLIST=path"; exit 2; fi
-	$(AUDIT) $(NETLIST) --approved $(CELLS_DIR)
+	$(AUDIT) $(NETLIST) --approved $(CELLS_DIR) --report $(AUDIT_REPORT)
 
 test-cells: cells
 	@rm -rf $(CELLS_TEST_DIR) && mkdir -p $(CELLS_TEST_DIR)
@@ -39,6 +42,10 @@ test-cells: cells
 	$(call cells_expect,tests/cases/audit_good_netlist.v,0,audit PASS)
 	$(call cells_expect,tests/cases/audit_bad_netlist.v,1,removed cell: u_sel (OAI31xp67_ASAP7_75t_R))
 	$(call cells_expect,tests/cases/audit_bad_slvt.v,1,slvt_pct 44.44)
+	$(call cells_expect,tests/cases/audit_bad_classes.v,1,xp33 drive  *1$$)
+	$(call cells_expect,tests/cases/audit_bad_classes.v,1,three-high series stack  *1$$)
+	$(call cells_expect,tests/cases/audit_bad_classes.v,1,SLVT flop, latch or clock gate  *1$$)
+	$(call cells_expect,tests/cases/audit_bad_classes.v,1,removed_cells 3)
 	$(call cells_expect,tests/cases/audit_bad_syntax.v,2,line 6: cannot read always)
 	$(call cells_expect,$(CELLS_TEST_DIR)/missing.v,2,No such file)
 

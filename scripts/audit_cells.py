@@ -7,10 +7,18 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+from cell_list import SLVT_SEQUENTIAL, STACK, XP33
+
 SLVT_LIMIT_PCT = 35
 KIT_CELL = re.compile(r"\w+_ASAP7_75t_(R|L|SL|SRAM)")
 PHYSICAL_ONLY = re.compile(r"(FILLER|TAPCELL|DECAP)\w*_ASAP7_75t_(R|L|SL|SRAM)")
 NAME = re.compile(r"\\\S+|[A-Za-z_][\w$]*")
+# cells that the layout adds after synthesis, named by the router's steps or by the master
+ADDED = {
+    "clock tree": re.compile(r"clkbuf_\S+|clkload\S*|sram_clock_buffer_\d+"),
+    "hold buffer": re.compile(r"hold\d+"),
+}
+TIE_CELL = re.compile(r"TIE(HI|LO)\w*_ASAP7_75t_(R|L|SL|SRAM)")
 DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1", "assign"}
 TOKEN = re.compile(
     r"""(?P<space>\s+)
@@ -95,11 +103,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist", type=Path)
     parser.add_argument("--approved", type=Path, default=Path("build/cells"), help="folder from cell_list.py")
+    parser.add_argument("--report", type=Path, help="copy of the report")
     args = parser.parse_args()
 
     try:
         approved = set(args.approved.joinpath("approved.txt").read_text().split())
         removed = set(args.approved.joinpath("dont_use.txt").read_text().split())
+        rules = dict(line.split("\t") for line in args.approved.joinpath("removed_rules.txt").read_text().splitlines())
         modules = read_modules(args.netlist.read_text())
     except (OSError, UnicodeDecodeError, Unreadable) as error:
         give_up(f"{args.netlist}: {error}")
@@ -132,18 +142,32 @@ def main():
     offending = [(cell, name) for cell, name in standard if cell in removed]
     slvt = Counter(cell for cell, _ in standard if cell.endswith("_ASAP7_75t_SL"))
     slvt_count = sum(slvt.values())
-    print(f"instances {len(standard)} (physical-only {physical} and macros {macros} not counted)")
-    print(f"removed_cells {len(offending)}")
-    print(f"slvt_pct {100 * slvt_count / len(standard):.2f} (limit {SLVT_LIMIT_PCT})")
-    for cell, name in offending:
-        print(f"removed cell: {name} ({cell})")
+    added = {kind: sum(bool(pattern.fullmatch(name.split("/")[-1])) for _, name in standard)
+             for kind, pattern in ADDED.items()}
+    added["tie"] = sum(bool(TIE_CELL.fullmatch(cell)) for cell, _ in standard)
+
+    lines = [
+        f"netlist {args.netlist}",
+        f"instances {len(standard)} (physical-only {physical} and macros {macros} not counted)",
+        "of which " + ", ".join(f"{kind} {count}" for kind, count in added.items()),
+        "removed cells by rule (a cell can fall under more than one):",
+    ]
+    for rule in (XP33, STACK, SLVT_SEQUENTIAL):
+        lines.append(f"  {rule:32} {sum(rule in rules.get(cell, '') for cell, _ in offending)}")
+    lines.append(f"removed_cells {len(offending)}")
+    lines.append(f"slvt_pct {100 * slvt_count / len(standard):.2f} (limit {SLVT_LIMIT_PCT})")
+    lines += [f"removed cell: {name} ({cell})" for cell, name in offending]
 
     too_many = slvt_count * 100 > SLVT_LIMIT_PCT * len(standard)
     if too_many:
-        for cell, count in slvt.most_common():
-            print(f"slvt cell: {cell} x {count}")
+        lines += [f"slvt cell: {cell} x {count}" for cell, count in slvt.most_common()]
     passed = not offending and not too_many
-    print("audit " + ("PASS" if passed else "FAIL"))
+    lines.append("audit " + ("PASS" if passed else "FAIL"))
+    report = "\n".join(lines) + "\n"
+    print(report, end="")
+    if args.report:
+        args.report.parent.mkdir(parents=True, exist_ok=True)
+        args.report.write_text(report)
     sys.exit(0 if passed else 1)
 
 

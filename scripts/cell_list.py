@@ -185,6 +185,8 @@ def main():
     args.out.mkdir(parents=True, exist_ok=True)
     (args.out / "cell_list.txt").write_text(summary)
     (args.out / "approved.txt").write_text("".join(f"{name}\n" for name in sorted(set(cells) - set(removed))))
+    (args.out / "removed_rules.txt").write_text(
+        "".join(f"{name}\t{'; '.join(rules)}\n" for name, rules in sorted(removed.items())))
     (args.out / "dont_use.txt").write_text("".join(f"{name}\n" for name in sorted(removed)))
     print(summary, end="")
 
