@@ -34,6 +34,14 @@ FAST_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib)
 FAST_LIB_VIEWS := $(FAST_CELL_LIBS) $(MACRO_LIBS)
+# typical corner, for the hand-off views alone
+TYPICAL_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_TT_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib)
+TYPICAL_LIB_VIEWS := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef

@@ -26,6 +26,10 @@ signoff: gds views
 	$(call own_check,scan_shift,$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(FINAL_NETLIST))
 	$(call own_check,reset_four_state,$(MAKE) --no-print-directory reset-sim GATE_NETLIST=$(FINAL_NETLIST))
 	$(call own_check,equivalence_final,$(MAKE) --no-print-directory equivalence-final)
+	$(call own_check,abstract,$(MAKE) --no-print-directory check-abstract)
+	$(call own_check,abstract_bad,$(MAKE) --no-print-directory check-abstract-bad)
+	$(call own_check,timing_model,$(MAKE) --no-print-directory timing-model)
+	$(call own_check,timing_model_bad,$(MAKE) --no-print-directory test-timing-model)
 	@passed=$$(grep -c ': passed' $(SIGNOFF_LOG)/summary.txt); failed=$$(grep -c ': FAILED' $(SIGNOFF_LOG)/summary.txt); \
 	echo "sign-off and own checks: $$passed passed, $$failed failed"; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/signoff.log || echo "not signed off: the command did not print SIGNOFF PASS"; \
@@ -41,16 +45,102 @@ $(FLOW_DIR)/equivalence_final/pass: $(FLOW_DIR)/equivalence_final.stamp
 	$(call check_equivalence,$(FINAL_NETLIST),$(FLOW_DIR)/equivalence_final)
 	touch $@
 
-# hand-off views: gds, lef, liberty at both corners, spef, netlist and sdc
+# hand-off views: gds, abstract, a timing model and parasitics a corner, netlist, and constraints a mode and corner
 VIEW_DIR = $(FLOW_DIR)/views
-views: $(VIEW_DIR)/bcp_engine_slow.lib $(VIEW_DIR)/bcp_engine_fast.lib gds
+VIEW_CORNERS := slow typical fast
+VIEW_LIBS_slow := $(LIB_FILES)
+VIEW_LIBS_typical := $(TYPICAL_LIB_VIEWS)
+VIEW_LIBS_fast := $(FAST_LIB_VIEWS)
+MODEL_CHECK_DIR = $(FLOW_DIR)/model_check
+MODEL_CHECK_CORNERS ?= slow fast
 
-# one session a corner, each with that corner's libraries alone
-$(VIEW_DIR)/bcp_engine_slow.lib: private export VIEW_CORNER = slow
-$(VIEW_DIR)/bcp_engine_fast.lib: private export VIEW_CORNER = fast
-$(VIEW_DIR)/bcp_engine_fast.lib: private export LIB_FILES = $(FAST_LIB_VIEWS)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bcp_engine_$(corner).lib $(VIEW_DIR)/bcp_engine.shift.$(corner).sdc) \
+  $(VIEW_DIR)/bcp_engine.lef gds
 
-$(VIEW_DIR)/bcp_engine_%.lib: $(FLOW_DIR)/9_final.odb flow/views.tcl
+# one session a corner and mode, each with that corner's libraries alone
+define corner_views
+$(VIEW_DIR)/bcp_engine_$(1).lib $(VIEW_DIR)/bcp_engine.shift.$(1).sdc $(MODEL_CHECK_DIR)/block_$(1).txt: \
+  private export LIB_FILES = $(VIEW_LIBS_$(1))
+$(VIEW_DIR)/bcp_engine_$(1).lib $(VIEW_DIR)/bcp_engine.shift.$(1).sdc $(MODEL_CHECK_DIR)/block_$(1).txt \
+  $(MODEL_CHECK_DIR)/model_$(1).txt: private export VIEW_CORNER = $(1)
+$(VIEW_DIR)/bcp_engine_$(1).lib: private export VIEW_MODE = func
+$(VIEW_DIR)/bcp_engine_$(1).lib: private export VIEW_SDC = $(FLOW_SDC)
+$(VIEW_DIR)/bcp_engine.shift.$(1).sdc: private export VIEW_MODE = shift
+$(VIEW_DIR)/bcp_engine.shift.$(1).sdc: private export VIEW_SDC = $(SHIFT_SDC)
+$(MODEL_CHECK_DIR)/block_$(1).txt: private export PORT_TIMING_MODEL =
+$(MODEL_CHECK_DIR)/block_$(1).txt: private export PORT_TIMING_TABLE = $(MODEL_CHECK_DIR)/block_$(1).txt
+$(MODEL_CHECK_DIR)/model_$(1).txt: private export PORT_TIMING_MODEL = $(VIEW_DIR)/bcp_engine_$(1).lib
+$(MODEL_CHECK_DIR)/model_$(1).txt: private export PORT_TIMING_TABLE = $(MODEL_CHECK_DIR)/model_$(1).txt
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+$(VIEW_DIR)/bcp_engine_slow.lib: private export VIEW_PHYSICAL = 1
+$(VIEW_DIR)/bcp_engine_%.lib: $(FLOW_DIR)/9_final.odb flow/views.tcl $(FLOW_SDC)
 	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/views_$*.log)
 
-.PHONY: signoff equivalence-final views
+# the shift mode reads the parasitics of its corner's functional session
+$(VIEW_DIR)/bcp_engine.shift.%.sdc: $(VIEW_DIR)/bcp_engine_%.lib $(SHIFT_SDC)
+	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/views_shift_$*.log)
+
+# the abstract with its obstructions set, held to the floorplan before it is handed off
+CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(FINAL_DEF) --keepout $(KEEPOUT_SIZE)
+
+$(VIEW_DIR)/bcp_engine.lef: $(VIEW_DIR)/bcp_engine_slow.lib flow/abstract_lef.py scripts/check_abstract.py
+	$(PYTHON) flow/abstract_lef.py $(VIEW_DIR)/bcp_engine.written.lef $@.new $(DESIGN_TOP)
+	$(CHECK_ABSTRACT) $@.new > $(FLOW_DIR)/logs/check_abstract.log || { cat $(FLOW_DIR)/logs/check_abstract.log; exit 1; }
+	@tail -1 $(FLOW_DIR)/logs/check_abstract.log
+	mv $@.new $@
+
+check-abstract: $(VIEW_DIR)/bcp_engine.lef
+	$(CHECK_ABSTRACT) $<
+
+# a deliberate bad abstract that the check must refuse
+check-abstract-bad: $(VIEW_DIR)/bcp_engine.lef
+	$(PYTHON) tests/cases/abstract_bad.py $< $(FLOW_DIR)/abstract_bad.lef $(KEEPOUT_SIZE)
+	@if $(CHECK_ABSTRACT) $(FLOW_DIR)/abstract_bad.lef > $(FLOW_DIR)/logs/check_abstract_bad.log 2>&1; then \
+		echo "the abstract check passed a bad abstract"; exit 1; fi
+	@for fault in 'M3 is open in the keep-out' 'obstruction on M8' 'pin dec_valid on M5'; do \
+		grep -q "$$fault" $(FLOW_DIR)/logs/check_abstract_bad.log || { echo "the abstract check missed: $$fault"; exit 1; }; done
+	@echo "the abstract check refused the bad abstract for each planted fault"
+
+# the timing model against the routed block's own timing of the same ports; a Liberty arc is looked up at the
+# check's own slews and loads, so its error against the block stays within the kit's tables, and the tolerance
+# of 10 ps or 5% of the delay inside the block covers that, as the hold margin and the derate already do
+MODEL_TOLERANCE = --floor 10 --share 5
+
+$(MODEL_CHECK_DIR)/block_%.txt: $(VIEW_DIR)/bcp_engine_%.lib flow/port_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout,flow/port_timing.tcl,$(FLOW_DIR)/logs/model_check_block_$*.log)
+
+$(MODEL_CHECK_DIR)/model_%.txt: $(VIEW_DIR)/bcp_engine_%.lib flow/port_timing.tcl
+	@mkdir -p $(@D)
+	$(call layout,flow/port_timing.tcl,$(FLOW_DIR)/logs/model_check_model_$*.log)
+
+timing-model: $(foreach corner,$(MODEL_CHECK_CORNERS),$(MODEL_CHECK_DIR)/block_$(corner).txt $(MODEL_CHECK_DIR)/model_$(corner).txt)
+	$(PYTHON) scripts/check_timing_model.py $(MODEL_TOLERANCE) \
+		$(foreach corner,$(MODEL_CHECK_CORNERS),--corner $(corner) $(MODEL_CHECK_DIR)/block_$(corner).txt \
+		$(MODEL_CHECK_DIR)/model_$(corner).txt) > $(MODEL_CHECK_DIR)/result.txt; \
+		status=$$?; cat $(MODEL_CHECK_DIR)/result.txt; exit $$status
+
+# a copy of the slow model with the setup arc of dec_valid 50 ps later, which the check must refuse
+MODEL_BAD_PIN = dec_valid
+
+$(MODEL_CHECK_DIR)/bad/bcp_engine_slow.lib: $(VIEW_DIR)/bcp_engine_slow.lib tests/cases/timing_model_bad.py
+	@mkdir -p $(@D)
+	$(PYTHON) tests/cases/timing_model_bad.py $< $@ $(MODEL_BAD_PIN) 50
+
+$(MODEL_CHECK_DIR)/model_bad.txt: private export VIEW_CORNER = slow
+$(MODEL_CHECK_DIR)/model_bad.txt: private export PORT_TIMING_MODEL = $(MODEL_CHECK_DIR)/bad/bcp_engine_slow.lib
+$(MODEL_CHECK_DIR)/model_bad.txt: private export PORT_TIMING_TABLE = $@
+$(MODEL_CHECK_DIR)/model_bad.txt: $(MODEL_CHECK_DIR)/bad/bcp_engine_slow.lib flow/port_timing.tcl
+	$(call layout,flow/port_timing.tcl,$(FLOW_DIR)/logs/model_check_bad.log)
+
+test-timing-model: $(MODEL_CHECK_DIR)/block_slow.txt $(MODEL_CHECK_DIR)/model_bad.txt
+	@if $(PYTHON) scripts/check_timing_model.py $(MODEL_TOLERANCE) --corner slow $^ \
+		> $(MODEL_CHECK_DIR)/bad.txt 2>&1; then cat $(MODEL_CHECK_DIR)/bad.txt; \
+		echo "the timing model check passed a model with a moved arc"; exit 1; fi
+	@grep "$(MODEL_BAD_PIN) setup" $(MODEL_CHECK_DIR)/bad.txt \
+		|| { cat $(MODEL_CHECK_DIR)/bad.txt; echo "the timing model check failed for another reason"; exit 1; }
+	@echo "the timing model check refused the model with the moved arc"
+
+.PHONY: signoff equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model
