@@ -1,33 +1,169 @@
 Integration notes
 =================
 
-The block is one flat level. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout.
+The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the views run at commit a70712b on a layout rebuilt by ``make gds`` at commit ad038d9, whose 113,433 placed cells are those of run route-3, and from run route-3 where a row says so. They will be taken again from the release run.
 
-=============================== =================================================================
+Views
+-----
+
+=============================== ===================================================================================
 View                            File in ``build/flow``
-=============================== =================================================================
+=============================== ===================================================================================
 GDS, kit cells merged           ``9_final.gds``
-DEF of the final layout         ``9_final.def``
-netlist                         ``views/bcp_engine.v``
+DEF and database                ``9_final.def``, ``9_final.odb``
+netlist                         ``views/bcp_engine.v`` (routed, without tap and filler cells)
 LEF abstract                    ``views/bcp_engine.lef``
-timing models                   ``views/bcp_engine_slow.lib``, ``views/bcp_engine_fast.lib``
-parasitics                      ``views/bcp_engine.spef``
-constraints                     ``views/bcp_engine.sdc`` (functional mode, as read after the tree)
-=============================== =================================================================
+timing models                   ``views/bcp_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+parasitics                      ``views/bcp_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
+constraints                     ``views/bcp_engine.func.CORNER.sdc``, ``views/bcp_engine.shift.CORNER.sdc``
+=============================== ===================================================================================
 
-Each timing model is written in a session that holds its own corner alone, because with both corners loaded the fast model takes the slow clock-to-output. They are written from the functional constraints without their driving cells, so that the chip top's own drivers count once. The SRAM views are typical only, so every arc through an SRAM is an estimate.
+==================== ==================== ============= ==============================
+Corner               Cell libraries       Extraction    Use
+==================== ==================== ============= ==============================
+slow                 SS, 0.63 V, 100 C    one rule set  setup, and the flow's own corner
+typical              TT, 0.70 V, 25 C     one rule set  power and nominal timing
+fast                 FF, 0.77 V, 0 C      one rule set  hold
+==================== ==================== ============= ==============================
 
-Outline and pins
-----------------
+Each corner's views are written in a session that holds that corner's libraries alone, because with several corners loaded the fast model takes the slow clock-to-output. The kit's extraction has a single set of rules, so the three SPEF files hold the same parasitics and differ only in name. The SRAMs have one typical view, which every corner reads with its wider derate (10% against 5% for the cells).
 
-The die is 253.584 x 181.44 um. The north-east 30 x 30 um is kept free of cells and of M1 to M7 shapes for the chip's process and thermal monitor, and M8 and M9 pass over it. Signal pins are on M4 (west edge) and M5 (south edge). The decision and implication ports are on the west edge. The load port, APB, the test ports and ``rst_n`` are on the south edge, and ``clk`` enters in its middle. The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide at a pitch of 21.6 um. Signals use M1 to M7 only.
+The timing models are written from the functional constraints without their driving cells, so that the chip top's own drivers count once. Each model contains setup and hold arcs at every timed input against its clock, clock-to-output arcs at every timed output, the latency of ``clk`` and ``pclk`` as clock tree path arcs, their minimum period and pulse width, and the capacitance of every pin. The resets carry one arc each, a setup arc to their clock that stands for recovery at the synchronizer. At 640 variables 36 inputs reach no register (``dec_data[25:22]``, ``paddr[1:0]`` and ``pwdata[31:2]``) and 28 bits of ``imp_data`` are constant, so these pins have no arc, like ``test_mode`` and ``scan_en`` under the functional mode's case analysis.
+
+The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so against the block's own constraints the output budgets are 6.3 ps tighter on ``clk`` and up to 16.8 ps tighter on ``pclk`` at the slow corner, while the inputs are equal.
+
+Outline and keep-out
+--------------------
+
+============================== ===========================================================
+Item                           Value
+============================== ===========================================================
+die                            253.584 x 181.44 um, origin 0 0, 46,010 um2
+core                           2.16 um inside the die
+keep-out                       north-east 30 x 30 um, for the chip's process and thermal monitor
+signal layers                  M1 to M7
+supply pins                    ``VDD`` and ``VSS`` on M9, twelve straps each, 1.6 um wide at a pitch of 21.6 um
+============================== ===========================================================
+
+The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obstructs M1 to M7 over the whole outline, keep-out included, and leaves M8 and M9 free, so the chip router can cross the block and the keep-out on M8 and M9 and nowhere below. The chip's own monitor wiring must therefore reach the keep-out on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to these rules and to the final DEF's outline and pins, and ``make views`` stops on an abstract that fails it.
+
+Pins
+----
+
+Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions are the spans of each group's pins in the abstract of the views run. The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
+
+=============== ===== ===== ====== =========================== ======== =======
+Pins            Dir   Edge  Layer  Position (um)               Budget   Clock
+=============== ===== ===== ====== =========================== ======== =======
+``dec_valid``   in    west  M4     y 59.040                    470 ps   clk
+``dec_data``    in    west  M4     y 56.256 to 82.176          470 ps   clk
+``dec_ready``   out   west  M4     y 58.944                    470 ps   clk
+``imp_ready``   in    west  M4     y 18.048                    470 ps   clk
+``imp_valid``   out   west  M4     y 18.144                    470 ps   clk
+``imp_data``    out   west  M4     y 8.448 to 26.976           470 ps   clk
+``ld_valid``    in    south M5     x 133.824                   650 ps   clk
+``ld_addr``     in    south M5     x 131.904 to 141.024        650 ps   clk
+``ld_data``     in    south M5     x 132.768 to 195.168        650 ps   clk
+``ld_ready``    out   south M5     x 133.728                   650 ps   clk
+``psel``        in    south M5     x 67.968                    4.5 ns   pclk
+``penable``     in    south M5     x 67.872                    4.5 ns   pclk
+``pwrite``      in    south M5     x 65.376                    4.5 ns   pclk
+``paddr``       in    south M5     x 7.680 to 64.992           4.5 ns   pclk
+``pwdata``      in    south M5     x 7.872 to 101.376          4.5 ns   pclk
+``prdata``      out   south M5     x 55.104 to 66.816          4.5 ns   pclk
+``pready``      out   south M5     x 68.544                    4.5 ns   pclk
+``pslverr``     out   south M5     x 68.832                    4.5 ns   pclk
+``clk``         in    south M5     x 126.768                   clock
+``pclk``        in    south M5     x 69.024                    clock
+``rst_n``       in    south M5     x 133.920                   reset    clk
+``presetn``     in    south M5     x 69.312                    reset    pclk
+``test_mode``   in    south M5     x 213.024                   static
+``scan_en``     in    south M5     x 214.656                   4 ns     clk (shift)
+``scan_in``     in    south M5     x 244.512 to 245.952        4 ns     clk (shift)
+``scan_out``    out   south M5     x 213.120 to 214.560        4 ns     clk (shift)
+=============== ===== ===== ====== =========================== ======== =======
+
+Every signal port has a buffer at its pin. The scan inputs are also timed in functional mode against 470 ps, which has no use at the chip.
+
+Clocks
+------
+
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the registers and, through a buffer of their own beside their nearest register's leaf buffer, to the SRAMs. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
+
+========= ======== ================ ================ =================== ===================
+Clock     Corner   Latency min      Latency max      Reference early     Reference late
+========= ======== ================ ================ =================== ===================
+clk       slow     190.7 ps         231.6 ps         190.8 ps            223.6 ps
+clk       typical  144.2 ps         174.4 ps         142.7 ps            167.2 ps
+clk       fast     117.4 ps         142.5 ps         116.4 ps            135.5 ps
+pclk      slow     102.7 ps         117.2 ps         98.7 ps             115.5 ps
+pclk      typical  76.7 ps          89.7 ps          73.8 ps             85.8 ps
+pclk      fast     61.8 ps          74.1 ps          59.8 ps             69.4 ps
+========= ======== ================ ================ =================== ===================
+
+The chip must deliver ``clk`` at 850 MHz (1,176.5 ps, 35 ps of setup uncertainty and 8 ps of hold) and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
 
 Timing at the boundary
 ----------------------
 
-Port budgets count from the mean clock arrival at the block's registers (Interface document, section Ports). The decision and implication ports have 470 ps outside the block, the load port 650 ps and APB 4.5 ns. Every port has a buffer at the pin. The block's own static IR drop was measured with its M9 pins as ideal sources, so the chip's grid must keep its own share of the 3% budget on top of it.
+In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed against ``clk`` and ``pclk`` with the budgets of the pin table. The worst slack of each interface inside the block was taken by ``make timing-model`` from the routed block with its extracted parasitics and the views' constraints:
 
-Resets and test
----------------
+=========================== ================ =============== ================ ===============
+Interface                   Setup, slow      Hold, slow      Setup, fast      Hold, fast
+=========================== ================ =============== ================ ===============
+decision and implication    +282.9 ps        +44.3 ps        +474.0 ps        +14.1 ps
+load port                   +214.8 ps        +14.0 ps        +349.8 ps        +6.1 ps
+APB                         +4,746.6 ps      +68.1 ps        +4,982.4 ps      +25.5 ps
+=========================== ================ =============== ================ ===============
 
-``rst_n`` and ``presetn`` must each be held for at least 40 ns (Interface document, section Resets). ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped. In shift mode (``test_mode`` = 1) the APB side runs on ``clk``, and ``scan_en`` shifts 16 chains of 1,071 or 1,072 flops from ``scan_in[i]`` to ``scan_out[i]``. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``.
+In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
+
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the views run all 679 timed port checks at each corner agreed within 0.7 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 435.2 ps, block 485.2 ps, off by -50.0 ps against 10.0 ps allowed``).
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through two-flop synchronizers. Each must be held for at least 40 ns (Interface document, section Resets).
+
+======== =============== =================================================================
+Reset    Minimum length  Effect of this reset alone
+======== =============== =================================================================
+rst_n    40 ns           ``dec_ready``, ``imp_valid`` and ``ld_ready`` fall at once, and the engine clears its state and waits for a new database. APB accesses end with ``pslverr`` until the release reaches the APB side. ``ld_ready`` rises within 8 ``clk`` cycles of the release.
+presetn  40 ns           ``pready`` and ``pslverr`` fall at once and an APB access in progress is abandoned, while the ``clk`` domain keeps running. ``pready`` can answer the first access after the release.
+======== =============== =================================================================
+
+The core reset also clears the APB side's reset synchronizer, so the APB side sees every core reset. In shift mode both synchronizers are bypassed, so the resets act directly.
+
+Scan
+----
+
+The block has 16 scan chains of 1,071 or 1,072 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains.
+
+Power
+-----
+
+The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
+
+=============================================== ===================================================
+Figure (run route-3, commit 46b924f)            Value
+=============================================== ===================================================
+power on the sustained workload (typical)       83.3 mW
+static IR drop, M9 pins as ideal sources        14.2 mV, 2.03% of the supply
+share of the 3% drop budget used by the block   68%
+=============================================== ===================================================
+
+The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 0.97% of the supply between its bumps and the block's M9 straps.
+
+Fill
+----
+
+The block carries filler cells in every free row site and no metal fill. The chip's fill must treat the block's area as its own: fill on M1 to M7 over the block is inserted on the merged GDS, where the block's shapes are seen, since the abstract hides them, and stays out of the north-east keep-out, which the monitor owns. Fill on M8 and M9 may use the tracks over the block that the chip's own wiring leaves free.
+
+Limits of the views
+-------------------
+
+The SRAMs have a typical timing view and no layout. Every arc through an SRAM in the models, the power figure and the block's DRC and LVS rest on those views, so they are estimates, and the SRAM paths carry a derate of 10% for that reason.
+
+The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 98 ps (``presetn``) and 187 ps (``rst_n``) better than the block's own timing at the slow corner. The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason ``scan_in[0]``, whose first flop is in the APB domain, shows a crossing from ``clk`` to ``pclk`` that only the exception bounds.
+
+The check compares the models at the ports' own conditions in the views' constraints: no input slew, since the driving cells are removed, and 4 fF on every output. Slews and loads elsewhere in the tables are not compared.

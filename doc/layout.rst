@@ -16,9 +16,15 @@ route        ``7_route``          global routing, repair on its wires, antenna c
 repair       ``8_repair``         setup and hold repair on extracted wires, changed nets routed again
 final        ``9_final``          filler cells, final DEF and netlist, timing on extracted wires
 gds          ``9_final.gds``      the DEF streamed out with the kit's cell layouts
+views        ``views/``           abstract, netlist, and a timing model, parasitics and constraints for each corner
 ============ ==================== ==============================================================================
 
-``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration document). A run takes about five minutes on four threads.
+``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about five minutes on four threads, and the views take about 40 s more.
+
+Views
+-----
+
+The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port. The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist and the abstract, whose obstructions ``flow/abstract_lef.py`` then sets to M1 to M7 over the whole outline, because the abstract writer obstructs M8 and M9 too. The abstract is checked before it replaces the last one.
 
 Floorplan
 ---------
@@ -58,10 +64,12 @@ Checks of the flow's own
 Check                             Holds
 ================================= ===============================================================
 ``scripts/check_floorplan.py``    utilization, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
-``scripts/audit_cells.py``        no removed cell, SLVT share at most 35%
+``scripts/audit_cells.py``        no removed cell of any rule, clock, hold and tie cells included, and SLVT share at most 35%, reported to ``reports/audit.txt``
+``scripts/check_abstract.py``     abstract outline and pins equal to the final DEF, pins on their edge and layer, M1 to M7 obstructed over the outline and keep-out, nothing above
+``make timing-model``             the timing models against the routed block's own port timing at the slow and fast corners, within 10 ps or 5%
 ``make scan-sim``                 every chain shifts a pattern from ``scan_in`` to ``scan_out``
 ``make reset-sim``                no control output unknown after both resets, in four states
 ``make equivalence-final``        the routed netlist equals the RTL
 ================================= ===============================================================
 
-``make signoff`` runs the sign-off command and these checks on the final layout.
+``make signoff`` runs the sign-off command and these checks on the final layout, with the bad inputs that the abstract and timing model checks must refuse (``make check-abstract-bad``, ``make test-timing-model``).
