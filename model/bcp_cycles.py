@@ -405,7 +405,8 @@ class Engine:
                 self.visit(walker, time, entry, walk.literal, walk.level, handback=False)
             self.wake(walker)
 
-        drained = max(w.last_retire for w in self.walkers)
+        # an empty list still takes its head read before the engine is quiescent
+        drained = max(max(w.last_retire, w.last_head + 1) for w in self.walkers)
         if self.conflict_at is not None:
             for walker in self.walkers:
                 for ready, entry, literal, level in walker.handbacks:
