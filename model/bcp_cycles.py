@@ -332,7 +332,7 @@ class Engine:
         if len(rows) >= self.timing.head_cache:
             _, dirty = rows.popitem(last=False)
             if dirty:
-                time = self.reserve(bank, time, "writeback") + 1
+                self.reserve(bank, time, "writeback")
         rows[row] = write
         return self.reserve(bank, time, kind)
 
@@ -907,24 +907,29 @@ def bench_main(args, timing):
     print("relink schedule: " + timing.describe())
     print()
     print("in flight  ports  decisions  conflicts  visits  cycles  visits/kcycle  cycles/decision  unassigns")
+    chosen = None
     for k in sorted(set(args.in_flight)):
         for ports in (True, False):
             engine, window, decisions, result, records = bench_run(instance, k, ports, timing, cap, expected)
             stats = engine.stats
-            if k == max(args.in_flight) and ports:
+            if k == args.trace_in_flight and ports:
                 stem = Path(args.trace_dir) / ("bench_w%d_k%d" % (args.bench_width, k))
                 write_trace(records, stem)
+                stats["bank_peak"] = max(engine.bank_peak)
                 chosen = (stats, decisions, result, stem)
             print("%9d  %5s  %9d  %9d  %6d  %6d  %13.0f  %15.1f  %9d"
                   % (k, "yes" if ports else "no", decisions, stats["flushes"] + (result == "unsat"),
                      stats["visits"], window, 1000 * stats["visits"] / window, window / decisions,
                      stats["unassign_commands"]))
+    if chosen is None:
+        print("no trace written: %d visits in flight is not among those run" % args.trace_in_flight)
+        return 1
     stats, decisions, result, stem = chosen
     stats["decisions"] = decisions
     print()
     print_statistics(stats)
-    print("trace of %d in flight with ports: %s_levels.csv and %s_lists.csv" % (max(args.in_flight), stem, stem))
-    print("result %s after %d decisions" % (result, decisions))
+    print("trace of %d in flight with ports: %s_levels.csv and %s_lists.csv" % (args.trace_in_flight, stem, stem))
+    print("result %s after %d decisions, fullest bank %d entries" % (result, decisions, stats["bank_peak"]))
     return 0
 
 
@@ -946,6 +951,8 @@ def main():
     parser.add_argument("--bench-levels", type=int, default=500)
     parser.add_argument("--num-vars", type=int, default=BENCH_NUM_VARS)
     parser.add_argument("--trace-dir", default="build/model")
+    parser.add_argument("--trace-in-flight", type=int, default=4,
+                        help="visits in flight of the traced bench run, four as in the RTL")
     add_schedule_options(parser)
     args = parser.parse_args()
     timing = Timing(args)
