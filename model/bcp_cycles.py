@@ -76,8 +76,6 @@ class Timing:
         self.unlink_accesses = args.unlink_accesses
         self.head_cache = args.head_cache
         self.unassign_cycles = args.unassign_cycles
-        if args.relink_hold is not None:
-            self.relink_done = args.relink_hold - FIRST_TEST
         if args.fence_cycles is not None:
             self.fence = args.fence_cycles
 
@@ -93,6 +91,9 @@ class Timing:
         # the walker's event goes straight to the target walker's literal queue, past the implied queue
         if args.direct_dispatch:
             self.feedback -= 1
+
+        if args.relink_hold is not None:
+            self.relink_done = args.relink_hold - FIRST_TEST
 
     def dispatch_to_entry(self):
         return DISPATCH + self.head_to_entry
