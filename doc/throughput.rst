@@ -3,13 +3,13 @@ Throughput estimate
 
 The sustained workload is random 3-SAT near the threshold at the usable watch capacity: 584 clauses over 139 variables (4.2 clauses a variable), with the variables spread over the banks so that every bank holds the same number of watches at load. A DPLL controller answers every lane in one cycle. It sends each decision as an ASSIGN with the new-level bit followed by a FENCE, and on a conflict it sends FLUSH, UNASSIGN commands of two variables each for every level that it undoes, and the flipped decision. The figure is the number of watch visits per 1,000 cycles from the first command to the last fence marker, and the specification's target is 1,500.
 
-The estimate comes from ``model/bcp_cycles.py``. It solves twelve instances (seeds 1 to 12, nine satisfiable and three unsatisfiable) to the end with real two-watched-literal propagation, and it schedules every visit on its walker by the relink schedule. Each table value becomes visible to the walkers in the cycle after it is written, and two fetches of one clause are serialized by the clause lock. Every watch-bank access is placed on the bank's single port. The satisfying assignments that it finds are checked against every clause.
+The estimate comes from ``model/bcp_cycles.py``. It solves twelve instances (seeds 1 to 12, nine satisfiable and three unsatisfiable) to the end with real two-watched-literal propagation, and it schedules every visit on its walker by the relink schedule. Each table value becomes visible to the walkers in the cycle after it is written, and two fetches of one clause are serialized by the clause lock. Every watch-bank access is placed on the bank's single port. After every decision the model checks that no clause is left unit or false at quiescence and that every conflict has a false clause, and a satisfying assignment is checked against every clause. A failed check stops the run with an error.
 
 .. code-block:: sh
 
    python3 model/bcp_cycles.py --recommendation build/model/recommendation.txt
 
-It runs in about 50 seconds on three processes. ``make throughput`` runs the same command and keeps its output in ``build/model/bcp_cycles.log``.
+It runs in about 50 seconds on three processes. ``make throughput`` runs the same command and keeps its output in ``build/model/bcp_cycles.log``. The clause width is set with ``--width``, the bench's own workload is run with ``--bench``, and each engine variant of the section Microarchitecture options is an option of its own (``--help`` lists them).
 
 Schedule parameters
 -------------------
@@ -76,7 +76,7 @@ In flight Latency bound   Estimate Visits/kcycle   Cycles/decision  Walking Fenc
 no limit  0.707           0.584    584             106.1            89.5    3.5     13.1
 ========= =============== ======== =============== ================ ======= ======= =======
 
-The last three columns split the cycles of a decision into walking (dispatch to quiescence, or to the end of the flush drain), the fence turnaround, and the flush turnaround with its UNASSIGN commands. The no-limit row uses 64 slots a walker.
+The last three columns split the cycles of a decision into walking (dispatch to quiescence, or to the end of the flush drain), the fence turnaround, and the flush turnaround with its UNASSIGN commands. The no-limit row uses 64 slots a walker. The table was made at commit f987330.
 
 Recommendation
 --------------
@@ -94,3 +94,156 @@ The 1,500 target is missed by 923 visits per 1,000 cycles (62%) for these reason
 - The fence and flush turnarounds add 16.6 cycles to a decision. Half of the decisions end in a conflict whose backtrack undoes 37 variables on average.
 
 Reaching 1,500 would need several decision levels in flight, or about three times the visits per level. Neither can be had from the walkers, because the controller's fence after every decision serializes the levels.
+
+Five-literal clauses
+--------------------
+
+Random 5-SAT near its threshold is run on 28 variables and 584 clauses, about 21 watches a literal, with seeds 1 to 6 and at most 400 decisions an instance. All six instances are satisfiable and are solved in 912 decisions.
+
+.. code-block:: sh
+
+   python3 model/bcp_cycles.py --width 5 --variables 28 --instances 6 --max-decisions 400
+
+Before commit b543677 the model stopped on five of these instances with its own final error, a clause left false under the returned assignment. The fault was in the model's final check, not in the propagation. The check read the assignment through the timed view of the last decision, in which a variable implied by that decision still counts as unassigned at the decision's dispatch. A clause satisfied only by such an implication was therefore reported as false. The 3-SAT instances happened not to end on such a clause, so the fault stayed hidden there. Every clause was in fact satisfied, and no clause was left unit at any quiescent level. The check now reads the plain values. The closure check after every decision was seen to fail on the first affected decision when one implication in 40 was dropped on purpose.
+
+The propagation rule of the specification holds for clauses of any length, and no change to it is needed. The first candidate that is not false replaces the watch, and only when every candidate is false does the other watch decide between keep, implication and conflict. The walker of the RTL follows this rule and does not share the fault. It differs from the model in the order of the tests, which costs throughput but not correctness. The RTL tests the other watch after the candidates, while the model tests it first. A visit whose blocker is out of date and whose other watch is true is therefore relinked by the RTL when some candidate is not false, and kept by the model. ``--other-last`` gives the RTL's order.
+
+========= =============== ======== =============== ================
+In flight Latency bound   Estimate Visits/kcycle   Cycles/decision
+========= =============== ======== =============== ================
+1         0.166           0.166    166             424.5
+2         0.296           0.288    288             253.5
+4         0.504           0.461    461             163.0
+8         0.809           0.665    665             119.0
+no limit  1.079           0.747    747             107.5
+========= =============== ======== =============== ================
+
+A five-literal level holds 25.4 visits against 9.8, so the latency bound is higher than on 3-SAT and the ports bind sooner. The port bound is 1.44 visits a cycle (3.38 accesses a relink, 0.51 of the visits relinked). The fullest bank reached 383 entries, 91 above the balanced load of 292 and so more than the reserve of 72. With only seven variables a bank, relinks move entries between few lists, and the drift is larger than the plan's estimate for 3-SAT.
+
+Bench workload
+--------------
+
+With ``--bench`` the model runs the testbench's own workload run (``+test=workload``). It reads the clause and watch images of ``tests/cases/bench/workload``, so the clause rows, the watched pairs and the order of every list are those that the bench loads, and the bank of a literal is its low two bits. The controller is the bench's search. The lowest free variable is decided false with an ASSIGN that has the new-level bit, followed by a FENCE. On a conflict the controller sends FLUSH, then UNASSIGN commands of two variables each for every variable of the undone levels (stale implications included), then the flipped decision. Each search event is compared with ``trace.hex``, and a difference stops the run with an error. This check was seen to fail when one conflict bit of a copy of the trace was inverted. The window runs from the first command to the marker of the 500th event, as in the bench.
+
+.. code-block:: sh
+
+   python3 model/bcp_cycles.py --bench tests/cases/bench/workload
+
+The command takes about two seconds. Figures at commit f987330:
+
+========= ===== ========= ======= ======== =============== ================ =========
+In flight Ports Conflicts Visits  Cycles   Visits/kcycle   Cycles/decision  UNASSIGN
+========= ===== ========= ======= ======== =============== ================ =========
+1         yes   240       21,234  95,897   221             191.8            4,110
+2         yes   240       22,554  65,528   344             131.1            4,355
+4         yes   240       23,850  50,965   468             101.9            4,571
+8         yes   240       24,917  45,985   542             92.0             4,749
+4         no    240       24,233  48,391   501             96.8             4,580
+8         no    240       26,365  43,425   607             86.8             4,964
+========= ===== ========= ======= ======== =============== ================ =========
+
+The visit count depends on the schedule, because visits that start between a conflict and the flush are counted as well. The RTL has four visits in flight (``VISITS``), so its target on this stream is 468 visits per 1,000 cycles (23,850 visits in 50,965 cycles). Within 5% means at least 445. The workload run of the frozen RTL measures 308 (23,145 visits in 74,989 cycles).
+
+The run at four visits in flight with ports writes two files for a comparison level by level with a trace of the RTL (``--trace-in-flight`` chooses another depth). Cycles count from the first command at the decision port.
+
+=============================== =================================================================
+File                            Contents
+=============================== =================================================================
+``bench_w3_k4_levels.csv``      one row a decision: dispatch, first entry read, lists, visits, peak and mean visits in flight of each walker, port stall cycles of each bank, conflict, flush action, quiescence, marker, UNASSIGN count and cycles, next dispatch, fence or flush turnaround
+``bench_w3_k4_lists.csv``       one row a list walked: decision, literal, walker, implication depth, ready, head read, first entry read, entries
+=============================== =================================================================
+
+Both are written to ``build/model``. The fence turnaround counts from quiescence to the next dispatch, and the flush turnaround from the conflict's test to the next dispatch.
+
+The RTL departs from the model's schedule in three places that can be read from its source. It tests the other watch last, an unlink is a read and a write of the predecessor row (two port cycles), and an UNASSIGN waits for the registered quiescence before each of its passes. A pass that starts at quiescence keeps the trail busy for the next three cycles, so an UNASSIGN of two variables is expected to take four cycles against one in the model. These are readings of the RTL, not measurements.
+
+=================================================================== ============= ======== ===============
+Options                                                             Visits/kcycle Cycles   Cycles/decision
+=================================================================== ============= ======== ===============
+(the model's schedule)                                              468           50,965   101.9
+``--unassign-cycles 4``                                             369           64,678   129.4
+``--other-last --unlink-accesses 2 --unassign-cycles 4``            357           67,503   135.0
+``--other-last --unlink-accesses 2 --unassign-cycles 2``            413           58,367   116.7
+``--other-last --unlink-accesses 2``                                448           53,799   107.6
+=================================================================== ============= ======== ===============
+
+All rows are at four visits in flight (``--in-flight 4``). The UNASSIGN passes alone account for 27 cycles a decision. With all three departures the model gives 357, still 16% above the RTL's 308, and the rest of the difference must be found in a trace of the RTL.
+
+The bench has no five-literal workload yet. ``--bench-width 5`` makes one in the model with the workload generator's seed (4242), its clause order and its load program, on 28 variables. Until the generator writes its own images the instance is not known to match them. On it the bench's search ends satisfiable after 417 decisions, and at four visits in flight the model gives 465 visits per 1,000 cycles (25,893 visits in 55,718 cycles, 133.6 cycles a decision), and 672 at eight. The fullest bank reaches 363 entries, within the 420 entry slots of a bank at 640 variables but 15 into the reserve.
+
+Microarchitecture options
+-------------------------
+
+Once the RTL keeps the model's schedule, the level latency holds the figure. At the RTL's four visits in flight the model gives 490 visits per 1,000 cycles against a latency bound of 534, so the slots and the feedback bind together. At eight the estimate is 577 against a latency bound of 671, and the port contention takes the difference, although the ports alone would allow 1.50 visits a cycle. A decision walks 5.64 implication levels one after another, and each costs at least the feedback of 11 cycles, which is 62 of its 90 walking cycles.
+
+The 1,500 target needs 36.8 cycles a decision at 55.2 visits a decision. The feedback of the levels alone takes more than that with any change below, so no variant within the fixed constraints reaches it. The eight SRAMs and their sizes, the bank taken from the literal's low bits, four walkers, the one-cycle table rule, ``NUM_VARS`` = 640, 850 MHz and the frozen outline stay fixed in every variant.
+
+Each variant is an option of the model:
+
+=========================== ========================== ================================================================
+Variant                     Option                     Change to the schedule
+=========================== ========================== ================================================================
+heads in flops (a)          ``--head-flops``           No head row uses the port. The entry is read 1 cycle after the head, the feedback is 10, the entry and head are written 2 cycles after the insert, and a relink holds its slot 10 cycles.
+head-row cache (b)          ``--head-cache N``         N head rows a bank are kept in flops and written back when evicted, the least recently used first. A hit uses no port cycle.
+more visits in flight (c)   ``--in-flight K``          K slots a walker.
+shorter relink hold (c)     ``--relink-hold C``        A relink frees its slot C cycles after its entry read, and the rest of it is kept in a separate buffer.
+direct dispatch (d)         ``--direct-dispatch``      An implied literal goes from the walker's event register to its walker's literal queue, so the feedback is one cycle shorter.
+shorter fence (d)           ``--fence-cycles C``       C cycles from quiescence to the next dispatch, against 7.
+RTL reading                 ``--other-last``,          The RTL's test order, its two-cycle unlink and its UNASSIGN passes.
+                            ``--unlink-accesses 2``,
+                            ``--unassign-cycles 4``
+=========================== ========================== ================================================================
+
+The 3-SAT columns come from ``python3 model/bcp_cycles.py --in-flight 4 8`` with the options of the row (twelve instances to the end), the 5-SAT column from the same command with ``--width 5 --variables 28 --instances 6 --max-decisions 400``, and the bench column from ``--bench tests/cases/bench/workload --in-flight 4 8``. The figures are visits per 1,000 cycles with the port limit. The latency bound is in visits a cycle at eight in flight, and the port bound comes from the run at four. All were made at commit f987330.
+
+=========================================== ======== ======== ======= ==== ======== ======== ========
+Variant                                     3-SAT, 4 3-SAT, 8 Latency Port 5-SAT, 8 Bench, 4 Bench, 8
+=========================================== ======== ======== ======= ==== ======== ======== ========
+the model's schedule                        490      577      0.671   1.52 665      468      542
+RTL reading                                 379      433      0.493   1.43 570      357      396
+RTL reading, UNASSIGN in 2 cycles           433      504      0.586   1.43 594      413      467
+RTL reading, UNASSIGN in 1 cycle            466      548      0.647   1.43 607      448      513
+heads in flops (a)                          603      726      0.756   2.69 893      560      663
+cache of 1 head row (b)                     487      568      0.671   1.57 716
+cache of 2 head rows (b)                    492      577      0.671   1.65 766
+cache of 4 head rows (b)                    501      596      0.671   1.83 766      475      555
+16 in flight (c)                                     584      0.707   1.53 749
+relink held 10 cycles (c)                   528      593      0.709   1.52 715      501      557
+direct dispatch (d)                         502      594      0.701   1.52 669      486      556
+fence of 5 cycles (d)                       494      582      0.679   1.52 671      473      548
+direct dispatch, fence of 5 (d)             506      599      0.709   1.52 675
+hold 10, direct, fence 5 (c, d)             546      617      0.753   1.52 727
+cache 4, hold 10, direct, fence 5 (b, c, d) 561      642      0.753   1.84 888
+heads, direct (a, d)                        624      762      0.795   2.69 903
+heads, direct, fence 5 (a, d)               631      771      0.805   2.69 914
+=========================================== ======== ======== ======= ==== ======== ======== ========
+
+The row of 16 in flight gives the figures and the latency bound at 16 slots (``--in-flight 8 16``). The 3-SAT workload uses 139 variables, so each bank has only ten head rows in use, and the 5-SAT instance only two. The cache hit rates (0.48, 0.55 and 0.67 for one, two and four rows on 3-SAT, 1.00 on 5-SAT with two rows) are therefore higher than a problem spread over the 46 head rows of a bank at 640 variables would give.
+
+Cost and risk
+~~~~~~~~~~~~~
+
+The standard cells take 13,883 um2 at 51.4% utilization, so the frozen outline offers 43,405 um2 for cells and macros together. A DFFHQNx1 is about 0.29 um2.
+
+============================ ====== ========= =========== ================================================================
+Variant                      Flops  Area, um2 Utilization Timing risk
+============================ ====== ========= =========== ================================================================
+heads in flops (a)           11,520 5,500     64.1%       High. The chase takes its head from a 320-to-1 flop tree in each bank, and about 27,000 cells are added to the logic band.
+cache of 4 head rows (b)     1,136  550       52.7%       Moderate. A 4-way compare on the head row enters the chase and the insert burst, which must stay atomic against the record of head reads.
+8 in flight (from 4) (c)     4,928  2,800     57.9%       Moderate. The test register selects a 114-bit row from eight slots, and the ring search covers eight places.
+relink held 10 cycles (c)    700    400       52.3%       Moderate. Unlinks must still leave in list order from the separate buffer.
+direct dispatch (d)          200    300       52.1%       Moderate to high. Each walker's event register drives every walker's queue in one cycle, and the flush and DEFERRED rules move out of the trail.
+fence of 5 cycles (d)        0      0         51.4%       High. The quiescence AND of every unit would drive the trail's pick without its register.
+UNASSIGN in 1 cycle          10     0         51.4%       Low. An UNASSIGN that follows an UNASSIGN skips the quiescence wait, and its second variable uses an idle walker's write port.
+============================ ====== ========= =========== ================================================================
+
+Heads in flops take 4 x 320 heads of 9 bits, 3,341 um2 of flops, with about 2,200 um2 for two read trees and the write selects of each bank. The head rows of the SRAMs then hold entries, 92 more a bank. Eight visits in flight add 188 bits a slot and four hand-back entries of 30 bits, 308 flops a slot, and the wider selects are taken as equal to the flop area. The other rows are estimates of the same kind, and none of the areas comes from synthesis. With heads in flops the block would synthesize to about 131,000 cells, inside the size check of 150,000, but its utilization would be well above the plan's 52%.
+
+Recommended change
+~~~~~~~~~~~~~~~~~~
+
+The change with the best gain that fits the outline is eight visits in flight a walker. It is the schedule that the model already recommends, and the RTL has four. It raises the model's figure by 18% on 3-SAT (490 to 577), by 44% on 5-SAT (461 to 665) and by 16% on the bench's stream (468 to 542), for about 4,900 flops and 2,800 um2, which brings the utilization to about 58%. The timing risk is the test register's select from eight slots, which feeds the table address of the next cycle.
+
+The UNASSIGN passes are not a change against the bounds but a loss against the model's own schedule, and they cost the RTL more than any variant gains. On the bench's stream with the RTL's other departures they take the figure from 448 to 357.
+
+Heads in flops give the largest single gain (577 to 726 on 3-SAT, 665 to 893 on 5-SAT), because they remove two port cycles from every relink and one cycle from every list start. They do not fit the outline at the plan's utilization. The smaller gains of a head-row cache, a shorter relink hold and direct dispatch are each 3% or less on 3-SAT at eight in flight, and together with a fence of five cycles they reach 642.
