@@ -55,7 +55,7 @@ BENCH_NUM_VARS = 640
 
 
 class Timing:
-    """Schedule of one engine variant; the defaults are the specification's schedule."""
+    """Schedule of one engine variant, by default the specification's."""
 
     def __init__(self, args=None):
         self.other_last = False
@@ -79,7 +79,7 @@ class Timing:
         if args.fence_cycles is not None:
             self.fence = args.fence_cycles
 
-        # heads in flops: no head row on the port, the entry and the head written in the insert's first cycle
+        # no head row is read, so the entry and the head are both written in the insert's first cycle at the bank
         if args.head_flops:
             self.head_flops = True
             self.head_to_entry -= 1
@@ -88,7 +88,7 @@ class Timing:
             self.insert_head_write = INSERT_HEAD_READ
             self.relink_done -= INSERT_HEAD_WRITE - INSERT_HEAD_READ
 
-        # the walker's event goes straight to the target walker's literal queue, past the implied queue
+        # direct dispatch
         if args.direct_dispatch:
             self.feedback -= 1
 
@@ -626,7 +626,7 @@ def closure_error(rows, value, conflict):
 
 
 def lowest_free(value):
-    # the bench's search: the lowest free variable, decided false first
+    # lowest free variable, decided false first
     for v, x in enumerate(value):
         if x is None:
             return 2 * v + 1
