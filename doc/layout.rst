@@ -63,7 +63,7 @@ Checks of the flow's own
 ================================= ===============================================================
 Check                             Holds
 ================================= ===============================================================
-``scripts/check_floorplan.py``    utilization, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
+``scripts/check_floorplan.py``    the frozen outline, utilization from 4 points below 52% up to a ceiling of 65%, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
 ``scripts/audit_cells.py``        no removed cell of any rule, clock, hold and tie cells included, and SLVT share at most 35%, reported to ``reports/audit.txt``
 ``scripts/check_abstract.py``     abstract outline and pins equal to the final DEF, pins on their edge and layer, M1 to M7 obstructed over the outline and keep-out, nothing above
 ``make timing-model``             the timing models against the routed block's own port timing at the slow and fast corners, within 10 ps or 5%

@@ -159,7 +159,7 @@ Floorplan
 
 Utilization is (standard-cell area + macro area) over (core area - keep-out), 52% at RTL freeze. The outline is a rectangle about 1.4:1, wide. The first cut, from about 7,700 um2 of cells and 8,427 um2 of macros, is about 212 x 151 um, and the die is resized at RTL freeze from the measured area.
 
-The RTL is frozen at commit 6daf96e. The first routed layout (run route-1) measured 14,095 um2 of standard cells, taps and fillers aside, and 8,427 um2 of macros. At 52% these need 43,311 um2 of core less the keep-out. With the core 2.16 um inside the die on every side, the keep-out's 775 um2 inside the core and the ratio 1.4:1, the die is 253.62 x 181.16 um, snapped to 253.584 x 181.44 um (587 placement pitches of 0.432 um, 84 rows of 2.16 um). That is 46,010 um2 of die at 1.398:1, and the routed layout on it measures 51.9%.
+The RTL is frozen at commit 6daf96e. The first routed layout (run route-1) measured 14,095 um2 of standard cells, taps and fillers aside, and 8,427 um2 of macros. At 52% these need 43,311 um2 of core less the keep-out. With the core 2.16 um inside the die on every side, the keep-out's 775 um2 inside the core and the ratio 1.4:1, the die is 253.62 x 181.16 um, snapped to 253.584 x 181.44 um (587 placement pitches of 0.432 um, 84 rows of 2.16 um). That is 46,010 um2 of die at 1.398:1, and the routed layout on it measures 51.9%. The outline stays frozen for every later change, which may raise the utilization above 52%. The floorplan check holds the outline and a ceiling of 65%, which leaves the placer room for the clock tree, the hold buffers and timing repair.
 
 - A macro band runs along the north edge, with six slots west of the keep-out: C0, the pair W0 over W1, C1, C2, the pair W2 over W3, C3 (C is a 256x128 of 16.72 x 84 um, W a 256x64 of 16.72 x 42 um). The macros are placed in R0 or MX, so every macro's pins face west, and each slot has a channel on its west side for the SRAM interface registers and their hold buffers. Halos are 2 um. M5 to M7 route over the macros, which block M1 to M4.
 - A logic band runs along the south edge: the assignment table in the middle, two walkers on each side within about 30 um of it, the crossbars between the table and the macro band, the trail and the decision and implication registers at the west end.

@@ -206,10 +206,12 @@ $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_FILE=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_init -no_splash -exit -log $(FLOW_DIR)/logs/picture_$*.log flow/picture.tcl > /dev/null
 
-# floorplan and scan targets on the placed design
+# floorplan and scan targets on the placed design. after rtl freeze the outline stays and a change may raise the
+# utilization above 52%, up to a ceiling that leaves the placer room for the hold buffers, tree and repair
+UTILIZATION_MAX ?= 65
 CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
-  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --keepout $(KEEPOUT_SIZE) \
-  --halo $(MACRO_HALO) --chains $(SCAN_CHAINS)
+  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --utilization-max $(UTILIZATION_MAX) \
+  --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS)
 
 check-floorplan: $(FLOW_DIR)/4_place_global.odb
 	$(CHECK_FLOORPLAN) $(FLOW_DIR)/4_place_global.def
@@ -219,7 +221,7 @@ check-floorplan-bad: $(FLOW_DIR)/4_place_global.odb
 	$(PYTHON) tests/cases/floorplan_bad.py $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/floorplan_bad.def
 	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/floorplan_bad.def > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks'; do \
+	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks' 'is not the frozen outline'; do \
 		grep -q "$$fault" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
 	@echo "the floorplan check refused the bad floorplan for each planted fault"
 

@@ -21,8 +21,10 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("--tech-lef", required=True)
 parser.add_argument("--lef", action="append", default=[])
-parser.add_argument("--utilization", type=float, required=True, help="target in percent")
-parser.add_argument("--utilization-tolerance", type=float, default=4.0, help="percentage points")
+parser.add_argument("--utilization", type=float, required=True, help="target at rtl freeze, in percent")
+parser.add_argument("--utilization-tolerance", type=float, default=4.0, help="percentage points below the target")
+parser.add_argument("--utilization-max", type=float, required=True, help="ceiling in percent")
+parser.add_argument("--die", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"), help="frozen outline in um")
 parser.add_argument("--keepout", type=float, required=True, help="side of the north-east keep-out in um")
 parser.add_argument("--halo", type=float, required=True, help="um")
 parser.add_argument("--chains", type=int, required=True)
@@ -79,8 +81,15 @@ core_area = core.dx() * core.dy() - keepout_core
 utilization = 100.0 * (cell_area + macro_area) / core_area
 print(f"die {um(die.dx()):.2f} x {um(die.dy()):.2f} um, cells {len(logic_cells)} ({cell_area / dbu / dbu:.0f} um2), "
       f"macros {len(macros)} ({macro_area / dbu / dbu:.0f} um2), utilization {utilization:.1f}%")
-if abs(utilization - args.utilization) > args.utilization_tolerance:
-    fail(f"utilization {utilization:.1f}% is not within {args.utilization_tolerance} points of {args.utilization}%")
+if utilization < args.utilization - args.utilization_tolerance:
+    fail(f"utilization {utilization:.1f}% is more than {args.utilization_tolerance} points below {args.utilization}%")
+if utilization > args.utilization_max:
+    fail(f"utilization {utilization:.1f}% is above the ceiling of {args.utilization_max}%")
+
+# outline frozen at rtl freeze
+if (die.xMin(), die.yMin()) != (0, 0) or (die.dx(), die.dy()) != tuple(round(side * dbu) for side in args.die):
+    fail(f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um at ({um(die.xMin())}, {um(die.yMin())}) "
+         f"is not the frozen outline {args.die[0]} x {args.die[1]} um at the origin")
 
 # keep-out: no cell, no shape on M1 to M7, and both blockages in place
 for inst in insts:

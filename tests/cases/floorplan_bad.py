@@ -1,7 +1,8 @@
 """Deliberate bad input for scripts/check_floorplan.py: never a floorplan to build on.
 
-Copies a placed DEF with three faults that the check must report: the first clause SRAM turned MY,
-one standard cell moved into the keep-out, and the scan input of chain 0 cut off from its load.
+Copies a placed DEF with four faults that the check must report: the first clause SRAM turned MY,
+one standard cell moved into the keep-out, the scan input of chain 0 cut off from its load, and a die
+one row taller than the frozen outline.
 """
 
 import re
@@ -17,6 +18,9 @@ text, turned = re.subn(r"(- \S+ fakeram_256x128 \+ \w+ \( \d+ \d+ \) )N ", r"\1F
 text, moved = re.subn(r"(- \S+ (?:NAND2|INV|BUF)\w+ .*?\+ PLACED \( )\d+ \d+( \) \w+ ;)",
                       rf"\g<1>{right - 5000} {top - 5000}\2", text, count=1)
 text, cut = re.subn(r"^(    - scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ \w+ \)", r"\1", text, count=1, flags=re.M)
-if not (turned and moved and cut):
-    sys.exit(f"floorplan_bad.py: could not plant every fault in {source} ({turned} {moved} {cut})")
+text, grown = re.subn(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;",
+                      lambda m: f"DIEAREA ( {m.group(1)} {m.group(2)} ) ( {m.group(3)} {int(m.group(4)) + 270} ) ;",
+                      text, count=1, flags=re.M)
+if not (turned and moved and cut and grown):
+    sys.exit(f"floorplan_bad.py: could not plant every fault in {source} ({turned} {moved} {cut} {grown})")
 open(target, "w").write(text)
