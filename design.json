@@ -80,7 +80,8 @@
       "+test=reset_apb +seed=4",
       "+test=reset_both +seed=5",
       "+test=workload",
-      "+test=testmode"
+      "+test=testmode",
+      "+test=handback_reserve"
     ]
   },
   "spec": "doc/interface.rst",

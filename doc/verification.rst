@@ -116,6 +116,10 @@ sweep        160      160 copies of (x, y, r) for the relink sweep, rotated over
 deferred     360      four literals each implying 90 others
 full         212      bank 3 with all 420 entries in use, a clause that must relink into it and
                       one whose second candidate lies in another bank
+reserve      284      bank 1 loaded with its 348 usable entries, 24 skips on the list of r,
+                      80 relinks into bank 1, 16 copies of (x, y, r) for the hand-back gap,
+                      and a clause whose first candidate lies in bank 1 and whose second
+                      lies in bank 2
 dense        392      banks 1 and 2 in use up to row 239, where two one-entry lists end the
                       bank, and in each a clause whose only new watch lies in that bank
 random       560      clauses of length 2 to 11, most satisfied by a planted assignment
@@ -168,10 +172,31 @@ Every run also applies all the checks above.
    * - ``+test=testmode``
      - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
      - none (the test clock mux)
+   * - ``+test=handback_reserve``
+     - The named case ``dir_handback_reserve`` (below). Listed miss: it fails on the RTL as it stands.
+     - R5, R6
 
 The named cases are the directed tests of the Protocol models document, and each is described there. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
+
+Hand-back reserve
+-----------------
+
+A database that the specification accepts must never end in an error, and a keep link never meets a full bank because the hand-back holds its entry from the bank's decision on (Protocol models, Decisions). The case ``dir_handback_reserve`` loads the reserve database, whose bank 1 holds its 348 usable entries and 72 free ones, and then runs these steps:
+
+#. Copies of (x, y, r) with an empty list of r are tried at gaps 0 to 15 between the relinking assign and the assign of r, until HANDBACKS moves. The first such gap is used below (gap 8 on the current RTL).
+#. Relinks into bank 1, each with its only candidate there, bring BANK_FREE1 to exactly 1.
+#. The 24 blockers on the list of r are made true, so that the walk of r is a run of skips.
+#. One level assigns !x, then !r at the hand-back gap, then !p four cycles later. The watch of (x, y, r) is handed back, y is implied, and the watch must be kept on r with a keep link. The insert of (p, q, c, s) into c reaches bank 1 while r is still being walked, and since the hand-back holds the last entry it must be answered with no space and fall back to s in bank 2.
+
+The case fails on an ERROR lane, on a missing hand-back, or unless BANK_FREE1 reads 0 afterwards. The entries in use over the four banks must add up to two a clause after the level and at the end, and later assigns must find the kept watch, the skips behind it and the watch moved to s.
+
+On the RTL as it stands a handed-back insert takes no entry, so the competing insert takes the last one and the keep link fails. The run ends with::
+
+   BENCH FAIL: dir_handback_reserve: cycle 3794: ERROR lane (no free entry, bank 1) 43 cycles after ASSIGN -44, with the hand-back at gap 8 and BANK_FREE1 now 0
+
+The IMPLIED lane of y (``+43`` by clause 1.6) leaves 4 cycles before the ERROR lane, which is the keep link of the hand-back visit. The run is a listed miss until the RTL reserves the entry at the hand-back. On a copy of the RTL in which an insert is answered with no space while the bank's free entries do not exceed its pending hand-backs, the case passes with two hand-backs and 27 closures compared.
 
 Sustained workload
 ------------------
@@ -292,6 +317,8 @@ workload                about 310 watch visits per 1,000 cycles over 500 levels,
                         the goal of 1,500
 testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
+
+The run ``handback_reserve`` was added later and fails on the current RTL, as described under Hand-back reserve. It is a listed miss, so ``make bench`` reports it as failed.
 
 All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
 

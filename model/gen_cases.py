@@ -274,6 +274,54 @@ def db_handback():
     return db
 
 
+# bank 1 loaded to its usable entries, relinks to drain it to one free entry, and a hand-back whose keep
+# link then races another insert for that entry
+
+RESERVE_BANK = 1
+RESERVE_SKIPS = 24
+RESERVE_GAPS = 16
+RESERVE_DRAINS = 80
+
+
+def db_reserve():
+    db = m.Database(NUM_VARS)
+    bank = RESERVE_BANK
+
+    def other(j, k):
+        return v((bank + 1 + j % 3) % 4, k)
+
+    # the list of r: skips on t, so that the walk of r outlasts the hand-back visit's fetch
+    r = v(bank, 1)
+    skips = [db.add([pos(r), pos(other(j, 2 + j // 3))]) for j in range(RESERVE_SKIPS)]
+    db.order_list(pos(r), skips)
+
+    # the relink handed back into r, and the insert that competes with its keep link
+    db.add([pos(v((bank + 1) % 4, 10)), pos(v((bank + 2) % 4, 10)), pos(r)])
+    db.add([pos(v((bank + 3) % 4, 11)), pos(v((bank + 2) % 4, 11)), pos(v(bank, 11)),
+            pos(v((bank + 1) % 4, 11))])
+
+    # copies of (x, y, r) with empty lists of r, to find the gap that hands back
+    for d in range(RESERVE_GAPS):
+        db.add([pos(v((bank + 1) % 4, 20 + d)), pos(v((bank + 2) % 4, 20 + d)), pos(v(bank, 20 + d))])
+
+    # relinks into the bank, one entry each
+    for i in range(RESERVE_DRAINS):
+        db.add([pos(other(i, 40 + i)), pos(other(i + 1, 40 + i)), pos(v(bank, 40 + i))])
+
+    # pairs of unused literals up to the usable entries
+    rng = random.Random(72)
+    fill_vars = [v(bank, k) for k in range(120, 160)]
+    pairs = set()
+    while db.entries_per_bank()[bank] < m.usable_entries(NUM_VARS):
+        a, b = rng.sample(fill_vars, 2)
+        key = (min(a, b), max(a, b), rng.randint(0, 3))
+        if key in pairs:
+            continue
+        pairs.add(key)
+        db.add([m.lit(key[0], key[2] & 1), m.lit(key[1], key[2] >> 1)])
+    return db
+
+
 # four walkers each imply 90 literals, to fill the trail
 
 def db_deferred():
@@ -463,7 +511,7 @@ def main():
     basic = db_basic()
     check_basic(basic)
     databases = {"basic": basic, "lists": db_lists(), "rows": db_rows(), "sweep": db_sweep(),
-                 "handback": db_handback(), "deferred": db_deferred(), "full": db_full(), "dense": db_dense(), "random": db_random(),
+                 "handback": db_handback(), "deferred": db_deferred(), "full": db_full(), "reserve": db_reserve(), "dense": db_dense(), "random": db_random(),
                  "random_wide": db_random_wide()}
     backlog, order = db_backlog()
     databases["backlog"] = backlog

@@ -339,6 +339,7 @@ module bcp_tb;
 
   `include "bcp_tb_tasks.svh"
   `include "bcp_tb_tests.svh"
+  `include "bcp_tb_cases.svh"
 
   // main sequence
 
@@ -359,6 +360,7 @@ module bcp_tb;
       "workload": test_workload();
       "table": test_table();
       "testmode": test_testmode();
+      "handback_reserve": test_handback_reserve();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed) begin

@@ -1,0 +1,135 @@
+  // the reserve database, as model/gen_cases.py places it
+  localparam int RESERVE_BANK = 1;
+  localparam int RESERVE_SKIPS = 24;
+  localparam int RESERVE_GAPS = 16;
+  localparam int RESERVE_DRAINS = 80;
+  localparam int RESERVE_RACE_GAP = 4;
+
+  function automatic int reserve_other(int j, int k);
+    return v((RESERVE_BANK + 1 + j % 3) % 4, k);
+  endfunction
+
+  // every watch in exactly one list: the entries in use add up to two a clause
+  task automatic expect_entries(string where);
+    int used = 0;
+    for (int b = 0; b < 4; b++) begin
+      int now, fewest;
+      read_bank_free(b, now, fewest);
+      used += 2 * (256 - head_rows_dut) - now;
+    end
+    if (used != 2 * db.pointers.size())
+      bench_fail($sformatf("%s: %0d entries in use over the four banks, %0d clauses", where, used, db.pointers.size()));
+  endtask
+
+  // Bank 1 is loaded to its usable entries and drained by relinks to one free entry. Then (x, y, r) relinks
+  // into r at the gap that hands back, and y is implied, so r's walker must link the watch back. The insert
+  // of (p, q, c, s) into c reaches bank 1 while the walk of r is still on its skips. Only the keep link may
+  // take the last entry, and the insert must fall back to s.
+  task automatic t_handback_reserve();
+    int bank = RESERVE_BANK;
+    int x = v((bank + 1) % 4, 10);
+    int y = v((bank + 2) % 4, 10);
+    int r = v(bank, 1);
+    int p = v((bank + 3) % 4, 11);
+    int q = v((bank + 2) % 4, 11);
+    int c = v(bank, 11);
+    int s = v((bank + 1) % 4, 11);
+    int gap = -1;
+    int free, fewest, tag, waited;
+    longint handbacks0, handbacks1, race_cycle, error_cycle;
+    bit [10:0] lits[$];
+
+    case_begin("dir_handback_reserve");
+
+    // gap that hands back
+    for (int d = 0; d < RESERVE_GAPS && gap < 0; d++) begin
+      read_counter(A_HANDBACKS, handbacks0);
+      chk.current_level = 1;
+      push_cmd(cmd_assign(neg(v((bank + 1) % 4, 20 + d)), 1));
+      push_cmd(cmd_assign(neg(v(bank, 20 + d))), d);
+      fence();
+      read_counter(A_HANDBACKS, handbacks1);
+      if (handbacks1 > handbacks0)
+        gap = d;
+      clear_all();
+    end
+    if (gap < 0)
+      bench_fail($sformatf("no hand-back at gaps 0 to %0d", RESERVE_GAPS - 1));
+
+    // drain bank 1 to one free entry
+    read_bank_free(bank, free, fewest);
+    if (free < 2 || free - 1 > RESERVE_DRAINS)
+      bench_fail($sformatf("BANK_FREE%0d reads %0d before the drain", bank, free));
+    for (int i = 0; i < free - 1; i++)
+      lits.push_back(neg(reserve_other(i, 40 + i)));
+    chk.current_level = 1;
+    push_assigns(lits);
+    fence();
+    clear_all();
+    read_bank_free(bank, free, fewest);
+    if (free != 1 || chk.error_seen)
+      bench_fail($sformatf("BANK_FREE%0d reads %0d after the drain, expected 1", bank, free));
+
+    // blockers of r's list true
+    lits.delete();
+    for (int j = 0; j < RESERVE_SKIPS; j++)
+      lits.push_back(pos(reserve_other(j, 2 + j / 3)));
+    chk.current_level = 1;
+    push_assigns(lits);
+    fence();
+
+    // the hand-back, and the insert that races its keep link
+    read_counter(A_HANDBACKS, handbacks0);
+    chk.current_level = 2;
+    push_cmd(cmd_assign(neg(x), 1));
+    push_cmd(cmd_assign(neg(r)), gap);
+    push_cmd(cmd_assign(neg(p)), RESERVE_RACE_GAP);
+    tag = push_fence();
+    waited = 0;
+    while (!chk.marker_seen(tag) && !chk.error_seen) begin
+      @(posedge clk);
+      if (++waited > 20000)
+        bench_fail($sformatf("cycle %0d: no marker for tag %0d", cycle, tag));
+    end
+    if (chk.error_seen) begin
+      error_cycle = cycle;
+      race_cycle = sent_cycle(cmd_assign(neg(p)));
+      read_bank_free(bank, free, fewest);
+      bench_fail($sformatf("cycle %0d: ERROR lane (no free entry, bank %0d) %0d cycles after ASSIGN %s, with the hand-back at gap %0d and BANK_FREE%0d now %0d",
+                           error_cycle, chk.error_bank, error_cycle - race_cycle, lit_name(neg(p)), gap, bank, free));
+    end
+    read_counter(A_HANDBACKS, handbacks1);
+    if (handbacks1 == handbacks0)
+      bench_fail($sformatf("no hand-back at gap %0d with bank %0d drained", gap, bank));
+    expect_true(pos(y), "hand-back");
+    read_bank_free(bank, free, fewest);
+    if (free != 0)
+      bench_fail($sformatf("BANK_FREE%0d reads %0d after the keep link, expected 0", bank, free));
+    expect_entries("after the keep link");
+    clear_all();
+
+    // the kept watch, the skips behind it, and the insert that fell back to s
+    chk.current_level = 1;
+    push_cmd(cmd_assign(neg(y), 1, 1, neg(r)));
+    fence();
+    expect_true(pos(x), "the kept watch");
+    for (int j = 0; j < RESERVE_SKIPS; j++)
+      expect_true(pos(reserve_other(j, 2 + j / 3)), "a skip of r");
+    clear_all();
+    push_cmd(cmd_assign(neg(q), 1, 1, neg(c)));
+    push_cmd(cmd_assign(neg(s)));
+    fence();
+    expect_true(pos(p), "the insert that fell back");
+    clear_all();
+    expect_entries("at the end");
+    case_pass($sformatf("hand-back at gap %0d with one free entry, kept without an error, insert moved to bank %0d",
+                        gap, (bank + 1) % 4));
+  endtask
+
+  task automatic test_handback_reserve();
+    watchdog_cycles = 200000;
+    start_up();
+    load_db("reserve");
+    t_handback_reserve();
+    check_counters("reserve");
+  endtask
