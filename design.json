@@ -81,7 +81,8 @@
       "+test=reset_both +seed=5",
       "+test=workload",
       "+test=testmode",
-      "+test=handback_reserve"
+      "+test=handback_reserve",
+      "+test=workload_5sat"
     ]
   },
   "spec": "doc/interface.rst",

@@ -126,6 +126,7 @@ random       560      clauses of length 2 to 11, most satisfied by a planted ass
 random_wide  560      the same over 240 variables spread over all of ``NUM_VARS``
 backlog      248      clauses over 60 variables of each bank, with a satisfying assignment order
 workload     584      random 3-SAT over 139 variables, 292 entries in every bank
+workload5    584      random 5-SAT over 28 variables, 292 entries in every bank
 table_K_H    508      four chains of 128 variables through half H of the 1,024, in which the
                       predecessor of a variable lies K banks above it
 ============ ======== ===================================================================
@@ -172,6 +173,9 @@ Every run also applies all the checks above.
    * - ``+test=testmode``
      - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
      - none (the test clock mux)
+   * - ``+test=workload_5sat``
+     - The five-literal workload (below), solved to its answer, with the answer checked clause by clause.
+     - R4, R5
    * - ``+test=handback_reserve``
      - The named case ``dir_handback_reserve`` (below). Listed miss: it fails on the RTL as it stands.
      - R5, R6
@@ -202,6 +206,15 @@ Sustained workload
 ------------------
 
 The workload is a random 3-SAT instance of 584 clauses over 139 variables (4.2 clauses a variable), at the usable capacity of 292 entries in every bank. The bench's controller answers in the cycle after each marker and never lowers ``imp_ready``. A level is an ASSIGN with the new-level bit followed by a FENCE. On a CONFLICT lane it sends FLUSH, and after FLUSH_DONE it unassigns every variable of the undone levels, stale implications included, two to a command, then assigns the flipped decision and a FENCE. Each level's decision and outcome must equal the model's trace, which is capped at 500 levels. The run prints ``FIGURE watch_visits_per_kcycle``, VISITS per 1,000 ``clk`` cycles from the first command to the last marker, the visits and the free-entry high-water of every bank, and is the activity run for power.
+
+Five-literal workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The run ``workload_5sat`` takes random 5-SAT of 584 clauses over 28 variables (20.9 clauses a variable, just under the threshold of about 21.1), with 292 entries in every bank and about 21 watches a literal. The same controller runs it, and every level must equal the model's trace, but the search goes on to its answer instead of stopping at a cap. The instance is seed 5002 of the generator, chosen from seeds 5000 to 5015 because its search ends after 408 levels. The other fifteen need 714 to 7,442 levels, so the run would otherwise be several times longer than the 3-SAT one.
+
+The answer is checked without the propagation rule under test. A SAT answer must leave every variable assigned and every clause with a true literal in the bench's view. An UNSAT answer is accepted only where the trace says UNSAT, and the generator writes such a trace only if its own plain solver finds no model. That solver scans every clause to a fixed point and shares no code with the model. The generator also replays every level of both workload traces with the same plain closure, and refuses a trace whose conflict flags differ from it or whose SAT assignment leaves a clause false. The generator was seen to refuse a trace with one conflict flag turned, a SAT instance called UNSAT and a SAT trace cut short by one level. The bench was seen to fail on a copy whose view was inverted just before the check, with ``clause 0.42 (+4 +10 -3 +5 +12) is false under the SAT answer``.
+
+The run prints ``FIGURE watch_visits_per_kcycle_5sat``, measured as for the workload, with no goal.
 
 Netlist simulations
 -------------------
@@ -294,6 +307,8 @@ Not covered
 - A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
 - ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift is simulated on the netlist only (Netlist simulations), and capture through the scan flops is not simulated at all.
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
+- The 5-SAT instance was chosen for a short search, so the run covers 408 levels of one instance. Fifteen other seeds (1 to 4 and 5000 to 5011 but 5002) were run once through the same run on images that are not kept, capped at 1,000 levels. All passed, at 314 to 335 watch visits per 1,000 cycles.
+- In those runs a bank's fewest free entries fell to 40, which is 88 entries below the 128 free at load. That drift is more than the reserve of 72 derived in the plan (section Capacity) from 48 to 80 entries on 3-SAT. A 5-SAT database loaded to the usable entries can therefore be expected to meet no space, which the bench does not try.
 
 Results
 -------
@@ -316,6 +331,9 @@ reset_apb, reset_both   pass
 workload                about 310 watch visits per 1,000 cycles over 500 levels, against
                         the goal of 1,500
 testmode                120 back-to-back reads, each equal to the same read alone
+workload_5sat           408 levels and 201 conflicts to a SAT answer, 25,111 visits in 76,433
+                        cycles, 328 watch visits per 1,000 cycles. The fewest free entries
+                        were 84, 87, 78 and 64 of the 128 free at load
 ======================= =====================================================================
 
 The run ``handback_reserve`` was added later and fails on the current RTL, as described under Hand-back reserve. It is a listed miss, so ``make bench`` reports it as failed.

@@ -14,6 +14,9 @@ NUM_VARS = 640
 WORKLOAD_VARS = 139
 WORKLOAD_CLAUSES = 584
 WORKLOAD_LEVELS = 500
+WORKLOAD5_VARS = 28
+WORKLOAD5_SEED = 5002
+WORKLOAD5_LEVELS = 1000
 SWEEP_OFFSETS = 28
 
 
@@ -445,17 +448,96 @@ def db_random_wide():
     return db
 
 
-def db_workload():
-    rng = random.Random(4242)
+def db_workload(width=3, num_vars=WORKLOAD_VARS, seed=4242):
+    rng = random.Random(seed)
     clauses = []
     while len(clauses) < WORKLOAD_CLAUSES:
-        chosen = rng.sample(range(WORKLOAD_VARS), 3)
+        chosen = rng.sample(range(num_vars), width)
         clauses.append([m.lit(x, rng.randint(0, 1)) for x in chosen])
-    turned, load = m.balance_watches(clauses, num_vars=NUM_VARS)
+    turned, load = m.balance_watches(clauses, limit=WORKLOAD_CLAUSES // 2, num_vars=NUM_VARS)
     db = m.Database(NUM_VARS)
     for c in turned:
         db.add(c)
     return db
+
+
+# a second, plain solver for the workload traces, sharing no code with the model's propagation
+
+def plain_closure(clauses, decisions):
+    """Unit propagation by scanning every clause until nothing changes; None on a false clause."""
+    assignment = {}
+    for x in decisions:
+        assignment[x & 0x3FF] = not (x >> 10) & 1
+    changed = True
+    while changed:
+        changed = False
+        for c in clauses:
+            free = []
+            satisfied = False
+            for x in c:
+                known = assignment.get(x & 0x3FF)
+                if known is None:
+                    free.append(x)
+                elif known != bool((x >> 10) & 1):
+                    satisfied = True
+                    break
+            if satisfied:
+                continue
+            if not free:
+                return None
+            if len(free) == 1:
+                assignment[free[0] & 0x3FF] = not (free[0] >> 10) & 1
+                changed = True
+    return assignment
+
+
+def plain_satisfiable(clauses, num_vars, decisions=()):
+    assignment = plain_closure(clauses, list(decisions))
+    if assignment is None:
+        return False
+    free = [x for x in range(num_vars) if x not in assignment]
+    if not free:
+        return True
+    return (plain_satisfiable(clauses, num_vars, list(decisions) + [neg(free[0])])
+            or plain_satisfiable(clauses, num_vars, list(decisions) + [pos(free[0])]))
+
+
+def check_trace(name, clauses, num_vars, trace, result):
+    """Replay the trace with the plain closure, and check a final answer with the plain solver."""
+    levels = []
+    assignment = {}
+    for literal, conflict, flipped in trace:
+        if flipped:
+            while levels and levels[-1][1]:
+                levels.pop()
+            if not levels or levels[-1][0] != m.negate(literal):
+                raise ValueError("%s: the flip of %s does not undo its level" % (name, m.lit_name(literal)))
+            levels.pop()
+        levels.append((literal, flipped))
+        assignment = plain_closure(clauses, [x for x, _ in levels])
+        if (assignment is None) != conflict:
+            raise ValueError("%s: level %s differs from the plain closure" % (name, m.lit_name(literal)))
+    if result == "sat":
+        if len(assignment) != num_vars or not all(
+                any(assignment.get(x & 0x3FF) != bool((x >> 10) & 1) for x in c) for c in clauses):
+            raise ValueError("%s: the answer leaves a clause unsatisfied" % name)
+    if result == "unsat" and plain_satisfiable(clauses, num_vars):
+        raise ValueError("%s: the plain solver finds a model of an unsatisfiable trace" % name)
+
+
+def write_trace(root, name, db, num_vars, levels):
+    clauses = [c.lits for c in db.clauses]
+    trace, result, _ = m.dpll(clauses, num_vars, levels)
+    check_trace(name, clauses, num_vars, trace, result)
+    code = {"cap": 0, "sat": 1, "unsat": 2}[result]
+    words = [(code << 28) | len(trace)]
+    for literal, conflict, flipped in trace:
+        words.append(literal | (int(conflict) << 12) | (int(flipped) << 13))
+    write_hex(root / name / "trace.hex", words, 8,
+              "first word: [29:28] result (0 cap, 1 sat, 2 unsat), [15:0] events; "
+              "then per level: [10:0] literal, [12] conflict, [13] flipped")
+    conflicts = sum(1 for e in trace if e[1])
+    return "%s trace: %d levels, %d conflicts, result %s" % (name, len(trace), conflicts, result)
 
 
 # writers
@@ -517,6 +599,8 @@ def main():
     databases["backlog"] = backlog
     workload = db_workload()
     databases["workload"] = workload
+    workload5 = db_workload(5, WORKLOAD5_VARS, WORKLOAD5_SEED)
+    databases["workload5"] = workload5
     rng = random.Random(1024)
     chains = {}
     for k in range(4):
@@ -536,17 +620,8 @@ def main():
         ends = [c[0] for c in table_chains] + [c[-1] for c in table_chains]
         write_hex(root / name / "ends.hex", ends, 3, "first variables of the four chains, then their last")
 
-    clauses = [c.lits for c in workload.clauses]
-    trace, result, _ = m.dpll(clauses, WORKLOAD_VARS, WORKLOAD_LEVELS)
-    code = {"cap": 0, "sat": 1, "unsat": 2}[result]
-    words = [(code << 28) | len(trace)]
-    for literal, conflict, flipped in trace:
-        words.append(literal | (int(conflict) << 12) | (int(flipped) << 13))
-    write_hex(root / "workload" / "trace.hex", words, 8,
-              "first word: [29:28] result (0 cap, 1 sat, 2 unsat), [15:0] events; "
-              "then per level: [10:0] literal, [12] conflict, [13] flipped")
-    conflicts = sum(1 for e in trace if e[1])
-    summary.append("workload trace: %d levels, %d conflicts, result %s" % (len(trace), conflicts, result))
+    summary.append(write_trace(root, "workload", workload, WORKLOAD_VARS, WORKLOAD_LEVELS))
+    summary.append(write_trace(root, "workload5", workload5, WORKLOAD5_VARS, WORKLOAD5_LEVELS))
     for line in summary:
         print(line)
 

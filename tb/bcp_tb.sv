@@ -361,6 +361,7 @@ module bcp_tb;
       "table": test_table();
       "testmode": test_testmode();
       "handback_reserve": test_handback_reserve();
+      "workload_5sat": test_workload_5sat();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed) begin

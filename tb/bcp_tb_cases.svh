@@ -133,3 +133,66 @@
     t_handback_reserve();
     check_counters("reserve");
   endtask
+
+  // random 5-SAT solved to its answer; a SAT answer is checked clause by clause, not by propagation
+  task automatic test_workload_5sat();
+    longint visits, window;
+    int result_code;
+    watchdog_cycles = 1500000;
+    start_up();
+    load_db("workload5");
+    for (int i = 0; i < 1024; i++)
+      trace_words[i] = 0;
+    $readmemh("tests/cases/bench/workload5/trace.hex", trace_words);
+    s_trace.delete();
+    for (int i = 1; i <= int'(trace_words[0][15:0]); i++)
+      s_trace.push_back(trace_words[i]);
+    result_code = trace_words[0][29:28];
+    if (result_code == 0)
+      bench_fail("the trace of workload5 ends at its cap, not at an answer");
+
+    // one level more than the trace, so that the search ends by its own answer
+    s_event_cap = s_trace.size() + 1;
+    s_num_vars = db.max_var + 1;
+    clear_counters();
+    s_first_cycle = -1;
+    s_events = 0;
+    s_decision.delete();
+    s_flipped.delete();
+    ctl_mode = CTL_SEARCH;
+    s_state = S_DECIDE;
+    while (s_state != S_DONE)
+      @(posedge clk);
+    ctl_mode = CTL_NONE;
+    if (s_events != s_trace.size() || s_result != (result_code == 1 ? "sat" : "unsat"))
+      bench_fail($sformatf("search ended %s after %0d levels, the model ends %s after %0d",
+                           s_result, s_events, result_code == 1 ? "sat" : "unsat", s_trace.size()));
+
+    // the answer itself
+    if (s_result == "sat") begin
+      if (chk.count_assigned() != s_num_vars)
+        bench_fail($sformatf("SAT answer with %0d of %0d variables assigned", chk.count_assigned(), s_num_vars));
+      foreach (db.pointers[i]) begin
+        int pointer = db.pointers[i];
+        bit satisfied = 0;
+        for (int k = 0; k < db.clause_len[pointer]; k++)
+          satisfied |= chk.is_true(db.clause_lit[pointer][k]);
+        if (!satisfied)
+          bench_fail($sformatf("clause %s %s is false under the SAT answer", ptr_name(pointer), db.clause_text(pointer)));
+      end
+    end
+
+    read_counter(A_VISITS, visits);
+    window = s_last_cycle - s_first_cycle;
+    $display("workload5: %0d levels, %0d conflicts, %s, %0d visits in %0d cycles", s_events, s_conflicts, s_result,
+             visits, window);
+    $display("FIGURE watch_visits_per_kcycle_5sat %0d", visits * 1000 / window);
+    for (int b = 0; b < 4; b++) begin
+      int now, fewest;
+      longint bank_visits;
+      read_bank_free(b, now, fewest);
+      read_counter(A_BANK_VISITS0 + 12'(4 * b), bank_visits);
+      $display("bank %0d: %0d visits, %0d free entries now, %0d at the fewest", b, bank_visits, now, fewest);
+    end
+    check_counters("workload5");
+  endtask
