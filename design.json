@@ -82,7 +82,8 @@
       "+test=workload",
       "+test=testmode",
       "+test=handback_reserve",
-      "+test=workload_5sat"
+      "+test=workload_5sat",
+      "+test=peak"
     ]
   },
   "spec": "doc/interface.rst",

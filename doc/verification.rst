@@ -127,6 +127,8 @@ random_wide  560      the same over 240 variables spread over all of ``NUM_VARS`
 backlog      248      clauses over 60 variables of each bank, with a satisfying assignment order
 workload     584      random 3-SAT over 139 variables, 292 entries in every bank
 workload5    584      random 5-SAT over 28 variables, 292 entries in every bank
+peak         640      in every bank a list of 120 and a list of 40 entries, each on a blocker
+                      of 120 variables spread over the banks
 table_K_H    508      four chains of 128 variables through half H of the 1,024, in which the
                       predecessor of a variable lies K banks above it
 ============ ======== ===================================================================
@@ -176,6 +178,9 @@ Every run also applies all the checks above.
    * - ``+test=workload_5sat``
      - The five-literal workload (below), solved to its answer, with the answer checked clause by clause.
      - R4, R5
+   * - ``+test=peak``
+     - The named case ``dir_peak_four_walkers`` (below): four lists of skips, one in each bank, walked by one level, at least 3.9 visits a cycle with all four walkers busy.
+     - none (the peak of four visits a cycle)
    * - ``+test=handback_reserve``
      - The named case ``dir_handback_reserve`` (below). Listed miss: it fails on the RTL as it stands.
      - R5, R6
@@ -183,6 +188,13 @@ Every run also applies all the checks above.
 The named cases are the directed tests of the Protocol models document, and each is described there. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
+
+Peak visits
+-----------
+
+The case ``dir_peak_four_walkers`` measures the specification's peak of four visits a cycle at the ports. The 120 blockers of the peak database are made true, and then one level makes the list of 120 entries false in all four banks, two literals to an ASSIGN, followed by a FENCE. The cycles from the transfer of the first ASSIGN to the FENCE_DONE are counted, and the same is done for the lists of 40 entries. Each walk must give exactly the list length in every BANK_VISITS register and four times it in SKIPS.
+
+The window in which all four walkers are busy is taken as the difference of the two counts. The short walks end while every walker is still on its long list, so the 80 extra entries of each long list are visited with all four walkers busy, and the start, the head reads and the fence turnaround cancel. The rate is 320 visits over that difference. The run prints it as ``FIGURE peak_visits_per_kcycle`` and fails below 3,900. On a copy of the RTL whose watch banks grant a walk read at most every other cycle, the case failed with ``320 visits in 160 cycles with all four walkers busy, 2000 per 1000 cycles against 3900``.
 
 Hand-back reserve
 -----------------
@@ -331,6 +343,8 @@ reset_apb, reset_both   pass
 workload                about 310 watch visits per 1,000 cycles over 500 levels, against
                         the goal of 1,500
 testmode                120 back-to-back reads, each equal to the same read alone
+peak                    lists of 120 entries in 136 cycles and of 40 in 56, so 4,000 visits per
+                        1,000 cycles with all four walkers busy (3,529 over the whole long walk)
 workload_5sat           408 levels and 201 conflicts to a SAT answer, 25,111 visits in 76,433
                         cycles, 328 watch visits per 1,000 cycles. The fewest free entries
                         were 84, 87, 78 and 64 of the 128 free at load

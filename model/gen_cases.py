@@ -325,6 +325,22 @@ def db_reserve():
     return db
 
 
+# a long and a short list in every bank, every entry a skip once the blockers are true
+
+PEAK_LONG = 120
+PEAK_SHORT = 40
+PEAK_BLOCKERS = 30
+
+
+def db_peak():
+    db = m.Database(NUM_VARS)
+    for bank in range(4):
+        for k, length in ((1, PEAK_LONG), (2, PEAK_SHORT)):
+            for j in range(length):
+                db.add([pos(v(bank, k)), pos(v(j % 4, 10 + (j // 4) % PEAK_BLOCKERS))])
+    return db
+
+
 # four walkers each imply 90 literals, to fill the trail
 
 def db_deferred():
@@ -593,7 +609,7 @@ def main():
     basic = db_basic()
     check_basic(basic)
     databases = {"basic": basic, "lists": db_lists(), "rows": db_rows(), "sweep": db_sweep(),
-                 "handback": db_handback(), "deferred": db_deferred(), "full": db_full(), "reserve": db_reserve(), "dense": db_dense(), "random": db_random(),
+                 "handback": db_handback(), "deferred": db_deferred(), "full": db_full(), "reserve": db_reserve(), "peak": db_peak(), "dense": db_dense(), "random": db_random(),
                  "random_wide": db_random_wide()}
     backlog, order = db_backlog()
     databases["backlog"] = backlog

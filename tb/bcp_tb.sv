@@ -362,6 +362,7 @@ module bcp_tb;
       "testmode": test_testmode();
       "handback_reserve": test_handback_reserve();
       "workload_5sat": test_workload_5sat();
+      "peak": test_peak();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed) begin

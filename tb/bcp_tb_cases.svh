@@ -196,3 +196,70 @@
     end
     check_counters("workload5");
   endtask
+
+  // the peak database, as model/gen_cases.py places it
+  localparam int PEAK_LONG = 120;
+  localparam int PEAK_SHORT = 40;
+  localparam int PEAK_BLOCKERS = 30;
+  localparam int PEAK_GOAL = 3900;
+
+  // the lists of v(bank, k) in all four banks walked by one level, from its first ASSIGN to the FENCE_DONE
+  task automatic peak_walk(int k, int length, output longint cycles);
+    bit [10:0] lits[$];
+    int vars[$];
+    longint skips, bank_visits;
+    int tag;
+    clear_counters();
+    for (int b = 0; b < 4; b++)
+      lits.push_back(neg(v(b, k)));
+    chk.current_level = 2;
+    push_assigns(lits);
+    tag = push_fence();
+    wait_tag(tag);
+    cycles = cycle - sent_cycle(cmd_assign(lits[0], 1, 1, lits[1]));
+    for (int b = 0; b < 4; b++) begin
+      read_counter(A_BANK_VISITS0 + 12'(4 * b), bank_visits);
+      if (bank_visits != length)
+        bench_fail($sformatf("lists of %0d entries: BANK_VISITS%0d reads %0d", length, b, bank_visits));
+    end
+    read_counter(A_SKIPS, skips);
+    if (skips != 4 * length)
+      bench_fail($sformatf("lists of %0d entries: SKIPS reads %0d", length, skips));
+    vars_from_level(2, vars);
+    push_unassigns(vars);
+    fence();
+    chk.current_level = 1;
+  endtask
+
+  // The walks of the short lists end while every walker is still busy on the long ones, so the extra
+  // entries of the long lists are visited with all four walkers busy, and their cycles are the difference.
+  task automatic t_peak();
+    bit [10:0] lits[$];
+    longint long_cycles, short_cycles, rate;
+    case_begin("dir_peak_four_walkers");
+    for (int b = 0; b < 4; b++)
+      for (int k = 10; k < 10 + PEAK_BLOCKERS; k++)
+        lits.push_back(pos(v(b, k)));
+    chk.current_level = 1;
+    push_assigns(lits);
+    fence();
+    peak_walk(1, PEAK_LONG, long_cycles);
+    peak_walk(2, PEAK_SHORT, short_cycles);
+    rate = 4 * (PEAK_LONG - PEAK_SHORT) * 1000 / (long_cycles - short_cycles);
+    $display("peak: lists of %0d entries in %0d cycles, of %0d entries in %0d cycles, %0d visits per 1000 cycles over the whole long walk",
+             PEAK_LONG, long_cycles, PEAK_SHORT, short_cycles, 4 * PEAK_LONG * 1000 / long_cycles);
+    $display("FIGURE peak_visits_per_kcycle %0d", rate);
+    if (rate < PEAK_GOAL)
+      bench_fail($sformatf("%0d visits in %0d cycles with all four walkers busy, %0d per 1000 cycles against %0d",
+                           4 * (PEAK_LONG - PEAK_SHORT), long_cycles - short_cycles, rate, PEAK_GOAL));
+    clear_all();
+    case_pass($sformatf("%0d visits per 1000 cycles with all four walkers busy", rate));
+  endtask
+
+  task automatic test_peak();
+    watchdog_cycles = 100000;
+    start_up();
+    load_db("peak");
+    t_peak();
+    check_counters("peak");
+  endtask
