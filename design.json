@@ -80,10 +80,7 @@
       "+test=reset_apb +seed=4",
       "+test=reset_both +seed=5",
       "+test=workload",
-      "+test=testmode",
-      "+test=handback_reserve",
-      "+test=workload_5sat",
-      "+test=peak"
+      "+test=testmode"
     ]
   },
   "spec": "doc/interface.rst",

@@ -146,11 +146,11 @@ Every run also applies all the checks above.
      - Covers
      - Review case
    * - ``+test=directed``
-     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. The named case ``dir_flush_drain_implications``. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F of each bank with out-of-order completion and exact VISITS and SKIPS (``dir_out_of_order_retire``), lists G, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank.
+     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. The named case ``dir_flush_drain_implications``. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F of each bank with out-of-order completion and exact VISITS and SKIPS (``dir_out_of_order_retire``), lists G, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank. Then, on the peak database, the named case ``dir_peak_four_walkers`` (below).
      - R2, R5, R7, R11, R13, R14, S1, S2, S3, S5
    * - ``+test=relink``
-     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
-     - R1, R3, R6, R12, S4
+     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled. Last, on the reserve database, the named case ``dir_handback_reserve`` (below), a listed miss that fails on the RTL as it stands.
+     - R1, R3, R5, R6, R12, S4
    * - ``+test=errors``
      - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
      - R5, S3
@@ -170,22 +170,13 @@ Every run also applies all the checks above.
      - Both resets together for 40 ns at random phases after random traffic, and at each of eight pclk cycles of an APB transfer, each followed by a reload and a check.
      - R8, R9
    * - ``+test=workload``
-     - The sustained workload (below).
+     - The sustained workload, then the five-literal workload (below).
      - R4, R5, R13
    * - ``+test=testmode``
      - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
      - none (the test clock mux)
-   * - ``+test=workload_5sat``
-     - The five-literal workload (below), solved to its answer, with the answer checked clause by clause.
-     - R4, R5
-   * - ``+test=peak``
-     - The named case ``dir_peak_four_walkers`` (below): four lists of skips, one in each bank, walked by one level, at least 3.9 visits a cycle with all four walkers busy.
-     - none (the peak of four visits a cycle)
-   * - ``+test=handback_reserve``
-     - The named case ``dir_handback_reserve`` (below). Listed miss: it fails on the RTL as it stands.
-     - R5, R6
 
-The named cases are the directed tests of the Protocol models document, and each is described there. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
+The named cases are the directed tests of the Protocol models document, and each is described there, except ``dir_peak_four_walkers`` and ``dir_handback_reserve``, which are described below. The sign-off allows twelve runs at most, so these two cases and the five-literal workload are phases at the end of existing runs, each starting with a core reset and a load of its own database. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
 
@@ -199,7 +190,7 @@ The window in which all four walkers are busy is taken as the difference of the 
 Hand-back reserve
 -----------------
 
-A database that the specification accepts must never end in an error, and a keep link never meets a full bank because the hand-back holds its entry from the bank's decision on (Protocol models, Decisions). The case ``dir_handback_reserve`` loads the reserve database, whose bank 1 holds its 348 usable entries and 72 free ones, and then runs these steps:
+The reserve is there so that a database loaded within the usable entries does not run out of entries. In the message model a hand-back also holds its entry from the bank's decision on, so its keep link never meets a full bank (Protocol models, Decisions). The case ``dir_handback_reserve`` loads the reserve database, whose bank 1 holds its 348 usable entries and 72 free ones, and then runs these steps:
 
 #. Copies of (x, y, r) with an empty list of r are tried at gaps 0 to 15 between the relinking assign and the assign of r, until HANDBACKS moves. The first such gap is used below (gap 8 on the current RTL).
 #. Relinks into bank 1, each with its only candidate there, bring BANK_FREE1 to exactly 1.
@@ -210,9 +201,9 @@ The case fails on an ERROR lane, on a missing hand-back, or unless BANK_FREE1 re
 
 On the RTL as it stands a handed-back insert takes no entry, so the competing insert takes the last one and the keep link fails. The run ends with::
 
-   BENCH FAIL: dir_handback_reserve: cycle 3794: ERROR lane (no free entry, bank 1) 43 cycles after ASSIGN -44, with the hand-back at gap 8 and BANK_FREE1 now 0
+   BENCH FAIL: dir_handback_reserve: cycle 56898: ERROR lane (no free entry, bank 1) 43 cycles after ASSIGN -44, with the hand-back at gap 8 and BANK_FREE1 now 0
 
-The IMPLIED lane of y (``+43`` by clause 1.6) leaves 4 cycles before the ERROR lane, which is the keep link of the hand-back visit. The run is a listed miss until the RTL reserves the entry at the hand-back. On a copy of the RTL in which an insert is answered with no space while the bank's free entries do not exceed its pending hand-backs, the case passes with two hand-backs and 27 closures compared.
+The four-state simulator gives the same message at cycle 55108. The IMPLIED lane of y (``+43`` by clause 1.6) leaves 4 cycles before the ERROR lane, which is the keep link of the hand-back visit. Every case of the relink run ahead of it passes, and the run is a listed miss until the RTL reserves the entry at the hand-back. On a copy of the RTL in which an insert is answered with no space while the bank's free entries do not exceed its pending hand-backs, the whole relink run passes, with two hand-backs in this case.
 
 Sustained workload
 ------------------
@@ -222,11 +213,11 @@ The workload is a random 3-SAT instance of 584 clauses over 139 variables (4.2 c
 Five-literal workload
 ~~~~~~~~~~~~~~~~~~~~~
 
-The run ``workload_5sat`` takes random 5-SAT of 584 clauses over 28 variables (20.9 clauses a variable, just under the threshold of about 21.1), with 292 entries in every bank and about 21 watches a literal. The same controller runs it, and every level must equal the model's trace, but the search goes on to its answer instead of stopping at a cap. The instance is seed 5002 of the generator, chosen from seeds 5000 to 5015 because its search ends after 408 levels. The other fifteen need 714 to 7,442 levels, so the run would otherwise be several times longer than the 3-SAT one.
+The second phase of the workload run takes random 5-SAT of 584 clauses over 28 variables (20.9 clauses a variable, just under the threshold of about 21.1), with 292 entries in every bank and about 21 watches a literal. It is loaded after a core reset, the same controller runs it, and every level must equal the model's trace, but the search goes on to its answer instead of stopping at a cap. The instance is seed 5002 of the generator, chosen from seeds 5000 to 5015 because its search ends after 408 levels. The other fifteen need 714 to 7,442 levels, so the phase would otherwise be several times longer than the 3-SAT one.
 
 The answer is checked without the propagation rule under test. A SAT answer must leave every variable assigned and every clause with a true literal in the bench's view. An UNSAT answer is accepted only where the trace says UNSAT, and the generator writes such a trace only if its own plain solver finds no model. That solver scans every clause to a fixed point and shares no code with the model. The generator also replays every level of both workload traces with the same plain closure, and refuses a trace whose conflict flags differ from it or whose SAT assignment leaves a clause false. The generator was seen to refuse a trace with one conflict flag turned, a SAT instance called UNSAT and a SAT trace cut short by one level. The bench was seen to fail on a copy whose view was inverted just before the check, with ``clause 0.42 (+4 +10 -3 +5 +12) is false under the SAT answer``.
 
-The run prints ``FIGURE watch_visits_per_kcycle_5sat``, measured as for the workload, with no goal.
+The phase prints ``FIGURE watch_visits_per_kcycle_5sat``, measured as for the workload, with no goal. It doubles the length of the workload run, and the power taken from that run covers both phases.
 
 Netlist simulations
 -------------------
@@ -319,7 +310,7 @@ Not covered
 - A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
 - ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift is simulated on the netlist only (Netlist simulations), and capture through the scan flops is not simulated at all.
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
-- The 5-SAT instance was chosen for a short search, so the run covers 408 levels of one instance. Fifteen other seeds (1 to 4 and 5000 to 5011 but 5002) were run once through the same run on images that are not kept, capped at 1,000 levels. All passed, at 314 to 335 watch visits per 1,000 cycles.
+- The 5-SAT instance was chosen for a short search, so the run covers 408 levels of one instance. Fifteen other seeds (1 to 4 and 5000 to 5011 but 5002) were run once through the same phase on images that are not kept, capped at 1,000 levels. All passed, at 314 to 335 watch visits per 1,000 cycles.
 - In those runs a bank's fewest free entries fell to 40, which is 88 entries below the 128 free at load. That drift is more than the reserve of 72 derived in the plan (section Capacity) from 48 to 80 entries on 3-SAT. A 5-SAT database loaded to the usable entries can therefore be expected to meet no space, which the bench does not try.
 
 Results
@@ -343,14 +334,21 @@ reset_apb, reset_both   pass
 workload                about 310 watch visits per 1,000 cycles over 500 levels, against
                         the goal of 1,500
 testmode                120 back-to-back reads, each equal to the same read alone
-peak                    lists of 120 entries in 136 cycles and of 40 in 56, so 4,000 visits per
+======================= =====================================================================
+
+The three phases were added later. They were run on the frozen RTL (commit 6daf96e) in Verilator and once in the four-state simulator, with the same figures:
+
+======================= =====================================================================
+Phase                   Figures and notes
+======================= =====================================================================
+directed, peak          lists of 120 entries in 136 cycles and of 40 in 56, so 4,000 visits per
                         1,000 cycles with all four walkers busy (3,529 over the whole long walk)
-workload_5sat           408 levels and 201 conflicts to a SAT answer, 25,111 visits in 76,433
+relink, reserve         fails, which is a listed miss (Hand-back reserve), so ``make bench``
+                        reports the relink run as failed
+workload, 5-SAT         408 levels and 201 conflicts to a SAT answer, 25,111 visits in 76,433
                         cycles, 328 watch visits per 1,000 cycles. The fewest free entries
                         were 84, 87, 78 and 64 of the 128 free at load
 ======================= =====================================================================
-
-The run ``handback_reserve`` was added later and fails on the current RTL, as described under Hand-back reserve. It is a listed miss, so ``make bench`` reports it as failed.
 
 All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
 

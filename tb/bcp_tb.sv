@@ -350,19 +350,25 @@ module bcp_tb;
     #0.002;
     void'($urandom(seed));
     case (test_name)
-      "directed": test_directed();
-      "relink": test_relink();
+      "directed": begin
+        test_directed();
+        directed_peak();
+      end
+      "relink": begin
+        test_relink();
+        relink_reserve();
+      end
       "errors": test_errors();
       "random": test_random();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        workload_5sat();
+      end
       "table": test_table();
       "testmode": test_testmode();
-      "handback_reserve": test_handback_reserve();
-      "workload_5sat": test_workload_5sat();
-      "peak": test_peak();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed) begin

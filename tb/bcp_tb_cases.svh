@@ -126,21 +126,21 @@
                         gap, (bank + 1) % 4));
   endtask
 
-  task automatic test_handback_reserve();
-    watchdog_cycles = 200000;
-    start_up();
-    load_db("reserve");
+  task automatic relink_reserve();
+    watchdog_cycles = cycle + 100000;
+    ready_pct = 100;
+    reload("reserve");
     t_handback_reserve();
     check_counters("reserve");
   endtask
 
   // random 5-SAT solved to its answer; a SAT answer is checked clause by clause, not by propagation
-  task automatic test_workload_5sat();
+  task automatic workload_5sat();
     longint visits, window;
     int result_code;
-    watchdog_cycles = 1500000;
-    start_up();
-    load_db("workload5");
+    watchdog_cycles = cycle + 1500000;
+    ready_pct = 100;
+    reload("workload5");
     for (int i = 0; i < 1024; i++)
       trace_words[i] = 0;
     $readmemh("tests/cases/bench/workload5/trace.hex", trace_words);
@@ -157,6 +157,7 @@
     clear_counters();
     s_first_cycle = -1;
     s_events = 0;
+    s_conflicts = 0;
     s_decision.delete();
     s_flipped.delete();
     ctl_mode = CTL_SEARCH;
@@ -256,10 +257,10 @@
     case_pass($sformatf("%0d visits per 1000 cycles with all four walkers busy", rate));
   endtask
 
-  task automatic test_peak();
-    watchdog_cycles = 100000;
-    start_up();
-    load_db("peak");
+  task automatic directed_peak();
+    watchdog_cycles = cycle + 50000;
+    ready_pct = 100;
+    reload("peak");
     t_peak();
     check_counters("peak");
   endtask
