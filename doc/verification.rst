@@ -350,6 +350,8 @@ workload, 5-SAT         408 levels and 201 conflicts to a SAT answer, 25,111 vis
                         were 84, 87, 78 and 64 of the 128 free at load
 ======================= =====================================================================
 
+While the relink run fails, the sign-off's coverage check stops with an error on that run and the mutant check cannot pass, so the coverage and mutant figures above were not measured again with the three phases.
+
 All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
 
 The netlist simulations were run on the placed netlist of commit 7c26694 (``build/flow/5_place.v``, 112,993 instances with 8 SRAMs, 17,137 scan flops and 12 synchronizer stages), with four threads:
