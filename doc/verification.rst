@@ -185,7 +185,7 @@ Peak visits
 
 The case ``dir_peak_four_walkers`` measures the specification's peak of four visits a cycle at the ports. The 120 blockers of the peak database are made true, and then one level makes the list of 120 entries false in all four banks, two literals to an ASSIGN, followed by a FENCE. The cycles from the transfer of the first ASSIGN to the FENCE_DONE are counted, and the same is done for the lists of 40 entries. Each walk must give exactly the list length in every BANK_VISITS register and four times it in SKIPS.
 
-The window in which all four walkers are busy is taken as the difference of the two counts. The short walks end while every walker is still on its long list, so the 80 extra entries of each long list are visited with all four walkers busy, and the start, the head reads and the fence turnaround cancel. The rate is 320 visits over that difference. The run prints it as ``FIGURE peak_visits_per_kcycle`` and fails below 3,900. On a copy of the RTL whose watch banks grant a walk read at most every other cycle, the case failed with ``320 visits in 160 cycles with all four walkers busy, 2000 per 1000 cycles against 3900``.
+The window in which all four walkers are busy is taken as the difference of the two counts. The short walks end while every walker is still on its long list, so the 80 extra entries of each long list are visited with all four walkers busy, and the start, the head reads and the fence turnaround cancel. The rate is 320 visits over that difference. The directed run prints it as ``FIGURE peak_visits_per_kcycle`` and fails below 3,900. On a copy of the RTL whose watch banks grant a walk read at most every other cycle, the case failed with ``320 visits in 160 cycles with all four walkers busy, 2000 per 1000 cycles against 3900``.
 
 Hand-back reserve
 -----------------
