@@ -339,6 +339,7 @@ module bcp_tb;
 
   `include "bcp_tb_tasks.svh"
   `include "bcp_tb_tests.svh"
+  `include "bcp_tb_cases.svh"
 
   // main sequence
 
@@ -349,14 +350,23 @@ module bcp_tb;
     #0.002;
     void'($urandom(seed));
     case (test_name)
-      "directed": test_directed();
-      "relink": test_relink();
+      "directed": begin
+        test_directed();
+        directed_peak();
+      end
+      "relink": begin
+        test_relink();
+        relink_reserve();
+      end
       "errors": test_errors();
       "random": test_random();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
-      "workload": test_workload();
+      "workload": begin
+        test_workload();
+        workload_5sat();
+      end
       "table": test_table();
       "testmode": test_testmode();
       default: bench_fail($sformatf("unknown test %s", test_name));
