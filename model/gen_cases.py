@@ -253,6 +253,11 @@ def db_handback():
         for d in range(HANDBACK_COPIES):
             handback_copy(db, k, d % 4 if d < 8 else d - 8, leaving)
             k += 1 + leaving
+
+    # two copies in every bank behind four leaving entries, whose kept watch is walked again with its blocker true
+    for d in range(8):
+        handback_copy(db, k, d // 2, 4)
+        k += 5
     if k >= ENTRY_ROW_K - 1:
         raise ValueError("handback copies run into the entry-row case")
 
