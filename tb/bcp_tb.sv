@@ -339,6 +339,7 @@ module bcp_tb;
 
   `include "bcp_tb_tasks.svh"
   `include "bcp_tb_tests.svh"
+  `include "bcp_tb_mutant_cases.svh"
 
   // main sequence
 

@@ -538,6 +538,8 @@
     d_flush_chain();
     d_flush_drain();
     d_stalls();
+    m_final_test_waits();
+    m_walker_latency();
     check_counters("directed");
     reload("lists");
     case_begin("dir_out_of_order_retire");
@@ -789,6 +791,8 @@
     clear_all();
   endtask
 
+  int keep_gap = -1;
+
   // a sweep of gaps, then the first gap that hands back once in every bank
   task automatic h_keep(string name, int leaving, inout int k);
     int handed;
@@ -810,6 +814,7 @@
     end
     if (banks == 0)
       bench_fail($sformatf("no hand-back when gap %0d was repeated in each bank", first_gap));
+    keep_gap = first_gap;
     case_pass($sformatf("%0d leaving entries, first hand-back at gap %0d, then in %0d of 4 banks, every kept watch found",
                         leaving, first_gap, banks));
   endtask
@@ -821,6 +826,7 @@
     h_clause_lock();
     h_keep("dir_keep_after_unlink_order", 2, k);
     h_keep("dir_keep_ahead_of_walk", 4, k);
+    m_keep_blocker(k);
     check_counters("handback");
   endtask
 
@@ -974,6 +980,7 @@
 
     reload("deferred");
     t_deferred();
+    m_five_lanes();
     load_all_rows = 1;
     reload("dense");
     load_all_rows = 0;
