@@ -116,20 +116,29 @@
 
   // Sources of the deferred database made false over targets that are already false: the four walkers
   // find a conflict at every visit while ASSIGNs of targets' other values give conflicts without reason
-  // from the trail, so five lanes can meet in one cycle. Every conflict must arrive exactly once.
+  // from the trail, so five lanes can meet in one cycle. Every conflict must arrive exactly once. Each
+  // round sends one more lane ahead of the storm, which moves its five-lane cycles to other queue places.
+  localparam int FIVE_LANE_ROUNDS = 32;
+
   task automatic m_five_lanes();
-    bit [10:0] lits[$];
     int sources[$];
     int targets[$];
-    int seen[int];
-    int reasons = 0;
-    int no_reason = 0;
     case_begin("five_lanes_a_cycle");
     for (int bank = 0; bank < 4; bank++) begin
       sources.push_back(v(bank, 1));
       for (int i = 0; i < 90; i++)
         targets.push_back(v((bank + 1 + i % 3) % 4, 2 + (bank * 90 + i) / 3));
     end
+    for (int round = 0; round < FIVE_LANE_ROUNDS; round++)
+      five_lane_round(sources, targets, round);
+    case_pass($sformatf("%0d rounds of 360 conflicts from the walkers and 80 from the trail, each once", FIVE_LANE_ROUNDS));
+  endtask
+
+  task automatic five_lane_round(int sources[$], int targets[$], int round);
+    bit [10:0] lits[$];
+    int seen[int];
+    int reasons = 0;
+    int no_reason = 0;
 
     // every clause satisfied by its source, every target false
     chk.current_level = 1;
@@ -138,6 +147,8 @@
     foreach (targets[i])
       lits.push_back(neg(targets[i]));
     push_assigns(lits);
+    for (int i = 0; i < round; i++)
+      push_cmd(cmd_assign(neg(sources[i % 4])));
     fence();
     if (chk.conflict_seen)
       bench_fail("a conflict with every clause satisfied");
@@ -166,8 +177,8 @@
         end
       end
     if (reasons != 360 || seen.num() != 360 || no_reason != 80)
-      bench_fail($sformatf("%0d CONFLICT lanes naming %0d clauses and %0d without reason, expected 360, 360 and 80",
-                           reasons, seen.num(), no_reason));
+      bench_fail($sformatf("round %0d: %0d CONFLICT lanes naming %0d clauses and %0d without reason, expected 360, 360 and 80",
+                           round, reasons, seen.num(), no_reason));
     flush_and_clear();
-    case_pass("360 conflicts from the walkers and 80 from the trail, each once");
   endtask
+
