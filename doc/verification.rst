@@ -139,13 +139,13 @@ Every run also applies all the checks above.
      - Covers
      - Review case
    * - ``+test=directed``
-     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. The named case ``dir_flush_drain_implications``. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F of each bank with out-of-order completion and exact VISITS and SKIPS (``dir_out_of_order_retire``), lists G, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank.
+     - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. The named case ``dir_flush_drain_implications``. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F of each bank with out-of-order completion and exact VISITS and SKIPS (``dir_out_of_order_retire``), lists G, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank. The cases ``final_test_waits_for_lanes`` and ``walker_latency_equal`` (Mutants).
      - R2, R5, R7, R11, R13, R14, S1, S2, S3, S5
    * - ``+test=relink``
-     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
+     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). The case ``kept_watch_blocker`` (Mutants). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled.
      - R1, R3, R6, R12, S4
    * - ``+test=errors``
-     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
+     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each, and the case ``five_lanes_a_cycle`` (Mutants) on the same database. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
      - R5, S3
    * - ``+test=table``
      - Each variable implied true by a chain going forward and false by the same chain going back, through eight databases, so that every variable is written by every walker with both values and unassigned again. Every variable also assigned as literal A and as literal B of an ASSIGN, with both values. Halves above NUM_VARS are left out.
@@ -169,7 +169,7 @@ Every run also applies all the checks above.
      - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
      - none (the test clock mux)
 
-The named cases are the directed tests of the Protocol models document, and each is described there. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
+The named cases whose names begin with ``dir_`` are the directed tests of the Protocol models document, and each is described there. The other four answer mutants that the sign-off's mutant check left alive, and are described under Mutants. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
 
@@ -261,6 +261,87 @@ a clause fetch ignores the clause lock                              ``dir_clause
 
 With every case in place, the last two faults are first caught by ``dir_head_row_two_inserts``. That case, which also relinks into rows shared with unlinked entries, passes with the unlink fault, because its unlinks start from the head.
 
+Mutants
+-------
+
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and runs every bench run against each. At commit ad038d9 eight of them survived every run. Each survivor is answered below, by a named case that was seen to fail on a copy of the RTL with the mutant written in by hand and to pass on the RTL, by the reason why it cannot change a port, or as open.
+
+====== ========= ================================================================ ==============================================
+Mutant Draw      Change                                                           Answer
+====== ========= ================================================================ ==============================================
+3      all       ``bcp_imp_out.sv:103``, bank 1, row 3: the fifth lane of a       ``five_lanes_a_cycle`` fails in round 18: one
+                 cycle whose first place is row 2 of bank 1 is not written, so    clause is named twice and one not at all
+                 an old lane leaves in its place
+23     all       ``bcp_walker.sv:790``, walker 2: a visit whose candidate is not  open (below)
+                 false and whose insert register is busy stays in the test state
+                 instead of waiting to insert
+26     all       ``bcp_fetch_xbar.sv``, request grant of bank 1: bit 1 of the     equivalent (below)
+                 grant from the first step cleared where the second step adds
+                 its walker
+91     control   ``bcp_walker.sv:846``, walker 0: a hand-back visit takes the     ``kept_watch_blocker`` fails in bank 0: one
+                 blocker field of the watch row on the read port instead of its   relink and no skip
+                 own blocker
+92     control   ``bcp_walker.sv:846``, walker 1: a hand-back visit keeps the     ``kept_watch_blocker`` fails in bank 1: one
+                 blocker of the slot's previous visit                             relink and no skip
+98     control   ``bcp_walker.sv:548``, walker 2: the fetch is never sent with    ``walker_latency_equal`` fails: 16, 16, 17
+                 the blocker check, so every fetch leaves a cycle later           and 16 cycles in walkers 0 to 3
+99     control   ``bcp_apb.sv:117``: the read data is captured at every ``pclk``  equivalent (below)
+                 edge except the one that sees the acknowledge
+106    control   ``bcp_fetch_xbar.sv:115``, walker 0: the row turn stays at bank  open (below)
+                 0, so its rows have a fixed priority
+====== ========= ================================================================ ==============================================
+
+The cases each check a rule of the specification that no earlier run reached:
+
+============================== ========== ===========================================================================
+Case                           Run        Rule and stimulus
+============================== ========== ===========================================================================
+``final_test_waits_for_lanes`` directed   A visit that has to wait for room on the implication port must still finish. On the
+                                          basic database every filler of the four skip lists is made false, t is unassigned,
+                                          and the chain of 40 is started with ``imp_ready`` held low until the engine holds
+                                          back lanes. A PROPAGATE of each listed literal then walks its list again, every
+                                          candidate is false and the last test of each visit needs a lane. After ``imp_ready``
+                                          returns, t and the whole chain must be implied and the fence answered.
+``walker_latency_equal``       directed   The clause fetch leaves in parallel with the blocker check (plan, section Pipeline
+                                          and budgets), in every walker. An ASSIGN of ``chain(k)`` for k from 36 to 39, alone
+                                          in the engine, walks one binary clause in bank k mod 4, and the cycles from its
+                                          transfer to the IMPLIED lane of ``chain(k + 1)`` must be equal in the four banks.
+``kept_watch_blocker``         relink     A watch whose blocker is true is skipped (plan, section Function), and a kept
+                                          hand-back is the entry of its insert, whose blocker is the clause's other watch. On
+                                          eight more copies of the handback database, two in each bank, the gap at which
+                                          ``dir_keep_ahead_of_walk`` first handed back is repeated until a copy hands back,
+                                          so that y is implied and the watch kept on r. Then y is assigned true and r false,
+                                          and the walk of r must give exactly one visit, one skip and no relink.
+``five_lanes_a_cycle``         errors     Every conflict leaves on the implication port once. On the deferred database the
+                                          four sources are made true and all 360 targets false, the sources are unassigned
+                                          and then assigned false, so the four walkers find a conflict at every visit. In the
+                                          same cycles 80 ASSIGNs of targets' other values give CONFLICT lanes without reason
+                                          from the trail. The lanes must name all 360 clauses once, with 80 no-reason
+                                          conflicts. This is repeated in 32 rounds, and round n first sends n ASSIGNs that
+                                          meet the other value, which moves the five-lane cycles of the round by n places in
+                                          the output queue.
+============================== ========== ===========================================================================
+
+``five_lanes_a_cycle`` is the only run that reaches the fifth-lane write of the output queue. A mutant there shows only when the fifth lane falls on one place of the 32, which is why the case has 32 rounds. An earlier version with 12 rounds, which varied only the spacing of the trail's conflicts, produced 20 five-lane cycles on 12 places and missed the mutant. ``kept_watch_blocker`` fails if neither the gap that the keep cases found nor the next one hands back in a bank, because the case would then check nothing there.
+
+``final_test_waits_for_lanes`` was written for a reading of mutant 23 in which the visit leaves the test state for the free state, and it fails on a copy of the RTL with that change in walker 2 (the fence is not answered in 20,000 cycles). The sign-off's mutant 23 drops the move to the insert state instead, which the case does not reach. The case stays, because no other run makes a visit wait for a lane before its last test.
+
+Equivalent mutants
+~~~~~~~~~~~~~~~~~~
+
+Mutant 26 cannot change any value. The request arbiter builds each bank's grant vector step by step from the bank's turn, and a step ORs its walker's bit into the vector only when no earlier step has found a requester. The mutated OR is the second step's, and its first operand is the vector left by the first step. Whenever the second step's condition holds, the first step granted nothing, so that operand is all zeros and clearing its bit 1 leaves the result unchanged. The sign-off's proof did not finish on this design within its time limit, which is why the mutant is reported as a survivor.
+
+Mutant 99 changes the read-data register of the APB side, but never ``prdata``. The ``clk`` side writes its read data in the same edge in which it raises the acknowledge, and holds it until the acknowledge has fallen again, which needs the request to drop first. The APB side sees the acknowledge through two flops, so its capture edge comes at least two ``pclk`` edges after the data was written. The mutant captures at the edge before the capture edge instead, when the data is already the same, and again at the edge after it. ``prdata`` shows the register only in the one ``pclk`` cycle after the capture edge and 0 otherwise, so it carries the same value in both designs. This holds in test mode as well, where the APB side runs on ``clk`` through the same two flops. A presetn that abandons an access lasts at least 40 ns, long enough for the ``clk`` side to lower its acknowledge before a new access starts.
+
+Open survivors
+~~~~~~~~~~~~~~
+
+Mutants 23 and 106 are not equivalent, and no case kills them.
+
+With mutant 23, a visit in walker 2 that finds its candidate not false while the insert register is busy stays in the test state, so it is tested again until a test finds the register free, instead of waiting to insert. The insert leaves a cycle or more later, or, if the candidate has become false in the meantime, the walker goes on to the next candidate. Both outcomes are allowed, and the delay shows only when the insert register is busy. A trial case that walked, in each bank in turn, one list of twelve watches relinking into one other bank (each bank a rotation of the others) gave 65 cycles from the ASSIGN to its fence in all four walkers, with the mutant as without it, so the delay was absorbed by the target bank's insert queue. The case was not kept.
+
+With mutant 106, walker 0 takes rows that reach it in the same cycle from several clause banks in bank order instead of round robin. No row is lost or starved, since walker 0 stops fetching once its visits in flight are full, so the only effect is the order and timing of walker 0's tests, and with them the order of its lanes. The specification does not fix the order in which a walker takes simultaneous rows, nor the order of lanes in different beats, so no check that follows from it can see the change.
+
 Not covered
 -----------
 
@@ -269,20 +350,25 @@ Not covered
 - A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
 - ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift is simulated on the netlist only (Netlist simulations), and capture through the scan flops is not simulated at all.
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
+- The order in which a walker takes rows that arrive together from several clause banks is not specified, so the fetch crossbar's row arbitration is not checked (mutant 106).
+- A delay of a walker's insert while its insert register is busy was absorbed by the target bank's insert queue in the one case tried, so it is not seen (mutant 23).
 
 Results
 -------
 
-On the RTL at the time of writing, every run passed in Verilator and in the four-state simulator:
+At commit fbd5605, every run passed in Verilator (``make bench``, 12 of 12) and in the four-state simulator (``make bench-4state``, 12 of 12). The errors run takes under a second in Verilator with the 32 rounds of ``five_lanes_a_cycle``:
 
 ======================= =====================================================================
 Run                     Figures and notes
 ======================= =====================================================================
-directed                one relink adds 15 to 16 cycles before the fence (bound 17)
+directed                one relink adds 15 to 16 cycles before the fence (bound 17). Each
+                        walker implies 16 cycles after its ASSIGN
 relink                  hand-backs at one offset of the sweep, then 16 in the second pass. In
                         both keep cases the first hand-back is at gap 8, and that gap hands
-                        back in all four banks
-errors                  293 DEFERRED lanes of 360 implications
+                        back in all four banks. Every kept watch of the blocker case is
+                        skipped
+errors                  293 DEFERRED lanes of 360 implications. 32 rounds of 440 conflicts,
+                        each conflict once
 table                   every variable written by every walker with both values
 random, three seeds     about 235 levels each, 10 to 90 conflicts
 reset_core              passes since the APB side answers an access that a core reset
@@ -293,7 +379,18 @@ workload                about 310 watch visits per 1,000 cycles over 500 levels,
 testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
 
-All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
+The sign-off's bench, coverage and mutant checks were run at commit ad038d9, before the four cases, and at commit fbd5605, with them:
+
+======================== ======================== ========================
+Figure                   ad038d9                  fbd5605
+======================== ======================== ========================
+lines covered            99.55% (1,563 of 1,570)  99.68% (1,565 of 1,570)
+branches covered         99.21% (629 of 634)      99.37% (630 of 634)
+mutants caught, all      27 of 30                 28 of 30
+mutants caught, control  15 of 20                 18 of 20
+======================== ======================== ========================
+
+Both bars and the coverage goal of 90% are met. The survivors at fbd5605 are mutants 23, 26, 99 and 106 (Mutants). At the intermediate commit 50033c5, with ``five_lanes_a_cycle`` in one round, mutant 3 still survived. The lines and branches left uncovered are the default item of the trail's opcode case, a second ERROR lane in one cycle, and the walker's keep link that finds no free entry.
 
 The netlist simulations were run on the placed netlist of commit 7c26694 (``build/flow/5_place.v``, 112,993 instances with 8 SRAMs, 17,137 scan flops and 12 synchronizer stages), with four threads:
 
