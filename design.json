@@ -53,6 +53,7 @@
       "tb/bcp_db.sv",
       "tb/bcp_checker.sv",
       "tb/bcp_apb_master.sv",
+      "tb/bcp_perf_probe.sv",
       "tb/bcp_tb.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_256x128.sv",

@@ -3,7 +3,7 @@ Verification
 
 The engine is verified at its ports by one self-checking testbench, ``bcp_tb``, written from the interface specification (doc/interface.rst) and not from the RTL. The bench loads a clause database through the load port, starts the engine with ``CTRL.RUN``, sends commands on the decision port and checks every lane that comes back. It knows the database from the same memory images that it loads, keeps its own view of the assignment table, and computes unit propagation itself, so that no expected lane sequence has to be stored. A reference model in Python writes the images and the expected search trace of the sustained workload.
 
-The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files but writes none, uses no DPI, sets no parameter of the design and looks at nothing inside it.
+The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files, uses no DPI and sets no parameter of the design. Only the cycle probe looks inside the design, and it writes nothing unless it is asked to (Cycle probe).
 
 Testbench
 ---------
@@ -19,6 +19,7 @@ File                             Contents
 ``tb/bcp_tb_control.svh``        the search controller of the workload and the random controller
 ``tb/bcp_tb_tasks.svh``          loading, register access, counter checks, resets
 ``tb/bcp_tb_tests.svh``          the runs
+``tb/bcp_perf_probe.sv``         the cycle probe, bound into every walker, every watch bank and the engine
 ================================ ==============================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. With ``test_mode`` high the APB master runs on ``clk``, and ``pclk`` can be parked high or low. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
@@ -177,6 +178,32 @@ Sustained workload
 ------------------
 
 The workload is a random 3-SAT instance of 584 clauses over 139 variables (4.2 clauses a variable), at the usable capacity of 292 entries in every bank. The bench's controller answers in the cycle after each marker and never lowers ``imp_ready``. A level is an ASSIGN with the new-level bit followed by a FENCE. On a CONFLICT lane it sends FLUSH, and after FLUSH_DONE it unassigns every variable of the undone levels, stale implications included, two to a command, then assigns the flipped decision and a FENCE. Each level's decision and outcome must equal the model's trace, which is capped at 500 levels. The run prints ``FIGURE watch_visits_per_kcycle``, VISITS per 1,000 ``clk`` cycles from the first command to the last marker, the visits and the free-entry high-water of every bank, and is the activity run for power.
+
+Cycle probe
+~~~~~~~~~~~
+
+The probe only reads signals of the design and drives none, so a run gives the same result with it as without it. It is switched on by ``+perf=FILE`` and then writes to that file a line for each decision, with its cycles by class, and a report at the end of the run. ``+perf_cycles=N`` adds one line for each of the first N cycles of the window.
+
+.. code-block:: sh
+
+   build/tb/obj/bench +test=workload +period_ns=1.1765 +perf=build/perf/workload.txt
+
+The window runs from the first accepted command to the last FENCE_DONE or FLUSH_DONE taken, which is the workload's own window. Each cycle of it falls in the first class that applies:
+
+=================== ===============================================================
+Class               Cycle
+=================== ===============================================================
+flush drain         a FLUSH has been accepted and its FLUSH_DONE not yet sent
+walking             a walker, watch bank or clause bank is busy, or an implied literal is queued
+unassign            an UNASSIGN is in the command stage or heads the command queue
+quiescence wait     a command waits at the head for the quiescence register
+dispatch            a command is in the command queue or stage
+lane out            a lane is on its way to ``imp_data``
+command in          a command is on ``dec_data`` or in the pin register
+controller          none of these
+=================== ===============================================================
+
+For each walker it gives the visits in flight, the cycles in which the chase was held and why (all slots taken, or the port given to another request), the cycles from a literal's dispatch to its head read and from the head read to the first entry read, and, for each kind of visit, the mean cycle after the entry read of every step of the relink schedule. For each watch bank it gives the port cycles by use and the cycles in which a walk read was held behind an insert or an unlink. The engine's part also gives the mean cycles from an implication to the dispatch of its negation.
 
 Netlist simulations
 -------------------
