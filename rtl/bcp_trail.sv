@@ -331,8 +331,11 @@ module bcp_trail
   logic        pick_pop;
   logic        pick_next_step;
   logic        settled;
+  logic        clearing;
 
-  assign settled = quiescent && !stage_valid && implied_used == '0;
+  // An UNASSIGN pass starts no walk and sends no lane, so a run of them picked on a settled engine leaves it
+  // settled, and the next command does not wait for the quiescence register to see the stage empty again.
+  assign settled = (quiescent && !stage_valid && implied_used == '0) || clearing;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -398,9 +401,13 @@ module bcp_trail
     if (!rst_n) begin
       stage_valid <= 1'b0;
       head_step <= 1'b0;
+      clearing <= 1'b0;
     end else begin
       if (stage_free) begin
         stage_valid <= pick_valid;
+      end
+      if (pick_valid) begin
+        clearing <= pick_step == STEP_CLEAR;
       end
       if (pick_pop) begin
         head_step <= 1'b0;
