@@ -13,7 +13,7 @@ Module               Contents
 ==================== =====================================================================
 ``bcp_trail``        decision pin register, command queue (16), implied queue (48), command stage, implication resolution, lane register
 ``bcp_assign_table`` assigned and value flops, five read ports, five write ports merged without priority
-``bcp_walker``       literal queue (4), hand-back queue (16), four visits in flight, test pipeline, request registers, in-order retirement
+``bcp_walker``       literal queue (4), hand-back queue (32), eight visits in flight, test pipeline, request registers, in-order retirement
 ``bcp_watch_bank``   256x64 SRAM, port sequencer, insert queue (2), free list, last-written row, record of head reads
 ``bcp_clause_bank``  256x128 SRAM, fetch queue (2), command queue (2), eight row locks, output queue (2)
 ``bcp_fetch_xbar``   fetch, swap and unlock requests to the clause banks; rows back to the walkers
@@ -51,7 +51,7 @@ Walker
 
 A walker takes a literal from its queue, reads the head row and follows the next pointers. The SRAM output feeds the address of the next read directly, so a list is read at one entry a cycle. When the watch bank gives the port to another request, or no visit slot is free, the pointer is registered and the read is issued later. An entry read is issued only when a visit slot will be free for its data.
 
-Up to ``VISITS`` = 4 visits are in flight, in a ring that retires in the order of entry. Each visit passes through these states:
+Up to ``VISITS`` = 8 visits are in flight, as the Throughput document recommends, in a ring that retires in the order of entry. Each visit passes through these states:
 
 ============== ================================================================
 State          Meaning
@@ -242,3 +242,5 @@ relink crossbar       8        1,000
 register bank, APB    697      3,100
 load                  147      340
 ===================== ======== =========
+
+The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before.

@@ -1,7 +1,7 @@
 package bcp_pkg;
 
   // visits in flight per walker
-  localparam int VISITS = 4;
+  localparam int VISITS = 8;
   localparam int TAG_BITS = $clog2(VISITS);
 
   // hand-back queue: every insert in flight can come back at most once while the queue is not empty
