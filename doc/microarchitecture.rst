@@ -79,7 +79,7 @@ During a flush the walker starts no list and no chase, drops the rest of the cur
 Watch bank
 ~~~~~~~~~~
 
-The SRAM port serves, in this order, load writes, a burst in progress, and a new request chosen round robin among the walk read, the head of the insert queue and the walker's bank operation. A burst runs in consecutive cycles with nothing between, so every read-modify-write is atomic without a table of pending rows:
+The SRAM port serves, in this order, load writes, a burst in progress, the walk read, and then the head of the insert queue and the walker's bank operation, which take turns. The walk read goes first because every visit starts with it, and it cannot hold the port for long, since a walk stops once its walker's slots are full and those free only when the inserts and unlinks behind it are done. A burst runs in consecutive cycles with nothing between, so every read-modify-write is atomic without a table of pending rows:
 
 ================ ============================================================
 Burst            Cycles

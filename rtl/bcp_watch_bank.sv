@@ -284,7 +284,7 @@ module bcp_watch_bank
   } port_state_t;
 
   port_state_t state;
-  logic [1:0]  turn;
+  logic        local_turn;
   logic        burst_keep;
   logic [7:0]  burst_row;
   logic [2:0]  burst_field;
@@ -312,29 +312,16 @@ module bcp_watch_bank
   assign insert_request = lookup_valid && !lookup_record;
   assign local_request = local_valid && !local_busy;
 
-  // round robin among the three requesters
+  // The walk read goes first, because every visit comes from it and a walk stops by itself once its
+  // walker's slots are full. Inserts and bank operations take turns behind it.
   always_comb begin
     start_walk = 1'b0;
     start_insert = 1'b0;
     start_local = 1'b0;
     if (state == PORT_IDLE && !load_valid) begin
-      case (turn)
-        2'd0: begin
-          if (walk_request) start_walk = 1'b1;
-          else if (insert_request) start_insert = 1'b1;
-          else if (local_request) start_local = 1'b1;
-        end
-        2'd1: begin
-          if (insert_request) start_insert = 1'b1;
-          else if (local_request) start_local = 1'b1;
-          else if (walk_request) start_walk = 1'b1;
-        end
-        default: begin
-          if (local_request) start_local = 1'b1;
-          else if (walk_request) start_walk = 1'b1;
-          else if (insert_request) start_insert = 1'b1;
-        end
-      endcase
+      if (walk_request) start_walk = 1'b1;
+      else if (insert_request && !(local_request && local_turn)) start_insert = 1'b1;
+      else if (local_request) start_local = 1'b1;
     end
   end
 
@@ -458,13 +445,12 @@ module bcp_watch_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= PORT_IDLE;
-      turn <= '0;
+      local_turn <= 1'b0;
     end else begin
       case (state)
         PORT_IDLE: begin
-          if (start_walk) turn <= 2'd1;
-          if (start_insert) turn <= 2'd2;
-          if (start_local) turn <= 2'd0;
+          if (start_insert) local_turn <= 1'b1;
+          if (start_local) local_turn <= 1'b0;
           if (start_insert || (start_local && local_op.kind == LOCAL_KEEP)) begin
             state <= PORT_ALLOCATE;
           end else if (start_local) begin
