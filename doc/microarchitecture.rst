@@ -12,7 +12,7 @@ Units
 Module               Contents
 ==================== =====================================================================
 ``bcp_trail``        decision pin register, command queue (16), implied queue (48), command stage, implication resolution, lane register
-``bcp_assign_table`` assigned and value flops, five read ports, five write ports merged without priority
+``bcp_assign_table`` assigned and value flops, five read ports, six write ports merged without priority
 ``bcp_walker``       literal queue (4), hand-back queue (32), eight visits in flight, test pipeline, request registers, in-order retirement
 ``bcp_watch_bank``   256x64 SRAM, port sequencer, insert queue (2), free list, last-written row, record of head reads
 ``bcp_clause_bank``  256x128 SRAM, fetch queue (2), command queue (2), eight row locks, output queue (2)
@@ -29,9 +29,9 @@ Trail
 
 ``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue, which stores 27 bits of each: the unused bits 25:22 and opcode bit 31, which is 0 for every queued opcode, are left out. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
 
-The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN or UNASSIGN with a second literal takes one pass per literal.
+The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN with a second literal takes one pass per literal. An UNASSIGN clears both of its variables in one pass, the second through a table port that only clears.
 
-A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it. An UNASSIGN pass starts no walk and sends no lane, so after a pass that was picked on a quiescent engine the trail counts the engine as still quiescent until it picks any other command. A run of UNASSIGN commands, and the command after it, then go one pass a cycle without waiting for the register to see the stage empty.
+A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it. An UNASSIGN starts no walk and sends no lane, so after one that was picked on a quiescent engine the trail counts the engine as still quiescent until it picks any other command. A run of UNASSIGN commands, and the command after it, then go one a cycle without waiting for the register to see the stage empty.
 
 A FLUSH in the pin register marks every queued command except earlier flushes as dropped and holds the command stage for that cycle. From the next cycle the walkers stop at a safe point, the implied queue is emptied and takes nothing more, and the walkers' literal queues are emptied. Dropped commands are removed in order, each dropped FENCE sending FENCE_FLUSHED. The FLUSH itself, when it reaches the head, waits for quiescence like a FENCE and then sends FLUSH_DONE. Commands accepted after the FLUSH stay behind it in the queue.
 
@@ -42,7 +42,7 @@ Assignment table
 
 Each walker and the trail has a read port. A read port takes the variable as two one-hot halves of 32 (``var[9:5]`` and ``var[4:0]``) from a register loaded in the cycle before, so the read is an AND-OR tree, the polarity and the true or false compare in one cycle. A write at one clock edge is seen by every read in the next cycle.
 
-The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. At most one write per variable takes effect in a cycle, so the flops merge the five write ports with an OR and have no priority of their own. The priority lives only in the resolution above.
+The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. The trail's second port only clears the second variable of an UNASSIGN, which is picked only while the engine is quiescent, so no walker writes in that cycle. At most one write per variable takes effect in a cycle, so the flops merge the six write ports with an OR and have no priority of their own. The priority lives only in the resolution above.
 
 The flops are clock gated in 32 groups of 32 variables through ``bcp_clock_gate``, with ``scan_en`` as the test enable. A group's clock runs in the cycles in which a write hits the group and while the core reset is asserted.
 

@@ -32,7 +32,7 @@ Units
 Unit                Module                Contents
 =================== ===================== =====================================================
 trail               ``bcp_trail``         command queue and implied-literal queue (64 entries together), table writes at dispatch, dispatch by bank, fence, flush and quiescence
-assignment table    ``bcp_assign_table``  2 x ``NUM_VARS`` flops, four read ports, a write port from the trail and one from each walker
+assignment table    ``bcp_assign_table``  2 x ``NUM_VARS`` flops, four read ports, a write port and a clear port from the trail, and a write port from each walker
 walker (x4)         ``bcp_walker``        list chase, blocker check, clause fetch, candidate test, relink, unit and conflict detection, hand-back queue
 watch bank (x4)     ``bcp_watch_bank``    watch SRAM, port arbiter, pending-row table, half-filled row register, free list, head-read record
 clause bank (x4)    ``bcp_clause_bank``   clause SRAM, port arbiter, clause lock

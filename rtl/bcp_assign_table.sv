@@ -22,6 +22,10 @@ module bcp_assign_table
   input  logic          trail_new_value,
   input  logic          trail_attempt,
 
+  // second variable of an UNASSIGN, cleared in the same cycle
+  input  logic          trail_second_clear,
+  input  logic [9:0]    trail_second_variable,
+
   // walker implications, one a cycle each, tested unassigned in the cycle before
   input  logic [3:0]    imply_valid,
   input  logic [4*11-1:0] imply_literal,
@@ -130,11 +134,13 @@ module bcp_assign_table
   end
 
   // write decode, one-hot halves per port
-  logic [31:0] write_group [5];
-  logic [31:0] write_index [5];
-  logic        write_enable [5];
-  logic        write_set [5];
-  logic        write_value [5];
+  localparam int WRITE_PORTS = 6;
+
+  logic [31:0] write_group [WRITE_PORTS];
+  logic [31:0] write_index [WRITE_PORTS];
+  logic        write_enable [WRITE_PORTS];
+  logic        write_set [WRITE_PORTS];
+  logic        write_value [WRITE_PORTS];
 
   always_comb begin
     write_enable[0] = trail_write;
@@ -149,6 +155,11 @@ module bcp_assign_table
       write_group[port + 1] = 32'd1 << imply_variable[port][9:5];
       write_index[port + 1] = 32'd1 << imply_variable[port][4:0];
     end
+    write_enable[5] = trail_second_clear;
+    write_set[5] = 1'b0;
+    write_value[5] = 1'b0;
+    write_group[5] = 32'd1 << trail_second_variable[9:5];
+    write_index[5] = 32'd1 << trail_second_variable[4:0];
   end
 
   // storage, clock gated by groups of 32 variables
@@ -159,14 +170,14 @@ module bcp_assign_table
     logic [31:0] next_assigned;
     logic [31:0] next_value;
 
-    // At most one write of a variable takes effect in a cycle, so the ports are merged with an OR and need
-    // no priority here.
+    // At most one write of a variable takes effect in a cycle, and the two clears of an UNASSIGN come only
+    // while no walker writes, so the ports are merged with an OR and need no priority here.
     always_comb begin
       group_enable = !rst_n;
       hit = '0;
       next_assigned = '0;
       next_value = '0;
-      for (int port = 0; port < 5; port++) begin
+      for (int port = 0; port < WRITE_PORTS; port++) begin
         logic [31:0] port_hit;
         port_hit = (write_enable[port] && write_group[port][group]) ? write_index[port] : 32'd0;
         group_enable = group_enable || (write_enable[port] && write_group[port][group]);

@@ -210,6 +210,8 @@ module bcp_engine
   logic [9:0]      trail_variable;
   logic            trail_new_value;
   logic            trail_attempt;
+  logic            trail_second_clear;
+  logic [9:0]      trail_second_variable;
   logic [3:0]      event_valid;
   walker_event_t [3:0] walker_event;
   logic [3:0]      imply_valid;
@@ -246,6 +248,8 @@ module bcp_engine
     .table_variable    (trail_variable),
     .table_new_value   (trail_new_value),
     .table_attempt     (trail_attempt),
+    .table_second_clear    (trail_second_clear),
+    .table_second_variable (trail_second_variable),
     .event_valid       (event_valid),
     .walker_event      (walker_event),
     .imply_written     (imply_written),
@@ -295,6 +299,8 @@ module bcp_engine
     .trail_variable  (trail_variable),
     .trail_new_value (trail_new_value),
     .trail_attempt   (trail_attempt),
+    .trail_second_clear    (trail_second_clear),
+    .trail_second_variable (trail_second_variable),
     .imply_valid     (imply_valid),
     .imply_literal   (imply_literal),
     .imply_written   (imply_written),

@@ -30,6 +30,8 @@ module bcp_trail
   output logic [9:0]      table_variable,
   output logic            table_new_value,
   output logic            table_attempt,
+  output logic            table_second_clear,
+  output logic [9:0]      table_second_variable,
 
   // walker events and how the table took them
   input  logic [3:0]      event_valid,
@@ -321,6 +323,8 @@ module bcp_trail
   logic        stage_valid;
   step_t       stage_step;
   logic [10:0] stage_literal;
+  logic        stage_second_valid;
+  logic [9:0]  stage_second;
   logic [15:0] stage_tag;
   logic        stage_fire;
   logic        stage_free;
@@ -375,11 +379,10 @@ module bcp_trail
             end
           end
           OP_UNASSIGN: begin
-            if (head_step || settled) begin
+            if (settled) begin
               pick_valid = 1'b1;
               pick_step = STEP_CLEAR;
-              pick_pop = head_step || !head_command[26];
-              pick_next_step = !head_step && head_command[26];
+              pick_pop = 1'b1;
             end
           end
           OP_PROPAGATE: begin
@@ -422,6 +425,8 @@ module bcp_trail
       stage_step <= pick_step;
       stage_literal <= pick_literal;
       stage_tag <= head_command[15:0];
+      stage_second_valid <= pick_step == STEP_CLEAR && head_command[26];
+      stage_second <= head_command[20:11];
       address_q <= ADDRESS_BITS'(predecode(pick_literal[9:0]));
     end
   end
@@ -443,6 +448,8 @@ module bcp_trail
   assign table_clear = stage_step == STEP_CLEAR;
   assign table_variable = stage_literal[9:0];
   assign table_new_value = !stage_literal[10];
+  assign table_second_clear = stage_fire && stage_step == STEP_CLEAR && stage_second_valid;
+  assign table_second_variable = stage_second;
   assign flush_done = stage_fire && stage_step == STEP_FLUSH_DONE;
   assign propagate_bad = stage_fire && stage_step == STEP_PROPAGATE && !literal_true;
 
