@@ -390,7 +390,8 @@ module bcp_perf_engine
   input logic             imp_empty,
   input logic [4:0]       lane_valid,
   input logic [3:0]       event_valid,
-  input walker_event_t [3:0] walker_event
+  input walker_event_t [3:0] walker_event,
+  input logic [3:0]       imply_written
 );
 
   localparam logic [2:0] STEP_ASSIGN = 3'd0;
@@ -425,6 +426,7 @@ module bcp_perf_engine
   longint event_to_push_sum = 0;
   longint event_to_push_count = 0;
   int     trace_cycles = 0;
+  bit     flush_seen = 0;
   int     fd = 0;
 
   initial begin
@@ -509,9 +511,13 @@ module bcp_perf_engine
             implied_blocked++;
         end
 
-        // implication to the push of its negation
+        // implication to the push of its negation; a flush drops the queued ones
+        if (flush_active && !flush_seen)
+          for (int k = 0; k < 2048; k++)
+            imply_cycle[k] = -1;
+        flush_seen = flush_active;
         for (int walker = 0; walker < 4; walker++)
-          if (event_valid[walker] && walker_event[walker].kind == EVENT_IMPLY)
+          if (event_valid[walker] && walker_event[walker].kind == EVENT_IMPLY && imply_written[walker] && !flush_active)
             imply_cycle[walker_event[walker].literal] = cycle;
         for (int bank = 0; bank < 4; bank++)
           if (literal_push[bank]) begin
@@ -592,5 +598,6 @@ bind bcp_engine bcp_perf_engine u_perf (
   .imp_empty     (imp_empty),
   .lane_valid    (lane_valid),
   .event_valid   (event_valid),
-  .walker_event  (walker_event)
+  .walker_event  (walker_event),
+  .imply_written (imply_written)
 );
