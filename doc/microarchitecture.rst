@@ -74,7 +74,7 @@ Visits retire in ring order. The walker keeps the last entry kept in the current
 
 A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, which the walker sends through the same ordered register as its unlinks. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
 
-During a flush the walker starts no list and no chase, drops the rest of the current list, and lets every visit in flight finish. Once the ring is empty it links every queued hand-back with a keep link.
+During a flush the walker starts no list and no chase and drops the rest of the current list. Every visit in flight stops at its next safe point. A visit that has not sent its insert starts no further test, fetch or insert, keeps its watch, and releases its clause lock if it holds one. A visit whose insert is out finishes its relink. Once the ring is empty the walker links every queued hand-back with a keep link.
 
 Watch bank
 ~~~~~~~~~~

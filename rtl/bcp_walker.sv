@@ -443,7 +443,7 @@ module bcp_walker
     waiting_literal <= waiting_search_literal;
   end
 
-  assign waiting_ready = waiting_valid && !slot_busy[waiting_tag]
+  assign waiting_ready = waiting_valid && !stop && !slot_busy[waiting_tag]
                          && slot_state[waiting_tag] == (waiting_kind == TEST_BLOCKER ? SLOT_CHECK : SLOT_TEST)
                          && (waiting_kind == TEST_BLOCKER || waiting_kind == TEST_CANDIDATE || lane_ok);
 
@@ -461,7 +461,7 @@ module bcp_walker
       next_test_tag = ring_last;
       next_test_kind = TEST_BLOCKER;
       next_test_literal = new_from_handback ? handback_first.blocker : new_entry[10:0];
-    end else if (test_valid && test_kind == TEST_CANDIDATE && test_false
+    end else if (test_valid && test_kind == TEST_CANDIDATE && test_false && !stop
                  && (follow_kind == TEST_CANDIDATE || lane_ok)) begin
       continue_test = 1'b1;
       next_test_valid = 1'b1;
@@ -469,7 +469,7 @@ module bcp_walker
       next_test_kind = follow_kind;
       next_test_candidate = follow_candidate;
       next_test_literal = follow_literal;
-    end else if (row_valid && (arrive_kind == TEST_CANDIDATE || lane_ok)) begin
+    end else if (row_valid && !stop && (arrive_kind == TEST_CANDIDATE || lane_ok)) begin
       row_tested = 1'b1;
       next_test_valid = 1'b1;
       next_test_tag = row_tag;
@@ -507,8 +507,8 @@ module bcp_walker
   logic want_insert;
   logic want_event;
 
-  assign want_fetch = test_valid && test_kind == TEST_BLOCKER && !test_true;
-  assign want_insert = test_valid && test_kind == TEST_CANDIDATE && !test_false;
+  assign want_fetch = test_valid && test_kind == TEST_BLOCKER && !test_true && !stop;
+  assign want_insert = test_valid && test_kind == TEST_CANDIDATE && !test_false && !stop;
   assign want_event = test_valid && ((test_kind == TEST_OTHER && !test_true) || test_kind == TEST_ERROR);
 
   // clause request register; a swap or unlock displaces a fetch that its bank cannot take yet, since
@@ -546,7 +546,7 @@ module bcp_walker
   assign clause_preempt = clause_valid && !clause_ready && clause_request.kind == CLAUSE_FETCH && command_waiting;
   assign command_send = (clause_free || clause_preempt) && command_waiting;
   assign clause_bypass = clause_free && !command_waiting && want_fetch;
-  assign fetch_send = clause_free && !command_waiting && !want_fetch && fetch_waiting;
+  assign fetch_send = clause_free && !command_waiting && !want_fetch && fetch_waiting && !stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -601,7 +601,7 @@ module bcp_walker
   end
 
   // a waiting insert goes first, so the data select does not hang on the table read
-  assign insert_send = insert_free && insert_waiting;
+  assign insert_send = insert_free && insert_waiting && !stop;
   assign insert_source = insert_waiting ? insert_slot : test_tag;
   assign insert_literal = insert_waiting ? slot_candidate_literal[insert_slot] : test_literal;
   assign insert_head = head_index(insert_literal);
@@ -610,7 +610,7 @@ module bcp_walker
     if (!rst_n) begin
       insert_valid <= 1'b0;
     end else if (insert_free) begin
-      insert_valid <= insert_bypass || insert_waiting;
+      insert_valid <= insert_bypass || insert_send;
     end
   end
 
@@ -786,17 +786,31 @@ module bcp_walker
         slot_busy[ring_last] <= 1'b1;
       end
 
+      // A flush ends every visit that has not sent its insert. Its watch stays where it is, and a visit
+      // that holds its clause lock releases it. A visit whose insert is out finishes its relink.
+      if (stop) begin
+        for (int slot = 0; slot < VISITS; slot++) begin
+          if ((slot_state[slot] == SLOT_CHECK && !slot_busy[slot]) || slot_state[slot] == SLOT_FETCH) begin
+            slot_state[slot] <= SLOT_KEPT;
+          end
+          if ((slot_state[slot] == SLOT_TEST && !slot_busy[slot]) || slot_state[slot] == SLOT_INSERT) begin
+            slot_state[slot] <= SLOT_UNLOCK;
+          end
+        end
+      end
+
       // table results
       if (test_valid) begin
         slot_busy[test_tag] <= continue_test;
         case (test_kind)
           TEST_BLOCKER: begin
-            if (test_true) slot_state[test_tag] <= SLOT_KEPT;
+            if (test_true || stop) slot_state[test_tag] <= SLOT_KEPT;
             else if (clause_bypass) slot_state[test_tag] <= SLOT_WAIT_ROW;
             else slot_state[test_tag] <= SLOT_FETCH;
           end
           TEST_CANDIDATE: begin
-            if (test_false) slot_state[test_tag] <= SLOT_TEST;
+            if (stop) slot_state[test_tag] <= SLOT_UNLOCK;
+            else if (test_false) slot_state[test_tag] <= SLOT_TEST;
             else if (insert_bypass) slot_state[test_tag] <= SLOT_WAIT_INSERT;
             else slot_state[test_tag] <= SLOT_INSERT;
           end
