@@ -66,7 +66,7 @@ SWAP, UNLOCK   swap or unlock not yet sent to the clause bank
 MOVED, KEPT    done, waiting to retire
 ============== ================================================================
 
-A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from a visit entering the ring (its blocker), from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate) and from the oldest visit that waits for a test. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
+A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate), from the oldest visit that waits for a test, and from a visit entering the ring (its blocker). A new visit that loses waits in its slot for a later test. Candidate and other-watch tests go first because they lead to the relinks and implications that hold slots and set the latency of a level. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
 
 The walker has one register each for clause requests, inserts and bank operations. An insert of an older visit goes ahead of one found in the current test, so the data of the insert register never waits for the table read. A swap or unlock takes the clause request register from a fetch that the crossbar cannot yet deliver, and that fetch is sent again later. This avoids a deadlock, because the fetch can be waiting for a clause lock that only such a command releases.
 

@@ -358,6 +358,7 @@ module bcp_walker
   logic [10:0]         next_test_literal;
   logic                continue_test;
   logic                row_tested;
+  logic                new_tested;
   logic                waiting_tested;
   logic [TAG_BITS-1:0] waiting_tag;
 
@@ -447,6 +448,9 @@ module bcp_walker
                          && slot_state[waiting_tag] == (waiting_kind == TEST_BLOCKER ? SLOT_CHECK : SLOT_TEST)
                          && (waiting_kind == TEST_BLOCKER || waiting_kind == TEST_CANDIDATE || lane_ok);
 
+  // The table port goes to the visit just tested, then an arriving row, then the oldest waiting slot, and
+  // only then to a new visit's blocker, which otherwise waits in its slot. Candidate and other-watch tests
+  // lead to the relinks and implications that hold slots and set the level latency.
   always_comb begin
     next_test_valid = 1'b0;
     next_test_tag = '0;
@@ -455,14 +459,10 @@ module bcp_walker
     next_test_literal = '0;
     continue_test = 1'b0;
     row_tested = 1'b0;
+    new_tested = 1'b0;
     waiting_tested = 1'b0;
-    if (new_visit) begin
-      next_test_valid = 1'b1;
-      next_test_tag = ring_last;
-      next_test_kind = TEST_BLOCKER;
-      next_test_literal = new_from_handback ? handback_first.blocker : new_entry[10:0];
-    end else if (test_valid && test_kind == TEST_CANDIDATE && test_false && !stop
-                 && (follow_kind == TEST_CANDIDATE || lane_ok)) begin
+    if (test_valid && test_kind == TEST_CANDIDATE && test_false && !stop
+        && (follow_kind == TEST_CANDIDATE || lane_ok)) begin
       continue_test = 1'b1;
       next_test_valid = 1'b1;
       next_test_tag = test_tag;
@@ -483,6 +483,12 @@ module bcp_walker
       next_test_kind = waiting_kind;
       next_test_candidate = slot_candidate[waiting_tag];
       next_test_literal = waiting_literal;
+    end else if (new_visit) begin
+      new_tested = 1'b1;
+      next_test_valid = 1'b1;
+      next_test_tag = ring_last;
+      next_test_kind = TEST_BLOCKER;
+      next_test_literal = new_from_handback ? handback_first.blocker : new_entry[10:0];
     end
   end
 
@@ -783,7 +789,7 @@ module bcp_walker
     end else begin
       if (new_visit) begin
         slot_state[ring_last] <= SLOT_CHECK;
-        slot_busy[ring_last] <= 1'b1;
+        slot_busy[ring_last] <= new_tested;
       end
 
       // A flush ends every visit that has not sent its insert. Its watch stays where it is, and a visit
