@@ -315,9 +315,7 @@ module bcp_trail
     STEP_ASSIGN,
     STEP_CLEAR,
     STEP_PROPAGATE,
-    STEP_FENCE_DONE,
-    STEP_FENCE_FLUSHED,
-    STEP_FLUSH_DONE
+    STEP_FENCE_FLUSHED
   } step_t;
 
   logic        stage_valid;
@@ -336,10 +334,13 @@ module bcp_trail
   logic        pick_next_step;
   logic        settled;
   logic        clearing;
+  logic        marker_send;
+  logic [2:0]  marker_kind;
+  logic        marker_sent;
 
   // An UNASSIGN pass starts no walk and sends no lane, so a run of them picked on a settled engine leaves it
   // settled, and the next command does not wait for the quiescence register to see the stage empty again.
-  assign settled = (quiescent && !stage_valid && implied_used == '0) || clearing;
+  assign settled = (quiescent && !stage_valid && !marker_sent && implied_used == '0) || clearing;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -347,6 +348,8 @@ module bcp_trail
     pick_literal = head_step ? head_command[21:11] : head_command[10:0];
     pick_pop = 1'b0;
     pick_next_step = 1'b0;
+    marker_send = 1'b0;
+    marker_kind = KIND_FENCE_DONE;
     if (command_count_now != '0 && !error && !input_flush && stage_free) begin
       if (head_drop) begin
         pick_pop = 1'b1;
@@ -357,16 +360,16 @@ module bcp_trail
       end else if (implied_used == '0) begin
         case (head_opcode)
           OP_FLUSH: begin
-            if (settled) begin
-              pick_valid = 1'b1;
-              pick_step = STEP_FLUSH_DONE;
+            if (settled && lane_ok) begin
+              marker_send = 1'b1;
+              marker_kind = KIND_FLUSH_DONE;
               pick_pop = 1'b1;
             end
           end
           OP_FENCE: begin
-            if (settled) begin
-              pick_valid = 1'b1;
-              pick_step = STEP_FENCE_DONE;
+            if (settled && lane_ok) begin
+              marker_send = 1'b1;
+              marker_kind = KIND_FENCE_DONE;
               pick_pop = 1'b1;
             end
           end
@@ -405,13 +408,15 @@ module bcp_trail
       stage_valid <= 1'b0;
       head_step <= 1'b0;
       clearing <= 1'b0;
+      marker_sent <= 1'b0;
     end else begin
       if (stage_free) begin
         stage_valid <= pick_valid;
       end
-      if (pick_valid) begin
-        clearing <= pick_step == STEP_CLEAR;
+      if (pick_valid || marker_send) begin
+        clearing <= pick_valid && pick_step == STEP_CLEAR;
       end
+      marker_sent <= marker_send;
       if (pick_pop) begin
         head_step <= 1'b0;
       end else if (pick_next_step) begin
@@ -450,7 +455,7 @@ module bcp_trail
   assign table_new_value = !stage_literal[10];
   assign table_second_clear = stage_fire && stage_step == STEP_CLEAR && stage_second_valid;
   assign table_second_variable = stage_second;
-  assign flush_done = stage_fire && stage_step == STEP_FLUSH_DONE;
+  assign flush_done = marker_send && marker_kind == KIND_FLUSH_DONE;
   assign propagate_bad = stage_fire && stage_step == STEP_PROPAGATE && !literal_true;
 
   // walker dispatch: implied literals first, then the command stage
@@ -494,21 +499,19 @@ module bcp_trail
             next_lane_data[0] = {KIND_CONFLICT, 1'b1, 17'd0, stage_literal};
           end
         end
-        STEP_FENCE_DONE: begin
-          next_lane_valid[0] = 1'b1;
-          next_lane_data[0] = {KIND_FENCE_DONE, 13'd0, stage_tag};
-        end
         STEP_FENCE_FLUSHED: begin
           next_lane_valid[0] = 1'b1;
           next_lane_data[0] = {KIND_FENCE_FLUSHED, 13'd0, stage_tag};
         end
-        STEP_FLUSH_DONE: begin
-          next_lane_valid[0] = 1'b1;
-          next_lane_data[0] = {KIND_FLUSH_DONE, 13'd0, stage_tag};
-        end
         default: begin
         end
       endcase
+    end
+
+    // a fence or flush picked on a settled engine sends its marker from the first stage, as the second is empty
+    if (marker_send) begin
+      next_lane_valid[0] = 1'b1;
+      next_lane_data[0] = {marker_kind, 13'd0, head_command[15:0]};
     end
 
     for (int walker = 0; walker < 4; walker++) begin
@@ -586,6 +589,6 @@ module bcp_trail
     end
   end
 
-  assign idle = implied_used == '0 && !stage_valid && lane_valid == '0;
+  assign idle = implied_used == '0 && !stage_valid && !marker_send && lane_valid == '0;
 
 endmodule
