@@ -107,7 +107,7 @@ Both crossbars arbitrate round robin per destination. The fetch crossbar carries
 Implication output
 ~~~~~~~~~~~~~~~~~~
 
-Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. The valid lanes of a cycle are first packed to the front in lane order, so each bank takes the word of at most one of the first four places, and the bank of the first place also takes the fifth in its next row. Each bank keeps the row of its next place in a register. Bits 27:21 are 0 in every lane kind, so the queue, the skid register and the pin register hold 25 bits a lane, and these bits of ``imp_data`` are driven 0 without a register. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
+Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. The valid lanes of a cycle are first packed to the front in lane order, so each bank takes the word of at most one of the first four places, and the bank of the first place also takes the fifth in its next row. Each bank keeps the row of its next place in a register. Bits 27:21 are 0 in every lane kind, so the queue, the skid register and the pin register hold 25 bits a lane, and these bits of ``imp_data`` are driven 0 without a register. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. A single lane that arrives while the queue, the pin register and the skid register are all empty goes straight into the pin register as a beat of its own, which is the beat that the queue would have formed a cycle later. That test does not look at ``imp_ready``. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
 
 Load
 ~~~~

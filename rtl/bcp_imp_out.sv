@@ -39,6 +39,8 @@ module bcp_imp_out
   logic [4:0]           buffer_write;
   logic [5:0]           buffer_count;
   logic [2:0]           push_count;
+  logic [2:0]           store_count;
+  logic                 bypass;
   logic [2:0]           pop_count;
 
   assign lane_ok = buffer_count <= 6'(DEPTH - RESERVE);
@@ -65,6 +67,11 @@ module bcp_imp_out
     push_count = position;
   end
 
+  // A single lane that finds the queue and both output registers empty goes straight to the pin register.
+  // The test leaves imp_ready out, so that it still reaches only the two output registers.
+  assign bypass = push_count == 3'd1 && buffer_count == '0 && !out_valid && !skid_valid;
+  assign store_count = bypass ? 3'd0 : push_count;
+
   // Each bank takes at most one lane of the first four places, and the bank of the first place also
   // takes the fifth, one row further on. Every bank keeps the row of its next place in a register, to
   // keep an adder off the path from the write pointer.
@@ -77,8 +84,8 @@ module bcp_imp_out
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] place;
       place = 2'(bank) - buffer_write[1:0];
-      bank_push[bank] = 3'(place) < push_count;
-      bank_fifth[bank] = push_count == 3'd5 && place == 2'd0;
+      bank_push[bank] = 3'(place) < store_count;
+      bank_fifth[bank] = store_count == 3'd5 && place == 2'd0;
       bank_push_word[bank] = packed_word[3'(place)];
     end
   end
@@ -167,11 +174,11 @@ module bcp_imp_out
       buffer_write <= '0;
       buffer_count <= '0;
     end else begin
-      buffer_write <= buffer_write + 5'(push_count);
+      buffer_write <= buffer_write + 5'(store_count);
       if (take) begin
         buffer_read <= buffer_read + 5'(pop_count);
       end
-      buffer_count <= buffer_count + 6'(push_count) - (take ? 6'(pop_count) : 6'd0);
+      buffer_count <= buffer_count + 6'(store_count) - (take ? 6'(pop_count) : 6'd0);
     end
   end
 
@@ -180,7 +187,7 @@ module bcp_imp_out
       out_valid <= 1'b0;
       skid_valid <= 1'b0;
     end else if (!out_valid || imp_ready) begin
-      out_valid <= skid_valid || take;
+      out_valid <= skid_valid || take || bypass;
       skid_valid <= 1'b0;
     end else if (take) begin
       skid_valid <= 1'b1;
@@ -189,7 +196,13 @@ module bcp_imp_out
 
   always_ff @(posedge clk) begin
     if (!out_valid || imp_ready) begin
-      out_data <= skid_valid ? skid_data : beat_data;
+      if (skid_valid) begin
+        out_data <= skid_data;
+      end else if (bypass) begin
+        out_data <= (4*WORD_BITS)'(packed_word[0]);
+      end else begin
+        out_data <= beat_data;
+      end
     end
     if (out_valid && !imp_ready && take) begin
       skid_data <= beat_data;
