@@ -29,7 +29,7 @@ Trail
 
 ``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue, which stores 27 bits of each: the unused bits 25:22 and opcode bit 31, which is 0 for every queued opcode, are left out. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
 
-The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN with a second literal takes one pass per literal. An UNASSIGN clears both of its variables in one pass, the second through a table port that only clears.
+The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. A command that arrives while the queue is empty is picked from the pin register in the cycle in which it is written into the queue. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN with a second literal takes one pass per literal. An UNASSIGN clears both of its variables in one pass, the second through a table port that only clears.
 
 A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it. A FENCE or FLUSH picked this way sends its marker from the first stage straight to the lane register, since the second stage holds nothing that could send a lane, and the trail counts itself busy in that cycle and holds the next pick for one more cycle, until the marker shows in the register. An UNASSIGN starts no walk and sends no lane, so after one that was picked on a quiescent engine the trail counts the engine as still quiescent until it picks any other command. A run of UNASSIGN commands, and the command after it, then go one a cycle without waiting for the register to see the stage empty.
 

@@ -138,9 +138,13 @@ module bcp_trail
   logic        head_step;
   logic [3:0]  head_opcode;
 
+  logic        queue_empty;
+
+  // a command that finds the queue empty is picked from the pin register in the cycle that it is written
   assign command_push = input_valid && input_known;
-  assign head_command = unpack_command(command[command_read]);
-  assign head_drop = command_drop[command_read];
+  assign queue_empty = command_count_now == '0;
+  assign head_command = unpack_command(queue_empty ? pack_command(input_data) : command[command_read]);
+  assign head_drop = !queue_empty && command_drop[command_read];
   assign head_opcode = head_command[31:28];
   assign command_count_next = command_count_now + 5'(command_push) - 5'(command_pop);
 
@@ -168,7 +172,7 @@ module bcp_trail
       end
       if (command_push) begin
         command_write <= command_write + 4'd1;
-        command_live[command_write] <= 1'b1;
+        command_live[command_write] <= !(queue_empty && command_pop);
         command_drop[command_write] <= 1'b0;
       end
     end
@@ -350,7 +354,7 @@ module bcp_trail
     pick_next_step = 1'b0;
     marker_send = 1'b0;
     marker_kind = KIND_FENCE_DONE;
-    if (command_count_now != '0 && !error && !input_flush && stage_free) begin
+    if ((!queue_empty || command_push) && !error && !input_flush && stage_free) begin
       if (head_drop) begin
         pick_pop = 1'b1;
         if (head_opcode == OP_FENCE) begin
