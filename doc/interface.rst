@@ -237,7 +237,7 @@ Case                                               Outcome
 two walkers fetch one clause                       the clause lock serializes them; the second reads the row after the first one's swap
 two walkers imply one variable in one cycle        the first in priority writes; the others are dropped or become CONFLICT
 ASSIGN and a walker write one variable in a cycle  the ASSIGN writes; the walker's implication is dropped or becomes CONFLICT
-insert into the list of a literal being walked     handed back to that literal's walker as a visit, if the head was read since the literal's dispatch; otherwise linked, and the walk sees it
+insert into the list of a literal being walked     handed back to that literal's walker as a visit, if the head was read since the literal's dispatch, and an entry of the bank is reserved for it, so its later link never meets no space; otherwise linked, and the walk sees it. With no free entry the insert is answered with no space either way
 two relinks into one head row or entry row         serialized at the watch bank's port; both entries stay linked
 load beat and command on one edge                  cannot meet: the two ports are never ready together
 FLUSH and a FENCE queued before it                 the fence is answered by FENCE_FLUSHED

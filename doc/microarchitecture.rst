@@ -72,7 +72,7 @@ The walker has one register each for clause requests, inserts and bank operation
 
 Visits retire in ring order. The walker keeps the last entry kept in the current list, which starts at the list head. A moved visit is unlinked from that predecessor with its own next pointer and its slot is freed. A kept visit becomes the predecessor. A visit that sends its swap or unlock retires in the same cycle when it is the oldest.
 
-A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, which the walker sends through the same ordered register as its unlinks. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
+A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, in the entry slot that the bank reserved for the hand-back, which the walker sends through the same ordered register as its unlinks. If its watch moves on, the walker sends a release of that slot through the same register instead. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
 
 During a flush the walker starts no list and no chase and drops the rest of the current list. Every visit in flight stops at its next safe point. A visit that has not sent its insert starts no further test, fetch or insert, keeps its watch, and releases its clause lock if it holds one. A visit whose insert is out finishes its relink. Once the ring is empty the walker links every queued hand-back with a keep link.
 
@@ -92,7 +92,7 @@ The modified words come from the SRAM output of the cycle before, through a fiel
 
 The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the allocate cycle) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
 
-The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle and no entry. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
+The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead. Two hand-backs are decided at least a cycle apart, because the candidate is refreshed only in the cycle after a take. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
 Clause bank
 ~~~~~~~~~~~
@@ -179,6 +179,7 @@ relink, target bank             3 (4 when the row must be read)
 relink, source bank unlink      2
 hand-back                       0
 keep link                       3 (4 when the row must be read)
+release of a reserved slot      2, without an SRAM access
 =============================== ================================
 
 A relink therefore costs 5 port cycles in two banks beside the visit's own read, against 3.3 in the estimate of the specification, because an unlink reads the predecessor row before writing it.
@@ -243,4 +244,4 @@ register bank, APB    697      3,100
 load                  147      340
 ===================== ======== =========
 
-The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before.
+The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before. The entry slot that every hand-back now carries adds 9 bits to each of the 32 places of a walker's hand-back queue, and the block synthesizes to 130,623 cells and 23,358 flops.

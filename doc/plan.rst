@@ -51,12 +51,12 @@ Protocol rules
 --------------
 
 #. Two walkers that fetch one clause are serialized by the clause lock in its bank. The second reads the row after the first one's swap. The lock is released at the swap, whatever the outcome of the insert.
-#. An insert into the list of a literal R that has become false is decided by the target bank in the head-write cycle. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit and the entry is not linked. Otherwise it is linked, and R's coming walk sees it.
-#. If the walker of a handed-back watch keeps the watch on R, it links the entry into R's list with a keep insert. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A flush links every pending hand-back the same way.
+#. An insert into the list of a literal R that has become false is decided by the target bank in the head-write cycle. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit and the entry is not linked, but the bank reserves a free entry for it at that point. Otherwise it is linked, and R's coming walk sees it.
+#. If the walker of a handed-back watch keeps the watch on R, it links the entry into R's list with a keep insert, in the entry reserved at the hand-back, so a keep insert never meets no space. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A flush links every pending hand-back the same way. If the watch moves on instead, the reserved entry is freed.
 #. The visits of one list retire in list order, and an unlink rewrites the last kept entry (or the head).
 #. Every read-modify-write of a watch row is atomic at the bank's port.
 #. A flush drops only commands and implied literals accepted before it, answers each dropped fence, lets every visit reach a safe point where no relink is half done, and ends with its own marker.
-#. An insert with no free entry in the target bank is answered with no space. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped.
+#. An insert with no free entry in the target bank is answered with no space, including one that would have been handed back. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped.
 #. A new decision level, an unassign and a fence wait until the engine is quiescent.
 #. Same-cycle writes of one variable have a fixed priority: the trail, then walkers 0 to 3. Each later write is compared with the table and with the earlier writes of that cycle.
 #. A core reset enters the load state and invalidates the loaded database. Only ``ld_ready`` can be high there.

@@ -138,7 +138,7 @@ Decisions
 
 These points were open in the plan, and the models fix them. The specification must state them.
 
-1. In the model a hand-back reserves its entry slot in the target bank when the bank decides it, so a KEEP insert links a slot that it already holds and never meets no space. The RTL takes this point the other way: a handed-back insert takes no entry, and its keep link takes one from the free list when it is linked. A keep link can therefore meet an empty free list, and the engine then stops with the sticky no-space error, as for any insert (plan, rule 5). That needs a bank that has used up its reserve, and no bench case reaches it.
+1. A hand-back reserves its entry slot in the target bank when the bank decides it, so a KEEP insert links a slot that it already holds and never meets no space. A bank with no free slot answers the insert with no space instead of handing it back, and a hand-back visit whose watch moves on frees its slot. The RTL follows the model here (plan, rules 2, 3 and 7).
 2. The head-read record of a literal is set by the walker's head read and cleared by the literal's dispatch and by UNASSIGN of its variable, so it is set only while the literal is false.
 3. Each source and target bank pair has one insert credit. It returns with a committed or no-space response, or when the target walker takes the hand-back from its queue.
 4. A walker's swap command reaches its clause bank before the walker's next fetch is served, because the fetch crossbar keeps each walker's requests in order.

@@ -296,6 +296,7 @@ Not covered
 - A counter increment in the cycle of ``CTRL.CLEAR``, and a RUN write meeting a load beat in the same ``clk`` cycle, cannot be aimed at from the ports; both are exercised only by chance.
 - ``scan_en`` is held at 0, and ``test_mode`` is raised only in the testmode run. The scan shift is simulated on the netlist only (Netlist simulations), and capture through the scan flops is not simulated at all.
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
+- No case hands back an insert into a bank with no free entry, or with its last free entry, so the entry that a hand-back reserves (plan, rule 3) is exercised only in banks with entries to spare, and the no-space answer to an insert that would have been handed back is not exercised at all.
 
 Results
 -------

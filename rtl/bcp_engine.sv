@@ -398,7 +398,6 @@ module bcp_engine
     logic            local_valid;
     local_op_t       local_op;
     logic            local_done;
-    logic            local_failed;
 
     bcp_watch_bank #(
       .NUM_VARS  (NUM_VARS),
@@ -428,7 +427,6 @@ module bcp_engine
       .local_valid      (local_valid),
       .local_op         (local_op),
       .local_done       (local_done),
-      .local_failed     (local_failed),
       .quiescent        (quiescent),
       .free_count       (bank_free[9*bank +: 9]),
       .idle             (watch_idle[bank])
@@ -491,7 +489,6 @@ module bcp_engine
       .local_valid      (local_valid),
       .local_op         (local_op),
       .local_done       (local_done),
-      .local_failed     (local_failed),
       .event_valid      (event_valid[bank]),
       .walker_event     (walker_event[bank]),
       .lane_ok          (lane_ok),

@@ -44,6 +44,7 @@ package bcp_pkg;
   localparam logic [1:0] LOCAL_UNLINK_HEAD = 2'd0;
   localparam logic [1:0] LOCAL_UNLINK_ENTRY = 2'd1;
   localparam logic [1:0] LOCAL_KEEP = 2'd2;
+  localparam logic [1:0] LOCAL_RELEASE = 2'd3;
 
   // clause row as carried to the walkers: eleven slots and the length
   localparam int ROW_BITS = 125;
@@ -82,6 +83,7 @@ package bcp_pkg;
     logic [8:0]  head;
     logic [10:0] blocker;
     logic [9:0]  clause;
+    logic [8:0]  slot;
   } handback_t;
 
   typedef struct packed {

@@ -52,7 +52,6 @@ module bcp_walker
   output logic            local_valid,
   output local_op_t       local_op,
   input  logic            local_done,
-  input  logic            local_failed,
 
   // implications, conflicts and errors, one cycle after their test
   output logic            event_valid,
@@ -633,19 +632,11 @@ module bcp_walker
   end
 
   // events
-  logic error_pending;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-      error_pending <= 1'b0;
     end else begin
-      event_valid <= want_event || (error_pending && lane_ok);
-      if (local_valid && local_done && local_failed) begin
-        error_pending <= 1'b1;
-      end else if (!want_event && lane_ok) begin
-        error_pending <= 1'b0;
-      end
+      event_valid <= want_event;
     end
   end
 
@@ -655,11 +646,6 @@ module bcp_walker
       walker_event.literal <= test_literal;
       walker_event.clause <= slot_clause[test_tag];
       walker_event.bank <= slot_no_space_bank[test_tag];
-    end else begin
-      walker_event.kind <= EVENT_ERROR;
-      walker_event.literal <= '0;
-      walker_event.clause <= '0;
-      walker_event.bank <= 2'(INDEX);
     end
   end
 
@@ -674,26 +660,29 @@ module bcp_walker
   logic [8:0]          from_index;
   logic                retire_unlink;
   logic                retire_keep;
+  logic                retire_release;
   logic                retire_moved;
   logic [8:0]          keep_head;
-  logic                lost;
 
   assign retire_slot = ring_first;
-  assign local_free = !local_valid || (local_done && !local_failed);
+  assign local_free = !local_valid || local_done;
 
   always_comb begin
     retire_ready = 1'b0;
     retire_moved = 1'b0;
     retire_unlink = 1'b0;
     retire_keep = 1'b0;
+    retire_release = 1'b0;
     from_head = slot_first[retire_slot] || pred_head;
     from_index = slot_first[retire_slot] ? slot_head[retire_slot] : pred_index;
     if (ring_count != '0) begin
       // a slot whose swap or unlock leaves in this cycle retires with it
       if (slot_state[retire_slot] == SLOT_MOVED || (slot_state[retire_slot] == SLOT_SWAP && command_send && command_slot == retire_slot)) begin
+        // a hand-back that moves on gives back the entry that its bank reserved for it
         retire_unlink = !slot_handback[retire_slot];
+        retire_release = slot_handback[retire_slot];
         retire_moved = 1'b1;
-        retire_ready = !retire_unlink || local_free;
+        retire_ready = local_free;
       end else if (slot_state[retire_slot] == SLOT_KEPT || (slot_state[retire_slot] == SLOT_UNLOCK && command_send && command_slot == retire_slot)) begin
         retire_keep = slot_handback[retire_slot];
         retire_ready = !retire_keep || local_free;
@@ -710,21 +699,12 @@ module bcp_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_valid <= 1'b0;
-    end else if (ring_retire && (retire_unlink || retire_keep)) begin
+    end else if (ring_retire && (retire_unlink || retire_keep || retire_release)) begin
       local_valid <= 1'b1;
     end else if (flush_keep) begin
       local_valid <= 1'b1;
     end else if (local_done) begin
       local_valid <= 1'b0;
-    end
-  end
-
-  // A keep link that finds no free entry leaves its watch unlinked, so the walker stays busy until a core reset.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost <= 1'b0;
-    end else if (local_valid && local_done && local_failed) begin
-      lost <= 1'b1;
     end
   end
 
@@ -744,9 +724,18 @@ module bcp_walker
       local_op.row <= head_row(keep_head);
       local_op.field <= head_field(keep_head);
       local_op.next <= '0;
-      local_op.free_slot <= '0;
+      local_op.free_slot <= flush_keep ? handback_first.slot : slot_location[retire_slot];
       local_op.blocker <= flush_keep ? handback_first.blocker : slot_blocker[retire_slot];
       local_op.clause <= flush_keep ? handback_first.clause : slot_clause[retire_slot];
+    end else if (ring_retire && retire_release) begin
+      local_op.kind <= LOCAL_RELEASE;
+      local_op.head <= slot_head[retire_slot];
+      local_op.row <= '0;
+      local_op.field <= '0;
+      local_op.next <= '0;
+      local_op.free_slot <= slot_location[retire_slot];
+      local_op.blocker <= '0;
+      local_op.clause <= '0;
     end
   end
 
@@ -871,7 +860,7 @@ module bcp_walker
       slot_candidate[ring_last] <= 4'd2;
       if (new_from_handback) begin
         slot_head[ring_last] <= handback_first.head;
-        slot_location[ring_last] <= '0;
+        slot_location[ring_last] <= handback_first.slot;
         slot_next[ring_last] <= '0;
         slot_blocker[ring_last] <= handback_first.blocker;
         slot_clause[ring_last] <= handback_first.clause;
@@ -908,7 +897,7 @@ module bcp_walker
   end
 
   assign idle = ring_count == '0 && handback_count == '0 && queue_count == 3'd0 && chase == CHASE_IDLE
-                && !test_valid && !clause_valid && !insert_valid && !local_valid && !event_valid && !error_pending && !lost;
+                && !test_valid && !clause_valid && !insert_valid && !local_valid && !event_valid;
 
   assign visit_count = new_visit;
   assign skip_count = test_valid && test_kind == TEST_BLOCKER && test_true;

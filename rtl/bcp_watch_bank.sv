@@ -40,7 +40,6 @@ module bcp_watch_bank
   input  local_op_t       local_op,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic            local_done,
-  output logic            local_failed,
 
   // no insert is in flight when the engine is quiescent, so no insert can meet a record made before
   input  logic            quiescent,
@@ -297,9 +296,20 @@ module bcp_watch_bank
   logic [8:0]  burst_free;
   logic        burst_entry_half;
   logic        burst_head_unlink;
+  logic        burst_release;
+  logic [1:0]  keep_kind;
   logic [63:0] head_data;
 
+  // a keep link writes the slot that its hand-back reserved, an insert the allocation candidate
+  logic [1:0]  use_kind;
+  logic [8:0]  use_slot;
+
+  assign use_kind = burst_keep ? keep_kind : allocate_kind;
+  assign use_slot = burst_keep ? burst_free : allocate_slot;
+
   logic        handback_now;
+  logic        handback_reserve;
+  logic        reserve_last;
   logic        insert_request;
   logic        local_request;
   logic        start_walk;
@@ -308,7 +318,11 @@ module bcp_watch_bank
 
   logic        local_busy;
 
-  assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record;
+  // A hand-back takes its entry here, so that the keep link that may follow never meets no space. A bank
+  // with no free entry answers no space instead. Two hand-backs are kept a cycle apart, since the
+  // allocation candidate is refreshed a cycle after each take.
+  assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record && !reserve_last;
+  assign handback_reserve = handback_now && allocate_kind != ALLOCATE_NONE;
   assign insert_request = lookup_valid && !lookup_record;
   assign local_request = local_valid && !local_busy;
 
@@ -356,11 +370,11 @@ module bcp_watch_bank
   logic        entry_half;
 
   always_comb begin
-    entry_half = state == PORT_ALLOCATE ? allocate_slot[0] : burst_slot[0];
+    entry_half = state == PORT_ALLOCATE ? use_slot[0] : burst_slot[0];
     old_head = get_head(state == PORT_ALLOCATE ? read_data : head_data, burst_field);
     new_entry = make_entry(burst_blocker, burst_clause, old_head);
     entry_row = '0;
-    if (allocate_kind == ALLOCATE_LAST) begin
+    if (use_kind == ALLOCATE_LAST) begin
       entry_row = last_data;
     end
     if (state == PORT_ENTRY_WRITE) begin
@@ -394,15 +408,15 @@ module bcp_watch_bank
             memory_enable = 1'b1;
             memory_address = head_insert.head_row;
           end else if (start_local) begin
-            memory_enable = 1'b1;
+            memory_enable = local_op.kind != LOCAL_RELEASE;
             memory_address = local_op.row;
           end
         end
         PORT_ALLOCATE: begin
-          if (allocate_kind != ALLOCATE_NONE) begin
+          if (use_kind != ALLOCATE_NONE) begin
             memory_enable = 1'b1;
-            memory_write = allocate_kind != ALLOCATE_READ;
-            memory_address = allocate_slot[8:1];
+            memory_write = use_kind != ALLOCATE_READ;
+            memory_address = use_slot[8:1];
             memory_wdata = entry_row;
           end
         end
@@ -419,7 +433,7 @@ module bcp_watch_bank
           memory_wdata = set_head(head_data, burst_field, burst_slot);
         end
         default: begin
-          memory_enable = 1'b1;
+          memory_enable = !burst_release;
           memory_write = 1'b1;
           memory_address = burst_row;
           if (burst_head_unlink) begin
@@ -437,7 +451,7 @@ module bcp_watch_bank
     end
   end
 
-  assign free_take = state == PORT_ALLOCATE && allocate_kind != ALLOCATE_NONE;
+  assign free_take = (state == PORT_ALLOCATE && !burst_keep && allocate_kind != ALLOCATE_NONE) || handback_reserve;
   assign free_take_slot = allocate_slot;
   assign free_set = state == PORT_UNLINK_WRITE;
   assign free_set_slot = burst_free;
@@ -458,8 +472,8 @@ module bcp_watch_bank
           end
         end
         PORT_ALLOCATE: begin
-          if (allocate_kind == ALLOCATE_NONE) state <= PORT_IDLE;
-          else if (allocate_kind == ALLOCATE_READ) state <= PORT_ENTRY_WRITE;
+          if (use_kind == ALLOCATE_NONE) state <= PORT_IDLE;
+          else if (use_kind == ALLOCATE_READ) state <= PORT_ENTRY_WRITE;
           else state <= PORT_HEAD_WRITE;
         end
         PORT_ENTRY_WRITE: state <= PORT_HEAD_WRITE;
@@ -488,12 +502,20 @@ module bcp_watch_bank
       burst_free <= local_op.free_slot;
       burst_entry_half <= local_op.field[0];
       burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
+      burst_release <= local_op.kind == LOCAL_RELEASE;
+      keep_kind <= keep_partner_free ? ALLOCATE_EMPTY
+                   : (last_valid && last_row == local_op.free_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
     end
     if (state == PORT_ALLOCATE) begin
       head_data <= read_data;
-      burst_slot <= allocate_slot;
+      burst_slot <= use_slot;
     end
   end
+
+  // the other half of a keep link's reserved slot decides whether its row is read first
+  logic keep_partner_free;
+
+  assign keep_partner_free = free[{local_op.free_slot[8:1], !local_op.free_slot[0]}];
 
   // a local op stays valid at the walker until it is done
   always_ff @(posedge clk) begin
@@ -506,19 +528,18 @@ module bcp_watch_bank
     end
   end
 
-  assign local_done = burst_keep && local_busy
-                      && ((state == PORT_ALLOCATE && allocate_kind == ALLOCATE_NONE)
-                          || state == PORT_HEAD_WRITE || state == PORT_UNLINK_WRITE);
-  assign local_failed = burst_keep && state == PORT_ALLOCATE && allocate_kind == ALLOCATE_NONE;
+  assign local_done = burst_keep && local_busy && (state == PORT_HEAD_WRITE || state == PORT_UNLINK_WRITE);
 
   // responses and hand-backs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
       handback_valid <= 1'b0;
+      reserve_last <= 1'b0;
     end else begin
       response_valid <= handback_now || (state == PORT_ALLOCATE && !burst_keep);
-      handback_valid <= handback_now;
+      handback_valid <= handback_reserve;
+      reserve_last <= handback_reserve;
     end
   end
 
@@ -526,10 +547,11 @@ module bcp_watch_bank
     if (handback_now) begin
       response_walker <= head_source;
       response_tag <= head_insert.tag;
-      response_outcome <= INSERT_HANDED_BACK;
+      response_outcome <= handback_reserve ? INSERT_HANDED_BACK : INSERT_NO_SPACE;
       handback.head <= head_insert.head;
       handback.blocker <= head_insert.blocker;
       handback.clause <= head_insert.clause;
+      handback.slot <= allocate_slot;
     end else begin
       response_walker <= burst_source;
       response_tag <= burst_tag;
