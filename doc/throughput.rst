@@ -94,3 +94,47 @@ The 1,500 target is missed by 923 visits per 1,000 cycles (62%) for these reason
 - The fence and flush turnarounds add 16.6 cycles to a decision. Half of the decisions end in a conflict whose backtrack undoes 37 variables on average.
 
 Reaching 1,500 would need several decision levels in flight, or about three times the visits per level. Neither can be had from the walkers, because the controller's fence after every decision serializes the levels.
+
+The RTL on the bench's workload
+-------------------------------
+
+The bench's workload run (Verification document, section Sustained workload) solves its own instance of 584 clauses over 139 variables for 500 decisions. The cycle probe of the bench (``+perf``) sorts every cycle of the run's window into the classes below. The figures are cycles a decision, from the frozen RTL with the probe (commit 8420009) and from commit 6aa62ab.
+
+==================== ============ ============
+Class                8420009      6aa62ab
+==================== ============ ============
+walking              98.6         81.8
+flush drain          7.7          6.6
+unassign             34.7         8.5
+quiescence wait      2.0          0.5
+dispatch             2.0          1.5
+lane out             3.0          2.0
+command in           2.0          2.0
+total                150.0        102.9
+visits               23,145       24,278
+cycles               74,989       51,467
+visits per kcycle    308          471
+==================== ============ ============
+
+Each change was measured on the workload run before the next was made.
+
+======== ==================================================================== ======== ============
+Commit   Change                                                               Cycles   Visits/kcycle
+======== ==================================================================== ======== ============
+8420009  frozen RTL, cycle probe added                                        74,989   308
+a1ea65d  a run of UNASSIGN commands no longer waits for the quiescence        66,125   350
+         register after each pass
+ed9b402  eight visits in flight a walker, as this document recommends         62,057   386
+907b201  the walk read goes ahead of inserts and unlinks at the bank's port   60,362   401
+0a7963f  both variables of an UNASSIGN cleared in one pass                    55,854   434
+1adefbb  a flush ends every visit that has not sent its insert                54,267   445
+36c3d0f  candidate tests go ahead of new blockers at the walker's table port  53,263   462
+999f50f  FENCE_DONE and FLUSH_DONE sent from the first command stage          52,763   467
+0c26d33  a lone lane passes the empty output queue                            52,031   468
+e22c573  a command is picked from the pin register when the queue is empty    51,531   473
+6aa62ab  an entry is reserved at each hand-back                               51,467   471
+======== ==================================================================== ======== ============
+
+Against the schedule parameters above, the RTL at commit 6aa62ab still loses cycles in the walk. A relink visit of walker 0 has its first candidate tested 8.6 cycles after its entry read (7 in the schedule), its insert taken by the crossbar at 10.0 (8), its outcome back at 15.4 (11) and retires at 19.0 (13). A visit that implies sends its event at 11.5 (8 or 9). The causes are the walker's single table read port, which serves about two tests a visit, the insert's wait behind walk reads at the bank's port, and the unlink, which reads the predecessor row before it writes it, where this model writes once for a run of relinked entries. The implied literal itself reaches its walker 1.3 cycles after its event, and the first entry read follows the head read by 1.1 cycles, as scheduled. Each UNASSIGN takes one cycle, as here. The classes of the round trip between the engine and the controller (quiescence wait, dispatch, lane out and command in) add up to 6.0 cycles a decision, against 7 for a fence here.
+
+Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. Whether the RTL is within 5% of the model on the bench's own instance is not known, because the model has not been run on it.

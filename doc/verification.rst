@@ -316,8 +316,8 @@ random, three seeds     about 235 levels each, 10 to 90 conflicts
 reset_core              passes since the APB side answers an access that a core reset
                         meets with pslverr (it did not at first)
 reset_apb, reset_both   pass
-workload                about 310 watch visits per 1,000 cycles over 500 levels, against
-                        the goal of 1,500
+workload                471 watch visits per 1,000 cycles over 500 levels at commit
+                        6aa62ab (308 at the RTL freeze), against the goal of 1,500
 testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
 
