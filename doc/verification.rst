@@ -182,7 +182,7 @@ The workload is a random 3-SAT instance of 584 clauses over 139 variables (4.2 c
 Cycle probe
 ~~~~~~~~~~~
 
-The probe only reads signals of the design and drives none, so a run gives the same result with it as without it. It is switched on by ``+perf=FILE`` and then writes to that file a line for each decision, with its cycles by class, and a report at the end of the run. ``+perf_cycles=N`` adds one line for each of the first N cycles of the window.
+The probe only reads signals of the design and drives none, so a run gives the same result with it as without it. It is bound only when ``BCP_PERF_PROBE`` is defined, which ``make bench`` does, because the units and signals that it names do not exist in the flattened netlist of the sign-off's mutant runs. It is switched on by ``+perf=FILE`` and then writes to that file a line for each decision, with its cycles by class, and a report at the end of the run. ``+perf_cycles=N`` adds one line for each of the first N cycles of the window.
 
 .. code-block:: sh
 

@@ -33,7 +33,7 @@ cases:
 bench:
 	$(bench_lists)
 	verilator --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
-		--top-module bcp_tb -f $(BENCH_LIST) --Mdir $(BENCH_OUT)/obj -o bench > $(BENCH_OUT)/build.log 2>&1
+		-DBCP_PERF_PROBE --top-module bcp_tb -f $(BENCH_LIST) --Mdir $(BENCH_OUT)/obj -o bench > $(BENCH_OUT)/build.log 2>&1
 	@rm -f $(BENCH_OUT)/verilator_*.log
 	@n=0; while read -r args; do \
 		n=$$((n + 1)); \

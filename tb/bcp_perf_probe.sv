@@ -1,11 +1,10 @@
-// Passive cycle accounting of the engine, switched on by +perf=FILE. The probes only read the design.
-
 package bcp_perf_pkg;
 
   int perf_fd = 0;
   bit perf_on = 0;
   bit perf_checked = 0;
 
+  // report file from +perf=FILE
   function automatic int perf_file();
     string name;
     if (!perf_checked) begin
@@ -553,6 +552,10 @@ module bcp_perf_engine
 
 endmodule
 
+// The probes are bound only where BCP_PERF_PROBE is defined, as in make bench, because the engine's units
+// and signals do not exist by name in a flattened netlist.
+`ifdef BCP_PERF_PROBE
+
 bind bcp_walker bcp_perf_walker #(.INDEX(INDEX)) u_perf (
   .clk, .rst_n, .stop, .literal_push, .queue_count, .handback_count, .same_literal, .chase (chase),
   .read_pointer, .walk_request, .walk_grant, .new_visit, .new_from_handback, .ring_first, .ring_last, .ring_count,
@@ -601,3 +604,5 @@ bind bcp_engine bcp_perf_engine u_perf (
   .walker_event  (walker_event),
   .imply_written (imply_written)
 );
+
+`endif
