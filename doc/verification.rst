@@ -321,7 +321,21 @@ workload                471 watch visits per 1,000 cycles over 500 levels at com
 testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
 
-All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
+At the RTL freeze, all runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
+
+At commit 32ff40b, after the throughput changes and the hand-back reserve, the sign-off's bench, coverage and mutant checks (``--only bench,coverage,mutants``) gave 16 of 16 bench items, 99.8% of lines and 99.4% of branches, and 28 of 30 mutants over all modules, but only 13 of 20 in control logic, which misses the bar of 14. The uncovered branch in the watch bank is the no-space answer to an insert that would have been handed back (Not covered). Four of the seven control survivors (91, 93, 101 and 108) slow the engine without changing what it sends, so no functional check can see them:
+
+================ ==================================================================================
+Survivor         Effect
+================ ==================================================================================
+91, 93           a new visit's blocker is stored wrongly or not at all, which matters only when its test was put off and the stored literal happens to be true; otherwise the visit fetches its clause, which is always safe
+101              a fetch never bypasses the request queue and goes a cycle later
+108              a returning row is never tested on arrival outside a flush, and waits for the waiting search
+92, 94           the walker's search for a waiting insert or a waiting swap picks another slot
+102              the capture of the APB read data, as before
+================ ==================================================================================
+
+The bench has no check on the workload's rate, so these are a listed miss of the control bar, not a failure that a run shows.
 
 The netlist simulations were run on the placed netlist of commit 7c26694 (``build/flow/5_place.v``, 112,993 instances with 8 SRAMs, 17,137 scan flops and 12 synchronizer stages), with four threads:
 
