@@ -342,7 +342,7 @@ module bcp_trail
   logic [2:0]  marker_kind;
   logic        marker_sent;
 
-  // An UNASSIGN pass starts no walk and sends no lane, so a run of them picked on a settled engine leaves it
+  // An UNASSIGN starts no walk and sends no lane, so a run of them picked on a settled engine leaves it
   // settled, and the next command does not wait for the quiescence register to see the stage empty again.
   assign settled = (quiescent && !stage_valid && !marker_sent && implied_used == '0) || clearing;
 
