@@ -12,8 +12,8 @@ Units
 Module               Contents
 ==================== =====================================================================
 ``bcp_trail``        decision pin register, command queue (16), implied queue (48), command stage, implication resolution, lane register
-``bcp_assign_table`` assigned and value flops, five read ports, five write ports merged without priority
-``bcp_walker``       literal queue (4), hand-back queue (16), four visits in flight, test pipeline, request registers, in-order retirement
+``bcp_assign_table`` assigned and value flops, five read ports, six write ports merged without priority
+``bcp_walker``       literal queue (4), hand-back queue (32), eight visits in flight, test pipeline, request registers, in-order retirement
 ``bcp_watch_bank``   256x64 SRAM, port sequencer, insert queue (2), free list, last-written row, record of head reads
 ``bcp_clause_bank``  256x128 SRAM, fetch queue (2), command queue (2), eight row locks, output queue (2)
 ``bcp_fetch_xbar``   fetch, swap and unlock requests to the clause banks; rows back to the walkers
@@ -29,9 +29,9 @@ Trail
 
 ``dec_valid`` and ``dec_data`` are registered at the pins, and ``dec_ready`` comes from a register that is high only while the command queue has room for two more commands, so a command already in the pin register always finds a place. Malformed opcodes are counted and dropped at the pin register. The other commands enter a 16-entry queue, which stores 27 bits of each: the unused bits 25:22 and opcode bit 31, which is 0 for every queued opcode, are left out. Implied literals wait in a separate 48-entry queue, which takes up to four a cycle, so commands and implied literals share 64 entries.
 
-The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN or UNASSIGN with a second literal takes one pass per literal.
+The implied queue has priority. While it holds a literal, its head is sent to the walker of the literal's bank, one a cycle, if that walker's literal queue has room. Each implication of a cycle is given its place in the queue before the table has decided on it, so the write of the queue does not wait for the table. An implication that the table drops or turns into a conflict leaves its place empty, and an empty place is removed at the head without being sent. The places of one cycle are consecutive, so the queue is written as four banks of twelve (place i in bank i mod 4), each of which takes at most one walker's literal a cycle. Commands move through a two-stage command stage only while the implied queue is empty. The first stage picks the head command and predecodes the table address of its literal. A command that arrives while the queue is empty is picked from the pin register in the cycle in which it is written into the queue. The second stage reads the table, writes it and sends the negation of a newly assigned literal to its walker. An ASSIGN with a second literal takes one pass per literal. An UNASSIGN clears both of its variables in one pass, the second through a table port that only clears.
 
-A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it.
+A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it. A FENCE or FLUSH picked this way sends its marker from the first stage straight to the lane register, since the second stage holds nothing that could send a lane, and the trail counts itself busy in that cycle and holds the next pick for one more cycle, until the marker shows in the register. An UNASSIGN starts no walk and sends no lane, so after one that was picked on a quiescent engine the trail counts the engine as still quiescent until it picks any other command. A run of UNASSIGN commands, and the command after it, then go one a cycle without waiting for the register to see the stage empty.
 
 A FLUSH in the pin register marks every queued command except earlier flushes as dropped and holds the command stage for that cycle. From the next cycle the walkers stop at a safe point, the implied queue is emptied and takes nothing more, and the walkers' literal queues are emptied. Dropped commands are removed in order, each dropped FENCE sending FENCE_FLUSHED. The FLUSH itself, when it reaches the head, waits for quiescence like a FENCE and then sends FLUSH_DONE. Commands accepted after the FLUSH stay behind it in the queue.
 
@@ -42,7 +42,7 @@ Assignment table
 
 Each walker and the trail has a read port. A read port takes the variable as two one-hot halves of 32 (``var[9:5]`` and ``var[4:0]``) from a register loaded in the cycle before, so the read is an AND-OR tree, the polarity and the true or false compare in one cycle. A write at one clock edge is seen by every read in the next cycle.
 
-The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. At most one write per variable takes effect in a cycle, so the flops merge the five write ports with an OR and have no priority of their own. The priority lives only in the resolution above.
+The trail writes first and walkers 0 to 3 follow. A walker's implication is written one cycle after the walker found the variable unassigned, so only two kinds of write can meet it: an effective write of the previous cycle, which the table keeps in five registers, and an earlier write of the same cycle. The trail's attempt counts as an earlier write whenever it was not itself met by a previous-cycle write. A match with the same value drops the implication, a match with the other value turns it into a CONFLICT with the walker's reason clause, and otherwise the write takes effect. The trail's second port only clears the second variable of an UNASSIGN, which is picked only while the engine is quiescent, so no walker writes in that cycle. At most one write per variable takes effect in a cycle, so the flops merge the six write ports with an OR and have no priority of their own. The priority lives only in the resolution above.
 
 The flops are clock gated in 32 groups of 32 variables through ``bcp_clock_gate``, with ``scan_en`` as the test enable. A group's clock runs in the cycles in which a write hits the group and while the core reset is asserted.
 
@@ -51,7 +51,7 @@ Walker
 
 A walker takes a literal from its queue, reads the head row and follows the next pointers. The SRAM output feeds the address of the next read directly, so a list is read at one entry a cycle. When the watch bank gives the port to another request, or no visit slot is free, the pointer is registered and the read is issued later. An entry read is issued only when a visit slot will be free for its data.
 
-Up to ``VISITS`` = 4 visits are in flight, in a ring that retires in the order of entry. Each visit passes through these states:
+Up to ``VISITS`` = 8 visits are in flight, as the Throughput document recommends, in a ring that retires in the order of entry. Each visit passes through these states:
 
 ============== ================================================================
 State          Meaning
@@ -66,20 +66,20 @@ SWAP, UNLOCK   swap or unlock not yet sent to the clause bank
 MOVED, KEPT    done, waiting to retire
 ============== ================================================================
 
-A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from a visit entering the ring (its blocker), from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate) and from the oldest visit that waits for a test. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
+A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate), from the oldest visit that waits for a test, and from a visit entering the ring (its blocker). A new visit that loses waits in its slot for a later test. Candidate and other-watch tests go first because they lead to the relinks and implications that hold slots and set the latency of a level. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
 
 The walker has one register each for clause requests, inserts and bank operations. An insert of an older visit goes ahead of one found in the current test, so the data of the insert register never waits for the table read. A swap or unlock takes the clause request register from a fetch that the crossbar cannot yet deliver, and that fetch is sent again later. This avoids a deadlock, because the fetch can be waiting for a clause lock that only such a command releases.
 
 Visits retire in ring order. The walker keeps the last entry kept in the current list, which starts at the list head. A moved visit is unlinked from that predecessor with its own next pointer and its slot is freed. A kept visit becomes the predecessor. A visit that sends its swap or unlock retires in the same cycle when it is the oldest.
 
-A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, which the walker sends through the same ordered register as its unlinks. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
+A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, in the entry slot that the bank reserved for the hand-back, which the walker sends through the same ordered register as its unlinks. If its watch moves on, the walker sends a release of that slot through the same register instead. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
 
-During a flush the walker starts no list and no chase, drops the rest of the current list, and lets every visit in flight finish. Once the ring is empty it links every queued hand-back with a keep link.
+During a flush the walker starts no list and no chase and drops the rest of the current list. Every visit in flight stops at its next safe point. A visit that has not sent its insert starts no further test, fetch or insert, keeps its watch, and releases its clause lock if it holds one. A visit whose insert is out finishes its relink. Once the ring is empty the walker links every queued hand-back with a keep link.
 
 Watch bank
 ~~~~~~~~~~
 
-The SRAM port serves, in this order, load writes, a burst in progress, and a new request chosen round robin among the walk read, the head of the insert queue and the walker's bank operation. A burst runs in consecutive cycles with nothing between, so every read-modify-write is atomic without a table of pending rows:
+The SRAM port serves, in this order, load writes, a burst in progress, the walk read, and then the head of the insert queue and the walker's bank operation, which take turns. The walk read goes first because every visit starts with it, and it cannot hold the port for long, since a walk stops once its walker's slots are full and those free only when the inserts and unlinks behind it are done. A burst runs in consecutive cycles with nothing between, so every read-modify-write is atomic without a table of pending rows:
 
 ================ ============================================================
 Burst            Cycles
@@ -92,7 +92,7 @@ The modified words come from the SRAM output of the cycle before, through a fiel
 
 The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the allocate cycle) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
 
-The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle and no entry. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
+The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead. Two hand-backs are decided at least a cycle apart, because the candidate is refreshed only in the cycle after a take. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
 Clause bank
 ~~~~~~~~~~~
@@ -107,7 +107,7 @@ Both crossbars arbitrate round robin per destination. The fetch crossbar carries
 Implication output
 ~~~~~~~~~~~~~~~~~~
 
-Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. The valid lanes of a cycle are first packed to the front in lane order, so each bank takes the word of at most one of the first four places, and the bank of the first place also takes the fifth in its next row. Each bank keeps the row of its next place in a register. Bits 27:21 are 0 in every lane kind, so the queue, the skid register and the pin register hold 25 bits a lane, and these bits of ``imp_data`` are driven 0 without a register. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
+Lanes enter a 32-entry queue in order, up to five a cycle. The queue is kept in four banks of eight, so a beat reads one entry of each bank. The valid lanes of a cycle are first packed to the front in lane order, so each bank takes the word of at most one of the first four places, and the bank of the first place also takes the fifth in its next row. Each bank keeps the row of its next place in a register. Bits 27:21 are 0 in every lane kind, so the queue, the skid register and the pin register hold 25 bits a lane, and these bits of ``imp_data`` are driven 0 without a register. A beat holds up to four lanes in queue order and ends before a marker or ERROR, which leaves alone in lane 0. ``imp_valid`` and ``imp_data`` come from the pin register, with a skid register behind it, so ``imp_ready`` drives only these two registers. A single lane that arrives while the queue, the pin register and the skid register are all empty goes straight into the pin register as a beat of its own, which is the beat that the queue would have formed a cycle later. That test does not look at ``imp_ready``. The walkers and the trail may start an event only while the queue holds at most 12 lanes, since five lanes a cycle can be on their way for four cycles.
 
 Load
 ~~~~
@@ -179,6 +179,7 @@ relink, target bank             3 (4 when the row must be read)
 relink, source bank unlink      2
 hand-back                       0
 keep link                       3 (4 when the row must be read)
+release of a reserved slot      2, without an SRAM access
 =============================== ================================
 
 A relink therefore costs 5 port cycles in two banks beside the visit's own read, against 3.3 in the estimate of the specification, because an unlink reads the predecessor row before writing it.
@@ -242,3 +243,5 @@ relink crossbar       8        1,000
 register bank, APB    697      3,100
 load                  147      340
 ===================== ======== =========
+
+The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before. The entry slot that every hand-back now carries adds 9 bits to each of the 32 places of a walker's hand-back queue, and the block synthesizes to 130,623 cells and 23,358 flops.

@@ -3,7 +3,7 @@ Verification
 
 The engine is verified at its ports by one self-checking testbench, ``bcp_tb``, written from the interface specification (doc/interface.rst) and not from the RTL. The bench loads a clause database through the load port, starts the engine with ``CTRL.RUN``, sends commands on the decision port and checks every lane that comes back. It knows the database from the same memory images that it loads, keeps its own view of the assignment table, and computes unit propagation itself, so that no expected lane sequence has to be stored. A reference model in Python writes the images and the expected search trace of the sustained workload.
 
-The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files but writes none, uses no DPI, sets no parameter of the design and looks at nothing inside it.
+The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files, uses no DPI and sets no parameter of the design. Only the cycle probe looks inside the design, and it writes nothing unless it is asked to (Cycle probe).
 
 Testbench
 ---------
@@ -19,6 +19,7 @@ File                             Contents
 ``tb/bcp_tb_control.svh``        the search controller of the workload and the random controller
 ``tb/bcp_tb_tasks.svh``          loading, register access, counter checks, resets
 ``tb/bcp_tb_tests.svh``          the runs
+``tb/bcp_perf_probe.sv``         the cycle probe, bound into every walker, every watch bank and the engine
 ================================ ==============================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. With ``test_mode`` high the APB master runs on ``clk``, and ``pclk`` can be parked high or low. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
@@ -219,6 +220,32 @@ The answer is checked without the propagation rule under test. A SAT answer must
 
 The phase prints ``FIGURE watch_visits_per_kcycle_5sat``, measured as for the workload, with no goal. It doubles the length of the workload run, and the power taken from that run covers both phases.
 
+Cycle probe
+~~~~~~~~~~~
+
+The probe only reads signals of the design and drives none, so a run gives the same result with it as without it. It is bound only when ``BCP_PERF_PROBE`` is defined, which ``make bench`` does, because the units and signals that it names do not exist in the flattened netlist of the sign-off's mutant runs. It is switched on by ``+perf=FILE`` and then writes to that file a line for each decision, with its cycles by class, and a report at the end of the run. ``+perf_cycles=N`` adds one line for each of the first N cycles of the window.
+
+.. code-block:: sh
+
+   build/tb/obj/bench +test=workload +period_ns=1.1765 +perf=build/perf/workload.txt
+
+The window runs from the first accepted command to the last FENCE_DONE or FLUSH_DONE taken, which is the workload's own window. Each cycle of it falls in the first class that applies:
+
+=================== ===============================================================
+Class               Cycle
+=================== ===============================================================
+flush drain         a FLUSH has been accepted and its FLUSH_DONE not yet sent
+walking             a walker, watch bank or clause bank is busy, or an implied literal is queued
+unassign            an UNASSIGN is in the command stage or heads the command queue
+quiescence wait     a command waits at the head for the quiescence register
+dispatch            a command is in the command queue or stage
+lane out            a lane is on its way to ``imp_data``
+command in          a command is on ``dec_data`` or in the pin register
+controller          none of these
+=================== ===============================================================
+
+For each walker it gives the visits in flight, the cycles in which the chase was held and why (all slots taken, or the port given to another request), the cycles from a literal's dispatch to its head read and from the head read to the first entry read, and, for each kind of visit, the mean cycle after the entry read of every step of the relink schedule. For each watch bank it gives the port cycles by use and the cycles in which a walk read was held behind an insert or an unlink. The engine's part also gives the mean cycles from an implication to the dispatch of its negation.
+
 Netlist simulations
 -------------------
 
@@ -396,6 +423,8 @@ Not covered
 - The order in which a walker takes rows that arrive together from several clause banks is not specified, so the fetch crossbar's row arbitration is not checked (mutant 106).
 - A delay of a walker's insert while its insert register is busy was absorbed by the target bank's insert queue in the one case tried, so it is not seen (mutant 23).
 
+- No case hands back an insert into a bank with no free entry, or with its last free entry, so the entry that a hand-back reserves (plan, rule 3) is exercised only in banks with entries to spare, and the no-space answer to an insert that would have been handed back is not exercised at all.
+
 Results
 -------
 
@@ -417,13 +446,13 @@ random, three seeds     about 235 levels each, 10 to 90 conflicts
 reset_core              passes since the APB side answers an access that a core reset
                         meets with pslverr (it did not at first)
 reset_apb, reset_both   pass
-workload                about 310 watch visits per 1,000 cycles over 500 levels, against
-                        the goal of 1,500
+workload                471 watch visits per 1,000 cycles over 500 levels at commit
+                        6aa62ab (308 at the RTL freeze), against the goal of 1,500
 testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
 
 Phase                   Figures and notes
-======================= =====================================================================
+======================= ==============================================================
 directed, peak          lists of 120 entries in 136 cycles and of 40 in 56, so 4,000 visits per
                         1,000 cycles with all four walkers busy (3,529 over the whole long walk)
 relink, reserve         fails, which is a listed miss (Hand-back reserve), so ``make bench``
@@ -432,6 +461,22 @@ workload, 5-SAT         408 levels and 201 conflicts to a SAT answer, 25,111 vis
                         cycles, 328 watch visits per 1,000 cycles. The fewest free entries
                         were 84, 87, 78 and 64 of the 128 free at load
 ======================= =====================================================================
+=======
+At the RTL freeze, all runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
+
+At commit 32ff40b, after the throughput changes and the hand-back reserve, the sign-off's bench, coverage and mutant checks (``--only bench,coverage,mutants``) gave 16 of 16 bench items, 99.8% of lines and 99.4% of branches, and 28 of 30 mutants over all modules, but only 13 of 20 in control logic, which misses the bar of 14. The uncovered branch in the watch bank is the no-space answer to an insert that would have been handed back (Not covered). Four of the seven control survivors (91, 93, 101 and 108) slow the engine without changing what it sends, so no functional check can see them:
+
+================ ==================================================================================
+Survivor         Effect
+================ ==================================================================================
+91, 93           a new visit's blocker is stored wrongly or not at all, which matters only when its test was put off and the stored literal happens to be true; otherwise the visit fetches its clause, which is always safe
+101              a fetch never bypasses the request queue and goes a cycle later
+108              a returning row is never tested on arrival outside a flush, and waits for the waiting search
+92, 94           the walker's search for a waiting insert or a waiting swap picks another slot
+102              the capture of the APB read data, as before
+================ ==================================================================================
+
+The bench has no check on the workload's rate, so these are a listed miss of the control bar, not a failure that a run shows.
 
 While the relink run fails, the sign-off's coverage check stops with an error on that run and the mutant check cannot pass, so the coverage and mutant figures above were not measured again with the three phases.
 

@@ -210,6 +210,8 @@ module bcp_engine
   logic [9:0]      trail_variable;
   logic            trail_new_value;
   logic            trail_attempt;
+  logic            trail_second_clear;
+  logic [9:0]      trail_second_variable;
   logic [3:0]      event_valid;
   walker_event_t [3:0] walker_event;
   logic [3:0]      imply_valid;
@@ -246,6 +248,8 @@ module bcp_engine
     .table_variable    (trail_variable),
     .table_new_value   (trail_new_value),
     .table_attempt     (trail_attempt),
+    .table_second_clear    (trail_second_clear),
+    .table_second_variable (trail_second_variable),
     .event_valid       (event_valid),
     .walker_event      (walker_event),
     .imply_written     (imply_written),
@@ -295,6 +299,8 @@ module bcp_engine
     .trail_variable  (trail_variable),
     .trail_new_value (trail_new_value),
     .trail_attempt   (trail_attempt),
+    .trail_second_clear    (trail_second_clear),
+    .trail_second_variable (trail_second_variable),
     .imply_valid     (imply_valid),
     .imply_literal   (imply_literal),
     .imply_written   (imply_written),
@@ -392,7 +398,6 @@ module bcp_engine
     logic            local_valid;
     local_op_t       local_op;
     logic            local_done;
-    logic            local_failed;
 
     bcp_watch_bank #(
       .NUM_VARS  (NUM_VARS),
@@ -422,7 +427,6 @@ module bcp_engine
       .local_valid      (local_valid),
       .local_op         (local_op),
       .local_done       (local_done),
-      .local_failed     (local_failed),
       .quiescent        (quiescent),
       .free_count       (bank_free[9*bank +: 9]),
       .idle             (watch_idle[bank])
@@ -485,7 +489,6 @@ module bcp_engine
       .local_valid      (local_valid),
       .local_op         (local_op),
       .local_done       (local_done),
-      .local_failed     (local_failed),
       .event_valid      (event_valid[bank]),
       .walker_event     (walker_event[bank]),
       .lane_ok          (lane_ok),

@@ -30,6 +30,8 @@ module bcp_trail
   output logic [9:0]      table_variable,
   output logic            table_new_value,
   output logic            table_attempt,
+  output logic            table_second_clear,
+  output logic [9:0]      table_second_variable,
 
   // walker events and how the table took them
   input  logic [3:0]      event_valid,
@@ -136,9 +138,13 @@ module bcp_trail
   logic        head_step;
   logic [3:0]  head_opcode;
 
+  logic        queue_empty;
+
+  // a command that finds the queue empty is picked from the pin register in the cycle that it is written
   assign command_push = input_valid && input_known;
-  assign head_command = unpack_command(command[command_read]);
-  assign head_drop = command_drop[command_read];
+  assign queue_empty = command_count_now == '0;
+  assign head_command = unpack_command(queue_empty ? pack_command(input_data) : command[command_read]);
+  assign head_drop = !queue_empty && command_drop[command_read];
   assign head_opcode = head_command[31:28];
   assign command_count_next = command_count_now + 5'(command_push) - 5'(command_pop);
 
@@ -166,7 +172,7 @@ module bcp_trail
       end
       if (command_push) begin
         command_write <= command_write + 4'd1;
-        command_live[command_write] <= 1'b1;
+        command_live[command_write] <= !(queue_empty && command_pop);
         command_drop[command_write] <= 1'b0;
       end
     end
@@ -313,14 +319,14 @@ module bcp_trail
     STEP_ASSIGN,
     STEP_CLEAR,
     STEP_PROPAGATE,
-    STEP_FENCE_DONE,
-    STEP_FENCE_FLUSHED,
-    STEP_FLUSH_DONE
+    STEP_FENCE_FLUSHED
   } step_t;
 
   logic        stage_valid;
   step_t       stage_step;
   logic [10:0] stage_literal;
+  logic        stage_second_valid;
+  logic [9:0]  stage_second;
   logic [15:0] stage_tag;
   logic        stage_fire;
   logic        stage_free;
@@ -331,8 +337,14 @@ module bcp_trail
   logic        pick_pop;
   logic        pick_next_step;
   logic        settled;
+  logic        clearing;
+  logic        marker_send;
+  logic [2:0]  marker_kind;
+  logic        marker_sent;
 
-  assign settled = quiescent && !stage_valid && implied_used == '0;
+  // An UNASSIGN starts no walk and sends no lane, so a run of them picked on a settled engine leaves it
+  // settled, and the next command does not wait for the quiescence register to see the stage empty again.
+  assign settled = (quiescent && !stage_valid && !marker_sent && implied_used == '0) || clearing;
 
   always_comb begin
     pick_valid = 1'b0;
@@ -340,7 +352,9 @@ module bcp_trail
     pick_literal = head_step ? head_command[21:11] : head_command[10:0];
     pick_pop = 1'b0;
     pick_next_step = 1'b0;
-    if (command_count_now != '0 && !error && !input_flush && stage_free) begin
+    marker_send = 1'b0;
+    marker_kind = KIND_FENCE_DONE;
+    if ((!queue_empty || command_push) && !error && !input_flush && stage_free) begin
       if (head_drop) begin
         pick_pop = 1'b1;
         if (head_opcode == OP_FENCE) begin
@@ -350,16 +364,16 @@ module bcp_trail
       end else if (implied_used == '0) begin
         case (head_opcode)
           OP_FLUSH: begin
-            if (settled) begin
-              pick_valid = 1'b1;
-              pick_step = STEP_FLUSH_DONE;
+            if (settled && lane_ok) begin
+              marker_send = 1'b1;
+              marker_kind = KIND_FLUSH_DONE;
               pick_pop = 1'b1;
             end
           end
           OP_FENCE: begin
-            if (settled) begin
-              pick_valid = 1'b1;
-              pick_step = STEP_FENCE_DONE;
+            if (settled && lane_ok) begin
+              marker_send = 1'b1;
+              marker_kind = KIND_FENCE_DONE;
               pick_pop = 1'b1;
             end
           end
@@ -372,11 +386,10 @@ module bcp_trail
             end
           end
           OP_UNASSIGN: begin
-            if (head_step || settled) begin
+            if (settled) begin
               pick_valid = 1'b1;
               pick_step = STEP_CLEAR;
-              pick_pop = head_step || !head_command[26];
-              pick_next_step = !head_step && head_command[26];
+              pick_pop = 1'b1;
             end
           end
           OP_PROPAGATE: begin
@@ -398,10 +411,16 @@ module bcp_trail
     if (!rst_n) begin
       stage_valid <= 1'b0;
       head_step <= 1'b0;
+      clearing <= 1'b0;
+      marker_sent <= 1'b0;
     end else begin
       if (stage_free) begin
         stage_valid <= pick_valid;
       end
+      if (pick_valid || marker_send) begin
+        clearing <= pick_valid && pick_step == STEP_CLEAR;
+      end
+      marker_sent <= marker_send;
       if (pick_pop) begin
         head_step <= 1'b0;
       end else if (pick_next_step) begin
@@ -415,6 +434,8 @@ module bcp_trail
       stage_step <= pick_step;
       stage_literal <= pick_literal;
       stage_tag <= head_command[15:0];
+      stage_second_valid <= pick_step == STEP_CLEAR && head_command[26];
+      stage_second <= head_command[20:11];
       address_q <= ADDRESS_BITS'(predecode(pick_literal[9:0]));
     end
   end
@@ -436,7 +457,9 @@ module bcp_trail
   assign table_clear = stage_step == STEP_CLEAR;
   assign table_variable = stage_literal[9:0];
   assign table_new_value = !stage_literal[10];
-  assign flush_done = stage_fire && stage_step == STEP_FLUSH_DONE;
+  assign table_second_clear = stage_fire && stage_step == STEP_CLEAR && stage_second_valid;
+  assign table_second_variable = stage_second;
+  assign flush_done = marker_send && marker_kind == KIND_FLUSH_DONE;
   assign propagate_bad = stage_fire && stage_step == STEP_PROPAGATE && !literal_true;
 
   // walker dispatch: implied literals first, then the command stage
@@ -480,21 +503,19 @@ module bcp_trail
             next_lane_data[0] = {KIND_CONFLICT, 1'b1, 17'd0, stage_literal};
           end
         end
-        STEP_FENCE_DONE: begin
-          next_lane_valid[0] = 1'b1;
-          next_lane_data[0] = {KIND_FENCE_DONE, 13'd0, stage_tag};
-        end
         STEP_FENCE_FLUSHED: begin
           next_lane_valid[0] = 1'b1;
           next_lane_data[0] = {KIND_FENCE_FLUSHED, 13'd0, stage_tag};
         end
-        STEP_FLUSH_DONE: begin
-          next_lane_valid[0] = 1'b1;
-          next_lane_data[0] = {KIND_FLUSH_DONE, 13'd0, stage_tag};
-        end
         default: begin
         end
       endcase
+    end
+
+    // a fence or flush picked on a settled engine sends its marker from the first stage, as the second is empty
+    if (marker_send) begin
+      next_lane_valid[0] = 1'b1;
+      next_lane_data[0] = {marker_kind, 13'd0, head_command[15:0]};
     end
 
     for (int walker = 0; walker < 4; walker++) begin
@@ -572,6 +593,6 @@ module bcp_trail
     end
   end
 
-  assign idle = implied_used == '0 && !stage_valid && lane_valid == '0;
+  assign idle = implied_used == '0 && !stage_valid && !marker_send && lane_valid == '0;
 
 endmodule

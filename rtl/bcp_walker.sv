@@ -52,7 +52,6 @@ module bcp_walker
   output logic            local_valid,
   output local_op_t       local_op,
   input  logic            local_done,
-  input  logic            local_failed,
 
   // implications, conflicts and errors, one cycle after their test
   output logic            event_valid,
@@ -358,6 +357,7 @@ module bcp_walker
   logic [10:0]         next_test_literal;
   logic                continue_test;
   logic                row_tested;
+  logic                new_tested;
   logic                waiting_tested;
   logic [TAG_BITS-1:0] waiting_tag;
 
@@ -443,10 +443,13 @@ module bcp_walker
     waiting_literal <= waiting_search_literal;
   end
 
-  assign waiting_ready = waiting_valid && !slot_busy[waiting_tag]
+  assign waiting_ready = waiting_valid && !stop && !slot_busy[waiting_tag]
                          && slot_state[waiting_tag] == (waiting_kind == TEST_BLOCKER ? SLOT_CHECK : SLOT_TEST)
                          && (waiting_kind == TEST_BLOCKER || waiting_kind == TEST_CANDIDATE || lane_ok);
 
+  // The table port goes to the visit just tested, then an arriving row, then the oldest waiting slot, and
+  // only then to a new visit's blocker, which otherwise waits in its slot. Candidate and other-watch tests
+  // lead to the relinks and implications that hold slots and set the level latency.
   always_comb begin
     next_test_valid = 1'b0;
     next_test_tag = '0;
@@ -455,21 +458,17 @@ module bcp_walker
     next_test_literal = '0;
     continue_test = 1'b0;
     row_tested = 1'b0;
+    new_tested = 1'b0;
     waiting_tested = 1'b0;
-    if (new_visit) begin
-      next_test_valid = 1'b1;
-      next_test_tag = ring_last;
-      next_test_kind = TEST_BLOCKER;
-      next_test_literal = new_from_handback ? handback_first.blocker : new_entry[10:0];
-    end else if (test_valid && test_kind == TEST_CANDIDATE && test_false
-                 && (follow_kind == TEST_CANDIDATE || lane_ok)) begin
+    if (test_valid && test_kind == TEST_CANDIDATE && test_false && !stop
+        && (follow_kind == TEST_CANDIDATE || lane_ok)) begin
       continue_test = 1'b1;
       next_test_valid = 1'b1;
       next_test_tag = test_tag;
       next_test_kind = follow_kind;
       next_test_candidate = follow_candidate;
       next_test_literal = follow_literal;
-    end else if (row_valid && (arrive_kind == TEST_CANDIDATE || lane_ok)) begin
+    end else if (row_valid && !stop && (arrive_kind == TEST_CANDIDATE || lane_ok)) begin
       row_tested = 1'b1;
       next_test_valid = 1'b1;
       next_test_tag = row_tag;
@@ -483,6 +482,12 @@ module bcp_walker
       next_test_kind = waiting_kind;
       next_test_candidate = slot_candidate[waiting_tag];
       next_test_literal = waiting_literal;
+    end else if (new_visit) begin
+      new_tested = 1'b1;
+      next_test_valid = 1'b1;
+      next_test_tag = ring_last;
+      next_test_kind = TEST_BLOCKER;
+      next_test_literal = new_from_handback ? handback_first.blocker : new_entry[10:0];
     end
   end
 
@@ -507,8 +512,8 @@ module bcp_walker
   logic want_insert;
   logic want_event;
 
-  assign want_fetch = test_valid && test_kind == TEST_BLOCKER && !test_true;
-  assign want_insert = test_valid && test_kind == TEST_CANDIDATE && !test_false;
+  assign want_fetch = test_valid && test_kind == TEST_BLOCKER && !test_true && !stop;
+  assign want_insert = test_valid && test_kind == TEST_CANDIDATE && !test_false && !stop;
   assign want_event = test_valid && ((test_kind == TEST_OTHER && !test_true) || test_kind == TEST_ERROR);
 
   // clause request register; a swap or unlock displaces a fetch that its bank cannot take yet, since
@@ -546,7 +551,7 @@ module bcp_walker
   assign clause_preempt = clause_valid && !clause_ready && clause_request.kind == CLAUSE_FETCH && command_waiting;
   assign command_send = (clause_free || clause_preempt) && command_waiting;
   assign clause_bypass = clause_free && !command_waiting && want_fetch;
-  assign fetch_send = clause_free && !command_waiting && !want_fetch && fetch_waiting;
+  assign fetch_send = clause_free && !command_waiting && !want_fetch && fetch_waiting && !stop;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -601,7 +606,7 @@ module bcp_walker
   end
 
   // a waiting insert goes first, so the data select does not hang on the table read
-  assign insert_send = insert_free && insert_waiting;
+  assign insert_send = insert_free && insert_waiting && !stop;
   assign insert_source = insert_waiting ? insert_slot : test_tag;
   assign insert_literal = insert_waiting ? slot_candidate_literal[insert_slot] : test_literal;
   assign insert_head = head_index(insert_literal);
@@ -610,7 +615,7 @@ module bcp_walker
     if (!rst_n) begin
       insert_valid <= 1'b0;
     end else if (insert_free) begin
-      insert_valid <= insert_bypass || insert_waiting;
+      insert_valid <= insert_bypass || insert_send;
     end
   end
 
@@ -627,19 +632,11 @@ module bcp_walker
   end
 
   // events
-  logic error_pending;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
-      error_pending <= 1'b0;
     end else begin
-      event_valid <= want_event || (error_pending && lane_ok);
-      if (local_valid && local_done && local_failed) begin
-        error_pending <= 1'b1;
-      end else if (!want_event && lane_ok) begin
-        error_pending <= 1'b0;
-      end
+      event_valid <= want_event;
     end
   end
 
@@ -649,11 +646,6 @@ module bcp_walker
       walker_event.literal <= test_literal;
       walker_event.clause <= slot_clause[test_tag];
       walker_event.bank <= slot_no_space_bank[test_tag];
-    end else begin
-      walker_event.kind <= EVENT_ERROR;
-      walker_event.literal <= '0;
-      walker_event.clause <= '0;
-      walker_event.bank <= 2'(INDEX);
     end
   end
 
@@ -668,26 +660,29 @@ module bcp_walker
   logic [8:0]          from_index;
   logic                retire_unlink;
   logic                retire_keep;
+  logic                retire_release;
   logic                retire_moved;
   logic [8:0]          keep_head;
-  logic                lost;
 
   assign retire_slot = ring_first;
-  assign local_free = !local_valid || (local_done && !local_failed);
+  assign local_free = !local_valid || local_done;
 
   always_comb begin
     retire_ready = 1'b0;
     retire_moved = 1'b0;
     retire_unlink = 1'b0;
     retire_keep = 1'b0;
+    retire_release = 1'b0;
     from_head = slot_first[retire_slot] || pred_head;
     from_index = slot_first[retire_slot] ? slot_head[retire_slot] : pred_index;
     if (ring_count != '0) begin
       // a slot whose swap or unlock leaves in this cycle retires with it
       if (slot_state[retire_slot] == SLOT_MOVED || (slot_state[retire_slot] == SLOT_SWAP && command_send && command_slot == retire_slot)) begin
+        // a hand-back that moves on gives back the entry that its bank reserved for it
         retire_unlink = !slot_handback[retire_slot];
+        retire_release = slot_handback[retire_slot];
         retire_moved = 1'b1;
-        retire_ready = !retire_unlink || local_free;
+        retire_ready = local_free;
       end else if (slot_state[retire_slot] == SLOT_KEPT || (slot_state[retire_slot] == SLOT_UNLOCK && command_send && command_slot == retire_slot)) begin
         retire_keep = slot_handback[retire_slot];
         retire_ready = !retire_keep || local_free;
@@ -704,21 +699,12 @@ module bcp_walker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       local_valid <= 1'b0;
-    end else if (ring_retire && (retire_unlink || retire_keep)) begin
+    end else if (ring_retire && (retire_unlink || retire_keep || retire_release)) begin
       local_valid <= 1'b1;
     end else if (flush_keep) begin
       local_valid <= 1'b1;
     end else if (local_done) begin
       local_valid <= 1'b0;
-    end
-  end
-
-  // A keep link that finds no free entry leaves its watch unlinked, so the walker stays busy until a core reset.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost <= 1'b0;
-    end else if (local_valid && local_done && local_failed) begin
-      lost <= 1'b1;
     end
   end
 
@@ -738,9 +724,18 @@ module bcp_walker
       local_op.row <= head_row(keep_head);
       local_op.field <= head_field(keep_head);
       local_op.next <= '0;
-      local_op.free_slot <= '0;
+      local_op.free_slot <= flush_keep ? handback_first.slot : slot_location[retire_slot];
       local_op.blocker <= flush_keep ? handback_first.blocker : slot_blocker[retire_slot];
       local_op.clause <= flush_keep ? handback_first.clause : slot_clause[retire_slot];
+    end else if (ring_retire && retire_release) begin
+      local_op.kind <= LOCAL_RELEASE;
+      local_op.head <= slot_head[retire_slot];
+      local_op.row <= '0;
+      local_op.field <= '0;
+      local_op.next <= '0;
+      local_op.free_slot <= slot_location[retire_slot];
+      local_op.blocker <= '0;
+      local_op.clause <= '0;
     end
   end
 
@@ -783,7 +778,20 @@ module bcp_walker
     end else begin
       if (new_visit) begin
         slot_state[ring_last] <= SLOT_CHECK;
-        slot_busy[ring_last] <= 1'b1;
+        slot_busy[ring_last] <= new_tested;
+      end
+
+      // A flush ends every visit that has not sent its insert. Its watch stays where it is, and a visit
+      // that holds its clause lock releases it. A visit whose insert is out finishes its relink.
+      if (stop) begin
+        for (int slot = 0; slot < VISITS; slot++) begin
+          if ((slot_state[slot] == SLOT_CHECK && !slot_busy[slot]) || slot_state[slot] == SLOT_FETCH) begin
+            slot_state[slot] <= SLOT_KEPT;
+          end
+          if ((slot_state[slot] == SLOT_TEST && !slot_busy[slot]) || slot_state[slot] == SLOT_INSERT) begin
+            slot_state[slot] <= SLOT_UNLOCK;
+          end
+        end
       end
 
       // table results
@@ -791,12 +799,13 @@ module bcp_walker
         slot_busy[test_tag] <= continue_test;
         case (test_kind)
           TEST_BLOCKER: begin
-            if (test_true) slot_state[test_tag] <= SLOT_KEPT;
+            if (test_true || stop) slot_state[test_tag] <= SLOT_KEPT;
             else if (clause_bypass) slot_state[test_tag] <= SLOT_WAIT_ROW;
             else slot_state[test_tag] <= SLOT_FETCH;
           end
           TEST_CANDIDATE: begin
-            if (test_false) slot_state[test_tag] <= SLOT_TEST;
+            if (stop) slot_state[test_tag] <= SLOT_UNLOCK;
+            else if (test_false) slot_state[test_tag] <= SLOT_TEST;
             else if (insert_bypass) slot_state[test_tag] <= SLOT_WAIT_INSERT;
             else slot_state[test_tag] <= SLOT_INSERT;
           end
@@ -851,7 +860,7 @@ module bcp_walker
       slot_candidate[ring_last] <= 4'd2;
       if (new_from_handback) begin
         slot_head[ring_last] <= handback_first.head;
-        slot_location[ring_last] <= '0;
+        slot_location[ring_last] <= handback_first.slot;
         slot_next[ring_last] <= '0;
         slot_blocker[ring_last] <= handback_first.blocker;
         slot_clause[ring_last] <= handback_first.clause;
@@ -888,7 +897,7 @@ module bcp_walker
   end
 
   assign idle = ring_count == '0 && handback_count == '0 && queue_count == 3'd0 && chase == CHASE_IDLE
-                && !test_valid && !clause_valid && !insert_valid && !local_valid && !event_valid && !error_pending && !lost;
+                && !test_valid && !clause_valid && !insert_valid && !local_valid && !event_valid;
 
   assign visit_count = new_visit;
   assign skip_count = test_valid && test_kind == TEST_BLOCKER && test_true;
