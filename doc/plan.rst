@@ -50,14 +50,15 @@ Every macro, clock gate, synchronizer and the test clock mux is instantiated onl
 Protocol rules
 --------------
 
-#. Two walkers that fetch one clause are serialized by the clause lock in its bank. The second reads the row after the first one's swap. The lock is released at the swap, whatever the outcome of the insert.
-#. An insert into the list of a literal R that has become false is decided by the target bank in the head-write cycle. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit and the entry is not linked, but the bank reserves a free entry for it at that point. Otherwise it is linked, and R's coming walk sees it.
-#. If the walker of a handed-back watch keeps the watch on R, it links the entry into R's list with a keep insert, in the entry reserved at the hand-back, so a keep insert never meets no space. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A flush links every pending hand-back the same way. If the watch moves on instead, the reserved entry is freed.
+#. Two walkers that fetch one clause are serialized by the clause lock in its bank. The second reads the row after the first one's swap. The lock is released by the visit's last command to the clause bank: the swap after a placed answer, or a release without a change after every other outcome (kept, unit, conflict, or the visit stopped by a flush). A walker that tries the next candidate after no space keeps the lock.
+#. The target bank answers an insert in the cycle in which the insert wins its port. If the free list is empty, the answer is no space. Otherwise the bank takes one entry from the free list and answers placed. The source walker needs nothing more from the target bank: it retires the visit, sends the swap and unlinks the entry in list order. The bank completes the insert alone, with the head-row read, the entry write and the head-row write in consecutive port cycles (and a row read first when the entry's row partner is live), and the head row stays pending until it is written.
+#. An insert into the list of a literal R that has become false is decided by the target bank in the cycle in which the insert wins the port. No head read of R can come between that cycle and the head-row write. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit, and the entry taken for it stays reserved for that hand-back. Otherwise it is linked, and R's coming walk sees it.
+#. If the walker of a handed-back watch keeps the watch on R, it links the reserved entry into R's list with a keep insert, so a keep insert never meets an empty free list. If the watch moves on instead, the reserved entry returns to the free list. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A walker's unlinks and keep inserts go to its bank in one queue, in retirement order, so a keep insert never overtakes an unlink of the same list. A flush links by keep insert every handed-back watch that has not been placed, queued or in a visit slot.
 #. The visits of one list retire in list order, and an unlink rewrites the last kept entry (or the head).
 #. Every read-modify-write of a watch row is atomic at the bank's port.
 #. A flush drops only commands and implied literals accepted before it, answers each dropped fence, lets every visit reach a safe point where no relink is half done, and ends with its own marker.
-#. An insert with no free entry in the target bank is answered with no space, including one that would have been handed back. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped.
-#. A new decision level, an unassign and a fence wait until the engine is quiescent.
+#. An insert that finds no free entry in the target bank is answered with no space, including one that would have been handed back. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped. A hand-back never meets no space, because it holds its own entry. Any other insert meets it only when relinks have moved more watches into a bank than its reserve covers (section Capacity).
+#. A new decision level, an unassign and a fence wait until the engine is quiescent, which includes every insert that a target bank is still completing and every unlink, swap and hand-back in transit.
 #. Same-cycle writes of one variable have a fixed priority: the trail, then walkers 0 to 3. Each later write is compared with the table and with the earlier writes of that cycle.
 #. A core reset enters the load state and invalidates the loaded database. Only ``ld_ready`` can be high there.
 
@@ -90,12 +91,12 @@ Event                       Accesses   Notes
 =========================== ========== ================================================
 skip (true blocker)         1          entry read
 head read                   1          once a list, about 0.25 a visit on the workload
-relink, insert              2 to 3     head row read and write, entry written from the half-filled row register or after a row read
+relink, insert              3 to 4     head row read and write, entry written from the half-filled row register or after a row read
 relink, unlink              1 to 2     rewrite of the last kept entry or the head
 implication or conflict     0          the watch stays
 =========================== ========== ================================================
 
-A relink averages about 3.3 accesses, so four ports carry about 1.5 visits a cycle when a third of the visits relink. The estimate on the workload is in the Throughput document.
+A relink averages 3.59 accesses on the workload, because consecutive relinked entries share one unlink write, so the four ports carry at most 1.50 visits a cycle for the whole engine when 39% of the visits relink (Throughput estimate, section Bounds and estimate).
 
 Pipeline and budgets
 --------------------
@@ -113,7 +114,7 @@ load port (650 ps outside)                         a register at the pin
 APB (4.5 ns outside, 300 ps uncertainty)           ``pclk`` domain, one register stage
 ================================================== ============================================================
 
-Relink schedule without contention, when the first candidate replaces the watch. Cycle 0 is the entry read at the SRAM pins. The relink must end by cycle 12.
+Relink schedule without contention, when the first candidate replaces the watch. Cycle 0 is the entry read at the SRAM pins. The relink must end by cycle 12, and its visit holds the walker's slot to cycle 10.
 
 ====== ==========================================================================
 Cycle  Step
@@ -125,10 +126,12 @@ Cycle  Step
 6      row back across the fetch crossbar; first candidate predecoded
 7      first candidate tested; insert request issued
 8      insert across the relink crossbar
-9, 10  head row read, registered
-11     entry written into the bank's half-filled row
-12     head row written; swap command to the clause bank; unlink in the source bank
+9      insert wins the target port: entry taken from the free list, hand-back decided, answer sent, head row read
+10     answer across the relink crossbar; the source walker retires the visit, sends the swap command and unlinks in list order; entry written with the old head as its next pointer
+11     head row written (12 when the entry's row had to be read first)
 ====== ==========================================================================
+
+The answer in the cycle of the port win lets a walker's eight slots turn over three cycles sooner on every relink than an answer after the head-row write. The cycle model puts it at 593 against 577 visits per 1,000 cycles for the whole engine on the workload at eight in flight (Throughput estimate, section Microarchitecture options). Its area is measured by synthesis and the layout of the changed RTL.
 
 An implied literal reaches the next list's first entry read about 11 cycles after the entry read that found it, since it is fed back inside the engine.
 
