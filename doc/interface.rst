@@ -152,7 +152,7 @@ FENCE waits until the engine is quiescent and then sends a FENCE_DONE lane with 
 
 FLUSH acts as soon as it is accepted. Every command accepted before it and still queued is dropped, and each dropped FENCE is answered by a FENCE_FLUSHED lane, in order. Every queued implied literal is dropped. Every walker stops at the next safe point, where no relink is half done, and every hand-back is linked back into its list. The flush then sends FLUSH_DONE with its tag. Commands accepted after the flush are held until FLUSH_DONE has been sent.
 
-The engine is quiescent when the trail holds no implied literal, no literal waits for or is in a walk, no visit, insert or hand-back is in flight, and every lane of earlier work has left on the implication port.
+The engine is quiescent when the trail holds no implied literal, no literal waits for or is in a walk, no visit, insert or hand-back is in flight, no watch bank is still linking an insert that it has answered, and every lane of earlier work has left on the implication port.
 
 Lanes
 -----

@@ -66,7 +66,7 @@ SWAP, UNLOCK   swap or unlock not yet sent to the clause bank
 MOVED, KEPT    done, waiting to retire
 ============== ================================================================
 
-A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate), from the oldest visit that waits for a test, and from a visit entering the ring (its blocker). A new visit that loses waits in its slot for a later test. Candidate and other-watch tests go first because they lead to the relinks and implications that hold slots and set the latency of a level. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
+A visit keeps the clause row that the crossbar delivers without the watch of its own list, which is never tested: the length, candidates 2 to 10 and the other watch, 114 bits in all. One literal is tested a cycle. The test register is loaded, in this order of priority, from the next candidate of the visit tested in this cycle when that candidate was false, from a row arriving from the crossbar (its first candidate), from the oldest visit that waits for a test, and from a visit entering the ring (its blocker). A new visit that loses waits in its slot for a later test. Candidate and other-watch tests go first because they lead to the relinks and implications that hold slots and set the latency of a level. That oldest visit and its literal are chosen a cycle ahead into a register, which is passed over if the visit has been tested since, to keep the ring search out of the path to the table address. A true blocker ends the visit at once. Otherwise the fetch request is loaded in the same cycle as the test. The first candidate that is not false is inserted into its bank's list with the other watch as blocker. When every candidate is false the other watch is tested: true keeps the watch, unassigned gives an implication and false a conflict. That final test is started only while the implication output has room, because its event enters the table and the trail in the next cycle without a stall. A placed outcome is sent by the target bank when it takes the entry, before the list is written, and the visit retires on it. An insert answered with no space moves on to the next candidate. When the candidates run out after a no-space answer, the visit sends an ERROR event instead of the final test and keeps its watch.
 
 The walker has one register each for clause requests, inserts and bank operations. An insert of an older visit goes ahead of one found in the current test, so the data of the insert register never waits for the table read. A swap or unlock takes the clause request register from a fetch that the crossbar cannot yet deliver, and that fetch is sent again later. This avoids a deadlock, because the fetch can be waiting for a clause lock that only such a command releases.
 
@@ -90,9 +90,11 @@ unlink           predecessor row read; predecessor row write
 
 The modified words come from the SRAM output of the cycle before, through a field select of at most seven to one, or from a registered copy of the head row.
 
-The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the allocate cycle) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
+An insert is answered in the cycle in which it wins the port. With no free entry the answer is no space, and the insert uses no port cycle. Otherwise the bank takes the allocation candidate from the free list, registers the outcome for the crossbar and starts the burst with the head row read. The source walker retires the visit on that outcome, while the bank completes the link alone. The bank reports busy until the head row write, so the engine is not quiescent while an insert is being completed.
 
-The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead. Two hand-backs are decided at least a cycle apart, because the candidate is refreshed only in the cycle after a take. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
+The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the cycle of an insert's port win or a hand-back decision) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
+
+The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead. No insert or hand-back is decided in the cycle after a take or a load write to an entry row, because the candidate is refreshed only in the cycle after it. Whether the entry row is read first is decided at the take, from the free bit of the other half and the last row written, as for a keep link. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
 Clause bank
 ~~~~~~~~~~~
@@ -139,16 +141,15 @@ Cycle Step
 6     row across the fetch crossbar, registered; first candidate predecoded
 7     first candidate tested; insert request registered
 8     insert across the relink crossbar; record looked up
-9     head row read in the target bank
-10    entry written into a free half, without a read; outcome registered
-11    head row written; outcome at the walker
-12    swap command and unlink registered, in list order
-13    swap across the fetch crossbar; unlink reads the predecessor row
-14    unlink writes the predecessor row; swap reads the clause row
-15    swap writes the clause row and releases the lock
+9     insert wins the target port: entry taken, outcome registered, head row read
+10    entry written into a free half, without a read; outcome at the walker
+11    head row written; swap command and unlink registered, in list order
+12    swap across the fetch crossbar; unlink reads the predecessor row
+13    unlink writes the predecessor row; swap reads the clause row
+14    swap writes the clause row and releases the lock
 ===== =================================================================
 
-When the allocated half's row mate is in use and is not the last row written, the entry write takes a read first and every later step moves by one cycle.
+When the allocated half's row mate is in use and is not the last row written, the entry write takes a read first and the head row write moves by one cycle. The outcome and the steps of the source walker do not move. The directed run's relink fence figure went from 15 to 14 cycles when the outcome moved to the port win.
 
 Implication
 ~~~~~~~~~~~

@@ -163,7 +163,7 @@ module bcp_watch_bank
   logic         load_entry_row;
   logic [1:0]   load_row_free;
 
-  // a take is made in the allocate cycle and a release in the unlink write, so they never meet
+  // a take is made in the idle state and a release in the unlink write, so they never meet
   logic       free_change;
   logic [8:0] free_change_slot;
 
@@ -276,7 +276,7 @@ module bcp_watch_bank
   // port sequencer: a walk read, or an insert, keep link or unlink done as one uninterrupted burst
   typedef enum logic [2:0] {
     PORT_IDLE,
-    PORT_ALLOCATE,
+    PORT_ENTRY,
     PORT_ENTRY_WRITE,
     PORT_HEAD_WRITE,
     PORT_UNLINK_WRITE
@@ -289,27 +289,18 @@ module bcp_watch_bank
   logic [2:0]  burst_field;
   logic [10:0] burst_blocker;
   logic [9:0]  burst_clause;
-  logic [1:0]  burst_source;
-  logic [TAG_BITS-1:0] burst_tag;
   logic [8:0]  burst_slot;
   logic [8:0]  burst_next;
-  logic [8:0]  burst_free;
   logic        burst_entry_half;
   logic        burst_head_unlink;
   logic        burst_release;
-  logic [1:0]  keep_kind;
+  logic [1:0]  entry_kind;
   logic [63:0] head_data;
-
-  // a keep link writes the slot that its hand-back reserved, an insert the allocation candidate
-  logic [1:0]  use_kind;
-  logic [8:0]  use_slot;
-
-  assign use_kind = burst_keep ? keep_kind : allocate_kind;
-  assign use_slot = burst_keep ? burst_free : allocate_slot;
 
   logic        handback_now;
   logic        handback_reserve;
-  logic        reserve_last;
+  logic        insert_space;
+  logic        candidate_stale;
   logic        insert_request;
   logic        local_request;
   logic        start_walk;
@@ -318,12 +309,13 @@ module bcp_watch_bank
 
   logic        local_busy;
 
-  // A hand-back takes its entry here, so that the keep link that may follow never meets no space. A bank
-  // with no free entry answers no space instead. Two hand-backs are kept a cycle apart, since the
-  // allocation candidate is refreshed a cycle after each take.
-  assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record && !reserve_last;
+  // An insert or a hand-back takes its entry in the cycle in which it is decided, and a bank with no
+  // free entry answers no space instead. The allocation candidate is refreshed a cycle after each take
+  // or load write, so no insert or hand-back is decided in that cycle.
+  assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record && !candidate_stale;
   assign handback_reserve = handback_now && allocate_kind != ALLOCATE_NONE;
-  assign insert_request = lookup_valid && !lookup_record;
+  assign insert_request = lookup_valid && !lookup_record && !candidate_stale;
+  assign insert_space = allocate_kind != ALLOCATE_NONE;
   assign local_request = local_valid && !local_busy;
 
   // The walk read goes first, because every visit comes from it and a walk stops by itself once its
@@ -370,11 +362,11 @@ module bcp_watch_bank
   logic        entry_half;
 
   always_comb begin
-    entry_half = state == PORT_ALLOCATE ? use_slot[0] : burst_slot[0];
-    old_head = get_head(state == PORT_ALLOCATE ? read_data : head_data, burst_field);
+    entry_half = burst_slot[0];
+    old_head = get_head(state == PORT_ENTRY ? read_data : head_data, burst_field);
     new_entry = make_entry(burst_blocker, burst_clause, old_head);
     entry_row = '0;
-    if (use_kind == ALLOCATE_LAST) begin
+    if (entry_kind == ALLOCATE_LAST) begin
       entry_row = last_data;
     end
     if (state == PORT_ENTRY_WRITE) begin
@@ -405,20 +397,18 @@ module bcp_watch_bank
             memory_enable = 1'b1;
             memory_address = walk_row;
           end else if (start_insert) begin
-            memory_enable = 1'b1;
+            memory_enable = insert_space;
             memory_address = head_insert.head_row;
           end else if (start_local) begin
             memory_enable = local_op.kind != LOCAL_RELEASE;
             memory_address = local_op.row;
           end
         end
-        PORT_ALLOCATE: begin
-          if (use_kind != ALLOCATE_NONE) begin
-            memory_enable = 1'b1;
-            memory_write = use_kind != ALLOCATE_READ;
-            memory_address = use_slot[8:1];
-            memory_wdata = entry_row;
-          end
+        PORT_ENTRY: begin
+          memory_enable = 1'b1;
+          memory_write = entry_kind != ALLOCATE_READ;
+          memory_address = burst_slot[8:1];
+          memory_wdata = entry_row;
         end
         PORT_ENTRY_WRITE: begin
           memory_enable = 1'b1;
@@ -451,10 +441,18 @@ module bcp_watch_bank
     end
   end
 
-  assign free_take = (state == PORT_ALLOCATE && !burst_keep && allocate_kind != ALLOCATE_NONE) || handback_reserve;
+  assign free_take = (start_insert && insert_space) || handback_reserve;
   assign free_take_slot = allocate_slot;
   assign free_set = state == PORT_UNLINK_WRITE;
-  assign free_set_slot = burst_free;
+  assign free_set_slot = burst_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      candidate_stale <= 1'b0;
+    end else begin
+      candidate_stale <= free_take || load_entry_row;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,15 +463,14 @@ module bcp_watch_bank
         PORT_IDLE: begin
           if (start_insert) local_turn <= 1'b1;
           if (start_local) local_turn <= 1'b0;
-          if (start_insert || (start_local && local_op.kind == LOCAL_KEEP)) begin
-            state <= PORT_ALLOCATE;
+          if ((start_insert && insert_space) || (start_local && local_op.kind == LOCAL_KEEP)) begin
+            state <= PORT_ENTRY;
           end else if (start_local) begin
             state <= PORT_UNLINK_WRITE;
           end
         end
-        PORT_ALLOCATE: begin
-          if (use_kind == ALLOCATE_NONE) state <= PORT_IDLE;
-          else if (use_kind == ALLOCATE_READ) state <= PORT_ENTRY_WRITE;
+        PORT_ENTRY: begin
+          if (entry_kind == ALLOCATE_READ) state <= PORT_ENTRY_WRITE;
           else state <= PORT_HEAD_WRITE;
         end
         PORT_ENTRY_WRITE: state <= PORT_HEAD_WRITE;
@@ -489,8 +486,9 @@ module bcp_watch_bank
       burst_field <= head_insert.head_field;
       burst_blocker <= head_insert.blocker;
       burst_clause <= head_insert.clause;
-      burst_source <= head_source;
-      burst_tag <= head_insert.tag;
+      burst_slot <= allocate_slot;
+      entry_kind <= insert_partner_free ? ALLOCATE_EMPTY
+                    : (last_valid && last_row == allocate_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
     end
     if (start_local) begin
       burst_keep <= 1'b1;
@@ -499,22 +497,23 @@ module bcp_watch_bank
       burst_blocker <= local_op.blocker;
       burst_clause <= local_op.clause;
       burst_next <= local_op.next;
-      burst_free <= local_op.free_slot;
+      burst_slot <= local_op.free_slot;
       burst_entry_half <= local_op.field[0];
       burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
       burst_release <= local_op.kind == LOCAL_RELEASE;
-      keep_kind <= keep_partner_free ? ALLOCATE_EMPTY
-                   : (last_valid && last_row == local_op.free_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
+      entry_kind <= keep_partner_free ? ALLOCATE_EMPTY
+                    : (last_valid && last_row == local_op.free_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
     end
-    if (state == PORT_ALLOCATE) begin
+    if (state == PORT_ENTRY) begin
       head_data <= read_data;
-      burst_slot <= use_slot;
     end
   end
 
-  // the other half of a keep link's reserved slot decides whether its row is read first
+  // the other half of the entry's slot decides whether its row is read first
+  logic insert_partner_free;
   logic keep_partner_free;
 
+  assign insert_partner_free = free[{allocate_slot[8:1], !allocate_slot[0]}];
   assign keep_partner_free = free[{local_op.free_slot[8:1], !local_op.free_slot[0]}];
 
   // a local op stays valid at the walker until it is done
@@ -535,27 +534,29 @@ module bcp_watch_bank
     if (!rst_n) begin
       response_valid <= 1'b0;
       handback_valid <= 1'b0;
-      reserve_last <= 1'b0;
     end else begin
-      response_valid <= handback_now || (state == PORT_ALLOCATE && !burst_keep);
+      response_valid <= handback_now || start_insert;
       handback_valid <= handback_reserve;
-      reserve_last <= handback_reserve;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (handback_now) begin
+    if (handback_now || start_insert) begin
       response_walker <= head_source;
       response_tag <= head_insert.tag;
-      response_outcome <= handback_reserve ? INSERT_HANDED_BACK : INSERT_NO_SPACE;
+      if (!insert_space) begin
+        response_outcome <= INSERT_NO_SPACE;
+      end else if (handback_now) begin
+        response_outcome <= INSERT_HANDED_BACK;
+      end else begin
+        response_outcome <= INSERT_COMMITTED;
+      end
+    end
+    if (handback_now) begin
       handback.head <= head_insert.head;
       handback.blocker <= head_insert.blocker;
       handback.clause <= head_insert.clause;
       handback.slot <= allocate_slot;
-    end else begin
-      response_walker <= burst_source;
-      response_tag <= burst_tag;
-      response_outcome <= allocate_kind == ALLOCATE_NONE ? INSERT_NO_SPACE : INSERT_COMMITTED;
     end
   end
 
