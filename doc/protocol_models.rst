@@ -26,12 +26,14 @@ Unit           State
 trail          implied literals (dispatched first) and one queued command (ASSIGN with or without the new-level bit, FENCE)
 walker         input literal, walk position (literal, last kept entry, current entry), one visit, hand-back queue with one place a source bank
 clause bank    clause rows, the clause lock and its owner
-watch bank     list heads, three entry slots (free, linked, reserved), head-read record
+watch bank     list heads, three entry slots (free, linked, reserved, placing), head-read record, the answered insert that it is still linking
 crossbars      one fetch and one swap a walker, one insert and one response a source and target, one credit a source and target
 controller     ASSIGN, FENCE, FLUSH after a conflict lane, UNASSIGN of every variable once quiescent, core reset after the error stop
 ============== ======================================================================
 
-There are three variables (six literals, bank ``variable mod 2``) and two clauses, (v0, v1, v2) in bank 0 and (not v1, not v0, not v2) in bank 1, loaded with slots 0 and 1 watched. Both watches of each clause start in different banks, both candidates are in bank 0, and bank 0 has three entry slots for up to four watches. Two walkers can therefore fetch one clause, two relinks can meet in one bank, an insert can meet a walk of its literal, and a bank can run out of entries. A walker or clause bank that receives a row, a response or a swap that its state does not expect stops the run with an error.
+There are three variables (six literals, bank ``variable mod 2``) and two clauses, (v0, v1, v2) in bank 0 and (not v1, not v0, not v2) in bank 1, loaded with slots 0 and 1 watched. A watch bank answers an insert when it takes it. It takes a free slot, marks it placing and answers committed, and a later rule links the entry at the head of the list. The source walker retires the visit on the answer. Until the link, the bank takes no other insert, its walker reads no list head, and the engine is not quiescent.
+
+Both watches of each clause start in different banks, both candidates are in bank 0, and bank 0 has three entry slots for up to four watches. Two walkers can therefore fetch one clause, two relinks can meet in one bank, an insert can meet a walk of its literal, and a bank can run out of entries. A walker or clause bank that receives a row, a response or a swap that its state does not expect stops the run with an error.
 
 Properties
 ~~~~~~~~~~
@@ -40,7 +42,7 @@ Properties
 Property                                         Form
 ================================================ =====================================================================
 lists are well formed                            every list ends, holds only linked entries and holds every linked entry once
-ownership                                        every watch is in exactly one list, insert message or hand-back
+ownership                                        every watch is in exactly one list, insert message, hand-back or insert being linked
 reserved entries                                 every reserved entry belongs to exactly one hand-back
 data                                             a clause with no visit, insert, swap or hand-back in flight has each watch in the list of its row slot, with a blocker from its row
 walk order                                       the last kept entry points at the current entry (or the head does)
@@ -54,7 +56,7 @@ The fence property checks rules 2 and 3 of the plan from the outside: a watch th
 Size and run time
 ~~~~~~~~~~~~~~~~~
 
-3,830,784 states and 9,244,272 rules in 103 s on three threads. A queue of two commands gave 8,048,352 states in 237 s, which leaves too little margin, so the model keeps one.
+4,916,352 states and 12,734,832 rules in 143 s on three threads, with the answer at the insert's acceptance. The model with the answer at the link had 3,830,784 states (103 s), and a queue of two commands then gave 8,048,352 states in 237 s, which leaves too little margin, so the model keeps one.
 
 Pipeline model
 --------------
@@ -129,6 +131,7 @@ What the models leave out
 - The message model has one visit in flight a walker and one candidate a clause, so no space stops the engine at once. Retry on the next candidate is not modelled.
 - The controller unassigns every variable at once. PROPAGATE, DEFERRED lanes (the trail is never full), the load port and resets in mid-traffic are not modelled.
 - The message model has two banks, not four. With two clauses a KEEP insert never lands ahead of a walk in progress, so that case is checked only in the pipeline model.
+- The pipeline model still decides a hand-back in the head-write cycle and has no answer to the source. The RTL decides it, and answers, in the cycle in which the insert wins the port. Both hold the port from the head read to the head write, so the record cannot change in between (planted fault pipeline:4), but the answer timing is checked only in the message model.
 - The pipeline model has no clause bank and no crossbar timing. Inserts arrive at any cycle, visits finish at any cycle after their read, and there is no flush or no-space case.
 - In the pipeline model a walker reads the next list's head only after the current list's visits have retired and its operations are done. The RTL can overlap lists if it keeps a last kept entry for each.
 - Planted fault 1 of the message model (a hand-back that stays is sent as an ordinary insert) is kept in the model but is not run by ``make model-faults``. It makes a livelock, which rumur reports only after it has explored the whole state space, and the run did not finish within 400 s.
@@ -172,6 +175,7 @@ Model:fault Planted fault                                          Counterexampl
 relink:2    the bank never hands back                              v1 := 0 walks list(2), which relinks clause 0 into list(4). v2 := 0 reads head(4) before the insert's head write, and the insert is committed behind it. The FENCE is answered with clause 0 unit and v0 not implied.
 relink:3    the clause lock is released when the row is sent       v1 := 0 relinks clause 0 into list(4), and v2 := 0 reads head(4) first, so the watch is handed back. The hand-back visit fetches clause 0 before the first walker's swap, and the row does not hold literal 4.
 relink:4    the head-read record survives UNASSIGN                 list(4) is walked and the level is unassigned. A later relink into list(4) while v2 is unassigned is handed back, and the hand-back assertion fails.
+relink:5    a head read does not wait for an answered insert       v0 := 1 relinks clause 1 into list(3) of bank 1, and v1 := 1 makes literal 3 false. Walker 1 reads head(3) after the insert is answered and before its link, so its walk misses the watch, and the FENCE is answered with clause 1 unit.
 pipeline:1  no pending-row table                                   two inserts into lists 0 and 1 read the head row in cycles 1 and 2. Each writes its own head, and the second write restores the first list's old head.
 pipeline:2  no forwarding                                          an insert writes slot 2 beside the kept entry in slot 1. The unlink of slot 3 then writes row 1 from its old copy, and slot 2 is freed while list 1 still points at it.
 pipeline:3  retirement as visits finish                            watch 2 (second) leaves before watch 1 (first). Watch 1 then leaves and unlinks from the head with the next pointer it read, so the head points at freed slot 3.

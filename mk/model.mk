@@ -9,6 +9,7 @@ MODEL_FAULTS = \
 	relink:2:fence.answered.with.a.unit \
 	relink:3:fetched.row.does.not.hold,a.settled.clause.row \
 	relink:4:hand-back.of.a.literal.that.is.not.false \
+	relink:5:fence.answered.with.a.unit \
 	pipeline:1:no.read-modify-write.is.lost \
 	pipeline:2:lists.end.and.reach.only.live.entries \
 	pipeline:3:lists.end.and.reach.only.live.entries \

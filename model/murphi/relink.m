@@ -14,6 +14,7 @@ const
   --   2 the bank never hands back, every insert is committed
   --   3 the clause lock is released when the row is sent
   --   4 the head-read record survives UNASSIGN
+  --   5 a head read does not wait for the insert that its bank is linking
   FAULT: 0;
 
 type
@@ -31,7 +32,7 @@ type
 
   Row: array [Position] of Literal;
 
-  EntryState: enum { Free, Linked, Reserved };
+  EntryState: enum { Free, Linked, Reserved, Placing };
   Entry: record
     state: EntryState;
     clause: Clause;
@@ -112,6 +113,9 @@ var
   responses: array [Bank] of array [Bank] of ResponseKind;
   credits: array [Bank] of array [Bank] of 0..1;
 
+  -- the insert that each watch bank has answered and is still linking
+  placing: array [Bank] of Move;
+
   conflict_seen: boolean;
   flushing: boolean;
   stopped: boolean;
@@ -171,9 +175,17 @@ begin
   return true;
 end;
 
+function banks_idle(): boolean;
+begin
+  for b: Bank do
+    if placing[b].valid then return false; endif;
+  end;
+  return true;
+end;
+
 function quiescent(): boolean;
 begin
-  return implied_count = 0 & walkers_idle() & crossbar_empty();
+  return implied_count = 0 & walkers_idle() & crossbar_empty() & banks_idle();
 end;
 
 procedure clear_move(var m: Move);
@@ -357,6 +369,7 @@ begin
     walkers[b].phase := Idle;
     clear_move(walkers[b].visit);
     for s: Bank do clear_move(walkers[b].handback[s]); end;
+    clear_move(placing[b]);
     fetch_request[b] := false;
     undefine fetch_clause[b];
     row_response[b] := false;
@@ -520,7 +533,7 @@ end;
 ruleset w: Bank do
   rule "walker reads a list head"
     walkers[w].input_full & walkers[w].phase = Idle & !walkers[w].walking & !stopped
-    & !(exists s: Bank do walkers[w].handback[s].valid end)
+    & !(exists s: Bank do walkers[w].handback[s].valid end) & (FAULT = 5 | !placing[w].valid)
   ==>
   begin
     alias walker: walkers[w] do
@@ -716,7 +729,7 @@ end;
 
 ruleset s: Bank; t: Bank do
   rule "watch bank takes an insert"
-    inserts[s][t].valid & responses[t][s] = NoResponse
+    inserts[s][t].valid & responses[t][s] = NoResponse & !placing[t].valid
   ==>
   var slot: Link;
   begin
@@ -725,21 +738,37 @@ ruleset s: Bank; t: Bank do
       if slot = 0 then
         responses[t][s] := NoSpace;
       elsif FAULT != 2 & head_read[m.literal] then
-        -- decided in the head-write cycle: the walk has read this head, so it gets the watch as a visit
+        -- the walk has read this head, so it gets the watch as a visit
         entries[t][slot].state := Reserved;
         assert !walkers[literal_bank(m.literal)].handback[s].valid "hand-back queue overflow";
         walkers[literal_bank(m.literal)].handback[s] := m;
         walkers[literal_bank(m.literal)].handback[s].slot := slot;
         responses[t][s] := HandedBack;
       else
-        entries[t][slot].state := Linked;
-        entries[t][slot].clause := m.clause;
-        entries[t][slot].blocker := m.blocker;
-        entries[t][slot].next := heads[m.literal];
-        entries[t][slot].watch := m.watch;
-        heads[m.literal] := slot;
+        -- answered before the list is written, and the head read waits for the link
+        entries[t][slot].state := Placing;
+        placing[t] := m;
+        placing[t].slot := slot;
         responses[t][s] := Committed;
       endif;
+      clear_move(m);
+    end;
+  end;
+end;
+
+ruleset t: Bank do
+  rule "watch bank links an insert"
+    placing[t].valid
+  ==>
+  begin
+    alias m: placing[t] do
+      assert entries[t][m.slot].state = Placing "placed entry lost";
+      entries[t][m.slot].state := Linked;
+      entries[t][m.slot].clause := m.clause;
+      entries[t][m.slot].blocker := m.blocker;
+      entries[t][m.slot].next := heads[m.literal];
+      entries[t][m.slot].watch := m.watch;
+      heads[m.literal] := m.slot;
       clear_move(m);
     end;
   end;
@@ -804,6 +833,7 @@ begin
        & walkers[b].visit.clause = c & walkers[b].visit.watch = k then
       n := n + 1;
     endif;
+    if placing[b].valid & placing[b].clause = c & placing[b].watch = k then n := n + 1; endif;
   end;
   return n;
 end;
@@ -813,6 +843,7 @@ begin
   for b: Bank do
     if walkers[b].visit.valid & walkers[b].visit.clause = c then return false; endif;
     if swap_kind[b] != NoSwap & swap_clause[b] = c then return false; endif;
+    if placing[b].valid & placing[b].clause = c then return false; endif;
     for t: Bank do
       if inserts[b][t].valid & inserts[b][t].clause = c then return false; endif;
       if walkers[b].handback[t].valid & walkers[b].handback[t].clause = c then return false; endif;
