@@ -479,6 +479,13 @@ module bcp_watch_bank
     end
   end
 
+  // the other half of the entry's slot decides whether its row is read first
+  logic insert_partner_free;
+  logic keep_partner_free;
+
+  assign insert_partner_free = free[{allocate_slot[8:1], !allocate_slot[0]}];
+  assign keep_partner_free = free[{local_op.free_slot[8:1], !local_op.free_slot[0]}];
+
   always_ff @(posedge clk) begin
     if (start_insert) begin
       burst_keep <= 1'b0;
@@ -508,13 +515,6 @@ module bcp_watch_bank
       head_data <= read_data;
     end
   end
-
-  // the other half of the entry's slot decides whether its row is read first
-  logic insert_partner_free;
-  logic keep_partner_free;
-
-  assign insert_partner_free = free[{allocate_slot[8:1], !allocate_slot[0]}];
-  assign keep_partner_free = free[{local_op.free_slot[8:1], !local_op.free_slot[0]}];
 
   // a local op stays valid at the walker until it is done
   always_ff @(posedge clk) begin
