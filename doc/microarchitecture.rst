@@ -245,4 +245,4 @@ register bank, APB    697      3,100
 load                  147      340
 ===================== ======== =========
 
-The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before. The entry slot that every hand-back now carries adds 9 bits to each of the 32 places of a walker's hand-back queue, and the block synthesizes to 130,623 cells and 23,358 flops.
+The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before. The entry slot that every hand-back now carries adds 9 bits to each of the 32 places of a walker's hand-back queue, and the block synthesizes to 130,623 cells and 23,358 flops. At commit 37db461, where the watch bank answers an insert at its port win and reads the partner's free bit of the taken slot, it synthesizes to 133,492 cells and 23,302 flops, with the worst ideal path in the walker's insert register and none of the worst 25 in the watch bank.

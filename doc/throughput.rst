@@ -286,8 +286,22 @@ ed9b402  eight visits in flight a walker, as this document recommends         62
 0c26d33  a lone lane passes the empty output queue                            52,031   468
 e22c573  a command is picked from the pin register when the queue is empty    51,531   473
 6aa62ab  an entry is reserved at each hand-back                               51,467   471
+37db461  an insert is answered in the cycle in which it wins the target port  51,301   475
 ======== ==================================================================== ======== ============
 
 Against the schedule parameters above, the RTL at commit 6aa62ab still loses cycles in the walk. A relink visit of walker 0 has its first candidate tested 8.6 cycles after its entry read (7 in the schedule), its insert taken by the crossbar at 10.0 (8), its outcome back at 15.4 (11) and retires at 19.0 (13). A visit that implies sends its event at 11.5 (8 or 9). The causes are the walker's single table read port, which serves about two tests a visit, the insert's wait behind walk reads at the bank's port, and the unlink, which reads the predecessor row before it writes it, where this model writes once for a run of relinked entries. The implied literal itself reaches its walker 1.3 cycles after its event, and the first entry read follows the head read by 1.1 cycles, as scheduled. Each UNASSIGN takes one cycle, as here. The classes of the round trip between the engine and the controller (quiescence wait, dispatch, lane out and command in) add up to 6.0 cycles a decision, against 7 for a fence here.
+
+At commit 37db461 the target bank answers a placed insert in the cycle in which it wins the port, and links the entry after the answer (plan, section Protocol rules, rule 2). The probe compares it with commit 735ac44 on the whole workload run (the 3-SAT phase and the 5-SAT phase together), so its figures differ from the 3-SAT figures above. The times are cycles after the entry read of a relink visit, for walker 0, and the other walkers moved by the same amount within 0.3 cycles.
+
+=============================== ========== ========== ==========
+Relink visit, walker 0          Schedule   735ac44    37db461
+=============================== ========== ========== ==========
+insert taken by the crossbar    8          12.35      12.35
+outcome back                    11         17.74      16.76
+swap or unlock sent             12         18.79      17.81
+retired                         13         25.01      24.23
+=============================== ========== ========== ==========
+
+The outcome comes back one cycle sooner, which is the register stage that the change removes between the head read and the answer. It still follows the crossbar's take by 4.4 cycles, against 3 in the schedule, and an insert of bank 0 is held 1.6 cycles on average behind other work at the port (1.8 before). The visit retires about 11 cycles after the schedule, because it retires in list order behind the visits ahead of it. The workload went from 471 to 475 visits per 1,000 cycles (0.8%) and its 5-SAT phase from 475 to 477. The cycle model on the bench's own stream gives 542 at eight in flight and 557 with ``--relink-hold 10``, a gain of 2.8%, so the RTL gains less than a third of what the model gives for this change.
 
 Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. Whether the RTL is within 5% of the model on the bench's own instance is not known, because the model has not been run on it.
