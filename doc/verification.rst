@@ -311,7 +311,7 @@ Target                  Does
 ``make reset-sim-bad``  the reset check on a copy of the netlist with one register's reset removed
 ======================= ==========================================================================
 
-The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
+The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. A run passes only when ``BENCH PASS`` is its last line. A summary of elaboration warnings that the four-state simulator prints after the run therefore fails a run that passed, as it did for all 12 runs at commit a8ec973 until a signal used ahead of its declaration was moved (commit bbb53cc). The four-state command sets no thread count, so it uses as many threads as the simulator chooses (about three and a half cores were seen). It was run with one thread for the record of commit bbb53cc by overriding ``bench_sim`` on the make command line. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
 
 The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
 
