@@ -138,3 +138,60 @@ Second review
      - medium
      - The workload is fixed (random 3-SAT near the threshold at the usable capacity, solved to the end by a controller in the bench), UNASSIGN carries two variables, and the cycle model counts the flush turnaround with its UNASSIGN commands (Throughput estimate, section Bounds and estimate).
      - ``workload``: ``FIGURE watch_visits_per_kcycle``, and the cycle model's flush column. The outcome is a miss: the model gives 577 visits per 1,000 cycles at eight in flight, of which 13.1 cycles of a decision's 107 go to the flush and its UNASSIGN commands, and the RTL of commit 6daf96e measures 308 (run throughput-1).
+
+Third review
+------------
+
+The third review covered the change of the third throughput attempt, in which the target bank answers an insert in the cycle in which it wins the port and completes the insert alone, so that a relink frees its walker slot at cycle 10 (plan, Protocol rules and the relink schedule). It was made by reading only, from the requirements and the changed plan, and it worked cases through the relink, the hand-back and keep insert, flush, fence, unassign, reset, and the timing and area of the answer path. The plan was fixed for each finding before the RTL. A finding whose covering test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The bank port table gave 2 to 3 accesses an insert and 3.3 a relink, but an insert is a head read, an entry write and a head write, 4 with a row read. With the plan's own mix the four ports then carry less than the 1.5 visits a cycle that the goal needs, and the plan's figure of 577 to 593 did not say that it counts visits per 1,000 cycles of the whole engine.
+     - high
+     - The table gives 3 to 4 accesses an insert and the measured 3.59 a relink, which bounds the engine at 1.50 visits a cycle. The burst uses consecutive port cycles, so no cycle is held idle. The figure names its unit.
+     - The cycle model's port bound (Throughput estimate), and the bank port cycles of the cycle probe on the workload run.
+   * - T2
+     - A walker's keep insert waits only for the retirement of R's current visits. With the visit retired before its unlink is written, a keep insert that wins the port first reads the old head, and the unlink then overwrites it, so the kept watch is in no list.
+     - high
+     - A walker's unlinks and keep inserts go to its bank in one queue in retirement order (plan, rule 4), which the RTL already does.
+     - ``relink``: ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``, and the pipeline model (walker operations in retirement order). No case holds the port with a third insert in the unlink's cycle.
+   * - T3
+     - The rule that a database within the usable capacity never meets no space does not hold: a load whose unwatched literals all lie in one bank drives every relink into it, and the measured drift of 48 to 80 entries on 3-SAT, and 88 on 5-SAT, can exceed the reserve of 72.
+     - medium
+     - The guarantee is limited to hand-backs, which hold their own entry. Any other insert can meet no space when the drift passes the reserve, and the engine then stops with the error (plan, rule 8).
+     - ``errors``: the ERROR lane from a bank without a free entry. ``relink``: ``dir_handback_reserve``. ``workload``: the fewest free entries of every bank. The 5-SAT drift is a listed weakness (Verification document).
+   * - T4
+     - A flush stops a hand-back visit at a safe point before its insert, and since a flush linked only the hand-backs still queued, the watch is in no list and its reserved entry never returns.
+     - medium
+     - A flush links by keep insert every handed-back watch that has not been placed, whether queued or in a visit slot (plan, rule 4).
+     - ``relink``: ``dir_handback_window_sweep`` with a FLUSH right behind the assign. No case flushes in each cycle of a hand-back visit.
+   * - T5
+     - The clause lock was released only at the swap, so a visit that ends as kept, unit, conflict or flushed after its fetch would leave the lock held and stall the next fetch of that clause.
+     - medium
+     - The lock is released by the visit's last command to the clause bank, the swap or a release without a change, and kept while the walker retries after no space (plan, rule 1).
+     - ``directed``: sixteen clauses each fetched by two walkers at once, and the flushes at 12 offsets into a chain. ``relink``: ``dir_clause_lock_two_walkers``.
+   * - T6
+     - A handed-back watch that moves to another literal of its own bank asks the free list for a new entry while holding its reserved one, so a bank with one free entry answers no space although the move needs none.
+     - low
+     - None. The reserve covers the one entry that each hand-back in flight holds, and the case needs a bank with no free entry beyond the reserved ones.
+     - Not covered by a case.
+   * - T7
+     - The plan gave no area for the change, and the frozen outline left about 33 um2 below 52% at freeze.
+     - medium
+     - After freeze the outline stays and the utilization may rise, up to the floorplan check's ceiling of 65% (plan, section Floorplan). The area of the change is measured by synthesis and layout.
+     - The floorplan check on the placed and final layouts of the changed RTL.
+   * - T8
+     - The plan cited the throughput study under two names and described the answer as the history of an attempt rather than as the design.
+     - low
+     - One title and section, Throughput estimate, and the answer described as the design.
+     - None (a document fix).
+
+The review could not decide four points from the plan alone, and each rests on the RTL and its models: whether the half-filled row register and the copy of a row that an unlink writes stay current against other writes of the row (the pipeline model checks the forwarding), how the hand-back queue's room is known before the bank decides (the credit of the Protocol models document, decision 3), when the head-read record is cleared (decision 2), and whether an entry whose row partner is live can push a relink past its bound (the relink latency of the ``directed`` run measures it).
