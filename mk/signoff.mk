@@ -19,7 +19,7 @@ endef
 
 signoff: gds views
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT))
+	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT))
 	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_LOG)/signoff.log | tail -60
 	$(call own_check,audit,$(MAKE) --no-print-directory audit NETLIST=$(FINAL_NETLIST))
 	$(call own_check,floorplan,$(CHECK_FLOORPLAN) $(FINAL_DEF))
