@@ -223,11 +223,11 @@ The phase prints ``FIGURE watch_visits_per_kcycle_5sat``, measured as for the wo
 Cycle probe
 ~~~~~~~~~~~
 
-The probe only reads signals of the design and drives none, so a run gives the same result with it as without it. It is bound only when ``BCP_PERF_PROBE`` is defined, which ``make bench`` does, because the units and signals that it names do not exist in the flattened netlist of the sign-off's mutant runs. It is switched on by ``+perf=FILE`` and then writes to that file a line for each decision, with its cycles by class, and a report at the end of the run. ``+perf_cycles=N`` adds one line for each of the first N cycles of the window.
+The probe only reads signals of the design and drives none, so a run gives the same result with it as without it. It is bound only when ``BCP_PERF_PROBE`` is defined, which ``make bench`` does, because the units and signals that it names do not exist in the flattened netlist of the sign-off's mutant runs. It is switched on by ``+perf`` and then prints on the standard output a line for each decision, with its cycles by class, and a report at the end of the run. ``+perf_cycles=N`` adds one line for each of the first N cycles of the window.
 
 .. code-block:: sh
 
-   build/tb/obj/bench +test=workload +period_ns=1.1765 +perf=build/perf/workload.txt
+   build/tb/obj/bench +test=workload +period_ns=1.1765 +perf > build/perf/workload.txt
 
 The window runs from the first accepted command to the last FENCE_DONE or FLUSH_DONE taken, which is the workload's own window. Each cycle of it falls in the first class that applies:
 

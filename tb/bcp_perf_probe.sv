@@ -4,14 +4,13 @@ package bcp_perf_pkg;
   bit perf_on = 0;
   bit perf_checked = 0;
 
-  // report file from +perf=FILE
+  // report on standard output under +perf; the bench writes no file of its own
   function automatic int perf_file();
-    string name;
     if (!perf_checked) begin
       perf_checked = 1;
-      if ($value$plusargs("perf=%s", name)) begin
-        perf_fd = $fopen(name, "w");
-        perf_on = perf_fd != 0;
+      if ($test$plusargs("perf")) begin
+        perf_fd = 32'h8000_0001;
+        perf_on = 1;
       end
     end
     return perf_fd;
