@@ -242,12 +242,11 @@ Heads in flops take 4 x 320 heads of 9 bits, 3,341 um2 of flops, with about 2,20
 Recommended change
 ~~~~~~~~~~~~~~~~~~
 
-The change with the best gain that fits the outline is eight visits in flight a walker. It is the schedule that the model already recommends, and the RTL has four. It raises the model's figure by 18% on 3-SAT (490 to 577), by 44% on 5-SAT (461 to 665) and by 16% on the bench's stream (468 to 542), for about 4,900 flops and 2,800 um2, which brings the utilization to about 58%. The timing risk is the test register's select from eight slots, which feeds the table address of the next cycle.
+Eight visits in flight a walker give the largest gain that fits the outline (490 to 577 on 3-SAT, 461 to 665 on 5-SAT, 468 to 542 on the bench's stream), but eight is already the schedule that the specification chose from this model, so the RTL's four slots were a loss against its own schedule and were fixed as such (section The RTL on the bench's workload). Of the changes that remain and fit, the shorter relink hold gains most on the bench's own stream (468 to 501 at four in flight, 542 to 557 at eight) and 577 to 593 on 3-SAT, for the least new storage. It is the change chosen for the third attempt: the target bank answers an insert in the cycle in which the insert wins its port, and the source walker retires the relink on that answer (plan, section Pipeline and budgets).
 
 The UNASSIGN passes are not a change against the bounds but a loss against the model's own schedule, and they cost the RTL more than any variant gains. On the bench's stream with the RTL's other departures they take the figure from 448 to 357.
 
 Heads in flops give the largest single gain (577 to 726 on 3-SAT, 665 to 893 on 5-SAT), because they remove two port cycles from every relink and one cycle from every list start. They do not fit the outline at the plan's utilization. The smaller gains of a head-row cache, a shorter relink hold and direct dispatch are each 3% or less on 3-SAT at eight in flight, and together with a fence of five cycles they reach 642.
-=======
 The RTL on the bench's workload
 -------------------------------
 
@@ -290,4 +289,4 @@ e22c573  a command is picked from the pin register when the queue is empty    51
 
 Against the schedule parameters above, the RTL at commit 6aa62ab still loses cycles in the walk. A relink visit of walker 0 has its first candidate tested 8.6 cycles after its entry read (7 in the schedule), its insert taken by the crossbar at 10.0 (8), its outcome back at 15.4 (11) and retires at 19.0 (13). A visit that implies sends its event at 11.5 (8 or 9). The causes are the walker's single table read port, which serves about two tests a visit, the insert's wait behind walk reads at the bank's port, and the unlink, which reads the predecessor row before it writes it, where this model writes once for a run of relinked entries. The implied literal itself reaches its walker 1.3 cycles after its event, and the first entry read follows the head read by 1.1 cycles, as scheduled. Each UNASSIGN takes one cycle, as here. The classes of the round trip between the engine and the controller (quiescence wait, dispatch, lane out and command in) add up to 6.0 cycles a decision, against 7 for a fence here.
 
-Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. Whether the RTL is within 5% of the model on the bench's own instance is not known, because the model has not been run on it.
+Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. The model on the bench's own instance and command stream gives 542 at eight in flight (section Bench workload), so the RTL at commit 6aa62ab is 13% short of it, and the aim of coming within 5% was not reached.
