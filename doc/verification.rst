@@ -428,76 +428,40 @@ Not covered
 Results
 -------
 
-At commit fbd5605, every run passed in Verilator (``make bench``, 12 of 12) and in the four-state simulator (``make bench-4state``, 12 of 12). The errors run takes under a second in Verilator with the 32 rounds of ``five_lanes_a_cycle``:
+At commit e6c7cff (the RTL of the second throughput attempt, with the hand-back reserve), every run passed in Verilator (``make bench``, 12 of 12), and the sign-off's function checks (``--only lock,design,bench,coverage,mutants``) gave these figures:
 
 ======================= =====================================================================
 Run                     Figures and notes
 ======================= =====================================================================
-directed                one relink adds 15 to 16 cycles before the fence (bound 17). Each
-                        walker implies 16 cycles after its ASSIGN
-relink                  hand-backs at one offset of the sweep, then 16 in the second pass. In
-                        both keep cases the first hand-back is at gap 8, and that gap hands
-                        back in all four banks. Every kept watch of the blocker case is
-                        skipped
-errors                  293 DEFERRED lanes of 360 implications. 32 rounds of 440 conflicts,
-                        each conflict once
+directed                one relink adds 15 cycles before the fence (bound 17). The peak
+                        phase walks lists of 120 entries in 136 cycles and of 40 in 56, so
+                        4,000 visits per 1,000 cycles with all four walkers busy
+relink                  hand-backs in the sweep, then in every bank in the second pass.
+                        ``dir_handback_reserve`` passes: the hand-back holds its entry, the
+                        racing insert takes the second candidate, and no ERROR lane leaves
+errors                  DEFERRED lanes from a filled trail, 32 rounds of ``five_lanes_a_cycle``
 table                   every variable written by every walker with both values
-random, three seeds     about 235 levels each, 10 to 90 conflicts
-reset_core              passes since the APB side answers an access that a core reset
-                        meets with pslverr (it did not at first)
+random, three seeds     pass
+reset_core              pass
 reset_apb, reset_both   pass
-workload                471 watch visits per 1,000 cycles over 500 levels at commit
-                        6aa62ab (308 at the RTL freeze), against the goal of 1,500
+workload                471 watch visits per 1,000 cycles over 500 levels (308 at the RTL
+                        freeze), against the goal of 1,500. The 5-SAT phase gives 475
+                        (328 at the RTL freeze)
 testmode                120 back-to-back reads, each equal to the same read alone
 ======================= =====================================================================
 
-Phase                   Figures and notes
-======================= ==============================================================
-directed, peak          lists of 120 entries in 136 cycles and of 40 in 56, so 4,000 visits per
-                        1,000 cycles with all four walkers busy (3,529 over the whole long walk)
-relink, reserve         fails, which is a listed miss (Hand-back reserve), so ``make bench``
-                        reports the relink run as failed
-workload, 5-SAT         408 levels and 201 conflicts to a SAT answer, 25,111 visits in 76,433
-                        cycles, 328 watch visits per 1,000 cycles. The fewest free entries
-                        were 84, 87, 78 and 64 of the 128 free at load
-======================= =====================================================================
-=======
-At the RTL freeze, all runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
+======================== ============================== ==============================
+Figure                   RTL freeze (ad038d9)           e6c7cff
+======================== ============================== ==============================
+bench items              12 of 12                       16 of 16
+mutants caught, all      27 of 30 (bar 26)              28 of 30
+mutants caught, control  15 of 20 (bar 14)              17 of 20
+======================== ============================== ==============================
 
-At commit 32ff40b, after the throughput changes and the hand-back reserve, the sign-off's bench, coverage and mutant checks (``--only bench,coverage,mutants``) gave 16 of 16 bench items, 99.8% of lines and 99.4% of branches, and 28 of 30 mutants over all modules, but only 13 of 20 in control logic, which misses the bar of 14. The uncovered branch in the watch bank is the no-space answer to an insert that would have been handed back (Not covered). Four of the seven control survivors (91, 93, 101 and 108) slow the engine without changing what it sends, so no functional check can see them:
+The mutants are drawn from the RTL, so the draw at e6c7cff differs from the draw at the freeze. Its survivors are 92 and 94, the walker's search for a waiting insert or a waiting swap, which picks another slot and only changes the order in which ready slots are served, and 102, the capture of the APB read data, which holds the same value whenever it can be sampled. The first two could not be told apart by a check taken from the specification, which leaves the order free. Line and branch coverage are in the whole sign-off run of the same RTL (``runs/README.rst``). The lines left uncovered at this commit are the fifth-lane branch of the output queue for a second row, the default item of the trail's opcode case, a second ERROR lane in one cycle, and the no-space answer to an insert that would have been handed back.
 
-================ ==================================================================================
-Survivor         Effect
-================ ==================================================================================
-91, 93           a new visit's blocker is stored wrongly or not at all, which matters only when its test was put off and the stored literal happens to be true; otherwise the visit fetches its clause, which is always safe
-101              a fetch never bypasses the request queue and goes a cycle later
-108              a returning row is never tested on arrival outside a flush, and waits for the waiting search
-92, 94           the walker's search for a waiting insert or a waiting swap picks another slot
-102              the capture of the APB read data, as before
-================ ==================================================================================
+At the freeze, with the four mutant cases (commit fbd5605), 28 of 30 and 18 of 20 were caught, 99.68% of lines and 99.37% of branches were covered, and the survivors were mutants 23, 26, 99 and 106 of that draw (section Mutants).
 
-The bench has no check on the workload's rate, so these are a listed miss of the control bar, not a failure that a run shows.
-
-While the relink run fails, the sign-off's coverage check stops with an error on that run and the mutant check cannot pass, so the coverage and mutant figures above were not measured again with the three phases.
-
-All runs together covered 99.7% of the RTL's lines and 99.0% of its branches. Of the drawn mutants, 27 of 30 over all modules and 15 of 20 in control logic were caught, which meets both bars. The survivors are the fifth lane of a five-lane cycle in the output queue (lane 0 with all four walkers at once, which no run produced), a walker's test state, two fetch crossbar turns, the walker's blocker update and bypass, and the capture of the APB read data, which holds the same value whenever it can be sampled.
-=======
-The sign-off's bench, coverage and mutant checks were run at commit ad038d9, before the four cases, and at commit fbd5605, with them:
-
-======================== ======================== ========================
-Figure                   ad038d9                  fbd5605
-======================== ======================== ========================
-lines covered            99.55% (1,563 of 1,570)  99.68% (1,565 of 1,570)
-branches covered         99.21% (629 of 634)      99.37% (630 of 634)
-mutants caught, all      27 of 30                 28 of 30
-mutants caught, control  15 of 20                 18 of 20
-======================== ======================== ========================
-
-Both bars and the coverage goal of 90% are met. The survivors at fbd5605 are mutants 23, 26, 99 and 106 (Mutants). At the intermediate commit 50033c5, with ``five_lanes_a_cycle`` in one round, mutant 3 still survived. The lines and branches left uncovered are the default item of the trail's opcode case, a second ERROR lane in one cycle, and the walker's keep link that finds no free entry.
-
-The three phases were added later. They were run on the frozen RTL (commit 6daf96e) in Verilator and once in the four-state simulator, with the same figures:
-
-======================= ==============================================================
 The netlist simulations were run on the placed netlist of commit 7c26694 (``build/flow/5_place.v``, 112,993 instances with 8 SRAMs, 17,137 scan flops and 12 synchronizer stages), with four threads:
 
 ================= ==========================================================================================
