@@ -453,7 +453,7 @@ testmode                120 back-to-back reads, each equal to the same read alon
 ======================== ============================== ==============================
 Figure                   RTL freeze (ad038d9)           e6c7cff
 ======================== ============================== ==============================
-bench items              12 of 12                       16 of 16
+bench                    every run passes               16 of 16 items pass
 mutants caught, all      27 of 30 (bar 26)              28 of 30
 mutants caught, control  15 of 20 (bar 14)              17 of 20
 ======================== ============================== ==============================
