@@ -22,4 +22,6 @@ Records
 - ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.
 - ``route-3.rst``: the SRAM clock buffers and the third whole sign-off run, which ends open on the throughput goal alone.
 - ``throughput-1.rst``: the first build on the sustained workload, 308 visits per 1,000 cycles against the cycle model's 577 and the goal of 1,500.
+- ``throughput-2.rst``: the RTL brought toward its own schedule, 308 to 471 visits per 1,000 cycles.
+- ``throughput-3.rst``: the insert answered when it wins the target port, the third attempt, 471 to 475.
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.
