@@ -67,7 +67,7 @@ Capacity
 
 A bank holds the list heads of its ``NUM_VARS / 2`` literals, seven 9-bit heads to a 64-bit row, so ``HEAD_ROWS = ceil(NUM_VARS / 14)``. The other rows hold two 32-bit watch entries each. The default build has 640 variables, which comes nearest the planned size.
 
-The size was first estimated at about 50,000 placed cells. At 640 variables, the lowest count that the specification accepts, the block synthesizes to about 104,000 cells and places to about 113,000, so the planned size is corrected to these figures. Run route-3 (commit 46b924f) measured 103,494 synthesized and 113,433 placed cells, clock tree and hold buffers included. Nothing is padded or cut to meet the first estimate. The size check of the sign-off allows 1.5 times the specification's 100,000 synthesized cells, so later changes stay below about 150,000.
+The size was first estimated at about 50,000 placed cells. At 640 variables, the lowest count that the specification accepts, the block synthesizes to about 104,000 cells and places to about 113,000, so the planned size is corrected to these figures. Run route-3 (commit 46b924f) measured 103,494 synthesized and 113,433 placed cells, clock tree and hold buffers included. Nothing is padded or cut to meet the first estimate. The size check of the sign-off allows 1.5 times the specification's 100,000 synthesized cells, so later changes stay below about 150,000. The throughput changes after the freeze, mainly the eight visits in flight a walker, took synthesis to 133,492 cells (Throughput estimate).
 
 ======================== ============ ============
 Figure                   1,024 vars   640 vars
