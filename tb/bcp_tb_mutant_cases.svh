@@ -134,7 +134,7 @@
     case_pass($sformatf("%0d rounds of 360 conflicts from the walkers and 80 from the trail, each once", FIVE_LANE_ROUNDS));
   endtask
 
-  task automatic five_lane_round(int sources[$], int targets[$], int round);
+  task automatic five_lane_round(int sources[$], int targets[$], int round, bit held = 0);
     bit [10:0] lits[$];
     int seen[int];
     int reasons = 0;
@@ -161,9 +161,15 @@
       lits.push_back(neg(sources[i]));
     recorded_lanes.delete();
     lane_record = 1;
+    if (held)
+      stall_cycles = 100000;
     push_assigns(lits);
     for (int i = 0; i < 80; i += 2)
       push_cmd(cmd_assign(pos(targets[i]), 0, 1, pos(targets[i + 1])));
+    if (held) begin
+      wait_cycles(400);
+      stall_cycles = 0;
+    end
     fence();
     lane_record = 0;
 
@@ -182,3 +188,21 @@
     flush_and_clear();
   endtask
 
+  // The same storm with imp_ready held low until every walker and the trail wait on the queue. The
+  // walkers' lanes are approved four cycles ahead and the trail's one, so the release brings the first
+  // walker lanes together with a trail conflict, five in one cycle, and the fifth goes one row on.
+  localparam int HELD_ROUNDS = 8;
+
+  task automatic m_five_lanes_held();
+    int sources[$];
+    int targets[$];
+    case_begin("five_lanes_after_stall");
+    for (int bank = 0; bank < 4; bank++) begin
+      sources.push_back(v(bank, 1));
+      for (int i = 0; i < 90; i++)
+        targets.push_back(v((bank + 1 + i % 3) % 4, 2 + (bank * 90 + i) / 3));
+    end
+    for (int round = 0; round < HELD_ROUNDS; round++)
+      five_lane_round(sources, targets, round, 1);
+    case_pass($sformatf("%0d rounds released after a full implication port, every conflict once", HELD_ROUNDS));
+  endtask

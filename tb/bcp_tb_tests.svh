@@ -981,6 +981,7 @@
     reload("deferred");
     t_deferred();
     m_five_lanes();
+    m_five_lanes_held();
     load_all_rows = 1;
     reload("dense");
     load_all_rows = 0;
