@@ -153,7 +153,7 @@ Every run also applies all the checks above.
      - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). The case ``kept_watch_blocker`` (Mutants). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled. Last, on the reserve database, the named case ``dir_handback_reserve`` (below), a listed miss that fails on the RTL as it stands.
      - R1, R3, R5, R6, R12, S4
    * - ``+test=errors``
-     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each, and the case ``five_lanes_a_cycle`` (Mutants) on the same database. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
+     - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each, and the cases ``five_lanes_a_cycle`` and ``five_lanes_after_stall`` (Mutants) on the same database. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
      - R5, S3
    * - ``+test=table``
      - Each variable implied true by a chain going forward and false by the same chain going back, through eight databases, so that every variable is written by every walker with both values and unassigned again. Every variable also assigned as literal A and as literal B of an ASSIGN, with both values. Halves above NUM_VARS are left out.
@@ -388,27 +388,58 @@ Case                           Run        Rule and stimulus
                                           conflicts. This is repeated in 32 rounds, and round n first sends n ASSIGNs that
                                           meet the other value, which moves the five-lane cycles of the round by n places in
                                           the output queue.
+``five_lanes_after_stall``     errors     The same rule, database and shift per round as ``five_lanes_a_cycle``, in eight
+                                          rounds, with ``imp_ready`` held low from the ASSIGNs of the sources until 400
+                                          cycles after the last ASSIGN of a target has been queued. By then the four walkers
+                                          and the trail all wait for room in the output queue. When ``imp_ready`` returns,
+                                          the walkers' first conflicts and a conflict from the trail reach the queue in the
+                                          same cycle.
 ============================== ========== ===========================================================================
 
-``five_lanes_a_cycle`` is the only run that reaches the fifth-lane write of the output queue. A mutant there shows only when the fifth lane falls on one place of the 32, which is why the case has 32 rounds. An earlier version with 12 rounds, which varied only the spacing of the trail's conflicts, produced 20 five-lane cycles on 12 places and missed the mutant. ``kept_watch_blocker`` fails if neither the gap that the keep cases found nor the next one hands back in a bank, because the case would then check nothing there.
+At the freeze, ``five_lanes_a_cycle`` was the only run that reached the fifth-lane write of the output queue. A mutant there shows only when the fifth lane falls on one place of the 32, which is why the case has 32 rounds. An earlier version with 12 rounds, which varied only the spacing of the trail's conflicts, produced 20 five-lane cycles on 12 places and missed the mutant. ``kept_watch_blocker`` fails if neither the gap that the keep cases found nor the next one hands back in a bank, because the case would then check nothing there.
 
 ``final_test_waits_for_lanes`` was written for a reading of mutant 23 in which the visit leaves the test state for the free state, and it fails on a copy of the RTL with that change in walker 2 (the fence is not answered in 20,000 cycles). The sign-off's mutant 23 drops the move to the insert state instead, which the case does not reach. The case stays, because no other run makes a visit wait for a lane before its last test.
+
+Draw at bbb53cc
+~~~~~~~~~~~~~~~
+
+The check on the RTL of commit bbb53cc left six survivors. Mutants 92, 94 and 102 are discussed under Results. The other three are answered here:
+
+====== ========= ================================================================ ==============================================
+Mutant Draw      Change                                                           Answer
+====== ========= ================================================================ ==============================================
+3      all       ``bcp_imp_out.sv:110``: the fifth lane of a cycle is written to  ``five_lanes_after_stall`` fails in its first
+                 the row of the first place instead of the next row, where the    round: a CONFLICT lane without reason for a
+                 first place's own write wins, so the fifth lane is lost and an   literal with no ASSIGN of it queued
+                 old word leaves in its place
+29     all       ``bcp_fetch_xbar.sv:47``, request grant: bit 1 of the vector     equivalent (below)
+                 left by the earlier steps cleared where a later step adds its
+                 walker
+109    control   ``bcp_fetch_xbar.sv:115``, walker 0: the row turn stays at bank  open (below)
+                 0, so its rows have a fixed priority
+====== ========= ================================================================ ==============================================
+
+On this RTL, ``five_lanes_a_cycle`` no longer brings five lanes together. A copy of the RTL that prints every five-lane write gave none in ``five_lanes_a_cycle`` and 40 in ``five_lanes_after_stall``, five in each round, with the write pointer at every value mod 4. The case was seen to fail on a copy of the RTL with mutant 3 written in by hand (``BENCH FAIL: five_lanes_after_stall: cycle 34590: CONFLICT +13 by 0.0 no-reason: no queued ASSIGN of this literal meets the other value``) and to pass on the RTL. The case was added in commit 3d83494, and at that commit every run passed in Verilator (``make bench``, 12 of 12). The sign-off's mutant check was not run again.
 
 Equivalent mutants
 ~~~~~~~~~~~~~~~~~~
 
 Mutant 26 cannot change any value. The request arbiter builds each bank's grant vector step by step from the bank's turn, and a step ORs its walker's bit into the vector only when no earlier step has found a requester. The mutated OR is the second step's, and its first operand is the vector left by the first step. Whenever the second step's condition holds, the first step granted nothing, so that operand is all zeros and clearing its bit 1 leaves the result unchanged. The sign-off's proof did not finish on this design within its time limit, which is why the mutant is reported as a survivor.
 
+Mutant 29 of the draw at bbb53cc is the same kind of change at any step of the same arbiter. After synthesis each step is a multiplexer whose select is the step's condition and whose data input is the vector left by the earlier steps ORed with the step's walker bit. The mutant clears bit 1 of that vector at the OR. Bit 1 is set only if an earlier step granted walker 1, and that step also set ``found``, so the step's condition is false and the multiplexer passes the vector around the OR. Whenever the OR's output is selected, the vector is all zeros. The result is therefore the same in every cycle.
+
 Mutant 99 changes the read-data register of the APB side, but never ``prdata``. The ``clk`` side writes its read data in the same edge in which it raises the acknowledge, and holds it until the acknowledge has fallen again, which needs the request to drop first. The APB side sees the acknowledge through two flops, so its capture edge comes at least two ``pclk`` edges after the data was written. The mutant captures at the edge before the capture edge instead, when the data is already the same, and again at the edge after it. ``prdata`` shows the register only in the one ``pclk`` cycle after the capture edge and 0 otherwise, so it carries the same value in both designs. This holds in test mode as well, where the APB side runs on ``clk`` through the same two flops. A presetn that abandons an access lasts at least 40 ns, long enough for the ``clk`` side to lower its acknowledge before a new access starts.
 
 Open survivors
 ~~~~~~~~~~~~~~
 
-Mutants 23 and 106 are not equivalent, and no case kills them.
+Mutants 23 and 106 of the freeze and mutant 109 of the draw at bbb53cc are not equivalent, and no case kills them.
 
 With mutant 23, a visit in walker 2 that finds its candidate not false while the insert register is busy stays in the test state, so it is tested again until a test finds the register free, instead of waiting to insert. The insert leaves a cycle or more later, or, if the candidate has become false in the meantime, the walker goes on to the next candidate. Both outcomes are allowed, and the delay shows only when the insert register is busy. A trial case that walked, in each bank in turn, one list of twelve watches relinking into one other bank (each bank a rotation of the others) gave 65 cycles from the ASSIGN to its fence in all four walkers, with the mutant as without it, so the delay was absorbed by the target bank's insert queue. The case was not kept.
 
 With mutant 106, walker 0 takes rows that reach it in the same cycle from several clause banks in bank order instead of round robin. No row is lost or starved, since walker 0 stops fetching once its visits in flight are full, so the only effect is the order and timing of walker 0's tests, and with them the order of its lanes. The specification does not fix the order in which a walker takes simultaneous rows, nor the order of lanes in different beats, so no check that follows from it can see the change.
+
+Mutant 109 is the same change as mutant 106 on the RTL of commit bbb53cc: the condition of walker 0's row-turn update is held at 0, so walker 0's turn stays at bank 0. The argument for mutant 106 holds unchanged. With the mutant written into a copy of the RTL by hand, all 12 runs passed at commit 3d83494, and the only difference seen was in timing: the 5-SAT phase of the workload run gave 488 watch visits per 1,000 cycles against 477 on the RTL, with the 3-SAT figure at 475 in both.
 
 Not covered
 -----------
@@ -420,7 +451,7 @@ Not covered
 - NUM_VARS other than the configured one is not tried, since the bench cannot set parameters.
 - The 5-SAT instance was chosen for a short search, so the run covers 408 levels of one instance. Fifteen other seeds (1 to 4 and 5000 to 5011 but 5002) were run once through the same phase on images that are not kept, capped at 1,000 levels. All passed, at 314 to 335 watch visits per 1,000 cycles.
 - In those runs a bank's fewest free entries fell to 40, which is 88 entries below the 128 free at load. That drift is more than the reserve of 72 derived in the plan (section Capacity) from 48 to 80 entries on 3-SAT. A 5-SAT database loaded to the usable entries can therefore be expected to meet no space, which the bench does not try.
-- The order in which a walker takes rows that arrive together from several clause banks is not specified, so the fetch crossbar's row arbitration is not checked (mutant 106).
+- The order in which a walker takes rows that arrive together from several clause banks is not specified, so the fetch crossbar's row arbitration is not checked (mutant 106, and 109 of the draw at bbb53cc).
 - A delay of a walker's insert while its insert register is busy was absorbed by the target bank's insert queue in the one case tried, so it is not seen (mutant 23).
 
 - No case hands back an insert into a bank with no free entry, or with its last free entry, so the entry that a hand-back reserves (plan, rule 3) is exercised only in banks with entries to spare, and the no-space answer to an insert that would have been handed back is not exercised at all.
