@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the views run at commit a70712b on a layout rebuilt by ``make gds`` at commit ad038d9, whose 113,433 placed cells are those of run route-3, and from run route-3 where a row says so. They will be taken again from the release run.
+The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.0), one ``make signoff`` from a clean checkout of commit 7ab0333, whose layout holds 146,246 placed cells.
 
 Views
 -----
@@ -50,7 +50,7 @@ The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obst
 Pins
 ----
 
-Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions are the spans of each group's pins in the abstract of the views run. The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
+Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions are the spans of each group's pins in the abstract of the release run. The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
 
 =============== ===== ===== ====== =========================== ======== =======
 Pins            Dir   Edge  Layer  Position (um)               Budget   Clock
@@ -58,27 +58,27 @@ Pins            Dir   Edge  Layer  Position (um)               Budget   Clock
 ``dec_valid``   in    west  M4     y 59.040                    470 ps   clk
 ``dec_data``    in    west  M4     y 56.256 to 82.176          470 ps   clk
 ``dec_ready``   out   west  M4     y 58.944                    470 ps   clk
-``imp_ready``   in    west  M4     y 18.048                    470 ps   clk
-``imp_valid``   out   west  M4     y 18.144                    470 ps   clk
-``imp_data``    out   west  M4     y 8.448 to 26.976           470 ps   clk
-``ld_valid``    in    south M5     x 133.824                   650 ps   clk
-``ld_addr``     in    south M5     x 131.904 to 141.024        650 ps   clk
-``ld_data``     in    south M5     x 132.768 to 195.168        650 ps   clk
-``ld_ready``    out   south M5     x 133.728                   650 ps   clk
-``psel``        in    south M5     x 67.968                    4.5 ns   pclk
-``penable``     in    south M5     x 67.872                    4.5 ns   pclk
-``pwrite``      in    south M5     x 65.376                    4.5 ns   pclk
-``paddr``       in    south M5     x 7.680 to 64.992           4.5 ns   pclk
+``imp_ready``   in    west  M4     y 35.040                    470 ps   clk
+``imp_valid``   out   west  M4     y 35.136                    470 ps   clk
+``imp_data``    out   west  M4     y 17.856 to 34.944          470 ps   clk
+``ld_valid``    in    south M5     x 135.744                   650 ps   clk
+``ld_addr``     in    south M5     x 131.904 to 207.840        650 ps   clk
+``ld_data``     in    south M5     x 132.096 to 207.552        650 ps   clk
+``ld_ready``    out   south M5     x 135.648                   650 ps   clk
+``psel``        in    south M5     x 69.696                    4.5 ns   pclk
+``penable``     in    south M5     x 69.600                    4.5 ns   pclk
+``pwrite``      in    south M5     x 76.704                    4.5 ns   pclk
+``paddr``       in    south M5     x 7.680 to 78.720           4.5 ns   pclk
 ``pwdata``      in    south M5     x 7.872 to 101.376          4.5 ns   pclk
-``prdata``      out   south M5     x 55.104 to 66.816          4.5 ns   pclk
-``pready``      out   south M5     x 68.544                    4.5 ns   pclk
-``pslverr``     out   south M5     x 68.832                    4.5 ns   pclk
+``prdata``      out   south M5     x 71.808 to 84.864          4.5 ns   pclk
+``pready``      out   south M5     x 69.408                    4.5 ns   pclk
+``pslverr``     out   south M5     x 69.312                    4.5 ns   pclk
 ``clk``         in    south M5     x 126.768                   clock
-``pclk``        in    south M5     x 69.024                    clock
-``rst_n``       in    south M5     x 133.920                   reset    clk
-``presetn``     in    south M5     x 69.312                    reset    pclk
-``test_mode``   in    south M5     x 213.024                   static
-``scan_en``     in    south M5     x 214.656                   4 ns     clk (shift)
+``pclk``        in    south M5     x 70.368                    clock
+``rst_n``       in    south M5     x 136.032                   reset    clk
+``presetn``     in    south M5     x 68.064                    reset    pclk
+``test_mode``   in    south M5     x 214.656                   static
+``scan_en``     in    south M5     x 213.024                   4 ns     clk (shift)
 ``scan_in``     in    south M5     x 244.512 to 245.952        4 ns     clk (shift)
 ``scan_out``    out   south M5     x 213.120 to 214.560        4 ns     clk (shift)
 =============== ===== ===== ====== =========================== ======== =======
@@ -93,12 +93,12 @@ Clocks
 ========= ======== ================ ================ =================== ===================
 Clock     Corner   Latency min      Latency max      Reference early     Reference late
 ========= ======== ================ ================ =================== ===================
-clk       slow     190.7 ps         231.6 ps         190.8 ps            223.6 ps
-clk       typical  144.2 ps         174.4 ps         142.7 ps            167.2 ps
-clk       fast     117.4 ps         142.5 ps         116.4 ps            135.5 ps
-pclk      slow     102.7 ps         117.2 ps         98.7 ps             115.5 ps
-pclk      typical  76.7 ps          89.7 ps          73.8 ps             85.8 ps
-pclk      fast     61.8 ps          74.1 ps          59.8 ps             69.4 ps
+clk       slow     216.1 ps         263.6 ps         212.0 ps            248.9 ps
+clk       typical  160.9 ps         198.7 ps         159.3 ps            186.4 ps
+clk       fast     129.8 ps         162.6 ps         129.7 ps            151.8 ps
+pclk      slow     129.4 ps         159.4 ps         130.2 ps            148.7 ps
+pclk      typical  95.1 ps          114.5 ps         95.8 ps             109.1 ps
+pclk      fast     75.5 ps          89.7 ps          76.1 ps             86.5 ps
 ========= ======== ================ ================ =================== ===================
 
 The chip must deliver ``clk`` at 850 MHz (1,176.5 ps, 35 ps of setup uncertainty and 8 ps of hold) and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
@@ -111,14 +111,14 @@ In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed agai
 =========================== ================ =============== ================ ===============
 Interface                   Setup, slow      Hold, slow      Setup, fast      Hold, fast
 =========================== ================ =============== ================ ===============
-decision and implication    +282.9 ps        +44.3 ps        +474.0 ps        +14.1 ps
-load port                   +214.8 ps        +14.0 ps        +349.8 ps        +6.1 ps
-APB                         +4,746.6 ps      +68.1 ps        +4,982.4 ps      +25.5 ps
+decision and implication    +218.6 ps        +64.3 ps        +441.5 ps        +22.4 ps
+load port                   +144.4 ps        +51.2 ps        +322.0 ps        +18.0 ps
+APB                         +4,690.6 ps      +76.2 ps        +4,955.1 ps      +30.5 ps
 =========================== ================ =============== ================ ===============
 
 In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the views run all 679 timed port checks at each corner agreed within 0.7 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 435.2 ps, block 485.2 ps, off by -50.0 ps against 10.0 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 679 timed port checks at each corner agreed within 0.8 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 435.2 ps, block 485.2 ps, off by -50.0 ps against 10.0 ps allowed``).
 
 Resets
 ------
@@ -137,7 +137,7 @@ The core reset also clears the APB side's reset synchronizer, so the APB side se
 Scan
 ----
 
-The block has 16 scan chains of 1,071 or 1,072 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains.
+The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains.
 
 Power
 -----
@@ -145,14 +145,14 @@ Power
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
 =============================================== ===================================================
-Figure (run route-3, commit 46b924f)            Value
+Figure (run release-1.0, commit 7ab0333)        Value
 =============================================== ===================================================
-power on the sustained workload (typical)       83.3 mW
-static IR drop, M9 pins as ideal sources        14.2 mV, 2.03% of the supply
-share of the 3% drop budget used by the block   68%
+power on the sustained workload (typical)       92.2 mW
+static IR drop, M9 pins as ideal sources        14.7 mV, 2.10% of the supply
+share of the 3% drop budget used by the block   70%
 =============================================== ===================================================
 
-The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 0.97% of the supply between its bumps and the block's M9 straps.
+The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 0.90% of the supply between its bumps and the block's M9 straps.
 
 Fill
 ----
