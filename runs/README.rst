@@ -3,15 +3,16 @@ Runs
 
 One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's, DRC the sign-off deck's markers in rules that stock blocks keep. Area is the placed standard-cell area without the macros (8,427 um2).
 
-========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
-Run        Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
-========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
-place-1    2117854  1,024     placement      +28.6     0       not run  not run    not run   127,178 synth, 13,880
-place-2    a8345ff  640       placement      +43.0     0       not run  not run    not run   111,949 placed, 13,629
-route-1    282433f  640       sign-off       +53.1     0       -70.6    0          95        114,617 placed, 13,917
-route-2    bb0255d  640       sign-off       +74.9     0       +12.3    0          0         114,614 placed, 14,065
-route-3    46b924f  640       sign-off       +50.2     0       +12.8    0          0         113,433 placed, 13,883
-========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
+=========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
+Run         Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
+=========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
+place-1     2117854  1,024     placement      +28.6     0       not run  not run    not run   127,178 synth, 13,880
+place-2     a8345ff  640       placement      +43.0     0       not run  not run    not run   111,949 placed, 13,629
+route-1     282433f  640       sign-off       +53.1     0       -70.6    0          95        114,617 placed, 13,917
+route-2     bb0255d  640       sign-off       +74.9     0       +12.3    0          0         114,614 placed, 14,065
+route-3     46b924f  640       sign-off       +50.2     0       +12.8    0          0         113,433 placed, 13,883
+release-1.0 7ab0333  640       sign-off       +51.3     0       +12.4    15 gcells  0         146,246 placed, 18,305
+=========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
 -------
@@ -24,4 +25,5 @@ Records
 - ``throughput-1.rst``: the first build on the sustained workload, 308 visits per 1,000 cycles against the cycle model's 577 and the goal of 1,500.
 - ``throughput-2.rst``: the RTL brought toward its own schedule, 308 to 471 visits per 1,000 cycles.
 - ``throughput-3.rst``: the insert answered when it wins the target port, the third attempt, 471 to 475.
+- ``release-1.0.rst``: one ``make signoff`` from a clean checkout of the RTL of the third throughput attempt, which ends open on the throughput goal alone.
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.
