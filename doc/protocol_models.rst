@@ -51,7 +51,7 @@ no deadlock                                      rumur's stuttering check
 no livelock                                      from every state the engine can return to quiescence or the error stop
 ================================================ =====================================================================
 
-The fence property checks rules 2 and 3 of the plan from the outside: a watch that is linked after its list was read, and never visited, leaves a unit clause behind at the fence.
+The fence property checks rules 3 and 4 of the plan from the outside: a watch that is linked after its list was read, and never visited, leaves a unit clause behind at the fence.
 
 Size and run time
 ~~~~~~~~~~~~~~~~~
@@ -141,7 +141,7 @@ Decisions
 
 These points were open in the plan, and the models fix them. The specification must state them.
 
-1. A hand-back reserves its entry slot in the target bank when the bank decides it, so a KEEP insert links a slot that it already holds and never meets no space. A bank with no free slot answers the insert with no space instead of handing it back, and a hand-back visit whose watch moves on frees its slot. The RTL did not at first: a handed-back insert took no entry, and a keep link into a bank past its reserve ended in the no-space error, which the bench case ``dir_handback_reserve`` showed. It now follows the model (plan, rules 2, 3 and 7).
+1. A hand-back reserves its entry slot in the target bank when the bank decides it, so a KEEP insert links a slot that it already holds and never meets no space. A bank with no free slot answers the insert with no space instead of handing it back, and a hand-back visit whose watch moves on frees its slot. The RTL did not at first: a handed-back insert took no entry, and a keep link into a bank past its reserve ended in the no-space error, which the bench case ``dir_handback_reserve`` showed. It now follows the model (plan, rules 3, 4 and 8).
 2. The head-read record of a literal is set by the walker's head read and cleared by the literal's dispatch and by UNASSIGN of its variable, so it is set only while the literal is false.
 3. Each source and target bank pair has one insert credit. It returns with a committed or no-space response, or when the target walker takes the hand-back from its queue.
 4. A walker's swap command reaches its clause bank before the walker's next fetch is served, because the fetch crossbar keeps each walker's requests in order.
