@@ -459,7 +459,7 @@ Not covered
 Results
 -------
 
-The release run (run release-1.0, commit 7ab0333, the RTL of the third throughput attempt) gave 16 of 16 bench items, 99.8% of lines and 99.5% of branches covered, and 28 of 30 and 16 of 20 mutants caught, in the sign-off's bench, coverage and mutant checks. Its workload figures are 475 watch visits per 1,000 cycles on 3-SAT and 477 on 5-SAT, and the relink adds 14 cycles before the fence. The case ``five_lanes_after_stall`` and the notes on the draw at commit bbb53cc (section Mutants) came after that run. The figures below are those of the second attempt's RTL.
+The release run (run release-1.0, commit 7ab0333, the RTL of the third throughput attempt) gave 16 of 16 bench items, 99.8% of lines and 99.5% of branches covered, and 28 of 30 and 16 of 20 mutants caught, in the sign-off's bench, coverage and mutant checks. Its workload figures are 475 watch visits per 1,000 cycles on 3-SAT and 477 on 5-SAT, and the relink adds 14 cycles before the fence. The case ``five_lanes_after_stall`` and the notes on the draw at commit bbb53cc (section Mutants) came after that run. With them, the function checks at commit bc146d0 caught 29 of 30 and 16 of 20 mutants, and the survivors are 29, 92, 94, 102 and 109. The figures below are those of the second attempt's RTL.
 
 At commit e6c7cff (the RTL of the second throughput attempt, with the hand-back reserve), every run passed in Verilator (``make bench``, 12 of 12), and the sign-off's function checks (``--only lock,design,bench,coverage,mutants``) gave these figures:
 
