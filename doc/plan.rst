@@ -67,7 +67,7 @@ Capacity
 
 A bank holds the list heads of its ``NUM_VARS / 2`` literals, seven 9-bit heads to a 64-bit row, so ``HEAD_ROWS = ceil(NUM_VARS / 14)``. The other rows hold two 32-bit watch entries each. The default build has 640 variables, which comes nearest the planned size.
 
-The size was first estimated at about 50,000 placed cells. At 640 variables, the lowest count that the specification accepts, the block synthesizes to about 104,000 cells and places to about 113,000, so the planned size is corrected to these figures. Run route-3 (commit 46b924f) measured 103,494 synthesized and 113,433 placed cells, clock tree and hold buffers included. Nothing is padded or cut to meet the first estimate. The size check of the sign-off allows 1.5 times the specification's 100,000 synthesized cells, so later changes stay below about 150,000. The throughput changes after the freeze, mainly the eight visits in flight a walker, took synthesis to 133,492 cells (Throughput estimate).
+The size was first estimated at about 50,000 placed cells. At 640 variables, the lowest count that the specification accepts, the block synthesizes to about 104,000 cells and places to about 113,000, so the planned size is corrected to these figures. Run route-3 (commit 46b924f) measured 103,494 synthesized and 113,433 placed cells, clock tree and hold buffers included. Nothing is padded or cut to meet the first estimate. The size check of the sign-off allows 1.5 times the specification's 100,000 synthesized cells, so later changes stay below about 150,000. The throughput changes after the freeze, mainly the eight visits in flight a walker, took the block to 133,484 synthesized and 146,246 placed cells at release 1.0 (Throughput estimate), which is the planned size from then on.
 
 ======================== ============ ============
 Figure                   1,024 vars   640 vars
@@ -150,7 +150,50 @@ pclk        func        10 ns       300 and 8 ps                 ``pclk`` port
 clk         shift       10 ns       35 and 8 ps                  ``clk`` port
 =========== =========== =========== ============================ ==================
 
-Port budgets count from the mean clock arrival at the registers, so the port registers are clocked near the mean. The clock tree uses LVT cells, and the SRAM clock pins hang on the register tree.
+Port budgets count from the mean clock arrival at the registers, so the port registers are clocked near the mean. The clock tree uses LVT cells, and the SRAM clock gates hang on the register tree.
+
+Clock gating
+------------
+
+Wide registers are clocked through integrated clock gates, one gate for each group of flops that are written together. A gate is open in a cycle only if its group can be written at the end of that cycle, so a gated flop sees a clock edge only when it may change. Gating moves no cycle: every register keeps its own write condition in the RTL, and the gate removes only edges on which that condition is false. Every gate is a ``bcp_clock_gate`` (ICGx2, RVT), which latches its enable while the clock is low.
+
+Rules for every gate:
+
+- The enable is the OR of the conditions under which any flop of the group is written. Where a condition depends on a value that settles late in the cycle (an assignment table read, the compare after it, or SRAM read data), the enable leaves that term out and is the earlier superset. The register's own condition then selects the write.
+- A group with a synchronous reset has the core reset in its enable, so the gate is open in every cycle in which the reset is asserted and the reset values are loaded at every edge of the reset, as on the free clock. The reset is asserted asynchronously, and the gate's latch, which is transparent only while the clock is low, passes the rising enable for the next edge without a short pulse. In the first cycle after the reset is released, the enable is the group's write condition alone, so a write in that cycle is taken.
+- A group without a reset holds no value until it is written. Its enable is made only of flops that are reset and of inputs that are held in reset, so the enable is known in the first cycle after the reset.
+- ``scan_en`` is the gate's test enable and opens every gate, so every flop shifts in the ``shift`` mode. In a capture cycle (``scan_en`` = 0) each gate follows its functional enable.
+- A group has at least eight flops. Control flops (valid bits, states, pointers and counts of queues), and the registers at the decision, implication and load ports stay on the free clock, so the port registers keep their arrival near the mean.
+- A register that is written from two places with different enables is split into groups by those enables, or takes their OR.
+
+Each SRAM's clock passes its own gate, inside its wrapper. The gate's enable is the macro's chip enable, which is high only in a cycle in which the macro is read or written. The macro's Liberty view charges internal power on every clock edge whatever the chip enable, so the gate stops that charge in idle cycles. With its clock stopped, a macro holds its read output, where an enabled cycle without a read would give an unknown value. The RTL reads the output only in the cycle after a read.
+
+==================== ============================================= ========== ======= ===================================================
+Unit                 Group (register)                              Flops       Gates   Enable
+==================== ============================================= ========== ======= ===================================================
+assignment table     32 variables (unchanged)                      1,280       20      a write or a clear of one of its variables, or reset
+walker (each)        hand-back entry                               39 x 32     32      the hand-back that writes that entry
+walker (each)        visit slot, fields set at the start           51 x 8      8       a new visit that takes the slot
+walker (each)        visit slot, clause row                        115 x 8     8       the clause row that arrives for the slot
+walker (each)        visit slot, replacement literal               11 x 8      8       a candidate test of the slot's visit
+walker (each)        literal queue entry, insert and local op      9 to 61     about 10 the push or the issue that loads the register
+watch bank (each)    free list, 32 slots a group                   32 x 14     14      a load row or a free-list change in the group, or reset
+watch bank (each)    head-read record, 32 lists a group            32 x 10     10      a head read in the group, a clear at quiescence, or reset
+watch bank (each)    insert queue entries, last row, burst, head   about 800   about 8 the push, the write, the start of a burst or a head read
+clause bank (each)   output rows, lock rows, request rows          about 400   about 8 the read, the lock or the request that loads the row
+trail                command entries, implied heads and banks      about 960   about 60 the push that writes the entry
+implication output   lane buffer entries                           800         8       the push that writes the entry
+registers            each counter                                  32 x 15     15      an increment of the counter, its clear, or reset
+load port            beat data                                     128         1       an accepted beat
+SRAM (each)          clock of the macro                            1 macro     1       the chip enable
+==================== ============================================= ========== ======= ===================================================
+
+The groups above hold about 19,000 of the 23,300 flops, with about 500 gates. The enables are low in most cycles on the workload: a walker's eight slots turn over about 0.12 visits a cycle, so a slot's groups are written in about 1.5% of cycles, and the SRAM chip enables are high in about 16% of cycles (clause) and 38% (watch).
+
+Clock tree with gates
+~~~~~~~~~~~~~~~~~~~~~
+
+The tree reaches the clock pins of the gates and of the ungated flops. Each gate is placed beside the flops that it drives, and a gate that drives more flops than one buffer can serve at the slew limit gets a subtree of its own. The gate's enable is timed against the clock at the gate, which arrives earlier than at the flops behind it, so enable paths have that much less time than the register paths. The clock-gating setup and hold checks are met at every corner. An SRAM's gate is placed at its clock pin and fed from the register tree beside it, so the macro is clocked with the registers around it.
 
 Approved cells
 --------------
@@ -173,6 +216,28 @@ Power
 -----
 
 M1 and M2 carry the followpins, M5 and M6 the straps, M8 and M9 power straps only, and the block's supply pins are on M9. Each SRAM gets a macro grid on M5 over its M4 rails. Static IR drop is at most 3% per rail, judged with 6 mW for each 256x128 and 4 mW for each 256x64 SRAM. Signals route on M1 to M7.
+
+The block's power on the workload at 850 MHz, with extracted parasitics, is at most 80 mW. Release 1.0 measured 92.2 mW: 59.5 mW in the SRAMs (40.0 mW of it the specification's SRAM powers, which the workload does not change, and 19.5 mW from the macro views, nearly all of it clock), 22.3 mW in flops, 8.6 mW in the clock tree and 1.9 mW in other cells. An ungated flop takes about 0.95 uW on the workload whether it is written or not, and a gated flop about a twentieth of that. The budget below follows from the gated share of each unit and the enables' duty above, with the rest of each unit's flops still on the free clock.
+
+======================== ============ =============== ============ ============
+Part                     Flops        Gated (planned) 1.0 (mW)     Budget (mW)
+======================== ============ =============== ============ ============
+walkers                  12,652       about 11,000    12.8         3.0
+watch banks              4,412        about 4,000     4.5          1.2
+clause banks             1,656        about 1,400     1.8          0.6
+trail                    1,340        about 1,000     1.3          0.5
+implication output       1,027        800             1.0          0.4
+registers                642          480             0.7          0.4
+assignment table         1,360        1,280           0.1          0.1
+load port and the rest   about 200    128             0.2          0.1
+clock tree and gates     563 cells                    8.6          5.0
+other cells                                           1.9          2.0
+SRAM views                                            19.5         6.0
+SRAM powers as specified                              40.0         40.0
+total                                                 92.2         59.3
+======================== ============ =============== ============ ============
+
+The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers.
 
 Verification
 ------------
