@@ -159,14 +159,14 @@ Wide registers are clocked through integrated clock gates, one gate for each gro
 
 Rules for every gate:
 
-- The enable is the OR of the conditions under which any flop of the group is written. Where a condition depends on a value that settles late in the cycle (an assignment table read, the compare after it, or SRAM read data), the enable leaves that term out and is the earlier superset. The register's own condition then selects the write.
-- A group with a synchronous reset has the core reset in its enable, so the gate is open in every cycle in which the reset is asserted and the reset values are loaded at every edge of the reset, as on the free clock. The reset is asserted asynchronously, and the gate's latch, which is transparent only while the clock is low, passes the rising enable for the next edge without a short pulse. In the first cycle after the reset is released, the enable is the group's write condition alone, so a write in that cycle is taken.
+- The enable is the OR of the conditions under which any flop of the group is written, in the cycle whose edge writes it. A register that loads SRAM read data is written in the cycle after the read, so its enable is the registered read of the cycle before, never the read itself. Where a condition depends on a value that settles late in the cycle (an assignment table read and the compare after it, SRAM read data, a crossbar arrival, or a port win in the bank's arbiter), the enable leaves that term out and is the earlier superset, for example every free-list group of a bank on any insert that wins the port. The register's own condition then selects the write.
+- A group with a synchronous reset has the core reset in its enable, so the gate is open in every cycle in which the reset is asserted and the reset values are loaded at every edge of the reset, as on the free clock. The reset is asserted asynchronously, so the edge at which it rises can be cut short or lost at the gate. That is harmless because the next edges load the reset values again, and the core reset lasts far longer than two cycles (Interface document, section Resets). In the first cycle after the reset is released, the enable is the group's write condition alone, so a write in that cycle is taken.
 - A group without a reset holds no value until it is written. Its enable is made only of flops that are reset and of inputs that are held in reset, so the enable is known in the first cycle after the reset.
 - ``scan_en`` is the gate's test enable and opens every gate, so every flop shifts in the ``shift`` mode. In a capture cycle (``scan_en`` = 0) each gate follows its functional enable.
-- A group has at least eight flops. Control flops (valid bits, states, pointers and counts of queues), and the registers at the decision, implication and load ports stay on the free clock, so the port registers keep their arrival near the mean.
+- A group has at least eight flops. Control flops (valid bits, states, pointers and counts of queues, the held bit of a clause lock), and the registers at the decision, implication and load ports (the load port's beat register among them) stay on the free clock.
 - A register that is written from two places with different enables is split into groups by those enables, or takes their OR.
 
-Each SRAM's clock passes its own gate, inside its wrapper. The gate's enable is the macro's chip enable, which is high only in a cycle in which the macro is read or written. The macro's Liberty view charges internal power on every clock edge whatever the chip enable, so the gate stops that charge in idle cycles. With its clock stopped, a macro holds its read output, where an enabled cycle without a read would give an unknown value. The RTL reads the output only in the cycle after a read.
+Each SRAM's clock passes its own gate, inside its wrapper. The gate's enable is the macro's chip enable, which is high only in a cycle in which the macro is read or written, and which the bank's arbiter builds from registered requests, never from the macro's read data. The macro's Liberty view charges internal power on every clock edge whatever the chip enable, so the gate stops that charge in idle cycles. With its clock stopped, a macro holds its read output, where a clocked cycle with the chip enable low would leave it unknown in the macro's model, and the array is unchanged either way. The RTL reads the output only in the cycle after a read. In the ``shift`` mode the macros are clocked and written at random, with or without the gate, because their inputs come from shifting flops. The macros are not tested by scan, and their contents are undefined after a scan test.
 
 ==================== ============================================= ========== ======= ===================================================
 Unit                 Group (register)                              Flops       Gates   Enable
@@ -184,16 +184,15 @@ clause bank (each)   output rows, lock rows, request rows          about 400   a
 trail                command entries, implied heads and banks      about 960   about 60 the push that writes the entry
 implication output   lane buffer entries                           800         8       the push that writes the entry
 registers            each counter                                  32 x 15     15      an increment of the counter, its clear, or reset
-load port            beat data                                     128         1       an accepted beat
 SRAM (each)          clock of the macro                            1 macro     1       the chip enable
 ==================== ============================================= ========== ======= ===================================================
 
-The groups above hold about 19,000 of the 23,300 flops, with about 500 gates. The enables are low in most cycles on the workload: a walker's eight slots turn over about 0.12 visits a cycle, so a slot's groups are written in about 1.5% of cycles, and the SRAM chip enables are high in about 16% of cycles (clause) and 38% (watch).
+The counts above are planned, and the measured ones of the synthesized netlist are in the Microarchitecture document. The enables are low in most cycles on the workload: a walker's eight slots turn over about 0.12 visits a cycle, so a slot's groups are written in about 1.5% of cycles, and the SRAM chip enables are high in about 16% of cycles (clause) and 38% (watch).
 
 Clock tree with gates
 ~~~~~~~~~~~~~~~~~~~~~
 
-The tree reaches the clock pins of the gates and of the ungated flops. Each gate is placed beside the flops that it drives, and a gate that drives more flops than one buffer can serve at the slew limit gets a subtree of its own. The gate's enable is timed against the clock at the gate, which arrives earlier than at the flops behind it, so enable paths have that much less time than the register paths. The clock-gating setup and hold checks are met at every corner. An SRAM's gate is placed at its clock pin and fed from the register tree beside it, so the macro is clocked with the registers around it.
+The tree reaches the clock pins of the gates and of the ungated flops. Each gate is placed beside the flops that it drives, and a gate that drives more flops than one buffer can serve at the slew limit gets a subtree of its own. The tree balances the branch behind each gate against the ungated flops, so every gate is tapped earlier by its own delay and its subtree's (L), and the flops behind gates, the ungated flops, the port registers and the macros are clocked near one mean arrival, which the port budgets count from. The skew limit holds over all of them. A gate's enable is timed against the clock at the gate, L earlier than at its flops, and must meet the gate's setup, so an enable path has about 1,085 ps less L and that setup at SS (an ICGx2 gives L of about 30 ps alone and 60 to 80 ps with a subtree). The clock-gating setup and hold checks are met at every corner. An SRAM's gate is placed at the macro's clock pin, and its branch is balanced like the others, so its chip enable has the same budget as a flop group's enable.
 
 Approved cells
 --------------
@@ -217,7 +216,7 @@ Power
 
 M1 and M2 carry the followpins, M5 and M6 the straps, M8 and M9 power straps only, and the block's supply pins are on M9. Each SRAM gets a macro grid on M5 over its M4 rails. Static IR drop is at most 3% per rail, judged with 6 mW for each 256x128 and 4 mW for each 256x64 SRAM. Signals route on M1 to M7.
 
-The block's power on the workload at 850 MHz, with extracted parasitics, is at most 80 mW. Release 1.0 measured 92.2 mW: 59.5 mW in the SRAMs (40.0 mW of it the specification's SRAM powers, which the workload does not change, and 19.5 mW from the macro views, nearly all of it clock), 22.3 mW in flops, 8.6 mW in the clock tree and 1.9 mW in other cells. An ungated flop takes about 0.95 uW on the workload whether it is written or not, and a gated flop about a twentieth of that. The budget below follows from the gated share of each unit and the enables' duty above, with the rest of each unit's flops still on the free clock.
+The block's power on the workload at 850 MHz, with extracted parasitics at the typical corner (TT, 0.7 V, 25 C), is at most 80 mW. This is the project's own goal for the gated release, not a limit of the specification, and it is judged by the sign-off power check on the bench's sustained workload. Release 1.0 measured 92.2 mW: 59.5 mW in the SRAMs (40.0 mW of it the specification's SRAM powers, which the workload does not change, and 19.5 mW from the macro views, nearly all of it clock), 22.3 mW in flops, 8.6 mW in the clock tree and 1.9 mW in other cells. An ungated flop takes about 0.95 uW on the workload whether it is written or not, and a gated flop about a twentieth of that. The budget below follows from the gated share of each unit and the enables' duty above, with the rest of each unit's flops still on the free clock.
 
 ======================== ============ =============== ============ ============
 Part                     Flops        Gated (planned) 1.0 (mW)     Budget (mW)
@@ -229,15 +228,15 @@ trail                    1,340        about 1,000     1.3          0.5
 implication output       1,027        800             1.0          0.4
 registers                642          480             0.7          0.4
 assignment table         1,360        1,280           0.1          0.1
-load port and the rest   about 200    128             0.2          0.1
+load port and the rest   about 200    0               0.2          0.2
 clock tree and gates     563 cells                    8.6          5.0
 other cells                                           1.9          2.0
 SRAM views                                            19.5         6.0
 SRAM powers as specified                              40.0         40.0
-total                                                 92.2         59.3
+total                                                 92.2         59.4
 ======================== ============ =============== ============ ============
 
-The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers.
+The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers. The workload reaches about 0.48 visits a cycle. At the specification's 1.5 visits a cycle the chip enables of the watch SRAMs would be high in nearly every cycle and those of the clause SRAMs in about 40%, and the total would rise to about 66 to 71 mW. The SRAM figures rest on the macros' typical views and are estimates. The 40.0 mW of specified SRAM power is added by the sign-off power check to the views' own power, which also charges the macros, so the SRAM share is counted twice over, and that is kept as it is to stay on the safe side.
 
 Verification
 ------------

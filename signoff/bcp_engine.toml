@@ -26,6 +26,11 @@ sdc = ["constraints/bcp_engine.func.sdc"]
 name = "shift"
 sdc = ["constraints/bcp_engine.shift.sdc"]
 
+# power on the workload at 850 MHz, extracted, after clock gating (plan, section Power)
+[[goal]]
+figure = "power_mw"
+max = 80
+
 [[inserted]]
 ports = ["scan_in*", "scan_out*"]
 hold = { scan_en = 0 }
