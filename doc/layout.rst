@@ -10,8 +10,8 @@ synthesis    ``1_synth.v``        RTL to the approved cells, with every flop map
 floorplan    ``2_floorplan``      die, keep-out, rows, macro band, halos, taps, pins, scan flops swapped in
 pdn          ``3_pdn``            power grid
 place_global ``4_place_global``   global placement, chains stitched by location, timing-driven placement
-place        ``5_place``          port buffers, electrical repair, setup repair, detailed placement
-cts          ``6_cts``            clock trees, SRAM clock buffers, constraints read again, setup and hold repair
+place        ``5_place``          clock gates moved to their flops, port buffers, repair, detailed placement
+cts          ``6_cts``            clock trees through the clock gates, constraints read again, setup and hold repair
 route        ``7_route``          global routing, repair on its wires, antenna check, detailed routing
 repair       ``8_repair``         setup and hold repair on extracted wires, changed nets routed again
 final        ``9_final``          filler cells, final DEF and netlist, timing on extracted wires
@@ -48,7 +48,7 @@ M6 and M8 both run east to west, so M6 reaches the top straps through a stack up
 Clock tree
 ----------
 
-``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5. The SRAM clock pins are taken off the clock net while the tree is built, so that the macros get no tree of their own. Each then gets a buffer of its own (BUFx6f, LVT), fed from the same net as the leaf buffer of its nearest register whose clock reaches ``clk`` through buffers alone, so the SRAM is clocked with the registers around it, never behind a clock gate, and the leaf nets carry registers alone. The ``pclk`` tree is built behind the test clock mux.
+``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5. The tree reaches the 595 clock gates and the ungated flops, and balances the branch behind each gate, a register group or one SRAM's clock pin, against the ungated flops, so every gate is tapped earlier by its own delay and that of its subtree. Before the tree, in the placement stage, each gate is moved to the centre of the clock pins that it drives and legalized there, and each SRAM's gate to the macro's clock pin, west of its halo. The global placer had left the gates 14 um from that centre on average and up to 107 um, and after the move they sit within about 1 um of it (``5_place_gates.rpt``). The stage reports the registers and buffers behind each gate (``6_cts_gates.rpt``) and the worst enable paths into the gates (``6_cts_enables.rpt``), which are timed against the earlier clock at the gate. The ``pclk`` tree is built behind the test clock mux.
 
 After the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. From here on the functional mode is timed at the slow and fast corners, and the shift mode in two scenes of its own, so that repair also mends hold on ``scan_en`` and removal at the reset synchronizers, which the functional mode holds still. Hold is repaired with a margin of 10 ps.
 

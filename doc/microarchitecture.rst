@@ -121,6 +121,39 @@ Clocks and resets
 
 ``bcp_reset_sync`` releases ``rst_n`` and ``presetn`` synchronously. Every flop outside the synchronizers has a synchronous reset or none. ``dec_ready``, ``ld_ready`` and ``imp_valid`` are gated with the output of a second synchronizer of ``rst_n``, which serves only these three gates, so that they do not sit at the far end of the reset tree. They fall as soon as ``rst_n`` falls. The two synchronizers of ``rst_n`` can leave reset a cycle apart, and the readies stay low until both have, because the registers behind the gates are held by the core reset. Synthesis must keep both synchronizers, since they are equal from reset on. The APB domain runs on ``pclk``, or on ``clk`` through ``bcp_clock_mux`` in test mode. ``scan_out`` is tied to 0 in the RTL because the chains are stitched in the flow.
 
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``bcp_clock_gate`` with ``scan_en`` as its test enable. Each register keeps its write condition under its gated clock, so the gate only removes edges, and the storage of an array whose entries have gates of their own sits in the entry's generate block, with the array as a net. The enables are the write conditions, except where the table lists a late term left out. Flops and gates are counted in the RTL for one instance of the unit.
+
+=================== =================================================== ======= ======= ==============================================================
+Unit                Register group                                      Flops   Gates   Enable (late term left out)
+=================== =================================================== ======= ======= ==============================================================
+walker (each)       hand-back entry                                     1,248   32      the hand-back written to the entry
+walker (each)       slot start fields, with the no-space fields         424     8       a new visit takes the slot, or a no-space answer for it
+walker (each)       slot clause row and watch                           920     8       the row arrives for the slot
+walker (each)       slot replacement literal                            88      8       a candidate test of the slot (its outcome)
+walker (each)       literal queue entry                                 80      4       a push into the entry
+walker (each)       list head, chase pointer, predecessor               49      3       a walk request while idle or a chase step (the grant), a retire
+walker (each)       clause request, insert, event, local operation      152     4       the send or the test that loads each (the table's outcome)
+watch bank (each)   free list, 32 slots (36 in the first group)         420     13      a load row, a take or a release in the group, or reset
+watch bank (each)   head-read record, 32 lists                          320     10      a head read in the group, a clear with a bit set, or reset
+watch bank (each)   queue entries, last row, burst, head, hand-back     327     7       a push or pop, an entry-row write, a burst start, the head read, a hand-back
+clause bank (each)  lock rows, one a lock                               64      8       the fetch that takes the lock (the held bit stays on ``clk``)
+clause bank (each)  command, fetch and output entries, swap             329     7       a push, pop or take of the entry, a swap start
+SRAM (each)         macro clock, inside the wrapper                     macro   1       the chip enable
+trail               command entry                                       432     16      the push into the entry
+trail               implied literal place (head, bank, live)            576     48      the walker's literal written to the place
+trail               pick stage and table address                        93      1       a pick
+implication output  lane buffer entry                                   800     32      a push into the entry
+implication output  skid register                                       100     1       a lane held back by ``imp_ready``
+registers           counter                                             480     15      a non-zero increment, a clear, or reset
+registers           fewest free entries, APB access, read data          81      6       reset, RUN or a new minimum, a served access, a pending read
+assignment table    32 variables                                        1,280   20      a write or clear in the group, or reset
+=================== =================================================== ======= ======= ==============================================================
+
+That makes 595 gates over 21,526 of the 23,300 flops. The registers left on ``clk`` are the control flops, the port registers (``input_data``, ``out_data``, ``beat_data``), and registers that load every cycle without a condition: the walker's test and waiting registers and ``address_q``, the trail's lane register, the registered increments and the banks' free counts in the register bank.
+
 Schedules
 ---------
 

@@ -3,6 +3,7 @@ module bcp_clause_bank
 (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // load port
   input  logic            load_valid,
@@ -37,12 +38,13 @@ module bcp_clause_bank
   logic [127:0] memory_wdata;
 
   bcp_sram_256x128 u_memory (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (memory_write),
-    .addr  (memory_address),
-    .wdata (memory_wdata),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_enable),
+    .we      (memory_write),
+    .addr    (memory_address),
+    .wdata   (memory_wdata),
+    .rdata   (read_data)
   );
 
   // fetch queue, either entry may go first
@@ -77,26 +79,62 @@ module bcp_clause_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_pop) begin
-      command_kind[0] <= command_kind[1];
-      command_row[0] <= command_row[1];
-      command_watch[0] <= command_watch[1];
-      command_candidate[0] <= command_candidate[1];
-    end
-    if (command_push) begin
-      if (command_count == 2'd0 || (command_count == 2'd1 && command_pop)) begin
-        command_kind[0] <= request.kind;
-        command_row[0] <= request.row;
-        command_watch[0] <= request.watch;
-        command_candidate[0] <= request.candidate;
-      end else begin
-        command_kind[1] <= request.kind;
-        command_row[1] <= request.row;
-        command_watch[1] <= request.watch;
-        command_candidate[1] <= request.candidate;
+  // command entry gates
+  logic [1:0] command_enable;
+  logic [1:0] command_clock;
+  logic       command_push_front;
+
+  assign command_push_front = command_count == 2'd0 || (command_count == 2'd1 && command_pop);
+  assign command_enable[0] = command_pop || (command_push && command_push_front);
+  assign command_enable[1] = command_push && !command_push_front;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_command
+    logic [1:0] kind;
+    logic [7:0] row;
+    logic       watch;
+    logic [3:0] candidate;
+
+    bcp_clock_gate u_command_gate (
+      .clk         (clk),
+      .enable      (command_enable[entry]),
+      .test_enable (scan_en),
+      .gclk        (command_clock[entry])
+    );
+
+    if (entry == 0) begin : g_front
+      always_ff @(posedge command_clock[entry]) begin
+        if (command_pop) begin
+          kind <= command_kind[1];
+          row <= command_row[1];
+          watch <= command_watch[1];
+          candidate <= command_candidate[1];
+        end
+        if (command_push) begin
+          if (command_push_front) begin
+            kind <= request.kind;
+            row <= request.row;
+            watch <= request.watch;
+            candidate <= request.candidate;
+          end
+        end
+      end
+    end else begin : g_back
+      always_ff @(posedge command_clock[entry]) begin
+        if (command_push) begin
+          if (!command_push_front) begin
+            kind <= request.kind;
+            row <= request.row;
+            watch <= request.watch;
+            candidate <= request.candidate;
+          end
+        end
       end
     end
+
+    assign command_kind[entry] = kind;
+    assign command_row[entry] = row;
+    assign command_watch[entry] = watch;
+    assign command_candidate[entry] = candidate;
   end
 
   // locks on rows being worked on by a walker
@@ -218,7 +256,19 @@ module bcp_clause_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic swap_enable;
+  logic swap_clock;
+
+  assign swap_enable = swap_start;
+
+  bcp_clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (swap_enable),
+    .test_enable (scan_en),
+    .gclk        (swap_clock)
+  );
+
+  always_ff @(posedge swap_clock) begin
     if (swap_start) begin
       swap_row <= command_row[0];
       swap_watch <= command_watch[0];
@@ -254,23 +304,79 @@ module bcp_clause_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_push) begin
-      if (!fetch_valid[0] || (fetch_issue && !fetch_pick)) begin
-        fetch_row[0] <= request.row;
-        fetch_walker[0] <= request_source;
-        fetch_tag[0] <= request.tag;
-      end else begin
-        fetch_row[1] <= request.row;
-        fetch_walker[1] <= request_source;
-        fetch_tag[1] <= request.tag;
+  // fetch entry gates
+  logic [1:0] fetch_enable;
+  logic [1:0] fetch_clock;
+  logic       fetch_push_front;
+
+  assign fetch_push_front = !fetch_valid[0] || (fetch_issue && !fetch_pick);
+  assign fetch_enable[0] = fetch_push && fetch_push_front;
+  assign fetch_enable[1] = fetch_push && !fetch_push_front;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_fetch
+    logic [7:0]          row;
+    logic [1:0]          walker;
+    logic [TAG_BITS-1:0] tag;
+
+    bcp_clock_gate u_fetch_gate (
+      .clk         (clk),
+      .enable      (fetch_enable[entry]),
+      .test_enable (scan_en),
+      .gclk        (fetch_clock[entry])
+    );
+
+    if (entry == 0) begin : g_front
+      always_ff @(posedge fetch_clock[entry]) begin
+        if (fetch_push) begin
+          if (fetch_push_front) begin
+            row <= request.row;
+            walker <= request_source;
+            tag <= request.tag;
+          end
+        end
+      end
+    end else begin : g_back
+      always_ff @(posedge fetch_clock[entry]) begin
+        if (fetch_push) begin
+          if (!fetch_push_front) begin
+            row <= request.row;
+            walker <= request_source;
+            tag <= request.tag;
+          end
+        end
       end
     end
-    for (int index = 0; index < LOCKS; index++) begin
+
+    assign fetch_row[entry] = row;
+    assign fetch_walker[entry] = walker;
+    assign fetch_tag[entry] = tag;
+  end
+
+  // lock row gates
+  for (genvar index = 0; index < LOCKS; index++) begin : g_lock
+    logic       lock_enable;
+    logic       lock_clock;
+    logic [7:0] row;
+
+    assign lock_enable = fetch_issue && lock_free_one[index];
+
+    bcp_clock_gate u_lock_gate (
+      .clk         (clk),
+      .enable      (lock_enable),
+      .test_enable (scan_en),
+      .gclk        (lock_clock)
+    );
+
+    always_ff @(posedge lock_clock) begin
       if (fetch_issue && lock_free_one[index]) begin
-        lock_row[index] <= fetch_row[fetch_pick];
+        row <= fetch_row[fetch_pick];
       end
     end
+
+    assign lock_row[index] = row;
+  end
+
+  always_ff @(posedge clk) begin
     if (fetch_issue) begin
       read_walker <= fetch_walker[fetch_pick];
       read_tag <= fetch_tag[fetch_pick];
@@ -298,33 +404,67 @@ module bcp_clause_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_taken) begin
-      if (output_valid[1]) begin
-        output_walker[0] <= output_walker[1];
-        output_tag[0] <= output_tag[1];
-        output_row[0] <= output_row[1];
-      end else begin
-        output_walker[0] <= read_walker;
-        output_tag[0] <= read_tag;
-        output_row[0] <= read_data[ROW_BITS-1:0];
+  // output entry gates
+  logic [1:0] output_enable;
+  logic [1:0] output_clock;
+
+  assign output_enable[0] = response_taken || (read_pending && !output_valid[0]);
+  assign output_enable[1] = (response_taken && output_valid[1]) || (!response_taken && read_pending && output_valid[0]);
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_output
+    logic [1:0]          walker;
+    logic [TAG_BITS-1:0] tag;
+    logic [ROW_BITS-1:0] row;
+
+    bcp_clock_gate u_output_gate (
+      .clk         (clk),
+      .enable      (output_enable[entry]),
+      .test_enable (scan_en),
+      .gclk        (output_clock[entry])
+    );
+
+    // A take with no read pending loads the stale SRAM output into an entry that it leaves empty.
+    if (entry == 0) begin : g_front
+      always_ff @(posedge output_clock[entry]) begin
+        if (response_taken) begin
+          if (output_valid[1]) begin
+            walker <= output_walker[1];
+            tag <= output_tag[1];
+            row <= output_row[1];
+          end else begin
+            walker <= read_walker;
+            tag <= read_tag;
+            row <= read_data[ROW_BITS-1:0];
+          end
+        end else if (read_pending) begin
+          if (!output_valid[0]) begin
+            walker <= read_walker;
+            tag <= read_tag;
+            row <= read_data[ROW_BITS-1:0];
+          end
+        end
       end
-      if (output_valid[1]) begin
-        output_walker[1] <= read_walker;
-        output_tag[1] <= read_tag;
-        output_row[1] <= read_data[ROW_BITS-1:0];
-      end
-    end else if (read_pending) begin
-      if (output_valid[0]) begin
-        output_walker[1] <= read_walker;
-        output_tag[1] <= read_tag;
-        output_row[1] <= read_data[ROW_BITS-1:0];
-      end else begin
-        output_walker[0] <= read_walker;
-        output_tag[0] <= read_tag;
-        output_row[0] <= read_data[ROW_BITS-1:0];
+    end else begin : g_back
+      always_ff @(posedge output_clock[entry]) begin
+        if (response_taken) begin
+          if (output_valid[1]) begin
+            walker <= read_walker;
+            tag <= read_tag;
+            row <= read_data[ROW_BITS-1:0];
+          end
+        end else if (read_pending) begin
+          if (output_valid[0]) begin
+            walker <= read_walker;
+            tag <= read_tag;
+            row <= read_data[ROW_BITS-1:0];
+          end
+        end
       end
     end
+
+    assign output_walker[entry] = walker;
+    assign output_tag[entry] = tag;
+    assign output_row[entry] = row;
   end
 
   assign response_valid = output_valid[0];

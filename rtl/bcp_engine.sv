@@ -138,6 +138,7 @@ module bcp_engine
   ) u_regs (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
     .apb_request         (apb_request),
     .apb_addr            (apb_addr),
     .apb_write           (apb_write),
@@ -229,6 +230,7 @@ module bcp_engine
   ) u_trail (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .running           (!load_state),
     .quiescent         (quiescent),
     .dec_valid         (dec_valid),
@@ -405,6 +407,7 @@ module bcp_engine
     ) u_watch_bank (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .load_valid       (watch_load[bank]),
       .load_row         (load_row),
       .load_data        (load_data[63:0]),
@@ -435,6 +438,7 @@ module bcp_engine
     bcp_clause_bank u_clause_bank (
       .clk             (clk),
       .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
       .load_valid      (clause_load[bank]),
       .load_row        (load_row),
       .load_data       (load_data),
@@ -457,6 +461,7 @@ module bcp_engine
     ) u_walker (
       .clk              (clk),
       .rst_n            (core_rst_n),
+      .scan_en          (scan_en),
       .stop             (flush_active),
       .literal_push     (literal_push[bank]),
       .literal_head     (literal_head),
@@ -508,6 +513,7 @@ module bcp_engine
   bcp_imp_out u_imp_out (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .lane_valid (lane_valid),
     .lane_data  (lane_data),
     .lane_ok    (lane_ok),

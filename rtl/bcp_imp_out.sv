@@ -3,6 +3,7 @@ module bcp_imp_out
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic [4:0]       lane_valid,
   input  logic [4:0][31:0] lane_data,
@@ -102,15 +103,32 @@ module bcp_imp_out
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      for (int row = 0; row < DEPTH / 4; row++) begin
+  // queue entries, one clock gate each
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    for (genvar row = 0; row < DEPTH / 4; row++) begin : g_row
+      logic                 buffer_enable;
+      logic                 buffer_clock;
+      logic [WORD_BITS-1:0] entry;
+
+      assign buffer_enable = (bank_push[bank] && bank_row[bank] == 3'(row))
+                             || (bank_fifth[bank] && bank_row[bank] + 3'd1 == 3'(row));
+
+      bcp_clock_gate u_buffer_gate (
+        .clk         (clk),
+        .enable      (buffer_enable),
+        .test_enable (scan_en),
+        .gclk        (buffer_clock)
+      );
+
+      always_ff @(posedge buffer_clock) begin
         if (bank_push[bank] && bank_row[bank] == 3'(row)) begin
-          buffer[bank][row] <= bank_push_word[bank];
+          entry <= bank_push_word[bank];
         end else if (bank_fifth[bank] && bank_row[bank] + 3'd1 == 3'(row)) begin
-          buffer[bank][row] <= packed_word[4];
+          entry <= packed_word[4];
         end
       end
+
+      assign buffer[bank][row] = entry;
     end
   end
 
@@ -204,6 +222,22 @@ module bcp_imp_out
         out_data <= beat_data;
       end
     end
+  end
+
+  // skid register
+  logic skid_enable;
+  logic skid_clock;
+
+  assign skid_enable = out_valid && !imp_ready && take;
+
+  bcp_clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      (skid_enable),
+    .test_enable (scan_en),
+    .gclk        (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
     if (out_valid && !imp_ready && take) begin
       skid_data <= beat_data;
     end

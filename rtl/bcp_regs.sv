@@ -4,6 +4,7 @@ module bcp_regs #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          apb_request,
   input  logic [9:0]    apb_addr,
@@ -96,7 +97,19 @@ module bcp_regs #(
   end
 
   // fields held by the pclk side while the request is up
-  always_ff @(posedge clk) begin
+  logic access_enable;
+  logic access_clock;
+
+  assign access_enable = serve;
+
+  bcp_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clock)
+  );
+
+  always_ff @(posedge access_clock) begin
     if (serve) begin
       access_addr <= apb_addr;
       access_write <= apb_write;
@@ -192,14 +205,29 @@ module bcp_regs #(
   end
 
   // The clear is delayed with the increments, so an event in the cycle of the clear write is not counted.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
+  for (genvar index = 0; index < COUNTERS; index++) begin : g_count
+    logic        count_enable;
+    logic        count_clock;
+    logic [31:0] counter;
+
+    assign count_enable = !rst_n || clear_q || increment[index] != '0;
+
+    bcp_clock_gate u_count_gate (
+      .clk         (clk),
+      .enable      (count_enable),
+      .test_enable (scan_en),
+      .gclk        (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
       if (!rst_n || clear_q) begin
-        count[index] <= '0;
+        counter <= '0;
       end else begin
-        count[index] <= count[index] + 32'(increment[index]);
+        counter <= counter + 32'(increment[index]);
       end
     end
+
+    assign count[index] = counter;
   end
 
   // fewest free entries since RUN
@@ -212,16 +240,31 @@ module bcp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
+  for (genvar bank = 0; bank < 4; bank++) begin : g_least
+    logic       least_enable;
+    logic       least_clock;
+    logic [8:0] least;
+
+    assign least_enable = !rst_n || run_request || free_now[bank] < free_least[bank];
+
+    bcp_clock_gate u_least_gate (
+      .clk         (clk),
+      .enable      (least_enable),
+      .test_enable (scan_en),
+      .gclk        (least_clock)
+    );
+
+    always_ff @(posedge least_clock) begin
       if (!rst_n) begin
-        free_least[bank] <= '1;
+        least <= '1;
       end else if (run_request) begin
-        free_least[bank] <= free_now[bank];
+        least <= free_now[bank];
       end else if (free_now[bank] < free_least[bank]) begin
-        free_least[bank] <= free_now[bank];
+        least <= free_now[bank];
       end
     end
+
+    assign free_least[bank] = least;
   end
 
   // status
@@ -268,7 +311,19 @@ module bcp_regs #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic read_enable;
+  logic read_clock;
+
+  assign read_enable = pending;
+
+  bcp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
     if (pending) begin
       apb_rdata <= read_value;
     end

@@ -5,6 +5,7 @@ module bcp_trail
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            running,
   input  logic            quiescent,
 
@@ -178,10 +179,28 @@ module bcp_trail
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_push) begin
-      command[command_write] <= pack_command(input_data);
+  // queue entries, one clock gate each
+  for (genvar index = 0; index < COMMAND_DEPTH; index++) begin : g_command
+    logic                    command_enable;
+    logic                    command_clock;
+    logic [COMMAND_BITS-1:0] entry;
+
+    assign command_enable = command_push && command_write == 4'(index);
+
+    bcp_clock_gate u_command_gate (
+      .clk         (clk),
+      .enable      (command_enable),
+      .test_enable (scan_en),
+      .gclk        (command_clock)
+    );
+
+    always_ff @(posedge command_clock) begin
+      if (command_push && command_write == 4'(index)) begin
+        entry <= pack_command(input_data);
+      end
     end
+
+    assign command[index] = entry;
   end
 
   // dec_ready leaves room for the beat in the pin register
@@ -304,14 +323,34 @@ module bcp_trail
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < IMPLIED_DEPTH; index++) begin
+  // queue places, one clock gate each
+  for (genvar index = 0; index < IMPLIED_DEPTH; index++) begin : g_implied
+    logic       implied_enable;
+    logic       implied_clock;
+    logic [8:0] entry_head;
+    logic [1:0] entry_bank;
+    logic       entry_live;
+
+    assign implied_enable = bank_take[index % 4] && bank_place[index % 4] == 6'(index);
+
+    bcp_clock_gate u_implied_gate (
+      .clk         (clk),
+      .enable      (implied_enable),
+      .test_enable (scan_en),
+      .gclk        (implied_clock)
+    );
+
+    always_ff @(posedge implied_clock) begin
       if (bank_take[index % 4] && bank_place[index % 4] == 6'(index)) begin
-        implied_head[index] <= {bank_literal[index % 4][9:2], !bank_literal[index % 4][10]};
-        implied_bank[index] <= bank_literal[index % 4][1:0];
-        implied_live[index] <= bank_live[index % 4];
+        entry_head <= {bank_literal[index % 4][9:2], !bank_literal[index % 4][10]};
+        entry_bank <= bank_literal[index % 4][1:0];
+        entry_live <= bank_live[index % 4];
       end
     end
+
+    assign implied_head[index] = entry_head;
+    assign implied_bank[index] = entry_bank;
+    assign implied_live[index] = entry_live;
   end
 
   // command stage: the first picks, the second reads the table and acts
@@ -429,7 +468,20 @@ module bcp_trail
     end
   end
 
-  always_ff @(posedge clk) begin
+  // stage fields
+  logic stage_enable;
+  logic stage_clock;
+
+  assign stage_enable = pick_valid;
+
+  bcp_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (stage_enable),
+    .test_enable (scan_en),
+    .gclk        (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
     if (pick_valid) begin
       stage_step <= pick_step;
       stage_literal <= pick_literal;

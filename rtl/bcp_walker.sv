@@ -6,6 +6,7 @@ module bcp_walker
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            stop,
 
   // literals to walk, from the trail
@@ -154,12 +155,34 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (literal_push) begin
-      queue_head[queue_write] <= literal_head;
-      queue_row[queue_write] <= literal_row;
-      queue_field[queue_write] <= literal_field;
+  for (genvar entry = 0; entry < LITERAL_DEPTH; entry++) begin : g_queue
+    logic queue_enable;
+    logic queue_clock;
+
+    assign queue_enable = literal_push && queue_write == 2'(entry);
+
+    bcp_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_enable),
+      .test_enable (scan_en),
+      .gclk        (queue_clock)
+    );
+
+    logic [8:0] head;
+    logic [7:0] row;
+    logic [2:0] field;
+
+    always_ff @(posedge queue_clock) begin
+      if (literal_push && queue_write == 2'(entry)) begin
+        head <= literal_head;
+        row <= literal_row;
+        field <= literal_field;
+      end
     end
+
+    assign queue_head[entry] = head;
+    assign queue_row[entry] = row;
+    assign queue_field[entry] = field;
   end
 
   // hand-back queue
@@ -191,10 +214,28 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (handback_valid) begin
-      handback_entry[handback_write] <= handback;
+  for (genvar entry = 0; entry < HANDBACK_DEPTH; entry++) begin : g_handback
+    logic handback_enable;
+    logic handback_clock;
+
+    assign handback_enable = handback_valid && handback_write == HANDBACK_BITS'(entry);
+
+    bcp_clock_gate u_handback_gate (
+      .clk         (clk),
+      .enable      (handback_enable),
+      .test_enable (scan_en),
+      .gclk        (handback_clock)
+    );
+
+    handback_t stored;
+
+    always_ff @(posedge handback_clock) begin
+      if (handback_valid && handback_write == HANDBACK_BITS'(entry)) begin
+        stored <= handback;
+      end
     end
+
+    assign handback_entry[entry] = stored;
   end
 
   // visits in flight, retired in the order they entered
@@ -320,17 +361,47 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The grant follows the walk request, which hangs on the SRAM output while a list is read, so the
+  // enables use the request of an idle chase in its place.
+  logic list_enable;
+  logic list_clock;
+  logic chase_enable;
+  logic chase_clock;
+
+  assign list_enable = chase == CHASE_IDLE && !stop && handback_count == '0 && queue_count != 3'd0 && !same_literal;
+  assign chase_enable = chase != CHASE_IDLE || list_enable;
+
+  bcp_clock_gate u_list_gate (
+    .clk         (clk),
+    .enable      (list_enable),
+    .test_enable (scan_en),
+    .gclk        (list_clock)
+  );
+
+  bcp_clock_gate u_chase_gate (
+    .clk         (clk),
+    .enable      (chase_enable),
+    .test_enable (scan_en),
+    .gclk        (chase_clock)
+  );
+
+  always_ff @(posedge list_clock) begin
     if (chase == CHASE_IDLE && walk_grant) begin
       list_head <= queue_head[queue_read];
       list_field <= queue_field[queue_read];
     end
+  end
+
+  always_ff @(posedge chase_clock) begin
     if (chase != CHASE_IDLE) begin
       chase_pointer <= read_pointer;
     end
     if (walk_grant) begin
       chase_slot <= read_pointer;
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (chase == CHASE_HEAD) begin
       chase_first <= 1'b1;
     end else if (chase == CHASE_ENTRY) begin
@@ -561,7 +632,21 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Any blocker test opens the gate, because its outcome comes from the table read late in the cycle.
+  logic clause_enable;
+  logic clause_clock;
+
+  assign clause_enable = command_send || (clause_free && !command_waiting && !stop
+                                          && ((test_valid && test_kind == TEST_BLOCKER) || fetch_waiting));
+
+  bcp_clock_gate u_clause_gate (
+    .clk         (clk),
+    .enable      (clause_enable),
+    .test_enable (scan_en),
+    .gclk        (clause_clock)
+  );
+
+  always_ff @(posedge clause_clock) begin
     if (command_send) begin
       clause_request.kind <= slot_state[command_slot] == SLOT_SWAP ? CLAUSE_SWAP : CLAUSE_UNLOCK;
       clause_request.bank <= slot_clause[command_slot][9:8];
@@ -619,7 +704,20 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // any candidate test opens the gate, since its outcome is late
+  logic insert_enable;
+  logic insert_clock;
+
+  assign insert_enable = insert_free && !stop && (insert_waiting || (test_valid && test_kind == TEST_CANDIDATE));
+
+  bcp_clock_gate u_insert_gate (
+    .clk         (clk),
+    .enable      (insert_enable),
+    .test_enable (scan_en),
+    .gclk        (insert_clock)
+  );
+
+  always_ff @(posedge insert_clock) begin
     if (insert_bypass || insert_send) begin
       insert.bank <= insert_literal[1:0];
       insert.head <= insert_head;
@@ -640,7 +738,20 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  // every final test opens the gate, since its outcome is late
+  logic event_enable;
+  logic event_clock;
+
+  assign event_enable = test_valid && (test_kind == TEST_OTHER || test_kind == TEST_ERROR);
+
+  bcp_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_enable),
+    .test_enable (scan_en),
+    .gclk        (event_clock)
+  );
+
+  always_ff @(posedge event_clock) begin
     if (want_event) begin
       walker_event.kind <= test_kind == TEST_ERROR ? EVENT_ERROR : (test_false ? EVENT_CONFLICT : EVENT_IMPLY);
       walker_event.literal <= test_literal;
@@ -708,7 +819,19 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic local_enable;
+  logic local_clock;
+
+  assign local_enable = flush_keep || (ring_retire && (retire_unlink || retire_keep || retire_release));
+
+  bcp_clock_gate u_local_gate (
+    .clk         (clk),
+    .enable      (local_enable),
+    .test_enable (scan_en),
+    .gclk        (local_clock)
+  );
+
+  always_ff @(posedge local_clock) begin
     if (ring_retire && retire_unlink) begin
       local_op.kind <= from_head ? LOCAL_UNLINK_HEAD : LOCAL_UNLINK_ENTRY;
       local_op.head <= slot_head[retire_slot];
@@ -739,7 +862,19 @@ module bcp_walker
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic predecessor_enable;
+  logic predecessor_clock;
+
+  assign predecessor_enable = ring_retire && !slot_handback[retire_slot];
+
+  bcp_clock_gate u_predecessor_gate (
+    .clk         (clk),
+    .enable      (predecessor_enable),
+    .test_enable (scan_en),
+    .gclk        (predecessor_clock)
+  );
+
+  always_ff @(posedge predecessor_clock) begin
     if (ring_retire && !slot_handback[retire_slot]) begin
       if (!retire_moved) begin
         pred_head <= 1'b0;
@@ -851,49 +986,147 @@ module bcp_walker
     end
   end
 
+  // candidate index
   always_ff @(posedge clk) begin
     if (new_visit) begin
-      slot_handback[ring_last] <= new_from_handback;
-      slot_first[ring_last] <= !new_from_handback && chase_first;
-      slot_no_space[ring_last] <= 1'b0;
-      slot_no_space_bank[ring_last] <= '0;
       slot_candidate[ring_last] <= 4'd2;
-      if (new_from_handback) begin
-        slot_head[ring_last] <= handback_first.head;
-        slot_location[ring_last] <= handback_first.slot;
-        slot_next[ring_last] <= '0;
-        slot_blocker[ring_last] <= handback_first.blocker;
-        slot_clause[ring_last] <= handback_first.clause;
-      end else begin
-        slot_head[ring_last] <= list_head;
-        slot_location[ring_last] <= chase_slot;
-        slot_next[ring_last] <= new_entry[29:21];
-        slot_blocker[ring_last] <= new_entry[10:0];
-        slot_clause[ring_last] <= new_entry[20:11];
-      end
     end
 
     if (row_valid) begin
-      slot_row[row_tag] <= kept_row(row_data, arrive_watch);
-      slot_watch[row_tag] <= arrive_watch;
       slot_candidate[row_tag] <= 4'd2;
     end
 
-    if (test_valid && test_kind == TEST_CANDIDATE) begin
-      if (test_false) begin
-        slot_candidate[test_tag] <= test_candidate + 4'd1;
-      end else begin
-        slot_candidate_literal[test_tag] <= test_literal;
-      end
+    if (test_valid && test_kind == TEST_CANDIDATE && test_false) begin
+      slot_candidate[test_tag] <= test_candidate + 4'd1;
     end
 
     for (int bank = 0; bank < 4; bank++) begin
       if (response_valid[bank] && response_outcome[bank] == INSERT_NO_SPACE) begin
-        slot_no_space[response_tag[bank]] <= 1'b1;
-        slot_no_space_bank[response_tag[bank]] <= 2'(bank);
         slot_candidate[response_tag[bank]] <= slot_candidate[response_tag[bank]] + 4'd1;
       end
     end
+  end
+
+  // slot fields, gated per slot
+  for (genvar slot = 0; slot < VISITS; slot++) begin : g_slot
+    logic start_enable;
+    logic start_clock;
+    logic row_enable;
+    logic row_clock;
+    logic candidate_enable;
+    logic candidate_clock;
+
+    // fields set by a new visit, and the no-space record
+    always_comb begin
+      start_enable = new_visit && ring_last == TAG_BITS'(slot);
+      for (int bank = 0; bank < 4; bank++) begin
+        if (response_valid[bank] && response_outcome[bank] == INSERT_NO_SPACE && response_tag[bank] == TAG_BITS'(slot)) begin
+          start_enable = 1'b1;
+        end
+      end
+    end
+
+    bcp_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (start_enable),
+      .test_enable (scan_en),
+      .gclk        (start_clock)
+    );
+
+    logic        from_handback;
+    logic        first;
+    logic [8:0]  head;
+    logic [8:0]  location;
+    logic [8:0]  next_index;
+    logic [10:0] blocker;
+    logic [9:0]  clause;
+    logic        no_space;
+    logic [1:0]  no_space_bank;
+
+    always_ff @(posedge start_clock) begin
+      if (new_visit && ring_last == TAG_BITS'(slot)) begin
+        from_handback <= new_from_handback;
+        first <= !new_from_handback && chase_first;
+        no_space <= 1'b0;
+        no_space_bank <= '0;
+        if (new_from_handback) begin
+          head <= handback_first.head;
+          location <= handback_first.slot;
+          next_index <= '0;
+          blocker <= handback_first.blocker;
+          clause <= handback_first.clause;
+        end else begin
+          head <= list_head;
+          location <= chase_slot;
+          next_index <= new_entry[29:21];
+          blocker <= new_entry[10:0];
+          clause <= new_entry[20:11];
+        end
+      end
+
+      for (int bank = 0; bank < 4; bank++) begin
+        if (response_valid[bank] && response_outcome[bank] == INSERT_NO_SPACE && response_tag[bank] == TAG_BITS'(slot)) begin
+          no_space <= 1'b1;
+          no_space_bank <= 2'(bank);
+        end
+      end
+    end
+
+    assign slot_handback[slot] = from_handback;
+    assign slot_first[slot] = first;
+    assign slot_head[slot] = head;
+    assign slot_location[slot] = location;
+    assign slot_next[slot] = next_index;
+    assign slot_blocker[slot] = blocker;
+    assign slot_clause[slot] = clause;
+    assign slot_no_space[slot] = no_space;
+    assign slot_no_space_bank[slot] = no_space_bank;
+
+    // clause row
+    assign row_enable = row_valid && row_tag == TAG_BITS'(slot);
+
+    bcp_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_enable),
+      .test_enable (scan_en),
+      .gclk        (row_clock)
+    );
+
+    logic [KEPT_BITS-1:0] row;
+    logic                 watch;
+
+    always_ff @(posedge row_clock) begin
+      if (row_valid && row_tag == TAG_BITS'(slot)) begin
+        row <= kept_row(row_data, arrive_watch);
+        watch <= arrive_watch;
+      end
+    end
+
+    assign slot_row[slot] = row;
+    assign slot_watch[slot] = watch;
+
+    // Every candidate test of the slot opens the gate, because whether it is false comes from the table
+    // read late in the cycle.
+    assign candidate_enable = test_valid && test_kind == TEST_CANDIDATE && test_tag == TAG_BITS'(slot);
+
+    bcp_clock_gate u_candidate_gate (
+      .clk         (clk),
+      .enable      (candidate_enable),
+      .test_enable (scan_en),
+      .gclk        (candidate_clock)
+    );
+
+    logic [10:0] candidate_literal;
+
+    always_ff @(posedge candidate_clock) begin
+      if (test_valid && test_kind == TEST_CANDIDATE && test_tag == TAG_BITS'(slot)) begin
+        if (!test_false) begin
+          candidate_literal <= test_literal;
+        end
+      end
+    end
+
+    assign slot_candidate_literal[slot] = candidate_literal;
   end
 
   assign idle = ring_count == '0 && handback_count == '0 && queue_count == 3'd0 && chase == CHASE_IDLE

@@ -6,6 +6,7 @@ module bcp_watch_bank
 ) (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   // load port
   input  logic            load_valid,
@@ -60,12 +61,13 @@ module bcp_watch_bank
   logic [63:0] memory_wdata;
 
   bcp_sram_256x64 u_memory (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (memory_write),
-    .addr  (memory_address),
-    .wdata (memory_wdata),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_enable),
+    .we      (memory_write),
+    .addr    (memory_address),
+    .wdata   (memory_wdata),
+    .rdata   (read_data)
   );
 
   // insert queue
@@ -91,20 +93,54 @@ module bcp_watch_bank
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (queue_pop) begin
-      queue_entry[0] <= queue_entry[1];
-      queue_source[0] <= queue_source[1];
-    end
-    if (insert_valid && insert_ready) begin
-      if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop)) begin
-        queue_entry[0] <= insert;
-        queue_source[0] <= insert_source;
-      end else begin
-        queue_entry[1] <= insert;
-        queue_source[1] <= insert_source;
+  // queue entry gates
+  logic [INSERT_DEPTH-1:0] queue_enable;
+  logic [INSERT_DEPTH-1:0] queue_clock;
+  logic                    queue_push;
+  logic                    queue_push_front;
+
+  assign queue_push = insert_valid && insert_ready;
+  assign queue_push_front = queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop);
+  assign queue_enable[0] = queue_pop || (queue_push && queue_push_front);
+  assign queue_enable[1] = queue_push && !queue_push_front;
+
+  for (genvar entry = 0; entry < INSERT_DEPTH; entry++) begin : g_queue
+    insert_request_t request;
+    logic [1:0]      source;
+
+    bcp_clock_gate u_queue_gate (
+      .clk         (clk),
+      .enable      (queue_enable[entry]),
+      .test_enable (scan_en),
+      .gclk        (queue_clock[entry])
+    );
+
+    if (entry == 0) begin : g_front
+      always_ff @(posedge queue_clock[entry]) begin
+        if (queue_pop) begin
+          request <= queue_entry[1];
+          source <= queue_source[1];
+        end
+        if (insert_valid && insert_ready) begin
+          if (queue_push_front) begin
+            request <= insert;
+            source <= insert_source;
+          end
+        end
+      end
+    end else begin : g_back
+      always_ff @(posedge queue_clock[entry]) begin
+        if (insert_valid && insert_ready) begin
+          if (!queue_push_front) begin
+            request <= insert;
+            source <= insert_source;
+          end
+        end
       end
     end
+
+    assign queue_entry[entry] = request;
+    assign queue_source[entry] = source;
   end
 
   // record of head reads since the engine was last quiescent
@@ -117,11 +153,38 @@ module bcp_watch_bank
   // a read past the end would give x.
   assign record_read = 512'(record);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n || quiescent) begin
-      record <= '0;
-    end else if (walk_grant && walk_head) begin
-      record[walk_index] <= 1'b1;
+  // Gated by 32 lists. The clear at quiescence opens only a group with a bit set, since a group of
+  // zeros would load the zeros it holds.
+  localparam int RECORD_GROUPS = (HEADS + 31) / 32;
+
+  for (genvar group = 0; group < RECORD_GROUPS; group++) begin : g_record
+    logic record_enable;
+    logic record_clock;
+
+    assign record_enable = !rst_n || (quiescent && |record_read[32*group +: 32])
+                           || (walk_grant && walk_head && walk_index[8:5] == 4'(group));
+
+    bcp_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_enable),
+      .test_enable (scan_en),
+      .gclk        (record_clock)
+    );
+
+    for (genvar index = 0; index < 32; index++) begin : g_head
+      if (32 * group + index < HEADS) begin : g_flop
+        logic visited;
+
+        always_ff @(posedge record_clock) begin
+          if (!rst_n || quiescent) begin
+            visited <= 1'b0;
+          end else if (walk_grant && walk_head && walk_index == 9'(32 * group + index)) begin
+            visited <= 1'b1;
+          end
+        end
+
+        assign record[32*group + index] = visited;
+      end
     end
   end
 
@@ -182,20 +245,51 @@ module bcp_watch_bank
     end
   end
 
+  // Gated by 32 slots. Entry slots start at 2 * HEAD_ROWS, and a first group with fewer than eight of
+  // them joins the next group.
+  localparam int FREE_FIRST = (2 * HEAD_ROWS + 7) / 32;
+  localparam int FREE_GROUPS = 16 - FREE_FIRST;
+
+  logic [FREE_GROUPS-1:0] free_enable;
+  logic [FREE_GROUPS-1:0] free_clock;
+  logic [3:0]             load_group;
+  logic [3:0]             change_group;
+
+  assign load_group = load_row[7:4] < 4'(FREE_FIRST) ? 4'(FREE_FIRST) : load_row[7:4];
+  assign change_group = free_change_slot[8:5] < 4'(FREE_FIRST) ? 4'(FREE_FIRST) : free_change_slot[8:5];
+
+  for (genvar group = 0; group < FREE_GROUPS; group++) begin : g_free_group
+    assign free_enable[group] = !rst_n || (load_entry_row && load_group == 4'(FREE_FIRST + group))
+                                || (free_change && change_group == 4'(FREE_FIRST + group));
+
+    bcp_clock_gate u_free_gate (
+      .clk         (clk),
+      .enable      (free_enable[group]),
+      .test_enable (scan_en),
+      .gclk        (free_clock[group])
+    );
+  end
+
   for (genvar slot = 0; slot < 512; slot++) begin : g_free
     if (slot >= 2 * HEAD_ROWS) begin : g_entry
-      always_ff @(posedge clk) begin
+      localparam int GROUP = (slot / 32 < FREE_FIRST ? FREE_FIRST : slot / 32) - FREE_FIRST;
+
+      logic available;
+
+      always_ff @(posedge free_clock[GROUP]) begin
         if (!rst_n) begin
-          free[slot] <= 1'b1;
+          available <= 1'b1;
         end else begin
           if (load_entry_row && load_row == 8'(slot / 2)) begin
-            free[slot] <= !load_data[32 * (slot % 2) + 31];
+            available <= !load_data[32 * (slot % 2) + 31];
           end
           if (free_change && free_change_slot == 9'(slot)) begin
-            free[slot] <= free_set;
+            available <= free_set;
           end
         end
       end
+
+      assign free[slot] = available;
     end else begin : g_head
       assign free[slot] = 1'b0;
     end
@@ -222,7 +316,19 @@ module bcp_watch_bank
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic last_enable;
+  logic last_clock;
+
+  assign last_enable = memory_enable && memory_write && memory_address >= 8'(HEAD_ROWS);
+
+  bcp_clock_gate u_last_gate (
+    .clk         (clk),
+    .enable      (last_enable),
+    .test_enable (scan_en),
+    .gclk        (last_clock)
+  );
+
+  always_ff @(posedge last_clock) begin
     if (memory_enable && memory_write && memory_address >= 8'(HEAD_ROWS)) begin
       last_row <= memory_address;
       last_data <= memory_wdata;
@@ -486,7 +592,40 @@ module bcp_watch_bank
   assign insert_partner_free = free[{allocate_slot[8:1], !allocate_slot[0]}];
   assign keep_partner_free = free[{local_op.free_slot[8:1], !local_op.free_slot[0]}];
 
-  always_ff @(posedge clk) begin
+  // burst gates
+  logic burst_enable;
+  logic burst_clock;
+  logic burst_local_enable;
+  logic burst_local_clock;
+  logic head_data_enable;
+  logic head_data_clock;
+
+  assign burst_enable = start_insert || start_local;
+  assign burst_local_enable = start_local;
+  assign head_data_enable = state == PORT_ENTRY;
+
+  bcp_clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (burst_enable),
+    .test_enable (scan_en),
+    .gclk        (burst_clock)
+  );
+
+  bcp_clock_gate u_burst_local_gate (
+    .clk         (clk),
+    .enable      (burst_local_enable),
+    .test_enable (scan_en),
+    .gclk        (burst_local_clock)
+  );
+
+  bcp_clock_gate u_head_data_gate (
+    .clk         (clk),
+    .enable      (head_data_enable),
+    .test_enable (scan_en),
+    .gclk        (head_data_clock)
+  );
+
+  always_ff @(posedge burst_clock) begin
     if (start_insert) begin
       burst_keep <= 1'b0;
       burst_row <= head_insert.head_row;
@@ -503,14 +642,22 @@ module bcp_watch_bank
       burst_field <= local_op.field;
       burst_blocker <= local_op.blocker;
       burst_clause <= local_op.clause;
-      burst_next <= local_op.next;
       burst_slot <= local_op.free_slot;
-      burst_entry_half <= local_op.field[0];
-      burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
-      burst_release <= local_op.kind == LOCAL_RELEASE;
       entry_kind <= keep_partner_free ? ALLOCATE_EMPTY
                     : (last_valid && last_row == local_op.free_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
     end
+  end
+
+  always_ff @(posedge burst_local_clock) begin
+    if (start_local) begin
+      burst_next <= local_op.next;
+      burst_entry_half <= local_op.field[0];
+      burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
+      burst_release <= local_op.kind == LOCAL_RELEASE;
+    end
+  end
+
+  always_ff @(posedge head_data_clock) begin
     if (state == PORT_ENTRY) begin
       head_data <= read_data;
     end
@@ -552,6 +699,21 @@ module bcp_watch_bank
         response_outcome <= INSERT_COMMITTED;
       end
     end
+  end
+
+  logic handback_enable;
+  logic handback_clock;
+
+  assign handback_enable = handback_now;
+
+  bcp_clock_gate u_handback_gate (
+    .clk         (clk),
+    .enable      (handback_enable),
+    .test_enable (scan_en),
+    .gclk        (handback_clock)
+  );
+
+  always_ff @(posedge handback_clock) begin
     if (handback_now) begin
       handback.head <= head_insert.head;
       handback.blocker <= head_insert.blocker;
