@@ -63,16 +63,55 @@ foreach column [split_even [lsort -integer -index 0 $flops] $columns] {
   }
 }
 
+# the flops behind one clock gate take consecutive places in a chain, so that a shift crosses between branches
+# of the tree only where the chain enters or leaves a group; each group's part of a tile is ordered as one place
+# at the centre of its flops, and its own flops in the serpentine of the tile
+proc clock_group {inst} {
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return ""
+}
+
+proc serpentine {places bands} {
+  set order {}
+  set band 0
+  foreach stripe [split_even [lsort -integer -index 1 $places] $bands] {
+    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort -integer -index 0 $direction $stripe]
+    incr band
+  }
+  return $order
+}
+
 set lengths {}
 set chain 0
 foreach tile $tiles {
   set bands [expr {max(1, int(sqrt([llength $tile] / 4.0)))}]
+  set places {}
+  set groups [dict create]
+  foreach entry [serpentine $tile $bands] {
+    set group [clock_group [lindex $entry 2]]
+    if {$group eq ""} {
+      lappend places [list {*}[lrange $entry 0 1] [list $entry]]
+    } else {
+      dict lappend groups $group $entry
+    }
+  }
+  dict for {group members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach entry $members {
+      incr sum_x [lindex $entry 0]
+      incr sum_y [lindex $entry 1]
+    }
+    set count [llength $members]
+    lappend places [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $members]
+  }
   set order {}
-  set band 0
-  foreach stripe [split_even [lsort -integer -index 1 $tile] $bands] {
-    set direction [expr {$band % 2 ? "-decreasing" : "-increasing"}]
-    lappend order {*}[lsort -integer -index 0 $direction $stripe]
-    incr band
+  foreach place [serpentine $places [expr {max(1, int(sqrt([llength $places] / 4.0)))}]] {
+    lappend order {*}[lindex $place 2]
   }
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
