@@ -124,7 +124,7 @@ Clocks and resets
 Clock gates
 ~~~~~~~~~~~
 
-Every gate is a ``bcp_clock_gate`` with ``scan_en`` as its test enable. Each register keeps its write condition under its gated clock, so the gate only removes edges, and the storage of an array whose entries have gates of their own sits in the entry's generate block, with the array as a net. The enables are the write conditions, except where the table lists a late term left out. Flops and gates are counted in the RTL for one instance of the unit.
+Every gate is a ``bcp_clock_gate`` with ``scan_en`` as its test enable. A register whose gate's enable is exactly its write condition loads on every edge of its gated clock. One whose enable leaves a late term out keeps that term as its write condition, and registers written from several places keep the selection between them. The storage of an array whose entries have gates of their own sits in the entry's generate block, with the array as a net. The enables are the write conditions, except where the table lists a late term left out. Flops and gates are counted in the RTL for one instance of the unit.
 
 =================== =================================================== ======= ======= ==============================================================
 Unit                Register group                                      Flops   Gates   Enable (late term left out)

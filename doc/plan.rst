@@ -155,11 +155,11 @@ Port budgets count from the mean clock arrival at the registers, so the port reg
 Clock gating
 ------------
 
-Wide registers are clocked through integrated clock gates, one gate for each group of flops that are written together. A gate is open in a cycle only if its group can be written at the end of that cycle, so a gated flop sees a clock edge only when it may change. Gating moves no cycle: every register keeps its own write condition in the RTL, and the gate removes only edges on which that condition is false. Every gate is a ``bcp_clock_gate`` (ICGx2, RVT), which latches its enable while the clock is low.
+Wide registers are clocked through integrated clock gates, one gate for each group of flops that are written together. A gate is open in a cycle only if its group can be written at the end of that cycle, so a gated flop sees a clock edge only when it may change. Gating moves no cycle: the gate removes only edges on which no flop of the group is written. Where the enable is exactly the group's write condition, the register loads on every edge of its gated clock and has no hold path of its own, because a hold multiplexer behind such a gate could never select. Every gate is a ``bcp_clock_gate`` (ICGx2, RVT), which latches its enable while the clock is low.
 
 Rules for every gate:
 
-- The enable is the OR of the conditions under which any flop of the group is written, in the cycle whose edge writes it. A register that loads SRAM read data is written in the cycle after the read, so its enable is the registered read of the cycle before, never the read itself. Where a condition depends on a value that settles late in the cycle (an assignment table read and the compare after it, SRAM read data, a crossbar arrival, or a port win in the bank's arbiter), the enable leaves that term out and is the earlier superset, for example every free-list group of a bank on any insert that wins the port. The register's own condition then selects the write.
+- The enable is the OR of the conditions under which any flop of the group is written, in the cycle whose edge writes it. A register that loads SRAM read data is written in the cycle after the read, so its enable is the registered read of the cycle before, never the read itself. Where a condition depends on a value that settles late in the cycle (an assignment table read and the compare after it, SRAM read data, a crossbar arrival, or a port win in the bank's arbiter), the enable leaves that term out and is the earlier superset, for example every free-list group of a bank on any insert that wins the port. The register then keeps the late condition, which selects the write.
 - A group with a synchronous reset has the core reset in its enable, so the gate is open in every cycle in which the reset is asserted and the reset values are loaded at every edge of the reset, as on the free clock. The reset is asserted asynchronously, so the edge at which it rises can be cut short or lost at the gate. That is harmless because the next edges load the reset values again, and the core reset lasts far longer than two cycles (Interface document, section Resets). In the first cycle after the reset is released, the enable is the group's write condition alone, so a write in that cycle is taken.
 - A group without a reset holds no value until it is written. Its enable is made only of flops that are reset and of inputs that are held in reset, so the enable is known in the first cycle after the reset.
 - ``scan_en`` is the gate's test enable and opens every gate, so every flop shifts in the ``shift`` mode. In a capture cycle (``scan_en`` = 0) each gate follows its functional enable.

@@ -103,31 +103,24 @@ module bcp_clause_bank
 
     if (entry == 0) begin : g_front
       always_ff @(posedge command_clock[entry]) begin
-        if (command_pop) begin
+        if (command_push && command_push_front) begin
+          kind <= request.kind;
+          row <= request.row;
+          watch <= request.watch;
+          candidate <= request.candidate;
+        end else begin
           kind <= command_kind[1];
           row <= command_row[1];
           watch <= command_watch[1];
           candidate <= command_candidate[1];
         end
-        if (command_push) begin
-          if (command_push_front) begin
-            kind <= request.kind;
-            row <= request.row;
-            watch <= request.watch;
-            candidate <= request.candidate;
-          end
-        end
       end
     end else begin : g_back
       always_ff @(posedge command_clock[entry]) begin
-        if (command_push) begin
-          if (!command_push_front) begin
-            kind <= request.kind;
-            row <= request.row;
-            watch <= request.watch;
-            candidate <= request.candidate;
-          end
-        end
+        kind <= request.kind;
+        row <= request.row;
+        watch <= request.watch;
+        candidate <= request.candidate;
       end
     end
 
@@ -269,11 +262,9 @@ module bcp_clause_bank
   );
 
   always_ff @(posedge swap_clock) begin
-    if (swap_start) begin
-      swap_row <= command_row[0];
-      swap_watch <= command_watch[0];
-      swap_candidate <= command_candidate[0];
-    end
+    swap_row <= command_row[0];
+    swap_watch <= command_watch[0];
+    swap_candidate <= command_candidate[0];
   end
 
   // fetch queue and locks
@@ -327,23 +318,15 @@ module bcp_clause_bank
 
     if (entry == 0) begin : g_front
       always_ff @(posedge fetch_clock[entry]) begin
-        if (fetch_push) begin
-          if (fetch_push_front) begin
-            row <= request.row;
-            walker <= request_source;
-            tag <= request.tag;
-          end
-        end
+        row <= request.row;
+        walker <= request_source;
+        tag <= request.tag;
       end
     end else begin : g_back
       always_ff @(posedge fetch_clock[entry]) begin
-        if (fetch_push) begin
-          if (!fetch_push_front) begin
-            row <= request.row;
-            walker <= request_source;
-            tag <= request.tag;
-          end
-        end
+        row <= request.row;
+        walker <= request_source;
+        tag <= request.tag;
       end
     end
 
@@ -368,9 +351,7 @@ module bcp_clause_bank
     );
 
     always_ff @(posedge lock_clock) begin
-      if (fetch_issue && lock_free_one[index]) begin
-        row <= fetch_row[fetch_pick];
-      end
+      row <= fetch_row[fetch_pick];
     end
 
     assign lock_row[index] = row;
@@ -436,29 +417,17 @@ module bcp_clause_bank
             tag <= read_tag;
             row <= read_data[ROW_BITS-1:0];
           end
-        end else if (read_pending) begin
-          if (!output_valid[0]) begin
-            walker <= read_walker;
-            tag <= read_tag;
-            row <= read_data[ROW_BITS-1:0];
-          end
+        end else begin
+          walker <= read_walker;
+          tag <= read_tag;
+          row <= read_data[ROW_BITS-1:0];
         end
       end
     end else begin : g_back
       always_ff @(posedge output_clock[entry]) begin
-        if (response_taken) begin
-          if (output_valid[1]) begin
-            walker <= read_walker;
-            tag <= read_tag;
-            row <= read_data[ROW_BITS-1:0];
-          end
-        end else if (read_pending) begin
-          if (output_valid[0]) begin
-            walker <= read_walker;
-            tag <= read_tag;
-            row <= read_data[ROW_BITS-1:0];
-          end
-        end
+        walker <= read_walker;
+        tag <= read_tag;
+        row <= read_data[ROW_BITS-1:0];
       end
     end
 

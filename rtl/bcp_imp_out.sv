@@ -123,7 +123,7 @@ module bcp_imp_out
       always_ff @(posedge buffer_clock) begin
         if (bank_push[bank] && bank_row[bank] == 3'(row)) begin
           entry <= bank_push_word[bank];
-        end else if (bank_fifth[bank] && bank_row[bank] + 3'd1 == 3'(row)) begin
+        end else begin
           entry <= packed_word[4];
         end
       end
@@ -238,9 +238,7 @@ module bcp_imp_out
   );
 
   always_ff @(posedge skid_clock) begin
-    if (out_valid && !imp_ready && take) begin
-      skid_data <= beat_data;
-    end
+    skid_data <= beat_data;
   end
 
   assign imp_valid = out_valid;

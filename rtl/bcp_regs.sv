@@ -110,11 +110,9 @@ module bcp_regs #(
   );
 
   always_ff @(posedge access_clock) begin
-    if (serve) begin
-      access_addr <= apb_addr;
-      access_write <= apb_write;
-      access_wdata <= apb_wdata;
-    end
+    access_addr <= apb_addr;
+    access_write <= apb_write;
+    access_wdata <= apb_wdata;
   end
 
   // control writes
@@ -257,9 +255,7 @@ module bcp_regs #(
     always_ff @(posedge least_clock) begin
       if (!rst_n) begin
         least <= '1;
-      end else if (run_request) begin
-        least <= free_now[bank];
-      end else if (free_now[bank] < free_least[bank]) begin
+      end else begin
         least <= free_now[bank];
       end
     end
@@ -324,9 +320,7 @@ module bcp_regs #(
   );
 
   always_ff @(posedge read_clock) begin
-    if (pending) begin
-      apb_rdata <= read_value;
-    end
+    apb_rdata <= read_value;
   end
 
 endmodule

@@ -195,9 +195,7 @@ module bcp_trail
     );
 
     always_ff @(posedge command_clock) begin
-      if (command_push && command_write == 4'(index)) begin
-        entry <= pack_command(input_data);
-      end
+      entry <= pack_command(input_data);
     end
 
     assign command[index] = entry;
@@ -341,11 +339,9 @@ module bcp_trail
     );
 
     always_ff @(posedge implied_clock) begin
-      if (bank_take[index % 4] && bank_place[index % 4] == 6'(index)) begin
-        entry_head <= {bank_literal[index % 4][9:2], !bank_literal[index % 4][10]};
-        entry_bank <= bank_literal[index % 4][1:0];
-        entry_live <= bank_live[index % 4];
-      end
+      entry_head <= {bank_literal[index % 4][9:2], !bank_literal[index % 4][10]};
+      entry_bank <= bank_literal[index % 4][1:0];
+      entry_live <= bank_live[index % 4];
     end
 
     assign implied_head[index] = entry_head;
@@ -482,14 +478,12 @@ module bcp_trail
   );
 
   always_ff @(posedge stage_clock) begin
-    if (pick_valid) begin
-      stage_step <= pick_step;
-      stage_literal <= pick_literal;
-      stage_tag <= head_command[15:0];
-      stage_second_valid <= pick_step == STEP_CLEAR && head_command[26];
-      stage_second <= head_command[20:11];
-      address_q <= ADDRESS_BITS'(predecode(pick_literal[9:0]));
-    end
+    stage_step <= pick_step;
+    stage_literal <= pick_literal;
+    stage_tag <= head_command[15:0];
+    stage_second_valid <= pick_step == STEP_CLEAR && head_command[26];
+    stage_second <= head_command[20:11];
+    address_q <= ADDRESS_BITS'(predecode(pick_literal[9:0]));
   end
 
   // second stage

@@ -173,11 +173,9 @@ module bcp_walker
     logic [2:0] field;
 
     always_ff @(posedge queue_clock) begin
-      if (literal_push && queue_write == 2'(entry)) begin
-        head <= literal_head;
-        row <= literal_row;
-        field <= literal_field;
-      end
+      head <= literal_head;
+      row <= literal_row;
+      field <= literal_field;
     end
 
     assign queue_head[entry] = head;
@@ -230,9 +228,7 @@ module bcp_walker
     handback_t stored;
 
     always_ff @(posedge handback_clock) begin
-      if (handback_valid && handback_write == HANDBACK_BITS'(entry)) begin
-        stored <= handback;
-      end
+      stored <= handback;
     end
 
     assign handback_entry[entry] = stored;
@@ -850,7 +846,7 @@ module bcp_walker
       local_op.free_slot <= flush_keep ? handback_first.slot : slot_location[retire_slot];
       local_op.blocker <= flush_keep ? handback_first.blocker : slot_blocker[retire_slot];
       local_op.clause <= flush_keep ? handback_first.clause : slot_clause[retire_slot];
-    end else if (ring_retire && retire_release) begin
+    end else begin
       local_op.kind <= LOCAL_RELEASE;
       local_op.head <= slot_head[retire_slot];
       local_op.row <= '0;
@@ -875,14 +871,12 @@ module bcp_walker
   );
 
   always_ff @(posedge predecessor_clock) begin
-    if (ring_retire && !slot_handback[retire_slot]) begin
-      if (!retire_moved) begin
-        pred_head <= 1'b0;
-        pred_slot <= slot_location[retire_slot];
-      end else begin
-        pred_head <= from_head;
-        pred_index <= from_index;
-      end
+    if (!retire_moved) begin
+      pred_head <= 1'b0;
+      pred_slot <= slot_location[retire_slot];
+    end else begin
+      pred_head <= from_head;
+      pred_index <= from_index;
     end
   end
 
@@ -1096,10 +1090,8 @@ module bcp_walker
     logic                 watch;
 
     always_ff @(posedge row_clock) begin
-      if (row_valid && row_tag == TAG_BITS'(slot)) begin
-        row <= kept_row(row_data, arrive_watch);
-        watch <= arrive_watch;
-      end
+      row <= kept_row(row_data, arrive_watch);
+      watch <= arrive_watch;
     end
 
     assign slot_row[slot] = row;
@@ -1119,10 +1111,8 @@ module bcp_walker
     logic [10:0] candidate_literal;
 
     always_ff @(posedge candidate_clock) begin
-      if (test_valid && test_kind == TEST_CANDIDATE && test_tag == TAG_BITS'(slot)) begin
-        if (!test_false) begin
-          candidate_literal <= test_literal;
-        end
+      if (!test_false) begin
+        candidate_literal <= test_literal;
       end
     end
 

@@ -117,25 +117,18 @@ module bcp_watch_bank
 
     if (entry == 0) begin : g_front
       always_ff @(posedge queue_clock[entry]) begin
-        if (queue_pop) begin
+        if (insert_valid && insert_ready && queue_push_front) begin
+          request <= insert;
+          source <= insert_source;
+        end else begin
           request <= queue_entry[1];
           source <= queue_source[1];
-        end
-        if (insert_valid && insert_ready) begin
-          if (queue_push_front) begin
-            request <= insert;
-            source <= insert_source;
-          end
         end
       end
     end else begin : g_back
       always_ff @(posedge queue_clock[entry]) begin
-        if (insert_valid && insert_ready) begin
-          if (!queue_push_front) begin
-            request <= insert;
-            source <= insert_source;
-          end
-        end
+        request <= insert;
+        source <= insert_source;
       end
     end
 
@@ -329,10 +322,8 @@ module bcp_watch_bank
   );
 
   always_ff @(posedge last_clock) begin
-    if (memory_enable && memory_write && memory_address >= 8'(HEAD_ROWS)) begin
-      last_row <= memory_address;
-      last_data <= memory_wdata;
-    end
+    last_row <= memory_address;
+    last_data <= memory_wdata;
   end
 
   // allocation candidate, refreshed every cycle
@@ -649,18 +640,14 @@ module bcp_watch_bank
   end
 
   always_ff @(posedge burst_local_clock) begin
-    if (start_local) begin
-      burst_next <= local_op.next;
-      burst_entry_half <= local_op.field[0];
-      burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
-      burst_release <= local_op.kind == LOCAL_RELEASE;
-    end
+    burst_next <= local_op.next;
+    burst_entry_half <= local_op.field[0];
+    burst_head_unlink <= local_op.kind == LOCAL_UNLINK_HEAD;
+    burst_release <= local_op.kind == LOCAL_RELEASE;
   end
 
   always_ff @(posedge head_data_clock) begin
-    if (state == PORT_ENTRY) begin
-      head_data <= read_data;
-    end
+    head_data <= read_data;
   end
 
   // a local op stays valid at the walker until it is done
@@ -714,12 +701,10 @@ module bcp_watch_bank
   );
 
   always_ff @(posedge handback_clock) begin
-    if (handback_now) begin
-      handback.head <= head_insert.head;
-      handback.blocker <= head_insert.blocker;
-      handback.clause <= head_insert.clause;
-      handback.slot <= allocate_slot;
-    end
+    handback.head <= head_insert.head;
+    handback.blocker <= head_insert.blocker;
+    handback.clause <= head_insert.clause;
+    handback.slot <= allocate_slot;
   end
 
   assign idle = state == PORT_IDLE && queue_count == 2'd0 && !local_busy && !response_valid && !handback_valid;
