@@ -123,6 +123,22 @@ proc clock_root {net} {
   return $net
 }
 
+# a synchronizer samples in every cycle, so a flop behind a clock gate is never one, whatever feeds its data
+proc behind_gate {net} {
+  while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set cell [[$net getFirstOutput] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return 0
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return 0
+}
+
 proc is_sequential {inst} {
   expr {[[$inst getMaster] isBlock] || [regexp {^(DFF|SDF|DHL|DLL|ICG)} [[$inst getMaster] getName]]}
 }
@@ -174,7 +190,7 @@ proc find_synchronizers {} {
   set ::still [dict create]
   set flops {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    if {[regexp {^DFF} [[$inst getMaster] getName]] && ![behind_gate [[$inst findITerm CLK] getNet]]} {
       lappend flops $inst
     }
   }

@@ -230,17 +230,33 @@ def source_flop(inst):
     return None
 
 
+def behind_gate(net):
+    """Whether a clock net comes from a clock gate; a synchronizer samples every cycle, so it never does."""
+    while net is not None and net.getFirstOutput() is not None:
+        master = net.getFirstOutput().getInst().getMaster().getName()
+        if master.startswith("ICG"):
+            return True
+        if not re.match(r"(BUF|HB|INV|CKINV)", master):
+            return False
+        net = net.getFirstOutput().getInst().findITerm("A").getNet()
+    return False
+
+
 sys.setrecursionlimit(100000)
 flops = [inst for inst in cells if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
 domain = {inst.getName(): clock_root(inst.findITerm("CLK").getNet()).getName() for inst in flops}
 first_stages = set()
 for inst in flops:
     source = source_flop(inst)
+    if behind_gate(inst.findITerm("CLK").getNet()):
+        continue
     if source is not None and domain.get(source.getName(), domain[inst.getName()]) != domain[inst.getName()]:
         first_stages.add(inst.getName())
 synchronizers = set(first_stages)
 for inst in flops:
     source = source_flop(inst)
+    if behind_gate(inst.findITerm("CLK").getNet()):
+        continue
     if source is not None and source.getName() in first_stages:
         synchronizers.add(inst.getName())
 print(f"synchronizer stages {len(synchronizers)}, of them first stages {len(first_stages)}")
