@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed three times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
+The plan was reviewed four times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), and the fourth the clock gating of release 1.1 (G1 to G11). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
 
 First review
 ------------
@@ -195,3 +195,73 @@ The third review covered the change of the third throughput attempt, in which th
      - None (a document fix).
 
 The review could not decide four points from the plan alone, and each rests on the RTL and its models: whether the half-filled row register and the copy of a row that an unlink writes stay current against other writes of the row (the pipeline model checks the forwarding), how the hand-back queue's room is known before the bank decides (the credit of the Protocol models document, decision 3), when the head-read record is cleared (decision 2), and whether an entry whose row partner is live can push a relink past its bound (the relink latency of the ``directed`` run measures it).
+
+Fourth review
+-------------
+
+The fourth review covered the clock gating of release 1.1 (plan, sections Clock gating and Power). It was made by reading only, from the requirements and the changed plan, and it worked cases through a write as its group's enable rises and falls, a write in the first cycle after reset, capture and shift through the gates, enable paths against the earlier clock at a gate, skew at the port registers, a visit slot freed and refilled in one cycle, a flush or unassign that clears a gated group, the SRAM gates, and the power budget. It found no fault for the slot refilled in one cycle, nor in the gate's behaviour as an enable rises or falls. The plan was fixed for each finding before the RTL was merged. The runs that cover the findings were made on the gated RTL of commit 1d054a0: every bench run prints the same figures as release 1.0, and the sign-off of the gated layouts is in the records of runs power-1 and release-1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The tree ended at the gates and the ungated flops, so about 19,000 flops would be clocked a gate's latency L after the port registers. The mean arrival then leaves the port registers, decision inputs lose about 0.8 L, and paths from gated to ungated flops lose L.
+     - medium
+     - The tree balances the branch behind each gate against the ungated flops, so every gate is tapped earlier by L, and one mean arrival holds for all registers and macros (plan, section Clock tree with gates).
+     - Sign-off clocks check (port registers near the mean, skew) and slack at SS and FF in both modes.
+   * - G2
+     - An enable has the register budget less L and the gate's setup, and the plan gave neither. Crossbar arrivals and port wins were not among the late terms that an enable may leave out.
+     - medium
+     - The enable budget is stated, and the late terms now include crossbar arrivals and port wins, with local supersets.
+     - Sign-off slack, whose gating checks cover every gate at every corner, and the enable report of the clock tree stage.
+   * - G3
+     - The load port's beat register was listed as gated, although it is the pin register with 491 ps left after ``ld_valid``'s input delay.
+     - medium
+     - The load port's beat register stays on ``clk``, as every port register does.
+     - Sign-off port budgets; the RTL leaves ``beat_data`` on ``clk``.
+   * - G4
+     - An SRAM gate fed beside the macro clocks the macro a gate delay after its registers, which adds hold on every macro input.
+     - medium
+     - The SRAM gate's branch is balanced like any other, so the macro is clocked with its registers.
+     - Sign-off hold at FF, with the macro inputs among the endpoints.
+   * - G5
+     - An SRAM gate's enable is the exact chip enable. If the chip enable depends on the macro's read data, that path starts at the macro and must meet the gate's setup at an earlier clock.
+     - medium
+     - The chip enable is built from registered requests, and its path into the gate has a flop group's budget. Where it still follows read data through the walker's chase, the gating check judges it.
+     - Sign-off slack, gating checks of the eight SRAM gates at SS.
+   * - G6
+     - A register that loads SRAM read data is written in the cycle after the read, but the table named the read as its enable, which would lose the head row of an insert.
+     - medium
+     - The enable of such a register is the registered read of the cycle before. The RTL keeps each register's own write condition as the gate's enable.
+     - Every bench run, with the same figures as release 1.0, ``relink`` and ``workload`` among them.
+   * - G7
+     - A reset asserted asynchronously into a gate's enable can cut the first edge short.
+     - low
+     - The rule says so, and the reset lasts at least 34 ``clk`` edges, which reload the reset values.
+     - ``reset_core`` and ``reset_both`` runs, and the four-state reset simulation of the routed netlist.
+   * - G8
+     - ``scan_en`` opens the SRAM gates, so the macros are written at random during shift.
+     - low
+     - None. The macros were written at random during shift before the gates too, because their inputs come from shifting flops. The macros are not tested by scan, and their contents are undefined after a scan test (Integration notes).
+     - The scan shift simulation of all 16 chains on the routed netlist.
+   * - G9
+     - The plan's flop and gate counts disagreed with each other.
+     - low
+     - The counts of the RTL are in the Microarchitecture document (595 gates, 21,526 flops), and synthesis keeps 595 gates.
+     - The synthesized netlist.
+   * - G10
+     - The power limit named no corner, the workload's activity is below the specification's 1.5 visits a cycle, the specified SRAM powers are added to the views' own, and the clock tree figure was not derived.
+     - medium
+     - The plan names the typical corner and the sign-off power check, says that the goal is the project's own, estimates 66 to 71 mW at 1.5 visits a cycle, and keeps the double count of SRAM power, which errs on the safe side.
+     - The sign-off power check on the workload (goal ``power_mw`` at most 80).
+   * - G11
+     - If a clause lock's held bit sat in the gated lock row, a release without a change could be lost.
+     - low
+     - The held bit is a control flop on ``clk``.
+     - ``directed``: sixteen clauses each fetched by two walkers, and flushes at 12 offsets. ``relink``: ``dir_clause_lock_two_walkers``.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.0), one ``make signoff`` from a clean checkout of commit 7ab0333, whose layout holds 146,246 placed cells.
+The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.1), one ``make signoff`` from a clean checkout of commit fdbb3b6, whose layout holds 131,863 placed cells. Commit 5c2f137 puts 13 flops of the APB access register on the scan chains that the flow had left off in that run, which rebuilds the layout with small changes in every figure (run release-1.1, section Own checks).
 
 Views
 -----
@@ -88,17 +88,17 @@ Every signal port has a buffer at its pin. The scan inputs are also timed in fun
 Clocks
 ------
 
-``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the registers and, through a buffer of their own beside their nearest register's leaf buffer, to the SRAMs. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. The tree balances the branch behind each gate against the ungated registers, so the gated registers and the SRAMs are clocked near the same mean arrival. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
 
 ========= ======== ================ ================ =================== ===================
 Clock     Corner   Latency min      Latency max      Reference early     Reference late
 ========= ======== ================ ================ =================== ===================
-clk       slow     216.1 ps         263.6 ps         212.0 ps            248.9 ps
-clk       typical  160.9 ps         198.7 ps         159.3 ps            186.4 ps
-clk       fast     129.8 ps         162.6 ps         129.7 ps            151.8 ps
-pclk      slow     129.4 ps         159.4 ps         130.2 ps            148.7 ps
-pclk      typical  95.1 ps          114.5 ps         95.8 ps             109.1 ps
-pclk      fast     75.5 ps          89.7 ps          76.1 ps             86.5 ps
+clk       slow     218.5 ps         285.8 ps         225.0 ps            268.6 ps
+clk       typical  165.1 ps         215.6 ps         169.6 ps            200.3 ps
+clk       fast     134.9 ps         177.8 ps         139.3 ps            161.7 ps
+pclk      slow     133.7 ps         161.2 ps         136.5 ps            156.9 ps
+pclk      typical  99.7 ps          120.1 ps         101.9 ps            117.0 ps
+pclk      fast     79.8 ps          96.2 ps          81.7 ps             93.6 ps
 ========= ======== ================ ================ =================== ===================
 
 The chip must deliver ``clk`` at 850 MHz (1,176.5 ps, 35 ps of setup uncertainty and 8 ps of hold) and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
@@ -111,14 +111,14 @@ In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed agai
 =========================== ================ =============== ================ ===============
 Interface                   Setup, slow      Hold, slow      Setup, fast      Hold, fast
 =========================== ================ =============== ================ ===============
-decision and implication    +218.6 ps        +64.3 ps        +441.5 ps        +22.4 ps
-load port                   +144.4 ps        +51.2 ps        +322.0 ps        +18.0 ps
-APB                         +4,690.6 ps      +76.2 ps        +4,955.1 ps      +30.5 ps
+decision and implication    +180.6 ps        +75.3 ps        +430.2 ps        +28.2 ps
+load port                   +119.9 ps        +39.8 ps        +313.7 ps        +19.8 ps
+APB                         +4,687.9 ps      +119.8 ps       +4,945.0 ps      +48.0 ps
 =========================== ================ =============== ================ ===============
 
 In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 679 timed port checks at each corner agreed within 0.8 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 435.2 ps, block 485.2 ps, off by -50.0 ps against 10.0 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 678 timed port checks at each corner agreed within 1.0 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 330.4 ps, block 380.4 ps, off by -50.0 ps against 10.6 ps allowed``).
 
 Resets
 ------
@@ -137,7 +137,7 @@ The core reset also clears the APB side's reset synchronizer, so the APB side se
 Scan
 ----
 
-The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains.
+The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
 
 Power
 -----
@@ -145,14 +145,16 @@ Power
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
 =============================================== ===================================================
-Figure (run release-1.0, commit 7ab0333)        Value
+Figure (run release-1.1, commit fdbb3b6)        Value
 =============================================== ===================================================
-power on the sustained workload (typical)       92.2 mW
-static IR drop, M9 pins as ideal sources        14.7 mV, 2.10% of the supply
-share of the 3% drop budget used by the block   70%
+power on the sustained workload (typical)       53.9 mW (40.0 mW of it the specified SRAM power)
+static IR drop, M9 pins as ideal sources        11.8 mV, 1.69% of the supply
+share of the 3% drop budget used by the block   56%
 =============================================== ===================================================
 
-The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 0.90% of the supply between its bumps and the block's M9 straps.
+The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle it is estimated at 66 to 71 mW (plan, section Power), an estimate that no run has measured.
+
+The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.31% of the supply between its bumps and the block's M9 straps.
 
 Fill
 ----

@@ -168,26 +168,20 @@ Rules for every gate:
 
 Each SRAM's clock passes its own gate, inside its wrapper. The gate's enable is the macro's chip enable, which is high only in a cycle in which the macro is read or written, and which the bank's arbiter builds from registered requests, never from the macro's read data. The macro's Liberty view charges internal power on every clock edge whatever the chip enable, so the gate stops that charge in idle cycles. With its clock stopped, a macro holds its read output, where a clocked cycle with the chip enable low would leave it unknown in the macro's model, and the array is unchanged either way. The RTL reads the output only in the cycle after a read. In the ``shift`` mode the macros are clocked and written at random, with or without the gate, because their inputs come from shifting flops. The macros are not tested by scan, and their contents are undefined after a scan test.
 
-==================== ============================================= ========== ======= ===================================================
-Unit                 Group (register)                              Flops       Gates   Enable
-==================== ============================================= ========== ======= ===================================================
-assignment table     32 variables (unchanged)                      1,280       20      a write or a clear of one of its variables, or reset
-walker (each)        hand-back entry                               39 x 32     32      the hand-back that writes that entry
-walker (each)        visit slot, fields set at the start           51 x 8      8       a new visit that takes the slot
-walker (each)        visit slot, clause row                        115 x 8     8       the clause row that arrives for the slot
-walker (each)        visit slot, replacement literal               11 x 8      8       a candidate test of the slot's visit
-walker (each)        literal queue entry, insert and local op      9 to 61     about 10 the push or the issue that loads the register
-watch bank (each)    free list, 32 slots a group                   32 x 14     14      a load row or a free-list change in the group, or reset
-watch bank (each)    head-read record, 32 lists a group            32 x 10     10      a head read in the group, a clear at quiescence, or reset
-watch bank (each)    insert queue entries, last row, burst, head   about 800   about 8 the push, the write, the start of a burst or a head read
-clause bank (each)   output rows, lock rows, request rows          about 400   about 8 the read, the lock or the request that loads the row
-trail                command entries, implied heads and banks      about 960   about 60 the push that writes the entry
-implication output   lane buffer entries                           800         8       the push that writes the entry
-registers            each counter                                  32 x 15     15      an increment of the counter, its clear, or reset
-SRAM (each)          clock of the macro                            1 macro     1       the chip enable
-==================== ============================================= ========== ======= ===================================================
+================== ========================================================================= ===== ===== ==================================================================================
+Unit               Groups                                                                    Flops Gates Enable
+================== ========================================================================= ===== ===== ==================================================================================
+assignment table   32 variables (unchanged)                                                  1,280 20    a write or a clear of one of its variables, or reset
+walker (each)      hand-back entries, visit slot fields, queue entries, single registers     2,961 67    the write of the entry or slot, a test of the slot, the send that loads a register
+watch bank (each)  free list and head-read record in groups of 32, queue and burst registers 1,067 30    a change in the group, a head read, a push or pop, a burst start, or reset
+clause bank (each) lock rows, command, fetch and output entries, swap                        393   15    the lock, push, pop or take of the entry, a swap start
+trail              command entries, implied-literal places, pick stage                       1,101 65    the push into the entry, a pick
+implication output lane buffer entries, skid register                                        900   33    the push into the entry, a lane held back
+registers          counters, fewest free entries, APB access and read data                   561   21    an increment, a clear, a new minimum, a served access, or reset
+SRAM (each)        clock of the macro                                                        macro 1     the chip enable
+================== ========================================================================= ===== ===== ==================================================================================
 
-The counts above are planned, and the measured ones of the synthesized netlist are in the Microarchitecture document. The enables are low in most cycles on the workload: a walker's eight slots turn over about 0.12 visits a cycle, so a slot's groups are written in about 1.5% of cycles, and the SRAM chip enables are high in about 16% of cycles (clause) and 38% (watch).
+The counts are those of the RTL, 595 gates over 21,526 flops, and each group is listed in the Microarchitecture document. The enables are low in most cycles on the workload: a walker's eight slots turn over about 0.12 visits a cycle, so a slot's groups are written in about 1.5% of cycles, and the SRAM chip enables are high in about 16% of cycles (clause) and 38% (watch).
 
 Clock tree with gates
 ~~~~~~~~~~~~~~~~~~~~~
@@ -236,7 +230,7 @@ SRAM powers as specified                              40.0         40.0
 total                                                 92.2         59.4
 ======================== ============ =============== ============ ============
 
-The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers. The workload reaches about 0.48 visits a cycle. At the specification's 1.5 visits a cycle the chip enables of the watch SRAMs would be high in nearly every cycle and those of the clause SRAMs in about 40%, and the total would rise to about 66 to 71 mW. The SRAM figures rest on the macros' typical views and are estimates. The 40.0 mW of specified SRAM power is added by the sign-off power check to the views' own power, which also charges the macros, so the SRAM share is counted twice over, and that is kept as it is to stay on the safe side.
+The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers. The workload reaches about 0.48 visits a cycle. At the specification's 1.5 visits a cycle the chip enables of the watch SRAMs would be high in nearly every cycle and those of the clause SRAMs in about 40%, and the total would rise to about 66 to 71 mW. The SRAM figures rest on the macros' typical views and are estimates. The 40.0 mW of specified SRAM power is added by the sign-off power check to the views' own power, which also charges the macros, so the SRAM share is counted twice over, and that is kept as it is to stay on the safe side. The release run of the gated RTL (run release-1.1) measured 53.9 mW: 40.0 mW of specified SRAM power, 5.9 mW from the macro views, 3.4 mW in the clock tree and 0.4 mW in the gates, 2.5 mW in flops and 1.6 mW in other cells.
 
 Verification
 ------------

@@ -459,6 +459,29 @@ Not covered
 Results
 -------
 
+The release run of the gated RTL (run release-1.1, commit fdbb3b6) gave 16 of 16 bench items, 99.9% of lines and 99.7% of branches covered, and 28 of 30 and 16 of 20 mutants caught, with the same workload figures as release 1.0: 475 and 477 watch visits per 1,000 cycles, 4.0 visits a cycle at peak and 14 cycles of relink before the fence. Every bench run of the gated RTL printed exactly the lines of the ungated RTL, the simulator's own lines aside, which shows that gating moved no cycle that the bench can see. The testbench files are those of release 1.0.
+
+The mutants are drawn from the RTL, so the draw of the gated RTL is a new one. Its survivors are listed here with the test that would catch each, for the next change of the bench, which is held as released:
+
+========== ======================================================================= ==================================================================
+Mutant     Change                                                                  Test needed
+========== ======================================================================= ==================================================================
+0          the free bit of entry 168 of watch bank 1 is never set again when the   a case that fills bank 1 until it must reuse every entry released
+           entry is released, so the entry is lost to the free list                 before, and checks that no insert meets no space early
+11         one gate of walker 2's slot 2 (replacement literal) is clocked on the   none in a cycle-based simulation: the register then changes half a
+           falling edge                                                            cycle early with the value that the rising edge would take; static
+                                                                                   timing sees the gate clocked from the wrong edge
+91, 93     the search for a waiting insert or swap picks another slot              none: the order in which ready slots are served is free, as for
+                                                                                   mutants 92 and 94 of the draw at e6c7cff
+94         walker 2's slot 5 takes its start fields at a no-space answer instead   a case in which walker 2 keeps a watch from slot 5 whose blocker
+           of at a new visit, so it carries the blocker of an earlier visit        differs from that of the slot's previous visit, and a later walk in
+                                                                                   which the stale blocker would be true
+102        the APB read data register captures at the wrong state                  none: the register holds the same value whenever ``prdata`` shows
+                                                                                   it, as for mutant 102 of the draw at e6c7cff
+========== ======================================================================= ==================================================================
+
+Mutants 0 and 94 are real escapes of the bench, and mutant 11 is one that a functional simulation cannot see. Mutant 0 is not seen because no run exhausts a bank's free list after releases, and ``BANK_FREE`` counts from the bank's counter, not from the free bits.
+
 The release run (run release-1.0, commit 7ab0333, the RTL of the third throughput attempt) gave 16 of 16 bench items, 99.8% of lines and 99.5% of branches covered, and 28 of 30 and 16 of 20 mutants caught, in the sign-off's bench, coverage and mutant checks. Its workload figures are 475 watch visits per 1,000 cycles on 3-SAT and 477 on 5-SAT, and the relink adds 14 cycles before the fence. The case ``five_lanes_after_stall`` and the notes on the draw at commit bbb53cc (section Mutants) came after that run. With them, the function checks at commit bc146d0 caught 29 of 30 and 16 of 20 mutants, and the survivors are 29, 92, 94, 102 and 109. The figures below are those of the second attempt's RTL.
 
 At commit e6c7cff (the RTL of the second throughput attempt, with the hand-back reserve), every run passed in Verilator (``make bench``, 12 of 12), and the sign-off's function checks (``--only lock,design,bench,coverage,mutants``) gave these figures:

@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's, DRC the sign-off deck's markers in rules that stock blocks keep. Area is the placed standard-cell area without the macros (8,427 um2).
+One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's, DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2).
 
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 Run         Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
@@ -12,6 +12,9 @@ route-1     282433f  640       sign-off       +53.1     0       -70.6    0      
 route-2     bb0255d  640       sign-off       +74.9     0       +12.3    0          0         114,614 placed, 14,065
 route-3     46b924f  640       sign-off       +50.2     0       +12.8    0          0         113,433 placed, 13,883
 release-1.0 7ab0333  640       sign-off       +51.3     0       +12.4    15 gcells  0         146,246 placed, 18,305
+power-1     1d054a0  640       sign-off       +31.9     0       +12.7    12 gcells  0         153,067 placed, 19,108
+power-2     4be6e86  640       route (est.)   +33.7     0       +10.2    not read   router 0  146,633 placed
+release-1.1 fdbb3b6  640       sign-off       +41.7     0       +13.1    62 gcells  0         131,863 placed, 17,510
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -26,4 +29,8 @@ Records
 - ``throughput-2.rst``: the RTL brought toward its own schedule, 308 to 471 visits per 1,000 cycles.
 - ``throughput-3.rst``: the insert answered when it wins the target port, the third attempt, 471 to 475.
 - ``release-1.0.rst``: one ``make signoff`` from a clean checkout of the RTL of the third throughput attempt, which ends open on the throughput goal alone.
+- ``power-1.rst``: clock gates on the wide registers and the SRAM clocks, 92.2 to 54.0 mW, and what that layout showed (hold buffers on scan paths, hold branches behind gates).
+- ``power-2.rst``: the scan chains stitched by clock gate, which took the hold buffers from 7,146 back to 896.
+- ``power-3.rst``: the write conditions that equal their gate's enable dropped, which restored branch coverage and cut synthesis to 118,132 cells.
+- ``release-1.1.rst``: one ``make signoff`` from a clean checkout of the gated RTL, open on the throughput goal alone, with the scan shift failing on 13 flops that the flow took for a synchronizer, and the fix of commit 5c2f137.
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.
