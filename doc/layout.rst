@@ -31,6 +31,11 @@ Floorplan
 
 The die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are placed on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle.
 
+Scan
+----
+
+The floorplan stage swaps every flop but the synchronizer stages for its scan twin. Synchronizer stages are found by structure: a first stage takes its data straight from a flop of another clock domain, and a second stage from a first stage. A flop behind a clock gate is never taken for one, because a synchronizer samples in every cycle. After the first global placement the flops are stitched into 16 chains: the die is cut into tiles of equal flop count, and each chain runs a serpentine through its tile. The flops behind one clock gate take consecutive places, since a shift from one branch of the clock tree to another needs hold buffers, and each gate's part of a tile is ordered as one place at the centre of its flops.
+
 Power grid
 ----------
 
