@@ -29,7 +29,7 @@ Nine of the ten passed, and the scan shift failed::
     ...
     sign-off and own checks: 9 passed, 1 failed
 
-The 13 flops of the APB access register (``access_addr``, ``access_write``, ``access_wdata``) were left plain. Commit fdbb3b6 had made that gated register load on every edge of its gate, so its data came straight from the ``pclk`` flops of the APB side, and the flow, which finds synchronizer stages by structure, took its flops for first stages of a synchronizer and did not swap them for scan flops. The floorplan check uses the same rule, so it passed. Commit 5c2f137 makes both the flow and the floorplan check skip any flop behind a clock gate when they look for synchronizer stages, since a synchronizer samples in every cycle. The floorplan check then fails this release run's final layout with 13 violations (``flop u_regs.access_addr\[7\]$_DFF_P_ is not a scan flop``) and passes the layout of commit 5c2f137 (layout ``flow_g5``), on which the scan shift of all 16 chains and the four-state reset simulation pass. The whole ``make signoff`` was not run again on commit 5c2f137 in this session. The sign-off checks that were run on that layout are listed in the README.
+The 13 flops of the APB access register (``access_addr``, ``access_write``, ``access_wdata``) were left plain. Commit fdbb3b6 had made that gated register load on every edge of its gate, so its data came straight from the ``pclk`` flops of the APB side, and the flow, which finds synchronizer stages by structure, took its flops for first stages of a synchronizer and did not swap them for scan flops. The floorplan check uses the same rule, so it passed. Commit 5c2f137 makes both the flow and the floorplan check skip any flop behind a clock gate when they look for synchronizer stages, since a synchronizer samples in every cycle. The floorplan check then fails this release run's final layout with 13 violations (``flop u_regs.access_addr\[7\]$_DFF_P_ is not a scan flop``) and passes the layout of commit 5c2f137 (layout ``flow_g5``), on which the scan shift of all 16 chains and the four-state reset simulation pass. The whole ``make signoff`` was not run again on commit 5c2f137 in this session. On that layout the sign-off command was run with ``--only crossings,structure,equiv,slack,electrical,power,clocks``: all seven passed, with +54.4 ps of setup at SS, +13.9 ps of hold (FF) and 53.9 mW on the workload. Its flow placed 132,127 cells with 1,815 hold buffers, and global routing left 145 gcells over capacity after repair, with detailed routing clean.
 
 Figures
 -------
