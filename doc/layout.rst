@@ -29,7 +29,7 @@ The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session
 Floorplan
 ---------
 
-The die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are placed on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle.
+The die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle. Their places are frozen at those of release 1.0, which the chip was built around: the floorplan stage places every signal pin from the pin table ``flow/pins.tsv``, which ``scripts/freeze_pins.py`` wrote from release 1.0's floorplan (``make freeze-pins``), and it stops on a port that the table lacks or a name that is no port. Until then the stage placed the pins anew in every run within their edge spans, so the gated netlist of release 1.1's first runs had moved 360 of the 425 signal pins, by 7.7 um on average and up to 68.6 um (``ld_addr[7]``); the frozen table puts them back. The floorplan check holds every pin to the table.
 
 Scan
 ----
@@ -68,7 +68,7 @@ Checks of the flow's own
 ================================= ===============================================================
 Check                             Holds
 ================================= ===============================================================
-``scripts/check_floorplan.py``    the frozen outline, utilization from 4 points below 52% up to a ceiling of 65%, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
+``scripts/check_floorplan.py``    the frozen outline, utilization from 4 points below 52% up to a ceiling of 65%, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, every signal pin at its place in the pin table, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
 ``scripts/audit_cells.py``        no removed cell of any rule, clock, hold and tie cells included, and SLVT share at most 35%, reported to ``reports/audit.txt``
 ``scripts/check_abstract.py``     abstract outline and pins equal to the final DEF, pins on their edge and layer, M1 to M7 obstructed over the outline and keep-out, nothing above
 ``make timing-model``             the timing models against the routed block's own port timing at the slow and fast corners, within 10 ps or 5%

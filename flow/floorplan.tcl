@@ -90,7 +90,6 @@ lassign [bank_macros fakeram_256x64] watch0 watch1 watch2 watch3
 # each slot is filled from its east side, which leaves the channel for the interface registers and hold buffers
 # on the west, where the sram pins are; y snaps to rows and M4 tracks alike
 set band_top [expr {$die_height - $margin - $halo}]
-set band_bottom $band_top
 set slot_width [expr {($keepout_left - $margin) / 6.0}]
 set slots [list \
   [list $clause0] [list $watch0 $watch1] [list $clause1] \
@@ -107,7 +106,6 @@ foreach column $slots {
     set y [snap [expr {$top - $height}] 2.16]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
     set top [expr {$y - $halo}]
-    set band_bottom [expr {min($band_bottom, $top)}]
   }
   incr slot
 }
@@ -124,23 +122,32 @@ tapcell -distance 25 \
   -endcap_master TAPCELL_ASAP7_75t_R \
   -halo_width_x $halo -halo_width_y $halo
 
-# ports
-proc port_names {patterns} {
-  lmap port [get_ports $patterns] {get_name $port}
+# every signal port at its place of release 1.0, from the pin table that scripts/freeze_pins.py wrote from that
+# release's floorplan, so that a new netlist keeps the pins that the chip was built around. There the decision
+# and implication ports lay on the west edge beside the logic band, the others on the south edge, and clk in
+# the middle of it (Layout flow document, section Floorplan)
+set pin_table [open $::env(PIN_TABLE)]
+set frozen {}
+foreach line [split [read $pin_table] "\n"] {
+  if {[string trim $line] eq "" || [string index $line 0] eq "#"} continue
+  if {[llength $line] != 6} {
+    error "pin table line cannot be read: $line"
+  }
+  lassign $line name layer x1 y1 x2 y2
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "the pin table names $name, which is no port of the design"
+  }
+  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]] \
+    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+  dict set frozen $name 1
 }
-proc edge_span {edge from to} {
-  set length [expr {$edge eq "bottom" ? $::die_width : $::band_bottom}]
-  format "%s:%.2f-%.2f" $edge [expr {$from * $length}] [expr {$to * $length}]
+close $pin_table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {![dict exists $frozen [$bterm getName]]} {
+    error "port [$bterm getName] is not in the pin table"
+  }
 }
-
-# decision and implication ports on the west edge beside the logic band, the rest on the south edge
-set_io_pin_constraint -pin_names [port_names {imp_valid imp_ready imp_data*}] -region [edge_span left 0.05 0.65]
-set_io_pin_constraint -pin_names [port_names {dec_valid dec_ready dec_data*}] -region [edge_span left 0.65 0.95]
-set_io_pin_constraint -pin_names [port_names {pclk presetn psel penable pwrite paddr* pwdata* prdata* pready pslverr}] -region [edge_span bottom 0.03 0.40]
-set_io_pin_constraint -pin_names [port_names {rst_n ld_valid ld_ready ld_addr* ld_data*}] -region [edge_span bottom 0.52 0.82]
-set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region [edge_span bottom 0.84 0.97]
-place_pin -pin_name clk -layer M5 -location [list [snap [expr {$die_width / 2}] 0.048] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5
 check_constraints
 
 # scan flops, whose scan inputs stay open until the chains are stitched after global placement

@@ -63,6 +63,9 @@ MACRO_HALO ?= 2
 # outline at rtl freeze, derived from the measured cell and macro area for 52% utilization at 1.4:1
 DIE_SIZE ?= 253.584 181.44
 
+# pins at their places of release 1.0, which the chip was built around (Layout flow document, section Floorplan)
+PIN_TABLE ?= flow/pins.tsv
+
 # scan
 SCAN_CHAINS ?= 16
 
@@ -75,7 +78,7 @@ HOLD_MARGIN ?= 10
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
-export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN
+export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN PIN_TABLE
 export SDC_FILE := $(FLOW_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export SYNTH_LIBS := $(LIB_FILES)
@@ -112,7 +115,7 @@ $(FLOW_DIR)/1_synth.v: $(FLOW_DIR)/synth.stamp
 # floorplan, macros, pins, taps and scan flops
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
-$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOW_SDC) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl FORCE
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/1_synth.v $(FLOW_SDC) $(PIN_TABLE) flow/common.tcl flow/floorplan.tcl flow/scan_swap.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
@@ -210,7 +213,14 @@ $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 UTILIZATION_MAX ?= 65
 CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
   $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --utilization-max $(UTILIZATION_MAX) \
-  --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS)
+  --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) --pins $(PIN_TABLE)
+
+# the pin table anew from a layout's DEF: make freeze-pins FREEZE_DEF=... FREEZE_SOURCE='which layout'
+freeze-pins:
+	@test -n "$(FREEZE_DEF)" -a -n "$(FREEZE_SOURCE)" || { echo "give FREEZE_DEF and FREEZE_SOURCE"; exit 1; }
+	$(PYTHON_OPENROAD) scripts/freeze_pins.py $(FREEZE_DEF) $(PIN_TABLE) --tech-lef $(TECH_LEF) \
+	  $(foreach lef,$(CELL_LEFS),--lef $(lef)) --source "$(FREEZE_SOURCE)"
+.PHONY: freeze-pins
 
 check-floorplan: $(FLOW_DIR)/4_place_global.odb
 	$(CHECK_FLOORPLAN) $(FLOW_DIR)/4_place_global.def
@@ -220,7 +230,7 @@ check-floorplan-bad: $(FLOW_DIR)/4_place_global.odb
 	$(PYTHON) tests/cases/floorplan_bad.py $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/floorplan_bad.def
 	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/floorplan_bad.def > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks' 'is not the frozen outline'; do \
+	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks' 'is not the frozen outline' 'pin dec_valid is not at its frozen place'; do \
 		grep -q "$$fault" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
 	@echo "the floorplan check refused the bad floorplan for each planted fault"
 

@@ -29,6 +29,7 @@ parser.add_argument("--keepout", type=float, required=True, help="side of the no
 parser.add_argument("--halo", type=float, required=True, help="um")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--chain-spread", type=float, default=10.0, help="percent")
+parser.add_argument("--pins", required=True, help="table of frozen pin shapes, from scripts/freeze_pins.py")
 args = parser.parse_args()
 
 violations = []
@@ -140,6 +141,39 @@ for bterm in block.getBTerms():
                 fail(f"pin {name} lies in the keep-out")
     if not supply and not bterm.getBPins():
         fail(f"port {name} has no pin")
+
+# every signal pin at its frozen place, one rectangle on its frozen layer
+frozen = {}
+try:
+    with open(args.pins) as table:
+        for number, line in enumerate(table, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 6:
+                fail(f"pin table line {number} cannot be read: {line.strip()}")
+                continue
+            frozen[words[0]] = (words[1], tuple(round(float(value) * dbu) for value in words[2:]))
+except (OSError, ValueError) as error:
+    fail(f"pin table {args.pins}: {error}")
+if not frozen:
+    fail(f"pin table {args.pins} holds no pin")
+signal_ports = set()
+for bterm in block.getBTerms():
+    name = bterm.getName()
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    signal_ports.add(name)
+    boxes = [box for pin in bterm.getBPins() for box in pin.getBoxes()]
+    if name not in frozen:
+        fail(f"pin {name} is not in the pin table")
+        continue
+    layer, rect = frozen[name]
+    shapes = [(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax())) for box in boxes]
+    if shapes != [(layer, rect)]:
+        fail(f"pin {name} is not at its frozen place: {shapes} against {layer} {rect}")
+for name in sorted(set(frozen) - signal_ports):
+    fail(f"pin table names {name}, which is no port of the design")
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue

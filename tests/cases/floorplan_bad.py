@@ -1,8 +1,9 @@
 """Deliberate bad input for scripts/check_floorplan.py: never a floorplan to build on.
 
-Copies a placed DEF with four faults that the check must report: the first clause SRAM turned MY,
-one standard cell moved into the keep-out, the scan input of chain 0 cut off from its load, and a die
-one row taller than the frozen outline.
+Copies a placed DEF with five faults that the check must report: the first clause SRAM turned MY,
+one standard cell moved into the keep-out, the scan input of chain 0 cut off from its load, a die
+one row taller than the frozen outline, and the pin dec_valid six M4 tracks off its frozen place, still
+on the west edge.
 """
 
 import re
@@ -21,6 +22,8 @@ text, cut = re.subn(r"^(    - scan_in\[0\] \( PIN scan_in\[0\] \)) \( \S+ \w+ \)
 text, grown = re.subn(r"^DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;",
                       lambda m: f"DIEAREA ( {m.group(1)} {m.group(2)} ) ( {m.group(3)} {int(m.group(4)) + 270} ) ;",
                       text, count=1, flags=re.M)
-if not (turned and moved and cut and grown):
-    sys.exit(f"floorplan_bad.py: could not plant every fault in {source} ({turned} {moved} {cut} {grown})")
+text, shifted = re.subn(r"(    - dec_valid \+ NET dec_valid .*?\+ (?:FIXED|PLACED) \( \d+ )(\d+)( \))",
+                        lambda m: f"{m.group(1)}{int(m.group(2)) + 576}{m.group(3)}", text, count=1, flags=re.S)
+if not (turned and moved and cut and grown and shifted):
+    sys.exit(f"floorplan_bad.py: could not plant every fault in {source} ({turned} {moved} {cut} {grown} {shifted})")
 open(target, "w").write(text)
