@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.1), one ``make signoff`` from a clean checkout of commit fdbb3b6, whose layout holds 131,863 placed cells. Commit 5c2f137 puts 13 flops of the APB access register on the scan chains that the flow had left off in that run, which rebuilds the layout with small changes in every figure (run release-1.1, section Own checks).
+The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.1), one ``make signoff`` from a clean checkout of commit d06c514, whose layout holds 130,349 placed cells, unless a sentence names another run.
 
 Views
 -----
@@ -30,7 +30,7 @@ Each corner's views are written in a session that holds that corner's libraries 
 
 The timing models are written from the functional constraints without their driving cells, so that the chip top's own drivers count once. Each model contains setup and hold arcs at every timed input against its clock, clock-to-output arcs at every timed output, the latency of ``clk`` and ``pclk`` as clock tree path arcs, their minimum period and pulse width, and the capacitance of every pin. The resets carry one arc each, a setup arc to their clock that stands for recovery at the synchronizer. At 640 variables 36 inputs reach no register (``dec_data[25:22]``, ``paddr[1:0]`` and ``pwdata[31:2]``) and 28 bits of ``imp_data`` are constant, so these pins have no arc, like ``test_mode`` and ``scan_en`` under the functional mode's case analysis.
 
-The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so against the block's own constraints the output budgets are 6.3 ps tighter on ``clk`` and up to 16.8 ps tighter on ``pclk`` at the slow corner, while the inputs are equal.
+The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so against the block's own constraints the output budgets are 6.3 ps tighter on ``clk`` and up to 16.8 ps tighter on ``pclk`` at the slow corner, while the inputs are equal (figures written with commit 4beb25f, before release 1.0, and not read again since).
 
 Outline and keep-out
 --------------------
@@ -50,7 +50,7 @@ The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obst
 Pins
 ----
 
-Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions are the spans of each group's pins in the abstract of the release run. The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
+Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions are the spans of each group's pins in the abstract of the release run. They are those of release 1.0: the floorplan stage places every signal pin from a table written from release 1.0's floorplan, and the floorplan check holds each pin to it (Layout flow document, section Floorplan), so a chip built around release 1.0's abstract meets the same pins. The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
 
 =============== ===== ===== ====== =========================== ======== =======
 Pins            Dir   Edge  Layer  Position (um)               Budget   Clock
@@ -88,18 +88,18 @@ Every signal port has a buffer at its pin. The scan inputs are also timed in fun
 Clocks
 ------
 
-``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. The tree balances the branch behind each gate against the ungated registers, so the gated registers and the SRAMs are clocked near the same mean arrival. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. The tree balances the branch behind each gate against the ungated registers, so the gated registers and the SRAMs are clocked near the same mean arrival. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count. ``scripts/view_figures.py`` prints this table and the next from the release run's views and timing model check.
 
-========= ======== ================ ================ =================== ===================
-Clock     Corner   Latency min      Latency max      Reference early     Reference late
-========= ======== ================ ================ =================== ===================
-clk       slow     218.5 ps         285.8 ps         225.0 ps            268.6 ps
-clk       typical  165.1 ps         215.6 ps         169.6 ps            200.3 ps
-clk       fast     134.9 ps         177.8 ps         139.3 ps            161.7 ps
-pclk      slow     133.7 ps         161.2 ps         136.5 ps            156.9 ps
-pclk      typical  99.7 ps          120.1 ps         101.9 ps            117.0 ps
-pclk      fast     79.8 ps          96.2 ps          81.7 ps             93.6 ps
-========= ======== ================ ================ =================== ===================
+===== ======= =========== =========== =============== ==============
+Clock Corner  Latency min Latency max Reference early Reference late
+===== ======= =========== =========== =============== ==============
+clk   slow    210.5 ps    270.6 ps    219.0 ps        258.1 ps
+clk   typical 157.0 ps    200.9 ps    163.3 ps        192.3 ps
+clk   fast    127.4 ps    164.9 ps    132.4 ps        155.8 ps
+pclk  slow    120.5 ps    153.5 ps    134.6 ps        154.6 ps
+pclk  typical 85.7 ps     109.8 ps    96.7 ps         110.9 ps
+pclk  fast    66.0 ps     84.4 ps     74.7 ps         85.4 ps
+===== ======= =========== =========== =============== ==============
 
 The chip must deliver ``clk`` at 850 MHz (1,176.5 ps, 35 ps of setup uncertainty and 8 ps of hold) and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
 
@@ -108,17 +108,17 @@ Timing at the boundary
 
 In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed against ``clk`` and ``pclk`` with the budgets of the pin table. The worst slack of each interface inside the block was taken by ``make timing-model`` from the routed block with its extracted parasitics and the views' constraints:
 
-=========================== ================ =============== ================ ===============
-Interface                   Setup, slow      Hold, slow      Setup, fast      Hold, fast
-=========================== ================ =============== ================ ===============
-decision and implication    +180.6 ps        +75.3 ps        +430.2 ps        +28.2 ps
-load port                   +119.9 ps        +39.8 ps        +313.7 ps        +19.8 ps
-APB                         +4,687.9 ps      +119.8 ps       +4,945.0 ps      +48.0 ps
-=========================== ================ =============== ================ ===============
+======================== =========== ========== =========== ==========
+Interface                Setup, slow Hold, slow Setup, fast Hold, fast
+======================== =========== ========== =========== ==========
+decision and implication +192.0 ps   +78.1 ps   +426.5 ps   +27.4 ps
+load port                +176.2 ps   +48.4 ps   +338.9 ps   +19.8 ps
+APB                      +4,609.4 ps +74.1 ps   +4,926.3 ps +31.7 ps
+======================== =========== ========== =========== ==========
 
 In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 678 timed port checks at each corner agreed within 1.0 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 330.4 ps, block 380.4 ps, off by -50.0 ps against 10.6 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 679 timed port checks at each corner agreed within 0.5 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 363.1 ps, block 413.1 ps, off by -50.0 ps against 10.0 ps allowed``).
 
 Resets
 ------
@@ -145,16 +145,16 @@ Power
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
 =============================================== ===================================================
-Figure (run release-1.1, commit fdbb3b6)        Value
+Figure (run release-1.1, commit d06c514)        Value
 =============================================== ===================================================
-power on the sustained workload (typical)       53.9 mW (40.0 mW of it the specified SRAM power)
-static IR drop, M9 pins as ideal sources        11.8 mV, 1.69% of the supply
-share of the 3% drop budget used by the block   56%
+power on the sustained workload (typical)       54.0 mW (40.0 mW of it the specified SRAM power)
+static IR drop, M9 pins as ideal sources        10.9 mV, 1.56% of the supply
+share of the 3% drop budget used by the block   52%
 =============================================== ===================================================
 
 The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle it is estimated at 66 to 71 mW (plan, section Power), an estimate that no run has measured.
 
-The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.31% of the supply between its bumps and the block's M9 straps.
+The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.44% of the supply between its bumps and the block's M9 straps.
 
 Fill
 ----
@@ -166,6 +166,6 @@ Limits of the views
 
 The SRAMs have a typical timing view and no layout. Every arc through an SRAM in the models, the power figure and the block's DRC and LVS rest on those views, so they are estimates, and the SRAM paths carry a derate of 10% for that reason.
 
-The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 98 ps (``presetn``) and 187 ps (``rst_n``) better than the block's own timing at the slow corner. The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason ``scan_in[0]``, whose first flop is in the APB domain, shows a crossing from ``clk`` to ``pclk`` that only the exception bounds.
+The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 98 ps (``presetn``) and 187 ps (``rst_n``) better than the block's own timing at the slow corner (read in the first run of release 1.1, commit fdbb3b6, and not read again). The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason ``scan_in[4]``, whose first flop is in the APB domain in the release layout, shows a crossing from ``clk`` to ``pclk`` that only the exception bounds.
 
 The check compares the models at the ports' own conditions in the views' constraints: no input slew, since the driving cells are removed, and 4 fF on every output. Slews and loads elsewhere in the tables are not compared.

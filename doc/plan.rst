@@ -67,7 +67,7 @@ Capacity
 
 A bank holds the list heads of its ``NUM_VARS / 2`` literals, seven 9-bit heads to a 64-bit row, so ``HEAD_ROWS = ceil(NUM_VARS / 14)``. The other rows hold two 32-bit watch entries each. The default build has 640 variables, which comes nearest the planned size.
 
-The size was first estimated at about 50,000 placed cells. At 640 variables, the lowest count that the specification accepts, the block synthesizes to about 104,000 cells and places to about 113,000, so the planned size is corrected to these figures. Run route-3 (commit 46b924f) measured 103,494 synthesized and 113,433 placed cells, clock tree and hold buffers included. Nothing is padded or cut to meet the first estimate. The size check of the sign-off allows 1.5 times the specification's 100,000 synthesized cells, so later changes stay below about 150,000. The throughput changes after the freeze, mainly the eight visits in flight a walker, took the block to 133,484 synthesized and 146,246 placed cells at release 1.0 (Throughput estimate), which is the planned size from then on.
+The size was first estimated at about 50,000 placed cells. At 640 variables, the lowest count that the specification accepts, the block synthesizes to about 104,000 cells and places to about 113,000, so the planned size is corrected to these figures. Run route-3 (commit 46b924f) measured 103,494 synthesized and 113,433 placed cells, clock tree and hold buffers included. Nothing is padded or cut to meet the first estimate. The size check of the sign-off allows 1.5 times the specification's 100,000 synthesized cells, so later changes stay below about 150,000. The throughput changes after the freeze, mainly the eight visits in flight a walker, took the block to 133,484 synthesized and 146,246 placed cells at release 1.0 (Throughput estimate). The clock gating of release 1.1 took it to 118,132 synthesized and 130,349 placed cells (run release-1.1), which is the planned size from then on.
 
 ======================== ============ ============
 Figure                   1,024 vars   640 vars
@@ -230,7 +230,7 @@ SRAM powers as specified                              40.0         40.0
 total                                                 92.2         59.4
 ======================== ============ =============== ============ ============
 
-The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers. The workload reaches about 0.48 visits a cycle. At the specification's 1.5 visits a cycle the chip enables of the watch SRAMs would be high in nearly every cycle and those of the clause SRAMs in about 40%, and the total would rise to about 66 to 71 mW. The SRAM figures rest on the macros' typical views and are estimates. The 40.0 mW of specified SRAM power is added by the sign-off power check to the views' own power, which also charges the macros, so the SRAM share is counted twice over, and that is kept as it is to stay on the safe side. The release run of the gated RTL (run release-1.1) measured 53.9 mW: 40.0 mW of specified SRAM power, 5.9 mW from the macro views, 3.4 mW in the clock tree and 0.4 mW in the gates, 2.5 mW in flops and 1.6 mW in other cells.
+The margin between the budget and the limit covers the gates' own clock power, enables that are open more often than estimated, and hold buffers. The workload reaches about 0.48 visits a cycle. At the specification's 1.5 visits a cycle the chip enables of the watch SRAMs would be high in nearly every cycle and those of the clause SRAMs in about 40%, and the total would rise to about 66 to 71 mW. The SRAM figures rest on the macros' typical views and are estimates. The 40.0 mW of specified SRAM power is added by the sign-off power check to the views' own power, which also charges the macros, so the SRAM share is counted twice over, and that is kept as it is to stay on the safe side. The release run of the gated RTL (run release-1.1, commit d06c514) measured 54.0 mW: 40.0 mW of specified SRAM power, 5.9 mW from the macro views, 3.7 mW in the clock tree and 0.4 mW in the gates, 2.5 mW in flops and 1.5 mW in other cells.
 
 Verification
 ------------

@@ -14,8 +14,10 @@ route-3     46b924f  640       sign-off       +50.2     0       +12.8    0      
 release-1.0 7ab0333  640       sign-off       +51.3     0       +12.4    15 gcells  0         146,246 placed, 18,305
 power-1     1d054a0  640       sign-off       +31.9     0       +12.7    12 gcells  0         153,067 placed, 19,108
 power-2     4be6e86  640       route (est.)   +33.7     0       +10.2    not read   router 0  146,633 placed
-release-1.1 fdbb3b6  640       sign-off       +41.7     0       +13.1    62 gcells  0         131,863 placed, 17,510
+first 1.1   fdbb3b6  640       sign-off       +41.7     0       +13.1    62 gcells  0         131,863 placed, 17,510
 scan fix    5c2f137  640       sign-off, part +54.4     0       +13.9    145 gcells not run   132,127 placed
+second 1.1  7d8a7e6  640       sign-off       +54.4     0       +13.9    145 gcells 0         132,127 placed, 17,450
+release-1.1 d06c514  640       sign-off       +36.4     0       +13.8    62 gcells  0         130,349 placed, 17,338
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -33,6 +35,5 @@ Records
 - ``power-1.rst``: clock gates on the wide registers and the SRAM clocks, 92.2 to 54.0 mW, and what that layout showed (hold buffers on scan paths, hold branches behind gates).
 - ``power-2.rst``: the scan chains stitched by clock gate, which took the hold buffers from 7,146 back to 896.
 - ``power-3.rst``: the write conditions that equal their gate's enable dropped, which restored branch coverage and cut synthesis to 118,132 cells.
-- ``release-1.1.rst``: one ``make signoff`` from a clean checkout of the gated RTL, open on the throughput goal alone, with the scan shift failing on 13 flops that the flow took for a synchronizer, and the fix of commit 5c2f137.
-- ``release-1.1.rst`` also covers the layout of the scan fix (commit 5c2f137), on which the sign-off's structure, crossings, equiv, electrical, slack, power and clocks checks were run alone.
+- ``release-1.1.rst``: the release run, one ``make signoff`` from a clean checkout of commit d06c514 with every signal pin at its place of release 1.0, open on the throughput goal alone with every project check passing; the second run, of commit 7d8a7e6, which passed the same but had moved 360 of the 425 pins; and the first run, of commit fdbb3b6, whose scan shift failed on 13 flops that the flow took for a synchronizer, with the fix and the checks run alone on its layout (rows first 1.1, scan fix and second 1.1).
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.
