@@ -139,6 +139,65 @@ Scan
 
 The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
 
+Loading wide clauses
+--------------------
+
+Relinks move watch entries from bank to bank, so a bank's count drifts away from its count at load while a database is solved. The entries loaded into a bank and the drift must stay within the bank's entry slots (420 at 640 variables, 364 at 1,024), or an insert meets no space. The reserve of 72 entries a bank (Interface document, section Watch memory) was sized on 3-literal clauses. Clauses of two literals have no candidate and never relink.
+
+The drift below was measured with the cycle model of the engine, which runs two-watched-literal propagation with eight visits in flight a walker and tests a clause's candidates before its other watch, as the RTL does. Each database comes from the workload's generator and load program, with the same count of entries in every bank, and is solved by the testbench's controller (lowest free variable first, decided false first), whose every level must equal the reference model's trace. A search ends at its answer or after 10,000 levels. The drift of a search is the largest excess of a bank's entries in use over its count at load, over the four banks and the whole search. 584 clauses load 292 entries a bank, the usable entries at 1,024 variables, and 696 clauses load 348, the usable entries at 640. Every row ran seeds 1 to 16 of the generator.
+
+The design drift is the larger of the worst drift and the mean plus three standard deviations, plus 8 entries. The deviations stand for the seeds not run, since 16 seeds show little of the tail. The 8 entries cover a difference between the model and the RTL. The model moves an entry between banks at once, while the RTL takes the new entry when the insert wins the target bank's port and releases the old one at the unlink, so a bank can hold one extra entry for each of its walker's eight visits in flight. The entries a bank in the last two columns are the entry slots less the larger of the reserve and the design drift.
+
+===== ========= ======== ======= ===== ============= ===== ===== ====== ========== ==========
+Width Variables A bank   Clauses Seeds Levels        Drift Drift Design Entries at Entries at
+                                                     worst mean  drift  640        1,024
+===== ========= ======== ======= ===== ============= ===== ===== ====== ========== ==========
+3     139       34 to 35 584     16    124 to 10000  52    41.6  73     347        291
+3     165       41 to 42 696     16    10000         61    49.7  79     341        285
+5     28        7        584     16    123 to 6124   106   77.6  125    295        239
+5     32        8        696     16    79 to 10000   104   87.8  129    291        235
+5     33        8 to 9   696     16    1327 to 10000 156   120.0 184    236        180
+7     12        3        584     16    10 to 108     91    67.1  120    300        244
+7     12        3        696     16    10 to 165     117   86.8  154    266        210
+7     24        6        584     16    14 to 52      66    38.4  86     334        278
+7     24        6        696     16    16 to 81      79    45.8  100    320        264
+11    12        3        584     16    10 to 12      68    51.6  86     334        278
+11    12        3        696     16    10 to 12      73    59.8  90     330        274
+11    24        6        584     16    22 to 24      61    32.2  71     348        292
+11    24        6        696     16    21 to 24      61    35.7  78     342        286
+===== ========= ======== ======= ===== ============= ===== ===== ====== ========== ==========
+
+The table is printed by the command below, in about 6 minutes on two processes::
+
+   python3 model/drift.py --jobs 2
+
+The 3-literal and 5-literal rows are near their thresholds of satisfiability. Clauses of 7 and 11 literals cannot be near theirs (about 88 and 1,400 clauses a variable) at these capacities, so they were run at three and six variables a bank, and every such search found a model within 165 levels. Their drift comes from long lists, 49 to 58 entries a literal at 12 variables, which a falsified literal relinks all at once.
+
+The drift grows little over longer searches. With the cap at 40,000 levels on seeds 1 to 4 of the rows of 165 and 32 variables, the worst drift of a 3-literal seed rose by at most 6 entries, and that of a 5-literal seed did not change, although three of those searches ran on to their answers at 10,891 to 19,266 levels::
+
+   python3 model/drift.py 3:165:696 5:32:696 --seeds 1 2 3 4 --levels 40000 --jobs 2
+
+The model was compared with the RTL on the testbench's sixteen 5-literal instances, capped at 1,000 levels as the testbench ran them. It gave a worst drift of 95 entries, where the testbench read 88 from ``BANK_FREE`` (Verification document, section Not covered)::
+
+   python3 model/drift.py 5:28:584 --seeds 1 2 3 4 $(seq 5000 5011) --levels 1000 --jobs 2
+
+The load program must:
+
+- balance the watch entries over the four banks, as before;
+- give every bank the same number of the database's variables where the count allows, because a bank with one variable more gathers entries over a long search (the row of 33 variables against that of 32);
+- load no bank beyond the entries below, chosen by the widest clause of the database and the fewest variables in a bank.
+
+========================================================= ======== ==========
+Database                                                  640 vars 1,024 vars
+========================================================= ======== ==========
+clauses of two and three literals                         341      285
+clauses of 4 or more literals, 6 or more variables a bank 291      235
+clauses of 4 or more literals, 3 to 5 variables a bank    266      210
+banks of fewer than 34 variables whose counts differ      236      180
+========================================================= ======== ==========
+
+Each figure is the lowest of the table's rows that the case covers. For clauses of three literals it is 7 entries below the usable entries of the Interface document, because their design drift of 79 entries passes the reserve. Databases of fewer than 12 variables were not run and are not covered. Clauses of 4, 6 and 8 to 10 literals were not run either, and the rule counts them with the wider clauses. The drift was measured only with the testbench's decision order, lowest variable first, which sets the banks whose variables stay unassigned longest, and a controller with another order can gather entries in other banks. The model also lets a bank's count pass its entry slots, where the RTL would have tried the next candidate or stopped with the error lane, so a drift of more than 72 entries on a load of 348 is the drift that the bank would need, not what the RTL would show.
+
 Power
 -----
 
