@@ -184,7 +184,7 @@ A DEFERRED literal is in the table, but nothing walks its negation until the con
 
 Implications that leave between a FLUSH and its FLUSH_DONE are stale, but they have changed the table. The controller must record their variables and unassign them with the level that it undoes.
 
-When a relink finds no free entry in any candidate's bank, the engine sends one ERROR lane, sets ``STATUS.ERROR`` and stops: ``dec_ready`` stays low and no fence is answered until a core reset. A watch is never dropped.
+When a relink finds no free entry in any candidate's bank, the engine sends one ERROR lane, sets ``STATUS.ERROR`` and stops: ``dec_ready`` stays low and no fence is answered until a core reset. A watch is never dropped. A handed-back watch never meets a full bank when it stays on its literal or moves to another literal of the same bank, because both use the entry held for the hand-back.
 
 The controller must accept implication beats without waiting for ``dec_ready``.
 
@@ -216,6 +216,19 @@ Address Name          Type Description
 
 Counters are 32 bits and wrap. A core reset or CTRL.CLEAR sets them to 0. STATUS.ERROR, CAPACITY_LOW and LOAD_ERROR stay set until a core reset.
 
+In ``BANK_FREE`` an entry is in use from the insert or hand-back that takes it until the unlink or release that frees it, so the entry held for a hand-back does not count as free. The hand-back of an ordinary insert lowers the count of its bank B by one when it is decided. The way the handed-back watch ends then changes the counts as follows.
+
+============================================= ================================================================
+End of the handed-back watch                  ``BANK_FREE`` counts
+============================================= ================================================================
+stays on its literal                          no change
+moves to another literal of B, linked         no change: the held entry is linked
+moves to another literal of B, handed back    no change: the new hand-back holds the same entry
+moves to a literal of another bank T          T falls by one when it takes the entry, B rises by one when the visit retires
+============================================= ================================================================
+
+A move within B therefore never lowers the fewest free entries since RUN.
+
 Resets
 ------
 
@@ -237,7 +250,10 @@ Case                                               Outcome
 two walkers fetch one clause                       the clause lock serializes them; the second reads the row after the first one's swap
 two walkers imply one variable in one cycle        the first in priority writes; the others are dropped or become CONFLICT
 ASSIGN and a walker write one variable in a cycle  the ASSIGN writes; the walker's implication is dropped or becomes CONFLICT
-insert into the list of a literal being walked     handed back to that literal's walker as a visit, if the head was read since the literal's dispatch, and an entry of the bank is reserved for it, so its later link never meets no space; otherwise linked, and the walk sees it. With no free entry the insert is answered with no space either way
+insert into the list of a literal being walked     handed back to that literal's walker as a visit, if the head was read since the literal's dispatch, and an entry of the bank is reserved for it, so its later link never meets no space; otherwise linked, and the walk sees it. With no free entry the insert is answered with no space either way, unless it brings a hand-back's entry (next row)
+handed-back watch moves within its bank            the insert brings the entry held for the hand-back and takes none, so it is never answered with no space. The entry is linked into the new list, or, if that list's head was read since its literal's dispatch, the watch is handed back again with the same entry. Nothing is released, and ``BANK_FREE`` does not change
+handed-back watch moves to another bank            an ordinary insert, which takes an entry of the target bank or is answered with no space; the held entry is released when the visit retires
+such a move and another insert, no free entry      the move is placed or handed back in its held entry; the other insert is answered with no space
 two relinks into one head row or entry row         serialized at the watch bank's port; both entries stay linked
 load beat and command on one edge                  cannot meet: the two ports are never ready together
 FLUSH and a FENCE queued before it                 the fence is answered by FENCE_FLUSHED

@@ -72,7 +72,7 @@ The walker has one register each for clause requests, inserts and bank operation
 
 Visits retire in ring order. The walker keeps the last entry kept in the current list, which starts at the list head. A moved visit is unlinked from that predecessor with its own next pointer and its slot is freed. A kept visit becomes the predecessor. A visit that sends its swap or unlock retires in the same cycle when it is the oldest.
 
-A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, in the entry slot that the bank reserved for the hand-back, which the walker sends through the same ordered register as its unlinks. If its watch moves on, the walker sends a release of that slot through the same register instead. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
+A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, in the entry slot that the bank reserved for the hand-back, which the walker sends through the same ordered register as its unlinks. If its watch moves to a literal of another bank, the walker sends a release of that slot through the same register instead. If the watch moves to another literal of the own bank, the insert brings the reserved slot along (section Watch bank) and the visit retires without a bank operation, since the slot is then linked or held by the new hand-back. At retirement the two moves are told apart by the bank bits of the visit's replacement literal, which is the literal of the placed insert. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
 
 During a flush the walker starts no list and no chase and drops the rest of the current list. Every visit in flight stops at its next safe point. A visit that has not sent its insert starts no further test, fetch or insert, keeps its watch, and releases its clause lock if it holds one. A visit whose insert is out finishes its relink. Once the ring is empty the walker links every queued hand-back with a keep link.
 
@@ -94,7 +94,11 @@ An insert is answered in the cycle in which it wins the port. With no free entry
 
 The free list holds one bit per entry slot, indexed by the slot number itself, so the bits of head rows are constant 0 and need no flops. A take (in the cycle of an insert's port win or a hand-back decision) and a release (in the unlink write) never fall in one cycle, and they share one write decoder. Every cycle the lowest row with a free half is found and registered, with its two free bits. The search picks the lowest of sixteen groups of sixteen rows that holds a free half, selects that group's rows and free bits, and finds the lowest row within it. If both halves are free, the entry is written with the other half zero. If the other half is in use and the row is the last entry row written, whose contents the bank keeps in a register, the entry is written with that copy. Otherwise the row is read first. Inserts in sequence therefore fill a row pair by pair without a read. A load beat to an entry row sets the two free bits from the in-use bits.
 
-The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead. No insert or hand-back is decided in the cycle after a take or a load write to an entry row, because the candidate is refreshed only in the cycle after it. Whether the entry row is read first is decided at the take, from the free bit of the other half and the last row written, as for a keep link. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
+The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead.
+
+A hand-back visit of the own walker whose watch moves to another literal of the bank brings its reserved slot with its insert. The slot does not travel through the crossbar or the insert queue. The bank gives its walker the tag and source of the insert at the head of the queue, and the walker returns the location of the visit with that tag if the source is the walker itself and the visit came from a hand-back, and 0 otherwise. A nonzero slot stands in for the allocation candidate at the port win: the insert takes nothing from the free list and is never answered with no space. Linked, it reads the entry row before it writes the entry, whatever the other half holds, so that the free bit of the other half is not looked up behind the walker's slot select, and the burst takes four port cycles. Handed back, it gives the same slot to the new hand-back. The free count does not move in either case. The visit's slot fields do not change while its insert is out, so the returned location is stable from the push into the queue to the answer. The path from the queue register through the walker's slot select ends at the burst and hand-back registers, the free list's take and the SRAM enable, and is shorter than the walk request's path from the SRAM output, which already ends at the last two.
+
+No insert or hand-back is decided in the cycle after a take or a load write to an entry row, because the candidate is refreshed only in the cycle after it. Whether the entry row is read first is decided at the take, from the free bit of the other half and the last row written, as for a keep link. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
 Clause bank
 ~~~~~~~~~~~
@@ -213,7 +217,8 @@ relink, target bank             3 (4 when the row must be read)
 relink, source bank unlink      2
 hand-back                       0
 keep link                       3 (4 when the row must be read)
-release of a reserved slot      2, without an SRAM access
+release of a reserved slot      2, without an SRAM access, after a move to another bank
+move of a hand-back in its bank 4, no release
 =============================== ================================
 
 A relink therefore costs 5 port cycles in two banks beside the visit's own read, against 3.3 in the estimate of the specification, because an unlink reads the predecessor row before writing it.
@@ -221,7 +226,7 @@ A relink therefore costs 5 port cycles in two banks beside the visit's own read,
 Protocol cases
 --------------
 
-The design review's findings R1 to R16 and the later cases on overlapping levels, flush, fences, the hand-back loop and same-cycle writes are handled as follows.
+The design review's findings R1 to R16, the later cases on overlapping levels, flush, fences, the hand-back loop and same-cycle writes, and finding T6 of the third review are handled as follows.
 
 ======================================= ================================================================
 Case                                    Handling
@@ -254,9 +259,12 @@ hand-back loop                          hand-backs enter the ring between lists;
                                         flush links the queued ones once the ring is empty
 same-cycle writes                       trail first, then walkers 0 to 3; each later write compared
                                         with the previous cycle's writes and the earlier ones
+T6 hand-back moves within its bank      the insert brings the reserved slot from the walker's visit
+                                        slot, takes no entry and is never answered with no space; the
+                                        visit releases nothing
 ======================================= ================================================================
 
-The hand-back queue depth follows from the record rule. A walker reads a new head only while its hand-back queue is empty, and an insert is handed back only if it tested its literal before that literal became false, which is before the head read. Every insert that can reach the queue while it is not empty was therefore in flight when it last was empty, and at most ``4 * VISITS`` inserts are in flight.
+The hand-back queue depth follows from the record rule. A walker reads a new head only while its hand-back queue is empty, and an insert is handed back only if it tested its literal before that literal became false, which is before the head read. Every insert that can reach the queue while it is not empty was therefore in flight when it last was empty, and at most ``4 * VISITS`` inserts are in flight. The insert of a hand-back visit that moves within its bank and is handed back again is one of them, since its visit was in the ring, or its insert out, when the new literal's head was read.
 
 Size
 ----
@@ -279,3 +287,17 @@ load                  147      340
 ===================== ======== =========
 
 The table above was made with four visits in flight. Eight visits add a slot's row, pointers and state four times to each walker and double the hand-back queue. At 640 variables the synthesis estimate went from 103,795 cells and 17,150 flops to 124,070 cells and 22,154 flops, and the estimate of the layout still met the clock, by 10 ps against 12 ps before. The entry slot that every hand-back now carries adds 9 bits to each of the 32 places of a walker's hand-back queue, and the block synthesizes to 130,623 cells and 23,358 flops. At commit 37db461, where the watch bank answers an insert at its port win and reads the partner's free bit of the taken slot, it synthesizes to 133,492 cells and 23,302 flops, with the worst ideal path in the walker's insert register and none of the worst 25 in the watch bank.
+
+The move of a hand-back within its bank (finding T6) adds no register. It was synthesized with the same flow as release 1.1, from the patched copy and from the frozen RTL, at 640 variables.
+
+============================== ============== ==============
+Figure                         release 1.1    with T6 fix
+============================== ============== ==============
+cells                          118,140        118,684
+registers                      23,302         23,302
+cell area (um2)                22,661.7       22,631.8
+worst ideal slack (ps)         -344.1         -552.3
+total negative slack (ps)      -74,041        -98,062
+============================== ============== ==============
+
+Both worst paths run from the trail to a walker's literal queue, which the change does not touch. Two partial patches, one with only the walker's retirement change and one without it, gave -383.9 and -723.0 ps on the same path, so these slacks, taken by ideal clocks before any repair, move by hundreds of picoseconds with the netlist's structure and do not resolve the change's own paths. The watch bank's entry-kind register moved from 187 to 152 ps and the walker's operation-valid register from 51 to 42 ps in these runs. The timing of the change is judged on the placed and repaired layout.

@@ -51,13 +51,13 @@ Protocol rules
 --------------
 
 #. Two walkers that fetch one clause are serialized by the clause lock in its bank. The second reads the row after the first one's swap. The lock is released by the visit's last command to the clause bank: the swap after a placed answer, or a release without a change after every other outcome (kept, unit, conflict, or the visit stopped by a flush). A walker that tries the next candidate after no space keeps the lock.
-#. The target bank answers an insert in the cycle in which the insert wins its port. If the free list is empty, the answer is no space. Otherwise the bank takes one entry from the free list and answers placed. The source walker needs nothing more from the target bank: it retires the visit, sends the swap and unlinks the entry in list order. The bank completes the insert alone, with the head-row read, the entry write and the head-row write in consecutive port cycles (and a row read first when the entry's row partner is live), and the head row stays pending until it is written.
-#. An insert into the list of a literal R that has become false is decided by the target bank in the cycle in which the insert wins the port. No head read of R can come between that cycle and the head-row write. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit, and the entry taken for it stays reserved for that hand-back. Otherwise it is linked, and R's coming walk sees it.
-#. If the walker of a handed-back watch keeps the watch on R, it links the reserved entry into R's list with a keep insert, so a keep insert never meets an empty free list. If the watch moves on instead, the reserved entry returns to the free list. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A walker's unlinks and keep inserts go to its bank in one queue, in retirement order, so a keep insert never overtakes an unlink of the same list. A flush links by keep insert every handed-back watch that has not been placed, queued or in a visit slot.
+#. The target bank answers an insert in the cycle in which the insert wins its port. If the free list is empty, the answer is no space. Otherwise the bank takes one entry from the free list and answers placed. An insert that brings the entry reserved for a hand-back (rule 4) takes no entry and is never answered with no space. The source walker needs nothing more from the target bank: it retires the visit, sends the swap and unlinks the entry in list order. The bank completes the insert alone, with the head-row read, the entry write and the head-row write in consecutive port cycles (and a row read first when the entry's row partner is live or the entry was brought by a hand-back), and the head row stays pending until it is written.
+#. An insert into the list of a literal R that has become false is decided by the target bank in the cycle in which the insert wins the port. No head read of R can come between that cycle and the head-row write. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit, and the entry taken for it stays reserved for that hand-back. Otherwise it is linked, and R's coming walk sees it. An insert that brings a reserved entry is decided in the same way, and if it is handed back, the new hand-back holds the same entry and nothing is taken from the free list.
+#. If the walker of a handed-back watch keeps the watch on R, it links the reserved entry into R's list with a keep insert, so a keep insert never meets an empty free list. If the watch moves to a literal L of another bank, the move is an ordinary insert into L's bank, and the reserved entry returns to the free list of R's bank when the visit retires. If L is in R's bank, the insert brings the reserved entry along and takes none, so it never meets no space. The bank links that entry into L's list, or hands the watch back to L's walker with the same entry when rule 3 says so. The moving visit releases nothing, because its entry is then linked or held by the new hand-back. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A walker's unlinks and keep inserts go to its bank in one queue, in retirement order, so a keep insert never overtakes an unlink of the same list. A flush links by keep insert every handed-back watch that has not been placed, queued or in a visit slot.
 #. The visits of one list retire in list order, and an unlink rewrites the last kept entry (or the head).
 #. Every read-modify-write of a watch row is atomic at the bank's port.
 #. A flush drops only commands and implied literals accepted before it, answers each dropped fence, lets every visit reach a safe point where no relink is half done, and ends with its own marker.
-#. An insert that finds no free entry in the target bank is answered with no space, including one that would have been handed back. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped. A hand-back never meets no space, because it holds its own entry. Any other insert meets it only when relinks have moved more watches into a bank than its reserve covers (section Capacity).
+#. An insert that finds no free entry in the target bank is answered with no space, including one that would have been handed back. The walker tries the next candidate, and if none fits, the engine stops with a sticky error and an error lane. A watch is never dropped. A hand-back never meets no space, because it holds its own entry, which its keep insert or its move to another literal of the same bank uses. Any other insert meets it only when relinks have moved more watches into a bank than its reserve covers (section Capacity).
 #. A new decision level, an unassign and a fence wait until the engine is quiescent, which includes every insert that a target bank is still completing and every unlink, swap and hand-back in transit.
 #. Same-cycle writes of one variable have a fixed priority: the trail, then walkers 0 to 3. Each later write is compared with the table and with the earlier writes of that cycle.
 #. A core reset enters the load state and invalidates the loaded database. Only ``ld_ready`` can be high there.
@@ -126,7 +126,7 @@ Cycle  Step
 6      row back across the fetch crossbar; first candidate predecoded
 7      first candidate tested; insert request issued
 8      insert across the relink crossbar
-9      insert wins the target port: entry taken from the free list, hand-back decided, answer sent, head row read
+9      insert wins the target port: entry taken from the free list or brought by a hand-back, hand-back decided, answer sent, head row read
 10     answer across the relink crossbar; the source walker retires the visit, sends the swap command and unlinks in list order; entry written with the old head as its next pointer
 11     head row written (12 when the entry's row had to be read first)
 ====== ==========================================================================

@@ -11,9 +11,10 @@ const
   --   1 no pending-row table: a head row is read while its write is pending
   --   2 no forwarding into the copies of the last kept entry's row
   --   3 visits retire as they finish, not in list order
-  --   4 the hand-back is decided at the head read, not at the head write
+  --   4 the hand-back is decided at the head write, not at the port win
   --   5 a KEEP insert ahead of the walk leaves the last kept entry at the head
   --   6 an insert that read its entry row takes the row's pending mark for another's once the other half is freed
+  --   7 a hand-back that moves to the other list takes a new entry and releases its reserved one at retirement
   FAULT: 0;
 
 type
@@ -46,6 +47,7 @@ type
     handback: boolean;
     finished: boolean;
     stays: boolean;
+    moving: boolean;
     order: Order;
   end;
 
@@ -55,7 +57,7 @@ type
     list: ListId;
     watch: WatchId;
     slot: Link;
-    early_handback: boolean;
+    brought: boolean;
     row_read: boolean;
     head: RowImage;
     entry: RowImage;
@@ -143,6 +145,11 @@ begin
   return forall v: VisitIndex do !visits[v].valid end;
 end;
 
+function list_visits_empty(): boolean;
+begin
+  return forall v: VisitIndex do !visits[v].valid | visits[v].handback end;
+end;
+
 function handbacks_empty(): boolean;
 begin
   return forall i: InsertIndex do handbacks[i].stage = NoInsert end;
@@ -212,6 +219,18 @@ begin
   assert placed "walker operation queue overflow";
 end;
 
+-- a visit that moves within the bank retires on the answer to its insert
+function answered(v: VisitIndex): boolean;
+begin
+  return !visits[v].moving
+         | forall k: InsertIndex do !(inserts[k].stage = HeadRead & inserts[k].watch = visits[v].watch) end;
+end;
+
+function insert_room(): boolean;
+begin
+  return exists k: InsertIndex do inserts[k].stage = NoInsert end;
+end;
+
 function oldest_order(): Order;
 var best: Order;
 begin
@@ -227,7 +246,10 @@ begin
   alias visit: visits[v] do
     assert FAULT = 3 | visit.order = next_retire "visit retired out of list order";
     next_retire := next_retire + 1;
-    if visit.handback then
+    if visit.handback & visit.moving then
+      -- the insert took the reserved entry along, unless it took a new one
+      if FAULT = 7 then free_entry(visit.slot); endif;
+    elsif visit.handback then
       if visit.stays then
         -- a KEEP insert is never handed back; its entry becomes the head ahead of the walk
         queue_operation(Keep, visit.list, visit.slot, visit.watch, 0);
@@ -302,12 +324,17 @@ begin
 end;
 
 -- one clock cycle; its parameters are the inputs and visit outcomes that the cycle leaves open
-ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
+-- A visit leaves (outcome 0), stays (1) or, from a hand-back of list 0, moves to list 1 before its dispatch
+-- (2). A stall keeps the inserts off the port for a cycle, as the walk read and the walker's operations do.
+ruleset arrive: 0..2; finish: 0..IN_FLIGHT; outcome: 0..2; dispatch: boolean; stall: boolean do
   rule "cycle"
     !all_done()
+    & (!stall | exists k: InsertIndex do inserts[k].stage = HeadRead end)
     & (arrive = 0 | arrivals < INSERTS)
     & (finish = 0 | visits[finish - 1].valid & !visits[finish - 1].finished)
-    & (finish != 0 | stays)
+    & (finish != 0 | outcome = 1)
+    & (outcome != 2 | finish != 0 & visits[finish - 1].handback & visits[finish - 1].list = 0
+                      & !dispatched[1] & insert_room() & arrive = 0)
     & (!dispatch | !dispatched[1])
   ==>
   var
@@ -321,42 +348,79 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
 
     if finish != 0 then
       visits[finish - 1].finished := true;
-      visits[finish - 1].stays := stays;
+      visits[finish - 1].stays := outcome = 1;
+      if outcome = 2 then
+        -- an insert into list 1 from the own walker, with the reserved entry
+        visits[finish - 1].moving := true;
+        placed := false;
+        for k: InsertIndex do
+          if !placed & inserts[k].stage = NoInsert then
+            inserts[k].stage := HeadRead;
+            inserts[k].list := 1;
+            inserts[k].watch := visits[finish - 1].watch;
+            inserts[k].brought := FAULT != 7;
+            inserts[k].slot := (FAULT = 7) ? 0 : visits[finish - 1].slot;
+            undefine inserts[k].row_read;
+            undefine inserts[k].head;
+            undefine inserts[k].entry;
+            place[visits[finish - 1].watch] := Arriving;
+            placed := true;
+          endif;
+        end;
+      endif;
     endif;
 
     -- retirement
     done := false;
     for v: VisitIndex do
-      if !done & visits[v].valid & visits[v].finished & operation_room()
+      if !done & visits[v].valid & visits[v].finished & operation_room() & answered(v)
          & (FAULT = 3 | visits[v].order = oldest_order()) then
         retire(v);
         done := true;
       endif;
     end;
 
-    -- inserts from the relink crossbar: head read, entry write, head write
+    -- inserts: decided, answered and given their entry at the port win; then head read, entry write,
+    -- head write
     for k: InsertIndex do
       alias m: inserts[k] do
         switch m.stage
         case HeadRead:
-          if !port & (FAULT = 1 | !pending[0]) then
-            port := true;
-            pending[0] := true;
-            m.head := memory[0];
-            m.early_handback := head_read[m.list];
-            m.stage := HeadData;
+          if !stall & !port & (FAULT = 1 | !pending[0]) then
+            if !m.brought then
+              slot := free_slot();
+              assert slot != 0 "no free entry";
+              allocated[slot] := true;
+              m.slot := slot;
+            endif;
+            if FAULT != 4 & head_read[m.list] then
+              -- the walk has read this head, so the watch goes to the walker as a visit, without a port cycle
+              place[m.watch] := HandedBack;
+              placed := false;
+              for h: InsertIndex do
+                if !placed & handbacks[h].stage = NoInsert then
+                  handbacks[h] := m;
+                  handbacks[h].stage := Waiting;
+                  placed := true;
+                endif;
+              end;
+              assert placed "hand-back queue overflow";
+              undefine m;
+              m.stage := NoInsert;
+            else
+              port := true;
+              pending[0] := true;
+              m.head := memory[0];
+              -- the register knows a row whose other half is free; a live other half, or a brought slot, is read first
+              m.row_read := m.brought | allocated[partner(m.slot)];
+              m.stage := HeadData;
+            endif;
           endif;
         case HeadData:
-          slot := free_slot();
-          assert slot != 0 "no free entry";
-          allocated[slot] := true;
-          m.slot := slot;
-          -- the register knows a row whose other half is free; a live other half is read first
-          m.row_read := allocated[partner(slot)];
           if m.row_read then
             m.stage := EntryRead;
           else
-            m.entry := memory[row_of(slot)];
+            m.entry := memory[row_of(m.slot)];
             m.stage := EntryWrite;
           endif;
         case EntryRead:
@@ -383,7 +447,7 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
           if !port then
             port := true;
             pending[0] := false;
-            if FAULT = 4 & m.early_handback | FAULT != 4 & head_read[m.list] then
+            if FAULT = 4 & head_read[m.list] then
               -- the walk has read this head, so the watch goes to the walker as a visit
               place[m.watch] := HandedBack;
               placed := false;
@@ -475,6 +539,7 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
             visits[v].watch := handbacks[h].watch;
             visits[v].next := 0;
             visits[v].handback := true;
+            visits[v].moving := false;
             visits[v].finished := false;
             undefine visits[v].stays;
             issued := issued + 1;
@@ -493,6 +558,7 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
           visits[v].watch := memory[row_of(chase)][half_of(chase)].watch;
           visits[v].next := memory[row_of(chase)][half_of(chase)].next;
           visits[v].handback := false;
+          visits[v].moving := false;
           visits[v].finished := false;
           undefine visits[v].stays;
           assert visits[v].watch != 0 "walk reached a free entry";
@@ -504,14 +570,15 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
       endif;
     end;
 
-    -- head read, registered two cycles; a list ends once its visits and operations are done
+    -- head read, registered two cycles; a list ends once its visits and operations are done, and a
+    -- hand-back visit of an earlier list may still be in flight
     if head_wait = 2 then
       head_wait := 1;
     elsif head_wait = 1 then
       head_wait := 0;
       chase := memory[0][walk_list].next;
     endif;
-    if walking & head_wait = 0 & chase = 0 & visits_empty() & operations_empty() then
+    if walking & head_wait = 0 & chase = 0 & list_visits_empty() & operations_empty() then
       walking := false;
       previous := 0;
       undefine previous_image;
@@ -542,7 +609,7 @@ ruleset arrive: 0..2; finish: 0..IN_FLIGHT; stays: boolean; dispatch: boolean do
           inserts[k].stage := HeadRead;
           inserts[k].list := arrive - 1;
           inserts[k].watch := 2 + arrivals;
-          inserts[k].early_handback := false;
+          inserts[k].brought := false;
           undefine inserts[k].row_read;
           undefine inserts[k].slot;
           undefine inserts[k].head;
@@ -613,7 +680,7 @@ begin
     if handbacks[h].stage != NoInsert & handbacks[h].watch = w then n := n + 1; endif;
   end;
   for v: VisitIndex do
-    if visits[v].valid & visits[v].handback & visits[v].watch = w then n := n + 1; endif;
+    if visits[v].valid & visits[v].handback & !visits[v].moving & visits[v].watch = w then n := n + 1; endif;
   end;
   for o: OperationIndex do
     if operations[o].stage != NoInsert & operations[o].kind = Keep & operations[o].watch = w then n := n + 1; endif;

@@ -1,12 +1,16 @@
 -- relink and clause fetch messages of bcp_engine
 
 const
+  -- 1 for the check of a hand-back's move within its bank: clause 0 alone, with a second candidate, in
+  -- banks of two entries
+  WITHIN: 0;
+
   BANKS: 2;
   VARIABLES: 3;
   LITERALS: 6;
-  CLAUSES: 2;
-  SLOTS: 3;
-  LENGTH: 3;
+  CLAUSES: 2 - WITHIN;
+  SLOTS: 3 - WITHIN;
+  LENGTH: 3 + WITHIN;
   COMMAND_DEPTH: 1;
 
   -- planted faults, 0 for the design
@@ -15,6 +19,7 @@ const
   --   3 the clause lock is released when the row is sent
   --   4 the head-read record survives UNASSIGN
   --   5 a head read does not wait for the insert that its bank is linking
+  --   6 a hand-back that moves within its bank takes a new entry and releases its reserved one
   FAULT: 0;
 
 type
@@ -128,6 +133,15 @@ end;
 function clause_bank(c: Clause): Bank;
 begin
   return c % BANKS;
+end;
+
+-- clause 0 is (v0, v1, v2) and clause 1 (not v1, not v0, not v2); with WITHIN, clause 0 also holds not v2
+function clause_literal(c: Clause; p: Position): Literal;
+begin
+  if c = 0 then
+    return (p = 3) ? 5 : 2 * p;
+  endif;
+  return (p = 0) ? 3 : ((p = 1) ? 1 : 5);
 end;
 
 function is_true(l: Literal): boolean;
@@ -315,7 +329,8 @@ begin
       free_entry(w, walker.current);
       walker.current := next;
       if next = 0 then walker.walking := false; undefine walker.walk_literal; undefine walker.previous; undefine walker.current; endif;
-    elsif walker.visit.slot != 0 then
+    elsif FAULT = 6 | literal_bank(walker.row[walker.target]) != w then
+      -- only a move to another bank frees the reserved entry, since a move within the bank took it along
       free_entry(w, walker.visit.slot);
     endif;
     walker.phase := Idle;
@@ -336,8 +351,9 @@ begin
     table[v].assigned := false;
     undefine table[v].value;
   end;
-  rows[0][0] := 0; rows[0][1] := 2; rows[0][2] := 4;
-  rows[1][0] := 3; rows[1][1] := 1; rows[1][2] := 5;
+  for c: Clause do
+    for p: Position do rows[c][p] := clause_literal(c, p); end;
+  end;
   for b: Bank do
     for s: Slot do free_entry(b, s); end;
   end;
@@ -615,7 +631,9 @@ ruleset w: Bank do
   rule "walker receives the row"
     row_response[w]
   ==>
-  var other: Literal;
+  var
+    other: Literal;
+    target: 0..LENGTH;
   begin
     row_response[w] := false;
     alias walker: walkers[w] do
@@ -625,11 +643,17 @@ ruleset w: Bank do
         if walker.row[k] != walker.visit.literal then error "fetched row does not hold the watched literal"; endif;
         other := walker.row[1 - k];
         walker.visit.blocker := other;
+        target := 0;
+        for p: Position do
+          if target = 0 & p >= 2 & !is_false(walker.row[p]) then
+            target := p;
+          endif;
+        end;
         if is_true(other) then
           send_swap(w, Release, walker.visit.clause, 0, 0);
           finish_kept(w);
-        elsif !is_false(walker.row[2]) then
-          walker.target := 2;
+        elsif target != 0 then
+          walker.target := target;
           walker.phase := WaitCredit;
         else
           if is_false(other) then report_conflict(); else imply(other); endif;
@@ -650,7 +674,12 @@ ruleset w: Bank do
       credits[w][literal_bank(l)] := 0;
       inserts[w][literal_bank(l)] := walker.visit;
       inserts[w][literal_bank(l)].literal := l;
-      inserts[w][literal_bank(l)].slot := 0;
+      -- a hand-back visit that moves within its bank brings its reserved entry
+      if FAULT != 6 & walker.kind = HandBackVisit & literal_bank(l) = w then
+        inserts[w][literal_bank(l)].slot := walker.visit.slot;
+      else
+        inserts[w][literal_bank(l)].slot := 0;
+      endif;
       walker.phase := WaitResponse;
     end;
     end;
@@ -734,8 +763,14 @@ ruleset s: Bank; t: Bank do
   var slot: Link;
   begin
     alias m: inserts[s][t] do
-      slot := free_slot(t);
+      if m.slot != 0 then
+        assert entries[t][m.slot].state = Reserved "brought entry is not reserved";
+        slot := m.slot;
+      else
+        slot := free_slot(t);
+      endif;
       if slot = 0 then
+        assert !(s = t & walkers[s].kind = HandBackVisit) "a hand-back's move within its bank met no space";
         responses[t][s] := NoSpace;
       elsif FAULT != 2 & head_read[m.literal] then
         -- the walk has read this head, so it gets the watch as a visit
