@@ -79,7 +79,7 @@ usable entries per bank  292          348
 usable clauses           584          696
 ======================== ============ ============
 
-Each clause has two watches, and the load program spreads them evenly over the banks. Relinks then move watches between banks at random. Over a run of the workload a bank's count drifts like a random walk of a few thousand steps of probability about one quarter each way, and the design review measured 48 to 80 entries of drift. A reserve of 72 entries, one fifth of a bank, covers that with the load balanced to within a few entries. The workload records each bank's fewest free entries in ``BANK_FREE``, so the reserve is checked on every run.
+Each clause has two watches, and the load program spreads them evenly over the banks. Relinks then move watches between banks, so a bank's count drifts while a database is solved. At the usable capacity the cycle model measured a worst drift of 61 entries on 3-literal clauses and 104 on 5-literal clauses, over seeds 1 to 16 and searches of up to 10,000 levels (Integration notes, section Loading wide clauses). The reserve of 72 entries covers the measured 3-literal drift, but not its design drift of 79 entries, which allows for the spread over seeds and the RTL's late release of a relinked entry, and it does not cover wider clauses. The load program therefore limits the entries a bank by the widest clause of the database and the variables a bank, as the integration notes give. The workload records each bank's fewest free entries in ``BANK_FREE``, so the drift is checked on every run.
 
 Bank port budget
 ----------------
