@@ -101,7 +101,7 @@ Bits        Field
 31          in use, 1 for a live entry
 =========== ==================================================================
 
-The reserve covers the drift of entries between banks that relinks cause. Its size is derived in the plan, section Capacity.
+The reserve is kept for the drift of entries between banks that relinks cause. It covers the measured drift of 3-literal databases at the usable entries, but not the drift of wider clauses, for which the load program loads fewer entries a bank (Integration notes, section Loading wide clauses). Its size is derived in the plan, section Capacity.
 
 Load port
 ---------
@@ -120,9 +120,9 @@ A watch beat to an entry row also sets the two slots' places in the bank's free 
 
 - write every head row of every bank;
 - give every clause of length two or more exactly two entries, one in the list of slot 0's literal with slot 1's literal as blocker, and one in the list of slot 1's literal with slot 0's literal as blocker;
-- put no more than the usable entries into any bank.
+- put no more than the usable entries into any bank, and no more than the integration notes' limit for the widest clause of the database.
 
-A later beat to the same row replaces the earlier one. The load state is left by writing ``CTRL.RUN``, which takes effect once every accepted beat has been written. If a bank then has fewer free entries than the reserve, ``STATUS.CAPACITY_LOW`` is set and the engine runs anyway.
+A later beat to the same row replaces the earlier one. The load state is left by writing ``CTRL.RUN``, which takes effect once every accepted beat has been written. If a bank then has fewer free entries than the reserve, ``STATUS.CAPACITY_LOW`` is set and the engine runs anyway. The flag compares with the reserve alone, so it does not show a database of wide clauses loaded past its lower limit.
 
 Commands
 --------
@@ -224,7 +224,7 @@ End of the handed-back watch                  ``BANK_FREE`` counts
 stays on its literal                          no change
 moves to another literal of B, linked         no change: the held entry is linked
 moves to another literal of B, handed back    no change: the new hand-back holds the same entry
-moves to a literal of another bank T          T falls by one when it takes the entry, B rises by one when the visit retires
+moves to a literal of another bank T          T falls by one when it takes the entry, B rises by one in the second port cycle of the release that the visit sends when it retires
 ============================================= ================================================================
 
 A move within B therefore never lowers the fewest free entries since RUN.
@@ -252,8 +252,9 @@ two walkers imply one variable in one cycle        the first in priority writes;
 ASSIGN and a walker write one variable in a cycle  the ASSIGN writes; the walker's implication is dropped or becomes CONFLICT
 insert into the list of a literal being walked     handed back to that literal's walker as a visit, if the head was read since the literal's dispatch, and an entry of the bank is reserved for it, so its later link never meets no space; otherwise linked, and the walk sees it. With no free entry the insert is answered with no space either way, unless it brings a hand-back's entry (next row)
 handed-back watch moves within its bank            the insert brings the entry held for the hand-back and takes none, so it is never answered with no space. The entry is linked into the new list, or, if that list's head was read since its literal's dispatch, the watch is handed back again with the same entry. Nothing is released, and ``BANK_FREE`` does not change
-handed-back watch moves to another bank            an ordinary insert, which takes an entry of the target bank or is answered with no space; the held entry is released when the visit retires
+handed-back watch moves to another bank            an ordinary insert, which takes an entry of the target bank or is answered with no space; the held entry is freed in the second port cycle of the release that the visit sends when it retires
 such a move and another insert, no free entry      the move is placed or handed back in its held entry; the other insert is answered with no space
+held entry released as an insert needs one         the insert is answered with no space if it wins the port before the release's second cycle, and takes the entry otherwise
 two relinks into one head row or entry row         serialized at the watch bank's port; both entries stay linked
 load beat and command on one edge                  cannot meet: the two ports are never ready together
 FLUSH and a FENCE queued before it                 the fence is answered by FENCE_FLUSHED

@@ -218,10 +218,10 @@ relink, source bank unlink      2
 hand-back                       0
 keep link                       3 (4 when the row must be read)
 release of a reserved slot      2, without an SRAM access, after a move to another bank
-move of a hand-back in its bank 4, no release
+move of a hand-back in its bank 4, no release; 0 when it is handed back again
 =============================== ================================
 
-A relink therefore costs 5 port cycles in two banks beside the visit's own read, against 3.3 in the estimate of the specification, because an unlink reads the predecessor row before writing it.
+A relink therefore costs 5 port cycles in two banks beside the visit's own read, against 3.3 in the estimate of the specification, because an unlink reads the predecessor row before writing it. With about 39% of visits relinked on the workload, a visit costs about 1 + 0.25 + 0.39 x 5 = 3.2 port cycles, so the four ports bound the rate at about 1.25 visits a cycle, below the 1.5 that the specification asks. The level latency binds first (Throughput estimate), and the throughput goal stays open with its figure in the sign-off's pending list.
 
 Protocol cases
 --------------
