@@ -66,8 +66,9 @@ DIE_SIZE ?= 253.584 181.44
 # pins at their places of release 1.0, which the chip was built around (Layout flow document, section Floorplan)
 PIN_TABLE ?= flow/pins.tsv
 
-# scan
+# scan, with spare flops named by the pattern left off the chains while every input is tied
 SCAN_CHAINS ?= 16
+SPARE_PATTERN ?= spare_*
 
 # placement
 PLACE_DENSITY ?= 0.62
@@ -213,7 +214,8 @@ $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 UTILIZATION_MAX ?= 65
 CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
   $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --utilization-max $(UTILIZATION_MAX) \
-  --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) --pins $(PIN_TABLE)
+  --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) --pins $(PIN_TABLE) \
+  --spare '$(SPARE_PATTERN)'
 
 # the pin table anew from a layout's DEF: make freeze-pins FREEZE_DEF=... FREEZE_SOURCE='which layout'
 freeze-pins:
@@ -233,6 +235,14 @@ check-floorplan-bad: $(FLOW_DIR)/4_place_global.odb
 	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks' 'is not the frozen outline' 'pin dec_valid is not at its frozen place'; do \
 		grep -q "$$fault" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
 	@echo "the floorplan check refused the bad floorplan for each planted fault"
+	$(PYTHON) tests/cases/spare_bad.py def $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/floorplan_spare_bad.def
+	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/floorplan_spare_bad.def > $(FLOW_DIR)/logs/check_floorplan_spare_bad.log 2>&1; then \
+		echo "the floorplan check passed flops left off the chains"; exit 1; fi
+	@for fault in 'flop eco_loose_reg is not a scan flop' 'flop spare_live_dff0 is named as a spare' 'such as loose_tied_dff0'; do \
+		grep -q "$$fault" $(FLOW_DIR)/logs/check_floorplan_spare_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
+	@if grep -q spare_good_dff0 $(FLOW_DIR)/logs/check_floorplan_spare_bad.log; then \
+		echo "the floorplan check refused the tied spare flop spare_good_dff0"; exit 1; fi
+	@echo "the floorplan check refused each flop left off the chains but the tied spare"
 
 # deliberate bad constraints that the floorplan stage must refuse
 check-constraints-bad: $(FLOW_DIR)/1_synth.v $(DONT_USE_FILE)

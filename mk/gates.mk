@@ -39,8 +39,8 @@ gate_run = start=$$(date +%s); \
 
 # the chains as traced in the netlist given, which the bad run also takes as its expectation
 define scan_chains
-	$(PYTHON) scripts/scan_chains.py $(GATE_NETLIST) --chains $(SCAN_CHAINS) --plusargs $(GATES_DIR)/chains.txt \
-		> $(GATES_DIR)/chains.log || { cat $(GATES_DIR)/chains.log; exit 1; }
+	$(PYTHON) scripts/scan_chains.py $(GATE_NETLIST) --chains $(SCAN_CHAINS) --spare '$(SPARE_PATTERN)' \
+		--plusargs $(GATES_DIR)/chains.txt > $(GATES_DIR)/chains.log || { cat $(GATES_DIR)/chains.log; exit 1; }
 	@tail -1 $(GATES_DIR)/chains.log
 endef
 
@@ -56,9 +56,17 @@ scan-sim-bad: $(GATE_CELLS)/stamp
 	$(call gate_files,tb/scan_tb.sv,$(GATES_DIR)/scan_bad.v,$(GATES_DIR)/scan_bad.f)
 	$(scan_chains)
 	$(PYTHON) tests/cases/netlist_bad.py chain $(GATE_NETLIST) $(GATES_DIR)/scan_bad.v --chain $(BAD_CHAIN)
-	@if $(PYTHON) scripts/scan_chains.py $(GATES_DIR)/scan_bad.v --chains $(SCAN_CHAINS) > $(GATES_DIR)/chains_bad.log; then \
-		echo "scan-sim-bad: the trace passed a broken chain"; exit 1; fi
+	@if $(PYTHON) scripts/scan_chains.py $(GATES_DIR)/scan_bad.v --chains $(SCAN_CHAINS) --spare '$(SPARE_PATTERN)' \
+		> $(GATES_DIR)/chains_bad.log; then echo "scan-sim-bad: the trace passed a broken chain"; exit 1; fi
 	@grep 'chain $(BAD_CHAIN): ' $(GATES_DIR)/chains_bad.log || { echo "scan-sim-bad: the trace missed chain $(BAD_CHAIN)"; exit 1; }
+	$(PYTHON) tests/cases/spare_bad.py netlist $(GATE_NETLIST) $(GATES_DIR)/spare_bad.v
+	@if $(PYTHON) scripts/scan_chains.py $(GATES_DIR)/spare_bad.v --chains $(SCAN_CHAINS) --spare '$(SPARE_PATTERN)' \
+		> $(GATES_DIR)/chains_spare_bad.log; then echo "scan-sim-bad: the trace passed flops left off the chains"; exit 1; fi
+	@for fault in 'eco_loose_reg (DFFHQNx1_ASAP7_75t_R) is neither' 'spare_live_dff0 is named as a spare' 'for example loose_tied_dff0'; do \
+		grep -qF "$$fault" $(GATES_DIR)/chains_spare_bad.log || { echo "scan-sim-bad: the trace missed: $$fault"; exit 1; }; done
+	@if grep -q spare_good_dff0 $(GATES_DIR)/chains_spare_bad.log; then \
+		echo "scan-sim-bad: the trace refused the tied spare flop spare_good_dff0"; exit 1; fi
+	@echo "scan-sim-bad: the trace refused each flop left off the chains but the tied spare"
 	@if $(call gate_run,$(GATES_DIR)/scan_bad.f,scan_tb,$$(cat $(GATES_DIR)/chains.txt) +window=$(SCAN_WINDOW),$(GATES_DIR)/scan_bad.log,SCAN); then \
 		echo "scan-sim-bad: the scan simulation passed a broken chain"; exit 1; fi
 	@grep -q 'chain *$(BAD_CHAIN) FAIL' $(GATES_DIR)/scan_bad.log || { echo "scan-sim-bad: chain $(BAD_CHAIN) was not refused"; exit 1; }

@@ -5,6 +5,7 @@ Every violation is printed, and the exit status is 1 if there was any.
 """
 
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -30,6 +31,8 @@ parser.add_argument("--halo", type=float, required=True, help="um")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--chain-spread", type=float, default=10.0, help="percent")
 parser.add_argument("--pins", required=True, help="table of frozen pin shapes, from scripts/freeze_pins.py")
+parser.add_argument("--spare", help="name pattern of spare flops, which may stay off the chains while their data, "
+                    "clock and scan inputs are tied")
 args = parser.parse_args()
 
 violations = []
@@ -295,12 +298,42 @@ for inst in flops:
         synchronizers.add(inst.getName())
 print(f"synchronizer stages {len(synchronizers)}, of them first stages {len(first_stages)}")
 
+
+def untied_inputs(inst):
+    """The data, clock and scan inputs of a flop that no tie cell drives."""
+    untied = []
+    for pin in ("CLK", "D", "SE", "SI"):
+        iterm = inst.findITerm(pin)
+        if iterm is None:
+            continue
+        net = iterm.getNet()
+        driver = net.getFirstOutput() if net is not None else None
+        if driver is None or not re.match(r"TIE(HI|LO)", driver.getInst().getMaster().getName()):
+            untied.append(pin)
+    return untied
+
+
+# spare flops match the pattern and have every input tied. A flop so named with a live input is refused off a chain
+spares, false_spares = set(), {}
+if args.spare:
+    for inst in cells:
+        if re.match(r"(DFF|SDF|DHL|DLL)", inst.getMaster().getName()) \
+                and fnmatch.fnmatchcase(inst.getName(), args.spare):
+            untied = untied_inputs(inst)
+            if untied:
+                false_spares[inst.getName()] = untied
+            else:
+                spares.add(inst.getName())
+    print(f"spare flops {len(spares)}")
+
 scan_flops = {inst.getName() for inst in cells if inst.getMaster().getName().startswith("SDF")}
 for inst in cells:
     master = inst.getMaster().getName()
-    if not re.match(r"(DFF|DHL|DLL)", master) or master.startswith("DFFASRHQN"):
+    if not re.match(r"(DFF|DHL|DLL)", master) or master.startswith("DFFASRHQN") or inst.getName() in spares:
         continue
-    if inst.getName() not in synchronizers:
+    if inst.getName() in false_spares:
+        fail(f"flop {inst.getName()} is named as a spare, but {', '.join(false_spares[inst.getName()])} not tied")
+    elif inst.getName() not in synchronizers:
         fail(f"flop {inst.getName()} is not a scan flop")
 for name in sorted(synchronizers & scan_flops):
     fail(f"synchronizer stage {name} is on a chain")
@@ -364,7 +397,10 @@ for index in range(args.chains):
     if last.getName() in first_stages:
         fail(f"chain {index} ends on synchronizer stage {last.getName()}")
     lengths.append(length)
-missing = scan_flops - seen
+missing = scan_flops - seen - spares
+for name in sorted(missing & set(false_spares)):
+    fail(f"flop {name} is named as a spare, but {', '.join(false_spares[name])} not tied")
+missing -= set(false_spares)
 if missing:
     fail(f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 if lengths:

@@ -3,6 +3,7 @@
 and inversion to the scan shift testbench."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -11,6 +12,8 @@ from gate_netlist import Netlist
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 PLAIN_FLOP = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
 SYNCHRONIZER = re.compile(r"\.stage[12]\$")
+TIE = re.compile(r"^TIE(HI|LO)")
+CONSTANT = re.compile(r"^1'b[01]$")
 
 
 def next_links(netlist, net, chain):
@@ -31,6 +34,18 @@ def next_links(netlist, net, chain):
             elif instance.is_buffer() and pin == "A":
                 pending.append((instance.pins.get("Y"), inversions + instance.is_inverter()))
     return links, ends
+
+
+def untied_inputs(netlist, instance):
+    """The input pins of a flop that no tie cell or constant drives."""
+    untied = []
+    for pin in ("CLK", "D", "SE", "SI") if SCAN_FLOP.match(instance.master) else ("CLK", "D"):
+        net = instance.pins.get(pin)
+        net = netlist.aliases.get(net, net)
+        driver = netlist.drivers.get(net)
+        if net is None or not (CONSTANT.match(net) or driver and TIE.match(driver[0].master)):
+            untied.append(pin)
+    return untied
 
 
 def trace(netlist, chain):
@@ -60,15 +75,32 @@ def main():
     parser.add_argument("--chains", type=int, required=True)
     parser.add_argument("--spread", type=float, default=0.10, help="largest allowed (longest - shortest) / longest")
     parser.add_argument("--plusargs", help="file for the testbench's plusargs")
+    parser.add_argument("--spare", help="name pattern of spare flops, which may stay off the chains while their "
+                        "data, clock and scan inputs are tied")
     options = parser.parse_args()
 
     netlist = Netlist(options.netlist)
     scan_flops = {name for name, instance in netlist.instances.items() if SCAN_FLOP.match(instance.master)}
     faults = []
 
-    plain = [name for name, instance in netlist.instances.items() if PLAIN_FLOP.match(instance.master)]
+    # spare flops match the pattern and have every input tied. A flop so named with a live input is refused off a chain
+    spares, false_spares = set(), {}
+    if options.spare:
+        for name, instance in netlist.instances.items():
+            if (SCAN_FLOP.match(instance.master) or PLAIN_FLOP.match(instance.master)) \
+                    and fnmatch.fnmatchcase(name, options.spare):
+                untied = untied_inputs(netlist, instance)
+                if untied:
+                    false_spares[name] = untied
+                else:
+                    spares.add(name)
+
+    plain = [name for name, instance in netlist.instances.items()
+             if PLAIN_FLOP.match(instance.master) and name not in spares]
     for name in plain:
-        if not SYNCHRONIZER.search(name):
+        if name in false_spares:
+            faults.append(f"{name} is named as a spare, but {', '.join(false_spares[name])} not tied")
+        elif not SYNCHRONIZER.search(name):
             faults.append(f"{name} ({netlist.instances[name].master}) is neither a scan flop nor a synchronizer stage")
 
     lengths, plusargs, on_chain = [], [f"+chains={options.chains}"], set()
@@ -84,13 +116,16 @@ def main():
         ends = f"{names[0]} ... {names[-1]}" if names else "none"
         print(f"{chain:>5} {len(flops):>6} {'yes' if inversions else 'no':>8}  {ends}")
 
-    missing = scan_flops - on_chain
+    missing = scan_flops - on_chain - spares
+    for name in sorted(missing & set(false_spares)):
+        faults.append(f"{name} is named as a spare, but {', '.join(false_spares[name])} not tied")
+    missing -= set(false_spares)
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, for example {sorted(missing)[0]}")
     if max(lengths) and (max(lengths) - min(lengths)) / max(lengths) > options.spread:
         faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than {options.spread:.0%}")
     print(f"scan flops {len(scan_flops)}, on chains {sum(lengths)}, lengths {min(lengths)} to {max(lengths)}, "
-          f"synchronizer stages off the chains {len(plain)}")
+          f"synchronizer stages off the chains {len(plain)}, spare flops off the chains {len(spares - on_chain)}")
 
     for fault in faults:
         print(f"scan_chains: {fault}")
