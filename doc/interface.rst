@@ -87,6 +87,17 @@ usable entries per bank     slots less the reserve     348        292
 usable clauses, four banks                             696        584
 =========================== ========================== ========== ==========
 
+The usable entries are the most that any database may load into a bank. Relinks drift more entries into a bank the wider the clauses, so the load program loads fewer entries a bank as the widest clause grows. The limits below are derived from the drift that the cycle model measures (Integration notes, section Loading wide clauses), and a database loaded within them is expected never to meet no space.
+
+========================================================== ========== ==========
+Database                                                   640 vars   1,024 vars
+========================================================== ========== ==========
+clauses of two and three literals                          341        285
+clauses of 4 or more literals, 6 or more variables a bank  291        235
+clauses of 4 or more literals, 3 to 5 variables a bank     266        210
+banks of fewer than 34 variables whose counts differ       236        180
+========================================================== ========== ==========
+
 The head of the literal with head index h is in row ``h / 7``, bits ``9j+8:9j`` with ``j = h mod 7``. It holds the watch slot of the list's first entry, or 0 for an empty list. Bit 63 of a head row is 0.
 
 A watch entry fills one half of an entry row, bits ``32*half+31:32*half``.
@@ -120,7 +131,7 @@ A watch beat to an entry row also sets the two slots' places in the bank's free 
 
 - write every head row of every bank;
 - give every clause of length two or more exactly two entries, one in the list of slot 0's literal with slot 1's literal as blocker, and one in the list of slot 1's literal with slot 0's literal as blocker;
-- put no more than the usable entries into any bank, and no more than the integration notes' limit for the widest clause of the database.
+- put no more than the limit of the table above for the widest clause of the database into any bank.
 
 A later beat to the same row replaces the earlier one. The load state is left by writing ``CTRL.RUN``, which takes effect once every accepted beat has been written. If a bank then has fewer free entries than the reserve, ``STATUS.CAPACITY_LOW`` is set and the engine runs anyway. The flag compares with the reserve alone, so it does not show a database of wide clauses loaded past its lower limit.
 

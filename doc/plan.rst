@@ -53,7 +53,7 @@ Protocol rules
 #. Two walkers that fetch one clause are serialized by the clause lock in its bank. The second reads the row after the first one's swap. The lock is released by the visit's last command to the clause bank: the swap after a placed answer, or a release without a change after every other outcome (kept, unit, conflict, or the visit stopped by a flush). A walker that tries the next candidate after no space keeps the lock.
 #. The target bank answers an insert in the cycle in which the insert wins its port. If the free list is empty, the answer is no space. Otherwise the bank takes one entry from the free list and answers placed. An insert that brings the entry reserved for a hand-back (rule 4) takes no entry and is never answered with no space. The source walker needs nothing more from the target bank: it retires the visit, sends the swap and unlinks the entry in list order. The bank completes the insert alone, with the head-row read, the entry write and the head-row write in consecutive port cycles (and a row read first when the entry's row partner is live or the entry was brought by a hand-back), and the head row stays pending until it is written.
 #. An insert into the list of a literal R that has become false is decided by the target bank in the cycle in which the insert wins the port. No head read of R can come between that cycle and the head-row write. If R's head has been read since R's dispatch, the watch is handed to R's walker as a visit, and the entry taken for it stays reserved for that hand-back. Otherwise it is linked, and R's coming walk sees it. An insert that brings a reserved entry is decided in the same way, and if it is handed back, the new hand-back holds the same entry and nothing is taken from the free list.
-#. If the walker of a handed-back watch keeps the watch on R, it links the reserved entry into R's list with a keep insert, so a keep insert never meets an empty free list. If the watch moves to a literal L of another bank, the move is an ordinary insert into L's bank, and the reserved entry returns to the free list of R's bank when the visit retires. If L is in R's bank, the insert brings the reserved entry along and takes none, so it never meets no space. The bank links that entry into L's list, or hands the watch back to L's walker with the same entry when rule 3 says so. The moving visit releases nothing, because its entry is then linked or held by the new hand-back. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A walker's unlinks and keep inserts go to its bank in one queue, in retirement order, so a keep insert never overtakes an unlink of the same list. A flush links by keep insert every queued hand-back and every hand-back visit that stops before its insert is sent. A watch whose move was placed, or handed back again, is linked by that move.
+#. If the walker of a handed-back watch keeps the watch on R, it links the reserved entry into R's list with a keep insert, so a keep insert never meets an empty free list. If the watch moves to a literal L of another bank, the move is an ordinary insert into L's bank, and the reserved entry returns to the free list of R's bank in the second port cycle of the release that the visit sends when it retires. If L is in R's bank, the insert brings the reserved entry along and takes none, so it never meets no space. The bank links that entry into L's list, or hands the watch back to L's walker with the same entry when rule 3 says so. The moving visit releases nothing, because its entry is then linked or held by the new hand-back. A keep insert is never handed back and is linked after the visits of R's current walk have retired. A walker's unlinks and keep inserts go to its bank in one queue, in retirement order, so a keep insert never overtakes an unlink of the same list. A flush links by keep insert every queued hand-back and every hand-back visit that stops before its insert is sent. A watch whose move was placed, or handed back again, is linked by that move.
 #. The visits of one list retire in list order, and an unlink rewrites the last kept entry (or the head).
 #. Every read-modify-write of a watch row is atomic at the bank's port.
 #. A flush drops only commands and implied literals accepted before it, answers each dropped fence, lets every visit reach a safe point where no relink is half done, and ends with its own marker.
@@ -92,11 +92,11 @@ Event                       Accesses   Notes
 skip (true blocker)         1          entry read
 head read                   1          once a list, about 0.25 a visit on the workload
 relink, insert              3 to 4     head row read and write, entry written from the half-filled row register or after a row read
-relink, unlink              1 to 2     rewrite of the last kept entry or the head
+relink, unlink              2          read and rewrite of the last kept entry or the head row
 implication or conflict     0          the watch stays
 =========================== ========== ================================================
 
-A relink averages 3.59 accesses on the workload, because consecutive relinked entries share one unlink write, so the four ports carry at most 1.50 visits a cycle for the whole engine when 39% of the visits relink (Throughput estimate, section Bounds and estimate).
+The estimate first took 3.59 accesses a relink, with consecutive relinked entries sharing one unlink write, and 1.50 visits a cycle for the whole engine when 39% of the visits relink (Throughput estimate, section Bounds and estimate). As built, every moved visit is unlinked with its own next pointer, so no unlink write is shared and a relink costs 5 accesses in two banks (Microarchitecture, section Watch-bank port budget). A visit then costs about 1 + 0.25 + 0.39 x 5 = 3.2 accesses, and the four ports carry at most about 1.25 visits a cycle, below the 1.5 that the requirements ask. The level latency binds first, and the throughput goal is open with its figure.
 
 Pipeline and budgets
 --------------------
