@@ -10,6 +10,10 @@ export PLACE_HOOK := tools/place_global_hook.tcl
 # its own repair on extracted parasitics after detailed routing
 export ROUTED_REPAIR_HOOK := tools/routed_repair_hook.tcl
 
+# its own netlist change and incremental routing on a routed design, for the layout ECO
+export ECO_NETLIST_HOOK := tools/eco_netlist_hook.tcl
+export ECO_ROUTE_HOOK := tools/eco_route_hook.tcl
+
 # $(call synthesize,LOG)
 define synthesize
 	@mkdir -p $(dir $(1))
@@ -64,3 +68,35 @@ check-tools:
 	@for tool in $(SYNTHESIS_TOOL) $(LAYOUT_TOOL) $(EQUIVALENCE_TOOL) poppy; do \
 		command -v $$tool > /dev/null || { echo "check-tools: $$tool not found"; exit 1; }; done
 .PHONY: check-tools
+
+# $(call compare_syntheses,FOLDER): the two syntheses in FOLDER/in (old.v, new.v) compared register by register,
+# each point swept once, and the points that differ or stay open listed in FOLDER/points.txt
+define compare_syntheses
+	@$(call netlist_job,$(1))
+	@{ echo "search: points"; echo "max_reported_differences: 1000000"; } >> $(1)/job.yaml
+	cd "$$(realpath $(1))" && { $(EQUIVALENCE_TOOL) --config job.yaml > compare.log 2>&1; test $$? -le 2; } \
+		|| { tail -30 compare.log; exit 1; }
+	$(PYTHON) tools/eco_points.py $(1)/result.json $(1)/points.txt
+endef
+
+# $(call prove_netlists,FOLDER): the netlist FOLDER/in/new.v proved equal to FOLDER/in/old.v, register by register
+define prove_netlists
+	@$(call netlist_job,$(1))
+	cd "$$(realpath $(1))" && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	@tail -1 $(1)/equivalence.log
+endef
+
+# $(call netlist_job,FOLDER): the job file of both, for two flat netlists with their registers paired by name
+define netlist_job
+{ echo "input_paths: ['in/old.v', 'in/new.v']"; \
+	  echo "verilog_design1_top: '$(DESIGN_TOP)'"; \
+	  echo "verilog_design2_top: '$(DESIGN_TOP)'"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(LIB_FILES),'$(lib)'))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk', 'pclk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: result.json"; } > $(1)/job.yaml
+endef
