@@ -62,6 +62,31 @@ Routing
 
 Signals and clocks route on M2 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, and 15% above. The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
 
+ECO
+---
+
+A functional change after release 1.1 is laid out as an ECO on release 1.1's routed layout, so that the placement, the clock tree and the wires of everything that the change leaves alone stay as they were. The RTL change is a patch in ``eco/``, applied to a copy of the frozen RTL (``make eco-src``). ``make eco`` builds release 1.1's layout in ``build/flow`` from the frozen files, synthesizes the copy with the same script and settings into ``build/eco/flow``, changes the base's routed database there in the stages below, and streams the result to ``9_final.gds``.
+
+=============== ======================= ==========================================================================
+Stage           Result                  Work
+=============== ======================= ==========================================================================
+compare         ``eco_compare/``        both syntheses compared register by register; the points that differ
+target netlist  ``eco_netlist.v``       the base's routed netlist with those points' cones from the new synthesis
+eco_place       ``8_eco_netlist``,      netlist change, spare cells, legalization of new cells, incremental global
+                ``8_eco_place``         routing of the changed nets, repair of slew, capacitance and setup
+eco_route       ``8_eco_route``         detailed routing of the nets left open
+eco_repair      ``8_repair``            setup and hold repair on extracted wires (the flow's own repair)
+final           ``9_final``             filler cells, final DEF and netlist, timing on extracted wires (``flow/finish.tcl``)
+=============== ======================= ==========================================================================
+
+The changed registers are found by the equivalence checker, not by comparing the two netlists' structure, because synthesis rebuilds the logic of unchanged registers too: a structural comparison of one small patch marked 17,912 of about 49,000 register, macro and output inputs as changed. The checker pairs the registers by name and sweeps every input of a register, clock gate or macro and every output once, and a point that it leaves open counts as changed. A register that only one synthesis has becomes a free input of both copies, and synthesis can name a register's reset or enable kind differently in the two runs (``u_regs.armed$_SDFFE_PP0P_`` became ``$_DFFE_PP_``), so each register keeps the name that it has in the base. ``scripts/eco_netlist.py`` then writes the target netlist: each changed point takes its cone from the new synthesis, a net whose cone is the same in both syntheses is taken from the base, and gates left without a load are swept. The clock of a register is compared by structure. An added flop becomes the scan twin of its synthesized cell, is hung on the leaf net of its clock gate's tree nearest to the cells that it connects, and is stitched into the chain after the nearest flop on that leaf, so a chain grows by one flop for each flop added near it (four flops added by a trial patch left the chains at 1,455 to 1,457 flops).
+
+The layout stages lock every cell of the base before the netlist changes, so that legalization and repair move only the cells that the change adds, and the fillers are taken out until the final stage lays them again. The netlist change keeps every cell and wire that still serves and leaves the new cells near their loads. They are legalized at once, because the spare cells' script (``flow/eco_spares.tcl``), sourced next, checks the supplies of every cell. The changed nets are then routed globally into the existing routes. Repair of setup on the global routes follows, since the change can lengthen paths by hundreds of picoseconds, and hold is repaired only on extracted wires after detailed routing, where the flow's own repair keeps a round only if it gains. Pins are not touched.
+
+A stage of the flow never runs in ``build/eco/flow``, where it would place the patched netlist anew over the ECO's layout. Targets that read the layout there (``views``, ``timing-model``, ``gds``, ``scan-sim``) are run with ``make -o build/eco/flow/final.stamp FLOW_DIR=build/eco/flow DESIGN_JSON=build/eco/src/design.json``, and without the ``-o`` the make stops at a guard. ``make eco-check`` runs the flow's own checks on the ECO's layout so, with the bad inputs of the abstract, timing model and ECO equivalence checks.
+
+The routed netlist of the ECO is proved equal to the patched RTL in two steps (``make eco-equivalence``): against the new synthesis register by register, then that synthesis against the RTL with its own hints. The direct proof of ``make equivalence-final`` ends undecided after its budget of 600 s, since the ECO's logic is mostly the base synthesis', which the new synthesis' hints do not describe. The first step must refuse a copy of the routed netlist in which one gate ahead of ``g_bank[0].u_watch_bank.burst_slot[0]`` is turned from NAND2 into NOR2 (``tests/cases/eco_netlist_bad.py``), and must name that register.
+
 Checks of the flow's own
 ------------------------
 
