@@ -186,9 +186,15 @@ final: $(FLOW_DIR)/9_final.odb
 $(FLOW_DIR)/final.stamp: $(SHIFT_SDC) $(FLOW_DIR)/8_repair.odb $(FLOW_SDC) flow/common.tcl flow/finish.tcl FORCE
 	$(stamp)
 
+# the checks of the ECO's layout set ECO_LAYOUT, under which a final database is only read, never made again
+ifeq ($(ECO_LAYOUT),)
 $(FLOW_DIR)/9_final.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/final.stamp
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/logs/9_final.log)
+else
+$(FLOW_DIR)/9_final.odb:
+	@test -f $@ || { echo "$@ is missing: make eco builds it"; exit 1; }
+endif
 
 # gds with the kit's cell layouts merged in
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
