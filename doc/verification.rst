@@ -19,6 +19,9 @@ File                             Contents
 ``tb/bcp_tb_control.svh``        the search controller of the workload and the random controller
 ``tb/bcp_tb_tasks.svh``          loading, register access, counter checks, resets
 ``tb/bcp_tb_tests.svh``          the runs
+``tb/bcp_tb_cases.svh``          the hand-back reserve, five-literal workload and peak phases
+``tb/bcp_tb_mutant_cases.svh``   the cases that answer mutants of releases 1.0 and 1.1
+``tb/bcp_tb_capacity_cases.svh`` the full-bank and hand-back move cases of release 1.2
 ``tb/bcp_perf_probe.sv``         the cycle probe, bound into every walker, every watch bank and the engine
 ================================ ==============================================================
 
@@ -134,6 +137,20 @@ table_K_H    508      four chains of 128 variables through half H of the 1,024, 
                       predecessor of a variable lies K banks above it
 ============ ======== ===================================================================
 
+``model/gen_capacity_cases.py`` writes the images of release 1.2's cases under ``tests/cases/capacity`` in the same form, at 640 variables. It refuses a ``bank1`` whose bank 1 does not hold all 420 entries or whose first returning list does not start at the lowest entry slot (92), and the bench loads these images with ``CAPACITY_LOW`` expected.
+
+============ ======== ===================================================================
+Database     Clauses  Purpose
+============ ======== ===================================================================
+bank1        465      bank 1 with all 420 entries in use: three lists of 120 watches in
+                      slots 92 to 451 whose only candidates lie in banks 0, 2 and 3, eight
+                      single watches that relink to bank 0, unused pairs in the top slots,
+                      and the clauses of the hand-back cases below, whose lists are empty
+                      at load
+slots        76       16 copies of (x, y, r) with an empty list of r in every bank, and 12
+                      copies of (x, y, r, s) with r and s in bank 3
+============ ======== ===================================================================
+
 Test plan
 ---------
 
@@ -150,8 +167,8 @@ Every run also applies all the checks above.
      - A load with a beat to a reserved target and overwritten rows (LOAD_ERROR, which must survive CTRL.CLEAR), then a shuffled load with gaps. Every command: ASSIGN of one and two literals with and without the new-level bit, UNASSIGN of two variables, PROPAGATE of a true and of a false literal, FLUSH, FENCE and three reserved opcodes. A no-reason CONFLICT. (!a, b), (!b, c) with the marker after b and c. (!a1, !b1, d1) decided level by level, where d1 must be implied ahead of its own assign and !d1 as a third level must meet it. Opposite implications of one variable from two walkers at offsets 0 to 5, and one clause fetched by two walkers. Visits of each walker. One relink (latency, BANK_FREE). Conflict, then flush, unassigns and a fence within the drain. An assign sent behind a flush, whose lanes must follow FLUSH_DONE. Flushes at 12 offsets into a chain of 40 with the stale implications unassigned. The named case ``dir_flush_drain_implications``. 200 cycles of ``imp_ready`` low, then 25% ready. Lists F of each bank with out-of-order completion and exact VISITS and SKIPS (``dir_out_of_order_retire``), lists G, sixteen clauses each fetched by two walkers at once, and clauses whose two watches are false together in one bank. The cases ``final_test_waits_for_lanes`` and ``walker_latency_equal`` (Mutants). Then, on the peak database, the named case ``dir_peak_four_walkers`` (below).
      - R2, R5, R7, R11, R13, R14, S1, S2, S3, S5
    * - ``+test=relink``
-     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). The case ``kept_watch_blocker`` (Mutants). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled. Last, on the reserve database, the named case ``dir_handback_reserve`` (below), a listed miss that fails on the RTL as it stands.
-     - R1, R3, R5, R6, R12, S4
+     - Three relinks onto one head row and four relinks in a bank whose free slots share rows with the entries unlinked (``dir_head_row_two_inserts``). On the handback database the named cases ``dir_entry_row_insert_unlink``, ``dir_unassign_clears_head_record``, ``dir_clause_lock_two_walkers``, ``dir_keep_after_unlink_order`` and ``dir_keep_ahead_of_walk``. An assign of the new literal at offsets 0 to 27 after the relinking assign, with the other watch left unassigned, made true or made false, or with a FLUSH right behind it, each followed by a later assign that must find the watch, and HANDBACKS above 0 (``dir_handback_window_sweep``). The first offset that hands back, and the offsets either side of it, are then repeated with every variant in every bank, and must hand back again (``dir_handback_no_livelock``). The case ``kept_watch_blocker`` (Mutants). 40 literals of one bank assigned back to back, for each bank, then all 160 at once, in order and shuffled. Then, on the reserve database, the named case ``dir_handback_reserve`` (below). Last, on the capacity images, the cases of section Full bank: entries released and taken again, the no-space answer to an insert that would be handed back, a hand-back into the last free entry, the moves of a hand-back within its bank, a flush at every offset of a hand-back visit, and a kept hand-back in every visit slot.
+     - R1, R3, R5, R6, R12, S4, T4, T6
    * - ``+test=errors``
      - A relink whose first candidate lies in the full bank must take the second. ERROR lane (code 1, bank 3) from a bank without a free entry, with CAPACITY_LOW and STATUS.ERROR, no command or marker after it, cleared by a core reset. DEFERRED lanes from a filled trail with 40 fences queued, then PROPAGATE of each, and the cases ``five_lanes_a_cycle`` and ``five_lanes_after_stall`` (Mutants) on the same database. The dense database loaded with every row, empty ones included, then a relink into bank 1 and one into bank 2, each of which must take row 240 (BANK_FREE one lower), followed by assigns that walk the two lists of row 239 and the relinked watch.
      - R5, S3
@@ -177,7 +194,7 @@ Every run also applies all the checks above.
      - ``test_mode`` high and ``scan_en`` low from reset, so that the APB side runs on ``clk``. The basic database, an implication chain and the walker visits, then rounds of ten register reads queued back to back, which must read what each read alone, with ``pclk`` toggling, parked high and parked low.
      - none (the test clock mux)
 
-The named cases whose names begin with ``dir_`` are the directed tests of the Protocol models document, and each is described there, except ``dir_peak_four_walkers`` and ``dir_handback_reserve``, which are described below. Four other cases answer mutants that the sign-off's mutant check left alive, and are described under Mutants. The sign-off allows twelve runs at most, so the two cases and the five-literal workload are phases at the end of existing runs, each starting with a core reset and a load of its own database. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
+The named cases whose names begin with ``dir_`` are the directed tests of the Protocol models document, and each is described there, except ``dir_peak_four_walkers`` and ``dir_handback_reserve``, which are described below. The cases of release 1.2 are described under Full bank, and the others that answer mutants under Mutants. The sign-off allows twelve runs at most, so these cases and the five-literal workload are phases at the end of existing runs, each starting with a core reset and a load of its own database. A case prints ``CASE NAME: start`` and ``CASE NAME: pass`` with its result, and a failure inside it is reported as ``BENCH FAIL: NAME:`` with the reason.
 
 The latency of one relink is measured where the ports show it: the cycles from an ASSIGN to its FENCE_DONE when the literal's list holds one watch that relinks, less the same for an empty list. The difference is the relink, the entry read after the head read and the unlink of the source head row, and must be at most 17 cycles (1 + 13 + 3). The run prints it as ``FIGURE relink_fence_cycles``.
 
@@ -191,20 +208,71 @@ The window in which all four walkers are busy is taken as the difference of the 
 Hand-back reserve
 -----------------
 
-The reserve is there so that a database loaded within the usable entries does not run out of entries. In the message model a hand-back also holds its entry from the bank's decision on, so its keep link never meets a full bank (Protocol models, Decisions). The case ``dir_handback_reserve`` loads the reserve database, whose bank 1 holds its 348 usable entries and 72 free ones, and then runs these steps:
+The reserve is there so that a database loaded within the usable entries does not run out of entries. A hand-back also holds its entry from the bank's decision on, so its keep link never meets a full bank (plan, rule 4). The case ``dir_handback_reserve`` loads the reserve database, whose bank 1 holds its 348 usable entries and 72 free ones, and then runs these steps:
 
-#. Copies of (x, y, r) with an empty list of r are tried at gaps 0 to 15 between the relinking assign and the assign of r, until HANDBACKS moves. The first such gap is used below (gap 8 on the current RTL).
+#. Copies of (x, y, r) with an empty list of r are tried at gaps 0 to 15 between the relinking assign and the assign of r, until HANDBACKS moves. The first such gap is used below (gap 8 on the RTL of releases 1.0 to 1.2).
 #. Relinks into bank 1, each with its only candidate there, bring BANK_FREE1 to exactly 1.
 #. The 24 blockers on the list of r are made true, so that the walk of r is a run of skips.
 #. One level assigns !x, then !r at the hand-back gap, then !p four cycles later. The watch of (x, y, r) is handed back, y is implied, and the watch must be kept on r with a keep link. The insert of (p, q, c, s) into c reaches bank 1 while r is still being walked, and since the hand-back holds the last entry it must be answered with no space and fall back to s in bank 2.
 
 The case fails on an ERROR lane, on a missing hand-back, or unless BANK_FREE1 reads 0 afterwards. The entries in use over the four banks must add up to two a clause after the level and at the end, and later assigns must find the kept watch, the skips behind it and the watch moved to s.
 
-On the RTL as it stands a handed-back insert takes no entry, so the competing insert takes the last one and the keep link fails. The run ends with::
+The case passes on the RTL of every release. It was added in commit 80f5e88, when a handed-back insert took no entry, so the competing insert took the last one and the keep link met no space, and the RTL has reserved the entry at the hand-back since commit 6aa62ab, before release 1.0. Until then the run ended with::
 
    BENCH FAIL: dir_handback_reserve: cycle 56898: ERROR lane (no free entry, bank 1) 43 cycles after ASSIGN -44, with the hand-back at gap 8 and BANK_FREE1 now 0
 
-The four-state simulator gives the same message at cycle 55108. The IMPLIED lane of y (``+43`` by clause 1.6) leaves 4 cycles before the ERROR lane, which is the keep link of the hand-back visit. Every case of the relink run ahead of it passes, and the run is a listed miss until the RTL reserves the entry at the hand-back. On a copy of the RTL in which an insert is answered with no space while the bank's free entries do not exceed its pending hand-backs, the whole relink run passes, with two hand-backs in this case.
+The four-state simulator gave the same message at cycle 55108. The IMPLIED lane of y (``+43`` by clause 1.6) left 4 cycles before the ERROR lane, which was the keep link of the hand-back visit.
+
+Full bank
+---------
+
+A hand-back visit whose watch moves to another literal of its own bank uses the entry held for the hand-back, and a bank with no entry left but that one must still accept the move (plan, rules 4 and 8, review finding T6). The cases of release 1.2 run at the end of the relink run, after ``dir_handback_reserve``, on the capacity images, whose bank 1 is loaded with all of its 420 entries. Each case starts from the bank that the case before it leaves, and the last two run on the slots images after a core reset. A release is a relink of one of the eight single watches of bank 1 to bank 0, after which BANK_FREE1 must read 1. The gap g is the first gap between the relinking assign and the assign of r that hands back, found in the first case as in ``dir_handback_reserve``. Every level ends in a fence, and a fence that meets an ERROR lane fails the case at once with the lane's bank.
+
+=============================== ============== ==================================================================================
+Case                            Start          Stimulus and checks
+=============================== ============== ==================================================================================
+``released_entries_reused``     bank 1 full    The three lists of 120 leave the bank (RELINKS exactly 360, BANK_FREE1 360). Copies
+                                               of (x, y, r) find g and are moved out again. The lists then return, and their 360
+                                               inserts must take every entry released, in slots 92 to 451, with no ERROR lane,
+                                               RELINKS exactly 360, BANK_FREE1 0 and two entries in use a clause.
+``handback_no_space``           bank 1 full    (x, y, r, s) with s in bank 0, at gap g. The insert into r would be handed back,
+                                               but the bank has no free entry, so it must be answered with no space and take s:
+                                               HANDBACKS unchanged, one relink, BANK_FREE1 0, BANK_FREE0 one lower. A later level
+                                               with y, s and r false must imply x.
+``handback_last_entry``         bank 1, 1 free A hand-back at gap g (at g + 1 after another release, if the first try does not
+                                               hand back) must take the last entry and keep the watch: y implied, BANK_FREE1 0,
+                                               two entries a clause. A later level with y and r false must imply x.
+``handback_move_in_bank``       bank 1, 1 free (x, y, r, c, s) with r and c in bank 1 and s in bank 0, at gap g. The hand-back
+                                               visit must move the watch to c in the held entry: BANK_FREE1 0, BANK_FREE0
+                                               unchanged, two relinks. A later level with y, r, c and s false must imply x.
+``dir_handback_move_full``      bank 1, 1 free (x, y, r, s) with r and s in bank 1 and no other candidate, at gap g. No ERROR
+                                               lane, one hand-back, BANK_FREE1 0 now and at its fewest, two entries a clause, and
+                                               a later !y must imply s by the clause.
+``dir_handback_move_race``      bank 1, 1 free As ``dir_handback_move_full``, with !p two cycles after !r, so that the insert of
+                                               (p, q, c, t) into c reaches bank 1 during the move. The move must keep its entry and
+                                               the other insert fall back to t: one hand-back, BANK_FREE1 0, BANK_FREE0 one lower.
+                                               Later, !y must imply s and !t with !c must imply q.
+``handback_flush_offsets``      bank 1, 1 free A FLUSH 0 to 23 cycles after the ASSIGN of r at gap g, for a hand-back visit that
+                                               stays, (x, y, r), and one that moves to c in bank 1, (x, y, r, c). After each
+                                               FLUSH_DONE the level is unassigned and a walk of r and c moves the watch, wherever
+                                               it lies, to x in bank 2. At the end BANK_FREE1 must read 1, the entries two a clause,
+                                               and HANDBACKS must have moved. A lost or leaked entry makes a later relink into the
+                                               bank meet no space.
+``dir_handback_move_again``     slots images   (x, y, r, s) with r and s in bank 3, which has entries to spare, and !s 8 to 19
+                                               cycles after !r until HANDBACKS moves by two. Then y must be implied by the clause,
+                                               BANK_FREE3 must be one lower, and BANK_FREE0 (x's bank) one higher. The case runs
+                                               first on the slots images, where bank 3 only loses entries, so its count before each
+                                               level is also its fewest, which must then be one lower too. A second entry taken
+                                               while the move is handed back again would show there. A later walk of s with x and
+                                               r false must imply y.
+``kept_blocker_every_slot``     slots images   Copies of (x, y, r) with an empty list of r, at gap g, then g + 1 and g - 1 after a
+                                               miss. The hand-back visit takes slot BANK_VISITS mod 8 of its walker, read before
+                                               the level, and copies are tried until each of the eight slots of every walker has
+                                               kept a hand-back. With the eight blockers y true, the walks of the eight r of a
+                                               walker must give exactly 8 visits, 8 skips and no relink.
+=============================== ============== ==================================================================================
+
+A copy of release 1.2's RTL that prints the bank's events gave this timing for ``handback_flush_offsets``, in cycles after the ASSIGN of r is taken: the hand-back is decided at 5, its visit starts at 6, the move to c is placed at 17, and the keep link of a visit that stays ends at 18. A FLUSH at offset d is taken d + 1 cycles after that ASSIGN, so offsets 0 to 23 run from before the decision to after the keep link. Offset 0 gives no hand-back, because the flush drops the walk of r before its head read.
 
 Sustained workload
 ------------------
@@ -303,6 +371,8 @@ Running
 Target                  Does
 ======================= ==========================================================================
 ``make cases``          writes ``tests/cases/bench`` from the model
+``make eco-src``        makes the patched copy of release 1.2, whose design.json the bench targets take as
+                        ``BENCH_JSON``
 ``make bench``          builds the bench with Verilator and runs every run of design.json
 ``make bench-4state``   runs every run in the four-state simulator (its command is in tools/)
 ``make scan-sim``       traces the scan chains of the netlist and simulates the shift
@@ -311,7 +381,7 @@ Target                  Does
 ``make reset-sim-bad``  the reset check on a copy of the netlist with one register's reset removed
 ======================= ==========================================================================
 
-The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. A run passes only when ``BENCH PASS`` is its last line. A summary of elaboration warnings that the four-state simulator prints after the run therefore fails a run that passed, as it did for all 12 runs at commit a8ec973 until a signal used ahead of its declaration was moved (commit bbb53cc). The four-state command sets no thread count, so it uses as many threads as the simulator chooses (about three and a half cores were seen). It was run with one thread for the record of commit bbb53cc by overriding ``bench_sim`` on the make command line. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
+The images of ``tests/cases/capacity`` are written by ``python3 model/gen_capacity_cases.py``, which takes no input but the model. The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. A run passes only when ``BENCH PASS`` is its last line. A summary of elaboration warnings that the four-state simulator prints after the run therefore fails a run that passed, as it did for all 12 runs at commit a8ec973 until a signal used ahead of its declaration was moved (commit bbb53cc). The four-state command sets no thread count, so it uses as many threads as the simulator chooses (about three and a half cores were seen). It was run with one thread for the record of commit bbb53cc by overriding ``bench_sim`` on the make command line. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
 
 The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
 
@@ -430,6 +500,25 @@ Mutant 29 of the draw at bbb53cc is the same kind of change at any step of the s
 
 Mutant 99 changes the read-data register of the APB side, but never ``prdata``. The ``clk`` side writes its read data in the same edge in which it raises the acknowledge, and holds it until the acknowledge has fallen again, which needs the request to drop first. The APB side sees the acknowledge through two flops, so its capture edge comes at least two ``pclk`` edges after the data was written. The mutant captures at the edge before the capture edge instead, when the data is already the same, and again at the edge after it. ``prdata`` shows the register only in the one ``pclk`` cycle after the capture edge and 0 otherwise, so it carries the same value in both designs. This holds in test mode as well, where the APB side runs on ``clk`` through the same two flops. A presetn that abandons an access lasts at least 40 ns, long enough for the ``clk`` side to lower its acknowledge before a new access starts.
 
+Draw of release 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Two survivors of the draw on the gated RTL (Results) were escapes of the bench, and release 1.2 adds a case for each. Each case was seen to fail on a copy of release 1.1's RTL with the mutant written in by hand, run with the bench of release 1.2 less the cases that need the ECO's RTL, and the other eleven runs passed on both copies.
+
+====== ========= ================================================================ ==============================================
+Mutant Draw      Change                                                           Answer
+====== ========= ================================================================ ==============================================
+0      all       ``bcp_watch_bank.sv:280``, bank 1, slot 168: the slot's free     ``released_entries_reused`` fails:
+                 bit is written with 0 instead of ``free_set``, so an entry       ``cycle 61000: lists returning to the bank:
+                 that a release frees stays in use                                ERROR lane (no free entry, bank 1)``
+94     control   ``bcp_walker.sv:1041``, walker 2, slot 5: the condition of the   ``kept_blocker_every_slot`` fails: ``walker 2:
+                 blocker's load is inverted, so the register loads when its gate  the walks of r gave 8 visits, 7 skips and 1
+                 opens for a no-space answer and holds its old value at a new     relinks, expected 8, 8 and 0``
+                 visit
+====== ========= ================================================================ ==============================================
+
+The cases are wider than the two mutants. ``released_entries_reused`` releases and takes again every entry of bank 1 from slot 92 to 451, and ``kept_blocker_every_slot`` keeps a hand-back in each of the eight slots of all four walkers, so a like mutant at another of those slots of bank 1, or in another slot or walker, fails them too.
+
 Open survivors
 ~~~~~~~~~~~~~~
 
@@ -454,10 +543,78 @@ Not covered
 - The order in which a walker takes rows that arrive together from several clause banks is not specified, so the fetch crossbar's row arbitration is not checked (mutant 106, and 109 of the draw at bbb53cc).
 - A delay of a walker's insert while its insert register is busy was absorbed by the target bank's insert queue in the one case tried, so it is not seen (mutant 23).
 
-- No case hands back an insert into a bank with no free entry, or with its last free entry, so the entry that a hand-back reserves (plan, rule 3) is exercised only in banks with entries to spare, and the no-space answer to an insert that would have been handed back is not exercised at all.
+- The bench cannot see whether an insert met the head-read record, so ``handback_no_space`` shows only that an insert into a full bank at the hand-back gap ended on its second candidate. That it was a hand-back answered with no space rests on the same gap having handed back in the same bank a few levels before.
+- Only the free bits of bank 1 are all released and taken again (``released_entries_reused``). A free bit of another bank that a release fails to set is seen only where a run happens to refill that bank past it.
+- A held entry that a release frees while an insert into the same bank needs an entry (Interface document, section Requests that meet) is not aimed at, because the bench cannot place an insert's port win against the release's second port cycle.
+- The move of a hand-back within its bank is tried in banks 1 and 3 only, and handed back again only in bank 3.
+- The mutant draw of release 1.2 is that of release 1.1, and none of its mutants lies in the lines that the ECO changed, so the mutant figures say nothing about the move within the bank. The cases for it rest on their failures on release 1.1's RTL and on the planted faults (Results).
 
 Results
 -------
+
+Release 1.2 is release 1.1's RTL and bench with ``eco/rtl.patch`` (commit 2549785) and ``eco/tb.patch`` applied by ``make eco-src``. Its function was judged on that copy with these commands, where ``B`` is the build folder:
+
+.. code-block:: sh
+
+   make eco-src bench BUILD=$B BENCH_JSON=$B/eco/src/design.json BENCH_THREADS=4
+   make bench-4state BUILD=$B BENCH_JSON=$B/eco/src/design.json
+   signoff run signoff/bcp_engine_eco1.toml -D eco=$B/eco --only design,bench,coverage,mutants --out $B/signoff_function -j 4
+
+=========================== ===================================== =====================================
+Figure                      Release 1.1                           Release 1.2
+=========================== ===================================== =====================================
+bench, Verilator            12 of 12 runs                         12 of 12 runs
+bench, four-state           12 of 12 runs                         12 of 12 runs
+sign-off bench              16 of 16 items                        16 of 16 items, 42 s of runs
+lines covered               99.9% (1,584 of 1,585)                99.94% (1,587 of 1,588)
+branches covered            99.7% (597 of 599)                    99.67% (603 of 605)
+mutants caught, all         28 of 30                              29 of 30
+mutants caught, control     16 of 20                              17 of 20
+relink run                  55,563 cycles                         82,188 cycles
+=========================== ===================================== =====================================
+
+Release 1.1's coverage and mutant figures are those of run release-1.1. Its two bench rows and its relink run were made again with the same commands on release 1.1's own files.
+
+Every bench run of release 1.2 prints the figures of release 1.1: 14 cycles of relink before the fence, 4,000 visits per 1,000 cycles at peak, and 475 and 477 watch visits per 1,000 cycles on the 3-SAT and 5-SAT workloads. No case of release 1.1 moved its expected value, and every run but the relink run prints the same cycle count. The lines and branches left uncovered are those of release 1.1, the default item of the trail's opcode case (``bcp_trail.sv:435``) and the else branch of a second ERROR lane in one cycle (``bcp_trail.sv:589``). The new cases add 26,625 cycles to the relink run, and the twelve runs come to 465,443 cycles against 438,818, 6% more. The sign-off's bench check measured 42 s of runs, above the 40 s that it asks for. Run one after another from ``make bench``'s build on the same loaded machine, release 1.1's runs took 51.7 s and release 1.2's 53.6 s, so most of that time is release 1.1's own.
+
+The new cases on release 1.1's RTL, each run alone after the gap search on a copy of the bench that selects it by a plusarg (``released_entries_reused`` runs in full every time), and on release 1.2's RTL in the relink run:
+
+=============================== =============================================================== ==========
+Case                            Release 1.1                                                     1.2
+=============================== =============================================================== ==========
+``released_entries_reused``     passes                                                          passes
+``handback_no_space``           passes                                                          passes
+``handback_last_entry``         passes                                                          passes
+``handback_move_in_bank``       fails: ``the hand-back visit moved to s instead of c:           passes
+                                BANK_FREE1 reads 1 and BANK_FREE0 298 (from 299)``
+``dir_handback_move_full``      fails: ``move into the last entry: ERROR lane (no free entry,   passes
+                                bank 1)``
+``dir_handback_move_race``      fails: ``the move and the racing insert: ERROR lane (no free    passes
+                                entry, bank 1)``
+``handback_flush_offsets``      fails: ``variant 1, flush at offset 17: ERROR lane (no free     passes
+                                entry, bank 1)``
+``dir_handback_move_again``     fails: ``BANK_FREE3 reads 384, fewest 383, from 385 and 385,    passes
+                                expected one entry taken``
+``kept_blocker_every_slot``     passes                                                          passes
+=============================== =============================================================== ==========
+
+On release 1.1 the move within the bank takes a second entry while it holds the first, so it falls back to s or meets no space where the bank has one free entry, and dips the fewest count where it has more. In ``handback_flush_offsets`` the moving variant passes at offsets 0 to 16 on release 1.1, because there the flush stops the hand-back visit before its insert.
+
+The four cases that pass on both releases are not about the move. ``released_entries_reused`` and ``kept_blocker_every_slot`` were seen to fail on mutants 0 and 94 (section Mutants), and the other two on a copy of release 1.2's RTL with a planted fault, switched on by a plusarg of that copy. The flush case was also run on a fault of its own:
+
+========================================================================= ====================================================================
+Planted fault                                                             Failure
+========================================================================= ====================================================================
+a hand-back is decided, and an entry taken, where the bank has none free  ``handback_no_space: a hand-back into a bank without a free entry``
+a hand-back is answered with no space where its bank has one free entry   ``handback_last_entry: ... hand-back into the last entry: ERROR lane
+                                                                          (no free entry, bank 1)``
+a hand-back visit that a flush stops retires without its keep link        ``handback_flush_offsets: ... variant 0, flush at offset 5: ERROR
+                                                                          lane (no free entry, bank 1)``
+========================================================================= ====================================================================
+
+On a copy of release 1.2's RTL that prints the bank's decisions, the only no-space answer to a hand-back in bank 1 from the start of the relink run to ``dir_handback_move_race`` came in ``handback_no_space``.
+
+The sign-off's mutant check drew the same mutants as at release 1.1, since the draw follows each expression's text, and none of them lies in the lines that the ECO changed. Mutants 0 and 94 are now caught in the relink run by ``released_entries_reused`` and ``kept_blocker_every_slot``. Mutant 7 is proved equivalent as before, and so is mutant 109 of the control draw. The survivors are 11, 91, 93 and 102, the survivors of release 1.1 with the answers given for them there (table below), so the draw has no new survivor. Mutant 101, caught by the workload run at release 1.1, is now first caught in the relink run.
 
 The release run of the gated RTL (run release-1.1, commit fdbb3b6) gave 16 of 16 bench items, 99.9% of lines and 99.7% of branches covered, and 28 of 30 and 16 of 20 mutants caught, with the same workload figures as release 1.0: 475 and 477 watch visits per 1,000 cycles, 4.0 visits a cycle at peak and 14 cycles of relink before the fence. Every bench run of the gated RTL printed exactly the lines of the ungated RTL, the simulator's own lines aside, which shows that gating moved no cycle that the bench can see. The testbench files are those of release 1.0.
 
@@ -480,7 +637,7 @@ Mutant     Change                                                               
                                                                                    it, as for mutant 102 of the draw at e6c7cff
 ========== ======================================================================= ==================================================================
 
-Mutants 0 and 94 are real escapes of the bench, and mutant 11 is one that a functional simulation cannot see. Mutant 0 is not seen because no run exhausts a bank's free list after releases, and ``BANK_FREE`` counts from the bank's counter, not from the free bits.
+Mutants 0 and 94 are real escapes of the bench, and mutant 11 is one that a functional simulation cannot see. Mutant 0 is not seen because no run exhausts a bank's free list after releases, and ``BANK_FREE`` counts from the bank's counter, not from the free bits. Release 1.2 adds a case for each of mutants 0 and 94 (section Mutants, Draw of release 1.1).
 
 The release run (run release-1.0, commit 7ab0333, the RTL of the third throughput attempt) gave 16 of 16 bench items, 99.8% of lines and 99.5% of branches covered, and 28 of 30 and 16 of 20 mutants caught, in the sign-off's bench, coverage and mutant checks. Its workload figures are 475 watch visits per 1,000 cycles on 3-SAT and 477 on 5-SAT, and the relink adds 14 cycles before the fence. The case ``five_lanes_after_stall`` and the notes on the draw at commit bbb53cc (section Mutants) came after that run. With them, the function checks at commit bc146d0 caught 29 of 30 and 16 of 20 mutants, and the survivors are 29, 92, 94, 102 and 109. The figures below are those of the second attempt's RTL.
 
