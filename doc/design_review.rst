@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed four times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), and the fourth the clock gating of release 1.1 (G1 to G11). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
+The plan was reviewed five times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), and the fifth the ECO of release 1.2 (U1 to U10). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
 
 First review
 ------------
@@ -172,7 +172,7 @@ The third review covered the change of the third throughput attempt, in which th
      - A flush stops a hand-back visit at a safe point before its insert, and since a flush linked only the hand-backs still queued, the watch is in no list and its reserved entry never returns.
      - medium
      - A flush links by keep insert every handed-back watch that has not been placed, whether queued or in a visit slot (plan, rule 4).
-     - ``relink``: ``dir_handback_window_sweep`` with a FLUSH right behind the assign. No case flushes in each cycle of a hand-back visit.
+     - ``relink``: ``dir_handback_window_sweep`` with a FLUSH right behind the assign, and from release 1.2's bench ``handback_flush_offsets``, a FLUSH at each of 24 offsets of a hand-back visit that stays and of one that moves.
    * - T5
      - The clause lock was released only at the swap, so a visit that ends as kept, unit, conflict or flushed after its fetch would leave the lock held and stall the next fetch of that clause.
      - medium
@@ -181,8 +181,8 @@ The third review covered the change of the third throughput attempt, in which th
    * - T6
      - A handed-back watch that moves to another literal of its own bank asks the free list for a new entry while holding its reserved one, so a bank with one free entry answers no space although the move needs none.
      - low
-     - None. The reserve covers the one entry that each hand-back in flight holds, and the case needs a bank with no free entry beyond the reserved ones.
-     - Not covered by a case.
+     - None at the time, since the reserve covers the entry that each hand-back in flight holds. Fixed by the ECO of release 1.2: the move's insert brings the reserved entry and takes none (plan, rules 2 to 4 and 8; fifth review).
+     - Release 1.2's bench: ``handback_move_in_bank``, ``dir_handback_move_full``, ``dir_handback_move_race`` and ``dir_handback_move_again``, each failing on release 1.1's RTL. Planted faults relink_within:6 and pipeline:7 of the protocol models.
    * - T7
      - The plan gave no area for the change, and the frozen outline left about 33 um2 below 52% at freeze.
      - medium
@@ -265,3 +265,68 @@ The fourth review covered the clock gating of release 1.1 (plan, sections Clock 
      - low
      - The held bit is a control flop on ``clk``.
      - ``directed``: sixteen clauses each fetched by two walkers, and flushes at 12 offsets. ``relink``: ``dir_clause_lock_two_walkers``.
+
+Fifth review
+------------
+
+The fifth review covered the ECO of release 1.2: the move of a handed-back watch within its own bank (finding T6) and the plan of the layout ECO with its spare cells. It was made by reading only, from the requirements, the changed plan, the Interface and Microarchitecture documents and the plan of the ECO, and it worked cases through the move into a bank with no unreserved free entry and with exactly one, a move whose new literal's head was read since its dispatch, chains of such moves, two hand-backs in one bank, a flush in each cycle of a hand-back visit, a take and a release in one cycle, and the ECO's own hazards. It found no fault in the move itself. The plan was fixed for each finding before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - A held entry was said to return to the free list when the hand-back visit retires, but the walker frees it only in the second port cycle of the release that it sends then. With one free entry and an insert from another walker winning the port in the cycle after the retirement, the specification predicted two free entries and a fewest count of 1, where the design takes the last one and records 0, or answers no space where a placement was predicted.
+     - low
+     - The plan (rule 4), the BANK_FREE table and the outcome table give the release's second port cycle, and the outcome table has a row for a release that meets an insert into a full bank.
+     - Not covered by a case: the bench cannot place the release and the insert against each other from the ports (Verification document, section Not covered).
+   * - U2
+     - The plan's bank port budget took 3.59 accesses a relink from shared unlink writes, but every moved visit is unlinked with its own next pointer, so a relink costs 5 port cycles and the four ports carry about 1.25 visits a cycle, not 1.50. The table also costed a move handed back again at 4 cycles, where it uses none.
+     - medium
+     - The plan's section Bank port budget and the Microarchitecture's port table give the built cost and the bound, and the throughput goal stays open with its figure.
+     - The sustained workload's figure, 475 visits per 1,000 cycles, in the sign-off's goals.
+   * - U3
+     - The flush rule named the hand-backs that a flush links in a way that left out the queued ones and the visits stopped before their insert.
+     - low
+     - Rule 4 names every queued hand-back and every hand-back visit that stops before its insert is sent.
+     - ``relink``: ``handback_flush_offsets``.
+   * - U4
+     - An ECO that copies only the fan-in cones of changed registers misses changed clock-gate enables and the SRAM enable, which the patch changes through the walker's slot select, so the routed netlist would keep the old logic there.
+     - high
+     - The points to patch are taken from a proof of release 1.1's synthesis against the new one: registers, clock-gate enables, macro inputs and outputs. The patch changes 1,884 points, among them 60 clock-gate enables and the four SRAM chip enables (Layout flow document, section ECO).
+     - The sign-off's equiv and rtl checks, the two-step proof ``equivalence_eco`` and its planted fault, and every bench run on the routed netlist in the sign-off's gate simulation.
+   * - U5
+     - An added flop stitched into a chain makes shift-mode paths, and a flop hung on a leaf net delays the clock of its neighbours, which repair at both corners of the functional mode alone would not see.
+     - medium
+     - The repair times both modes at both corners, as the flow's own stages do. The patch adds no flop, so no chain or leaf net changes.
+     - The sign-off's slack check in both modes at every corner, and the scan shift simulation of all 16 chains.
+   * - U6
+     - An added flop behind a clock gate that release 1.1 lacks, or in a group whose gate stays closed in reset, would have no gate to hang on or never load its reset value.
+     - medium
+     - The ECO refuses a patch that adds a register behind a new gate. The patch of release 1.2 adds no flop.
+     - The four-state reset simulation of the routed netlist and the sign-off's clocks check.
+   * - U7
+     - Spare gates have constant outputs and spare flops a constant clock, which the structure check and the proof might refuse, and spare flops that are not scan flops could not be chained by a later change.
+     - low
+     - The spare flops are the design's scan flop. The structure check and both proofs accept the spares without entries, and the project's scan checks let exactly the tied spare flops stay off the chains.
+     - The sign-off's structure and equiv checks, the floorplan check and the chain trace, and their planted fault ``tests/cases/spare_bad.py``.
+   * - U8
+     - Legalizing new cells in a filled layout leaves them no room, and the frozen check fails on removed gates and fill.
+     - low
+     - The ECO removes the fillers before its legalization and restores them after routing. The frozen table excepts the 32 removed cells by name, and fill is not a start cell of the placement comparison.
+     - The sign-off's frozen and placement checks.
+   * - U9
+     - Checks after the ECO left out DRC, LVS, antennas, the power grid, IR drop, electrical limits and the gate simulation of the routed netlist.
+     - medium
+     - ``make signoff`` runs the whole sign-off on the ECO's configuration, then the project's own checks, and writes the views from the ECO's layout.
+     - Run release-1.2.
+   * - U10
+     - The specification let a database of any clause width load the usable entries, while the measured drift of 5-literal databases passes the reserve, so it could not tell a correct ERROR from a fault.
+     - medium
+     - The Interface document gives the load limit a bank by the widest clause, from the integration notes' measurements, and says that CAPACITY_LOW compares with the reserve alone.
+     - ``model/drift.py`` (Integration notes, section Loading wide clauses). No bench run loads a wide database at its limit, and the bench's 5-literal phase loads one entry past it.

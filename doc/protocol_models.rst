@@ -197,7 +197,7 @@ relink_within:6 the same fault in the message model                    v1 := 0 a
 Directed tests
 --------------
 
-Each counterexample is a named case of the testbench, except the last three cases below, which are specified for the move of a hand-back within its bank and are not yet in the testbench. Each case is built from the specification's rules and checked by the bench's checker and closure at every fence. A case prints its name when it starts and its result when it passes, and a failure inside it names the case. The bench sees the engine only at its ports, so it cannot tell where in a walk a hand-back landed. HANDBACKS shows that one happened, and the hand-back cases fail if none did.
+Each counterexample is a named case of the testbench. The last three cases below, for the move of a hand-back within its bank, are in the full-bank phase of the relink run that release 1.2's bench patch adds (Verification document, section Full bank), where ``dir_handback_move_full`` and ``dir_handback_move_race`` reach the one free entry by relinking a watch out of a full bank rather than by loading. Each case is built from the specification's rules and checked by the bench's checker and closure at every fence. A case prints its name when it starts and its result when it passes, and a failure inside it names the case. The bench sees the engine only at its ports, so it cannot tell where in a walk a hand-back landed. HANDBACKS shows that one happened, and the hand-back cases fail if none did.
 
 =================================== ============ ==============================================================
 Test                                Run          Case
