@@ -3,6 +3,26 @@ Integration notes
 
 The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.1), one ``make signoff`` from a clean checkout of commit d06c514, whose layout holds 130,349 placed cells, unless a sentence names another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's routed layout changed by an ECO (Layout flow document, section ECO). The ports, pins, outline, power grid and clock tree of release 1.1 are unchanged, and so are the views' form and the timing at the boundary, within the figures below. The change is seen at the ports and registers only where a handed-back watch moves to another literal of its own bank (Interface document, sections Registers and Requests that meet):
+
+======================================== ============================================= =============================================
+Case                                     Release 1.1                                   Release 1.2
+======================================== ============================================= =============================================
+the bank has a free entry beyond those   the move takes a new entry, and the held one  the move takes the held entry, and
+held for hand-backs                      is freed at retirement; ``BANK_FREE`` dips by ``BANK_FREE`` does not move
+                                         one and comes back
+every free entry of the bank is held     the move is answered with no space; with no   the move is placed in its held entry, or
+                                         other candidate the engine sends ERROR and    handed back again with it; no ERROR lane
+                                         stops
+the move is handed back again            a second entry is held                        the same entry is held, and ``BANK_FREE``
+                                                                                       does not move
+======================================== ============================================= =============================================
+
+A controller written for release 1.1 needs no change. A database that stopped with ERROR on such a move under release 1.1 now runs on, and the counters VISITS, RELINKS and HANDBACKS count the move as before.
+
 Views
 -----
 
@@ -138,6 +158,27 @@ Scan
 ----
 
 The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
+
+Spare cells
+-----------
+
+The block carries 576 spare cells for a later change in the metal layers alone. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 31.16 x 29.52 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, so that no point of the standard-cell area is more than 23.2 um from a cluster. The 576 cells take 80.5 um2.
+
+=========== ============= ==========================================
+Cell        In a cluster  Instance name
+=========== ============= ==========================================
+INVx2       2             ``spare_rR_cC_inv0``, ``spare_rR_cC_inv1``
+BUFx4       2             ``spare_rR_cC_buf0``, ``spare_rR_cC_buf1``
+NAND2x1     1             ``spare_rR_cC_nand0``
+NOR2x1      1             ``spare_rR_cC_nor0``
+AOI21x1     1             ``spare_rR_cC_aoi0``
+OAI21x1     1             ``spare_rR_cC_oai0``
+XOR2x1      1             ``spare_rR_cC_xor0``
+SDFHx1      2             ``spare_rR_cC_dff0``, ``spare_rR_cC_dff1``
+TIELOx1     1             ``spare_rR_cC_tielo0``, driving ``spare_rR_cC_tie``
+=========== ============= ==========================================
+
+Every cell is RVT and on the approved list. R is the row (0 to 5, from the south) and C the column (0 to 7, from the west). Every input, the flops' clock, scan enable and scan input included, is on the cluster's tie net, every output is open, and the cells and tie nets are marked dont_touch. A metal-only change uses a spare by cutting the pins it needs from the tie net and wiring them to the functional nets. A spare flop that is put to use takes its clock from a nearby leaf net of the clock tree and is stitched into the nearest scan chain, so that the block stays fully scanned. The scan checks accept only flops that match ``spare_*`` and have every input tied.
 
 Loading wide clauses
 --------------------
