@@ -188,6 +188,8 @@ Clock tree with gates
 
 The tree reaches the clock pins of the gates and of the ungated flops. Each gate is placed beside the flops that it drives, and a gate that drives more flops than one buffer can serve at the slew limit gets a subtree of its own. The tree balances the branch behind each gate against the ungated flops, so every gate is tapped earlier by its own delay and its subtree's (L), and the flops behind gates, the ungated flops, the port registers and the macros are clocked near one mean arrival, which the port budgets count from. The skew limit holds over all of them. A gate's enable is timed against the clock at the gate, L earlier than at its flops, and must meet the gate's setup, so an enable path has about 1,085 ps less L and that setup at SS (an ICGx2 gives L of about 30 ps alone and 60 to 80 ps with a subtree). The clock-gating setup and hold checks are met at every corner. An SRAM's gate is placed at the macro's clock pin, and its branch is balanced like the others, so its chip enable has the same budget as a flop group's enable.
 
+The tree builder balances a gate's branch only coarsely. In release 1.1 the branch behind walker 3's ``u_local_gate`` reaches its flops 51 ps before the ungated register that launches into them at SS (232.5 against 283.7 ps), and that path is the worst of the block (+36.4 ps at release 1.1, +42.4 ps after the ECO of release 1.2, which leaves the tree as it is). An ECO does not rebuild the tree, so the skew stays in release 1.2. A release that rebuilds every layer would change the tree build in two ways. The branch behind each gate is built first and its insertion delay read, and the gate's clock pin is then tapped at the point of the trunk that puts the gate's flops at the mean arrival, instead of balancing the gate's pin as one more sink. After the tree, every gate whose flops still arrive more than 20 ps from the mean gets delay cells on its clock input, one leaf net at a time, ahead of timing repair, because the tree builder does not take a latency target on a pin. The skew between gated and ungated flops would then fall from 42.8 ps toward the 27.0 ps of release 1.0, whose tree had 20 gates.
+
 Approved cells
 --------------
 
