@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run (run release-1.1), one ``make signoff`` from a clean checkout of commit d06c514, whose layout holds 130,349 placed cells, unless a sentence names another run.
+The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run of release 1.2 (run release-1.2), one ``make signoff`` from a clean checkout of commit 84ded7e, whose layout holds 131,624 placed cells, unless a sentence names another run.
 
 Release 1.2
 -----------
@@ -27,7 +27,7 @@ Views
 -----
 
 =============================== ===================================================================================
-View                            File in ``build/flow``
+View                            File in ``build/eco/flow`` (release 1.2)
 =============================== ===================================================================================
 GDS, kit cells merged           ``9_final.gds``
 DEF and database                ``9_final.def``, ``9_final.odb``
@@ -113,9 +113,9 @@ Clocks
 ===== ======= =========== =========== =============== ==============
 Clock Corner  Latency min Latency max Reference early Reference late
 ===== ======= =========== =========== =============== ==============
-clk   slow    210.5 ps    270.6 ps    219.0 ps        258.1 ps
-clk   typical 157.0 ps    200.9 ps    163.3 ps        192.3 ps
-clk   fast    127.4 ps    164.9 ps    132.4 ps        155.8 ps
+clk   slow    210.7 ps    270.9 ps    219.0 ps        258.8 ps
+clk   typical 157.2 ps    201.1 ps    163.0 ps        193.1 ps
+clk   fast    127.5 ps    165.0 ps    134.1 ps        154.5 ps
 pclk  slow    120.5 ps    153.5 ps    134.6 ps        154.6 ps
 pclk  typical 85.7 ps     109.8 ps    96.7 ps         110.9 ps
 pclk  fast    66.0 ps     84.4 ps     74.7 ps         85.4 ps
@@ -131,14 +131,14 @@ In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed agai
 ======================== =========== ========== =========== ==========
 Interface                Setup, slow Hold, slow Setup, fast Hold, fast
 ======================== =========== ========== =========== ==========
-decision and implication +192.0 ps   +78.1 ps   +426.5 ps   +27.4 ps
-load port                +176.2 ps   +48.4 ps   +338.9 ps   +19.8 ps
-APB                      +4,609.4 ps +74.1 ps   +4,926.3 ps +31.7 ps
+decision and implication +191.5 ps   +77.9 ps   +427.8 ps   +28.9 ps
+load port                +174.7 ps   +47.9 ps   +339.8 ps   +21.1 ps
+APB                      +4,608.9 ps +74.1 ps   +4,926.1 ps +31.7 ps
 ======================== =========== ========== =========== ==========
 
 In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 679 timed port checks at each corner agreed within 0.5 ps. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 363.1 ps, block 413.1 ps, off by -50.0 ps against 10.0 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 679 timed port checks at each corner agreed within 0.49 ps at the slow corner and 0.40 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 363.1 ps, block 413.1 ps, off by -50.0 ps against 10.0 ps allowed``).
 
 Resets
 ------
@@ -157,7 +157,7 @@ The core reset also clears the APB side's reset synchronizer, so the APB side se
 Scan
 ----
 
-The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops and the reset synchronizers are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
+The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops, the reset synchronizers and the 96 spare flops (section Spare cells) are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
 
 Spare cells
 -----------
@@ -245,9 +245,9 @@ Power
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
 =============================================== ===================================================
-Figure (run release-1.1, commit d06c514)        Value
+Figure (run release-1.2, commit 84ded7e)        Value
 =============================================== ===================================================
-power on the sustained workload (typical)       54.0 mW (40.0 mW of it the specified SRAM power)
+power on the sustained workload (typical)       54.1 mW (40.0 mW of it the specified SRAM power)
 static IR drop, M9 pins as ideal sources        10.9 mV, 1.56% of the supply
 share of the 3% drop budget used by the block   52%
 =============================================== ===================================================

@@ -83,9 +83,14 @@ The changed registers are found by the equivalence checker, not by comparing the
 
 The layout stages lock every cell of the base before the netlist changes, so that legalization and repair move only the cells that the change adds, and the fillers are taken out until the final stage lays them again. The netlist change keeps every cell and wire that still serves and leaves the new cells near their loads. They are legalized at once, because the spare cells' script (``flow/eco_spares.tcl``), sourced next, checks the supplies of every cell. The changed nets are then routed globally into the existing routes. Repair of setup on the global routes follows, since the change can lengthen paths by hundreds of picoseconds, and hold is repaired only on extracted wires after detailed routing, where the flow's own repair keeps a round only if it gains. Pins are not touched.
 
-A stage of the flow never runs in ``build/eco/flow``, where it would place the patched netlist anew over the ECO's layout. Targets that read the layout there (``views``, ``timing-model``, ``gds``, ``scan-sim``) are run with ``make -o build/eco/flow/final.stamp FLOW_DIR=build/eco/flow DESIGN_JSON=build/eco/src/design.json``, and without the ``-o`` the make stops at a guard. ``make eco-check`` runs the flow's own checks on the ECO's layout so, with the bad inputs of the abstract, timing model and ECO equivalence checks.
+A stage of the flow never runs in ``build/eco/flow``, where it would place the patched netlist anew over the ECO's layout. Targets that read the layout there (``views``, ``timing-model``, ``gds``, ``scan-sim``) are run with ``make -o build/eco/flow/final.stamp FLOW_DIR=build/eco/flow DESIGN_JSON=build/eco/src/design.json``, or with ``ECO_LAYOUT=1`` in place of the ``-o``, under which the final database is only read and which ``make signoff`` passes to every check. Without either the make stops at a guard. ``make eco-check`` runs the flow's own checks on the ECO's layout so, with the bad inputs of the abstract, timing model and ECO equivalence checks.
 
 The routed netlist of the ECO is proved equal to the patched RTL in two steps (``make eco-equivalence``): against the new synthesis register by register, then that synthesis against the RTL with its own hints. The direct proof of ``make equivalence-final`` ends undecided after its budget of 600 s, since the ECO's logic is mostly the base synthesis', which the new synthesis' hints do not describe. The first step must refuse a copy of the routed netlist in which one gate ahead of ``g_bank[0].u_watch_bank.burst_slot[0]`` is turned from NAND2 into NOR2 (``tests/cases/eco_netlist_bad.py``), and must name that register.
+
+Spare cells
+~~~~~~~~~~~
+
+The ECO stage places spare cells with ``flow/eco_spares.tcl`` after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most 35 um on a side, 8 columns by 6 rows, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no cell of the start layout moves. The count, pitch, contents, area and reach are written to ``reports/eco_spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
 
 Checks of the flow's own
 ------------------------

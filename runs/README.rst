@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's, DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2).
+One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2).
 
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 Run         Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
@@ -18,6 +18,7 @@ first 1.1   fdbb3b6  640       sign-off       +41.7     0       +13.1    62 gcel
 scan fix    5c2f137  640       sign-off, part +54.4     0       +13.9    145 gcells not run   132,127 placed
 second 1.1  7d8a7e6  640       sign-off       +54.4     0       +13.9    145 gcells 0         132,127 placed, 17,450
 release-1.1 d06c514  640       sign-off       +36.4     0       +13.8    62 gcells  0         130,349 placed, 17,338
+release-1.2 84ded7e  640       sign-off, ECO  +42.4     0       +13.8    6 edges    0         131,624 placed, 17,474
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -36,4 +37,5 @@ Records
 - ``power-2.rst``: the scan chains stitched by clock gate, which took the hold buffers from 7,146 back to 896.
 - ``power-3.rst``: the write conditions that equal their gate's enable dropped, which restored branch coverage and cut synthesis to 118,132 cells.
 - ``release-1.1.rst``: the release run, one ``make signoff`` from a clean checkout of commit d06c514 with every signal pin at its place of release 1.0, open on the throughput goal alone with every project check passing; the second run, of commit 7d8a7e6, which passed the same but had moved 360 of the 425 pins; and the first run, of commit fdbb3b6, whose scan shift failed on 13 flops that the flow took for a synchronizer, with the fix and the checks run alone on its layout (rows first 1.1, scan fix and second 1.1).
+- ``release-1.2.rst``: the release run of release 1.2, one ``make signoff`` from a clean checkout of commit 84ded7e: release 1.1's layout rebuilt byte for byte from the frozen files, the ECO of the hand-back fix with its spare cells, and the whole sign-off of the ECO's configuration, open on the throughput goal alone, with the direct proof of the ECO's routed netlist undecided and the two-step proof passing.
 - ``equivalence-640.rst``: why the proof of the placed netlist at 640 variables was undecided, the fix in the watch bank's record of head reads, and the proof times before and after.

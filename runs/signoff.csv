@@ -16,3 +16,20 @@ bcp_engine,setup_slack_ns,0.036396
 bcp_engine,synth_cells,118132
 bcp_engine,timed_endpoints,120197
 bcp_engine,wire_length_um,1.05902e+06
+bcp_engine_eco1,bench_peak_visits_per_kcycle,4000
+bcp_engine_eco1,bench_relink_fence_cycles,14
+bcp_engine_eco1,bench_watch_visits_per_kcycle,475
+bcp_engine_eco1,bench_watch_visits_per_kcycle_5sat,477
+bcp_engine_eco1,cell_area_um2,17474.5
+bcp_engine_eco1,core_area_um2,44149.6
+bcp_engine_eco1,die_area_um2,46010.3
+bcp_engine_eco1,excepted_endpoints,158
+bcp_engine_eco1,exceptions,12
+bcp_engine_eco1,hold_slack_ns,0.013784
+bcp_engine_eco1,max_delays_ns,1.1765
+bcp_engine_eco1,period_ns,1.1765
+bcp_engine_eco1,power_mw,54.0784
+bcp_engine_eco1,setup_slack_ns,0.042361
+bcp_engine_eco1,synth_cells,118676
+bcp_engine_eco1,timed_endpoints,120197
+bcp_engine_eco1,wire_length_um,1.07403e+06
