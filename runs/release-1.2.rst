@@ -128,7 +128,7 @@ The worst setup path is still the one of release 1.1 inside walker 3, from ``g_b
 Not done or not met
 -------------------
 
-- The direct proof of the ECO's routed netlist against the patched RTL ends INCONCLUSIVE at its 600 s budget (and after 840 s with a budget of 3,000 s, tried on the same netlist outside this run). The routed netlist is proved equal to the copy's synthesis register by register, and that synthesis to the patched RTL, by the own check ``equivalence_eco``, which refuses a netlist with one gate changed ahead of ``g_bank[0].u_watch_bank.burst_slot[0]`` (``equivalence_eco_bad``), and by the sign-off's rtl and equiv checks. The miss stays listed in ``signoff/pending``.
+- The direct proof of the ECO's routed netlist against the patched RTL ends INCONCLUSIVE at its 600 s budget (and after 840 s with a budget of 3,000 s, and again with the resets named in the job, each tried on the same netlist outside this run). The routed netlist is proved equal to the copy's synthesis register by register, and that synthesis to the patched RTL, by the own check ``equivalence_eco``, which refuses a netlist with one gate changed ahead of ``g_bank[0].u_watch_bank.burst_slot[0]`` (``equivalence_eco_bad``), and by the sign-off's rtl and equiv checks. The miss stays listed in ``signoff/pending``.
 - The throughput goal stays open at 475 visits per 1,000 cycles.
 - The bench's runs take 44 s together in the sign-off, over the 40 s that it advises; the full-bank phase added about 6% of the bench's cycles.
 - The ECO's handling of an added flop (scan swap, stitching, a leaf of its gate's tree) was tried only on a stand-in patch outside the repository, since the patch of release 1.2 adds no flop.
