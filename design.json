@@ -65,7 +65,8 @@
       "tb"
     ],
     "data": [
-      "tests/cases/bench"
+      "tests/cases/bench",
+      "tests/cases/capacity"
     ],
     "seconds": 15,
     "timescale": "1ns/1ps",

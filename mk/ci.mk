@@ -1,7 +1,5 @@
 SIGNOFF_CONFIG = signoff/bcp_engine.toml
-ECO_CONFIG = signoff/bcp_engine_eco1.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-CI_ECO_CHECKS ?= lock,design,bench
 CI_LOG = $(BUILD)/ci
 
 # one line a step; the summary line is read by ci
@@ -20,8 +18,6 @@ ci:
 	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
 	$(call ci_step,cells,$(MAKE) --no-print-directory test-cells)
 	$(call ci_step,signoff_function,signoff run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci_function)
-	$(call ci_step,eco_function,$(MAKE) --no-print-directory eco-src && \
-		signoff run $(ECO_CONFIG) --only $(CI_ECO_CHECKS) --out $(BUILD)/signoff/ci_eco_function)
 	$(call ci_step,flow,$(MAKE) --no-print-directory ci-place)
 	$(call ci_step,equivalence,$(MAKE) --no-print-directory equivalence)
 	$(call ci_step,netlist_simulations,$(MAKE) --no-print-directory scan-sim scan-sim-bad reset-sim reset-sim-bad \

@@ -1,4 +1,4 @@
-# release 1.2: the frozen design of release 1.1 with the patches of eco/ applied to a copy
+# the layout ECO: the RTL and bench with the patches of eco/ applied to a copy, and the routed layout changed by a script
 
 ECO_DIR ?= $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
@@ -27,8 +27,8 @@ $(ECO_SRC)/stamp: $(ECO_DIR)/patches.stamp $(ECO_PATCHES) $(RTL_FILES) $(wildcar
 
 .PHONY: eco-src
 
-# the layout ECO: release 1.1's routed layout in ECO_BASE_DIR, from the frozen files, takes on the cones of the
-# registers that the patched RTL changes, and the result stands in ECO_FLOW_DIR beside the copy's synthesis
+# the layout ECO: the routed layout in ECO_BASE_DIR takes on the cones of the registers that the patched RTL
+# changes, and the result stands in ECO_FLOW_DIR beside the copy's synthesis
 ECO_FLOW_DIR = $(ECO_DIR)/flow
 ECO_BASE_DIR = $(BUILD)/flow
 ECO_COMPARE_DIR = $(ECO_FLOW_DIR)/eco_compare

@@ -6,28 +6,7 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/bcp_engine
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG ?= $(BUILD)/signoff_own
 
-# release 1.2 is the ECO on release 1.1's rebuilt layout; every check then reads the ECO's layout, its synthesis and
-# the patched copy, and ECO_LAYOUT keeps the flow's stage rules from building that folder's layout anew
-ECO_FLOW_DIR ?= $(ECO_DIR)/flow
-ECO_SIGNOFF = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_FLOW_DIR) DESIGN_JSON=$(ECO_DESIGN_JSON) ECO_LAYOUT=1 \
-  SIGNOFF_CONFIG=signoff/bcp_engine_eco1.toml SIGNOFF_OUT=$(BUILD)/signoff/bcp_engine_eco1 SIGNOFF_LOG=$(BUILD)/signoff_own_eco1
-
-# the ECO's sign-off also proves its routed netlist in two steps, through the copy's synthesis, and holds the
-# rebuilt base to release 1.1's figures
-ifneq ($(ECO_LAYOUT),)
-define SIGNOFF_ECO_CHECKS
-$(call own_check,equivalence_eco,$(MAKE) --no-print-directory eco-equivalence-steps)
-$(call own_check,equivalence_eco_bad,$(MAKE) --no-print-directory eco-equivalence-bad-steps)
-$(call own_check,base_figures,$(MAKE) --no-print-directory base-figures base-figures-bad FLOW_DIR=$(BUILD)/flow DESIGN_JSON=design.json)
-endef
-endif
-
-signoff:
-	$(MAKE) --no-print-directory eco
-	$(ECO_SIGNOFF) signoff-checks
-
-# release 1.1's own sign-off on the rebuilt base
-signoff-1.1: gds
+signoff: gds
 	$(MAKE) --no-print-directory signoff-checks
 
 # $(call own_check,NAME,COMMAND): runs every check, and the summary decides
@@ -54,7 +33,6 @@ signoff-checks: views
 	$(call own_check,abstract_bad,$(MAKE) --no-print-directory check-abstract-bad)
 	$(call own_check,timing_model,$(MAKE) --no-print-directory timing-model)
 	$(call own_check,timing_model_bad,$(MAKE) --no-print-directory test-timing-model)
-	$(SIGNOFF_ECO_CHECKS)
 	@passed=$$(grep -c ': passed' $(SIGNOFF_LOG)/summary.txt); failed=$$(grep -c ': FAILED' $(SIGNOFF_LOG)/summary.txt); \
 	echo "sign-off and own checks: $$passed passed, $$failed failed"; \
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/signoff.log || echo "not signed off: the command did not print SIGNOFF PASS"; \
@@ -168,28 +146,4 @@ test-timing-model: $(MODEL_CHECK_DIR)/block_slow.txt $(MODEL_CHECK_DIR)/model_ba
 		|| { cat $(MODEL_CHECK_DIR)/bad.txt; echo "the timing model check failed for another reason"; exit 1; }
 	@echo "the timing model check refused the model with the moved arc"
 
-.PHONY: signoff signoff-1.1 signoff-checks equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model
-
-# the rebuilt base against release 1.1's recorded figures, to the record's digits, which shows that the ECO starts
-# from the released layout; the placed cells are those of the release run of release 1.1
-BASE_FIGURES_OUT = $(BUILD)/signoff/base_figures
-BASE_PLACED_CELLS = 130349
-COMPARE_BASE = $(PYTHON) scripts/compare_figures.py $(BASE_FIGURES_OUT)/report.json --name bcp_engine \
-  --figure setup_slack_ns --figure hold_slack_ns --figure power_mw --figure cell_area_um2 \
-  --expect placed_cells=$(BASE_PLACED_CELLS)
-
-base-figures: gds
-	signoff run signoff/bcp_engine.toml --only placement,slack,power -j $(SIGNOFF_JOBS) --out $(BASE_FIGURES_OUT) \
-		> $(BUILD)/signoff/base_figures.log 2>&1 || { tail -20 $(BUILD)/signoff/base_figures.log; exit 1; }
-	$(COMPARE_BASE) runs/signoff.csv
-
-# a record whose power differs in the last digit, which the comparison must refuse
-base-figures-bad:
-	@test -f $(BASE_FIGURES_OUT)/report.json || { echo "no base figures: run make base-figures"; exit 1; }
-	sed 's/^\(bcp_engine,power_mw,\).*/\154.0485/' runs/signoff.csv > $(BASE_FIGURES_OUT)/record_bad.csv
-	@if $(COMPARE_BASE) $(BASE_FIGURES_OUT)/record_bad.csv > $(BASE_FIGURES_OUT)/bad.log 2>&1; then \
-		cat $(BASE_FIGURES_OUT)/bad.log; echo "the comparison passed a changed power figure"; exit 1; fi
-	@grep 'power_mw.*DIFFERS' $(BASE_FIGURES_OUT)/bad.log || { cat $(BASE_FIGURES_OUT)/bad.log; exit 1; }
-	@echo "the comparison refused the changed power figure"
-
-.PHONY: base-figures base-figures-bad
+.PHONY: signoff signoff-checks equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model

@@ -45,6 +45,11 @@ module bcp_walker
   input  logic [3:0][TAG_BITS-1:0] response_tag,
   input  logic [3:0][1:0] response_outcome,
 
+  // reserved slot of a hand-back visit whose insert heads the own bank's queue
+  input  logic [TAG_BITS-1:0] reserve_tag,
+  input  logic [1:0]      reserve_source,
+  output logic [8:0]      reserve_slot,
+
   // hand-backs from the own bank
   input  logic            handback_valid,
   input  handback_t       handback,
@@ -248,6 +253,7 @@ module bcp_walker
   logic                slot_watch [VISITS];
   logic [3:0]          slot_candidate [VISITS];
   logic [10:0]         slot_candidate_literal [VISITS];
+  logic                slot_within [VISITS];
   logic                slot_no_space [VISITS];
   logic [1:0]          slot_no_space_bank [VISITS];
 
@@ -785,9 +791,10 @@ module bcp_walker
     if (ring_count != '0) begin
       // a slot whose swap or unlock leaves in this cycle retires with it
       if (slot_state[retire_slot] == SLOT_MOVED || (slot_state[retire_slot] == SLOT_SWAP && command_send && command_slot == retire_slot)) begin
-        // a hand-back that moves on gives back the entry that its bank reserved for it
+        // A hand-back that moves to another bank gives back the entry that its bank reserved for it. One
+        // that moves within the bank took that entry along and releases nothing.
         retire_unlink = !slot_handback[retire_slot];
-        retire_release = slot_handback[retire_slot];
+        retire_release = slot_handback[retire_slot] && !slot_within[retire_slot];
         retire_moved = 1'b1;
         retire_ready = local_free;
       end else if (slot_state[retire_slot] == SLOT_KEPT || (slot_state[retire_slot] == SLOT_UNLOCK && command_send && command_slot == retire_slot)) begin
@@ -1117,7 +1124,13 @@ module bcp_walker
     end
 
     assign slot_candidate_literal[slot] = candidate_literal;
+
+    // the placed insert's literal is in the own bank, compared ahead of the retire select
+    assign slot_within[slot] = candidate_literal[1:0] == 2'(INDEX);
   end
+
+  // a hand-back visit's insert into the own bank takes the visit's reserved slot along
+  assign reserve_slot = (reserve_source == 2'(INDEX) && slot_handback[reserve_tag]) ? slot_location[reserve_tag] : '0;
 
   assign idle = ring_count == '0 && handback_count == '0 && queue_count == 3'd0 && chase == CHASE_IDLE
                 && !test_valid && !clause_valid && !insert_valid && !local_valid && !event_valid;

@@ -31,6 +31,11 @@ module bcp_watch_bank
   output logic [TAG_BITS-1:0] response_tag,
   output logic [1:0]      response_outcome,
 
+  // reserved slot brought by the insert at the head of the queue, or 0
+  output logic [TAG_BITS-1:0] reserve_tag,
+  output logic [1:0]      reserve_source,
+  input  logic [8:0]      reserve_slot,
+
   // hand-back to the own walker
   output logic            handback_valid,
   output handback_t       handback,
@@ -84,6 +89,8 @@ module bcp_watch_bank
 
   assign head_insert = queue_entry[0];
   assign head_source = queue_source[0];
+  assign reserve_tag = head_insert.tag;
+  assign reserve_source = head_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -396,6 +403,8 @@ module bcp_watch_bank
 
   logic        handback_now;
   logic        handback_reserve;
+  logic        reserved;
+  logic [8:0]  take_slot;
   logic        insert_space;
   logic        candidate_stale;
   logic        insert_request;
@@ -408,11 +417,14 @@ module bcp_watch_bank
 
   // An insert or a hand-back takes its entry in the cycle in which it is decided, and a bank with no
   // free entry answers no space instead. The allocation candidate is refreshed a cycle after each take
-  // or load write, so no insert or hand-back is decided in that cycle.
+  // or load write, so no insert or hand-back is decided in that cycle. A hand-back visit of the own
+  // walker that moves within the bank brings its reserved slot and takes none.
+  assign reserved = reserve_slot != '0;
+  assign take_slot = reserved ? reserve_slot : allocate_slot;
   assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record && !candidate_stale;
-  assign handback_reserve = handback_now && allocate_kind != ALLOCATE_NONE;
+  assign handback_reserve = handback_now && insert_space;
   assign insert_request = lookup_valid && !lookup_record && !candidate_stale;
-  assign insert_space = allocate_kind != ALLOCATE_NONE;
+  assign insert_space = allocate_kind != ALLOCATE_NONE || reserved;
   assign local_request = local_valid && !local_busy;
 
   // The walk read goes first, because every visit comes from it and a walk stops by itself once its
@@ -538,7 +550,7 @@ module bcp_watch_bank
     end
   end
 
-  assign free_take = (start_insert && insert_space) || handback_reserve;
+  assign free_take = ((start_insert && insert_space) || handback_reserve) && !reserved;
   assign free_take_slot = allocate_slot;
   assign free_set = state == PORT_UNLINK_WRITE;
   assign free_set_slot = burst_slot;
@@ -623,8 +635,11 @@ module bcp_watch_bank
       burst_field <= head_insert.head_field;
       burst_blocker <= head_insert.blocker;
       burst_clause <= head_insert.clause;
-      burst_slot <= allocate_slot;
-      entry_kind <= insert_partner_free ? ALLOCATE_EMPTY
+      burst_slot <= take_slot;
+      // A brought slot always reads its row first, which keeps the lookup of its partner's free bit off the
+      // path from the walker's slot select. The read is correct whatever the partner half holds.
+      entry_kind <= reserved ? ALLOCATE_READ
+                    : insert_partner_free ? ALLOCATE_EMPTY
                     : (last_valid && last_row == allocate_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
     end
     if (start_local) begin
@@ -704,7 +719,7 @@ module bcp_watch_bank
     handback.head <= head_insert.head;
     handback.blocker <= head_insert.blocker;
     handback.clause <= head_insert.clause;
-    handback.slot <= allocate_slot;
+    handback.slot <= take_slot;
   end
 
   assign idle = state == PORT_IDLE && queue_count == 2'd0 && !local_busy && !response_valid && !handback_valid;

@@ -341,6 +341,7 @@ module bcp_tb;
   `include "bcp_tb_tests.svh"
   `include "bcp_tb_cases.svh"
   `include "bcp_tb_mutant_cases.svh"
+  `include "bcp_tb_capacity_cases.svh"
 
   // main sequence
 
@@ -358,6 +359,7 @@ module bcp_tb;
       "relink": begin
         test_relink();
         relink_reserve();
+        relink_capacity();
       end
       "errors": test_errors();
       "random": test_random();

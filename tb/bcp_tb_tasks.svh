@@ -221,9 +221,10 @@
   bit load_overwrite = 0;
   bit load_bad_beat = 0;
   bit expect_capacity_low = 0;
+  string image_root = "tests/cases/bench/";
 
   task automatic do_load_db(string name);
-    string folder = {"tests/cases/bench/", name};
+    string folder = {image_root, name};
     load_beat_t beats[$];
     load_beat_t early[$];
     bit [31:0] data;
