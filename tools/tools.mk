@@ -18,6 +18,7 @@ export ECO_ROUTE_HOOK := tools/eco_route_hook.tcl
 define synthesize
 	@mkdir -p $(dir $(1))
 	$(SYNTHESIS_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	@! grep 'SDC-002' $(1) || { echo "synthesis passed over constraint lines that it could not run"; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(1)
 endef
 
