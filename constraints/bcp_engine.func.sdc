@@ -1,7 +1,9 @@
 # functional mode of bcp_engine, times in ps and loads in fF
 
-# core clock
-create_clock -name clk -period 1176.5 [get_ports clk]
+# core clock. its period in ps is the speed grade's, which the flow and each sign-off configuration set in
+# BCP_CLK_PERIOD_PS: 1176.5 for the product at 850 MHz, 1052.6 for the 950 MHz grade. without it reading stops
+set clk_period $::env(BCP_CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -63,15 +65,15 @@ set_false_path -to [get_ports scan_out*]
 # resets are asserted asynchronously and released through synchronizers, so only a bound on the assertion is kept
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock 0 [get_ports presetn]
-set_max_delay 1176.5 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 1176.5 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # the apb request and acknowledge cross through two-flop synchronizers, the address, data and read data they
 # qualify are held for the whole handshake, and the core reset clears the apb side's own reset synchronizer
 # asynchronously, so each crossing is bounded by one core period
-set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 1176.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -40,7 +40,7 @@ if {$model eq ""} {
 
 # a Liberty arc counts from the clock port with the clock latency in it, so the bounds that ignore the latency
 # (resets and clock crossings) cannot be held by the model, and both sides are timed without them
-set sdc_in [open $view_dir/bcp_engine.func.$corner.sdc]
+set sdc_in [open $view_dir/bcp_engine_$::env(GRADE).func.$corner.sdc]
 set sdc_text [read $sdc_in]
 close $sdc_in
 set check_sdc $view_dir/model_check.$corner.sdc

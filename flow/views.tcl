@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] common.tcl]
 load_stage $result_dir/9_final.odb
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
+set grade $::env(VIEW_GRADE)
 set view_dir $result_dir/views
 file mkdir $view_dir
 
@@ -14,9 +15,11 @@ if {[info exists ::env(VIEW_PHYSICAL)]} {
   write_verilog -remove_cells {TAPCELL* FILLER*} $view_dir/bcp_engine.v
 }
 
-# parasitics; the kit has one set of extraction rules, so every corner's file holds the same values
+# parasitics, extracted in the session that writes the timing model; the kit has one set of extraction rules,
+# so every corner's file holds the same values
 set spef $view_dir/bcp_engine_$corner.spef
-if {$mode eq "func"} {
+set model [expr {[info exists ::env(VIEW_MODEL)] && $::env(VIEW_MODEL) ne ""}]
+if {$model} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
 }
@@ -26,7 +29,8 @@ read_spef $spef
 set sdc_in [open $::env(VIEW_SDC)]
 set sdc_text [read $sdc_in]
 close $sdc_in
-set stripped $view_dir/$mode.$corner.in.sdc
+set name [expr {$mode eq "func" ? "bcp_engine_$grade.$mode" : "bcp_engine.$mode"}]
+set stripped $view_dir/$name.$corner.in.sdc
 set sdc_out [open $stripped w]
 foreach line [split $sdc_text "\n"] {
   if {[string match set_driving_cell* [string trim $line]]} continue
@@ -42,7 +46,7 @@ set_propagated_clock [all_clocks]
 # at this corner's arrival at that pin. An input delay adds the launching arrival (late for -max), and an output
 # delay takes off the capturing one (early for -max). The reconvergence credit between that pin and the block's
 # own registers is lost, so the plain times are pessimistic by a few ps
-set written $view_dir/$mode.$corner.written.sdc
+set written $view_dir/$name.$corner.written.sdc
 write_sdc -no_timestamp $written
 set sdc_in [open $written]
 set lines [split [read $sdc_in] "\n"]
@@ -74,9 +78,13 @@ foreach line $lines {
 }
 
 # the project's constraints less the port delays and the helper that placed them, a group dropped with its
-# last line, then the delays as times
-set view_sdc [open $view_dir/bcp_engine.$mode.$corner.sdc w]
+# last line, then the delays as times. the grade's period stands as a number
+set view_sdc [open $view_dir/$name.$corner.sdc w]
 puts $view_sdc "# $mode mode at the $corner corner, written by flow/views.tcl from $::env(VIEW_SDC)"
+if {$mode eq "func"} {
+  puts $view_sdc "# speed grade $grade MHz, core clock period $::env(BCP_CLK_PERIOD_PS) ps\n"
+}
+set sdc_text [string map [list {$::env(BCP_CLK_PERIOD_PS)} $::env(BCP_CLK_PERIOD_PS)] $sdc_text]
 foreach group [split [regsub -all {\n[ \t]*\n} [string trim $sdc_text] "\x01"] "\x01"] {
   set kept {}
   foreach line [split $group "\n"] {
@@ -94,7 +102,7 @@ puts $view_sdc "# port delays from the clock port\n[join $delays "\n"]"
 close $view_sdc
 
 # timing model of the functional mode
-if {$mode eq "func"} {
+if {$model} {
   report_worst_slack -max
   report_worst_slack -min
   write_timing_model -library_name bcp_engine_$corner $view_dir/bcp_engine_$corner.lib

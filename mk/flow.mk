@@ -46,6 +46,17 @@ TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 FLOW_SDC ?= constraints/bcp_engine.func.sdc
+
+# speed grade of the layout: the functional constraints take the core clock's period in ps from it. one layout,
+# built for the 950 MHz grade, is judged by both grades' sign-off configurations
+GRADE ?= 950
+GRADES := 850 950
+CLK_PERIOD_PS_850 := 1176.5
+CLK_PERIOD_PS_950 := 1052.6
+BCP_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
+ifeq ($(BCP_CLK_PERIOD_PS),)
+$(error GRADE must be one of $(GRADES))
+endif
 SHIFT_SDC ?= constraints/bcp_engine.shift.sdc
 PYTHON_OPENROAD ?= openroad -python
 PLACED_DEF := $(FLOW_DIR)/4_place_global.def
@@ -79,7 +90,7 @@ HOLD_MARGIN ?= 10
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
-export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN PIN_TABLE
+export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN PIN_TABLE GRADE BCP_CLK_PERIOD_PS
 export SDC_FILE := $(FLOW_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
 export SYNTH_LIBS := $(LIB_FILES)
@@ -87,7 +98,7 @@ export SYNTH_DIR := $(FLOW_DIR)
 
 FLOW_SETTINGS = $(DESIGN_TOP) $(NUM_VARS) $(LIB_FILES) $(CELL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT) \
   $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY) \
-  $(FAST_LIB_VIEWS) $(CTS_MAX_SLEW) $(HOLD_MARGIN)
+  $(FAST_LIB_VIEWS) $(CTS_MAX_SLEW) $(HOLD_MARGIN) $(BCP_CLK_PERIOD_PS)
 
 # a stage is redone when the content of its inputs changes: its stamp is rewritten only then
 define stamp
@@ -186,15 +197,9 @@ final: $(FLOW_DIR)/9_final.odb
 $(FLOW_DIR)/final.stamp: $(SHIFT_SDC) $(FLOW_DIR)/8_repair.odb $(FLOW_SDC) flow/common.tcl flow/finish.tcl FORCE
 	$(stamp)
 
-# the checks of the ECO's layout set ECO_LAYOUT, under which a final database is only read, never made again
-ifeq ($(ECO_LAYOUT),)
 $(FLOW_DIR)/9_final.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
 $(FLOW_DIR)/9_final.odb: $(FLOW_DIR)/final.stamp
 	$(call layout,flow/finish.tcl,$(FLOW_DIR)/logs/9_final.log)
-else
-$(FLOW_DIR)/9_final.odb:
-	@test -f $@ || { echo "$@ is missing: make eco builds it"; exit 1; }
-endif
 
 # gds with the kit's cell layouts merged in
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)

@@ -2,12 +2,19 @@
 
 FINAL_DEF = $(FLOW_DIR)/9_final.def
 FINAL_NETLIST = $(FLOW_DIR)/9_final.v
-SIGNOFF_OUT ?= $(BUILD)/signoff/bcp_engine
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOG ?= $(BUILD)/signoff_own
 
 signoff: gds
 	$(MAKE) --no-print-directory signoff-checks
+
+# the 950 MHz grade's design description, which its sign-off configuration reads
+GRADE_DESIGN_950 = $(BUILD)/grades/design_950.json
+
+grade-design: $(GRADE_DESIGN_950)
+
+$(GRADE_DESIGN_950): design.json scripts/grade_design.py
+	$(PYTHON) scripts/grade_design.py design.json --period-ns 1.0526 --out $@
 
 # $(call own_check,NAME,COMMAND): runs every check, and the summary decides
 define own_check
@@ -20,10 +27,19 @@ define own_check
 	fi
 endef
 
-signoff-checks: views
+# one layout, built for the 950 MHz grade, judged whole by the grade's configuration and then by the product's
+# at 850 MHz, each recorded, one run at a time
+SIGNOFF_CONFIGS ?= bcp_engine_950 bcp_engine
+
+define signoff_config
+$(call own_check,signoff_$(1),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(1))
+	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_LOG)/signoff_$(1).log | tail -60
+
+endef
+
+signoff-checks: views grade-design
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
-	$(call own_check,signoff,signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT))
-	@grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(SIGNOFF_LOG)/signoff.log | tail -60
+	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config)))
 	$(call own_check,audit,$(MAKE) --no-print-directory audit NETLIST=$(FINAL_NETLIST))
 	$(call own_check,floorplan,$(CHECK_FLOORPLAN) $(FINAL_DEF))
 	$(call own_check,scan_shift,$(MAKE) --no-print-directory scan-sim GATE_NETLIST=$(FINAL_NETLIST))
@@ -35,7 +51,8 @@ signoff-checks: views
 	$(call own_check,timing_model_bad,$(MAKE) --no-print-directory test-timing-model)
 	@passed=$$(grep -c ': passed' $(SIGNOFF_LOG)/summary.txt); failed=$$(grep -c ': FAILED' $(SIGNOFF_LOG)/summary.txt); \
 	echo "sign-off and own checks: $$passed passed, $$failed failed"; \
-	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/signoff.log || echo "not signed off: the command did not print SIGNOFF PASS"; \
+	for config in $(SIGNOFF_CONFIGS); do grep -q '^SIGNOFF PASS' $(SIGNOFF_LOG)/signoff_$$config.log \
+		|| echo "$$config is not signed off: the command did not print SIGNOFF PASS"; done; \
 	test $$failed -eq 0
 
 # equivalence of the routed netlist with the rtl, as for the placed one in ci
@@ -57,18 +74,25 @@ VIEW_LIBS_fast := $(FAST_LIB_VIEWS)
 MODEL_CHECK_DIR = $(FLOW_DIR)/model_check
 MODEL_CHECK_CORNERS ?= slow fast
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bcp_engine_$(corner).lib $(VIEW_DIR)/bcp_engine.shift.$(corner).sdc) \
-  $(VIEW_DIR)/bcp_engine.lef gds
+# the layout's own grade writes the timing models and parasitics, and each grade its functional constraints
+OTHER_GRADES := $(filter-out $(GRADE),$(GRADES))
 
-# one session a corner and mode, each with that corner's libraries alone
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bcp_engine_$(corner).lib $(VIEW_DIR)/bcp_engine.shift.$(corner).sdc \
+  $(foreach grade,$(OTHER_GRADES),$(VIEW_DIR)/bcp_engine_$(grade).func.$(corner).sdc)) $(VIEW_DIR)/bcp_engine.lef gds
+
+# one session a corner, mode and grade, each with that corner's libraries alone
 define corner_views
-$(VIEW_DIR)/bcp_engine_$(1).lib $(VIEW_DIR)/bcp_engine.shift.$(1).sdc $(MODEL_CHECK_DIR)/block_$(1).txt: \
-  private export LIB_FILES = $(VIEW_LIBS_$(1))
 $(VIEW_DIR)/bcp_engine_$(1).lib $(VIEW_DIR)/bcp_engine.shift.$(1).sdc $(MODEL_CHECK_DIR)/block_$(1).txt \
-  $(MODEL_CHECK_DIR)/model_$(1).txt: private export VIEW_CORNER = $(1)
+  $(foreach grade,$(OTHER_GRADES),$(VIEW_DIR)/bcp_engine_$(grade).func.$(1).sdc): private export LIB_FILES = $(VIEW_LIBS_$(1))
+$(VIEW_DIR)/bcp_engine_$(1).lib $(VIEW_DIR)/bcp_engine.shift.$(1).sdc $(MODEL_CHECK_DIR)/block_$(1).txt \
+  $(MODEL_CHECK_DIR)/model_$(1).txt $(foreach grade,$(OTHER_GRADES),$(VIEW_DIR)/bcp_engine_$(grade).func.$(1).sdc): \
+  private export VIEW_CORNER = $(1)
 $(VIEW_DIR)/bcp_engine_$(1).lib: private export VIEW_MODE = func
+$(VIEW_DIR)/bcp_engine_$(1).lib: private export VIEW_MODEL = 1
+$(VIEW_DIR)/bcp_engine_$(1).lib: private export VIEW_GRADE = $(GRADE)
 $(VIEW_DIR)/bcp_engine_$(1).lib: private export VIEW_SDC = $(FLOW_SDC)
 $(VIEW_DIR)/bcp_engine.shift.$(1).sdc: private export VIEW_MODE = shift
+$(VIEW_DIR)/bcp_engine.shift.$(1).sdc: private export VIEW_GRADE = $(GRADE)
 $(VIEW_DIR)/bcp_engine.shift.$(1).sdc: private export VIEW_SDC = $(SHIFT_SDC)
 $(MODEL_CHECK_DIR)/block_$(1).txt: private export PORT_TIMING_MODEL =
 $(MODEL_CHECK_DIR)/block_$(1).txt: private export PORT_TIMING_TABLE = $(MODEL_CHECK_DIR)/block_$(1).txt
@@ -76,6 +100,17 @@ $(MODEL_CHECK_DIR)/model_$(1).txt: private export PORT_TIMING_MODEL = $(VIEW_DIR
 $(MODEL_CHECK_DIR)/model_$(1).txt: private export PORT_TIMING_TABLE = $(MODEL_CHECK_DIR)/model_$(1).txt
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+# the functional constraints of another grade, on the same parasitics
+define grade_views
+$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export VIEW_MODE = func
+$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export VIEW_GRADE = $(1)
+$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export VIEW_SDC = $(FLOW_SDC)
+$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export BCP_CLK_PERIOD_PS = $(CLK_PERIOD_PS_$(1))
+$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: $(VIEW_DIR)/bcp_engine_%.lib $(FLOW_SDC)
+	$$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/views_$(1)_$$*.log)
+endef
+$(foreach grade,$(OTHER_GRADES),$(eval $(call grade_views,$(grade))))
 
 $(VIEW_DIR)/bcp_engine_slow.lib: private export VIEW_PHYSICAL = 1
 $(VIEW_DIR)/bcp_engine_%.lib: $(FLOW_DIR)/9_final.odb flow/views.tcl $(FLOW_SDC)
@@ -146,4 +181,4 @@ test-timing-model: $(MODEL_CHECK_DIR)/block_slow.txt $(MODEL_CHECK_DIR)/model_ba
 		|| { cat $(MODEL_CHECK_DIR)/bad.txt; echo "the timing model check failed for another reason"; exit 1; }
 	@echo "the timing model check refused the model with the moved arc"
 
-.PHONY: signoff signoff-checks equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model
+.PHONY: signoff signoff-checks grade-design equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model

@@ -2,7 +2,7 @@
 """Print the integration notes' clock and boundary tables from the hand-off views of one layout.
 
 Reads, from a flow folder: views/bcp_engine_CORNER.lib (the clock tree paths of clk and pclk at a clock slew of 0),
-views/func.CORNER.written.sdc against views/bcp_engine.func.CORNER.sdc (the reference register's early and late
+views/bcp_engine_GRADE.func.CORNER.written.sdc against views/bcp_engine_GRADE.func.CORNER.sdc (the reference register's early and late
 arrival, which the views add to each input budget), and model_check/block_CORNER.txt (the routed block's worst
 setup and hold slack of each port, as the timing model check writes it). The output is two reStructuredText
 tables. Exit 2 on a file or line that cannot be read, or on an interface or clock with nothing in it.
@@ -77,10 +77,10 @@ def input_delays(path):
     return delays
 
 
-def reference_arrivals(folder, corner, clock):
+def reference_arrivals(folder, grade, corner, clock):
     """Early and late arrival at the reference register: the plain input delay less the budget it came from."""
-    budget = input_delays(f"{folder}/views/func.{corner}.written.sdc")
-    plain = input_delays(f"{folder}/views/bcp_engine.func.{corner}.sdc")
+    budget = input_delays(f"{folder}/views/bcp_engine_{grade}.func.{corner}.written.sdc")
+    plain = input_delays(f"{folder}/views/bcp_engine_{grade}.func.{corner}.sdc")
     arrivals = {"min": set(), "max": set()}
     for key, value in budget.items():
         if key[0] == clock and key in plain:
@@ -125,13 +125,14 @@ def ps(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("flow", help="the flow folder of the layout, holding views/ and model_check/")
+    parser.add_argument("--grade", default="950", help="the speed grade whose functional constraints are read")
     args = parser.parse_args()
 
     rows = []
     for clock in CLOCKS:
         for corner in CORNERS:
             low, high = clock_tree_paths(f"{args.flow}/views/bcp_engine_{corner}.lib", clock)
-            early, late = reference_arrivals(args.flow, corner, clock)
+            early, late = reference_arrivals(args.flow, args.grade, corner, clock)
             rows.append([clock, corner] + [f"{value:.1f} ps" for value in (low, high, early, late)])
     print(table(["Clock", "Corner", "Latency min", "Latency max", "Reference early", "Reference late"], rows))
     print()

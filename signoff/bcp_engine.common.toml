@@ -6,15 +6,7 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
-[[mode]]
-name = "func"
-sdc = ["constraints/bcp_engine.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/bcp_engine.shift.sdc"]
-
-# power on the workload at 850 MHz, extracted, after clock gating (plan, section Power)
+# power on the workload at the grade's clock, extracted, after clock gating (plan, section Power)
 [[goal]]
 figure = "power_mw"
 max = 80
