@@ -101,16 +101,16 @@ $(MODEL_CHECK_DIR)/model_$(1).txt: private export PORT_TIMING_TABLE = $(MODEL_CH
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
 
-# the functional constraints of another grade, on the same parasitics
+# the functional constraints of another grade, on the same parasitics: $(call grade_views,GRADE,CORNER)
 define grade_views
-$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export VIEW_MODE = func
-$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export VIEW_GRADE = $(1)
-$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export VIEW_SDC = $(FLOW_SDC)
-$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: private export BCP_CLK_PERIOD_PS = $(CLK_PERIOD_PS_$(1))
-$(VIEW_DIR)/bcp_engine_$(1).func.%.sdc: $(VIEW_DIR)/bcp_engine_%.lib $(FLOW_SDC)
-	$$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/views_$(1)_$$*.log)
+$(VIEW_DIR)/bcp_engine_$(1).func.$(2).sdc: private export VIEW_MODE = func
+$(VIEW_DIR)/bcp_engine_$(1).func.$(2).sdc: private export VIEW_GRADE = $(1)
+$(VIEW_DIR)/bcp_engine_$(1).func.$(2).sdc: private export VIEW_SDC = $(FLOW_SDC)
+$(VIEW_DIR)/bcp_engine_$(1).func.$(2).sdc: private export BCP_CLK_PERIOD_PS = $(CLK_PERIOD_PS_$(1))
+$(VIEW_DIR)/bcp_engine_$(1).func.$(2).sdc: $(VIEW_DIR)/bcp_engine_$(2).lib $(FLOW_SDC)
+	$$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/views_$(1)_$(2).log)
 endef
-$(foreach grade,$(OTHER_GRADES),$(eval $(call grade_views,$(grade))))
+$(foreach grade,$(OTHER_GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call grade_views,$(grade),$(corner)))))
 
 $(VIEW_DIR)/bcp_engine_slow.lib: private export VIEW_PHYSICAL = 1
 $(VIEW_DIR)/bcp_engine_%.lib: $(FLOW_DIR)/9_final.odb flow/views.tcl $(FLOW_SDC)
