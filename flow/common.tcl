@@ -235,3 +235,23 @@ proc save_stage {name} {
   write_db $::result_dir/$name.odb
   write_def $::result_dir/$name.def
 }
+
+# the clock gate that drives a clock net through buffers and inverters, or an empty string for an ungated net
+proc clock_gate_of {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$cell getName]
+    }
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      return ""
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return ""
+}

@@ -24,10 +24,9 @@ puts "base cells locked: $base_cells"
 source $::env(ECO_NETLIST_HOOK)
 detailed_placement
 
-# spare cells, placed by their own script
-set spare_script [file join [file dirname [info script]] eco_spares.tcl]
-if {[file exists $spare_script]} {
-  source $spare_script
+# spare cells, placed by their own script where the base layout has none
+if {[llength [get_cells -quiet spare_r*]] == 0} {
+  source [file join [file dirname [info script]] spares.tcl]
 }
 
 detailed_placement

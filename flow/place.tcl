@@ -54,6 +54,9 @@ foreach entry $moved {
 }
 close $gate_report
 puts "[llength $moved] clock gates placed beside their flops"
+
+# spare cells for later changes in metal, placed before the clock tree and routed with the block
+source [file join [file dirname [info script]] spares.tcl]
 estimate_parasitics -placement
 
 # a buffer at every port that switches, so that no port meets logic directly; scan_en switches in shift

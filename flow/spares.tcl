@@ -1,5 +1,6 @@
-# spare cell clusters, so that a later change can be made in the metal layers alone. They go into a routed
-# database without its filler cells, and no other cell moves
+# spare cell clusters, so that a later change can be made in the metal layers alone. They go into a placed
+# database, before the clock tree in the flow or into a routed one without its filler cells in an ECO, and no
+# other cell moves while they are legalized
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -79,7 +80,7 @@ proc is_free {x y half_width half_height} {
 # point of the tile nearest to it, because the channels between the srams are narrower than a tile. A tile
 # with no free point gets no cluster
 set clusters {}
-set moved 0
+set relocated 0
 set skipped 0
 for {set row 0} {$row < $rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
@@ -103,7 +104,7 @@ for {set row 0} {$row < $rows} {incr row} {
         incr skipped
         continue
       }
-      incr moved
+      incr relocated
     }
     lappend clusters [list $row $column {*}$best]
   }
@@ -235,10 +236,10 @@ foreach box $blocked {
   set free_area [expr {$free_area - $covered}]
 }
 file mkdir $result_dir/reports
-set report [open $result_dir/reports/eco_spares.rpt w]
+set report [open $result_dir/reports/spares.rpt w]
 puts $report [format "grid %d columns by %d rows over the core, pitch %.2f x %.2f um" $columns $rows $pitch_x $pitch_y]
 puts $report [format "clusters %d, of them %d moved off a macro or the keep-out within their tile, tiles without one %d" \
-  [llength $clusters] $moved $skipped]
+  [llength $clusters] $relocated $skipped]
 puts $report [format "farthest point of the standard-cell area from a cluster point %.1f um, at (%.1f, %.1f)" \
   {*}$farthest]
 puts $report [format "farthest point of the standard-cell area from a legalized cluster %.1f um, at (%.1f, %.1f)" \

@@ -118,7 +118,7 @@ $(ECO_STAGES): private export ECO_NETLIST := $(ECO_NETLIST)
 
 # netlist change, spare cells, legalization, incremental global routing and repair on its wires
 $(ECO_FLOW_DIR)/eco_place.stamp: $(ECO_NETLIST) $(ECO_BASE_DIR)/9_final.odb $(FLOW_SDC) $(SHIFT_SDC) flow/common.tcl \
-  flow/eco.tcl $(wildcard flow/eco_spares.tcl) $(ECO_NETLIST_HOOK) $(ECO_ROUTE_HOOK) FORCE
+  flow/eco.tcl flow/spares.tcl $(ECO_NETLIST_HOOK) $(ECO_ROUTE_HOOK) FORCE
 	$(stamp)
 
 $(ECO_FLOW_DIR)/8_eco_place.odb: $(ECO_FLOW_DIR)/eco_place.stamp

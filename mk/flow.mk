@@ -155,7 +155,7 @@ $(FLOW_DIR)/4_place_global.odb: $(FLOW_DIR)/place_global.stamp
 # repair and detailed placement
 place: $(FLOW_DIR)/5_place.odb
 
-$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/4_place_global.odb $(FLOW_SDC) flow/common.tcl flow/place.tcl FORCE
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/4_place_global.odb $(FLOW_SDC) flow/common.tcl flow/place.tcl flow/spares.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/5_place.odb: $(FLOW_DIR)/place.stamp
@@ -308,3 +308,20 @@ flow-script: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
 flow-script:
 	$(call layout,$(SCRIPT),$(FLOW_DIR)/logs/script.log)
 .PHONY: flow-script
+
+# clock arrival of the gated and ungated leaves by unit at SS and FF, one corner a session:
+# make clock-arrivals ARRIVAL_STAGE=6_cts (default 9_final)
+ARRIVAL_STAGE ?= 9_final
+ARRIVAL_TABLE = $(FLOW_DIR)/reports/$(ARRIVAL_STAGE)_arrivals
+
+clock-arrivals:
+	$(MAKE) --no-print-directory clock-arrivals-corner ARRIVAL_CORNER=slow
+	$(MAKE) --no-print-directory clock-arrivals-corner ARRIVAL_CORNER=fast LIB_FILES="$(FAST_LIB_VIEWS)"
+	$(PYTHON) scripts/clock_arrivals.py --corner SS $(ARRIVAL_TABLE)_slow.tsv --corner FF $(ARRIVAL_TABLE)_fast.tsv \
+		| tee $(ARRIVAL_TABLE).txt
+
+clock-arrivals-corner: private export ARRIVAL_STAGE := $(ARRIVAL_STAGE)
+clock-arrivals-corner: private export ARRIVAL_CORNER := $(ARRIVAL_CORNER)
+clock-arrivals-corner:
+	$(call layout,flow/clock_arrivals.tcl,$(FLOW_DIR)/logs/arrivals_$(ARRIVAL_STAGE)_$(ARRIVAL_CORNER).log)
+.PHONY: clock-arrivals clock-arrivals-corner
