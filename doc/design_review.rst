@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed five times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), and the fifth the ECO of release 1.2 (U1 to U10). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
+The plan was reviewed six times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), the fifth the ECO of release 1.2 (U1 to U10), and the sixth the 950 MHz grade of release 1.3 (V1 to V16). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
 
 First review
 ------------
@@ -330,3 +330,98 @@ The fifth review covered the ECO of release 1.2: the move of a handed-back watch
      - medium
      - The Interface document gives the load limit a bank by the widest clause, from the integration notes' measurements, and says that CAPACITY_LOW compares with the reserve alone.
      - ``model/drift.py`` (Integration notes, section Loading wide clauses). No bench run loads a wide database at its limit, and the bench's 5-literal phase loads one entry past it.
+
+Sixth review
+------------
+
+The sixth review covered the 950 MHz grade of release 1.3 (plan, section Speed grade at 950 MHz): one SDC for both grades, the fixes by path group, the queue-head change in the RTL, the balancing of gated branches, the spare cells in the base flow, and power. It was made by reading only, from the requirements and the changed plan, and it worked cases through a carried value that a stall, a flush or a reset changes, copies after reset and scan shift, a gated branch balanced at FF hold, the port registers at both periods, SRAM setup and hold at SS and FF, the 850 MHz configuration on a layout built for 950 MHz, and power and IR drop. It found that nothing that passes at 950 MHz can fail at 850 MHz. The plan was fixed for each finding before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan changes the RTL of the queue-head path, but the only figure it gave at 950 MHz was positive (+152 ps after global placement), and the -985 ps it cited came from release 1.2's ECO, another layout.
+     - low
+     - The plan gives the routed slack of the path in speed-1 (+103.4 ps) and keeps the change for its stated reason: the path runs from a watch bank into the walker's select and back into the bank's port decision, so its length depends on where both units are placed, as the ECO showed.
+     - Run speed-1 and the release run's path reports.
+   * - V2
+     - A hand-back visit's reserved entry carried with its insert could differ from the walker's select if the visit's slot were flushed, freed or rewritten while the insert waits in the bank's queue, and the entry would then be linked twice.
+     - high
+     - The walker attaches the entry when it sends the insert, and the visit keeps its slot, its hand-back mark and its entry until the answer (rules 4 and 7), so the carried value is the select's in every cycle of the wait. A testbench check compares the carried value with the walker's select in every cycle in which the bank holds the insert, on every bench run.
+     - The carried-entry check in every bench run (Verification document, section Release 1.3).
+   * - V3
+     - Bench figures alone cannot show that every cycle at the ports is unchanged or that no entry is linked twice.
+     - medium
+     - Every bench run's printed figures, and the port values of every run cycle by cycle, are compared with release 1.2's RTL. Coverage and mutants run on the changed RTL. The protocol models stay as they are, because the protocol does not change: only where the bank reads the entry from.
+     - The port-trace comparison and the sign-off's bench, coverage and mutant checks on the changed RTL.
+   * - V4
+     - After a scan shift a queued insert or a stray APB request holds an arbitrary value and could be acted on in the first functional cycle.
+     - medium
+     - The plan says that functional use after scan resumes only after both resets have been asserted for their minimum length, and that a copied register takes its original's reset and enable.
+     - The four-state reset simulation of the routed netlist, which starts every flop unknown. No case shifts a pattern and then runs the function.
+   * - V5
+     - The plan gave two rules for a gate's delay cells, nothing bounded an overshoot past the mean, and the cost of the buffer on paths into and out of the gated flops was not said.
+     - medium
+     - One rule: a BUFx2 on the gate's clock input while its leaves are more than 20 ps early at SS, up to three, each adding less than twice the tolerance. Repair follows the step. A late gate is reported, and the record lists every gate still outside 20 ps after routing.
+     - ``reports/6_cts_balance.rpt``, ``make clock-arrivals`` on the routed layout, and the sign-off's slack and clock gating checks.
+   * - V6
+     - The plan put the loss on the worst walker path down to on-chip variation and gave a tolerance under which that path, balanced only to 20 ps, could fail.
+     - medium
+     - The plan gives speed-1's routed figures: both registers on that path are ungated, their late arrivals differ by 24 ps, and the path meets with +33.8 ps at sign-off. The gate tolerance applies to gated branches alone.
+     - Run speed-1 and the release run's slack.
+   * - V7
+     - The balance is judged after routing but made before it, and nothing mends what routing moves.
+     - low
+     - The routed layout is measured again and the gates still outside 20 ps are listed as misses in the record.
+     - ``make clock-arrivals`` in the release record.
+   * - V8
+     - The load port was said to keep over 400 ps inside the block at 950 MHz, and the port registers' window had no figure.
+     - low
+     - The plan gives 547.6 and 367.6 ps at 950 MHz, 671.5 and 491.5 ps at 850 MHz, says that each corner's session takes its own mean, and holds the port registers to the sign-off's port skew figure.
+     - The sign-off's slack and port skew in both configurations.
+   * - V9
+     - SRAM figures were not marked as estimates, and a buffer on an SRAM gate's clock input adds to the SRAM's input hold.
+     - low
+     - The records mark every SRAM path figure as an estimate from the typical view. Hold into the SRAMs is repaired after the balancing step at the fast corner.
+     - The sign-off's hold at FF and its note on the SRAM views.
+   * - V10
+     - The plan said that the clock gating checks do not depend on the period, but clock gating setup does.
+     - low
+     - The plan lists the checks that are looser at 850 MHz, gating setup among them, and those that are the same, and says where the period enters the SDC.
+     - The whole sign-off of both configurations in the release run.
+   * - V11
+     - With ``pclk`` at 100 MHz the core runs 9.5 cycles a ``pclk`` cycle at 950 MHz, so cycle for cycle holds only in the ``clk`` domain, and a reset length in core cycles is shorter in time.
+     - low
+     - The plan limits the claim to the ``clk`` domain, the grade's configuration runs every bench case at 1.0526 ns, and the Interface document gives the reset length in ns with the ``clk`` edges at both periods.
+     - The bench check of ``bcp_engine_950``.
+   * - V12
+     - The power at 950 MHz was estimated by scaling, which overstates it because the SRAMs' stated power does not scale, and the activity must come from a run at the grade's period.
+     - low
+     - The plan gives speed-1's measured 55.1 mW with the bench at 1.0526 ns, of which 46.5 mW is the SRAMs', and says that the goal must be judged again at the specification's throughput.
+     - The power check of ``bcp_engine_950``.
+   * - V13
+     - An SDC that reads a variable would stop the chip top's tools, and the plan did not say which grade CI and the early check use.
+     - low
+     - The views hold one SDC a grade and corner with the period as a number. The flow builds at 950 MHz unless told, and CI runs the early check at 950 MHz, the grade whose checks are all at least as tight.
+     - ``make views`` and ``make ci``.
+   * - V14
+     - The plan did not say whether the grade supersedes release 1.2 or whether release 1.2 stays buildable.
+     - low
+     - The grade is release 1.3, which builds every layer anew, and release 1.2 rebuilds from its own commit with ``make signoff``.
+     - The README.
+   * - V15
+     - Spare flops break the rule that every flop is on a chain, and using one in an ECO needs a clock connection.
+     - low
+     - The scan rule and both checks allow exactly the tied spare flops, and an ECO that uses one connects it to the nearest leaf net of the tree and repairs around it.
+     - The floorplan check, the chain trace and their planted fault ``tests/cases/spare_bad.py``, and the sign-off's constrained check.
+   * - V16
+     - The register path at 950 MHz has 967 ps, not 965, the enable budgets at 950 MHz were missing, the clock table put the grade's period in the wrong column, and the profile table mixed stages.
+     - low
+     - The plan gives 967 ps, the enable budgets (about 880 ps with a subtree, 910 ps for an SRAM's gate), the grade's period in the text below the table, and routed slacks for every group.
+     - The plan as changed.

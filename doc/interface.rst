@@ -250,7 +250,7 @@ rst_n    40 ns           ``dec_ready``, ``imp_valid`` and ``ld_ready`` fall at o
 presetn  40 ns           ``pready`` and ``pslverr`` fall at once, and an access in progress is abandoned. A register write that was already sent to the ``clk`` domain may or may not take effect. The ``clk`` domain keeps running.
 ======== =============== =================================================================
 
-40 ns covers at least three ``pclk`` edges, so the APB side sees every core reset, and 34 ``clk`` edges. Both resets are released through two-flop synchronizers. ``ld_ready`` rises within 8 ``clk`` cycles of the release of ``rst_n``, and ``pready`` can answer the first access after the release of ``presetn``.
+40 ns covers at least three ``pclk`` edges, so the APB side sees every core reset, and 34 ``clk`` edges at 850 MHz (38 at 950 MHz). Both resets are released through two-flop synchronizers. ``ld_ready`` rises within 8 ``clk`` cycles of the release of ``rst_n``, and ``pready`` can answer the first access after the release of ``presetn``.
 
 Requests that meet
 ------------------

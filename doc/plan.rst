@@ -101,7 +101,7 @@ The estimate first took 3.59 accesses a relink, with consecutive relinked entrie
 Pipeline and budgets
 --------------------
 
-The period is 1,176 ps. Setup uncertainty of 35 ps and a 5% late derate leave about 1,085 ps for a register-to-register path at SS, 0.63 V, 100 C. The SRAMs have a typical view only, so they carry a 10% derate: clock to output 240 ps, setup and hold 55 ps each.
+The period is 1,176 ps for the product at 850 MHz and 1,053 ps for the 950 MHz grade (section Speed grade at 950 MHz). Setup uncertainty of 35 ps and a 5% late derate leave about 1,085 ps for a register-to-register path at SS, 0.63 V, 100 C, and about 967 ps at 950 MHz. The SRAMs have a typical view only, so they carry a 10% derate: clock to output 240 ps, setup and hold 55 ps each.
 
 ================================================== ============================================================
 Path                                               Budget
@@ -150,7 +150,7 @@ pclk        func        10 ns       300 and 8 ps                 ``pclk`` port
 clk         shift       10 ns       35 and 8 ps                  ``clk`` port
 =========== =========== =========== ============================ ==================
 
-Port budgets count from the mean clock arrival at the registers, so the port registers are clocked near the mean. The clock tree uses LVT cells, and the SRAM clock gates hang on the register tree.
+The 950 MHz grade runs ``clk`` at 1.0526 ns in the functional mode (section Speed grade at 950 MHz). Port budgets count from the mean clock arrival at the registers, so the port registers are clocked near the mean. The clock tree uses LVT cells, and the SRAM clock gates hang on the register tree.
 
 Clock gating
 ------------
@@ -188,7 +188,65 @@ Clock tree with gates
 
 The tree reaches the clock pins of the gates and of the ungated flops. Each gate is placed beside the flops that it drives, and a gate that drives more flops than one buffer can serve at the slew limit gets a subtree of its own. The tree balances the branch behind each gate against the ungated flops, so every gate is tapped earlier by its own delay and its subtree's (L), and the flops behind gates, the ungated flops, the port registers and the macros are clocked near one mean arrival, which the port budgets count from. The skew limit holds over all of them. A gate's enable is timed against the clock at the gate, L earlier than at its flops, and must meet the gate's setup, so an enable path has about 1,085 ps less L and that setup at SS (an ICGx2 gives L of about 30 ps alone and 60 to 80 ps with a subtree). The clock-gating setup and hold checks are met at every corner. An SRAM's gate is placed at the macro's clock pin, and its branch is balanced like the others, so its chip enable has the same budget as a flop group's enable.
 
-The tree builder balances a gate's branch only coarsely. In release 1.1 the branch behind walker 3's ``u_local_gate`` reaches its flops 51 ps before the ungated register that launches into them at SS (232.5 against 283.7 ps), and that path is the worst of the block (+36.4 ps at release 1.1, +42.4 ps after the ECO of release 1.2, which leaves the tree as it is). An ECO does not rebuild the tree, so the skew stays in release 1.2. A release that rebuilds every layer would change the tree build in two ways. The branch behind each gate is built first and its insertion delay read, and the gate's clock pin is then tapped at the point of the trunk that puts the gate's flops at the mean arrival, instead of balancing the gate's pin as one more sink. After the tree, every gate whose flops still arrive more than 20 ps from the mean gets delay cells on its clock input, one leaf net at a time, ahead of timing repair, because the tree builder does not take a latency target on a pin. The skew between gated and ungated flops would then fall from 42.8 ps toward the 27.0 ps of release 1.0, whose tree had 20 gates.
+The tree builder balances a gate's branch only coarsely. In release 1.1 the branch behind walker 3's ``u_local_gate`` reached its flops 51 ps before the ungated register that launched into them at SS (232.5 against 283.7 ps), and that path was the worst of the block (+36.4 ps at release 1.1, +42.4 ps after the ECO of release 1.2, which left the tree as it was). Release 1.3 builds the tree anew and then balances each gate's branch by buffers on the gate's clock input (section Speed grade at 950 MHz, Clock tree and gates). The tree builder takes no latency target on a pin, and the gate's pin is still balanced as one more sink.
+
+Speed grade at 950 MHz
+----------------------
+
+The 950 MHz grade is release 1.3 of the block. It keeps the function of release 1.2 cycle for cycle in the ``clk`` domain, on release 1.2's outline and pin places, and runs the core clock at 1.0526 ns. Every layer is built anew for it, and release 1.2 rebuilds from its own commit. One layout is built for the grade, and both sign-off configurations judge it: ``bcp_engine_950`` at 950 MHz, with the specification's limits for the grade, and ``bcp_engine`` as the product at 850 MHz. The limits differ only in the core clock's functional period. ``pclk`` stays at 100 MHz, so the core runs 9.5 cycles a ``pclk`` cycle instead of 8.5, and the grade's configuration runs every bench case, the APB crossing and reset cases included, at 1.0526 ns.
+
+Constraints
+~~~~~~~~~~~
+
+Both grades read one functional SDC. The core clock's period comes from the variable ``BCP_CLK_PERIOD_PS`` (1176.5 or 1052.6), which the flow sets from ``GRADE`` (950 unless given) and each sign-off configuration sets in its functional mode. The period appears in the clock and in the one-period bounds on the reset assertion and the APB crossings, and nowhere else. Reading the SDC without the variable stops the tool, and synthesis is also stopped if it passes over a constraint line that it could not run. The hand-off views hold one functional SDC a grade and corner, with the period written as a number. The shift mode is the same in both grades.
+
+The port budgets are absolute times, so a port register keeps 124 ps less inside the block at 950 MHz. With 35 ps of uncertainty a decision or implication port keeps 547.6 ps inside the block (671.5 ps at 850 MHz) and the load port 367.6 ps (491.5 ps), against a register at the pin. The budgets count from the mean clock arrival at the registers, which the SDC takes in each corner's own session, and the port registers are held near it by the sign-off's port skew figure (24.1 ps in release 1.2).
+
+Because only the period changes, every check that the period enters is looser at 850 MHz by 124 ps: setup, the port budgets, the one-period bounds, the clock gating setup, the minimum pulse width, power and IR drop. Hold, clock gating hold, slew, capacitance, fanout, the cell audit, the SLVT share, DRC and LVS are the same in both configurations. Nothing that passes at 950 MHz can fail at 850 MHz, so CI runs the early sign-off at 950 MHz alone.
+
+Paths
+~~~~~
+
+With 35 ps of setup uncertainty and the 5% late derate, a register-to-register path has about 967 ps at SS. A clock gate's enable has that less the gate's lead L and its setup, about 880 ps for a gate with a subtree and 910 ps for an SRAM's gate. The path profile of release 1.2's design at 950 MHz, every layer built anew, is in ``runs/speed-1.rst``. After global placement, with ideal clocks and before any repair, 217 ``clk`` endpoints fail and 139 more lie within 5% of the period. Placement repair leaves none failing and 7 within 5%, all in the walkers. After routing, the worst setup slack at sign-off is +33.8 ps. The groups and their fixes are these, with the routed slack at SS on the flow's extraction.
+
+====================================================== ================== ========================================================
+Path group                                             Speed-1, routed    Fix
+====================================================== ================== ========================================================
+into the walkers (``slot_state``, ``waiting_literal``,  +21.5 ps           synthesis and repair at 950 MHz, the RTL as it is
+``local_op``, ``test_literal``, ``address_q``)
+into the watch banks (free list to ``allocate_kind``)  +23.3 ps           synthesis and repair
+implication output merge                               +49.7 ps           synthesis and repair
+clock gate enables                                     +56.1 ps           the gates placed beside their flops, as before
+assignment table read into the walkers                 +64.4 ps           none: the address is predecoded a cycle earlier and the
+                                                                          walkers stay within 30 um of the table
+queue head, through the walker's select, to the watch  +103.4 ps          RTL: the bank decides from its own registers
+SRAM's chip enable (17 levels)
+pointer chase, watch SRAM output to its own address    +171.4 ps          the SRAM interface registers stay in the channel west of
+                                                                          each macro, which faces them
+====================================================== ================== ========================================================
+
+On the worst path both registers are ungated, and the launching one is clocked at 305.6 ps late and the capturing one at 237.0 ps early. Their late arrivals differ by 24 ps, and on-chip variation over the unshared part of the tree takes the rest. The tree is therefore kept short and balanced, and no skew is used on purpose. No path is given a multicycle or false path.
+
+The queue-head path has slack at 950 MHz, but it runs from a watch bank's queue head into the walker's select of a visit slot by its tag and back into the bank's port decision, so its length depends on where both units are placed. In release 1.2's ECO, which placed the new logic apart, it was 985 ps short before repair. The bank therefore keeps what the decision needs in its own registers, as the Microarchitecture document describes for the watch bank queue, and the walker's select is left out of the cycle. The register must equal the select in every cycle in which the bank uses it, through stalls, flushes, resets and scan, which the RTL asserts in simulation on every bench run. Every bench figure must stay as it was, and the port values of every bench run are compared cycle by cycle with release 1.2's RTL.
+
+A release that these fixes leave short may move a decode a stage earlier from values known a cycle before, or copy a register near its consumers. A copy takes its original's reset and enable, is kept apart in synthesis, and is checked as the queue-head change is. After a scan shift every flop holds an arbitrary value, so functional use resumes only after ``rst_n`` and ``presetn`` have both been asserted for their minimum length, as after power-up.
+
+Clock tree and gates
+~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as in section Clock tree with gates. Then each gate's leaves are compared at SS with the mean of the ungated registers of ``clk``, and a gate whose leaves arrive more than 20 ps early gets a BUFx2 (LVT) on its clock input, about 15 ps at SS, and is measured again, up to three times. One buffer adds less than twice the tolerance, so it cannot take a gate from early past late. Timing repair runs after this step, because the buffer costs hold on paths into the gate's flops and setup on paths out of them, while the gate's own enable gains the same time. A gate whose leaves arrive more than 20 ps late is not buffered. Routing moves arrivals again, so the routed layout is measured too, and the record lists every gate still outside 20 ps at SS or FF as a miss. The record gives the mean arrival of gated and ungated leaves by unit at SS and FF.
+
+Spare cells and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The spare cells of release 1.2, 48 clusters of the same twelve cells, are placed by the flow's placement stage, after the clock gates are set beside their flops and before the tree, with every other cell held while they are legalized. Their tie nets and inputs are routed with the block. No spare flop is a clock sink, because its clock pin is tied, and the scan rule, the floorplan check and the chain trace allow exactly the tied spare flops off the chains (Integration notes, section Spare cells). An ECO that puts a spare flop to use connects its clock pin to the nearest leaf net of the tree and repairs setup and hold around it. An ECO on this layout uses the spares and places no new ones.
+
+Global routing is judged by one measure in every run: the gcell edges over capacity that the router reports after the repair at global route, before detailed routing, with the tracks over. Speed-1 left 24 edges, one track each, 19 of them along x = 121.4 um between y = 67 and 86 um, where walker cells meet the clause banks' interface, and detailed routing was clean. The aim is none, and a run that leaves some names the region and its cause.
+
+Power
+~~~~~
+
+Speed-1 measured 55.1 mW on the workload with the bench at 1.0526 ns, against 54.1 mW for release 1.2 at 850 MHz, because 46.5 mW of it is the SRAMs' stated power and views, which the clock does not change. The goal of 80 mW holds for both configurations, and the static IR drop (1.56% in release 1.2) stays well under 3%. The figure is the bench's workload at 475 visits per 1,000 cycles. At the specification's 1,500 the logic and the SRAM accesses would draw more, and the goal would have to be judged again.
 
 Approved cells
 --------------
