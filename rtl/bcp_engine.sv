@@ -400,9 +400,6 @@ module bcp_engine
     logic            local_valid;
     local_op_t       local_op;
     logic            local_done;
-    logic [TAG_BITS-1:0] reserve_tag;
-    logic [1:0]      reserve_source;
-    logic [8:0]      reserve_slot;
 
     bcp_watch_bank #(
       .NUM_VARS  (NUM_VARS),
@@ -428,9 +425,6 @@ module bcp_engine
       .response_walker  (response_walker[bank]),
       .response_tag     (response_tag[bank]),
       .response_outcome (response_outcome[bank]),
-      .reserve_tag      (reserve_tag),
-      .reserve_source   (reserve_source),
-      .reserve_slot     (reserve_slot),
       .handback_valid   (handback_valid),
       .handback         (handback),
       .local_valid      (local_valid),
@@ -495,9 +489,6 @@ module bcp_engine
       .response_valid   (walker_response_valid[bank]),
       .response_tag     (walker_response_tag),
       .response_outcome (walker_response_outcome),
-      .reserve_tag      (reserve_tag),
-      .reserve_source   (reserve_source),
-      .reserve_slot     (reserve_slot),
       .handback_valid   (handback_valid),
       .handback         (handback),
       .local_valid      (local_valid),

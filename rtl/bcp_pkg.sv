@@ -66,6 +66,8 @@ package bcp_pkg;
     logic [10:0]         blocker;
     logic [9:0]          clause;
     logic [TAG_BITS-1:0] tag;
+    logic                reserved;
+    logic [8:0]          reserve_slot;
   } insert_request_t;
 
   typedef struct packed {

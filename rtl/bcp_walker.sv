@@ -45,11 +45,6 @@ module bcp_walker
   input  logic [3:0][TAG_BITS-1:0] response_tag,
   input  logic [3:0][1:0] response_outcome,
 
-  // reserved slot of a hand-back visit whose insert heads the own bank's queue
-  input  logic [TAG_BITS-1:0] reserve_tag,
-  input  logic [1:0]      reserve_source,
-  output logic [8:0]      reserve_slot,
-
   // hand-backs from the own bank
   input  logic            handback_valid,
   input  handback_t       handback,
@@ -675,6 +670,7 @@ module bcp_walker
   logic [TAG_BITS-1:0] insert_source;
   logic [10:0]         insert_literal;
   logic [8:0]          insert_head;
+  logic [8:0]          insert_reserve;
 
   assign insert_free = !insert_valid || insert_ready;
   assign insert_bypass = insert_free && !insert_waiting && want_insert;
@@ -697,6 +693,10 @@ module bcp_walker
   assign insert_source = insert_waiting ? insert_slot : test_tag;
   assign insert_literal = insert_waiting ? slot_candidate_literal[insert_slot] : test_literal;
   assign insert_head = head_index(insert_literal);
+
+  // A hand-back visit's insert into the own bank carries the visit's reserved slot. The bank uses it when the
+  // insert heads its queue, and the visit's slot fields cannot change before the answer comes back.
+  assign insert_reserve = (insert_literal[1:0] == 2'(INDEX) && slot_handback[insert_source]) ? slot_location[insert_source] : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -728,6 +728,8 @@ module bcp_walker
       insert.blocker <= slot_row[insert_source][10:0];
       insert.clause <= slot_clause[insert_source];
       insert.tag <= insert_source;
+      insert.reserved <= insert_reserve != '0;
+      insert.reserve_slot <= insert_reserve;
     end
   end
 
@@ -1128,9 +1130,6 @@ module bcp_walker
     // the placed insert's literal is in the own bank, compared ahead of the retire select
     assign slot_within[slot] = candidate_literal[1:0] == 2'(INDEX);
   end
-
-  // a hand-back visit's insert into the own bank takes the visit's reserved slot along
-  assign reserve_slot = (reserve_source == 2'(INDEX) && slot_handback[reserve_tag]) ? slot_location[reserve_tag] : '0;
 
   assign idle = ring_count == '0 && handback_count == '0 && queue_count == 3'd0 && chase == CHASE_IDLE
                 && !test_valid && !clause_valid && !insert_valid && !local_valid && !event_valid;

@@ -31,11 +31,6 @@ module bcp_watch_bank
   output logic [TAG_BITS-1:0] response_tag,
   output logic [1:0]      response_outcome,
 
-  // reserved slot brought by the insert at the head of the queue, or 0
-  output logic [TAG_BITS-1:0] reserve_tag,
-  output logic [1:0]      reserve_source,
-  input  logic [8:0]      reserve_slot,
-
   // hand-back to the own walker
   output logic            handback_valid,
   output handback_t       handback,
@@ -89,8 +84,6 @@ module bcp_watch_bank
 
   assign head_insert = queue_entry[0];
   assign head_source = queue_source[0];
-  assign reserve_tag = head_insert.tag;
-  assign reserve_source = head_source;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -419,8 +412,8 @@ module bcp_watch_bank
   // free entry answers no space instead. The allocation candidate is refreshed a cycle after each take
   // or load write, so no insert or hand-back is decided in that cycle. A hand-back visit of the own
   // walker that moves within the bank brings its reserved slot and takes none.
-  assign reserved = reserve_slot != '0;
-  assign take_slot = reserved ? reserve_slot : allocate_slot;
+  assign reserved = head_insert.reserved;
+  assign take_slot = reserved ? head_insert.reserve_slot : allocate_slot;
   assign handback_now = state == PORT_IDLE && !load_valid && lookup_valid && lookup_record && !candidate_stale;
   assign handback_reserve = handback_now && insert_space;
   assign insert_request = lookup_valid && !lookup_record && !candidate_stale;
@@ -636,8 +629,8 @@ module bcp_watch_bank
       burst_blocker <= head_insert.blocker;
       burst_clause <= head_insert.clause;
       burst_slot <= take_slot;
-      // A brought slot always reads its row first, which keeps the lookup of its partner's free bit off the
-      // path from the walker's slot select. The read is correct whatever the partner half holds.
+      // A brought slot always reads its row first, whatever its partner half holds, so the move's burst keeps
+      // its four port cycles. The read is correct in every case.
       entry_kind <= reserved ? ALLOCATE_READ
                     : insert_partner_free ? ALLOCATE_EMPTY
                     : (last_valid && last_row == allocate_slot[8:1]) ? ALLOCATE_LAST : ALLOCATE_READ;
