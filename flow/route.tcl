@@ -6,10 +6,13 @@ read_modes
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 
-# global routing on M2 to M7; the lower layers carry most of the pin access, so they keep more in reserve
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.15
+# global routing on M2 to M7; the lower layers carry most of the pin access, so they keep more in reserve. the
+# router already takes the power straps off M6's tracks, and with the upper layers' reserve on top M6 was the
+# layer that ran over capacity, so it keeps less
+set_global_routing_layer_adjustment M2 $::env(ROUTE_RESERVE_M2)
+set_global_routing_layer_adjustment M3 $::env(ROUTE_RESERVE_M3)
+set_global_routing_layer_adjustment M4-M7 $::env(ROUTE_RESERVE_UPPER)
+set_global_routing_layer_adjustment M6 $::env(ROUTE_RESERVE_M6)
 file mkdir $result_dir/reports
 global_route -congestion_report_file $result_dir/reports/7_route_congestion.rpt
 
