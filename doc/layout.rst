@@ -1,7 +1,7 @@
 Layout flow
 ===========
 
-The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in ``build/flow``, and is redone only when the content of its inputs or of the flow's settings changes. The layout scripts are in ``flow/``, the settings in ``mk/flow.mk``, and the tools that run each stage are named in ``tools/README.rst``.
+The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in ``build/flow``, and is redone only when the content of its inputs or of the flow's settings changes. The layout is built for a speed grade, ``GRADE``, 950 MHz unless given, whose core clock period the functional constraints read from ``BCP_CLK_PERIOD_PS`` (plan, section Speed grade at 950 MHz). The layout scripts are in ``flow/``, the settings in ``mk/flow.mk``, and the tools that run each stage are named in ``tools/README.rst``.
 
 ============ ==================== ==============================================================================
 Stage        Database             Work
@@ -10,13 +10,15 @@ synthesis    ``1_synth.v``        RTL to the approved cells, with every flop map
 floorplan    ``2_floorplan``      die, keep-out, rows, macro band, halos, taps, pins, scan flops swapped in
 pdn          ``3_pdn``            power grid
 place_global ``4_place_global``   global placement, chains stitched by location, timing-driven placement
-place        ``5_place``          clock gates moved to their flops, port buffers, repair, detailed placement
-cts          ``6_cts``            clock trees through the clock gates, constraints read again, setup and hold repair
+place        ``5_place``          clock gates moved to their flops, spare cells, port buffers, repair, detailed placement
+cts          ``6_cts``            clock trees through the clock gates, gated branches balanced, constraints read again,
+                                  setup and hold repair
 route        ``7_route``          global routing, repair on its wires, antenna check, detailed routing
 repair       ``8_repair``         setup and hold repair on extracted wires, changed nets routed again
 final        ``9_final``          filler cells, final DEF and netlist, timing on extracted wires
 gds          ``9_final.gds``      the DEF streamed out with the kit's cell layouts
 views        ``views/``           abstract, netlist, and a timing model, parasitics and constraints for each corner
+                                  and grade
 ============ ==================== ==============================================================================
 
 ``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about five minutes on four threads, and the views take about 40 s more.
@@ -24,7 +26,7 @@ views        ``views/``           abstract, netlist, and a timing model, parasit
 Views
 -----
 
-The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port. The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist and the abstract, whose obstructions ``flow/abstract_lef.py`` then sets to M1 to M7 over the whole outline, because the abstract writer obstructs M8 and M9 too. The abstract is checked before it replaces the last one.
+The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner, at the layout's grade, extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port with the period written as a number (``bcp_engine_950.func.CORNER.sdc``). A second functional session a corner writes the other grade's constraints (``bcp_engine_850.func.CORNER.sdc``) on the same parasitics. The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist and the abstract, whose obstructions ``flow/abstract_lef.py`` then sets to M1 to M7 over the whole outline, because the abstract writer obstructs M8 and M9 too. The abstract is checked before it replaces the last one.
 
 Floorplan
 ---------
@@ -55,17 +57,19 @@ Clock tree
 
 ``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5. The tree reaches the 595 clock gates and the ungated flops, and balances the branch behind each gate, a register group or one SRAM's clock pin, against the ungated flops, so every gate is tapped earlier by its own delay and that of its subtree. Before the tree, in the placement stage, each gate is moved to the centre of the clock pins that it drives and legalized there, and each SRAM's gate to the macro's clock pin, west of its halo. The global placer had left the gates 14 um from that centre on average and up to 107 um, and after the move they sit within about 1 um of it (``5_place_gates.rpt``). The stage reports the registers and buffers behind each gate (``6_cts_gates.rpt``) and the worst enable paths into the gates (``6_cts_enables.rpt``), which are timed against the earlier clock at the gate. The ``pclk`` tree is built behind the test clock mux.
 
+The tree builder balances a gate's branch only coarsely and takes no latency target on a pin. After the tree, the mean arrival of each gate's leaves is compared at SS with that of the ungated registers of ``clk``, and a gate whose leaves arrive more than 20 ps early (``GATE_BALANCE_PS``) gets a BUFx2 on its clock input and is measured again, up to three times (``6_cts_balance.rpt``). ``make clock-arrivals ARRIVAL_STAGE=STAGE`` measures a stage's layout in one session a corner and gives the mean arrival of gated and ungated leaves by unit at SS and FF, and every gate more than 20 ps from the ungated mean.
+
 After the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. From here on the functional mode is timed at the slow and fast corners, and the shift mode in two scenes of its own, so that repair also mends hold on ``scan_en`` and removal at the reset synchronizers, which the functional mode holds still. Hold is repaired with a margin of 10 ps.
 
 Routing
 -------
 
-Signals and clocks route on M2 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, and 15% above. The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
+Signals and clocks route on M2 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, 5% of M6's and 15% of the other layers above (``ROUTE_RESERVE_M2``, ``ROUTE_RESERVE_M3``, ``ROUTE_RESERVE_M6``, ``ROUTE_RESERVE_UPPER``). M6 keeps less because the router already takes its power straps off its tracks, 7.5% of them, and with 15% on top it was the layer that ran over capacity (run speed-2). Every run is judged by one measure of congestion: the gcell edges over capacity that the global router reports after its repair, before detailed routing, and the tracks over (``reports/7_route_congestion_repaired.rpt`` lists them). The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
 
 ECO
 ---
 
-A functional change after release 1.1 is laid out as an ECO on release 1.1's routed layout, so that the placement, the clock tree and the wires of everything that the change leaves alone stay as they were. The RTL change is a patch in ``eco/``, applied to a copy of the frozen RTL (``make eco-src``). ``make eco`` builds release 1.1's layout in ``build/flow`` from the frozen files, synthesizes the copy with the same script and settings into ``build/eco/flow``, changes the base's routed database there in the stages below, and streams the result to ``9_final.gds``.
+A functional change after a release can be laid out as an ECO on the release's routed layout, so that the placement, the clock tree and the wires of everything that the change leaves alone stay as they were. Release 1.2 was made so, on release 1.1's layout, and its patches are folded into the RTL of release 1.3. The RTL change is a patch in ``eco/``, applied to a copy of the RTL (``make eco-src``). ``make eco`` builds the release's layout in ``build/flow``, synthesizes the copy with the same script and settings into ``build/eco/flow``, changes the base's routed database there in the stages below, and streams the result to ``9_final.gds``. ``eco/`` holds no patch now.
 
 =============== ======================= ==========================================================================
 Stage           Result                  Work
@@ -81,16 +85,16 @@ final           ``9_final``             filler cells, final DEF and netlist, tim
 
 The changed registers are found by the equivalence checker, not by comparing the two netlists' structure, because synthesis rebuilds the logic of unchanged registers too: a structural comparison of one small patch marked 17,912 of about 49,000 register, macro and output inputs as changed. The checker pairs the registers by name and sweeps every input of a register, clock gate or macro and every output once, and a point that it leaves open counts as changed. A register that only one synthesis has becomes a free input of both copies, and synthesis can name a register's reset or enable kind differently in the two runs (``u_regs.armed$_SDFFE_PP0P_`` became ``$_DFFE_PP_``), so each register keeps the name that it has in the base. ``scripts/eco_netlist.py`` then writes the target netlist: each changed point takes its cone from the new synthesis, a net whose cone is the same in both syntheses is taken from the base, and gates left without a load are swept. The clock of a register is compared by structure. An added flop becomes the scan twin of its synthesized cell, is hung on the leaf net of its clock gate's tree nearest to the cells that it connects, and is stitched into the chain after the nearest flop on that leaf, so a chain grows by one flop for each flop added near it (four flops added by a trial patch left the chains at 1,455 to 1,457 flops).
 
-The layout stages lock every cell of the base before the netlist changes, so that legalization and repair move only the cells that the change adds, and the fillers are taken out until the final stage lays them again. The netlist change keeps every cell and wire that still serves and leaves the new cells near their loads. They are legalized at once, because the spare cells' script (``flow/eco_spares.tcl``), sourced next, checks the supplies of every cell. The changed nets are then routed globally into the existing routes. Repair of setup on the global routes follows, since the change can lengthen paths by hundreds of picoseconds, and hold is repaired only on extracted wires after detailed routing, where the flow's own repair keeps a round only if it gains. Pins are not touched.
+The layout stages lock every cell of the base before the netlist changes, so that legalization and repair move only the cells that the change adds, and the fillers are taken out until the final stage lays them again. The netlist change keeps every cell and wire that still serves and leaves the new cells near their loads. They are legalized at once, because the spare cells' script (``flow/spares.tcl``), sourced next where the base layout holds no spares, checks the supplies of every cell. The changed nets are then routed globally into the existing routes. Repair of setup on the global routes follows, since the change can lengthen paths by hundreds of picoseconds, and hold is repaired only on extracted wires after detailed routing, where the flow's own repair keeps a round only if it gains. Pins are not touched.
 
-A stage of the flow never runs in ``build/eco/flow``, where it would place the patched netlist anew over the ECO's layout. Targets that read the layout there (``views``, ``timing-model``, ``gds``, ``scan-sim``) are run with ``make -o build/eco/flow/final.stamp FLOW_DIR=build/eco/flow DESIGN_JSON=build/eco/src/design.json``, or with ``ECO_LAYOUT=1`` in place of the ``-o``, under which the final database is only read and which ``make signoff`` passes to every check. Without either the make stops at a guard. ``make eco-check`` runs the flow's own checks on the ECO's layout so, with the bad inputs of the abstract, timing model and ECO equivalence checks.
+A stage of the flow never runs in ``build/eco/flow``, where it would place the patched netlist anew over the ECO's layout. Targets that read the layout there (``views``, ``timing-model``, ``gds``, ``scan-sim``) are run with ``make -o build/eco/flow/final.stamp FLOW_DIR=build/eco/flow DESIGN_JSON=build/eco/src/design.json``. Without the ``-o`` the make stops at a guard. ``make eco-check`` runs the flow's own checks on the ECO's layout so, with the bad inputs of the abstract, timing model and ECO equivalence checks.
 
-The routed netlist of the ECO is proved equal to the patched RTL in two steps (``make eco-equivalence``): against the new synthesis register by register, then that synthesis against the RTL with its own hints. The direct proof of ``make equivalence-final`` ends undecided after its budget of 600 s, since the ECO's logic is mostly the base synthesis', which the new synthesis' hints do not describe. The first step must refuse a copy of the routed netlist in which one gate ahead of ``g_bank[0].u_watch_bank.burst_slot[0]`` is turned from NAND2 into NOR2 (``tests/cases/eco_netlist_bad.py``), and must name that register.
+The routed netlist of the ECO is proved equal to the patched RTL in two steps (``make eco-equivalence``): against the new synthesis register by register, then that synthesis against the RTL with its own hints. On release 1.2's ECO the direct proof of ``make equivalence-final`` ended undecided after its budget of 600 s, since the ECO's logic is mostly the base synthesis', which the new synthesis' hints do not describe. The first step must refuse a copy of the routed netlist in which one gate ahead of ``g_bank[0].u_watch_bank.burst_slot[0]`` is turned from NAND2 into NOR2 (``tests/cases/eco_netlist_bad.py``), and must name that register.
 
 Spare cells
 ~~~~~~~~~~~
 
-The ECO stage places spare cells with ``flow/eco_spares.tcl`` after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most 35 um on a side, 8 columns by 6 rows, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no cell of the start layout moves. The count, pitch, contents, area and reach are written to ``reports/eco_spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
+The placement stage places spare cells with ``flow/spares.tcl`` after the clock gates are set beside their flops, before the clock tree, so that their tie nets route with the block. An ECO on a layout without spares places them after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most 35 um on a side, 8 columns by 6 rows, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no other cell moves. The count, pitch, contents, area and reach are written to ``reports/spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
 
 Checks of the flow's own
 ------------------------
