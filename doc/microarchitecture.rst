@@ -96,7 +96,7 @@ The free list holds one bit per entry slot, indexed by the slot number itself, s
 
 The record holds one bit per literal of the bank. It is set when a walk read of the literal's head is granted and cleared while the engine is quiescent. Below 1,024 variables a 9-bit head can lie past the bank's last literal, which only a variable at or above ``NUM_VARS`` gives. The lookup reads such a head as never visited, so that the read is defined for every input. An insert is handed back if the record of its literal is set when the insert heads the queue. The record is looked up one cycle ahead for the next head of the queue, with a head read granted in that cycle counted at once, and a burst keeps the port until its head write, so no head read can fall between the decision and the write. A handed-back insert uses no port cycle, but it takes the allocation candidate from the free list, and the hand-back carries that slot to the walker. A bank with no free entry answers such an insert with no space instead.
 
-A hand-back visit of the own walker whose watch moves to another literal of the bank brings its reserved slot with its insert. The slot does not travel through the crossbar or the insert queue. The bank gives its walker the tag and source of the insert at the head of the queue, and the walker returns the location of the visit with that tag if the source is the walker itself and the visit came from a hand-back, and 0 otherwise. A nonzero slot stands in for the allocation candidate at the port win: the insert takes nothing from the free list and is never answered with no space. Linked, it reads the entry row before it writes the entry, whatever the other half holds, so that the free bit of the other half is not looked up behind the walker's slot select, and the burst takes four port cycles. Handed back, it gives the same slot to the new hand-back. The free count does not move in either case. The visit's slot fields do not change while its insert is out, so the returned location is stable from the push into the queue to the answer. The path from the queue register through the walker's slot select ends at the burst and hand-back registers, the free list's take and the SRAM enable, and is shorter than the walk request's path from the SRAM output, which already ends at the last two.
+A hand-back visit of the own walker whose watch moves to another literal of the bank brings its reserved slot with its insert. The walker puts the slot into the insert request when it loads its insert register: the visit's location if the visit came from a hand-back and the replacement literal lies in the walker's own bank, with a flag for a nonzero slot, and 0 otherwise. The slot travels through the relink crossbar and the insert queue with the rest of the request, so the bank decides from its queue head register alone. A nonzero slot stands in for the allocation candidate at the port win: the insert takes nothing from the free list and is never answered with no space. Linked, it reads the entry row before it writes the entry, whatever the other half holds, and the burst takes four port cycles. Handed back, it gives the same slot to the new hand-back. The free count does not move in either case. The visit keeps its slot, its hand-back mark and its location from the insert's send to the answer, through stalls and flushes (plan, rules 4 and 7), so the carried slot equals what a look into the walker would give in every cycle of the wait. Release 1.2 made that look instead, from the queue head through the walker's slot select into the bank's port decision and the SRAM enable in one cycle, a path of 17 levels across two units (runs speed-1 and speed-2).
 
 No insert or hand-back is decided in the cycle after a take or a load write to an entry row, because the candidate is refreshed only in the cycle after it. Whether the entry row is read first is decided at the take, from the free bit of the other half and the last row written, as for a keep link. A keep link writes its reserved slot without an allocation. Its row is read first unless the other half is free or the row is the last entry row written, as for an insert. A release holds the port for two cycles, as an unlink does, makes no SRAM access, and frees the slot in the second cycle. Clearing at quiescence is safe because a hand-back needs an insert that tested its literal before the literal became false, and no such insert outlives quiescence.
 
@@ -259,7 +259,7 @@ hand-back loop                          hand-backs enter the ring between lists;
                                         flush links the queued ones once the ring is empty
 same-cycle writes                       trail first, then walkers 0 to 3; each later write compared
                                         with the previous cycle's writes and the earlier ones
-T6 hand-back moves within its bank      the insert brings the reserved slot from the walker's visit
+T6 hand-back moves within its bank      the insert carries the reserved slot of the walker's visit
                                         slot, takes no entry and is never answered with no space; the
                                         visit releases nothing
 ======================================= ================================================================
