@@ -63,4 +63,50 @@ bench-4state:
 	done < $(BENCH_RUNS)
 	$(call bench_judge,fourstate)
 
-.PHONY: cases bench bench-4state
+# Every bench run traced at the engine's ports on the RTL of PORT_TRACE_BASE and on BENCH_RTL, each built with
+# the working tree's bench, and the two traces of each run compared line by line. A line is one clk cycle.
+PORT_TRACE_BASE ?= 97a7f64
+PORT_TRACE_OUT = $(BUILD)/port_trace
+
+# $(call port_trace_side,NAME,RTL_FOLDER)
+define port_trace_side
+	@rm -rf $(PORT_TRACE_OUT)/$(1) && mkdir -p $(PORT_TRACE_OUT)/$(1)
+	@sed 's#^$(BENCH_RTL)/#$(2)/#' $(BENCH_LIST) > $(PORT_TRACE_OUT)/$(1)/bench.f
+	verilator $(BENCH_VERILATOR) -DBCP_PORT_TRACE --top-module bcp_tb -f $(PORT_TRACE_OUT)/$(1)/bench.f \
+		tb/bcp_port_trace.sv --Mdir $(PORT_TRACE_OUT)/$(1)/obj -o bench > $(PORT_TRACE_OUT)/$(1)/build.log 2>&1 \
+		|| { tail -20 $(PORT_TRACE_OUT)/$(1)/build.log; exit 1; }
+	@n=0; while read -r args; do \
+		n=$$((n + 1)); \
+		$(PORT_TRACE_OUT)/$(1)/obj/bench $$args +period_ns=1.1765 +port_trace=$(PORT_TRACE_OUT)/$(1)/trace_$$n.txt \
+			> $(PORT_TRACE_OUT)/$(1)/run_$$n.log 2>&1; \
+		echo "$(1) $$args: $$($(call bench_last,$(PORT_TRACE_OUT)/$(1)/run_$$n.log))"; \
+	done < $(BENCH_RUNS)
+endef
+
+port-trace-compare:
+	$(bench_lists)
+	@rm -rf $(PORT_TRACE_OUT)/base_src && mkdir -p $(PORT_TRACE_OUT)/base_src
+	git archive $(PORT_TRACE_BASE) rtl | tar -x -C $(PORT_TRACE_OUT)/base_src
+	$(call port_trace_side,base,$(PORT_TRACE_OUT)/base_src/rtl)
+	$(call port_trace_side,head,$(BENCH_RTL))
+	@same=0; differ=0; n=0; while read -r args; do \
+		n=$$((n + 1)); \
+		base=$(PORT_TRACE_OUT)/base/trace_$$n.txt; head=$(PORT_TRACE_OUT)/head/trace_$$n.txt; \
+		if [ ! -s $$base ] || [ ! -s $$head ]; then \
+			differ=$$((differ + 1)); echo "$$args: a trace is missing or empty"; \
+		elif cmp -s $$base $$head; then \
+			same=$$((same + 1)); echo "$$args: $$(wc -l < $$base) cycles, identical"; \
+		else \
+			differ=$$((differ + 1)); \
+			echo "$$args: base $$(wc -l < $$base) cycles, head $$(wc -l < $$head) cycles, $$(cmp $$base $$head 2>&1 | sed 's#.*/##')"; \
+			line=$$(cmp $$base $$head 2>&1 | sed -n 's/.*differ: .*line \([0-9]*\).*/\1/p'); \
+			if [ -n "$$line" ]; then \
+				echo "  first differing cycle after reset: $$line"; \
+				echo "  base $$(sed -n "$${line}p" $$base)"; \
+				echo "  head $$(sed -n "$${line}p" $$head)"; \
+			fi; \
+		fi; \
+	done < $(BENCH_RUNS); \
+	echo "port-trace-compare: $$same runs identical, $$differ differ"; test $$differ -eq 0
+
+.PHONY: cases bench bench-4state port-trace-compare
