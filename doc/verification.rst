@@ -3,7 +3,7 @@ Verification
 
 The engine is verified at its ports by one self-checking testbench, ``bcp_tb``, written from the interface specification (doc/interface.rst) and not from the RTL. The bench loads a clause database through the load port, starts the engine with ``CTRL.RUN``, sends commands on the decision port and checks every lane that comes back. It knows the database from the same memory images that it loads, keeps its own view of the assignment table, and computes unit propagation itself, so that no expected lane sequence has to be stored. A reference model in Python writes the images and the expected search trace of the sustained workload.
 
-The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files, uses no DPI and sets no parameter of the design. Only the cycle probe looks inside the design, and it writes nothing unless it is asked to (Cycle probe).
+The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files, uses no DPI and sets no parameter of the design. Only the cycle probe and the carry check look inside the design. The probe writes nothing unless it is asked to (Cycle probe), and the check only compares (Carried reserve slot).
 
 Testbench
 ---------
@@ -23,6 +23,8 @@ File                             Contents
 ``tb/bcp_tb_mutant_cases.svh``   the cases that answer mutants of releases 1.0 and 1.1
 ``tb/bcp_tb_capacity_cases.svh`` the full-bank and hand-back move cases of release 1.2
 ``tb/bcp_perf_probe.sv``         the cycle probe, bound into every walker, every watch bank and the engine
+``tb/bcp_carry_check.sv``        the check of the carried reserve slot, bound into the engine once a bank
+``tb/bcp_port_trace.sv``         the port trace, one line of every port of the engine a ``clk`` cycle
 ================================ ==============================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. With ``test_mode`` high the APB master runs on ``clk``, and ``pclk`` can be parked high or low. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
@@ -314,6 +316,57 @@ controller          none of these
 
 For each walker it gives the visits in flight, the cycles in which the chase was held and why (all slots taken, or the port given to another request), the cycles from a literal's dispatch to its head read and from the head read to the first entry read, and, for each kind of visit, the mean cycle after the entry read of every step of the relink schedule. For each watch bank it gives the port cycles by use and the cycles in which a walk read was held behind an insert or an unlink. The engine's part also gives the mean cycles from an implication to the dispatch of its negation.
 
+Carried reserve slot
+--------------------
+
+A hand-back visit that moves its watch within its own bank takes the entry that the bank reserved for it. From commit 60dea6d the walker puts that slot into the insert request when it sends the insert (``reserved`` and ``reserve_slot`` of ``insert_request_t``), and the bank reads it from the insert at the head of its queue. In release 1.2 (commit 97a7f64) the bank asked its own walker for the slot combinationally, by the tag and source walker of that head insert. The change must leave every port of the engine cycle for cycle as it was. This is shown by a check of the carried value against release 1.2's select and by a comparison of the ports on both RTLs.
+
+The carry check is bound into ``bcp_engine`` once for each bank when ``BCP_CARRY_CHECK`` is defined. ``make bench`` defines it and names the file on the Verilator command line. design.json does not list the file, so the sign-off's bench is unchanged. In every cycle out of core reset in which bank b's queue holds an insert (``queue_count`` not 0), the check forms release 1.2's select from walker b's ``slot_handback`` and ``slot_location`` at the head insert's tag, 0 unless the head came from walker b, and compares it with the carried ``reserved`` and ``reserve_slot``. A mismatch is reported by ``$error`` with the bank, tag, source walker, cycle and both values, and Verilator stops the run there. The signals are sampled at the falling edge of ``clk``, and the cycle number is the bench's own.
+
+The bank uses the slot only in the cycle in which it decides the head insert (``start_insert`` or ``handback_now``), which is the only cycle in which a wrong value could change its behaviour. The check compares in every cycle that the insert waits at the head, which is the stronger rule. It holds because a visit's slot fields are written only when the visit is allocated, and a visit whose insert is out cannot retire before the bank answers it. Heads from the other walkers are compared too, and must carry 0. A decision with an empty queue would fall outside the compared cycles, so the check reports it as a mismatch. Each run ends with one line, which the bench targets leave out when they judge the run, for example:
+
+.. code-block:: text
+
+   carry check: 3193 head cycles compared, 16 with a carried slot (banks 0 15 0 1), 16 of 1490 decisions on a carried slot, 0 mismatches
+
+The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (97a7f64, taken with ``git archive``) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
+
+On the RTL of commit 60dea6d every run passed with the check, no mismatch was reported, and all twelve pairs of traces were identical:
+
+=========================== =========== ============= =============== ============
+Run                         Head cycles With a slot   Slot decisions  Port trace
+=========================== =========== ============= =============== ============
+directed                    120         0             0 of 52         27,510, same
+relink                      3,193       16            16 of 1,490     82,145, same
+errors                      6           0             0 of 6          48,879, same
+table                       0           0             0 of 0          26,932, same
+random, seed 1              7,220       3             1 of 2,506      29,338, same
+random, seed 2              7,401       0             0 of 2,490      28,918, same
+random, seed 2, heavy       17,410      0             0 of 4,782      37,132, same
+reset_core, seed 3          84          0             0 of 25         37,016, same
+reset_apb, seed 4           2,862       0             0 of 1,110      9,652, same
+reset_both, seed 5          147         0             0 of 53         19,950, same
+workload                    53,935      0             0 of 18,535     114,900, same
+testmode                    0           0             0 of 0          2,567, same
+=========================== =========== ============= =============== ============
+
+Head cycles are the cycles with an insert at a head, summed over the banks, and slot decisions are the decisions on a carried slot against all decisions. The port trace column gives the cycles compared.
+
+Both checks were seen to fail on a copy of the RTL outside the repository in which the carried slot is always 0 (``insert_reserve`` tied to 0, which brings back finding T6). ``make bench BENCH_RTL=...`` stopped two runs at the carry check, and ``make port-trace-compare BENCH_RTL=...`` found the same two runs different. The other ten runs carry no slot and passed on the copy:
+
+=============== ================================================================= ===========================================================
+Run             Carry check                                                       Port trace
+=============== ================================================================= ===========================================================
+relink          cycle 63345, bank 1, tag 6: carried 0, select 453                 first difference 63311 cycles after reset, ``imp_valid``
+                (case ``handback_move_in_bank``)                                  and ``imp_data`` of a beat that the copy sends later
+random, seed 1  cycle 22386, bank 3, tag 0: carried 0, select 180                 first difference 24572 cycles after reset, ``imp_valid``
+                                                                                  and ``imp_data``
+=============== ================================================================= ===========================================================
+
+Without the check the copy fails the relink run at cycle 63574 (``handback_move_in_bank``, the watch took a new entry of bank 1), but it passes random seed 1, where only the port trace and the check see the change.
+
+Reserved inserts are rare in the bench: 17 in all, 16 of them in the hand-back cases of the relink run, and one in random seed 1, which waited three cycles at the head. Both checks hold with ``scan_en`` low, the only value that ``bcp_tb`` drives. With ``scan_en`` high the clock gate of the bank's first queue entry is open, the entry reloads from the second one every cycle, and the two RTLs could then select different slots for a stale head.
+
 Netlist simulations
 -------------------
 
@@ -367,21 +420,23 @@ The script finds the reset input by three-valued propagation through the cells' 
 Running
 -------
 
-======================= ==========================================================================
-Target                  Does
-======================= ==========================================================================
-``make cases``          writes ``tests/cases/bench`` from the model
-``make eco-src``        makes the patched copy of release 1.2, whose design.json the bench targets take as
-                        ``BENCH_JSON``
-``make bench``          builds the bench with Verilator and runs every run of design.json
-``make bench-4state``   runs every run in the four-state simulator (its command is in tools/)
-``make scan-sim``       traces the scan chains of the netlist and simulates the shift
-``make scan-sim-bad``   the scan check on a copy of the netlist with one chain broken
-``make reset-sim``      simulates both resets on the netlist
-``make reset-sim-bad``  the reset check on a copy of the netlist with one register's reset removed
-======================= ==========================================================================
+=========================== ======================================================================================
+Target                      Does
+=========================== ======================================================================================
+``make cases``              writes ``tests/cases/bench`` from the model
+``make eco-src``            makes the patched copy of release 1.2, whose design.json the bench targets take as
+                            ``BENCH_JSON``
+``make bench``              builds the bench with Verilator and the carry check and runs every run of design.json
+``make bench-4state``       runs every run in the four-state simulator (its command is in tools/)
+``make port-trace-compare`` builds the bench on the RTL of ``PORT_TRACE_BASE`` and on ``BENCH_RTL``, runs every
+                            run of design.json on both with the port trace and compares the traces
+``make scan-sim``           traces the scan chains of the netlist and simulates the shift
+``make scan-sim-bad``       the scan check on a copy of the netlist with one chain broken
+``make reset-sim``          simulates both resets on the netlist
+``make reset-sim-bad``      the reset check on a copy of the netlist with one register's reset removed
+=========================== ======================================================================================
 
-The images of ``tests/cases/capacity`` are written by ``python3 model/gen_capacity_cases.py``, which takes no input but the model. The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. A run passes only when ``BENCH PASS`` is its last line. A summary of elaboration warnings that the four-state simulator prints after the run therefore fails a run that passed, as it did for all 12 runs at commit a8ec973 until a signal used ahead of its declaration was moved (commit bbb53cc). The four-state command sets no thread count, so it uses as many threads as the simulator chooses (about three and a half cores were seen). It was run with one thread for the record of commit bbb53cc by overriding ``bench_sim`` on the make command line. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane.
+The images of ``tests/cases/capacity`` are written by ``python3 model/gen_capacity_cases.py``, which takes no input but the model. The bench targets write their logs to ``build/tb``, and the netlist targets to ``build/gates``. A run passes only when ``BENCH PASS`` is its last line, leaving aside the simulator's own lines that begin with ``-`` and the carry check's summary. A summary of elaboration warnings that the four-state simulator prints after the run therefore fails a run that passed, as it did for all 12 runs at commit a8ec973 until a signal used ahead of its declaration was moved (commit bbb53cc). The four-state command sets no thread count, so it uses as many threads as the simulator chooses (about three and a half cores were seen). It was run with one thread for the record of commit bbb53cc by overriding ``bench_sim`` on the make command line. ``make ci`` runs the four netlist targets on the netlist after global placement, and ``make signoff`` runs the two checks on the final netlist, where they passed on the layout of run route-3. A single run can be repeated with ``build/tb/obj/bench +test=NAME +seed=N``, and ``+verbose`` prints every command and lane. ``BENCH_RTL`` names the RTL folder that the bench targets build (``rtl`` by default), which is how a copy of the RTL with a planted fault is run.
 
 The bench was seen to fail on a stand-in engine with five deliberate faults: an implication with a wrong reason clause, a dropped FENCE_DONE, a COMMANDS counter that skips opcode 0, a relinked watch that is lost, and an implication sent after the fence that should follow it.
 
