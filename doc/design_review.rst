@@ -354,12 +354,12 @@ The sixth review covered the 950 MHz grade of release 1.3 (plan, section Speed g
      - A hand-back visit's reserved entry carried with its insert could differ from the walker's select if the visit's slot were flushed, freed or rewritten while the insert waits in the bank's queue, and the entry would then be linked twice.
      - high
      - The walker attaches the entry when it sends the insert, and the visit keeps its slot, its hand-back mark and its entry until the answer (rules 4 and 7), so the carried value is the select's in every cycle of the wait. A testbench check compares the carried value with the walker's select in every cycle in which the bank holds the insert, on every bench run.
-     - The carried-entry check in every bench run (Verification document, section Release 1.3).
+     - The carry check in every run of ``make bench``, which compares the carried slot with release 1.2's select in every cycle that an insert waits at a queue head (Verification document, section Carried reserve slot). The bench has only 17 reserved inserts, 16 of them in the relink run.
    * - V3
      - Bench figures alone cannot show that every cycle at the ports is unchanged or that no entry is linked twice.
      - medium
      - Every bench run's printed figures, and the port values of every run cycle by cycle, are compared with release 1.2's RTL. Coverage and mutants run on the changed RTL. The protocol models stay as they are, because the protocol does not change: only where the bank reads the entry from.
-     - The port-trace comparison and the sign-off's bench, coverage and mutant checks on the changed RTL.
+     - ``make port-trace-compare``, which found the ports of all twelve runs identical cycle by cycle on both RTLs and was seen to fail on a copy that carries no slot, and the sign-off's bench, coverage and mutant checks on the changed RTL (run speed-2).
    * - V4
      - After a scan shift a queued insert or a stray APB request holds an arbitrary value and could be acted on in the first functional cycle.
      - medium

@@ -139,10 +139,10 @@ walker (each)       slot clause row and watch                           920     
 walker (each)       slot replacement literal                            88      8       a candidate test of the slot (its outcome)
 walker (each)       literal queue entry                                 80      4       a push into the entry
 walker (each)       list head, chase pointer, predecessor               49      3       a walk request while idle or a chase step (the grant), a retire
-walker (each)       clause request, insert, event, local operation      152     4       the send or the test that loads each (the table's outcome)
+walker (each)       clause request, insert, event, local operation      162     4       the send or the test that loads each (the table's outcome)
 watch bank (each)   free list, 32 slots (36 in the first group)         420     13      a load row, a take or a release in the group, or reset
 watch bank (each)   head-read record, 32 lists                          320     10      a head read in the group, a clear with a bit set, or reset
-watch bank (each)   queue entries, last row, burst, head, hand-back     327     7       a push or pop, an entry-row write, a burst start, the head read, a hand-back
+watch bank (each)   queue entries, last row, burst, head, hand-back     347     7       a push or pop, an entry-row write, a burst start, the head read, a hand-back
 clause bank (each)  lock rows, one a lock                               64      8       the fetch that takes the lock (the held bit stays on ``clk``)
 clause bank (each)  command, fetch and output entries, swap             329     7       a push, pop or take of the entry, a swap start
 SRAM (each)         macro clock, inside the wrapper                     macro   1       the chip enable
@@ -301,3 +301,5 @@ total negative slack (ps)      -74,041        -98,062
 ============================== ============== ==============
 
 Both worst paths run from the trail to a walker's literal queue, which the change does not touch. Two partial patches, one with only the walker's retirement change and one without it, gave -383.9 and -723.0 ps on the same path, so these slacks, taken by ideal clocks before any repair, move by hundreds of picoseconds with the netlist's structure and do not resolve the change's own paths. The watch bank's entry-kind register moved from 187 to 152 ps and the walker's operation-valid register from 51 to 42 ps in these runs. The timing of the change is judged on the placed and repaired layout.
+
+Release 1.3 carries the reserved slot in the insert request instead of looking it up in the walker (section Watch bank). That adds 10 flops to each walker's insert register and 20 to each bank's two-entry insert queue, 120 in all (23,302 to 23,422 registers at 950 MHz). Timed by ideal clocks without wires, the path from the queue head to the SRAM's chip enable fell from 13 gates and 510.0 ps to 6 gates and 322.2 ps, and no path runs from a walker's visit fields into a bank register any longer.

@@ -1,7 +1,7 @@
 Verification
 ============
 
-The engine is verified at its ports by one self-checking testbench, ``bcp_tb``, written from the interface specification (doc/interface.rst) and not from the RTL. The bench loads a clause database through the load port, starts the engine with ``CTRL.RUN``, sends commands on the decision port and checks every lane that comes back. It knows the database from the same memory images that it loads, keeps its own view of the assignment table, and computes unit propagation itself, so that no expected lane sequence has to be stored. A reference model in Python writes the images and the expected search trace of the sustained workload.
+The engine is verified at its ports by one self-checking testbench, ``bcp_tb``, written from the interface specification (Interface document) and not from the RTL. The bench loads a clause database through the load port, starts the engine with ``CTRL.RUN``, sends commands on the decision port and checks every lane that comes back. It knows the database from the same memory images that it loads, keeps its own view of the assignment table, and computes unit propagation itself, so that no expected lane sequence has to be stored. A reference model in Python writes the images and the expected search trace of the sustained workload.
 
 The bench runs in Verilator (two-state, as the sign-off command runs it) and in the four-state simulator. It reads data files, uses no DPI and sets no parameter of the design. Only the cycle probe and the carry check look inside the design. The probe writes nothing unless it is asked to (Cycle probe), and the check only compares (Carried reserve slot).
 
@@ -319,7 +319,7 @@ For each walker it gives the visits in flight, the cycles in which the chase was
 Carried reserve slot
 --------------------
 
-A hand-back visit that moves its watch within its own bank takes the entry that the bank reserved for it. From commit 60dea6d the walker puts that slot into the insert request when it sends the insert (``reserved`` and ``reserve_slot`` of ``insert_request_t``), and the bank reads it from the insert at the head of its queue. In release 1.2 (commit 97a7f64) the bank asked its own walker for the slot combinationally, by the tag and source walker of that head insert. The change must leave every port of the engine cycle for cycle as it was. This is shown by a check of the carried value against release 1.2's select and by a comparison of the ports on both RTLs.
+A hand-back visit that moves its watch within its own bank takes the entry that the bank reserved for it. From commit ae33e67 the walker puts that slot into the insert request when it sends the insert (``reserved`` and ``reserve_slot`` of ``insert_request_t``), and the bank reads it from the insert at the head of its queue. In release 1.2 (commit 97a7f64) the bank asked its own walker for the slot combinationally, by the tag and source walker of that head insert. The change must leave every port of the engine cycle for cycle as it was. This is shown by a check of the carried value against release 1.2's select and by a comparison of the ports on both RTLs.
 
 The carry check is bound into ``bcp_engine`` once for each bank when ``BCP_CARRY_CHECK`` is defined. ``make bench`` defines it and names the file on the Verilator command line. design.json does not list the file, so the sign-off's bench is unchanged. In every cycle out of core reset in which bank b's queue holds an insert (``queue_count`` not 0), the check forms release 1.2's select from walker b's ``slot_handback`` and ``slot_location`` at the head insert's tag, 0 unless the head came from walker b, and compares it with the carried ``reserved`` and ``reserve_slot``. A mismatch is reported by ``$error`` with the bank, tag, source walker, cycle and both values, and Verilator stops the run there. The signals are sampled at the falling edge of ``clk``, and the cycle number is the bench's own.
 
@@ -331,7 +331,7 @@ The bank uses the slot only in the cycle in which it decides the head insert (``
 
 The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (97a7f64, taken with ``git archive``) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
 
-On the RTL of commit 60dea6d every run passed with the check, no mismatch was reported, and all twelve pairs of traces were identical:
+On the RTL of commit ae33e67 (60dea6d before it was taken onto main) every run passed with the check, no mismatch was reported, and all twelve pairs of traces were identical:
 
 =========================== =========== ============= =============== ============
 Run                         Head cycles With a slot   Slot decisions  Port trace
