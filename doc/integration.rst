@@ -1,33 +1,29 @@
 Integration notes
 =================
 
-The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run of release 1.2 (run release-1.2), one ``make signoff`` from a clean checkout of commit 84ded7e, whose layout holds 131,624 placed cells, unless a sentence names another run.
+The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run of release 1.3 (run release-1.3), one ``make signoff`` from a clean checkout of commit 67df589, whose layout holds 131,040 placed cells, unless a sentence names another run.
 
-Release 1.2
+Release 1.3
 -----------
 
-Release 1.2 is release 1.1's routed layout changed by an ECO (Layout flow document, section ECO). The ports, pins, outline, power grid and clock tree of release 1.1 are unchanged, and so are the views' form and the timing at the boundary, within the figures below. The change is seen at the ports and registers only where a handed-back watch moves to another literal of its own bank (Interface document, sections Registers and Requests that meet):
+Release 1.3 is the block at two speed grades from one layout: the product at 850 MHz and a 950 MHz grade, with the same function cycle for cycle in the ``clk`` domain, the same outline, keep-out, pins and pin places as release 1.2, and views of the same form. Every layer is built anew, and the layout is built for 950 MHz. Release 1.2's change, the move of a handed-back watch within its own bank, is in the RTL, so the behaviour at the ports is release 1.2's (Interface document, sections Registers and Requests that meet). A controller written for release 1.1 or 1.2 needs no change. The only change inside is that the reserved entry of such a move travels with its insert (Microarchitecture document, section Watch bank), which no port shows.
 
-======================================== ============================================= =============================================
-Case                                     Release 1.1                                   Release 1.2
-======================================== ============================================= =============================================
-the bank has a free entry beyond those   the move takes a new entry, and the held one  the move takes the held entry, and
-held for hand-backs                      is freed at retirement; ``BANK_FREE`` dips by ``BANK_FREE`` does not move
-                                         one and comes back
-every free entry of the bank is held     the move is answered with no space; with no   the move is placed in its held entry, or
-                                         other candidate the engine sends ERROR and    handed back again with it; no ERROR lane
-                                         stops
-the move is handed back again            a second entry is held                        the same entry is held, and ``BANK_FREE``
-                                                                                       does not move
-======================================== ============================================= =============================================
+======================================== ==================================== ====================================
+Item                                     Product                              950 MHz grade
+======================================== ==================================== ====================================
+core clock ``clk``, functional mode      850 MHz, 1,176.5 ps                  950 MHz, 1,052.6 ps
+sign-off configuration                   ``signoff/bcp_engine.toml``          ``signoff/bcp_engine_950.toml``
+functional constraints in the views      ``bcp_engine_850.func.CORNER.sdc``   ``bcp_engine_950.func.CORNER.sdc``
+``pclk``, shift mode, port budgets       the same                             the same
+======================================== ==================================== ====================================
 
-A controller written for release 1.1 needs no change. A database that stopped with ERROR on such a move under release 1.1 now runs on, and the counters VISITS, RELINKS and HANDBACKS count the move as before.
+Both grades are built from one SDC, ``constraints/bcp_engine.func.sdc``, which takes the core clock's period in ps from ``BCP_CLK_PERIOD_PS``. The views hold it resolved, with the period as a number. The timing models are written at 950 MHz. Their arcs do not depend on the period, so they serve both grades.
 
 Views
 -----
 
 =============================== ===================================================================================
-View                            File in ``build/eco/flow`` (release 1.2)
+View                            File in ``build/flow``
 =============================== ===================================================================================
 GDS, kit cells merged           ``9_final.gds``
 DEF and database                ``9_final.def``, ``9_final.odb``
@@ -35,7 +31,7 @@ netlist                         ``views/bcp_engine.v`` (routed, without tap and 
 LEF abstract                    ``views/bcp_engine.lef``
 timing models                   ``views/bcp_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
 parasitics                      ``views/bcp_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
-constraints                     ``views/bcp_engine.func.CORNER.sdc``, ``views/bcp_engine.shift.CORNER.sdc``
+constraints                     ``views/bcp_engine_GRADE.func.CORNER.sdc`` (GRADE 850 or 950), ``views/bcp_engine.shift.CORNER.sdc``
 =============================== ===================================================================================
 
 ==================== ==================== ============= ==============================
@@ -108,37 +104,37 @@ Every signal port has a buffer at its pin. The scan inputs are also timed in fun
 Clocks
 ------
 
-``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. The tree balances the branch behind each gate against the ungated registers, so the gated registers and the SRAMs are clocked near the same mean arrival. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count. ``scripts/view_figures.py`` prints this table and the next from the release run's views and timing model check.
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. The tree balances the branch behind each gate against the ungated registers, so the gated registers and the SRAMs are clocked near the same mean arrival: in the release run the gated leaves arrive 1.9 ps after the ungated ones on average at the slow corner, and two of the 595 gates are more than 20 ps early. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count. ``scripts/view_figures.py`` prints this table and the next from the release run's views and timing model check.
 
 ===== ======= =========== =========== =============== ==============
 Clock Corner  Latency min Latency max Reference early Reference late
 ===== ======= =========== =========== =============== ==============
-clk   slow    210.7 ps    270.9 ps    219.0 ps        258.8 ps
-clk   typical 157.2 ps    201.1 ps    163.0 ps        193.1 ps
-clk   fast    127.5 ps    165.0 ps    134.1 ps        154.5 ps
-pclk  slow    120.5 ps    153.5 ps    134.6 ps        154.6 ps
-pclk  typical 85.7 ps     109.8 ps    96.7 ps         110.9 ps
-pclk  fast    66.0 ps     84.4 ps     74.7 ps         85.4 ps
+clk   slow    217.7 ps    283.6 ps    230.3 ps        274.2 ps
+clk   typical 165.0 ps    212.0 ps    173.5 ps        204.4 ps
+clk   fast    135.5 ps    174.4 ps    142.2 ps        165.4 ps
+pclk  slow    125.0 ps    142.2 ps    123.5 ps        143.6 ps
+pclk  typical 91.6 ps     103.7 ps    90.8 ps         104.9 ps
+pclk  fast    72.3 ps     82.9 ps     71.9 ps         81.9 ps
 ===== ======= =========== =========== =============== ==============
 
-The chip must deliver ``clk`` at 850 MHz (1,176.5 ps, 35 ps of setup uncertainty and 8 ps of hold) and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
+The chip must deliver ``clk`` at 850 MHz (1,176.5 ps) for the product or at 950 MHz (1,052.6 ps) for the 950 MHz grade, with 35 ps of setup uncertainty and 8 ps of hold in both, and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
 
 Timing at the boundary
 ----------------------
 
-In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed against ``clk`` and ``pclk`` with the budgets of the pin table. The worst slack of each interface inside the block was taken by ``make timing-model`` from the routed block with its extracted parasitics and the views' constraints:
+In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed against ``clk`` and ``pclk`` with the budgets of the pin table. The worst slack of each interface inside the block was taken by ``make timing-model`` from the routed block with its extracted parasitics and the views' constraints of the 950 MHz grade. At 850 MHz every setup slack on ``clk`` is 123.9 ps larger, and the hold slacks are the same:
 
 ======================== =========== ========== =========== ==========
 Interface                Setup, slow Hold, slow Setup, fast Hold, fast
 ======================== =========== ========== =========== ==========
-decision and implication +191.5 ps   +77.9 ps   +427.8 ps   +28.9 ps
-load port                +174.7 ps   +47.9 ps   +339.8 ps   +21.1 ps
-APB                      +4,608.9 ps +74.1 ps   +4,926.1 ps +31.7 ps
+decision and implication +147.7 ps   +62.4 ps   +340.1 ps   +18.4 ps
+load port                +84.6 ps    +31.6 ps   +229.5 ps   +10.2 ps
+APB                      +4,741.7 ps +81.6 ps   +4,980.3 ps +35.5 ps
 ======================== =========== ========== =========== ==========
 
-In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
+In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps, or 1,052.6 ps in the 950 MHz grade) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run all 679 timed port checks at each corner agreed within 0.49 ps at the slow corner and 0.40 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 363.1 ps, block 413.1 ps, off by -50.0 ps against 10.0 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run, with the models written at 950 MHz, all 679 timed port checks at each corner agreed within 0.83 ps at the slow corner and 0.47 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 363.1 ps, block 413.1 ps, off by -50.0 ps against 10.0 ps allowed``).
 
 Resets
 ------
@@ -157,12 +153,12 @@ The core reset also clears the APB side's reset synchronizer, so the APB side se
 Scan
 ----
 
-The block has 16 scan chains of 1,455 or 1,456 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops, the reset synchronizers and the 96 spare flops (section Spare cells) are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
+The block has 16 scan chains of 1,463 or 1,464 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops, the reset synchronizers and the 96 spare flops (section Spare cells) are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
 
 Spare cells
 -----------
 
-The block carries 576 spare cells for a later change in the metal layers alone. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 31.16 x 29.52 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, so that no point of the standard-cell area is more than 23.2 um from a cluster. The 576 cells take 80.5 um2.
+The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 31.16 x 29.52 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, so that no point of the standard-cell area is more than 23.3 um from a legalized cluster. The 576 cells take 80.5 um2.
 
 =========== ============= ==========================================
 Cell        In a cluster  Instance name
@@ -244,17 +240,18 @@ Power
 
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
-=============================================== ===================================================
-Figure (run release-1.2, commit 84ded7e)        Value
-=============================================== ===================================================
-power on the sustained workload (typical)       54.1 mW (40.0 mW of it the specified SRAM power)
-static IR drop, M9 pins as ideal sources        10.9 mV, 1.56% of the supply
-share of the 3% drop budget used by the block   52%
-=============================================== ===================================================
+=============================================== ======================== ========================
+Figure (run release-1.3, commit 67df589)        850 MHz                  950 MHz
+=============================================== ======================== ========================
+power on the sustained workload (typical)       53.8 mW                  55.3 mW
+of it in the SRAMs (40.0 mW specified)          45.9 mW                  46.5 mW
+static IR drop, M9 pins as ideal sources        11.1 mV, 1.58%           12.2 mV, 1.74%
+share of the 3% drop budget used by the block   53%                      58%
+=============================================== ======================== ========================
 
 The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle it is estimated at 66 to 71 mW (plan, section Power), an estimate that no run has measured.
 
-The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.44% of the supply between its bumps and the block's M9 straps.
+The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.26% of the supply between its bumps and the block's M9 straps at 950 MHz, and 1.42% at 850 MHz.
 
 Fill
 ----

@@ -21,7 +21,7 @@ views        ``views/``           abstract, netlist, and a timing model, parasit
                                   and grade
 ============ ==================== ==============================================================================
 
-``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about five minutes on four threads, and the views take about 40 s more.
+``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about ten minutes on four threads, and the views about two more (run release-1.3).
 
 Views
 -----

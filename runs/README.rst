@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2).
+One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2). Rows from speed-1 on are timed at 950 MHz, and their overflow is the gcell edges over capacity after the repair at global route; release-1.3 also meets 850 MHz with +173.6 ps.
 
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 Run         Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
@@ -19,6 +19,9 @@ scan fix    5c2f137  640       sign-off, part +54.4     0       +13.9    145 gce
 second 1.1  7d8a7e6  640       sign-off       +54.4     0       +13.9    145 gcells 0         132,127 placed, 17,450
 release-1.1 d06c514  640       sign-off       +36.4     0       +13.8    62 gcells  0         130,349 placed, 17,338
 release-1.2 84ded7e  640       sign-off, ECO  +42.4     0       +13.8    6 edges    0         131,624 placed, 17,474
+speed-1     97a7f64  640       sign-off, part +33.8     0       +11.9    24 edges   not run   130,608 placed, 17,362
+speed-2     8f0ae54  640       route (est.)   +36.8     0       +10.6    1 edge     router 0  131,040 placed
+release-1.3 67df589  640       sign-off       +49.7     0       +10.1    1 edge     0         131,040 placed, 17,496
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -26,6 +29,9 @@ Records
 
 - ``area.rst``: the first synthesis at 1,024 variables, the choice of 640, and the cuts that took the block from 126,000 to 103,000 synthesized cells.
 - ``place-2.rst``: the first placement of the merged RTL on the planned floorplan, with its worst paths.
+- ``speed-1.rst``: release 1.2's design built anew at 950 MHz, its path profile and clock arrivals by unit.
+- ``speed-2.rst``: the spare cells in the flow, the carried reserved slot, and the global-route tries that set M6's reserve.
+- ``release-1.3.rst``: the release run of release 1.3, both grades from one layout.
 - ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.
 - ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.
 - ``route-3.rst``: the SRAM clock buffers and the third whole sign-off run, which ends open on the throughput goal alone.

@@ -3,19 +3,36 @@ bcp_engine,bench_peak_visits_per_kcycle,4000
 bcp_engine,bench_relink_fence_cycles,14
 bcp_engine,bench_watch_visits_per_kcycle,475
 bcp_engine,bench_watch_visits_per_kcycle_5sat,477
-bcp_engine,cell_area_um2,17338.5
+bcp_engine,cell_area_um2,17496.3
 bcp_engine,core_area_um2,44149.6
 bcp_engine,die_area_um2,46010.3
 bcp_engine,excepted_endpoints,158
 bcp_engine,exceptions,12
-bcp_engine,hold_slack_ns,0.013784
+bcp_engine,hold_slack_ns,0.010137
 bcp_engine,max_delays_ns,1.1765
 bcp_engine,period_ns,1.1765
-bcp_engine,power_mw,54.0484
-bcp_engine,setup_slack_ns,0.036396
-bcp_engine,synth_cells,118132
-bcp_engine,timed_endpoints,120197
-bcp_engine,wire_length_um,1.05902e+06
+bcp_engine,power_mw,53.8175
+bcp_engine,setup_slack_ns,0.173597
+bcp_engine,synth_cells,118686
+bcp_engine,timed_endpoints,120797
+bcp_engine,wire_length_um,1.05728e+06
+bcp_engine_950,bench_peak_visits_per_kcycle,4000
+bcp_engine_950,bench_relink_fence_cycles,14
+bcp_engine_950,bench_watch_visits_per_kcycle,475
+bcp_engine_950,bench_watch_visits_per_kcycle_5sat,477
+bcp_engine_950,cell_area_um2,17496.3
+bcp_engine_950,core_area_um2,44149.6
+bcp_engine_950,die_area_um2,46010.3
+bcp_engine_950,excepted_endpoints,158
+bcp_engine_950,exceptions,12
+bcp_engine_950,hold_slack_ns,0.010137
+bcp_engine_950,max_delays_ns,1.0526
+bcp_engine_950,period_ns,1.0526
+bcp_engine_950,power_mw,55.2648
+bcp_engine_950,setup_slack_ns,0.049697
+bcp_engine_950,synth_cells,118686
+bcp_engine_950,timed_endpoints,120797
+bcp_engine_950,wire_length_um,1.05728e+06
 bcp_engine_eco1,bench_peak_visits_per_kcycle,4000
 bcp_engine_eco1,bench_relink_fence_cycles,14
 bcp_engine_eco1,bench_watch_visits_per_kcycle,475
