@@ -248,6 +248,88 @@ Power
 
 Speed-1 measured 55.1 mW on the workload with the bench at 1.0526 ns, against 54.1 mW for release 1.2 at 850 MHz, because 46.5 mW of it is the SRAMs' stated power and views, which the clock does not change. The goal of 80 mW holds for both configurations, and the static IR drop (1.56% in release 1.2) stays well under 3%. The figure is the bench's workload at 475 visits per 1,000 cycles. At the specification's 1,500 the logic and the SRAM accesses would draw more, and the goal would have to be judged again.
 
+Compact outline
+---------------
+
+The compact outline is release 1.4 of the block, a derivative for the 32-engine array. It keeps the RTL, the function and every bench figure of release 1.3 and is built for the product's 850 MHz on a smaller outline, sized for 70% utilization at release 1.3's measured areas. The limits are the product's but for the outline goal (``die_area_um2`` at most 39,600 um2), and the configuration ``bcp_engine_compact`` judges the layout. The standard outline stays buildable from the same checkout (``OUTLINE=standard``), and the flow builds each outline in a folder of its own.
+
+Outline
+~~~~~~~
+
+Release 1.3 measured 17,496 um2 of standard cells (taps aside) and 8,427 um2 of macros. At 70% these need 37,033 um2 of core less the keep-out. With the core 2.16 um inside the die, the keep-out's 775 um2 inside the core and the ratio 1.4:1, the core is 230.1 x 164.3 um. Snapped to the placement grid and the rows, the die is 234.576 x 168.48 um (543 pitches of 0.432 um, 78 rows of 2.16 um), 39,520 um2 at 1.392:1, and the core is 230.256 x 164.16 um. At release 1.3's areas the floorplan check then measures 70.0%, against 59.8% on release 1.3's own outline. The floorplan check holds the compact outline with a ceiling of 76%, which leaves the flow room for the tree, hold buffers and repair above the 70% at which the outline was sized.
+
+================================ ===================== =====================
+Figure                           Standard (1.3)        Compact (1.4)
+================================ ===================== =====================
+die                              253.584 x 181.44 um   234.576 x 168.48 um
+die area                         46,010 um2            39,520 um2
+core less keep-out               43,374 um2            37,025 um2
+macro slot width                 36.90 um              33.74 um
+channel west of each macro       16.18 um              13.02 um
+logic band height                88.7 um               75.8 um
+================================ ===================== =====================
+
+Macro slots and channels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macro band keeps its six slots along the north edge, west of the keep-out, in the order C0, W0 over W1, C1, C2, W2 over W3, C3. The keep-out starts at x = 204.576 um, so a slot is 33.74 um wide. A macro and its two halos take 20.72 um, which leaves a channel of 13.02 um on the west side of each macro, where its pins are. The clause macros reach from y = 79.9 um to 163.9 um, and the logic band below their halos is 75.8 um tall.
+
+A channel holds the SRAM's interface registers and their hold buffers, and then the bank logic that fits beside them. A clause SRAM has about 266 interface flops (address, write data, registered read data and the enables), 97 um2 as scan flops, and about 140 hold buffers of about 11 um2 on its inputs, so they fill about 1.8 um of the 84 um column at 70%. The clause bank's own logic, about 250 um2 after scan, fits in the rest of its channel. A watch pair's two interfaces take about 1.9 um of its channel. The two watch banks' logic (about 1,150 um2 each after scan) is nearly three times what the channel holds at 70% (about 800 um2), so it spills into the logic band under the pair, as in release 1.3. The channel's width is therefore set by routing, not area. Each clause SRAM has about 267 pins on M4 along its 84 um west edge, and M4's 0.048 um pitch gives 1,750 tracks there, so pin access is not tight. The wires between the channel and the logic band run down the channel on M3, M5 and M7 (about 650 tracks in 13 um at release 1.3's reserves) and over the macro on M5 and M7 (about 550 tracks), against about 300 to 450 signals a slot (a clause bank's 128-bit read data and write data with its requests, or two watch banks' entry, insert and unlink traffic). That is under half of the supply.
+
+Wires across the macro field and the logic band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The macros block M1 to M4, so a wire that crosses the band from east to west has only M6. M6 gives 15.6 tracks a micron, of which the straps take about 7% and the reserve 5%, about 1,220 tracks over the band's 88 um. No unit's traffic has to cross the band along it, because the crossbars, the table and the walkers are in the logic band, so M6 over the macros carries only local jogs between a channel and its neighbour.
+
+The logic band carries the crossbars. Across a north-south cut through its middle, with the table in the middle and two walkers on each side, the fetch crossbar's responses cross about twice 2 x 128 bits (the two western clause banks to the eastern walkers and back), the relink crossbar's inserts about 160, and the trail's dispatch and the table's write ports a few tens, about 800 signals in all. M4 (17.7 tracks a micron after its reserve) and M6 (13.9) give about 2,400 tracks over the compact band's 76 um, against about 2,800 over release 1.3's 89 um, so the cut stays at about a third of its supply. The demand on every layer rises by about the ratio of the areas, 16%, less the shorter wires. Release 1.3 used 59% of M6 after repair, so the compact layout's M6 is expected at about 65%, with the most crowded gcells where the walkers meet the clause banks' channels, as in runs speed-1 and speed-2. Those are read from the congestion map of the first compact layout, and any fix goes where the overflow arises, never into a lower reserve than release 1.3's (M2 0.5, M3 0.3, M4 to M7 0.15, M6 0.05).
+
+Pins
+~~~~
+
+Every pin keeps its edge, its layer and its order along the edge. ``make pin-table`` derives the compact outline's table from the released one with ``scripts/derive_pins.py``: each centre moves in proportion to its edge's length (0.9286 on the west edge, 0.9250 on the south edge) and is snapped to its layer's track, and pins that the scaling brings closer than the released table's least pitch on that edge, 0.096 um or two tracks of M4 and M5, are pushed apart to it in order. The west edge's 164 pins then span 16.6 to 76.3 um, below the macro band, and the south edge's 261 pins span 7.1 to 227.6 um. An edge needs at least 0.096 um a pin, 15.7 um on the west edge and 25.1 um on the south edge. The floorplan check holds every pin to the derived table, to the released table's edge and order, to its layer's tracks, and to two tracks between neighbours. The keep-out's nearest pins are on the south edge, 138 um below it.
+
+Keep-out and the east-most slot
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+C3's east halo ends at x = 204.576 um, the keep-out's west side, and C3 reaches down to y = 79.9 um, below the keep-out's south side at 138.48 um. The area east of C3 and under the keep-out, 27.8 um wide and 58 um tall, holds standard cells. Rows end at the keep-out, as before, and the keep-out blocks M1 to M7, so a wire from that area to the north-east has to go round it. Nothing there needs to, because no pin lies on the north or east edge.
+
+Power
+~~~~~
+
+The grid is the same: followpins on M1 and M2, straps on M5 and M6 at a 10.8 um pitch, M8 and M9 at 21.6 um, and the supply pins on M9. Release 1.3 measured a static drop of 1.58% at 53.8 mW at 850 MHz. The compact layout draws the same power from about 14% less area through the same strap pitches. The drop grows with the current a strap carries and the distance to the supply pins, and the first rises as the second falls, so the drop is expected at about 1.6 to 1.9%, under the 3% limit.
+
+Timing, hold and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The layout is built for 850 MHz, so the repair and the SLVT share that the 950 MHz grade needed are not carried. Release 1.3's layout had +173.6 ps at SS at 850 MHz. Wires in the compact outline are about 7% shorter, and cells are denser, so the placer's detours and the repair's buffers set the slack more than the distances do. Shorter wires leave less delay on short paths, so hold repair at FF may add buffers, mainly at the SRAM inputs and on scan paths, and those go into the channels.
+
+The gated branches are balanced at SS as before, after the tree, and again after global routing on the routes' parasitics, with the same rule (a BUFx2 on the gate's clock input while its leaves arrive more than 20 ps before the ungated mean, at most three). The routed layout is measured at SS and FF by ``make clock-arrivals``, and any gate outside 20 ps is a miss of the release.
+
+Scan and spare cells
+~~~~~~~~~~~~~~~~~~~~
+
+The 16 chains keep their flops (1,463 or 1,464 each), stitched by location as before. The spare cells keep release 1.3's 48 clusters of the same cells, on a grid of 8 by 6 tiles of 28.8 x 27.4 um over the smaller core (release 1.3: 31.2 x 29.5 um), so every point of the standard-cell area is within about 20 um of a cluster, against 23.3 um in release 1.3.
+
+Cell area by class
+~~~~~~~~~~~~~~~~~~
+
+The account of release 1.3 is from its layout rebuilt from commit 2850399 (final DEF, ``scripts/area_classes.py``), which has release 1.3's 131,040 placed cells. The derivative's is the expectation for an 850 MHz build, with the 950 MHz grade's upsizing and part of its repair left out.
+
+================ ============================ ==========================
+Class            Release 1.3 (um2, cells)     Compact, expected (um2)
+================ ============================ ==========================
+logic            7,477.6 (94,493)             7,200
+flops            8,564.8 (23,422)             8,565
+clock tree       531.7 (1,948)                520
+hold buffers     69.1 (1,084)                 90
+repair buffers   772.6 (9,517)                600
+spares           80.5 (576)                   80.5
+total            17,496.3 (131,040)           17,055
+taps             194.9 (6,684)                170
+================ ============================ ==========================
+
+Flops are about half of the cell area and do not change with the clock, so the derivative's area is about release 1.3's. At 17,055 um2 the floorplan check measures 68.8% on the compact outline.
+
 Approved cells
 --------------
 
