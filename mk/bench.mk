@@ -6,6 +6,7 @@ BENCH_LIST = $(BENCH_OUT)/bench.f
 BENCH_RUNS = $(BENCH_OUT)/runs.txt
 BENCH_THREADS ?= 4
 BENCH_RTL ?= rtl
+BENCH_EXTRA ?= tb/bench_extra_runs.txt
 BENCH_VERILATOR = --binary --timing -j $(BENCH_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
 	--x-assign unique -DBCP_PERF_PROBE
 
@@ -37,7 +38,12 @@ cases:
 	$(PYTHON) model/bcp_model.py
 	$(PYTHON) model/gen_cases.py --out tests/cases/bench --num-vars $(NUM_VARS)
 
-# the carry check is built in here only, so the sign-off's bench of design.json stays as it is
+moves-cases:
+	$(PYTHON) model/gen_handback_moves.py --out tests/cases/handback_moves --num-vars $(NUM_VARS)
+
+# The carry check is built in here only, so the sign-off's bench of design.json stays as it is. The bench
+# reads its images under tests/cases/bench of the folder it runs in, so each run of BENCH_EXTRA runs in a folder
+# of its own where that path leads to the run's images.
 bench:
 	$(bench_lists)
 	verilator $(BENCH_VERILATOR) -DBCP_CARRY_CHECK --top-module bcp_tb -f $(BENCH_LIST) tb/bcp_carry_check.sv \
@@ -49,6 +55,13 @@ bench:
 		echo "$$args: $$($(call bench_last,$(BENCH_OUT)/verilator_$$n.log))"; \
 		grep -m 1 '^carry check: ' $(BENCH_OUT)/verilator_$$n.log | sed 's/^/  /'; \
 	done < $(BENCH_RUNS)
+	@n=0; grep -v -e '^#' -e '^ *$$' $(BENCH_EXTRA) | while read -r images args; do \
+		n=$$((n + 1)); folder=$(BENCH_OUT)/extra_$$n; log=$(abspath $(BENCH_OUT))/verilator_extra_$$n.log; \
+		rm -rf $$folder && mkdir -p $$folder/tests/cases && ln -s "$$(realpath $$images)" $$folder/tests/cases/bench; \
+		(cd $$folder && $(abspath $(BENCH_OUT))/obj/bench $$args +period_ns=1.1765) > $$log 2>&1; \
+		echo "$$args on $$images: $$($(call bench_last,$$log))"; \
+		grep -m 1 '^carry check: ' $$log | sed 's/^/  /'; \
+	done
 	$(call bench_judge,verilator)
 
 # bench_sim(LIST, SEED, PLUSARGS) is the simulator's command, set in tools/
@@ -109,4 +122,4 @@ port-trace-compare:
 	done < $(BENCH_RUNS); \
 	echo "port-trace-compare: $$same runs identical, $$differ differ"; test $$differ -eq 0
 
-.PHONY: cases bench bench-4state port-trace-compare
+.PHONY: cases moves-cases bench bench-4state port-trace-compare

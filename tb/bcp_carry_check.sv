@@ -7,6 +7,7 @@ package bcp_carry_pkg;
   longint carried_decisions [4];
   longint decisions [4];
   longint mismatches [4];
+  longint walker_reserved [4];
 
 endpackage
 
@@ -58,8 +59,10 @@ module bcp_carry_check
       // the bank reads the slot only where it decides the head insert
       if (start_insert || handback_now) begin
         decisions[BANK]++;
-        if (head_insert.reserved)
+        if (head_insert.reserved) begin
           carried_decisions[BANK]++;
+          walker_reserved[head_source]++;
+        end
         if (queue_count == 2'd0) begin
           mismatches[BANK]++;
           $error("carry check: bank %0d, cycle %0d: insert decided with an empty queue", BANK, cycle);
@@ -92,9 +95,16 @@ module bcp_carry_summary
       decided += decisions[bank];
       wrong += mismatches[bank];
     end
-    $display("carry check: %0d head cycles compared, %0d with a carried slot (banks %0d %0d %0d %0d), %0d of %0d decisions on a carried slot, %0d mismatches",
+    $display("carry check: %0d head cycles compared, %0d with a carried slot (banks %0d %0d %0d %0d), %0d of %0d decisions on a carried slot (walkers %0d %0d %0d %0d), %0d mismatches",
              heads, carried, carried_cycles[0], carried_cycles[1], carried_cycles[2], carried_cycles[3], used, decided,
-             wrong);
+             walker_reserved[0], walker_reserved[1], walker_reserved[2], walker_reserved[3], wrong);
+
+    // Final blocks print after the bench's own last line, so a failure here becomes the line that the bench
+    // targets judge. A run given +carry_every_walker fails unless every walker sent a reserved insert.
+    if ($test$plusargs("carry_every_walker"))
+      for (int walker = 0; walker < 4; walker++)
+        if (walker_reserved[walker] == 0)
+          $display("BENCH FAIL: carry check: walker %0d sent no reserved insert", walker);
   end
 
 endmodule
