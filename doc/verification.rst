@@ -327,7 +327,7 @@ The bank uses the slot only in the cycle in which it decides the head insert (``
 
 .. code-block:: text
 
-   carry check: 3193 head cycles compared, 16 with a carried slot (banks 0 15 0 1), 16 of 1490 decisions on a carried slot, 0 mismatches
+   carry check: 3193 head cycles compared, 16 with a carried slot (banks 0 15 0 1), 16 of 1490 decisions on a carried slot (walkers 0 15 0 1), 0 mismatches
 
 The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (97a7f64, taken with ``git archive``) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
 
@@ -365,7 +365,41 @@ random, seed 1  cycle 22386, bank 3, tag 0: carried 0, select 180               
 
 Without the check the copy fails the relink run at cycle 63574 (``handback_move_in_bank``, the watch took a new entry of bank 1), but it passes random seed 1, where only the port trace and the check see the change.
 
-Reserved inserts are rare in the bench: 17 in all, 16 of them in the hand-back cases of the relink run, and one in random seed 1, which waited three cycles at the head. Both checks hold with ``scan_en`` low, the only value that ``bcp_tb`` drives. With ``scan_en`` high the clock gate of the bank's first queue entry is open, the entry reloads from the second one every cycle, and the two RTLs could then select different slots for a stale head.
+Reserved inserts are rare in the runs of design.json: 17 in all, 16 of them in the hand-back cases of the relink run, and one in random seed 1, which waited three cycles at the head. None comes from walkers 0 and 2, which is why ``make bench`` adds the run below. Both checks hold with ``scan_en`` low, the only value that ``bcp_tb`` drives. With ``scan_en`` high the clock gate of the bank's first queue entry is open, the entry reloads from the second one every cycle, and the two RTLs could then select different slots for a stale head.
+
+Hand-back moves in every bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the runs of design.json, ``make bench`` runs those listed in ``tb/bench_extra_runs.txt`` (``BENCH_EXTRA``), one a line with its image folder and its plusargs, and judges them in the same way. The bench reads its images from ``tests/cases/bench`` under the folder in which it runs, so each listed run is started in a folder of its own (``build/tb/extra_1`` for the first) in which that path is a link to the run's image folder. The one listed run is ``+test=random +seed=7 +carry_every_walker`` on ``tests/cases/handback_moves``, whose database is named ``random`` because that is the one the random run loads. It is written by ``model/gen_handback_moves.py`` (``make moves-cases``) for the build's ``NUM_VARS``. The seed is odd because the random run loads ``random_wide`` for even seeds when ``NUM_VARS`` is 1,024.
+
+The database holds 144 races, 36 for each bank b. In a race the list of a literal p of another bank holds (p, -r) and, directly behind it, (p, w, r, l), with r and l in bank b and w in a third bank. When p becomes false, the first visit implies -r after the second one has found r free, so the second visit's insert into the list of r reaches bank b after walker b has read the head of r, and it is handed back. The hand-back visit finds p false and l free, and its insert into the list of l carries the reserved slot. No variable is shared between races, and every bank holds 144 entries. A race moves its watch for good, so it can hand back only once. The random controller's assigns start the races in random order at random gaps.
+
+The carry check counts the reserved inserts of each source walker (``head_source``) where the bank decides them, and the summary gives them after the decisions on a carried slot. Under ``+carry_every_walker`` it also prints ``BENCH FAIL: carry check: walker N sent no reserved insert`` for every walker that sent none. The check prints this at the end of simulation, after the bench's own last line, so it is the line by which the bench targets judge the run. On the RTL of commit 2850399 the run passed with these figures:
+
+========================================= ======== ======== ======== ======== =====
+Reserved inserts                          Walker 0 Walker 1 Walker 2 Walker 3 All
+========================================= ======== ======== ======== ======== =====
+runs of design.json (relink, random 1)    0        15       0        2        17
+hand-back moves, seed 7                   13       9        12       11       45
+whole bench                               13       24       12       13       62
+========================================= ======== ======== ======== ======== =====
+
+.. code-block:: text
+
+   +test=random +seed=7 +carry_every_walker on tests/cases/handback_moves: BENCH PASS
+     carry check: 368 head cycles compared, 45 with a carried slot (banks 13 9 12 11), 45 of 277 decisions on a carried slot (walkers 13 9 12 11), 0 mismatches
+
+The run takes 22,082 cycles (26 µs simulated) and 3.0 s of Verilator's wall time within ``make bench``, against about 57 s for the twelve runs of design.json on the same machine. HANDBACKS reads 50 at the end, of which 10 had happened by cycle 3,770 and 42 by cycle 14,089, since the races are used up. No reserved insert was handed back again. A listed run is repeated by hand in its own folder, for example ``cd build/tb/extra_1 && ../obj/bench +test=random +seed=7 +carry_every_walker``.
+
+The race depends on the walker's timing. Trial databases with the same races gave 0 to 3 reserved inserts a walker when the moving clause was two entries behind (p, -r) or ahead of it, while the committed order gave 7 to 17 a walker for each odd seed from 1 to 15. A change of the walker's pipeline can therefore take the hand-backs away, and the run will then fail at the per-walker count rather than pass with nothing compared.
+
+On the copy of the RTL with ``insert_reserve`` tied to 0, ``make bench BENCH_RTL=...`` failed the new run at its first reserved insert, 64 cycles after the load, as well as the relink run and random seed 1 as before (10 runs passed, 3 failed):
+
+.. code-block:: text
+
+   %Error: bcp_carry_check.sv:53: Assertion failed in bcp_tb.dut.u_carry_check_2: carry check: bank 2, tag 0 from walker 2, cycle 2749: carried reserved 0 slot 0, walker select reserved 1 slot 236
+
+The per-walker count was seen to fail the random run of seed 1 on the images of ``tests/cases/bench``, listed with ``+carry_every_walker`` in a list outside the repository. Its one reserved insert comes from walker 3, and the run ended with a failure line for each of walkers 0, 1 and 2.
 
 Netlist simulations
 -------------------
@@ -424,9 +458,11 @@ Running
 Target                      Does
 =========================== ======================================================================================
 ``make cases``              writes ``tests/cases/bench`` from the model
+``make moves-cases``        writes ``tests/cases/handback_moves`` from the model
 ``make eco-src``            makes the patched copy of release 1.2, whose design.json the bench targets take as
                             ``BENCH_JSON``
-``make bench``              builds the bench with Verilator and the carry check and runs every run of design.json
+``make bench``              builds the bench with Verilator and the carry check, runs every run of design.json
+                            and then those of ``tb/bench_extra_runs.txt``
 ``make bench-4state``       runs every run in the four-state simulator (its command is in tools/)
 ``make port-trace-compare`` builds the bench on the RTL of ``PORT_TRACE_BASE`` and on ``BENCH_RTL``, runs every
                             run of design.json on both with the port trace and compares the traces
