@@ -41,8 +41,10 @@ proc load_stage {name} {
   # the platform leaves the power-only layers without resistance
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  # clock nets keep to M4 and up, whose resistance the tree builder and the estimates assume; on M2 and M3 a
+  # gated branch's long nets came out some 50 ps later than estimated
   if {[llength [[ord::get_db_block] getTrackGrids]] > 0} {
-    set_routing_layers -signal M2-M7 -clock M2-M7
+    set_routing_layers -signal M2-M7 -clock M4-M7
   }
 }
 
@@ -254,4 +256,89 @@ proc clock_gate_of {net} {
     set net [[$cell findITerm A] getNet]
   }
   return ""
+}
+
+# each gate's leaves are brought within GATE_BALANCE_PS (20) of the mean of the ungated registers of clk at SS,
+# with the parasitics estimated from the placement or from the global routes. A late gate's clock input moves up
+# to the input net of the tree buffer that drives it, at most twice, and an early one gets a buffer on its clock
+# input, one at a time and at most three. Each step is measured before the next
+proc leaves_behind {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend leaves {*}[leaves_behind [[$inst findITerm Y] getNet]]
+    } else {
+      lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $leaves
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+proc balance_gated_branches {estimate report_file} {
+  set block [ord::get_db_block]
+  set balance_limit [expr {[info exists ::env(GATE_BALANCE_PS)] ? $::env(GATE_BALANCE_PS) : 20.0}]
+  set ungated {}
+  foreach pin [get_pins [all_registers -clock_pins -clock clk]] {
+    set name [get_full_name $pin]
+    regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
+    if {[clock_gate_of [[[$block findInst $inst_name] findITerm $pin_name] getNet]] eq ""} {
+      lappend ungated $name
+    }
+  }
+  set ungated_mean [mean_arrival $ungated]
+  set report [open $report_file w]
+  puts $report [format "ungated registers %d, mean arrival %.1f ps at SS on %s parasitics, limit %.1f ps" \
+    [llength $ungated] $ungated_mean $estimate $balance_limit]
+  puts $report "gate\tleaves\tbefore_ps\tafter_ps\tmoves_up\tbuffers"
+  set balanced 0
+  set worst 0.0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set leaves [leaves_behind [[$gate findITerm GCLK] getNet]]
+    if {[llength $leaves] == 0} continue
+    set before [expr {[mean_arrival $leaves] - $ungated_mean}]
+    set after $before
+    set buffers 0
+    set moves 0
+    while {$after > $balance_limit && $moves < 2} {
+      set clock_input [$gate findITerm CLK]
+      set driver [[$clock_input getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set upper [[[$driver getInst] findITerm A] getNet]
+      $clock_input disconnect
+      $clock_input connect $upper
+      estimate_parasitics -$estimate
+      incr moves
+      set after [expr {[mean_arrival $leaves] - $ungated_mean}]
+    }
+    while {$after < -$balance_limit && $buffers < 3} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
+        -buffer_name clock_balance -net_name clock_balance
+      estimate_parasitics -$estimate
+      incr buffers
+      set after [expr {[mean_arrival $leaves] - $ungated_mean}]
+    }
+    if {$buffers > 0 || $moves > 0 || abs($before) > $balance_limit} {
+      puts $report [format "%s\t%d\t%.1f\t%.1f\t%d\t%d" [$gate getName] [llength $leaves] $before $after $moves $buffers]
+    }
+    if {$buffers > 0 || $moves > 0} {
+      incr balanced
+    }
+    if {abs($after) > abs($worst)} {
+      set worst $after
+    }
+  }
+  puts $report [format "gates balanced %d, largest offset left %.1f ps" $balanced $worst]
+  close $report
+  puts [format "%d clock gates balanced against the ungated registers, largest offset left %.1f ps" $balanced $worst]
 }

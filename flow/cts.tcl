@@ -16,69 +16,12 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
 detailed_placement
 
 # gated branches that the tree leaves more than 20 ps ahead of the ungated registers at SS get a buffer on the
-# gate's clock input, one at a time and at most three a gate, because the tree builder takes no latency target
-# on a pin and balances a gate's branch only coarsely. a late branch is only reported
+# gate's clock input (common.tcl), because the tree builder takes no latency target on a pin and balances a
+# gate's branch only coarsely. routing moves the arrivals again, so the routing stage does the same on its routes
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set balance_limit [expr {[info exists ::env(GATE_BALANCE_PS)] ? $::env(GATE_BALANCE_PS) : 20.0}]
-proc leaves_behind {net} {
-  set leaves {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      lappend leaves {*}[leaves_behind [[$inst findITerm Y] getNet]]
-    } else {
-      lappend leaves "[$inst getName]/[[$iterm getMTerm] getName]"
-    }
-  }
-  return $leaves
-}
-proc mean_arrival {pins} {
-  set sum 0.0
-  foreach pin $pins {
-    set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $pins]}]
-}
-set ungated {}
-foreach pin [get_pins [all_registers -clock_pins -clock clk]] {
-  set name [get_full_name $pin]
-  regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name
-  if {[clock_gate_of [[[$block findInst $inst_name] findITerm $pin_name] getNet]] eq ""} {
-    lappend ungated $name
-  }
-}
-set ungated_mean [mean_arrival $ungated]
 file mkdir $result_dir/reports
-set balance_report [open $result_dir/reports/6_cts_balance.rpt w]
-puts $balance_report [format "ungated registers %d, mean arrival %.1f ps at SS, limit %.1f ps" \
-  [llength $ungated] $ungated_mean $balance_limit]
-puts $balance_report "gate\tleaves\tbefore_ps\tafter_ps\tbuffers"
-set balanced 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
-  set leaves [leaves_behind [[$gate findITerm GCLK] getNet]]
-  if {[llength $leaves] == 0} continue
-  set before [expr {[mean_arrival $leaves] - $ungated_mean}]
-  set after $before
-  set buffers 0
-  while {$after < -$balance_limit && $buffers < 3} {
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins [$gate getName]/CLK] \
-      -buffer_name clock_balance -net_name clock_balance
-    estimate_parasitics -placement
-    incr buffers
-    set after [expr {[mean_arrival $leaves] - $ungated_mean}]
-  }
-  if {$buffers > 0 || abs($before) > $balance_limit} {
-    puts $balance_report [format "%s\t%d\t%.1f\t%.1f\t%d" [$gate getName] [llength $leaves] $before $after $buffers]
-  }
-  if {$buffers > 0} {
-    incr balanced
-  }
-}
-close $balance_report
-puts "$balanced clock gates balanced against the ungated registers"
+balance_gated_branches placement $result_dir/reports/6_cts_balance.rpt
 detailed_placement
 
 # port budgets follow the tree from here on

@@ -43,7 +43,7 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # keep-out in the north-east corner for the process and thermal monitor
 set keepout_left [expr {$die_width - $keepout}]

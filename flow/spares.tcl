@@ -78,7 +78,8 @@ proc is_free {x y half_width half_height} {
 
 # each tile takes its cluster at its centre, or, where a macro or the keep-out covers the centre, at the free
 # point of the tile nearest to it, because the channels between the srams are narrower than a tile. A tile
-# with no free point gets no cluster
+# with no free point, such as one that a macro's halo and the keep-out fill, takes the free point nearest its
+# centre within half a tile around it
 set clusters {}
 set relocated 0
 set skipped 0
@@ -91,14 +92,17 @@ for {set row 0} {$row < $rows} {incr row} {
       set best [list $center_x $center_y]
     } else {
       set best_distance ""
-      for {set x [expr {$center_x - $pitch_x / 2}]} {$x <= $center_x + $pitch_x / 2} {set x [expr {$x + 0.54}]} {
-        for {set y [expr {$center_y - $pitch_y / 2}]} {$y <= $center_y + $pitch_y / 2} {set y [expr {$y + 0.54}]} {
-          set distance [expr {hypot($x - $center_x, $y - $center_y)}]
-          if {($best_distance eq "" || $distance < $best_distance) && [is_free $x $y 2.5 1.5]} {
-            set best [list $x $y]
-            set best_distance $distance
+      foreach span {0.5 1.0} {
+        for {set x [expr {$center_x - $span * $pitch_x}]} {$x <= $center_x + $span * $pitch_x} {set x [expr {$x + 0.54}]} {
+          for {set y [expr {$center_y - $span * $pitch_y}]} {$y <= $center_y + $span * $pitch_y} {set y [expr {$y + 0.54}]} {
+            set distance [expr {hypot($x - $center_x, $y - $center_y)}]
+            if {($best_distance eq "" || $distance < $best_distance) && [is_free $x $y 2.5 1.5]} {
+              set best [list $x $y]
+              set best_distance $distance
+            }
           }
         }
+        if {$best ne ""} break
       }
       if {$best eq ""} {
         incr skipped
@@ -238,7 +242,7 @@ foreach box $blocked {
 file mkdir $result_dir/reports
 set report [open $result_dir/reports/spares.rpt w]
 puts $report [format "grid %d columns by %d rows over the core, pitch %.2f x %.2f um" $columns $rows $pitch_x $pitch_y]
-puts $report [format "clusters %d, of them %d moved off a macro or the keep-out within their tile, tiles without one %d" \
+puts $report [format "clusters %d, of them %d moved off a macro or the keep-out, tiles without one %d" \
   [llength $clusters] $relocated $skipped]
 puts $report [format "farthest point of the standard-cell area from a cluster point %.1f um, at (%.1f, %.1f)" \
   {*}$farthest]

@@ -2,7 +2,18 @@
 
 DESIGN_TOP := bcp_engine
 DESIGN_JSON ?= design.json
-FLOW_DIR ?= $(BUILD)/flow
+
+# outline of the layout, each with its own build folder, die, pin table, floorplan-check settings and grade:
+# standard is the outline frozen at rtl freeze (releases 1.0 to 1.3), compact the derivative sized for 70%
+# utilization at release 1.3's measured areas (plan, section Compact outline)
+OUTLINE ?= compact
+OUTLINES := standard compact
+ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
+$(error OUTLINE must be one of $(OUTLINES))
+endif
+FLOW_DIR_standard := $(BUILD)/flow
+FLOW_DIR_compact := $(BUILD)/compact/flow
+FLOW_DIR = $(FLOW_DIR_$(OUTLINE))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
 
@@ -49,8 +60,12 @@ FLOW_SDC ?= constraints/bcp_engine.func.sdc
 
 # speed grade of the layout: the functional constraints take the core clock's period in ps from it. one layout,
 # built for the 950 MHz grade, is judged by both grades' sign-off configurations
-GRADE ?= 950
+GRADE_standard := 950
+GRADE_compact := 850
+GRADE = $(GRADE_$(OUTLINE))
 GRADES := 850 950
+GRADES_standard := 850 950
+GRADES_compact := 850
 CLK_PERIOD_PS_850 := 1176.5
 CLK_PERIOD_PS_950 := 1052.6
 BCP_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
@@ -66,23 +81,39 @@ FLOW_DONT_USE := DFFHQx4_ASAP7_75t_*
 DONT_USE_FILE := $(FLOW_DIR)/dont_use.txt
 
 # floorplan
-CORE_UTILIZATION ?= 52
 CORE_ASPECT ?= 1.4
 CORE_MARGIN ?= 2.16
 KEEPOUT_SIZE ?= 30
 MACRO_HALO ?= 2
 # outline at rtl freeze, derived from the measured cell and macro area for 52% utilization at 1.4:1
-DIE_SIZE ?= 253.584 181.44
+CORE_UTILIZATION_standard := 52
+DIE_SIZE_standard := 253.584 181.44
+# compact outline, for 70% at release 1.3's 17,496 um2 of cells and 8,427 um2 of macros
+CORE_UTILIZATION_compact := 70
+DIE_SIZE_compact := 234.576 168.48
+CORE_UTILIZATION = $(CORE_UTILIZATION_$(OUTLINE))
+DIE_SIZE = $(DIE_SIZE_$(OUTLINE))
 
-# pins at their places of release 1.0, which the chip was built around (Layout flow document, section Floorplan)
-PIN_TABLE ?= flow/pins.tsv
+# pins at their places of release 1.0, which the chip was built around (Layout flow document, section Floorplan);
+# the compact outline's table is derived from that one by make pin-table
+RELEASED_PIN_TABLE := flow/pins.tsv
+PIN_TABLE_standard := $(RELEASED_PIN_TABLE)
+PIN_TABLE_compact := flow/pins_compact.tsv
+PIN_TABLE = $(PIN_TABLE_$(OUTLINE))
 
 # scan, with spare flops named by the pattern left off the chains while every input is tied
 SCAN_CHAINS ?= 16
 SPARE_PATTERN ?= spare_*
 
 # placement
-PLACE_DENSITY ?= 0.62
+PLACE_DENSITY_standard := 0.62
+PLACE_DENSITY_compact := uniform
+PLACE_DENSITY = $(PLACE_DENSITY_$(OUTLINE))
+
+# spare cell tiles at most this many um on a side: 8 by 6 tiles on either outline
+SPARE_PITCH_standard := 35
+SPARE_PITCH_compact := 29
+SPARE_PITCH = $(SPARE_PITCH_$(OUTLINE))
 
 # global routing: the share of each layer's tracks kept for detailed routing and pin access
 ROUTE_RESERVE_M2 ?= 0.5
@@ -96,7 +127,7 @@ HOLD_MARGIN ?= 10
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
-export SCAN_CHAINS PLACE_DENSITY SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN PIN_TABLE GRADE BCP_CLK_PERIOD_PS
+export SCAN_CHAINS PLACE_DENSITY SPARE_PITCH SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN PIN_TABLE GRADE BCP_CLK_PERIOD_PS
 export ROUTE_RESERVE_M2 ROUTE_RESERVE_M3 ROUTE_RESERVE_UPPER ROUTE_RESERVE_M6
 export SDC_FILE := $(FLOW_SDC)
 export SHIFT_SDC_FILE := $(SHIFT_SDC)
@@ -104,7 +135,7 @@ export SYNTH_LIBS := $(LIB_FILES)
 export SYNTH_DIR := $(FLOW_DIR)
 
 FLOW_SETTINGS = $(DESIGN_TOP) $(NUM_VARS) $(LIB_FILES) $(CELL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT) \
-  $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY) \
+  $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY) $(SPARE_PITCH) \
   $(FAST_LIB_VIEWS) $(CTS_MAX_SLEW) $(HOLD_MARGIN) $(BCP_CLK_PERIOD_PS) $(ROUTE_RESERVE_M2) $(ROUTE_RESERVE_M3) \
   $(ROUTE_RESERVE_UPPER) $(ROUTE_RESERVE_M6)
 
@@ -115,7 +146,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: synth floorplan pdn place_global place cts route repair final gds picture ci-flow check-floorplan check-floorplan-bad check-constraints-bad \
+.PHONY: synth floorplan pdn place_global place cts groute route repair final gds picture ci-flow check-floorplan check-floorplan-bad check-constraints-bad \
   bad-constraints-floorplan FORCE
 
 $(DONT_USE_FILE): $(BUILD)/cells/dont_use.txt
@@ -179,10 +210,20 @@ $(FLOW_DIR)/6_cts.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
 $(FLOW_DIR)/6_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(call layout,flow/cts.tcl,$(FLOW_DIR)/logs/6_cts.log)
 
-# global routing, repair on its wires, detailed routing
+# global routing, with the gated branches balanced again and repair on its wires
+groute: $(FLOW_DIR)/7_groute.odb
+
+$(FLOW_DIR)/groute.stamp: $(SHIFT_SDC) $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/common.tcl flow/groute.tcl FORCE
+	$(stamp)
+
+$(FLOW_DIR)/7_groute.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
+$(FLOW_DIR)/7_groute.odb: $(FLOW_DIR)/groute.stamp
+	$(call layout,flow/groute.tcl,$(FLOW_DIR)/logs/7_groute.log)
+
+# detailed routing
 route: $(FLOW_DIR)/7_route.odb
 
-$(FLOW_DIR)/route.stamp: $(SHIFT_SDC) $(FLOW_DIR)/6_cts.odb $(FLOW_SDC) flow/common.tcl flow/route.tcl FORCE
+$(FLOW_DIR)/route.stamp: $(SHIFT_SDC) $(FLOW_DIR)/7_groute.odb $(FLOW_SDC) flow/common.tcl flow/route.tcl FORCE
 	$(stamp)
 
 $(FLOW_DIR)/7_route.odb: private export FAST_LIB_FILES = $(FAST_LIB_VIEWS)
@@ -230,11 +271,19 @@ $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 # floorplan and scan targets on the placed design. after rtl freeze the outline stays and a change may raise the
 # utilization above 52%, up to a ceiling that leaves the placer room for the hold buffers, tree and repair
-UTILIZATION_MAX ?= 65
+UTILIZATION_MAX_standard := 65
+UTILIZATION_MAX_compact := 76
+UTILIZATION_MAX = $(UTILIZATION_MAX_$(OUTLINE))
 CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
   $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --utilization-max $(UTILIZATION_MAX) \
   --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) --pins $(PIN_TABLE) \
-  --spare '$(SPARE_PATTERN)'
+  --pin-order $(RELEASED_PIN_TABLE) --spare '$(SPARE_PATTERN)'
+
+# the compact outline's pin table from the released one, by the two dies
+pin-table:
+	$(PYTHON) scripts/derive_pins.py $(RELEASED_PIN_TABLE) $(PIN_TABLE_compact) --from-die $(DIE_SIZE_standard) \
+		--to-die $(DIE_SIZE_compact) --source-name $(RELEASED_PIN_TABLE)
+.PHONY: pin-table
 
 # the pin table anew from a layout's DEF: make freeze-pins FREEZE_DEF=... FREEZE_SOURCE='which layout'
 freeze-pins:
@@ -251,7 +300,8 @@ check-floorplan-bad: $(FLOW_DIR)/4_place_global.odb
 	$(PYTHON) tests/cases/floorplan_bad.py $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/floorplan_bad.def
 	@if $(CHECK_FLOORPLAN) $(FLOW_DIR)/floorplan_bad.def > $(FLOW_DIR)/logs/check_floorplan_bad.log 2>&1; then \
 		echo "the floorplan check passed a bad floorplan"; exit 1; fi
-	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks' 'is not the frozen outline' 'pin dec_valid is not at its frozen place'; do \
+	@for fault in 'is turned MY' 'lies in the keep-out' 'chain 0 breaks' 'is not the frozen outline' 'pin dec_valid is not at its frozen place' \
+		'pin imp_ready on the west edge is off the M4 tracks' 'less than 2 M4 tracks' 'south edge.s pins are not in the released order'; do \
 		grep -q "$$fault" $(FLOW_DIR)/logs/check_floorplan_bad.log || { echo "the floorplan check missed: $$fault"; exit 1; }; done
 	@echo "the floorplan check refused the bad floorplan for each planted fault"
 	$(PYTHON) tests/cases/spare_bad.py def $(FLOW_DIR)/4_place_global.def $(FLOW_DIR)/floorplan_spare_bad.def

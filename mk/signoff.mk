@@ -27,9 +27,12 @@ define own_check
 	fi
 endef
 
-# one layout, built for the 950 MHz grade, judged whole by the grade's configuration and then by the product's
-# at 850 MHz, each recorded, one run at a time
-SIGNOFF_CONFIGS ?= bcp_engine_950 bcp_engine
+# the compact outline's layout, built for 850 MHz, is judged by its own configuration. the standard one, built
+# for the 950 MHz grade, is judged by the grade's configuration and then by the product's at 850 MHz, each
+# recorded, one run at a time
+SIGNOFF_CONFIGS_compact := bcp_engine_compact
+SIGNOFF_CONFIGS_standard := bcp_engine_950 bcp_engine
+SIGNOFF_CONFIGS = $(SIGNOFF_CONFIGS_$(OUTLINE))
 
 define signoff_config
 $(call own_check,signoff_$(1),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(1))
@@ -75,7 +78,7 @@ MODEL_CHECK_DIR = $(FLOW_DIR)/model_check
 MODEL_CHECK_CORNERS ?= slow fast
 
 # the layout's own grade writes the timing models and parasitics, and each grade its functional constraints
-OTHER_GRADES := $(filter-out $(GRADE),$(GRADES))
+OTHER_GRADES := $(filter-out $(GRADE),$(GRADES_$(OUTLINE)))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/bcp_engine_$(corner).lib $(VIEW_DIR)/bcp_engine.shift.$(corner).sdc \
   $(foreach grade,$(OTHER_GRADES),$(VIEW_DIR)/bcp_engine_$(grade).func.$(corner).sdc)) $(VIEW_DIR)/bcp_engine.lef gds

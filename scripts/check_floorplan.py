@@ -31,6 +31,8 @@ parser.add_argument("--halo", type=float, required=True, help="um")
 parser.add_argument("--chains", type=int, required=True)
 parser.add_argument("--chain-spread", type=float, default=10.0, help="percent")
 parser.add_argument("--pins", required=True, help="table of frozen pin shapes, from scripts/freeze_pins.py")
+parser.add_argument("--pin-order", help="released pin table, whose edge and order along the edge every pin keeps")
+parser.add_argument("--pin-tracks", type=int, default=2, help="least distance between pins on an edge, in tracks")
 parser.add_argument("--spare", help="name pattern of spare flops, which may stay off the chains while their data, "
                     "clock and scan inputs are tied")
 args = parser.parse_args()
@@ -177,6 +179,60 @@ for bterm in block.getBTerms():
         fail(f"pin {name} is not at its frozen place: {shapes} against {layer} {rect}")
 for name in sorted(set(frozen) - signal_ports):
     fail(f"pin table names {name}, which is no port of the design")
+
+
+# pins on each edge: centred on a track of their layer, at least --pin-tracks tracks apart
+def pin_edge(box):
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.xMax() == die.xMax():
+        return "east"
+    return "north"
+
+
+edges = {}
+for bterm in block.getBTerms():
+    if bterm.getSigType() in ("POWER", "GROUND"):
+        continue
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            along_y = pin_edge(box) in ("west", "east")
+            centre = (box.yMin() + box.yMax()) // 2 if along_y else (box.xMin() + box.xMax()) // 2
+            edges.setdefault(pin_edge(box), []).append((centre, bterm.getName(), box.getTechLayer()))
+for edge, members in sorted(edges.items()):
+    members.sort(key=lambda member: member[0])
+    for centre, name, layer in members:
+        grid = block.findTrackGrid(layer)
+        starts = grid.getGridPatternY(0) if edge in ("west", "east") else grid.getGridPatternX(0)
+        origin, count, step = starts
+        if (centre - origin) % step:
+            fail(f"pin {name} on the {edge} edge is off the {layer.getName()} tracks")
+    for (first, first_name, layer), (second, second_name, _) in zip(members, members[1:]):
+        grid = block.findTrackGrid(layer)
+        step = (grid.getGridPatternY(0) if edge in ("west", "east") else grid.getGridPatternX(0))[2]
+        if second - first < args.pin_tracks * step:
+            fail(f"pins {first_name} and {second_name} on the {edge} edge are {um(second - first):.3f} um apart, "
+                 f"less than {args.pin_tracks} {layer.getName()} tracks")
+    print(f"{edge} edge: {len(members)} pins, closest {min((b[0] - a[0] for a, b in zip(members, members[1:])), default=0) / dbu:.3f} um apart")
+
+# the released table's edges and order along each edge
+if args.pin_order:
+    released = {}
+    for line in open(args.pin_order):
+        if line.startswith("#") or not line.strip():
+            continue
+        words = line.split()
+        x1, y1, x2, y2 = map(float, words[2:6])
+        edge = "west" if x1 == 0 else "south" if y1 == 0 else "other"
+        released.setdefault(edge, []).append(((y1 + y2) if edge == "west" else (x1 + x2), words[0]))
+    for edge in released:
+        order = [name for _, name in sorted(released[edge])]
+        placed = [name for _, name, _ in edges.get(edge, [])]
+        if order != placed:
+            moved = next((a for a, b in zip(order, placed) if a != b), None)
+            fail(f"the {edge} edge's pins are not in the released order, first at {moved}")
 for net in block.getNets():
     if net.getSigType() in ("POWER", "GROUND"):
         continue
