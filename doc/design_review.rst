@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed six times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), the fifth the ECO of release 1.2 (U1 to U10), and the sixth the 950 MHz grade of release 1.3 (V1 to V16). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
+The plan was reviewed seven times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), the fifth the ECO of release 1.2 (U1 to U10), the sixth the 950 MHz grade of release 1.3 (V1 to V16), and the seventh the compact outline of release 1.4 (C1 to C7). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
 
 First review
 ------------
@@ -425,3 +425,54 @@ The sixth review covered the 950 MHz grade of release 1.3 (plan, section Speed g
      - low
      - The plan gives 967 ps, the enable budgets (about 880 ps with a subtree, 910 ps for an SRAM's gate), the grade's period in the text below the table, and routed slacks for every group.
      - The plan as changed.
+
+Seventh review
+--------------
+
+The seventh review covered the compact outline of release 1.4 (plan, section Compact outline). It was made by reading only, from the requirements and the changed plan, and it worked cases through the channels beside the macros at the narrower slots, the crossbar and table-read wires at the new distances, the keep-out corner against the east-most slot, the pin pitch on the shortened edges, hold and the gated-branch balance at FF, IR drop at 70%, the scan chains and the spare grid, and the outline's arithmetic and area account. It found the die and core sums, the slot and channel widths, the pin pitch, the one-cycle table read, the IR estimate and the chains correct. The plan was fixed for each finding before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The macros and halos (about 11,000 um2) do not shrink with the die, so the rows for standard cells shrink by 1.24 and not by the 1.16 of the cores. The plan's M6 estimate (65%) and its density figure were therefore low.
+     - medium
+     - The plan derives the density over the rows (about 66% at the expected area, 54% in release 1.3) and M6 at about 68% in the most crowded region, and places the cells at an even density on the compact outline.
+     - Runs compact-1 to compact-4: layer use at most 41.5% (M3) over the die, and the gcell edges over capacity by region.
+   * - C2
+     - The flow built at 950 MHz unless told, and CI's early check ran at 950 MHz alone, so a default build would have been the compact outline at 950 MHz, and ``bcp_engine_compact`` never judged in CI.
+     - medium
+     - ``OUTLINE=compact`` is the default and sets ``GRADE`` to 850. CI places both outlines with their floorplan checks and runs the early sign-off of ``bcp_engine_compact`` on the compact placement and of ``bcp_engine_950`` on the standard one.
+     - ``make ci``.
+   * - C3
+     - The balance after global routing was not said to come before the repair there, FF was never balanced, and the three-buffer cap was unclear.
+     - medium
+     - The balance on the global routes runs before the repair at global routing, so hold and setup repair follow it. The cap is three buffers and two moves a pass, and the routed layout is measured at SS and FF, where a gate outside 20 ps is a miss.
+     - ``reports/7_route_balance.rpt`` of each run and ``make clock-arrivals`` on the routed layout (runs compact-3 and compact-4: every gate within 20 ps at both corners).
+   * - C4
+     - The spare tile in the eighth column of the sixth row has no free site (C3's halo and the keep-out fill it), so its cluster would be dropped.
+     - low
+     - A tile without a free site takes the free point nearest its centre within half a tile around it.
+     - ``reports/spares.rpt``: 48 clusters, the farthest point 21.5 um from one (run compact-2 on).
+   * - C5
+     - The count across the logic band left out the eastern walkers' implication lanes to the west end and the load data to the banks on both sides.
+     - low
+     - The plan counts about 1,000 signals against about 2,400 tracks, 42%.
+     - The congestion reports of the compact runs.
+   * - C6
+     - M6's reserve was given two ways (0.15 with M4 to M7, and 0.05), so the rule against lower reserves could not be checked.
+     - low
+     - The plan gives each layer's reserve once: 0.5 on M2, 0.3 on M3, 0.15 on M4, M5 and M7, and 0.05 on M6.
+     - The routing stage's settings by layer, as in release 1.3.
+   * - C7
+     - The compact outline leaves the specification's 52% at RTL freeze without saying so, and the floorplan ceiling moves from 65% to 76%.
+     - low
+     - The plan states that 52% applied at RTL freeze, which the standard outline met, and gives each outline's ceiling. The compact limits' outline goal is the reason.
+     - The floorplan check of each outline.
+

@@ -202,7 +202,7 @@ Both grades read one functional SDC. The core clock's period comes from the vari
 
 The port budgets are absolute times, so a port register keeps 124 ps less inside the block at 950 MHz. With 35 ps of uncertainty a decision or implication port keeps 547.6 ps inside the block (671.5 ps at 850 MHz) and the load port 367.6 ps (491.5 ps), against a register at the pin. The budgets count from the mean clock arrival at the registers, which the SDC takes in each corner's own session, and the port registers are held near it by the sign-off's port skew figure (24.1 ps in release 1.2).
 
-Because only the period changes, every check that the period enters is looser at 850 MHz by 124 ps: setup, the port budgets, the one-period bounds, the clock gating setup, the minimum pulse width, power and IR drop. Hold, clock gating hold, slew, capacitance, fanout, the cell audit, the SLVT share, DRC and LVS are the same in both configurations. Nothing that passes at 950 MHz can fail at 850 MHz, so CI runs the early sign-off at 950 MHz alone.
+Because only the period changes, every check that the period enters is looser at 850 MHz by 124 ps: setup, the port budgets, the one-period bounds, the clock gating setup, the minimum pulse width, power and IR drop. Hold, clock gating hold, slew, capacitance, fanout, the cell audit, the SLVT share, DRC and LVS are the same in both configurations. Nothing that passes at 950 MHz can fail at 850 MHz on the same layout, so CI runs the early sign-off of the standard outline at 950 MHz alone. The compact outline's layout is built for 850 MHz and judged there (section Compact outline).
 
 Paths
 ~~~~~
@@ -256,7 +256,7 @@ The compact outline is release 1.4 of the block, a derivative for the 32-engine 
 Outline
 ~~~~~~~
 
-Release 1.3 measured 17,496 um2 of standard cells (taps aside) and 8,427 um2 of macros. At 70% these need 37,033 um2 of core less the keep-out. With the core 2.16 um inside the die, the keep-out's 775 um2 inside the core and the ratio 1.4:1, the core is 230.1 x 164.3 um. Snapped to the placement grid and the rows, the die is 234.576 x 168.48 um (543 pitches of 0.432 um, 78 rows of 2.16 um), 39,520 um2 at 1.392:1, and the core is 230.256 x 164.16 um. At release 1.3's areas the floorplan check then measures 70.0%, against 59.8% on release 1.3's own outline. The floorplan check holds the compact outline with a ceiling of 76%, which leaves the flow room for the tree, hold buffers and repair above the 70% at which the outline was sized.
+Release 1.3 measured 17,496 um2 of standard cells (taps aside) and 8,427 um2 of macros. At 70% these need 37,033 um2 of core less the keep-out. With the core 2.16 um inside the die, the keep-out's 775 um2 inside the core and the ratio 1.4:1, the core is 230.1 x 164.3 um. Snapped to the placement grid and the rows, the die is 234.576 x 168.48 um (543 pitches of 0.432 um, 78 rows of 2.16 um), 39,520 um2 at 1.392:1, and the core is 230.256 x 164.16 um. At release 1.3's areas the floorplan check then measures 70.0%, against 59.8% on release 1.3's own outline. The floorplan check holds the compact outline with a ceiling of 76%, which leaves the flow room for the tree, hold buffers and repair above the 70% at which the outline was sized. The specification's 52% applies at RTL freeze, which the standard outline met (51.9% on the first routed layout). The compact outline departs from it on purpose, as its limits' outline goal states, and the floorplan check's ceilings are 65% on the standard outline and 76% on the compact one.
 
 ================================ ===================== =====================
 Figure                           Standard (1.3)        Compact (1.4)
@@ -281,7 +281,7 @@ Wires across the macro field and the logic band
 
 The macros block M1 to M4, so a wire that crosses the band from east to west has only M6. M6 gives 15.6 tracks a micron, of which the straps take about 7% and the reserve 5%, about 1,220 tracks over the band's 88 um. No unit's traffic has to cross the band along it, because the crossbars, the table and the walkers are in the logic band, so M6 over the macros carries only local jogs between a channel and its neighbour.
 
-The logic band carries the crossbars. Across a north-south cut through its middle, with the table in the middle and two walkers on each side, the fetch crossbar's responses cross about twice 2 x 128 bits (the two western clause banks to the eastern walkers and back), the relink crossbar's inserts about 160, and the trail's dispatch and the table's write ports a few tens, about 800 signals in all. M4 (17.7 tracks a micron after its reserve) and M6 (13.9) give about 2,400 tracks over the compact band's 76 um, against about 2,800 over release 1.3's 89 um, so the cut stays at about a third of its supply. The demand on every layer rises by about the ratio of the areas, 16%, less the shorter wires. Release 1.3 used 59% of M6 after repair, so the compact layout's M6 is expected at about 65%, with the most crowded gcells where the walkers meet the clause banks' channels, as in runs speed-1 and speed-2. Those are read from the congestion map of the first compact layout, and any fix goes where the overflow arises, never into a lower reserve than release 1.3's (M2 0.5, M3 0.3, M4 to M7 0.15, M6 0.05).
+The logic band carries the crossbars. Across a north-south cut through its middle, with the table in the middle and two walkers on each side, the fetch crossbar's responses cross about twice 2 x 128 bits (the two western clause banks to the eastern walkers and back), the relink crossbar's inserts about 160, the eastern walkers' implication lanes on their way to the implication output at the west end 64, the load port's 128-bit data on its way to the banks on both sides 128, and the trail's dispatch and the table's write ports a few tens, about 1,000 signals in all. M4 (17.7 tracks a micron after its reserve) and M6 (13.9) give about 2,400 tracks over the compact band's 76 um, against about 2,800 over release 1.3's 89 um, so the cut stays at about 42% of its supply. The macros and their halos (about 11,080 um2) do not shrink with the die, so the rows that standard cells can use shrink from about 32,300 um2 to about 25,950 um2, a ratio of 1.24 and not the 1.16 of the cores. The cells fill about 66% of those rows at the expected 17,055 um2 and 67% at release 1.3's areas, against 54% in release 1.3, and the demand on every layer rises by about that ratio, less the shorter wires. Release 1.3 used 59% of M6 in its most crowded region, so the compact layout's M6 there is expected at about 68%, with the most crowded gcells where the walkers meet the clause banks' channels, as in runs speed-1 and speed-2. On the compact outline the placer therefore spreads the cells as evenly as the rows allow (an even target density, where release 1.3 placed to 0.62), so that no bin is packed above the average where the walkers and the crossbars meet (runs compact-1 to compact-4). Those are read from the congestion map of the first compact layout, and any fix goes where the overflow arises, never into a lower reserve than release 1.3's: 0.5 on M2, 0.3 on M3, 0.15 on M4, M5 and M7, and 0.05 on M6. The track figures above use these reserves.
 
 Pins
 ~~~~
@@ -301,14 +301,14 @@ The grid is the same: followpins on M1 and M2, straps on M5 and M6 at a 10.8 um 
 Timing, hold and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The layout is built for 850 MHz, so the repair and the SLVT share that the 950 MHz grade needed are not carried. Release 1.3's layout had +173.6 ps at SS at 850 MHz. Wires in the compact outline are about 7% shorter, and cells are denser, so the placer's detours and the repair's buffers set the slack more than the distances do. Shorter wires leave less delay on short paths, so hold repair at FF may add buffers, mainly at the SRAM inputs and on scan paths, and those go into the channels.
+The layout is built for 850 MHz: ``OUTLINE=compact``, the flow's default outline from release 1.4 on, sets ``GRADE`` to 850, so the repair and the SLVT share that the 950 MHz grade needed are not carried. ``OUTLINE=standard`` still builds release 1.3's outline for 950 MHz. CI places both outlines, holds each to its floorplan check, and runs the early sign-off of ``bcp_engine_compact`` at 850 MHz on the compact placement and of ``bcp_engine_950`` on the standard one. Release 1.3's layout had +173.6 ps at SS at 850 MHz. Wires in the compact outline are about 7% shorter, and cells are denser, so the placer's detours and the repair's buffers set the slack more than the distances do. Shorter wires leave less delay on short paths, so hold repair at FF may add buffers, mainly at the SRAM inputs and on scan paths, and those go into the channels.
 
-The gated branches are balanced at SS as before, after the tree, and again after global routing on the routes' parasitics, with the same rule (a BUFx2 on the gate's clock input while its leaves arrive more than 20 ps before the ungated mean, at most three). The routed layout is measured at SS and FF by ``make clock-arrivals``, and any gate outside 20 ps is a miss of the release.
+Clock nets are routed on M4 to M7 only, whose resistance (about 0.02 ohm a micron of track) the tree builder and the estimates assume. On M2 and M3, whose resistance is 2.4 and 1.9 times M5's, the long gated nets of the compact layout came out some 50 ps later than estimated, and 117 gates were more than 20 ps late after routing (run compact-2). The gated branches are balanced at SS after the tree, on the placement's parasitics, and again after global routing on the routes' parasitics, before the repair at global routing, so that setup and hold repair follow every change. A gate whose leaves arrive more than 20 ps before the ungated mean gets a BUFx2 (LVT) on its clock input, at most three in each pass. A gate whose leaves arrive more than 20 ps after the mean has its clock input moved up to the input net of the tree buffer that drives it, at most twice in each pass, which takes one buffer's delay (about 20 to 30 ps at SS) off its branch, and a move that overshoots is then buffered as an early gate. Each step is measured before the next. A delay at SS is about 1.6 to 2 times the same delay at FF, so a branch within 20 ps at SS is within about 12 ps at FF, and the balance is judged at SS. The routed layout is measured at SS and FF by ``make clock-arrivals``, and any gate outside 20 ps at either corner is a miss of the release. Release 1.3's routed layout had its gated leaves +1.9 ps from the ungated mean at SS, with two gates 23.7 and 23.0 ps early (run release-1.3).
 
 Scan and spare cells
 ~~~~~~~~~~~~~~~~~~~~
 
-The 16 chains keep their flops (1,463 or 1,464 each), stitched by location as before. The spare cells keep release 1.3's 48 clusters of the same cells, on a grid of 8 by 6 tiles of 28.8 x 27.4 um over the smaller core (release 1.3: 31.2 x 29.5 um), so every point of the standard-cell area is within about 20 um of a cluster, against 23.3 um in release 1.3.
+The 16 chains keep their flops (1,463 or 1,464 each), stitched by location as before. The spare cells keep release 1.3's 48 clusters of the same cells, on a grid of 8 by 6 tiles of 28.8 x 27.4 um over the smaller core (release 1.3: 31.2 x 29.5 um), so every point of the standard-cell area is within about 20 um of a cluster, against 23.3 um in release 1.3. The tile in the eighth column of the sixth row has no free site, because C3's halo and the keep-out fill it, so its cluster takes the free point nearest the tile's centre within half a tile around the tile, under the keep-out.
 
 Cell area by class
 ~~~~~~~~~~~~~~~~~~
