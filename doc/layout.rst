@@ -1,7 +1,22 @@
 Layout flow
 ===========
 
-The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in ``build/flow``, and is redone only when the content of its inputs or of the flow's settings changes. The layout is built for a speed grade, ``GRADE``, 950 MHz unless given, whose core clock period the functional constraints read from ``BCP_CLK_PERIOD_PS`` (plan, section Speed grade at 950 MHz). The layout scripts are in ``flow/``, the settings in ``mk/flow.mk``, and the tools that run each stage are named in ``tools/README.rst``.
+The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in the outline's build folder, and is redone only when the content of its inputs or of the flow's settings changes. ``OUTLINE`` chooses the outline, and with it the build folder, the die, the pin table, the floorplan check's ceiling, the speed grade and the placement settings:
+
+=================== ========================= ===================================
+Setting             ``compact`` (default)     ``standard``
+=================== ========================= ===================================
+release             1.4                       1.3
+build folder        ``build/compact/flow``    ``build/flow``
+die                 234.576 x 168.48 um       253.584 x 181.44 um
+pin table           ``flow/pins_compact.tsv`` ``flow/pins.tsv``
+utilization ceiling 76%                       65%
+``GRADE``           850                       950
+placement density   even                      0.62
+spare tiles         at most 29 um             at most 35 um
+=================== ========================= ===================================
+
+The functional constraints read the core clock period of the grade from ``BCP_CLK_PERIOD_PS`` (plan, section Speed grade at 950 MHz). The layout scripts are in ``flow/``, the settings in ``mk/flow.mk``, and the tools that run each stage are named in ``tools/README.rst``.
 
 ============ ==================== ==============================================================================
 Stage        Database             Work
@@ -13,7 +28,8 @@ place_global ``4_place_global``   global placement, chains stitched by location,
 place        ``5_place``          clock gates moved to their flops, spare cells, port buffers, repair, detailed placement
 cts          ``6_cts``            clock trees through the clock gates, gated branches balanced, constraints read again,
                                   setup and hold repair
-route        ``7_route``          global routing, repair on its wires, antenna check, detailed routing
+groute       ``7_groute``         global routing, gated branches balanced on its parasitics, repair on its wires
+route        ``7_route``          antenna check, detailed routing
 repair       ``8_repair``         setup and hold repair on extracted wires, changed nets routed again
 final        ``9_final``          filler cells, final DEF and netlist, timing on extracted wires
 gds          ``9_final.gds``      the DEF streamed out with the kit's cell layouts
@@ -21,7 +37,7 @@ views        ``views/``           abstract, netlist, and a timing model, parasit
                                   and grade
 ============ ==================== ==============================================================================
 
-``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about ten minutes on four threads, and the views about two more (run release-1.3).
+``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about ten minutes on four threads, and the views about two more (runs release-1.3 and release-1.4). Release 1.3's layout is not rebuilt byte for byte by ``OUTLINE=standard``, because the stages after placement changed for the compact outline (clock layers, the balance on the global routes). Release 1.3 rebuilds from its own commit.
 
 Views
 -----
@@ -31,7 +47,7 @@ The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session
 Floorplan
 ---------
 
-The die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle. Their places are frozen at those of release 1.0, which the chip was built around: the floorplan stage places every signal pin from the pin table ``flow/pins.tsv``, which ``scripts/freeze_pins.py`` wrote from release 1.0's floorplan (``make freeze-pins``), and it stops on a port that the table lacks or a name that is no port. Until then the stage placed the pins anew in every run within their edge spans, so the gated netlist of release 1.1's first runs had moved 360 of the 425 signal pins, by 7.7 um on average and up to 68.6 um (``ld_addr[7]``); the frozen table puts them back. The floorplan check holds every pin to the table.
+The standard die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), and the compact die 234.576 x 168.48 um, for 70% at release 1.3's areas (plan, section Compact outline), each with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle. Their places are frozen at those of release 1.0, which the chip was built around: the floorplan stage places every signal pin from the pin table ``flow/pins.tsv``, which ``scripts/freeze_pins.py`` wrote from release 1.0's floorplan (``make freeze-pins``), and it stops on a port that the table lacks or a name that is no port. Until then the stage placed the pins anew in every run within their edge spans, so the gated netlist of release 1.1's first runs had moved 360 of the 425 signal pins, by 7.7 um on average and up to 68.6 um (``ld_addr[7]``); the frozen table puts them back. The floorplan check holds every pin to the table. The compact outline's table, ``flow/pins_compact.tsv``, is written by ``make pin-table`` (``scripts/derive_pins.py``) from the released table: each pin keeps its edge, layer and order, its centre moves in proportion to the edge's length and is snapped to its layer's track, and pins closer than the released table's 0.096 um are pushed apart to it. On the compact outline the floorplan check also holds the pins to the released table's order along each edge, and on either outline to their layer's tracks, at least two tracks apart.
 
 Scan
 ----
@@ -55,16 +71,16 @@ M6 and M8 both run east to west, so M6 reaches the top straps through a stack up
 Clock tree
 ----------
 
-``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5. The tree reaches the 595 clock gates and the ungated flops, and balances the branch behind each gate, a register group or one SRAM's clock pin, against the ungated flops, so every gate is tapped earlier by its own delay and that of its subtree. Before the tree, in the placement stage, each gate is moved to the centre of the clock pins that it drives and legalized there, and each SRAM's gate to the macro's clock pin, west of its halo. The global placer had left the gates 14 um from that centre on average and up to 107 um, and after the move they sit within about 1 um of it (``5_place_gates.rpt``). The stage reports the registers and buffers behind each gate (``6_cts_gates.rpt``) and the worst enable paths into the gates (``6_cts_enables.rpt``), which are timed against the earlier clock at the gate. The ``pclk`` tree is built behind the test clock mux.
+``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5 and routed on M4 to M7 only, so that the routed tree keeps the resistance that the tree builder assumed. Routed on M2 and M3, the long gated nets of the compact outline came out some 50 ps later than estimated (run compact-2). The tree reaches the 595 clock gates and the ungated flops, and balances the branch behind each gate, a register group or one SRAM's clock pin, against the ungated flops, so every gate is tapped earlier by its own delay and that of its subtree. Before the tree, in the placement stage, each gate is moved to the centre of the clock pins that it drives and legalized there, and each SRAM's gate to the macro's clock pin, west of its halo. The global placer had left the gates 14 um from that centre on average and up to 107 um, and after the move they sit within about 1 um of it (``5_place_gates.rpt``). The stage reports the registers and buffers behind each gate (``6_cts_gates.rpt``) and the worst enable paths into the gates (``6_cts_enables.rpt``), which are timed against the earlier clock at the gate. The ``pclk`` tree is built behind the test clock mux.
 
-The tree builder balances a gate's branch only coarsely and takes no latency target on a pin. After the tree, the mean arrival of each gate's leaves is compared at SS with that of the ungated registers of ``clk``, and a gate whose leaves arrive more than 20 ps early (``GATE_BALANCE_PS``) gets a BUFx2 on its clock input and is measured again, up to three times (``6_cts_balance.rpt``). ``make clock-arrivals ARRIVAL_STAGE=STAGE`` measures a stage's layout in one session a corner and gives the mean arrival of gated and ungated leaves by unit at SS and FF, and every gate more than 20 ps from the ungated mean.
+The tree builder balances a gate's branch only coarsely and takes no latency target on a pin. After the tree, the mean arrival of each gate's leaves is compared at SS with that of the ungated registers of ``clk``. A gate whose leaves arrive more than 20 ps late (``GATE_BALANCE_PS``) has its clock input moved up to the input net of the tree buffer that drives it, at most twice, and a gate whose leaves arrive more than 20 ps early gets a BUFx2 on its clock input, at most three times, each step measured before the next (``6_cts_balance.rpt``). The global routing stage does the same on the routes' parasitics, before its repair (``7_route_balance.rpt``). ``make clock-arrivals ARRIVAL_STAGE=STAGE`` measures a stage's layout in one session a corner and gives the mean arrival of gated and ungated leaves by unit at SS and FF, and every gate more than 20 ps from the ungated mean.
 
 After the tree the constraints are read again, so that the port budgets count from the tree's mean arrival. From here on the functional mode is timed at the slow and fast corners, and the shift mode in two scenes of its own, so that repair also mends hold on ``scan_en`` and removal at the reset synchronizers, which the functional mode holds still. Hold is repaired with a margin of 10 ps.
 
 Routing
 -------
 
-Signals and clocks route on M2 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, 5% of M6's and 15% of the other layers above (``ROUTE_RESERVE_M2``, ``ROUTE_RESERVE_M3``, ``ROUTE_RESERVE_M6``, ``ROUTE_RESERVE_UPPER``). M6 keeps less because the router already takes its power straps off its tracks, 7.5% of them, and with 15% on top it was the layer that ran over capacity (run speed-2). Every run is judged by one measure of congestion: the gcell edges over capacity that the global router reports after its repair, before detailed routing, and the tracks over (``reports/7_route_congestion_repaired.rpt`` lists them). The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
+Signals route on M2 to M7 and clocks on M4 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, 5% of M6's and 15% of the other layers above (``ROUTE_RESERVE_M2``, ``ROUTE_RESERVE_M3``, ``ROUTE_RESERVE_M6``, ``ROUTE_RESERVE_UPPER``). M6 keeps less because the router already takes its power straps off its tracks, 7.5% of them, and with 15% on top it was the layer that ran over capacity (run speed-2). Every run is judged by one measure of congestion: the gcell edges over capacity that the global router reports after its repair, before detailed routing, and the tracks over (``reports/7_route_congestion_repaired.rpt`` lists them). The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
 
 ECO
 ---
@@ -94,7 +110,7 @@ The routed netlist of the ECO is proved equal to the patched RTL in two steps (`
 Spare cells
 ~~~~~~~~~~~
 
-The placement stage places spare cells with ``flow/spares.tcl`` after the clock gates are set beside their flops, before the clock tree, so that their tie nets route with the block. An ECO on a layout without spares places them after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most 35 um on a side, 8 columns by 6 rows, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no other cell moves. The count, pitch, contents, area and reach are written to ``reports/spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
+The placement stage places spare cells with ``flow/spares.tcl`` after the clock gates are set beside their flops, before the clock tree, so that their tie nets route with the block. An ECO on a layout without spares places them after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most ``SPARE_PITCH`` on a side (35 um on the standard outline and 29 um on the compact one), 8 columns by 6 rows on either, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. A tile with no free point takes the free point nearest its centre within half a tile around it, as the compact outline's tile beside C3 and under the keep-out does. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no other cell moves. The count, pitch, contents, area and reach are written to ``reports/spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
 
 Checks of the flow's own
 ------------------------
@@ -102,7 +118,7 @@ Checks of the flow's own
 ================================= ===============================================================
 Check                             Holds
 ================================= ===============================================================
-``scripts/check_floorplan.py``    the frozen outline, utilization from 4 points below 52% up to a ceiling of 65%, keep-out free of cells and of M1 to M7 shapes, pin edges and layers, every signal pin at its place in the pin table, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
+``scripts/check_floorplan.py``    the outline, utilization from 4 points below its target (52% or 70%) up to its ceiling (65% or 76%), keep-out free of cells and of M1 to M7 shapes, pin edges and layers, every signal pin at its place in the pin table, on its layer's tracks, two tracks apart and in the released order along its edge, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
 ``scripts/audit_cells.py``        no removed cell of any rule, clock, hold and tie cells included, and SLVT share at most 35%, reported to ``reports/audit.txt``
 ``scripts/check_abstract.py``     abstract outline and pins equal to the final DEF, pins on their edge and layer, M1 to M7 obstructed over the outline and keep-out, nothing above
 ``make timing-model``             the timing models against the routed block's own port timing at the slow and fast corners, within 10 ps or 5%
