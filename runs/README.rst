@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2). Rows from speed-1 on are timed at 950 MHz, and their overflow is the gcell edges over capacity after the repair at global route; release-1.3 also meets 850 MHz with +173.6 ps.
+One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2). Rows from speed-1 to release-1.3 are timed at 950 MHz, and rows from speed-1 on give as overflow the gcell edges over capacity after the repair at global route; release-1.3 also meets 850 MHz with +173.6 ps. Rows from compact-1 on are the compact outline at 850 MHz.
 
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 Run         Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
@@ -22,6 +22,12 @@ release-1.2 84ded7e  640       sign-off, ECO  +42.4     0       +13.8    6 edges
 speed-1     97a7f64  640       sign-off, part +33.8     0       +11.9    24 edges   not run   130,608 placed, 17,362
 speed-2     8f0ae54  640       route (est.)   +36.8     0       +10.6    1 edge     router 0  131,040 placed
 release-1.3 67df589  640       sign-off       +49.7     0       +10.1    1 edge     0         131,040 placed, 17,496
+compact-1   92cd255* 640       groute (est.)  +36.2     0       +11.2    12 edges   not run   130,525 placed
+compact-2   92cd255* 640       route (est.)   +24.0     0       +14.0    23 edges   router 0  not read
+compact-3   92cd255* 640       route (est.)   +49.7     0       +10.1    10 edges   router 0  not read
+compact-4   92cd255  640       sign-off, part +64.7     0       +13.0    1 edge     router 0  133,321 placed, 17,586
+compact-5   92cd255* 640       groute (est.)  +13.3     0       +10.0    19 edges   not run   not read
+compact-6   387b4a2* 640       groute (est.)  +21.4     0       +10.1    6 edges    not run   not read
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -32,6 +38,7 @@ Records
 - ``speed-1.rst``: release 1.2's design built anew at 950 MHz, its path profile and clock arrivals by unit.
 - ``speed-2.rst``: the spare cells in the flow, the carried reserved slot, and the global-route tries that set M6's reserve.
 - ``release-1.3.rst``: the release run of release 1.3, both grades from one layout.
+- ``compact-1.rst`` to ``compact-4.rst`` and ``compact-6.rst``: release 1.3's flow on the compact outline, the routability-driven placement and the balance on the global routes, the clock layers that put every gated branch within 20 ps after routing, the even placement density (with the spread strap pair of compact-5), and the lower density below the macro band. A commit marked * is the first that holds the run's settings but for the change that its record names, which was tried on the working tree.
 - ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.
 - ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.
 - ``route-3.rst``: the SRAM clock buffers and the third whole sign-off run, which ends open on the throughput goal alone.
