@@ -28,6 +28,7 @@ compact-3   92cd255* 640       route (est.)   +49.7     0       +10.1    10 edge
 compact-4   92cd255  640       sign-off, part +64.7     0       +13.0    1 edge     router 0  133,321 placed, 17,586
 compact-5   92cd255* 640       groute (est.)  +13.3     0       +10.0    19 edges   not run   not read
 compact-6   387b4a2* 640       groute (est.)  +21.4     0       +10.1    6 edges    not run   not read
+release-1.4 387b4a2  640       sign-off       +64.7     0       +13.0    1 edge     0         133,321 placed, 17,586
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -38,6 +39,7 @@ Records
 - ``speed-1.rst``: release 1.2's design built anew at 950 MHz, its path profile and clock arrivals by unit.
 - ``speed-2.rst``: the spare cells in the flow, the carried reserved slot, and the global-route tries that set M6's reserve.
 - ``release-1.3.rst``: the release run of release 1.3, both grades from one layout.
+- ``release-1.4.rst``: the release run of release 1.4, the compact outline at 850 MHz, open on the throughput goal alone, against release 1.3 at 850 MHz.
 - ``compact-1.rst`` to ``compact-4.rst`` and ``compact-6.rst``: release 1.3's flow on the compact outline, the routability-driven placement and the balance on the global routes, the clock layers that put every gated branch within 20 ps after routing, the even placement density (with the spread strap pair of compact-5), and the lower density below the macro band. A commit marked * is the first that holds the run's settings but for the change that its record names, which was tried on the working tree.
 - ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.
 - ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.

@@ -33,6 +33,23 @@ bcp_engine_950,setup_slack_ns,0.049697
 bcp_engine_950,synth_cells,118686
 bcp_engine_950,timed_endpoints,120797
 bcp_engine_950,wire_length_um,1.05728e+06
+bcp_engine_compact,bench_peak_visits_per_kcycle,4000
+bcp_engine_compact,bench_relink_fence_cycles,14
+bcp_engine_compact,bench_watch_visits_per_kcycle,475
+bcp_engine_compact,bench_watch_visits_per_kcycle_5sat,477
+bcp_engine_compact,cell_area_um2,17585.9
+bcp_engine_compact,core_area_um2,37798.8
+bcp_engine_compact,die_area_um2,39521.4
+bcp_engine_compact,excepted_endpoints,150
+bcp_engine_compact,exceptions,12
+bcp_engine_compact,hold_slack_ns,0.012972
+bcp_engine_compact,max_delays_ns,1.1765
+bcp_engine_compact,period_ns,1.1765
+bcp_engine_compact,power_mw,53.7517
+bcp_engine_compact,setup_slack_ns,0.06471
+bcp_engine_compact,synth_cells,120223
+bcp_engine_compact,timed_endpoints,120797
+bcp_engine_compact,wire_length_um,1.00364e+06
 bcp_engine_eco1,bench_peak_visits_per_kcycle,4000
 bcp_engine_eco1,bench_relink_fence_cycles,14
 bcp_engine_eco1,bench_watch_visits_per_kcycle,475
