@@ -1,29 +1,31 @@
 Integration notes
 =================
 
-The block is one flat level, 253.584 x 181.44 um, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run of release 1.3 (run release-1.3), one ``make signoff`` from a clean checkout of commit 67df589, whose layout holds 131,040 placed cells, unless a sentence names another run.
+The block is one flat level, 234.576 x 168.48 um on the compact outline of release 1.4, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run of release 1.4 (run release-1.4), one ``make signoff`` from a clean checkout of commit 387b4a2, whose layout holds 133,321 placed cells, unless a sentence names another run. The clock and boundary tables were printed by ``scripts/view_figures.py`` from views that ``make views`` wrote from the same final layout (byte for byte the release run's, run compact-4).
 
-Release 1.3
+Release 1.4
 -----------
 
-Release 1.3 is the block at two speed grades from one layout: the product at 850 MHz and a 950 MHz grade, with the same function cycle for cycle in the ``clk`` domain, the same outline, keep-out, pins and pin places as release 1.2, and views of the same form. Every layer is built anew, and the layout is built for 950 MHz. Release 1.2's change, the move of a handed-back watch within its own bank, is in the RTL, so the behaviour at the ports is release 1.2's (Interface document, sections Registers and Requests that meet). A controller written for release 1.1 or 1.2 needs no change. The only change inside is that the reserved entry of such a move travels with its insert (Microarchitecture document, section Watch bank), which no port shows.
+Release 1.4 is a compact derivative of the block for the 32-engine array: the RTL, the function cycle for cycle and every bench figure of release 1.3, on an outline sized for 70% utilization, built and signed off for the product's 850 MHz. The behaviour at the ports is release 1.3's, so a controller written for release 1.1 to 1.3 needs no change. The ports keep their edges, layers and order along each edge, but their places move with the outline (section Pins), so a chip built around release 1.3's abstract must take the new one.
 
 ======================================== ==================================== ====================================
-Item                                     Product                              950 MHz grade
+Item                                     Release 1.4, compact                 Release 1.3, standard
 ======================================== ==================================== ====================================
-core clock ``clk``, functional mode      850 MHz, 1,176.5 ps                  950 MHz, 1,052.6 ps
-sign-off configuration                   ``signoff/bcp_engine.toml``          ``signoff/bcp_engine_950.toml``
-functional constraints in the views      ``bcp_engine_850.func.CORNER.sdc``   ``bcp_engine_950.func.CORNER.sdc``
+die                                      234.576 x 168.48 um, 39,521 um2      253.584 x 181.44 um, 46,010 um2
+core clock ``clk``, functional mode      850 MHz, 1,176.5 ps                  850 MHz, or 950 MHz for its grade
+sign-off configuration                   ``signoff/bcp_engine_compact.toml``  ``signoff/bcp_engine.toml``, ``signoff/bcp_engine_950.toml``
+pin table                                ``flow/pins_compact.tsv``            ``flow/pins.tsv``
+functional constraints in the views      ``bcp_engine_850.func.CORNER.sdc``   one a grade
 ``pclk``, shift mode, port budgets       the same                             the same
 ======================================== ==================================== ====================================
 
-Both grades are built from one SDC, ``constraints/bcp_engine.func.sdc``, which takes the core clock's period in ps from ``BCP_CLK_PERIOD_PS``. The views hold it resolved, with the period as a number. The timing models are written at 950 MHz. Their arcs do not depend on the period, so they serve both grades.
+The functional SDC, ``constraints/bcp_engine.func.sdc``, takes the core clock's period in ps from ``BCP_CLK_PERIOD_PS``. The views hold it resolved, with the period as a number. The compact layout's views and timing models are written at 850 MHz only. Release 1.3's integration notes, with its outline, pin places and tables at both grades, are those of its own commit (2850399).
 
 Views
 -----
 
 =============================== ===================================================================================
-View                            File in ``build/flow``
+View                            File in ``build/compact/flow``
 =============================== ===================================================================================
 GDS, kit cells merged           ``9_final.gds``
 DEF and database                ``9_final.def``, ``9_final.odb``
@@ -31,7 +33,7 @@ netlist                         ``views/bcp_engine.v`` (routed, without tap and 
 LEF abstract                    ``views/bcp_engine.lef``
 timing models                   ``views/bcp_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
 parasitics                      ``views/bcp_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
-constraints                     ``views/bcp_engine_GRADE.func.CORNER.sdc`` (GRADE 850 or 950), ``views/bcp_engine.shift.CORNER.sdc``
+constraints                     ``views/bcp_engine_850.func.CORNER.sdc``, ``views/bcp_engine.shift.CORNER.sdc``
 =============================== ===================================================================================
 
 ==================== ==================== ============= ==============================
@@ -54,11 +56,11 @@ Outline and keep-out
 ============================== ===========================================================
 Item                           Value
 ============================== ===========================================================
-die                            253.584 x 181.44 um, origin 0 0, 46,010 um2
+die                            234.576 x 168.48 um, origin 0 0, 39,521 um2
 core                           2.16 um inside the die
 keep-out                       north-east 30 x 30 um, for the chip's process and thermal monitor
 signal layers                  M1 to M7
-supply pins                    ``VDD`` and ``VSS`` on M9, twelve straps each, 1.6 um wide at a pitch of 21.6 um
+supply pins                    ``VDD`` and ``VSS`` on M9, eleven straps each, 1.6 um wide at a pitch of 21.6 um
 ============================== ===========================================================
 
 The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obstructs M1 to M7 over the whole outline, keep-out included, and leaves M8 and M9 free, so the chip router can cross the block and the keep-out on M8 and M9 and nowhere below. The chip's own monitor wiring must therefore reach the keep-out on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to these rules and to the final DEF's outline and pins, and ``make views`` stops on an abstract that fails it.
@@ -66,37 +68,37 @@ The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obst
 Pins
 ----
 
-Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions are the spans of each group's pins in the abstract of the release run. They are those of release 1.0: the floorplan stage places every signal pin from a table written from release 1.0's floorplan, and the floorplan check holds each pin to it (Layout flow document, section Floorplan), so a chip built around release 1.0's abstract meets the same pins. The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
+Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions below are the spans of each group's pins, the lower edge of the first and last pin. They come from the compact outline's pin table, which ``make pin-table`` derives from the table of release 1.0 that releases 1.0 to 1.3 were built with: every pin keeps its edge, layer and order along the edge, its place moves in proportion to the edge's length (0.9286 on the west edge, 0.9250 on the south edge) and is snapped to its layer's track, and no two pins are closer than 0.096 um, two tracks. The floorplan stage places every pin from the table, and the floorplan check holds each pin to it, to its tracks and to the released order (Layout flow document, section Floorplan). The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
 
 =============== ===== ===== ====== =========================== ======== =======
 Pins            Dir   Edge  Layer  Position (um)               Budget   Clock
 =============== ===== ===== ====== =========================== ======== =======
-``dec_valid``   in    west  M4     y 59.040                    470 ps   clk
-``dec_data``    in    west  M4     y 56.256 to 82.176          470 ps   clk
-``dec_ready``   out   west  M4     y 58.944                    470 ps   clk
-``imp_ready``   in    west  M4     y 35.040                    470 ps   clk
-``imp_valid``   out   west  M4     y 35.136                    470 ps   clk
-``imp_data``    out   west  M4     y 17.856 to 34.944          470 ps   clk
-``ld_valid``    in    south M5     x 135.744                   650 ps   clk
-``ld_addr``     in    south M5     x 131.904 to 207.840        650 ps   clk
-``ld_data``     in    south M5     x 132.096 to 207.552        650 ps   clk
-``ld_ready``    out   south M5     x 135.648                   650 ps   clk
-``psel``        in    south M5     x 69.696                    4.5 ns   pclk
-``penable``     in    south M5     x 69.600                    4.5 ns   pclk
-``pwrite``      in    south M5     x 76.704                    4.5 ns   pclk
-``paddr``       in    south M5     x 7.680 to 78.720           4.5 ns   pclk
-``pwdata``      in    south M5     x 7.872 to 101.376          4.5 ns   pclk
-``prdata``      out   south M5     x 71.808 to 84.864          4.5 ns   pclk
-``pready``      out   south M5     x 69.408                    4.5 ns   pclk
-``pslverr``     out   south M5     x 69.312                    4.5 ns   pclk
-``clk``         in    south M5     x 126.768                   clock
-``pclk``        in    south M5     x 70.368                    clock
-``rst_n``       in    south M5     x 136.032                   reset    clk
-``presetn``     in    south M5     x 68.064                    reset    pclk
-``test_mode``   in    south M5     x 214.656                   static
-``scan_en``     in    south M5     x 213.024                   4 ns     clk (shift)
-``scan_in``     in    south M5     x 244.512 to 245.952        4 ns     clk (shift)
-``scan_out``    out   south M5     x 213.120 to 214.560        4 ns     clk (shift)
+``dec_valid``   in    west  M4     y 55.008                    470 ps   clk
+``dec_data``    in    west  M4     y 52.224 to 76.320          470 ps   clk
+``dec_ready``   out   west  M4     y 54.912                    470 ps   clk
+``imp_ready``   in    west  M4     y 32.880                    470 ps   clk
+``imp_valid``   out   west  M4     y 32.976                    470 ps   clk
+``imp_data``    out   west  M4     y 16.560 to 32.784          470 ps   clk
+``ld_valid``    in    south M5     x 125.856                   650 ps   clk
+``ld_addr``     in    south M5     x 122.016 to 192.288        650 ps   clk
+``ld_data``     in    south M5     x 122.208 to 192.000        650 ps   clk
+``ld_ready``    out   south M5     x 125.760                   650 ps   clk
+``psel``        in    south M5     x 64.464                    4.5 ns   pclk
+``penable``     in    south M5     x 64.368                    4.5 ns   pclk
+``pwrite``      in    south M5     x 70.944                    4.5 ns   pclk
+``paddr``       in    south M5     x 7.104 to 72.864           4.5 ns   pclk
+``pwdata``      in    south M5     x 7.296 to 93.792           4.5 ns   pclk
+``prdata``      out   south M5     x 66.432 to 78.528          4.5 ns   pclk
+``pready``      out   south M5     x 64.224                    4.5 ns   pclk
+``pslverr``     out   south M5     x 64.128                    4.5 ns   pclk
+``clk``         in    south M5     x 117.264                   clock
+``pclk``        in    south M5     x 65.088                    clock
+``rst_n``       in    south M5     x 126.144                   reset    clk
+``presetn``     in    south M5     x 62.976                    reset    pclk
+``test_mode``   in    south M5     x 198.672                   static
+``scan_en``     in    south M5     x 197.040                   4 ns     clk (shift)
+``scan_in``     in    south M5     x 226.176 to 227.616        4 ns     clk (shift)
+``scan_out``    out   south M5     x 197.136 to 198.576        4 ns     clk (shift)
 =============== ===== ===== ====== =========================== ======== =======
 
 Every signal port has a buffer at its pin. The scan inputs are also timed in functional mode against 470 ps, which has no use at the chip.
@@ -104,37 +106,37 @@ Every signal port has a buffer at its pin. The scan inputs are also timed in fun
 Clocks
 ------
 
-``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. The tree balances the branch behind each gate against the ungated registers, so the gated registers and the SRAMs are clocked near the same mean arrival: in the release run the gated leaves arrive 1.9 ps after the ungated ones on average at the slow corner, and two of the 595 gates are more than 20 ps early. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count. ``scripts/view_figures.py`` prints this table and the next from the release run's views and timing model check.
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. Its nets are routed on M4 to M7. The tree balances the branch behind each gate against the ungated registers, and the flow then measures each gate and moves or buffers its clock input until its leaves are within 20 ps of the ungated mean, so the gated registers and the SRAMs are clocked near the same mean arrival. On the routed layout the gated leaves arrive 1.8 ps before the ungated ones on average at the slow corner and 1.2 ps at the fast one, and every gate is within 20 ps at both corners (-15.3 to +11.5 ps at SS). ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
 
 ===== ======= =========== =========== =============== ==============
 Clock Corner  Latency min Latency max Reference early Reference late
 ===== ======= =========== =========== =============== ==============
-clk   slow    217.7 ps    283.6 ps    230.3 ps        274.2 ps
-clk   typical 165.0 ps    212.0 ps    173.5 ps        204.4 ps
-clk   fast    135.5 ps    174.4 ps    142.2 ps        165.4 ps
-pclk  slow    125.0 ps    142.2 ps    123.5 ps        143.6 ps
-pclk  typical 91.6 ps     103.7 ps    90.8 ps         104.9 ps
-pclk  fast    72.3 ps     82.9 ps     71.9 ps         81.9 ps
+clk   slow    202.3 ps    253.4 ps    206.0 ps        246.9 ps
+clk   typical 152.2 ps    191.4 ps    156.4 ps        184.1 ps
+clk   fast    124.1 ps    159.9 ps    128.4 ps        149.8 ps
+pclk  slow    110.8 ps    129.1 ps    110.0 ps        127.6 ps
+pclk  typical 82.1 ps     97.8 ps     81.5 ps         94.3 ps
+pclk  fast    65.9 ps     79.7 ps     65.6 ps         75.6 ps
 ===== ======= =========== =========== =============== ==============
 
-The chip must deliver ``clk`` at 850 MHz (1,176.5 ps) for the product or at 950 MHz (1,052.6 ps) for the 950 MHz grade, with 35 ps of setup uncertainty and 8 ps of hold in both, and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
+The chip must deliver ``clk`` at 850 MHz (1,176.5 ps), with 35 ps of setup uncertainty and 8 ps of hold, and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
 
 Timing at the boundary
 ----------------------
 
-In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed against ``clk`` and ``pclk`` with the budgets of the pin table. The worst slack of each interface inside the block was taken by ``make timing-model`` from the routed block with its extracted parasitics and the views' constraints of the 950 MHz grade. At 850 MHz every setup slack on ``clk`` is 123.9 ps larger, and the hold slacks are the same:
+In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed against ``clk`` and ``pclk`` with the budgets of the pin table. The worst slack of each interface inside the block was taken by ``make timing-model`` from the routed block with its extracted parasitics and the views' constraints at 850 MHz:
 
 ======================== =========== ========== =========== ==========
 Interface                Setup, slow Hold, slow Setup, fast Hold, fast
 ======================== =========== ========== =========== ==========
-decision and implication +147.7 ps   +62.4 ps   +340.1 ps   +18.4 ps
-load port                +84.6 ps    +31.6 ps   +229.5 ps   +10.2 ps
-APB                      +4,741.7 ps +81.6 ps   +4,980.3 ps +35.5 ps
+decision and implication +208.1 ps   +68.8 ps   +433.4 ps   +26.2 ps
+load port                +96.1 ps    +20.8 ps   +308.5 ps   +9.2 ps
+APB                      +4,757.7 ps +79.2 ps   +4,988.2 ps +31.8 ps
 ======================== =========== ========== =========== ==========
 
-In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps, or 1,052.6 ps in the 950 MHz grade) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
+In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. In the release run, with the models written at 950 MHz, all 679 timed port checks at each corner agreed within 0.83 ps at the slow corner and 0.47 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 363.1 ps, block 413.1 ps, off by -50.0 ps against 10.0 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. On the release layout, with the models written at 850 MHz, all 679 timed port checks at each corner agreed within 0.78 ps at the slow corner and 0.42 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 387.6 ps, block 437.6 ps, off by -50.0 ps against 10.0 ps allowed``).
 
 Resets
 ------
@@ -158,7 +160,7 @@ The block has 16 scan chains of 1,463 or 1,464 flops, from ``scan_in[i]`` to ``s
 Spare cells
 -----------
 
-The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 31.16 x 29.52 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, so that no point of the standard-cell area is more than 23.3 um from a legalized cluster. The 576 cells take 80.5 um2.
+The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 28.78 x 27.36 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre. The tile in column 7 of row 5 has no free site, because C3's halo and the keep-out fill it, and its cluster lies at the nearest free point below it. No point of the standard-cell area is more than 21.6 um from a legalized cluster. The 576 cells take 80.5 um2.
 
 =========== ============= ==========================================
 Cell        In a cluster  Instance name
@@ -240,18 +242,18 @@ Power
 
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
-=============================================== ======================== ========================
-Figure (run release-1.3, commit 67df589)        850 MHz                  950 MHz
-=============================================== ======================== ========================
-power on the sustained workload (typical)       53.8 mW                  55.3 mW
-of it in the SRAMs (40.0 mW specified)          45.9 mW                  46.5 mW
-static IR drop, M9 pins as ideal sources        11.1 mV, 1.58%           12.2 mV, 1.74%
-share of the 3% drop budget used by the block   53%                      58%
-=============================================== ======================== ========================
+=============================================== ========================
+Figure (run release-1.4, commit 387b4a2)        850 MHz
+=============================================== ========================
+power on the sustained workload (typical)       53.8 mW
+of it in the SRAMs (40.0 mW specified)          45.9 mW
+static IR drop, M9 pins as ideal sources        12.9 mV, 1.84%
+share of the 3% drop budget used by the block   61%
+=============================================== ========================
 
 The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle it is estimated at 66 to 71 mW (plan, section Power), an estimate that no run has measured.
 
-The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.26% of the supply between its bumps and the block's M9 straps at 950 MHz, and 1.42% at 850 MHz.
+The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.16% of the supply between its bumps and the block's M9 straps, against 1.42% for release 1.3 at 850 MHz, because the same power is drawn from a smaller block through 11 straps of each net instead of 12.
 
 Fill
 ----
@@ -263,6 +265,6 @@ Limits of the views
 
 The SRAMs have a typical timing view and no layout. Every arc through an SRAM in the models, the power figure and the block's DRC and LVS rest on those views, so they are estimates, and the SRAM paths carry a derate of 10% for that reason.
 
-The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 98 ps (``presetn``) and 187 ps (``rst_n``) better than the block's own timing at the slow corner (read in the first run of release 1.1, commit fdbb3b6, and not read again). The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason ``scan_in[4]``, whose first flop is in the APB domain in the release layout, shows a crossing from ``clk`` to ``pclk`` that only the exception bounds.
+The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 98 ps (``presetn``) and 187 ps (``rst_n``) better than the block's own timing at the slow corner (read in the first run of release 1.1, commit fdbb3b6, and not read again). The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason a scan input whose first flop is in the APB domain, as ``scan_in[4]``'s was in release 1.3's layout, shows a crossing from ``clk`` to ``pclk`` that only the exception bounds. The compact layout's chain order was not read for this.
 
 The check compares the models at the ports' own conditions in the views' constraints: no input slew, since the driving cells are removed, and 4 fF on every output. Slews and loads elsewhere in the tables are not compared.
