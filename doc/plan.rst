@@ -330,6 +330,109 @@ taps             194.9 (6,684)                170
 
 Flops are about half of the cell area and do not change with the clock, so the derivative's area is about release 1.3's. At 17,055 um2 the floorplan check measures 68.8% on the compact outline.
 
+Hand-back queues in SRAM
+------------------------
+
+Release 1.5 is an area-recovery derivative of release 1.4 for the 32-engine array. It keeps the function, the cycle behaviour at the ports and every bench figure, and moves each walker's hand-back queue from flops into one of the kit's small single-port SRAMs, fakeram_32x46 (32 words of 46 bits, 6.08 x 11.2 um, 100 pins on its west edge on M4, a typical view only). The block is then built on a smaller compact outline, sized for 70% at the new areas. The limits are the product's but for the outline goal (``die_area_um2`` at most 37,900 um2) and the queue SRAM's power for static IR drop (4 mW, as for a 256x64), and the configuration ``bcp_engine_handback_sram`` judges the layout at 850 MHz. Release 1.4 and the earlier releases rebuild from their own commits.
+
+In release 1.4 each walker holds its 32-place queue (4 x ``VISITS``) of 39-bit entries (head, blocker, clause, slot) in 1,248 flops behind 32 clock gates, about 5,000 flops in the block. Only the first entry is read, through a 32-to-1 select from the read pointer, and that select starts seven of release 1.4's ten worst paths (walker ``handback_read`` to ``local_op``). The depth is the proven bound of the Microarchitecture document's section on the hand-back queue and stays. Hand-backs are rare on the workload (0.0002 of visits), so the queue is nearly always empty or holds one entry.
+
+Queue structure
+~~~~~~~~~~~~~~~
+
+The queue stays inside ``bcp_walker`` as ``bcp_handback_queue``, which holds the front registers, the write buffer, the counts and the SRAM wrapper ``bcp_sram_32x46``. The wrapper has its own chip-enable clock gate, like the other SRAM wrappers. Entries are kept in age order in four places:
+
+================ ======== ===================================================================
+Place            Entries  Contents
+================ ======== ===================================================================
+front registers  2        ``front[0]`` and ``front[1]`` with a valid bit each; ``front[0]``
+                          is always the oldest entry
+read in flight   0 or 1   the SRAM word read in the previous cycle, on the macro's output
+SRAM             0 to 32  words between the read and write pointers (five bits each)
+write buffer     0 to 2   pushes waiting for the port, younger than every SRAM word
+================ ======== ===================================================================
+
+The count of all entries (0 to 32) is kept as before. The walker's empty tests for a new list and for idle use it unchanged, because the depth proof rests on them. The walker takes an entry into the ring, or keeps one at a flush, only when ``front[0]`` is valid, and reads the entry from ``front[0]`` with no select.
+
+Take, push and refill
+~~~~~~~~~~~~~~~~~~~~~
+
+Each cycle the queue applies these rules, in this order:
+
+1. A take or a keep removes ``front[0]``.
+2. The places left in the front are filled in age order from ``front[1]``, the read data of the previous cycle's read, the write buffer's oldest entry (only when no word is in the SRAM), and a new push (only when no word is in the SRAM, none is being read and the write buffer is empty). An entry that finds no free place stays where it is, or a push joins the write buffer.
+3. A read of the oldest SRAM word is issued when the SRAM holds a word and the front will have at most one valid entry at the end of the cycle. Every take or keep with words in the SRAM issues one at once. The data is on the macro's output only in the cycle after the read, because a later access changes it, so it is captured into the front in that cycle.
+4. The port serves the read first. When no read is issued, the write buffer's oldest entry is written to the SRAM if the front is full or a word is still in the SRAM.
+5. A push that arrives while the write buffer is full takes the port for the buffer's oldest entry, and the read waits one cycle.
+
+The bank pushes at most every other cycle, and its credits keep the count at 32 or less, so the buffer of two never overflows. A push and a take in one cycle at a count of 32 leave the count at 32.
+
+With these rules the first entry comes no later than in release 1.4 in every case but rule 5. A push into a queue with fewer than two entries, or with two entries and a take, goes straight to the front and is first in the next cycle. A take at three entries or more reads the next SRAM word in the same cycle, and that word is in ``front[0]`` two cycles later, when the entry that was in ``front[1]`` has been taken. Takes can therefore follow each other in every cycle, as in release 1.4. Rule 5 applies only when more than four takes follow each other with words in the SRAM and a push every other cycle. Each delayed read then makes one take come one cycle later than in release 1.4, at most one in every two cycles. The workload does not reach the SRAM at all, so the bench figures and the ports' cycle traces are expected to equal release 1.4's.
+
+The port schedule for a push during takes (the design review's finding Q2), with the queue at three entries (A and B in front, C in the SRAM):
+
+===== =============================== ========== ===================================
+Cycle Event                           Port       Front at the end of the cycle
+===== =============================== ========== ===================================
+t     take A, push D                  read C     B (D in the write buffer)
+t+1   take B                          idle       C (read data), D (from the buffer)
+t+2   take C, push E                  idle       D, E
+t+3   take D                          idle       E
+===== =============================== ========== ===================================
+
+Each entry is first in the same cycle as in release 1.4. With five entries or more, C and the entries after it come from the SRAM, the port reads in every cycle of the run of takes, and D and E wait in the write buffer. A push in the fifth cycle of such a run finds the buffer full, and rule 5 delays that cycle's read.
+
+Resets and scan
+~~~~~~~~~~~~~~~
+
+A core reset clears the valid bits, both pointers, the count and the write buffer's count. The SRAM's words are not cleared and keep what they held. No word is read after a reset before it is written, because a read is issued only for words between the pointers. The chip enable is held low while the reset is asserted.
+
+In scan shift the wrapper's clock gate is open (``scan_en``), and the macro sees chip enables and addresses from the shifting flops, so its words can change. The front registers, the write buffer and the pointers are on the chains. After a shift both resets are applied, as for the rest of the block, and the words are again unreachable.
+
+The four-state reset simulation starts with the SRAM's words unknown. After the reset the front registers' data may still be unknown, but every use of it in the walker (the take, the keep link and the ring's slot fields) is qualified by the valid bit of ``front[0]``, which the reset clears, so no control output is unknown. The chip enable is low during the reset, so the macro sees no unknown address or write enable.
+
+Area
+~~~~
+
+The account is release 1.4's measured area by class against an estimate for release 1.5. A walker loses 1,248 scan flops (455 um2), 32 clock gates (9 um2) and the 32-to-1 select of 39 bits with its write decode (about 140 um2). It gains the front registers, the write buffer, two pointers, the counts and the read bit, about 170 flops (62 um2), their selects (about 25 um2), the wrapper's clock gate, and hold buffers on about 47 SRAM inputs (about 10 um2).
+
+================ ======================== ================================
+Class            Release 1.4 (um2, cells) Release 1.5, expected (um2)
+================ ======================== ================================
+logic            7,584.1 (96,125)         7,110
+flops            8,558.8 (23,422)         6,990 (about 19,100 flops)
+clock tree       483.0 (1,592)            445
+hold buffers     97.6 (1,549)             140
+repair buffers   781.9 (10,057)           750
+spares           80.5 (576)               80.5
+total            17,586.0 (133,321)       15,515
+taps             185.4 (6,358)            175
+================ ======================== ================================
+
+About 2,070 um2 of standard cells are recovered, within the 1,500 to 2,000 um2 that the design review's finding Q4 states with some margin, for 272 um2 of new macro area (4 x 68.1 um2).
+
+Outline
+~~~~~~~
+
+At 70% by the plan's measure, 15,515 um2 of cells and 8,699 um2 of macros need 34,591 um2 of core less the keep-out, and 35,366 um2 of core with the keep-out's 775 um2. At 1.4:1 the core is 222.5 x 158.9 um. With the core 2.16 um inside the die and snapped to the placement pitch and the rows, the die is 226.8 x 164.16 um (525 pitches of 0.432 um, 76 rows of 2.16 um), 37,231 um2 at 1.382:1, which leaves 669 um2 below the goal. The outline is fixed from the areas measured on the first placed layout, at 70% by the same measure, and the floorplan check holds it with the compact outline's ceiling of 76%.
+
+The macro band keeps its six slots, now 32.8 um wide with a 12.1 um channel west of each macro, and the logic band under the clause SRAMs is about 74 um tall. The pins come from the released table by ``make pin-table``, scaled to the new edges, with their edges, layers and order kept.
+
+Queue SRAM places
+~~~~~~~~~~~~~~~~~
+
+Each queue SRAM is placed in the logic band beside its walker's cells, in R0, so that its pins face west towards the queue logic, with 2 um halos. Its 100 pins lie on a 9.6 um span of its 11.2 um west edge, every other M4 track, and leave westwards on M4 (233 tracks over the edge). The channel west of it holds the front registers, the write buffer and the hold buffers, about 100 um2 in all, which at 70% fill a strip about 13 um wide along the macro. The walkers are placed by the placer, without fences, so the SRAMs are placed at the medians of their walkers' cells on a first placement without the queues' flops, and moved to the nearest place under an M9 strap pair. A first placement without fixed queue SRAMs is not possible, because the macros need places before the placer runs, so the first layout uses release 1.4's walker medians, and the places are read again from it.
+
+Power
+~~~~~
+
+The queue SRAM's supply rails run east to west on M4. At 11.2 um tall it meets only one or two of the core grid's M6 straps (10.8 um pitch), and at 4 mW the drop between M9 straps would be 40 to 50 mV against the 21 mV that 3% allows (the design review's finding Q3). Each queue SRAM therefore has a macro grid of its own: M5 straps at 2.16 um over its M4 rails, as for the bank SRAMs, and M6 straps at 2.16 um across it, joined to M5 below and to the M9 straps above. Each is placed under an M9 strap pair (1.6 um straps, 1.6 um apart, every 21.6 um), so that its current reaches M9 over a few microns. Static IR drop is checked on the first placed layout.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+The read data reaches the front registers through a three-way select after the macro's 240 ps clock to output, well within the period. The chip enable, write enable and address come from the take decision, which starts at the walker's ring count and chase state, and the write data comes from the write buffer's registers, so they meet the macro's 55 ps setup with margin. At FF the registers' 30 to 40 ps clock to output misses the macro's 55 ps hold on every input, so about 47 inputs a queue SRAM get hold buffers, two or three each, in the channel west of the macro. The macro's clock pin hangs on the register tree, like the bank SRAMs'.
+
 Approved cells
 --------------
 
