@@ -365,9 +365,11 @@ Each cycle the queue applies these rules, in this order:
 4. The port serves the read first. When no read is issued, the write buffer's oldest entry is written to the SRAM if the front is full or a word is still in the SRAM.
 5. A push that arrives while the write buffer is full takes the port for the buffer's oldest entry, and the read waits one cycle.
 
-The bank pushes at most every other cycle, and its credits keep the count at 32 or less, so the buffer of two never overflows. A push and a take in one cycle at a count of 32 leave the count at 32.
+The bank pushes at most every other cycle, and its credits keep the count at 32 or less, so the buffer of two never overflows: a push that finds it full always frees a place by rule 5. A push and a take in one cycle at a count of 32 leave the count at 32. The buffer's depth follows from the push rate. A read holds the port in a cycle, and pushes come at most every other cycle, so two places hold the pushes of any two cycles of reads, and a third push in a run of reads takes the port (rule 5). A deeper buffer only delays that cycle and does not remove it, because the limit is the port itself.
 
-With these rules the first entry comes no later than in release 1.4 in every case but rule 5. A push into a queue with fewer than two entries, or with two entries and a take, goes straight to the front and is first in the next cycle. A take at three entries or more reads the next SRAM word in the same cycle, and that word is in ``front[0]`` two cycles later, when the entry that was in ``front[1]`` has been taken. Takes can therefore follow each other in every cycle, as in release 1.4. Rule 5 applies only when more than four takes follow each other with words in the SRAM and a push every other cycle. Each delayed read then makes one take come one cycle later than in release 1.4, at most one in every two cycles. The workload does not reach the SRAM at all, so the bench figures and the ports' cycle traces are expected to equal release 1.4's.
+With these rules the first entry comes no later than in release 1.4 while the SRAM holds no word or the port has time for both the reads and the writes. A push into a queue with fewer than two entries, or with two entries and a take, goes straight to the front and is first in the next cycle. A take at three entries or more reads the next SRAM word in the same cycle, and that word is in ``front[0]`` two cycles later, when the entry that was in ``front[1]`` has been taken. Takes can therefore follow each other in every cycle, as in release 1.4.
+
+While words are in the SRAM, every take costs a read and every push a write, and the port serves one access a cycle. Takes and pushes together at more than one a cycle therefore fall behind once the write buffer is full, and rule 5 then delays a read. A delayed read can leave ``front[0]`` empty in the next cycle while the count is not zero, and every later entry then comes one cycle later than in release 1.4, so the delay grows by up to one cycle a push for as long as the rate lasts. This needs takes in at least two of every three cycles with a push every other cycle and words in the SRAM (for example a full queue taken at that rate while the bank keeps handing back). ``front[0]`` is empty with a nonzero count only in the cycle after a rule-5 cycle, and the queue's testbench checks that. The workload does not reach the SRAM at all, so the bench figures and the ports' cycle traces are expected to equal release 1.4's. That is claimed only for runs that never reach the SRAM.
 
 The port schedule for a push during takes (the design review's finding Q2), with the queue at three entries (A and B in front, C in the SRAM):
 
@@ -385,7 +387,7 @@ Each entry is first in the same cycle as in release 1.4. With five entries or mo
 Resets and scan
 ~~~~~~~~~~~~~~~
 
-A core reset clears the valid bits, both pointers, the count and the write buffer's count. The SRAM's words are not cleared and keep what they held. No word is read after a reset before it is written, because a read is issued only for words between the pointers. The chip enable is held low while the reset is asserted.
+A core reset clears the valid bits, both pointers, the count, the write buffer's count and the read bit. The SRAM's words are not cleared and keep what they held. No word is read after a reset before it is written, because a read is issued only for words between the pointers. The chip enable is held low while the reset is asserted.
 
 In scan shift the wrapper's clock gate is open (``scan_en``), and the macro sees chip enables and addresses from the shifting flops, so its words can change. The front registers, the write buffer and the pointers are on the chains. After a shift both resets are applied, as for the rest of the block, and the words are again unreachable.
 
@@ -409,14 +411,16 @@ total            17,586.0 (133,321)       15,515
 taps             185.4 (6,358)            175
 ================ ======================== ================================
 
-About 2,070 um2 of standard cells are recovered, within the 1,500 to 2,000 um2 that the design review's finding Q4 states with some margin, for 272 um2 of new macro area (4 x 68.1 um2).
+About 2,070 um2 of standard cells are recovered, a little above the 1,500 to 2,000 um2 that the design review's finding Q4 states, for 272 um2 of new macro area (4 x 68.1 um2).
 
 Outline
 ~~~~~~~
 
-At 70% by the plan's measure, 15,515 um2 of cells and 8,699 um2 of macros need 34,591 um2 of core less the keep-out, and 35,366 um2 of core with the keep-out's 775 um2. At 1.4:1 the core is 222.5 x 158.9 um. With the core 2.16 um inside the die and snapped to the placement pitch and the rows, the die is 226.8 x 164.16 um (525 pitches of 0.432 um, 76 rows of 2.16 um), 37,231 um2 at 1.382:1, which leaves 669 um2 below the goal. The outline is fixed from the areas measured on the first placed layout, at 70% by the same measure, and the floorplan check holds it with the compact outline's ceiling of 76%.
+At 70% by the plan's measure, 15,515 um2 of cells and 8,699 um2 of macros need 34,591 um2 of core less the keep-out, and 35,366 um2 of core with the keep-out's 775 um2. At 1.4:1 the core is 222.5 x 158.9 um. With the core 2.16 um inside the die and snapped to the placement pitch and the rows, the die is 226.8 x 164.16 um (525 pitches of 0.432 um, 76 rows of 2.16 um), 37,231 um2 at 1.382:1, which leaves 669 um2 below the goal. The outline is fixed from the areas measured on the first placed layout, at 70% by the same measure. If the cells come out larger, the die keeps its 76 rows and is widened, because a 77th row alone would pass the goal: at 76 rows and 534 pitches (230.688 x 164.16 um, 37,870 um2) the outline holds up to 16,086 um2 of cells at 70%. The floorplan check holds the outline with the compact outline's ceiling of 76%.
 
-The macro band keeps its six slots, now 32.8 um wide with a 12.1 um channel west of each macro, and the logic band under the clause SRAMs is about 74 um tall. The pins come from the released table by ``make pin-table``, scaled to the new edges, with their edges, layers and order kept.
+The macro band keeps its six slots between the core's west edge and the keep-out, now (196.8 - 2.16) / 6 = 32.44 um wide with an 11.72 um channel west of each macro, and the logic band under the clause SRAMs is about 71.4 um tall. At release 1.4's reserves a channel gives about 585 tracks and the routes over its macro about 550, against 300 to 450 signals a slot, and the band's north-south cut gives about 2,260 tracks on M4 and M6 for about 1,000 signals.
+
+The block now holds twelve SRAM macros where the requirements describe eight. The four queue SRAMs are the reason for the release, and they are counted in the outline, the macro checks, IR drop at 4 mW each and the hand-off views. The pins come from the released table by ``make pin-table``, scaled to the new edges, with their edges, layers and order kept.
 
 Queue SRAM places
 ~~~~~~~~~~~~~~~~~
@@ -426,7 +430,9 @@ Each queue SRAM is placed in the logic band beside its walker's cells, in R0, so
 Power
 ~~~~~
 
-The queue SRAM's supply rails run east to west on M4. At 11.2 um tall it meets only one or two of the core grid's M6 straps (10.8 um pitch), and at 4 mW the drop between M9 straps would be 40 to 50 mV against the 21 mV that 3% allows (the design review's finding Q3). Each queue SRAM therefore has a macro grid of its own: M5 straps at 2.16 um over its M4 rails, as for the bank SRAMs, and M6 straps at 2.16 um across it, joined to M5 below and to the M9 straps above. Each is placed under an M9 strap pair (1.6 um straps, 1.6 um apart, every 21.6 um), so that its current reaches M9 over a few microns. Static IR drop is checked on the first placed layout.
+The queue SRAM's supply rails run east to west on M4. At 11.2 um tall it meets only one or two of the core grid's M6 straps (10.8 um pitch), and at 4 mW the drop between M9 straps would be 40 to 50 mV against the 21 mV that 3% allows (the design review's finding Q3). Each queue SRAM therefore has a macro grid of its own: M5 straps at 2.16 um over its M4 rails, as for the bank SRAMs, and M6 straps at 2.16 um across it, joined to M5 below and to the M9 straps above. Each is placed under an M9 strap pair (1.6 um straps, 1.6 um apart, every 21.6 um), so that its current reaches M9 over a few microns.
+
+The 3% limit covers the whole path from the supply pins to a macro's rails, so the local path must fit into what the grid's own drop leaves. Release 1.4 measured 1.84% (12.9 mV) at 53.8 mW. The four queue SRAMs add 16 mW to the IR run, 1.3 times the current, so the grid's drop is expected at about 15 to 17 mV if it scales with the total, which leaves about 4 to 6 mV for the path from the M9 pair to a queue SRAM's rails. Scaled from the 40 to 50 mV of a single M6 strap over 10.8 um to a path of about 3 um with two or three straps of each net, that path takes about 4 to 5 mV, so the total is expected at 19 to 22 mV, at the limit. The drop at each queue SRAM's pins is therefore read from the first placed layout beside the block's worst figure. If it is short, the queue SRAMs move to where the grid's drop is lowest, or their straps are widened.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
