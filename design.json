@@ -8,6 +8,7 @@
     "rtl/bcp_clock_mux.sv",
     "rtl/bcp_sram_256x64.sv",
     "rtl/bcp_sram_256x128.sv",
+    "rtl/bcp_sram_32x46.sv",
     "rtl/bcp_apb.sv",
     "rtl/bcp_regs.sv",
     "rtl/bcp_assign_table.sv",
@@ -15,6 +16,7 @@
     "rtl/bcp_clause_bank.sv",
     "rtl/bcp_fetch_xbar.sv",
     "rtl/bcp_relink_xbar.sv",
+    "rtl/bcp_handback_queue.sv",
     "rtl/bcp_walker.sv",
     "rtl/bcp_trail.sv",
     "rtl/bcp_imp_out.sv",
@@ -57,6 +59,7 @@
       "tb/bcp_tb.sv",
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram_32x46.sv",
       "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v",
       "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v",
       "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v"
@@ -89,7 +92,8 @@
   "model": "model/bcp_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "fakeram_32x46"
   ],
   "platform": "asap7",
   "flow": {

@@ -10,7 +10,7 @@ BAD_CHAIN ?= 5
 BAD_RESET_FLOP ?= u_imp_out.out_valid$$_DFFE_PP_
 KIT_MODELS = $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 GATE_VTS = R L SL SRAM
-SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv
+SRAM_MODELS = tb/models/fakeram_256x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram_32x46.sv
 
 # the kit has behavioural models of its RVT cells only, so the other vts get copies under their own suffix
 $(GATE_CELLS)/stamp: $(KIT_MODELS)

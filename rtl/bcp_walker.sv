@@ -186,53 +186,21 @@ module bcp_walker
   // hand-back queue
   logic                     handback_take;
   logic                     flush_keep;
-  handback_t                handback_entry [HANDBACK_DEPTH];
-  logic [HANDBACK_BITS-1:0] handback_read;
-  logic [HANDBACK_BITS-1:0] handback_write;
   logic [HANDBACK_BITS:0]   handback_count;
-  logic                     handback_pop;
+  logic                     handback_ready;
   handback_t                handback_first;
 
-  assign handback_first = handback_entry[handback_read];
-  assign handback_pop = handback_take || flush_keep;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      handback_read <= '0;
-      handback_write <= '0;
-      handback_count <= '0;
-    end else begin
-      if (handback_valid) begin
-        handback_write <= handback_write + 1'b1;
-      end
-      if (handback_pop) begin
-        handback_read <= handback_read + 1'b1;
-      end
-      handback_count <= handback_count + (HANDBACK_BITS+1)'(handback_valid) - (HANDBACK_BITS+1)'(handback_pop);
-    end
-  end
-
-  for (genvar entry = 0; entry < HANDBACK_DEPTH; entry++) begin : g_handback
-    logic handback_enable;
-    logic handback_clock;
-
-    assign handback_enable = handback_valid && handback_write == HANDBACK_BITS'(entry);
-
-    bcp_clock_gate u_handback_gate (
-      .clk         (clk),
-      .enable      (handback_enable),
-      .test_enable (scan_en),
-      .gclk        (handback_clock)
-    );
-
-    handback_t stored;
-
-    always_ff @(posedge handback_clock) begin
-      stored <= handback;
-    end
-
-    assign handback_entry[entry] = stored;
-  end
+  bcp_handback_queue u_handback_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (scan_en),
+    .push        (handback_valid),
+    .push_entry  (handback),
+    .pop         (handback_take || flush_keep),
+    .first_valid (handback_ready),
+    .first       (handback_first),
+    .count       (handback_count)
+  );
 
   // visits in flight, retired in the order they entered
   slot_state_t         slot_state [VISITS];
@@ -301,7 +269,7 @@ module bcp_walker
     case (chase)
       CHASE_IDLE: begin
         if (!stop && handback_count != '0) begin
-          if (ring_count != (TAG_BITS+1)'(VISITS)) begin
+          if (ring_count != (TAG_BITS+1)'(VISITS) && handback_ready) begin
             new_visit = 1'b1;
             new_from_handback = 1'b1;
             handback_take = 1'b1;
@@ -809,7 +777,7 @@ module bcp_walker
   assign ring_retire = retire_ready;
 
   // during a flush, queued hand-backs are linked back once every visit has retired
-  assign flush_keep = stop && chase == CHASE_IDLE && ring_count == '0 && handback_count != '0 && local_free;
+  assign flush_keep = stop && chase == CHASE_IDLE && ring_count == '0 && handback_ready && local_free;
   assign keep_head = flush_keep ? handback_first.head : slot_head[retire_slot];
 
   always_ff @(posedge clk) begin
