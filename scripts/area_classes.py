@@ -8,29 +8,14 @@ synchronizer) is a flop. Exit 1 if the DEF cannot be read.
 """
 
 import argparse
-import os
 import re
-import sys
 
-import odb
+import def_file
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file")
-parser.add_argument("--tech-lef", required=True)
-parser.add_argument("--lef", action="append", default=[])
+def_file.add_arguments(parser)
 args = parser.parse_args()
-
-db = odb.dbDatabase.create()
-odb.read_lef(db, args.tech_lef)
-for lef in args.lef:
-    odb.read_lef(db, lef)
-chip = odb.read_def(db.getTech(), args.def_file)
-if chip is None:
-    print(f"cannot read {args.def_file}")
-    sys.stdout.flush()
-    os._exit(1)
-block = chip.getBlock()
-dbu = block.getDbUnitsPerMicron()
+block, dbu = def_file.read(args, 1)
 
 CLASSES = ["logic", "flops", "clock tree", "hold buffers", "repair buffers", "spares", "taps", "fillers"]
 REPAIR_NAMES = re.compile(r"^(rebuffer|split|wire|input|output|load|max_|fanout|gate_clone|clone)")
@@ -80,5 +65,4 @@ for name in CLASSES:
     print(f"{name:<16}{counts[name]:>9}{areas[name] / dbu / dbu:>11.1f}{share:>8}")
 print(f"{'total':<16}{total_count:>9}{total_area / dbu / dbu:>11.1f}")
 print(f"{'macros':<16}{8 if macros else 0:>9}{macros / dbu / dbu:>11.1f}")
-sys.stdout.flush()
-os._exit(0)
+def_file.finish(0)

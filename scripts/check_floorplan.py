@@ -6,11 +6,12 @@ Every violation is printed, and the exit status is 1 if there was any.
 
 import argparse
 import fnmatch
-import os
 import re
 import sys
 
 import odb
+
+import def_file
 
 WEST_PORTS = ("dec_", "imp_")
 SOUTH_PORTS = ("ld_", "psel", "penable", "pwrite", "paddr", "pwdata", "prdata", "pready", "pslverr",
@@ -19,9 +20,7 @@ SIGNAL_LAYERS = {f"M{n}" for n in range(1, 8)}
 MACRO_ORIENTS = {"R0", "MX"}
 
 parser = argparse.ArgumentParser()
-parser.add_argument("def_file")
-parser.add_argument("--tech-lef", required=True)
-parser.add_argument("--lef", action="append", default=[])
+def_file.add_arguments(parser)
 parser.add_argument("--utilization", type=float, required=True, help="target at rtl freeze, in percent")
 parser.add_argument("--utilization-tolerance", type=float, default=4.0, help="percentage points below the target")
 parser.add_argument("--utilization-max", type=float, required=True, help="ceiling in percent")
@@ -45,17 +44,7 @@ def fail(text):
     print("FAIL", text)
 
 
-db = odb.dbDatabase.create()
-odb.read_lef(db, args.tech_lef)
-for lef in args.lef:
-    odb.read_lef(db, lef)
-chip = odb.read_def(db.getTech(), args.def_file)
-if chip is None:
-    print(f"cannot read {args.def_file}")
-    sys.stdout.flush()
-    os._exit(2)
-block = chip.getBlock()
-dbu = block.getDbUnitsPerMicron()
+block, dbu = def_file.read(args, 2)
 
 
 def um(value):
@@ -468,7 +457,4 @@ if len(lengths) != args.chains:
     fail(f"{len(lengths)} complete chains, not {args.chains}")
 
 print(f"check_floorplan: {'FAIL' if violations else 'PASS'} ({len(violations)} violations)")
-
-# openroad's interpreter reports sys.exit as an error, whatever the status
-sys.stdout.flush()
-os._exit(1 if violations else 0)
+def_file.finish(1 if violations else 0)
