@@ -227,6 +227,8 @@ Address Name          Type Description
 
 Counters are 32 bits and wrap. A core reset or CTRL.CLEAR sets them to 0. STATUS.ERROR, CAPACITY_LOW and LOAD_ERROR stay set until a core reset.
 
+A write of CTRL with RUN set outside the load state sets ``BANK_FREE[24:16]`` of every bank to the bank's free entries now, and the fewest free entries are counted from there. The write has no other effect.
+
 In ``BANK_FREE`` an entry is in use from the insert or hand-back that takes it until the unlink or release that frees it, so the entry held for a hand-back does not count as free. The hand-back of an ordinary insert lowers the count of its bank B by one when it is decided. The way the handed-back watch ends then changes the counts as follows.
 
 ============================================= ================================================================

@@ -401,6 +401,24 @@ On the copy of the RTL with ``insert_reserve`` tied to 0, ``make bench BENCH_RTL
 
 The per-walker count was seen to fail the random run of seed 1 on the images of ``tests/cases/bench``, listed with ``+carry_every_walker`` in a list outside the repository. Its one reserved insert comes from walker 3, and the run ended with a failure line for each of walkers 0, 1 and 2.
 
+Control writes
+~~~~~~~~~~~~~~
+
+``make bench`` then runs ``make control-bench``, which builds ``tb/bcp_control_tb.sv`` on the same file list. It is a top of its own with the ports, checker and tasks of ``bcp_tb`` and two cases on the ``full`` database, each a run of its own. ``+test=clear_error`` reaches the error as the errors run does and writes ``CTRL.CLEAR``. COMMANDS must then read 0, STATUS.ERROR must still read 1 at once and 400 cycles later, ``dec_ready`` must stay low in every cycle with an ASSIGN waiting, and the fence ahead of the error must stay unanswered. ``+test=run_restart`` relinks the clause (a2, b2, z, z2) into bank 2 and back to bank 0, which leaves BANK_FREE2 at 420 with 419 at the fewest, and then writes ``CTRL.RUN``. In every bank the fewest free entries must then equal the free entries, which must not change. STATUS, CONFIG and the 15 counters must read as before, and ``dec_ready`` must stay high through the write. A relink into bank 2 must then bring both fields to 419, and the clause must still imply a2.
+
+``make control-bad`` runs each case on a copy of the RTL with the fault of a patch under ``tests/cases``, and passes only if every copy fails:
+
+============================= ======================================== =====================================================
+Patch                         Fault                                    First failure
+============================= ======================================== =====================================================
+``ctrl_clear_clears_error``   CLEAR clears STATUS.ERROR and the        ``dec_ready 1 after the ERROR lane, expected 0``
+                              trail's error
+``ctrl_clear_clears_status``  CLEAR clears STATUS.ERROR, which is then ``STATUS 0x16 after CTRL.CLEAR, ERROR expected still
+                              set only by a new error                  set``
+``ctrl_run_keeps_fewest``     RUN restarts the fewest free entries     ``BANK_FREE2[24:16] reads 419 after RUN, 419 before,
+                              only in the load state                   expected 420``
+============================= ======================================== =====================================================
+
 Netlist simulations
 -------------------
 
@@ -462,7 +480,8 @@ Target                      Does
 ``make eco-src``            makes the patched copy of release 1.2, whose design.json the bench targets take as
                             ``BENCH_JSON``
 ``make bench``              builds the bench with Verilator and the carry check, runs every run of design.json
-                            and then those of ``tb/bench_extra_runs.txt``
+                            and then those of ``tb/bench_extra_runs.txt`` and the control testbench's
+``make control-bad``        the control cases on copies of the RTL with a planted fault
 ``make bench-4state``       runs every run in the four-state simulator (its command is in tools/)
 ``make port-trace-compare`` builds the bench on the RTL of ``PORT_TRACE_BASE`` and on ``BENCH_RTL``, runs every
                             run of design.json on both with the port trace and compares the traces

@@ -63,6 +63,8 @@ bench:
 		grep -m 1 '^carry check: ' $$log | sed 's/^/  /'; \
 	done
 	$(call bench_judge,verilator)
+	@$(MAKE) --no-print-directory queue-bench
+	@$(MAKE) --no-print-directory control-bench
 
 # bench_sim(LIST, SEED, PLUSARGS) is the simulator's command, set in tools/
 bench-4state:
@@ -78,13 +80,16 @@ bench-4state:
 
 # Every bench run traced at the engine's ports on the RTL of PORT_TRACE_BASE and on BENCH_RTL, each built with
 # the working tree's bench, and the two traces of each run compared line by line. A line is one clk cycle.
-PORT_TRACE_BASE ?= 97a7f64
+PORT_TRACE_BASE ?= 82240d5
 PORT_TRACE_OUT = $(BUILD)/port_trace
 
-# $(call port_trace_side,NAME,RTL_FOLDER)
+# $(call port_trace_side,NAME,RTL_FOLDER); rtl files that the folder does not hold, such as units added since
+# the base, are left out
 define port_trace_side
 	@rm -rf $(PORT_TRACE_OUT)/$(1) && mkdir -p $(PORT_TRACE_OUT)/$(1)
-	@sed 's#^$(BENCH_RTL)/#$(2)/#' $(BENCH_LIST) > $(PORT_TRACE_OUT)/$(1)/bench.f
+	@sed 's#^$(BENCH_RTL)/#$(2)/#' $(BENCH_LIST) | while read -r line; do \
+		case "$$line" in $(2)/*) [ -f "$$line" ] || continue;; esac; echo "$$line"; \
+	done > $(PORT_TRACE_OUT)/$(1)/bench.f
 	verilator $(BENCH_VERILATOR) -DBCP_PORT_TRACE --top-module bcp_tb -f $(PORT_TRACE_OUT)/$(1)/bench.f \
 		tb/bcp_port_trace.sv --Mdir $(PORT_TRACE_OUT)/$(1)/obj -o bench > $(PORT_TRACE_OUT)/$(1)/build.log 2>&1 \
 		|| { tail -20 $(PORT_TRACE_OUT)/$(1)/build.log; exit 1; }
@@ -123,3 +128,77 @@ port-trace-compare:
 	echo "port-trace-compare: $$same runs identical, $$differ differ"; test $$differ -eq 0
 
 .PHONY: cases moves-cases bench bench-4state port-trace-compare
+
+# the hand-back queue's own testbench, run by make bench after the engine's runs
+QUEUE_OUT = $(BUILD)/tb_queue
+QUEUE_FILES = $(BENCH_RTL)/bcp_pkg.sv $(BENCH_RTL)/bcp_clock_gate.sv $(BENCH_RTL)/bcp_sram_32x46.sv \
+	tb/models/fakeram_32x46.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+	tb/bcp_handback_queue_tb.sv
+QUEUE_BAD = tests/cases/handback_queue_one_front.patch tests/cases/handback_queue_push_behind_read.patch
+
+# $(call queue_build,QUEUE_SV,FOLDER)
+queue_build = mkdir -p $(2) && verilator $(BENCH_VERILATOR) --timescale 1ns/1ps --top-module bcp_handback_queue_tb \
+	$(QUEUE_FILES) $(1) --Mdir $(2)/obj -o queue_bench > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+
+queue-bench:
+	@$(call queue_build,$(BENCH_RTL)/bcp_handback_queue.sv,$(QUEUE_OUT)/rtl)
+	@$(QUEUE_OUT)/rtl/obj/queue_bench > $(QUEUE_OUT)/rtl/run.log 2>&1; \
+	grep -e '^case ' -e 'BENCH FAIL' $(QUEUE_OUT)/rtl/run.log | sed 's/^/  /'; \
+	result="$$($(call bench_last,$(QUEUE_OUT)/rtl/run.log))"; \
+	echo "handback queue: $$result"; test "$$result" = "BENCH PASS"
+
+# each patch gives a faulty copy of the queue, which the queue's testbench must fail
+queue-bad:
+	@caught=0; for patch in $(QUEUE_BAD); do \
+		name=$$(basename $$patch .patch); folder=$(QUEUE_OUT)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder; \
+		patch -s -o $$folder/bcp_handback_queue.sv $(BENCH_RTL)/bcp_handback_queue.sv < $$patch || exit 1; \
+		$(call queue_build,$$folder/bcp_handback_queue.sv,$$folder); \
+		$$folder/obj/queue_bench > $$folder/run.log 2>&1; \
+		if grep -q 'BENCH FAIL' $$folder/run.log; then \
+			caught=$$((caught + 1)); echo "$$name: caught, $$(grep -m 1 'BENCH FAIL' $$folder/run.log)"; \
+		else echo "$$name: not caught, $$($(call bench_last,$$folder/run.log))"; fi; \
+	done; \
+	echo "queue-bad: $$caught of $(words $(QUEUE_BAD)) caught"; test $$caught -eq $(words $(QUEUE_BAD))
+
+.PHONY: queue-bench queue-bad
+
+# the control testbench, a top of its own on the engine's file list, with one run a case
+CONTROL_OUT = $(BUILD)/tb_control
+CONTROL_TESTS = clear_error run_restart
+
+# $(call control_build,BENCH_F,FOLDER)
+control_build = mkdir -p $(2) && verilator $(BENCH_VERILATOR) --top-module bcp_control_tb -f $(1) tb/bcp_control_tb.sv \
+	--Mdir $(2)/obj -o control_bench > $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+
+control-bench:
+	$(bench_lists)
+	@$(call control_build,$(BENCH_LIST),$(CONTROL_OUT)/rtl)
+	@fail=0; for test in $(CONTROL_TESTS); do \
+		log=$(CONTROL_OUT)/rtl/$$test.log; \
+		$(CONTROL_OUT)/rtl/obj/control_bench +test=$$test > $$log 2>&1; \
+		grep -e '^CASE ' -e '^  ' -e 'BENCH FAIL' $$log | sed 's/^/  /'; \
+		result="$$($(call bench_last,$$log))"; \
+		echo "control +test=$$test: $$result"; [ "$$result" = "BENCH PASS" ] || fail=$$((fail + 1)); \
+	done; test $$fail -eq 0
+
+# each case on a copy of the RTL with the fault of its patch, where it must fail
+CONTROL_BAD = clear_error:tests/cases/ctrl_clear_clears_error.patch clear_error:tests/cases/ctrl_clear_clears_status.patch \
+	run_restart:tests/cases/ctrl_run_keeps_fewest.patch
+
+control-bad:
+	$(bench_lists)
+	@caught=0; for pair in $(CONTROL_BAD); do \
+		test=$${pair%%:*}; patch=$${pair#*:}; name=$$(basename $$patch .patch); folder=$(CONTROL_OUT)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r $(BENCH_RTL) $$folder/rtl; \
+		patch -s -p1 -d $$folder < $$patch || exit 1; \
+		sed 's#^$(BENCH_RTL)/#'$$folder'/rtl/#' $(BENCH_LIST) > $$folder/bench.f; \
+		$(call control_build,$$folder/bench.f,$$folder); \
+		$$folder/obj/control_bench +test=$$test > $$folder/run.log 2>&1; \
+		if grep -q 'BENCH FAIL' $$folder/run.log; then \
+			caught=$$((caught + 1)); echo "$$name, +test=$$test: caught, $$(grep -m 1 'BENCH FAIL' $$folder/run.log)"; \
+		else echo "$$name, +test=$$test: not caught, $$($(call bench_last,$$folder/run.log))"; fi; \
+	done; \
+	echo "control-bad: $$caught of $(words $(CONTROL_BAD)) caught"; test $$caught -eq $(words $(CONTROL_BAD))
+
+.PHONY: control-bench control-bad
