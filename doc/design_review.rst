@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed seven times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), the fifth the ECO of release 1.2 (U1 to U10), the sixth the 950 MHz grade of release 1.3 (V1 to V16), and the seventh the compact outline of release 1.4 (C1 to C7). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
+The plan was reviewed eight times, by reading only, against the requirements. The first review covered ordinary operation, limits, errors, mode changes and the budgets (R1 to R16). The second worked six cases through the protocol and the throughput budget (S1 to S6). The third reviewed the change of the third throughput attempt (T1 to T8), the fourth the clock gating of release 1.1 (G1 to G11), the fifth the ECO of release 1.2 (U1 to U10), the sixth the 950 MHz grade of release 1.3 (V1 to V16), the seventh the compact outline of release 1.4 (C1 to C7), and the eighth the hand-back queues in SRAM of release 1.5 (H1 to H5, with Q1 to Q4, E1 and E2 from the first reading of that release's plan). Every finding held for the plan as first written, and the plan and this specification were changed to fix it. No requirement was eased. The last column names the bench run (``+test=NAME``), model or sign-off item that covers the case. Every bench run named there exists and passes on the RTL of commit a8345ff, the named ``dir_`` cases pass in both simulators on the RTL of commit a344f02, and both protocol models pass. The goal of R4 is missed. R15 and R16 are covered by the whole sign-off run route-3 (commit 46b924f), which passes both.
 
 First review
 ------------
@@ -475,4 +475,74 @@ The seventh review covered the compact outline of release 1.4 (plan, section Com
      - low
      - The plan states that 52% applied at RTL freeze, which the standard outline met, and gives each outline's ceiling. The compact limits' outline goal is the reason.
      - The floorplan check of each outline.
+
+Eighth review
+-------------
+
+The eighth review covered the hand-back queues in SRAM of release 1.5 (plan, section Hand-back queues in SRAM). It was made by reading only, from the requirements and the changed plan, and it worked cases through back-to-back takes, a push with a take at counts 0, 1, 2, 31 and 32, a flush of a full queue, a core reset with entries in the SRAM, a scan shift followed by both resets, the IR drop at one queue SRAM, and the outline's arithmetic. A small cycle model of the plan's five rules was run beside a plain 32-entry queue for it. It found no fault in the take, push and refill order, the resets or the area account, and it reproduced the plan's port schedule. Findings Q1 to Q4 come from the first reading of the plan, which led to the front registers, the push bypass and the write buffer. E1 and E2 come from the reading of a plan for a metal-only change to CTRL.CLEAR, which was withdrawn because neither half of it had a use. The plan and the Interface document were fixed for each finding before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - With one front register, a take issues the read of the next entry, which is captured only at the end of the next cycle, while the count lets the walker take again in that cycle and capture the old entry. The second entry's watch is lost and its reserved slot leaks.
+     - high
+     - Two front registers with valid bits. The walker takes or keeps only on a valid first register and keeps the full count for its new-list and idle tests, every take issues the next read at once, and read data is captured in the cycle after the read.
+     - The queue testbench's back-to-back takes of two and three entries, and ``make queue-bad``, which fails on a copy with one front register.
+   * - Q2
+     - A push with a take at count 1 reaches the front later than in release 1.4, at count 2 or more the refill read and the write need the one port in the same cycle, and a run of takes with a push every other cycle needs more accesses than the port has.
+     - high
+     - A push bypasses into the first free front register when nothing older is in the SRAM or being read. Reads take the port first, behind a write buffer of two whose depth follows from the push rate, and the delay that remains is stated (H1).
+     - The queue testbench's pushes with takes at counts 0, 1, 2, 31 and 32, ``make queue-bad`` on a copy that writes a push while a read holds the port, and ``make port-trace-compare`` (all 12 runs identical with release 1.4's RTL).
+   * - Q3
+     - An 11.2 um queue SRAM held to 4 mW meets one or two M6 straps, so about 40 to 50 mV would drop between M9 straps against the 21 mV that 3% allows.
+     - high
+     - Each queue SRAM has M6 straps of its own in a macro grid and is placed under an M9 strap pair.
+     - Static IR drop at each queue SRAM's pins on the first routed layout and in the release run.
+   * - Q4
+     - The plan's die range matched 1,500 to 2,030 um2 recovered, not the range it stated.
+     - low
+     - The plan states 1,500 to 2,000 um2 net of the front registers, the write buffer and the hold buffers. The goal of 37,900 um2 stands.
+     - Area by class in the release record.
+   * - E1
+     - A relink refused in every bank sets the trail's error, which stops the engine until a core reset and sets STATUS.ERROR in every cycle, so a CTRL.CLEAR that cleared ERROR would change nothing.
+     - high
+     - The metal-only change was withdrawn. ERROR stays set until a core reset, as the Interface document says.
+     - The control testbench's ``+test=clear_error`` (ERROR still 1 and ``dec_ready`` low after CLEAR), and ``make control-bad``.
+   * - E2
+     - A CTRL write with RUN set outside the load state restarts every bank's fewest free entries, while the Interface document defined RUN only as leaving the load state.
+     - medium
+     - The Interface document defines the write: it restarts ``BANK_FREE[24:16]`` of every bank and has no other effect.
+     - The control testbench's ``+test=run_restart``, and ``make control-bad``.
+   * - H1
+     - The delay of rule 5 needs no run of more than four takes. With words in the SRAM, takes in two of every three cycles and a push every other cycle fill the write buffer, a delayed read leaves the first register empty, and every later entry comes a cycle later than in release 1.4. With a full queue taken in every cycle the delays add up (26 cycles after 34 takes in the review's model).
+     - medium
+     - The plan states the port bound: while words are in the SRAM each take costs a read and each push a write, so takes and pushes above one a cycle fall behind, no buffer depth removes it, and equal port traces are claimed only for runs that never reach the SRAM. The first register is empty with a nonzero count only in the cycle after a rule-5 cycle.
+     - The queue testbench's pushes during takes at 32 and its random mixes, which allow a late cycle only with rule 5's signature and check every other case against a flop queue's timing.
+   * - H2
+     - The slot, channel and logic band figures were scaled from the die and not derived from the core edge and the keep-out (32.8 um slots would put C3's halo into the keep-out).
+     - low
+     - The plan gives 32.44 um slots, 11.72 um channels and a 71.4 um logic band, which the floorplan script derives by query.
+     - The floorplan check of each run (macros legal, keep-out clear).
+   * - H3
+     - With rows rounded up, 1.9% more cell area than the estimate makes a die of 77 rows that misses 37,900 um2, and the recovery stated did not lie in the range that Q4 names.
+     - low
+     - The die keeps 76 rows and widens if the measured area is larger (up to 16,086 um2 of cells at 70% on 534 pitches), and the recovery is stated as above the range.
+     - Area by class of run sram-1 and the release record, and the outline goal of the limits.
+   * - H4
+     - The plan judged the queue SRAM's local path against the whole 21 mV, but the grid's own drop, raised by the 16 mW of the four queue SRAMs, comes first. About 4 to 6 mV are left for the local path, and the total may reach 19 to 22 mV.
+     - medium
+     - The plan budgets the local path against the grid's drop and reads the drop at each queue SRAM's pins beside the block's worst figure, with the remedies if it is short.
+     - Static IR drop of run sram-1 and of the release run, at each queue SRAM.
+   * - H5
+     - The requirements describe eight SRAM macros and give IR powers for two kinds. The release places twelve and sets 4 mW for the new kind without saying so.
+     - low
+     - The plan states the departure and its reason, and the integration notes list the four new macros with their power figure.
+     - The floorplan check (twelve macros in R0 or MX with 2 um halos) and the integration notes.
 
