@@ -105,9 +105,59 @@ foreach column $slots {
     set x [snap [expr {$slot_right - $halo - $width}] 0.108]
     set y [snap [expr {$top - $height}] 2.16]
     place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+    if {$top == $band_top} {
+      # The snap leaves a sliver of rows between the top halo and the core's edge. A soft blockage keeps the
+      # placer's cells out, since a cell there would sit far from all its logic, and lets the taps stay
+      set sliver [lmap value [list [expr {$x - $halo}] [expr {$y + $height + $halo}] [expr {$x + $width + $halo}] \
+        [expr {$die_height - $margin}]] {expr {round($value * $dbu)}}]
+      [odb::dbBlockage_create $block {*}$sliver] setSoft
+    }
     set top [expr {$y - $halo}]
   }
   incr slot
+}
+
+# Queue srams in the logic band, each centred about 3 um east of where run sram-1 placed its queue's cells,
+# between the walker and its bank, so that the pins on its west edge face them. Places are shares of the core.
+# x snaps to the nearest M9 strap pair, whose two straps the sram must lie under for its supply, and y stays
+# below the macro band
+set queue_places {0 {0.4969 0.1829} 1 {0.3386 0.1779} 2 {0.6389 0.459} 3 {0.7522 0.2937}}
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+set band_bottom $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [$inst isPlaced]} {
+    set band_bottom [expr {min($band_bottom, [lindex [$inst getLocation] 1] / double($dbu))}]
+  }
+}
+set pair_pitch $::env(TOP_STRAP_PITCH)
+set pair_centre [expr {$margin + $::env(TOP_STRAP_OFFSET) + 1.5 * $::env(TOP_STRAP_WIDTH)}]
+set queue_boxes {}
+foreach name [bank_macros fakeram_32x46] {
+  regexp {(\d+)} $name -> walker
+  lassign [dict get $queue_places $walker] share_x share_y
+  set master [[$block findInst $name] getMaster]
+  set width [expr {[$master getWidth] / double($dbu)}]
+  set height [expr {[$master getHeight] / double($dbu)}]
+  set pair [expr {round(($margin + $share_x * $core_width - $pair_centre) / $pair_pitch)}]
+  set y_top [expr {$band_bottom - 2 * $halo - $height}]
+  set y [snap [expr {min($margin + $share_y * $core_height, $y_top)}] 2.16]
+  while 1 {
+    set x [snap [expr {$pair_centre + $pair * $pair_pitch - $width / 2.0}] 0.108]
+    set box [list [expr {$x - $halo}] [expr {$y - $halo}] [expr {$x + $width + $halo}] [expr {$y + $height + $halo}]]
+    set overlap 0
+    foreach other $queue_boxes {
+      if {[lindex $box 0] < [lindex $other 2] && [lindex $other 0] < [lindex $box 2] &&
+          [lindex $box 1] < [lindex $other 3] && [lindex $other 1] < [lindex $box 3]} {
+        set overlap 1
+      }
+    }
+    if {!$overlap} break
+    incr pair
+  }
+  lappend queue_boxes $box
+  place_macro -macro_name $name -location [list $x $y] -orientation R0 -exact
+  puts [format "queue sram of walker %d at (%.3f, %.3f)" $walker $x $y]
 }
 
 # halos and rows

@@ -15,8 +15,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+set top_pitch $::env(TOP_STRAP_PITCH)
+set top_offset $::env(TOP_STRAP_OFFSET)
+set top_width $::env(TOP_STRAP_WIDTH)
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_width -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M9 -width $top_width -spacing $top_width -pitch $top_pitch -offset $top_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,6 +36,16 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 f
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The queue srams are only 11.2 um tall and meet one or two core M6 straps, so each gets M6 straps of its own
+# across it, joined to the M9 strap pair above it
+define_pdn_grid -name queue_sram -voltage_domains CORE -macro -cells {fakeram_32x46} -orient {R0 MX} \
+  -halo {2 2 2 2}
+add_pdn_stripe -grid queue_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid queue_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid queue_sram -layers {M4 M5}
+add_pdn_connect -grid queue_sram -layers {M5 M6}
+add_pdn_connect -grid queue_sram -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 pdngen
 

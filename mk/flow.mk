@@ -3,16 +3,16 @@
 DESIGN_TOP := bcp_engine
 DESIGN_JSON ?= design.json
 
-# outline of the layout, each with its own build folder, die, pin table, floorplan-check settings and grade:
-# standard is the outline frozen at rtl freeze (releases 1.0 to 1.3), compact the derivative sized for 70%
-# utilization at release 1.3's measured areas (plan, section Compact outline)
-OUTLINE ?= compact
-OUTLINES := standard compact
+# outline of the layout, with its own build folder, die, pin table, floorplan-check settings and grade: sram is
+# the outline of the hand-back queues in sram, sized for 70% utilization at release 1.4's measured areas less
+# the queues' flops (plan, section Hand-back queues in SRAM). releases 1.4 and earlier, with their standard and
+# compact outlines, rebuild from their own commits
+OUTLINE ?= sram
+OUTLINES := sram
 ifeq ($(filter $(OUTLINE),$(OUTLINES)),)
 $(error OUTLINE must be one of $(OUTLINES))
 endif
-FLOW_DIR_standard := $(BUILD)/flow
-FLOW_DIR_compact := $(BUILD)/compact/flow
+FLOW_DIR_sram := $(BUILD)/sram/flow
 FLOW_DIR = $(FLOW_DIR_$(OUTLINE))
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 THREADS ?= 4
@@ -34,7 +34,7 @@ CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_32x46.lib
 LIB_FILES := $(CELL_LIBS) $(MACRO_LIBS)
 
 # fast corner, for hold from the clock tree on; the srams have one view for every corner
@@ -55,17 +55,14 @@ TYPICAL_CELL_LIBS := $(foreach vt,RVT LVT SLVT, \
 TYPICAL_LIB_VIEWS := $(TYPICAL_CELL_LIBS) $(MACRO_LIBS)
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 CELL_LEFS := $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_32x46.lef
 FLOW_SDC ?= constraints/bcp_engine.func.sdc
 
-# speed grade of the layout: the functional constraints take the core clock's period in ps from it. one layout,
-# built for the 950 MHz grade, is judged by both grades' sign-off configurations
-GRADE_standard := 950
-GRADE_compact := 850
+# speed grade of the layout: the functional constraints take the core clock's period in ps from it
+GRADE_sram := 850
 GRADE = $(GRADE_$(OUTLINE))
 GRADES := 850 950
-GRADES_standard := 850 950
-GRADES_compact := 850
+GRADES_sram := 850
 CLK_PERIOD_PS_850 := 1176.5
 CLK_PERIOD_PS_950 := 1052.6
 BCP_CLK_PERIOD_PS := $(CLK_PERIOD_PS_$(GRADE))
@@ -85,34 +82,34 @@ CORE_ASPECT ?= 1.4
 CORE_MARGIN ?= 2.16
 KEEPOUT_SIZE ?= 30
 MACRO_HALO ?= 2
-# outline at rtl freeze, derived from the measured cell and macro area for 52% utilization at 1.4:1
-CORE_UTILIZATION_standard := 52
-DIE_SIZE_standard := 253.584 181.44
-# compact outline, for 70% at release 1.3's 17,496 um2 of cells and 8,427 um2 of macros
-CORE_UTILIZATION_compact := 70
-DIE_SIZE_compact := 234.576 168.48
+# for 70% at the expected 15,515 um2 of cells and 8,699 um2 of macros
+CORE_UTILIZATION_sram := 70
+DIE_SIZE_sram := 226.8 164.16
 CORE_UTILIZATION = $(CORE_UTILIZATION_$(OUTLINE))
 DIE_SIZE = $(DIE_SIZE_$(OUTLINE))
 
-# pins at their places of release 1.0, which the chip was built around (Layout flow document, section Floorplan);
-# the compact outline's table is derived from that one by make pin-table
+# pins in the edges and order of release 1.0, which the chip was built around (Layout flow document, section
+# Floorplan); the outline's table is derived from the released one by make pin-table
 RELEASED_PIN_TABLE := flow/pins.tsv
-PIN_TABLE_standard := $(RELEASED_PIN_TABLE)
-PIN_TABLE_compact := flow/pins_compact.tsv
+RELEASED_DIE := 253.584 181.44
+PIN_TABLE_sram := flow/pins_sram.tsv
 PIN_TABLE = $(PIN_TABLE_$(OUTLINE))
+
+# M8 and M9 power straps, in pairs; the queue srams are placed under a pair
+TOP_STRAP_PITCH ?= 21.6
+TOP_STRAP_OFFSET ?= 4.0
+TOP_STRAP_WIDTH ?= 1.6
 
 # scan, with spare flops named by the pattern left off the chains while every input is tied
 SCAN_CHAINS ?= 16
 SPARE_PATTERN ?= spare_*
 
 # placement
-PLACE_DENSITY_standard := 0.62
-PLACE_DENSITY_compact := uniform
+PLACE_DENSITY_sram := uniform
 PLACE_DENSITY = $(PLACE_DENSITY_$(OUTLINE))
 
-# spare cell tiles at most this many um on a side: 8 by 6 tiles on either outline
-SPARE_PITCH_standard := 35
-SPARE_PITCH_compact := 29
+# spare cell tiles at most this many um on a side: 8 by 6 tiles
+SPARE_PITCH_sram := 29
 SPARE_PITCH = $(SPARE_PITCH_$(OUTLINE))
 
 # global routing: the share of each layer's tracks kept for detailed routing and pin access
@@ -127,6 +124,7 @@ HOLD_MARGIN ?= 10
 
 export DESIGN_TOP FLOW_DIR PLATFORM_DIR THREADS NUM_VARS RTL_FILES RTL_INCLUDES LIB_FILES TECH_LEF CELL_LEFS
 export DONT_USE_FILE CORE_UTILIZATION CORE_ASPECT CORE_MARGIN KEEPOUT_SIZE MACRO_HALO DIE_SIZE
+export TOP_STRAP_PITCH TOP_STRAP_OFFSET TOP_STRAP_WIDTH
 export SCAN_CHAINS PLACE_DENSITY SPARE_PITCH SYNTH_UNITS CTS_MAX_SLEW HOLD_MARGIN PIN_TABLE GRADE BCP_CLK_PERIOD_PS
 export ROUTE_RESERVE_M2 ROUTE_RESERVE_M3 ROUTE_RESERVE_UPPER ROUTE_RESERVE_M6
 export SDC_FILE := $(FLOW_SDC)
@@ -137,7 +135,7 @@ export SYNTH_DIR := $(FLOW_DIR)
 FLOW_SETTINGS = $(DESIGN_TOP) $(NUM_VARS) $(LIB_FILES) $(CELL_LEFS) $(CORE_UTILIZATION) $(CORE_ASPECT) \
   $(CORE_MARGIN) $(KEEPOUT_SIZE) $(MACRO_HALO) $(DIE_SIZE) $(SCAN_CHAINS) $(PLACE_DENSITY) $(SPARE_PITCH) \
   $(FAST_LIB_VIEWS) $(CTS_MAX_SLEW) $(HOLD_MARGIN) $(BCP_CLK_PERIOD_PS) $(ROUTE_RESERVE_M2) $(ROUTE_RESERVE_M3) \
-  $(ROUTE_RESERVE_UPPER) $(ROUTE_RESERVE_M6)
+  $(ROUTE_RESERVE_UPPER) $(ROUTE_RESERVE_M6) $(TOP_STRAP_PITCH) $(TOP_STRAP_OFFSET) $(TOP_STRAP_WIDTH)
 
 # a stage is redone when the content of its inputs changes: its stamp is rewritten only then
 define stamp
@@ -271,18 +269,17 @@ $(FLOW_DIR)/reports/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 # floorplan and scan targets on the placed design. after rtl freeze the outline stays and a change may raise the
 # utilization above 52%, up to a ceiling that leaves the placer room for the hold buffers, tree and repair
-UTILIZATION_MAX_standard := 65
-UTILIZATION_MAX_compact := 76
+UTILIZATION_MAX_sram := 76
 UTILIZATION_MAX = $(UTILIZATION_MAX_$(OUTLINE))
 CHECK_FLOORPLAN = $(PYTHON_OPENROAD) scripts/check_floorplan.py --tech-lef $(TECH_LEF) \
   $(foreach lef,$(CELL_LEFS),--lef $(lef)) --utilization $(CORE_UTILIZATION) --utilization-max $(UTILIZATION_MAX) \
   --die $(DIE_SIZE) --keepout $(KEEPOUT_SIZE) --halo $(MACRO_HALO) --chains $(SCAN_CHAINS) --pins $(PIN_TABLE) \
   --pin-order $(RELEASED_PIN_TABLE) --spare '$(SPARE_PATTERN)'
 
-# the compact outline's pin table from the released one, by the two dies
+# the outline's pin table from the released one, by the two dies
 pin-table:
-	$(PYTHON) scripts/derive_pins.py $(RELEASED_PIN_TABLE) $(PIN_TABLE_compact) --from-die $(DIE_SIZE_standard) \
-		--to-die $(DIE_SIZE_compact) --source-name $(RELEASED_PIN_TABLE)
+	$(PYTHON) scripts/derive_pins.py $(RELEASED_PIN_TABLE) $(PIN_TABLE) --from-die $(RELEASED_DIE) \
+		--to-die $(DIE_SIZE) --source-name $(RELEASED_PIN_TABLE)
 .PHONY: pin-table
 
 # the pin table anew from a layout's DEF: make freeze-pins FREEZE_DEF=... FREEZE_SOURCE='which layout'
