@@ -8,14 +8,6 @@ SIGNOFF_LOG ?= $(BUILD)/signoff_own
 signoff: gds
 	$(MAKE) --no-print-directory signoff-checks
 
-# the 950 MHz grade's design description, which its sign-off configuration reads
-GRADE_DESIGN_950 = $(BUILD)/grades/design_950.json
-
-grade-design: $(GRADE_DESIGN_950)
-
-$(GRADE_DESIGN_950): design.json scripts/grade_design.py
-	$(PYTHON) scripts/grade_design.py design.json --period-ns 1.0526 --out $@
-
 # $(call own_check,NAME,COMMAND): runs every check, and the summary decides
 define own_check
 	@mkdir -p $(SIGNOFF_LOG)
@@ -27,11 +19,8 @@ define own_check
 	fi
 endef
 
-# the compact outline's layout, built for 850 MHz, is judged by its own configuration. the standard one, built
-# for the 950 MHz grade, is judged by the grade's configuration and then by the product's at 850 MHz, each
-# recorded, one run at a time
-SIGNOFF_CONFIGS_compact := bcp_engine_compact
-SIGNOFF_CONFIGS_standard := bcp_engine_950 bcp_engine
+# each outline's layout is judged by its own configuration, recorded
+SIGNOFF_CONFIGS_sram := bcp_engine_handback_sram
 SIGNOFF_CONFIGS = $(SIGNOFF_CONFIGS_$(OUTLINE))
 
 define signoff_config
@@ -40,7 +29,7 @@ $(call own_check,signoff_$(1),signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -
 
 endef
 
-signoff-checks: views grade-design
+signoff-checks: views
 	@rm -rf $(SIGNOFF_LOG) && mkdir -p $(SIGNOFF_LOG)
 	$(foreach config,$(SIGNOFF_CONFIGS),$(call signoff_config,$(config)))
 	$(call own_check,audit,$(MAKE) --no-print-directory audit NETLIST=$(FINAL_NETLIST))
@@ -184,4 +173,4 @@ test-timing-model: $(MODEL_CHECK_DIR)/block_slow.txt $(MODEL_CHECK_DIR)/model_ba
 		|| { cat $(MODEL_CHECK_DIR)/bad.txt; echo "the timing model check failed for another reason"; exit 1; }
 	@echo "the timing model check refused the model with the moved arc"
 
-.PHONY: signoff signoff-checks grade-design equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model
+.PHONY: signoff signoff-checks equivalence-final views check-abstract check-abstract-bad timing-model test-timing-model
