@@ -401,6 +401,37 @@ On the copy of the RTL with ``insert_reserve`` tied to 0, ``make bench BENCH_RTL
 
 The per-walker count was seen to fail the random run of seed 1 on the images of ``tests/cases/bench``, listed with ``+carry_every_walker`` in a list outside the repository. Its one reserved insert comes from walker 3, and the run ended with a failure line for each of walkers 0, 1 and 2.
 
+Hand-back queue
+~~~~~~~~~~~~~~~
+
+The workload hands back about 0.0002 of its visits, so the engine's runs never fill a walker's hand-back queue beyond its two front registers, and the SRAM behind them is reached only by a testbench of the queue alone. ``make bench`` builds ``tb/bcp_handback_queue_tb.sv`` with ``bcp_handback_queue``, the SRAM wrapper and the SRAM's model (``make queue-bench``). The testbench keeps a reference queue and, in every cycle, compares the count with it and, while the first register is valid, the first entry with the reference's oldest. The bank's rules hold throughout: a push at most every other cycle, at most 32 entries, and a take or keep only on a valid first register.
+
+=================================== =====================================================================
+Case                                Checked
+=================================== =====================================================================
+takes of 2 and 3 back to back       takes in consecutive cycles, after 0 to 3 idle cycles
+push with take at 0, 1, 2, 31, 32   the push and the take in one cycle, then the queue emptied
+port schedule at three entries      the plan's table (Hand-back queues in SRAM)
+fill to 32                          emptied with a take every 4, 3, 2 and 1 cycles
+pushes during takes                 at 3 and at 32 entries, a push every other cycle
+random mix                          12,000 cycles of random pushes and takes
+core reset with entries in the SRAM about 20 entries, a read in flight and a push waiting, then a fill,
+                                    takes and another random mix
+=================================== =====================================================================
+
+Every case but the pushes during takes and the random mixes must give the first entry in every cycle in which a flop queue would, and fails on a cycle with a nonzero count and the first register empty. In those three, such a cycle is allowed only with the signature of the plan's rule 5 (a push two cycles before and a take in the cycle before), which is the only way the plan gives for it. The random mix takes ``+seed=N`` and ``+mix_cycles=N``. Thirty seeds at 40,000 cycles passed. The case of pushes during takes at 32 had 13 such cycles, and the random mix 945 in 12,000.
+
+``make queue-bad`` builds the testbench on two faulty copies of the queue, each a patch under ``tests/cases``, and passes only if both fail:
+
+======================================= ========================================= ==========================================
+Patch                                   Fault                                     First failure
+======================================= ========================================= ==========================================
+``handback_queue_one_front``            one front register                        back-to-back takes of 3: the first
+                                                                                  register empty with 2 entries
+``handback_queue_push_behind_read``     the write buffer takes the port in a      push with take at 31: the first entry
+                                        cycle with a read, whose data is lost     differs from the reference
+======================================= ========================================= ==========================================
+
 Control writes
 ~~~~~~~~~~~~~~
 
@@ -480,8 +511,9 @@ Target                      Does
 ``make eco-src``            makes the patched copy of release 1.2, whose design.json the bench targets take as
                             ``BENCH_JSON``
 ``make bench``              builds the bench with Verilator and the carry check, runs every run of design.json
-                            and then those of ``tb/bench_extra_runs.txt`` and the control testbench's
+                            and then those of ``tb/bench_extra_runs.txt``, the queue's and the control testbench's
 ``make control-bad``        the control cases on copies of the RTL with a planted fault
+``make queue-bad``          the queue's testbench on copies of the queue with a planted fault
 ``make bench-4state``       runs every run in the four-state simulator (its command is in tools/)
 ``make port-trace-compare`` builds the bench on the RTL of ``PORT_TRACE_BASE`` and on ``BENCH_RTL``, runs every
                             run of design.json on both with the port trace and compares the traces
