@@ -55,6 +55,12 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $x1 $y1 $x2 $y2
 }
 
+# The placer keeps its cells out of a 5 um square under the keep-out's south-west corner, because every
+# route between the cells east of C3 and the rest turns round that corner, and the watch bank logic placed
+# there overflowed its gcells (run sram-4). The blockage is soft, so that the taps stay in its rows
+set corner_box [list $keepout_left [expr {$keepout_bottom - 5.0}] [expr {$keepout_left + 5.0}] $keepout_bottom]
+[odb::dbBlockage_create $block {*}[lmap value $corner_box {expr {round($value * $dbu)}}]] setSoft
+
 # rows end at the keep-out, so that no tap or end cap lands in it
 foreach row [$block getRows] {
   set site [$row getSite]
@@ -118,10 +124,10 @@ foreach column $slots {
 }
 
 # Queue srams in the logic band, each centred about 3 um east of where run sram-1 placed its queue's cells,
-# between the walker and its bank, so that the pins on its west edge face them. Places are shares of the core.
-# x snaps to the nearest M9 strap pair, whose two straps the sram must lie under for its supply, and y stays
-# below the macro band
-set queue_places {0 {0.4969 0.1829} 1 {0.3386 0.1779} 2 {0.6389 0.459} 3 {0.7522 0.2937}}
+# between the walker and its bank, so that the pins on its west edge face them. Walker 2's sits lower, out of
+# the crowded strip under the macro band (run sram-2). Places are shares of the core. x snaps to the nearest
+# M9 strap pair, whose two straps the sram must lie under for its supply, and y stays below the macro band
+set queue_places {0 {0.4969 0.1829} 1 {0.3386 0.1779} 2 {0.6389 0.2367} 3 {0.7522 0.2937}}
 set core_width [expr {$die_width - 2 * $margin}]
 set core_height [expr {$die_height - 2 * $margin}]
 set band_bottom $die_height

@@ -22,7 +22,12 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 balance_gated_branches global_routing $result_dir/reports/7_route_balance.rpt
 repair_design
-repair_timing -setup -setup_margin 0
+
+# Setup is repaired only where a path fails. On met paths the repair resized 16,767 cells for area and
+# threshold voltage, which moved their pins and doubled the edges over capacity (run sram-3)
+if {[sta::worst_slack -max] < 0} {
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental -congestion_report_file $result_dir/reports/7_route_congestion_repaired.rpt

@@ -38,11 +38,12 @@ add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # The queue srams are only 11.2 um tall and meet one or two core M6 straps, so each gets M6 straps of its own
-# across it, joined to the M9 strap pair above it
+# across it, joined to the M9 strap pair above it. Three pairs leave M6, the one layer that crosses the macro
+# east to west, tracks enough (run sram-2), and their drop stayed at 5.9 mV with five (run sram-1)
 define_pdn_grid -name queue_sram -voltage_domains CORE -macro -cells {fakeram_32x46} -orient {R0 MX} \
   -halo {2 2 2 2}
 add_pdn_stripe -grid queue_sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
-add_pdn_stripe -grid queue_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid queue_sram -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.5
 add_pdn_connect -grid queue_sram -layers {M4 M5}
 add_pdn_connect -grid queue_sram -layers {M5 M6}
 add_pdn_connect -grid queue_sram -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
