@@ -1,20 +1,20 @@
 Layout flow
 ===========
 
-The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in the outline's build folder, and is redone only when the content of its inputs or of the flow's settings changes. ``OUTLINE`` chooses the outline, and with it the build folder, the die, the pin table, the floorplan check's ceiling, the speed grade and the placement settings:
+The block is laid out flat, in stages under make. Each stage reads the database of the one before, writes its own ``.odb`` and ``.def`` in the outline's build folder, and is redone only when the content of its inputs or of the flow's settings changes. ``OUTLINE`` chooses the outline, and with it the build folder, the die, the pin table, the floorplan check's ceiling, the speed grade and the placement settings. Release 1.5 has one outline, ``sram``, for the hand-back queues in SRAM. The standard outline of releases 1.0 to 1.3 and the compact outline of release 1.4 rebuild from their own commits, because their floorplans have no places for the queue SRAMs.
 
-=================== ========================= ===================================
-Setting             ``compact`` (default)     ``standard``
-=================== ========================= ===================================
-release             1.4                       1.3
-build folder        ``build/compact/flow``    ``build/flow``
-die                 234.576 x 168.48 um       253.584 x 181.44 um
-pin table           ``flow/pins_compact.tsv`` ``flow/pins.tsv``
-utilization ceiling 76%                       65%
-``GRADE``           850                       950
-placement density   even                      0.62
-spare tiles         at most 29 um             at most 35 um
-=================== ========================= ===================================
+=================== =========================
+Setting             ``sram``
+=================== =========================
+release             1.5
+build folder        ``build/sram/flow``
+die                 226.8 x 164.16 um
+pin table           ``flow/pins_sram.tsv``
+utilization ceiling 76%
+``GRADE``           850
+placement density   even
+spare tiles         at most 29 um
+=================== =========================
 
 The functional constraints read the core clock period of the grade from ``BCP_CLK_PERIOD_PS`` (plan, section Speed grade at 950 MHz). The layout scripts are in ``flow/``, the settings in ``mk/flow.mk``, and the tools that run each stage are named in ``tools/README.rst``.
 
@@ -37,17 +37,17 @@ views        ``views/``           abstract, netlist, and a timing model, parasit
                                   and grade
 ============ ==================== ==============================================================================
 
-``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). A run takes about ten minutes on four threads, and the views about two more (runs release-1.3 and release-1.4). Release 1.3's layout is not rebuilt byte for byte by ``OUTLINE=standard``, because the stages after placement changed for the compact outline (clock layers, the balance on the global routes). Release 1.3 rebuilds from its own commit.
+``make gds`` runs the whole flow, and ``make views`` writes the hand-off views (Integration notes). From the synthesized netlist to GDS a run takes about five minutes on eight threads (run sram-1), and the views about two more.
 
 Views
 -----
 
-The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner, at the layout's grade, extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port with the period written as a number (``bcp_engine_950.func.CORNER.sdc``). A second functional session a corner writes the other grade's constraints (``bcp_engine_850.func.CORNER.sdc``) on the same parasitics. The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist and the abstract, whose obstructions ``flow/abstract_lef.py`` then sets to M1 to M7 over the whole outline, because the abstract writer obstructs M8 and M9 too. The abstract is checked before it replaces the last one.
+The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner, at the layout's grade, extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port with the period written as a number (``bcp_engine_850.func.CORNER.sdc``). The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist and the abstract, whose obstructions ``flow/abstract_lef.py`` then sets to M1 to M7 over the whole outline, because the abstract writer obstructs M8 and M9 too. The abstract is checked before it replaces the last one.
 
 Floorplan
 ---------
 
-The standard die is 253.584 x 181.44 um, derived at RTL freeze for 52% utilization (plan, section Floorplan), and the compact die 234.576 x 168.48 um, for 70% at release 1.3's areas (plan, section Compact outline), each with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. Pins are on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle. Their places are frozen at those of release 1.0, which the chip was built around: the floorplan stage places every signal pin from the pin table ``flow/pins.tsv``, which ``scripts/freeze_pins.py`` wrote from release 1.0's floorplan (``make freeze-pins``), and it stops on a port that the table lacks or a name that is no port. Until then the stage placed the pins anew in every run within their edge spans, so the gated netlist of release 1.1's first runs had moved 360 of the 425 signal pins, by 7.7 um on average and up to 68.6 um (``ld_addr[7]``); the frozen table puts them back. The floorplan check holds every pin to the table. The compact outline's table, ``flow/pins_compact.tsv``, is written by ``make pin-table`` (``scripts/derive_pins.py``) from the released table: each pin keeps its edge, layer and order, its centre moves in proportion to the edge's length and is snapped to its layer's track, and pins closer than the released table's 0.096 um are pushed apart to it. On the compact outline the floorplan check also holds the pins to the released table's order along each edge, and on either outline to their layer's tracks, at least two tracks apart.
+The die is 226.8 x 164.16 um, for 70% at the areas expected for release 1.5 (plan, section Hand-back queues in SRAM), with the core 2.16 um inside it. Rows end at the keep-out, which is a placement blockage and an obstruction on M1 to M7. The placer keeps its cells out of a 5 um square under the keep-out's south-west corner (a soft blockage, so that the taps stay), because every route between the cells east of C3 and the rest turns round that corner (run sram-4). The bank SRAMs are placed in R0 in six slots along the north edge, each flush with the east side of its slot, so that the channel on its west side holds the interface registers. The snap of the top macros to the rows leaves a sliver of rows above each one's halo, which a soft blockage keeps free of the placer's cells. The four queue SRAMs are placed in R0 in the logic band, each centred about 3 um east of where run sram-1 placed its queue's cells, so that their pins on the west edge face the queue, and moved to the nearest M9 strap pair and below the macro band. Walker 2's sits lower, out of the strip under the macro band (run sram-2). Pins are on M4 and M5: the decision and implication ports on the west edge beside the logic band, and the load port, APB, test ports and ``rst_n`` on the south edge, with ``clk`` in its middle. Their places are frozen at those of release 1.0, which the chip was built around: the floorplan stage places every signal pin from the pin table ``flow/pins.tsv``, which ``scripts/freeze_pins.py`` wrote from release 1.0's floorplan (``make freeze-pins``), and it stops on a port that the table lacks or a name that is no port. Until then the stage placed the pins anew in every run within their edge spans, so the gated netlist of release 1.1's first runs had moved 360 of the 425 signal pins, by 7.7 um on average and up to 68.6 um (``ld_addr[7]``); the frozen table puts them back. The floorplan check holds every pin to the table. The outline's table, ``flow/pins_sram.tsv``, is written by ``make pin-table`` (``scripts/derive_pins.py``) from the released table: each pin keeps its edge, layer and order, its centre moves in proportion to the edge's length and is snapped to its layer's track, and pins closer than the released table's 0.096 um are pushed apart to it. The floorplan check also holds the pins to the released table's order along each edge, and to their layer's tracks, at least two tracks apart.
 
 Scan
 ----
@@ -63,15 +63,16 @@ Layer             Shapes                                       Connection
 M1, M2            followpins of 0.018 um                       M1 to M2 and M2 to M5
 M5                straps of 0.12 um, pitch 10.8 um             to M6; over each SRAM at a pitch of 2.16 um, to its M4 rails
 M6                straps of 0.288 um, pitch 10.8 um            to M9 by a stack of two cut columns
+M6, queue SRAMs   straps of 0.288 um, pitch 4.32 um            to the SRAM's M5 straps and the M9 pair above
 M8, M9            straps of 1.6 um, pitch 21.6 um              to each other; block supply pins on M9
 ================= ============================================ ===========================================
 
-M6 and M8 both run east to west, so M6 reaches the top straps through a stack up to M9. With more than two columns of cuts its M7 landings are wider than M7's limit of 0.64 um.
+M6 and M8 both run east to west, so M6 reaches the top straps through a stack up to M9. With more than two columns of cuts its M7 landings are wider than M7's limit of 0.64 um. A queue SRAM is 11.2 um tall and would meet only one or two core M6 straps, so its macro grid adds M6 straps of its own, three pairs across it, and the floorplan places it under an M9 strap pair (plan, section Hand-back queues in SRAM). With five pairs its drop was 5.9 mV (run sram-1), and they took a third of the tracks of M6, the one layer that crosses the macro from east to west (run sram-2).
 
 Clock tree
 ----------
 
-``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5 and routed on M4 to M7 only, so that the routed tree keeps the resistance that the tree builder assumed. Routed on M2 and M3, the long gated nets of the compact outline came out some 50 ps later than estimated (run compact-2). The tree reaches the 595 clock gates and the ungated flops, and balances the branch behind each gate, a register group or one SRAM's clock pin, against the ungated flops, so every gate is tapped earlier by its own delay and that of its subtree. Before the tree, in the placement stage, each gate is moved to the centre of the clock pins that it drives and legalized there, and each SRAM's gate to the macro's clock pin, west of its halo. The global placer had left the gates 14 um from that centre on average and up to 107 um, and after the move they sit within about 1 um of it (``5_place_gates.rpt``). The stage reports the registers and buffers behind each gate (``6_cts_gates.rpt``) and the worst enable paths into the gates (``6_cts_enables.rpt``), which are timed against the earlier clock at the gate. The ``pclk`` tree is built behind the test clock mux.
+``clk`` is buffered from the middle of the south edge with LVT buffers (BUFx4 to BUFx16f), aiming at 50 ps of slew at the register clock pins. Clock wires are estimated on M5 and routed on M4 to M7 only, so that the routed tree keeps the resistance that the tree builder assumed. Routed on M2 and M3, the long gated nets of the compact outline came out some 50 ps later than estimated (run compact-2). The tree reaches the 479 clock gates and the ungated flops, and balances the branch behind each gate, a register group or one SRAM's clock pin, against the ungated flops, so every gate is tapped earlier by its own delay and that of its subtree. Before the tree, in the placement stage, each gate is moved to the centre of the clock pins that it drives and legalized there, and each SRAM's gate to the macro's clock pin, west of its halo. The global placer had left the gates 14 um from that centre on average and up to 107 um, and after the move they sit within about 1 um of it (``5_place_gates.rpt``). The stage reports the registers and buffers behind each gate (``6_cts_gates.rpt``) and the worst enable paths into the gates (``6_cts_enables.rpt``), which are timed against the earlier clock at the gate. The ``pclk`` tree is built behind the test clock mux.
 
 The tree builder balances a gate's branch only coarsely and takes no latency target on a pin. After the tree, the mean arrival of each gate's leaves is compared at SS with that of the ungated registers of ``clk``. A gate whose leaves arrive more than 20 ps late (``GATE_BALANCE_PS``) has its clock input moved up to the input net of the tree buffer that drives it, at most twice, and a gate whose leaves arrive more than 20 ps early gets a BUFx2 on its clock input, at most three times, each step measured before the next (``6_cts_balance.rpt``). The global routing stage does the same on the routes' parasitics, before its repair (``7_route_balance.rpt``). ``make clock-arrivals ARRIVAL_STAGE=STAGE`` measures a stage's layout in one session a corner and gives the mean arrival of gated and ungated leaves by unit at SS and FF, and every gate more than 20 ps from the ungated mean.
 
@@ -80,7 +81,7 @@ After the tree the constraints are read again, so that the port budgets count fr
 Routing
 -------
 
-Signals route on M2 to M7 and clocks on M4 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, 5% of M6's and 15% of the other layers above (``ROUTE_RESERVE_M2``, ``ROUTE_RESERVE_M3``, ``ROUTE_RESERVE_M6``, ``ROUTE_RESERVE_UPPER``). M6 keeps less because the router already takes its power straps off its tracks, 7.5% of them, and with 15% on top it was the layer that ran over capacity (run speed-2). Every run is judged by one measure of congestion: the gcell edges over capacity that the global router reports after its repair, before detailed routing, and the tracks over (``reports/7_route_congestion_repaired.rpt`` lists them). The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
+Signals route on M2 to M7 and clocks on M4 to M7, with M1 for pin access. The global router keeps half of M2's tracks and 30% of M3's in reserve, 5% of M6's and 15% of the other layers above (``ROUTE_RESERVE_M2``, ``ROUTE_RESERVE_M3``, ``ROUTE_RESERVE_M6``, ``ROUTE_RESERVE_UPPER``). M6 keeps less because the router already takes its power straps off its tracks, 7.5% of them, and with 15% on top it was the layer that ran over capacity (run speed-2). Every run is judged by one measure of congestion: the gcell edges over capacity that the global router reports after its repair, before detailed routing, and the tracks over (``reports/7_route_congestion_repaired.rpt`` lists them). The repair on the global routes runs its setup pass only when a path fails, because on met paths that pass resized 16,767 cells for area and threshold voltage and moved their pins under the routes, which doubled the edges over (runs sram-3 and sram-4). Hold and electrical repair always run. The routed design is repaired once more on extracted wires, because the estimates before routing miss short paths from the ports by tens of picoseconds, and the nets that the repair changes are routed again. Filler cells follow the routing. The kit's antenna rules are empty, so the antenna check finds nothing, and no metal fill is inserted, as the kit's flow inserts none either.
 
 ECO
 ---
@@ -110,7 +111,7 @@ The routed netlist of the ECO is proved equal to the patched RTL in two steps (`
 Spare cells
 ~~~~~~~~~~~
 
-The placement stage places spare cells with ``flow/spares.tcl`` after the clock gates are set beside their flops, before the clock tree, so that their tie nets route with the block. An ECO on a layout without spares places them after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most ``SPARE_PITCH`` on a side (35 um on the standard outline and 29 um on the compact one), 8 columns by 6 rows on either, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. A tile with no free point takes the free point nearest its centre within half a tile around it, as the compact outline's tile beside C3 and under the keep-out does. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no other cell moves. The count, pitch, contents, area and reach are written to ``reports/spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
+The placement stage places spare cells with ``flow/spares.tcl`` after the clock gates are set beside their flops, before the clock tree, so that their tie nets route with the block. An ECO on a layout without spares places them after its netlist change, on the routed database with the filler cells removed. The core is cut into tiles of at most ``SPARE_PITCH`` on a side (29 um), 8 columns by 6 rows, and each tile holds one cluster at its centre, or at the free point of the tile nearest to the centre where an SRAM with its halo or the keep-out covers it. A tile with no free point takes the free point nearest its centre within half a tile around it, as the tile beside C3 and under the keep-out does. The script stops if any point of the standard-cell area lies more than 25 um from a cluster point. The cells are set around the point and legalized with every other cell locked, and each locked cell then gets its own status back, so no other cell moves. The count, pitch, contents, area and reach are written to ``reports/spares.rpt``. The floorplan check and the chain trace take the flops that match ``SPARE_PATTERN`` (``spare_*``) as spares, and pass them off the chains only while their clock, data and scan inputs are driven by a tie cell (Integration notes, section Spare cells).
 
 Checks of the flow's own
 ------------------------
