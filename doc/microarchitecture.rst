@@ -13,7 +13,7 @@ Module               Contents
 ==================== =====================================================================
 ``bcp_trail``        decision pin register, command queue (16), implied queue (48), command stage, implication resolution, lane register
 ``bcp_assign_table`` assigned and value flops, five read ports, six write ports merged without priority
-``bcp_walker``       literal queue (4), hand-back queue (32), eight visits in flight, test pipeline, request registers, in-order retirement
+``bcp_walker``       literal queue (4), hand-back queue (32, in a 32x46 SRAM behind two front registers), eight visits in flight, test pipeline, request registers, in-order retirement
 ``bcp_watch_bank``   256x64 SRAM, port sequencer, insert queue (2), free list, last-written row, record of head reads
 ``bcp_clause_bank``  256x128 SRAM, fetch queue (2), command queue (2), eight row locks, output queue (2)
 ``bcp_fetch_xbar``   fetch, swap and unlock requests to the clause banks; rows back to the walkers
@@ -73,6 +73,8 @@ The walker has one register each for clause requests, inserts and bank operation
 Visits retire in ring order. The walker keeps the last entry kept in the current list, which starts at the list head. A moved visit is unlinked from that predecessor with its own next pointer and its slot is freed. A kept visit becomes the predecessor. A visit that sends its swap or unlock retires in the same cycle when it is the oldest.
 
 A hand-back enters the walker's hand-back queue. Hand-backs are taken into the ring only between lists, before the next literal is taken from the queue, so a hand-back visit retires after every visit of the list it belongs to. If it keeps its watch (true blocker, true other watch, implication or conflict), the watch is linked at the head of the list with a keep link, in the entry slot that the bank reserved for the hand-back, which the walker sends through the same ordered register as its unlinks. If its watch moves to a literal of another bank, the walker sends a release of that slot through the same register instead. If the watch moves to another literal of the own bank, the insert brings the reserved slot along (section Watch bank) and the visit retires without a bank operation, since the slot is then linked or held by the new hand-back. At retirement the two moves are told apart by the bank bits of the visit's replacement literal, which is the literal of the placed insert. A keep link is never handed back. A new list is not started while a visit or a pending operation of the same literal is still in the walker.
+
+The hand-back queue, ``bcp_handback_queue``, holds up to 32 entries of 39 bits (list head, blocker, clause and the reserved slot). The oldest two are in front registers with a valid bit each, and the rest in a 32x46 SRAM (``bcp_sram_32x46``, with its own chip-enable clock gate), with pushes that wait for the port in a write buffer of two registers. The walker reads the first front register directly. It takes or keeps an entry only while that register is valid, and its empty tests for a new list and for idle use the count of all entries. A take with words in the SRAM reads the next word in the same cycle, and the word is captured into the front in the cycle after. A push goes straight into the front while nothing older waits in the SRAM or its output, and otherwise into the write buffer. The port serves a read first, and a write from the buffer when no read is due, except that a push which finds the buffer full takes the port for the buffer's oldest entry and delays the read by one cycle. The rules, and the only cases in which the first entry comes later than in a queue of flops, are in the plan's section Hand-back queues in SRAM. A core reset clears the valid bits, the pointers and the counts, and leaves the SRAM's words, which are never read before they are written again.
 
 During a flush the walker starts no list and no chase and drops the rest of the current list. Every visit in flight stops at its next safe point. A visit that has not sent its insert starts no further test, fetch or insert, keeps its watch, and releases its clause lock if it holds one. A visit whose insert is out finishes its relink. Once the ring is empty the walker links every queued hand-back with a keep link.
 
