@@ -17,7 +17,7 @@ die above 100% of routable               3.7%           1.3%           3.8%
 setup, hold on the global routes         +29.4, +10.5   +23.0, +10.0   +13.3, +10.0
 ======================================== ============== ============== ==============
 
-Layer use after compact-4's first routing was 36.2% on M2, 41.5% on M3, 39.6% on M4, 26.0% on M5, 37.4% on M6 and 27.7% on M7. The two edges before the repair were on M6 over the south-east corner of W3, at (167.6 to 168.7, 79.8) um, where M6 is the only horizontal layer. The one edge after the repair was at (107.7, 70.1) um, below C2's channel.
+Layer use after compact-4's first routing was 36.2% on M2, 41.5% on M3, 39.6% on M4, 26.0% on M5, 37.4% on M6 and 27.7% on M7. The two edges before the repair were on M6 over the south-east corner of W3, at (167.6 to 168.7, 79.8) um, where M6 is the only horizontal layer. The one edge after the repair was at (107.7, 70.1) um, below C2's channel. The router's report sums that edge over M2, M4 and M6 (capacity 23, usage 21) and names no layer. Read by layer from ``7_groute.odb`` in release 1.5, from the stored congestion map and the route guides across the edge, M2 carries 6 wires on its 5 tracks there, one over, while M4 has 9 on 10 and M6 6 on 8. M2 keeps only 5 of its 15 tracks at that edge because of its 50% reserve and the power rails. The two edges before the repair were on M6, and the one after it is on M2. The router's own table of edges was not dumped, so the capacities by layer rest on the stored map and the guides, which add up to the report's 23 and 21.
 
 Compact-4 went on to the final database. Detailed routing was clean, and the flow's own timing on its extraction gave +48.9 ps of setup and +13.2 ps of hold. Every one of the 595 gates was within 20 ps of the ungated mean after routing, from -15.3 to +11.5 ps at SS (mean 264.7 ps) and from -10.3 to +15.0 ps at FF (mean 159.7 ps). ``signoff run signoff/bcp_engine_compact.toml --only placement,slack,electrical,clocks`` passed all four checks, with setup at +64.7 ps, hold at +13.0 ps, a die of 39,521 um2 and 17,586 um2 of cells. The cell area by class (``scripts/area_classes.py`` on the final DEF) is:
 

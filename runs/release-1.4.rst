@@ -100,7 +100,7 @@ The means were 262.8 ps gated and 264.7 ps ungated at SS, and 158.5 and 159.7 ps
 Global routing
 --------------
 
-The global router left 2 gcell edges over capacity before the repair, on M6 over W3's south-east corner, and 1 after it, one track over at (107.7, 70.1) um, below C2's channel. Every layer keeps release 1.3's reserve. Detailed routing was clean. Two further attempts at the cause, a spread strap pair (compact-5) and a lower density below the macro band (compact-6), left more edges over. The edge stays listed against the plan's aim of none.
+The global router left 2 gcell edges over capacity before the repair, on M6 over W3's south-east corner, and 1 after it, one track over at (107.7, 70.1) um, below C2's channel, on M2 (read by layer in release 1.5, run compact-4). Every layer keeps release 1.3's reserve. Detailed routing was clean. Two further attempts at the cause, a spread strap pair (compact-5) and a lower density below the macro band (compact-6), left more edges over. The edge stays listed against the plan's aim of none.
 
 Sign-off
 --------
