@@ -46,10 +46,12 @@ def class_of(inst):
 counts = {name: 0 for name in CLASSES}
 areas = {name: 0 for name in CLASSES}
 macros = 0
+macro_count = 0
 for inst in block.getInsts():
     master = inst.getMaster()
     if master.isBlock():
         macros += master.getWidth() * master.getHeight()
+        macro_count += 1
         continue
     kind = class_of(inst)
     counts[kind] += 1
@@ -64,5 +66,5 @@ for name in CLASSES:
     share = f"{100.0 * areas[name] / total_area:.1f}%" if name != "fillers" else ""
     print(f"{name:<16}{counts[name]:>9}{areas[name] / dbu / dbu:>11.1f}{share:>8}")
 print(f"{'total':<16}{total_count:>9}{total_area / dbu / dbu:>11.1f}")
-print(f"{'macros':<16}{8 if macros else 0:>9}{macros / dbu / dbu:>11.1f}")
+print(f"{'macros':<16}{macro_count:>9}{macros / dbu / dbu:>11.1f}")
 def_file.finish(0)
