@@ -404,7 +404,7 @@ The per-walker count was seen to fail the random run of seed 1 on the images of 
 Hand-back queue
 ~~~~~~~~~~~~~~~
 
-The workload hands back about 0.0002 of its visits, so the engine's runs never fill a walker's hand-back queue beyond its two front registers, and the SRAM behind them is reached only by a testbench of the queue alone. ``make bench`` builds ``tb/bcp_handback_queue_tb.sv`` with ``bcp_handback_queue``, the SRAM wrapper and the SRAM's model (``make queue-bench``). The testbench keeps a reference queue and, in every cycle, compares the count with it and, while the first register is valid, the first entry with the reference's oldest. The bank's rules hold throughout: a push at most every other cycle, at most 32 entries, and a take or keep only on a valid first register.
+The workload hands back about 0.0002 of its visits, so the runs of design.json never fill a walker's hand-back queue beyond its two front registers, and the SRAM behind them is reached only by a testbench of the queue alone and by the hand-back depth testbench (Hand-back depth). ``make bench`` builds ``tb/bcp_handback_queue_tb.sv`` with ``bcp_handback_queue``, the SRAM wrapper and the SRAM's model (``make queue-bench``). The testbench keeps a reference queue and, in every cycle, compares the count with it and, while the first register is valid, the first entry with the reference's oldest. The bank's rules hold throughout: a push at most every other cycle, at most 32 entries, and a take or keep only on a valid first register.
 
 =================================== =====================================================================
 Case                                Checked
@@ -449,6 +449,32 @@ Patch                         Fault                                    First fai
 ``ctrl_run_keeps_fewest``     RUN restarts the fewest free entries     ``BANK_FREE2[24:16] reads 419 after RUN, 419 before,
                               only in the load state                   expected 420``
 ============================= ======================================== =====================================================
+
+Hand-back depth
+~~~~~~~~~~~~~~~
+
+A walker's hand-back queue fills only while the walker is busy and the bank keeps handing back, which the bench's own databases never bring about. ``make bench`` therefore also runs ``make depth-bench``, which builds ``tb/bcp_handback_depth_tb.sv`` on the same file list. It is a top of its own with the ports, checker and tasks of ``bcp_tb``, and it loads the database ``depth`` from ``tests/cases/handback_depth`` by setting the tasks' image folder. The images are written by ``model/gen_handback_depth.py`` (``make depth-cases``). The sign-off configuration ``bcp_engine_handback_sram`` lists the testbench as an extra bench with ``+seed=1``, so its coverage and mutants see the queue SRAM.
+
+The database holds one group for each bank b. Literals a and r of bank b head lists of skips, on blockers that are made true before the first group, and each other bank holds a list of 10 clauses (p, x, r) with x free. A group then runs as follows:
+
+#. One level assigns !a and the three !p. Walker b walks the 60 skips of a, and its reads take bank b's port ahead of every insert (Microarchitecture, section Watch bank). A walk of skips never fills the walker's slots, so the reads go on for the whole list. The other walkers find r free as the first candidate of their clauses, and up to eight inserts of each wait for the port.
+#. 30 cycles later (``+target_gap``), !r is assigned. Walker b reads the head of r once a is done, so the waiting inserts are handed back while it walks the skips of r. A walker takes a hand-back only with its chase idle, so the queue holds them until the list of r ends.
+#. In groups 2 and 3 every x is assigned true behind r, so the hand-back visits are skips, and the lists of r are short (28 and 12 entries against 60 and 44). Walker b then takes hand-backs while the bank still pushes them, and some pass from the write buffer straight to the front.
+#. A fence ends the level and the closure is checked. In groups 0 and 1 each of the 30 moving clauses must imply its x. Every group must raise HANDBACKS by at least 12. The level is then undone.
+
+The run ends with a check of every counter. It takes about 4,300 cycles (5 µs simulated) and 0.5 s of Verilator's wall time. For ``make bench`` only, ``tb/bcp_queue_depth.sv`` is built in under ``BCP_QUEUE_DEPTH``. The probe records the most entries of each walker's queue and of its SRAM, the SRAM's writes and reads, and the cycles in which the write buffer forwards to the front. It prints them at the end and fails the run when a walker's queue never held ``DEPTH_MIN`` entries (6 by default). On the RTL of release 1.5 the run gave:
+
+=========================== ======== ======== ======== ========
+Queue                       Walker 0 Walker 1 Walker 2 Walker 3
+=========================== ======== ======== ======== ========
+most entries                23       23       15       7
+most words in the SRAM      21       21       12       4
+SRAM writes (and reads)     21       21       21       5
+forwards from the buffer    0        0        0        3
+HANDBACKS in the group      23       23       23       23
+=========================== ======== ======== ======== ========
+
+Of the 30 moving clauses of a group, at most 24 can wait for the port, eight in the slots of each of the three other walkers, and 23 were handed back in every group. The depth depends on the gap before !r. With a gap of 10 cycles walker 0 held 5 entries and the run failed at the HANDBACKS check of group 0, and with no gap or 5 cycles nothing was handed back. A gap of 15 cycles gave 14 entries in walkers 0 and 1, and gaps of 25 to 40 cycles gave the figures above. The probe's check catches a change of the walker's timing that takes the depth away.
 
 Netlist simulations
 -------------------
@@ -508,10 +534,12 @@ Target                      Does
 =========================== ======================================================================================
 ``make cases``              writes ``tests/cases/bench`` from the model
 ``make moves-cases``        writes ``tests/cases/handback_moves`` from the model
+``make depth-cases``        writes ``tests/cases/handback_depth`` from the model
 ``make eco-src``            makes the patched copy of release 1.2, whose design.json the bench targets take as
                             ``BENCH_JSON``
 ``make bench``              builds the bench with Verilator and the carry check, runs every run of design.json
-                            and then those of ``tb/bench_extra_runs.txt``, the queue's and the control testbench's
+                            and then those of ``tb/bench_extra_runs.txt``, the queue's, the control and the
+                            hand-back depth testbenches
 ``make control-bad``        the control cases on copies of the RTL with a planted fault
 ``make queue-bad``          the queue's testbench on copies of the queue with a planted fault
 ``make bench-4state``       runs every run in the four-state simulator (its command is in tools/)

@@ -65,6 +65,7 @@ bench:
 	$(call bench_judge,verilator)
 	@$(MAKE) --no-print-directory queue-bench
 	@$(MAKE) --no-print-directory control-bench
+	@$(MAKE) --no-print-directory depth-bench
 
 # bench_sim(LIST, SEED, PLUSARGS) is the simulator's command, set in tools/
 bench-4state:
@@ -202,3 +203,23 @@ control-bad:
 	echo "control-bad: $$caught of $(words $(CONTROL_BAD)) caught"; test $$caught -eq $(words $(CONTROL_BAD))
 
 .PHONY: control-bench control-bad
+
+# the hand-back depth testbench, a top of its own with the queue depth probe built in
+DEPTH_OUT = $(BUILD)/tb_depth
+DEPTH_MIN ?= 6
+
+depth-cases:
+	$(PYTHON) model/gen_handback_depth.py --out tests/cases/handback_depth --num-vars $(NUM_VARS)
+
+depth-bench:
+	$(bench_lists)
+	@mkdir -p $(DEPTH_OUT) && verilator $(BENCH_VERILATOR) -DBCP_QUEUE_DEPTH --top-module bcp_handback_depth_tb \
+		-f $(BENCH_LIST) tb/bcp_handback_depth_tb.sv tb/bcp_queue_depth.sv --Mdir $(DEPTH_OUT)/obj -o depth_bench \
+		> $(DEPTH_OUT)/build.log 2>&1 || { tail -20 $(DEPTH_OUT)/build.log; exit 1; }
+	@log=$(DEPTH_OUT)/run.log; \
+	$(DEPTH_OUT)/obj/depth_bench +queue_depth_min=$(DEPTH_MIN) +period_ns=1.1765 > $$log 2>&1; \
+	grep -e '^CASE ' -e '^  ' -e '^queue depth: ' -e 'BENCH FAIL' $$log | sed 's/^/  /'; \
+	result="$$(grep -v '^queue depth: ' $$log | $(call bench_last,-))"; \
+	echo "handback depth: $$result"; test "$$result" = "BENCH PASS"
+
+.PHONY: depth-cases depth-bench
