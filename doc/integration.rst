@@ -1,31 +1,32 @@
 Integration notes
 =================
 
-The block is one flat level, 234.576 x 168.48 um on the compact outline of release 1.4, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the release run of release 1.4 (run release-1.4), one ``make signoff`` from a clean checkout of commit 387b4a2, whose layout holds 133,321 placed cells, unless a sentence names another run. The clock and boundary tables were printed by ``scripts/view_figures.py`` from views that ``make views`` wrote from the same final layout (byte for byte the release run's, run compact-4).
+The block is one flat level, 226.8 x 164.16 um on the outline of release 1.5, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the layout of run sram-5 (commit 058025d), whose final DEF the release run (run release-1.5, one ``make signoff`` from a clean checkout of the same commit) rebuilt byte for byte, unless a sentence names another run. That layout holds 124,534 placed cells besides the taps, the filler cells and the twelve SRAMs. The clock and boundary tables were printed by ``scripts/view_figures.py --grade 850`` from views that ``make views`` wrote from a build byte for byte equal to that layout, and from the port timing that ``make timing-model`` took on those views. The power and IR figures are those of the release run (section Power).
 
-Release 1.4
+Release 1.5
 -----------
 
-Release 1.4 is a compact derivative of the block for the 32-engine array: the RTL, the function cycle for cycle and every bench figure of release 1.3, on an outline sized for 70% utilization, built and signed off for the product's 850 MHz. The behaviour at the ports is release 1.3's, so a controller written for release 1.1 to 1.3 needs no change. The ports keep their edges, layers and order along each edge, but their places move with the outline (section Pins), so a chip built around release 1.3's abstract must take the new one.
+Release 1.5 is an area-recovery derivative of release 1.4 for the 32-engine array. Each walker's hand-back queue is moved from flops into a small SRAM (``fakeram_32x46``), so the block holds twelve SRAMs, and it is built on a smaller outline, sized for 70% utilization, for the product's 850 MHz. The ports and their protocol are release 1.4's, so a controller written for release 1.1 to 1.4 needs no change. The ports' cycle traces equal release 1.4's while no queue spills into its SRAM, as on the bench's workload. While a queue holds words in its SRAM and its takes and pushes together come at more than one a cycle, each later entry can leave the queue a cycle later than in release 1.4, and the results at the ports follow (plan, section Hand-back queues in SRAM). The ports keep their edges, layers and order along each edge, but their places move with the outline (section Pins), so a chip built around release 1.4's abstract must take the new one.
 
-======================================== ==================================== ====================================
-Item                                     Release 1.4, compact                 Release 1.3, standard
-======================================== ==================================== ====================================
-die                                      234.576 x 168.48 um, 39,521 um2      253.584 x 181.44 um, 46,010 um2
-core clock ``clk``, functional mode      850 MHz, 1,176.5 ps                  850 MHz, or 950 MHz for its grade
-sign-off configuration                   ``signoff/bcp_engine_compact.toml``  ``signoff/bcp_engine.toml``, ``signoff/bcp_engine_950.toml``
-pin table                                ``flow/pins_compact.tsv``            ``flow/pins.tsv``
-functional constraints in the views      ``bcp_engine_850.func.CORNER.sdc``   one a grade
-``pclk``, shift mode, port budgets       the same                             the same
-======================================== ==================================== ====================================
+=================================== ========================================= ===================================
+Item                                Release 1.5, hand-back queues in SRAM     Release 1.4, compact
+=================================== ========================================= ===================================
+die                                 226.8 x 164.16 um, 37,231 um2             234.576 x 168.48 um, 39,521 um2
+SRAMs                               four 256x128, four 256x64 and four 32x46  four 256x128 and four 256x64
+core clock ``clk``, functional mode 850 MHz, 1,176.5 ps                       the same
+sign-off configuration              ``signoff/bcp_engine_handback_sram.toml`` ``signoff/bcp_engine_compact.toml``
+pin table                           ``flow/pins_sram.tsv``                    ``flow/pins_compact.tsv``
+functional constraints in the views ``bcp_engine_850.func.CORNER.sdc``        the same
+``pclk``, shift mode, port budgets  the same                                  the same
+=================================== ========================================= ===================================
 
-The functional SDC, ``constraints/bcp_engine.func.sdc``, takes the core clock's period in ps from ``BCP_CLK_PERIOD_PS``. The views hold it resolved, with the period as a number. The compact layout's views and timing models are written at 850 MHz only. Release 1.3's integration notes, with its outline, pin places and tables at both grades, are those of its own commit (2850399).
+The functional SDC, ``constraints/bcp_engine.func.sdc``, takes the core clock's period in ps from ``BCP_CLK_PERIOD_PS``. The views hold it resolved, with the period as a number. The views and timing models are written at 850 MHz only. Release 1.4's integration notes, with its outline, pin places and tables, are those of commit 82240d5, and release 1.3's, at both grades, those of commit 2850399.
 
 Views
 -----
 
 =============================== ===================================================================================
-View                            File in ``build/compact/flow``
+View                            File in ``build/sram/flow``
 =============================== ===================================================================================
 GDS, kit cells merged           ``9_final.gds``
 DEF and database                ``9_final.def``, ``9_final.odb``
@@ -48,7 +49,7 @@ Each corner's views are written in a session that holds that corner's libraries 
 
 The timing models are written from the functional constraints without their driving cells, so that the chip top's own drivers count once. Each model contains setup and hold arcs at every timed input against its clock, clock-to-output arcs at every timed output, the latency of ``clk`` and ``pclk`` as clock tree path arcs, their minimum period and pulse width, and the capacitance of every pin. The resets carry one arc each, a setup arc to their clock that stands for recovery at the synchronizer. At 640 variables 36 inputs reach no register (``dec_data[25:22]``, ``paddr[1:0]`` and ``pwdata[31:2]``) and 28 bits of ``imp_data`` are constant, so these pins have no arc, like ``test_mode`` and ``scan_en`` under the functional mode's case analysis.
 
-The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so against the block's own constraints the output budgets are 6.3 ps tighter on ``clk`` and up to 16.8 ps tighter on ``pclk`` at the slow corner, while the inputs are equal (figures written with commit 4beb25f, before release 1.0, and not read again since).
+The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so the outputs are timed tighter than by the block's own constraints, while the inputs are timed the same. At the slow corner every output on ``clk`` is 10.7 ps tighter in setup and in hold, and every output on ``pclk`` is 9.8 ps tighter in setup and 9.8 to 17.3 ps tighter in hold, and the inputs agree within 0.001 ps. These figures were read on the layout of run sram-5, each port timed on the routed block with its slow parasitics, once with the written constraints and once with the block's own less the driving cells.
 
 Outline and keep-out
 --------------------
@@ -56,67 +57,90 @@ Outline and keep-out
 ============================== ===========================================================
 Item                           Value
 ============================== ===========================================================
-die                            234.576 x 168.48 um, origin 0 0, 39,521 um2
+die                            226.8 x 164.16 um, origin 0 0, 37,231 um2
 core                           2.16 um inside the die
-keep-out                       north-east 30 x 30 um, for the chip's process and thermal monitor
+keep-out                       north-east 30 x 30 um, from x = 196.8 um and y = 134.16 um, for the chip's process and thermal monitor
 signal layers                  M1 to M7
-supply pins                    ``VDD`` and ``VSS`` on M9, eleven straps each, 1.6 um wide at a pitch of 21.6 um
+supply pins                    ``VDD`` and ``VSS`` on M9, 1.6 um wide at a pitch of 21.6 um, ten straps of ``VDD`` and eleven of ``VSS`` over the core's height
+short supply pins              one M9 strap of each net, ``VDD`` at x = 146.5 um and ``VSS`` at x = 149.7 um, from y = 35.4 to 57.7 um
 ============================== ===========================================================
 
 The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obstructs M1 to M7 over the whole outline, keep-out included, and leaves M8 and M9 free, so the chip router can cross the block and the keep-out on M8 and M9 and nowhere below. The chip's own monitor wiring must therefore reach the keep-out on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to these rules and to the final DEF's outline and pins, and ``make views`` stops on an abstract that fails it.
 
+SRAMs
+-----
+
+The block holds twelve SRAMs, each placed in R0 with a halo of 2 um. The eight bank SRAMs stand in six slots along the north edge, west of the keep-out, in the order C0, W0 over W1, C1, C2, W2 over W3, C3. Each walker's queue SRAM is placed in the logic band beside its queue's cells, under an M9 strap pair, with M6 straps of its own. Places are the south-west corners of the macros in the final DEF. Static IR drop is judged with the power in the last column for each SRAM. The 32x46 is charged as much as a 256x64, because the kit's view gives both the same energy a clock edge.
+
+==================================================== ==== =============== ============ ================ ========
+Instance                                             Slot Macro           Size (um)    Place (um)       IR power
+==================================================== ==== =============== ============ ================ ========
+``g_bank[0].u_clause_bank.u_memory.u_ram``           C0   fakeram_256x128 16.72 x 84.0 15.876, 75.600   6 mW
+``g_bank[0].u_watch_bank.u_memory.u_ram``            W0   fakeram_256x64  16.72 x 42.0 48.276, 116.640  4 mW
+``g_bank[1].u_watch_bank.u_memory.u_ram``            W1   fakeram_256x64  16.72 x 42.0 48.276, 71.280   4 mW
+``g_bank[1].u_clause_bank.u_memory.u_ram``           C1   fakeram_256x128 16.72 x 84.0 80.676, 75.600   6 mW
+``g_bank[2].u_clause_bank.u_memory.u_ram``           C2   fakeram_256x128 16.72 x 84.0 113.184, 75.600  6 mW
+``g_bank[2].u_watch_bank.u_memory.u_ram``            W2   fakeram_256x64  16.72 x 42.0 145.584, 116.640 4 mW
+``g_bank[3].u_watch_bank.u_memory.u_ram``            W3   fakeram_256x64  16.72 x 42.0 145.584, 71.280  4 mW
+``g_bank[3].u_clause_bank.u_memory.u_ram``           C3   fakeram_256x128 16.72 x 84.0 177.984, 75.600  6 mW
+``g_bank[0].u_walker.u_handback_queue.u_sram.u_ram``      fakeram_32x46   6.08 x 11.2  113.508, 30.240  4 mW
+``g_bank[1].u_walker.u_handback_queue.u_sram.u_ram``      fakeram_32x46   6.08 x 11.2  70.308, 30.240   4 mW
+``g_bank[2].u_walker.u_handback_queue.u_sram.u_ram``      fakeram_32x46   6.08 x 11.2  135.108, 38.880  4 mW
+``g_bank[3].u_walker.u_handback_queue.u_sram.u_ram``      fakeram_32x46   6.08 x 11.2  156.708, 47.520  4 mW
+==================================================== ==== =============== ============ ================ ========
+
 Pins
 ----
 
-Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions below are the spans of each group's pins, the lower edge of the first and last pin. They come from the compact outline's pin table, which ``make pin-table`` derives from the table of release 1.0 that releases 1.0 to 1.3 were built with: every pin keeps its edge, layer and order along the edge, its place moves in proportion to the edge's length (0.9286 on the west edge, 0.9250 on the south edge) and is snapped to its layer's track, and no two pins are closer than 0.096 um, two tracks. The floorplan stage places every pin from the table, and the floorplan check holds each pin to it, to its tracks and to the released order (Layout flow document, section Floorplan). The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
+Signal pins are 24 nm wide and 84 nm deep, on M4 at the west edge (x = 0) and on M5 at the south edge (y = 0). The positions below are the spans of each group's pins, the lower edge of the first and last pin. They come from the outline's pin table, ``flow/pins_sram.tsv``, which ``make pin-table`` derives from the table of release 1.0 that releases 1.0 to 1.3 were built with. Every pin keeps its edge, layer and order along the edge, its place moves in proportion to the edge's length (226.8/253.584 = 0.8944 on the south edge, 164.16/181.44 = 0.9048 on the west edge) and is snapped to its layer's track, and no two pins are closer than 0.096 um, two tracks. The floorplan stage places every pin from the table, and the floorplan check holds each pin to it, to its tracks and to the released order (Layout flow document, section Floorplan). The budget is the time outside the block, counted from the mean clock arrival at the block's registers in functional mode.
 
 =============== ===== ===== ====== =========================== ======== =======
 Pins            Dir   Edge  Layer  Position (um)               Budget   Clock
 =============== ===== ===== ====== =========================== ======== =======
-``dec_valid``   in    west  M4     y 55.008                    470 ps   clk
-``dec_data``    in    west  M4     y 52.224 to 76.320          470 ps   clk
-``dec_ready``   out   west  M4     y 54.912                    470 ps   clk
-``imp_ready``   in    west  M4     y 32.880                    470 ps   clk
-``imp_valid``   out   west  M4     y 32.976                    470 ps   clk
-``imp_data``    out   west  M4     y 16.560 to 32.784          470 ps   clk
-``ld_valid``    in    south M5     x 125.856                   650 ps   clk
-``ld_addr``     in    south M5     x 122.016 to 192.288        650 ps   clk
-``ld_data``     in    south M5     x 122.208 to 192.000        650 ps   clk
-``ld_ready``    out   south M5     x 125.760                   650 ps   clk
-``psel``        in    south M5     x 64.464                    4.5 ns   pclk
-``penable``     in    south M5     x 64.368                    4.5 ns   pclk
-``pwrite``      in    south M5     x 70.944                    4.5 ns   pclk
-``paddr``       in    south M5     x 7.104 to 72.864           4.5 ns   pclk
-``pwdata``      in    south M5     x 7.296 to 93.792           4.5 ns   pclk
-``prdata``      out   south M5     x 66.432 to 78.528          4.5 ns   pclk
-``pready``      out   south M5     x 64.224                    4.5 ns   pclk
-``pslverr``     out   south M5     x 64.128                    4.5 ns   pclk
-``clk``         in    south M5     x 117.264                   clock
-``pclk``        in    south M5     x 65.088                    clock
-``rst_n``       in    south M5     x 126.144                   reset    clk
-``presetn``     in    south M5     x 62.976                    reset    pclk
-``test_mode``   in    south M5     x 198.672                   static
-``scan_en``     in    south M5     x 197.040                   4 ns     clk (shift)
-``scan_in``     in    south M5     x 226.176 to 227.616        4 ns     clk (shift)
-``scan_out``    out   south M5     x 197.136 to 198.576        4 ns     clk (shift)
+``dec_valid``   in    west  M4     y 53.664                    470 ps   clk
+``dec_data``    in    west  M4     y 50.880 to 74.352          470 ps   clk
+``dec_ready``   out   west  M4     y 53.568                    470 ps   clk
+``imp_ready``   in    west  M4     y 32.256                    470 ps   clk
+``imp_valid``   out   west  M4     y 32.352                    470 ps   clk
+``imp_data``    out   west  M4     y 16.176 to 32.160          470 ps   clk
+``ld_valid``    in    south M5     x 121.824                   650 ps   clk
+``ld_addr``     in    south M5     x 117.984 to 185.904        650 ps   clk
+``ld_data``     in    south M5     x 118.176 to 185.616        650 ps   clk
+``ld_ready``    out   south M5     x 121.728                   650 ps   clk
+``psel``        in    south M5     x 62.352                    4.5 ns   pclk
+``penable``     in    south M5     x 62.256                    4.5 ns   pclk
+``pwrite``      in    south M5     x 68.592                    4.5 ns   pclk
+``paddr``       in    south M5     x 6.864 to 70.464           4.5 ns   pclk
+``pwdata``      in    south M5     x 7.056 to 90.672           4.5 ns   pclk
+``prdata``      out   south M5     x 64.224 to 75.936          4.5 ns   pclk
+``pready``      out   south M5     x 62.064                    4.5 ns   pclk
+``pslverr``     out   south M5     x 61.968                    4.5 ns   pclk
+``clk``         in    south M5     x 113.376                   clock
+``pclk``        in    south M5     x 62.928                    clock
+``rst_n``       in    south M5     x 122.112                   reset    clk
+``presetn``     in    south M5     x 60.864                    reset    pclk
+``test_mode``   in    south M5     x 192.144                   static
+``scan_en``     in    south M5     x 190.512                   4 ns     clk (shift)
+``scan_in``     in    south M5     x 218.688 to 220.128        4 ns     clk (shift)
+``scan_out``    out   south M5     x 190.608 to 192.048        4 ns     clk (shift)
 =============== ===== ===== ====== =========================== ======== =======
 
-Every signal port has a buffer at its pin. The scan inputs are also timed in functional mode against 470 ps, which has no use at the chip.
+Every signal port has a buffer at its pin, but for the 36 inputs that reach no register (section Views), which are left open inside the block. The scan inputs are also timed in functional mode against 470 ps, which has no use at the chip.
 
 Clocks
 ------
 
-``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 595 clock gates, which clock the wide registers and, one each, the SRAMs. Its nets are routed on M4 to M7. The tree balances the branch behind each gate against the ungated registers, and the flow then measures each gate and moves or buffers its clock input until its leaves are within 20 ps of the ungated mean, so the gated registers and the SRAMs are clocked near the same mean arrival. On the routed layout the gated leaves arrive 1.8 ps before the ungated ones on average at the slow corner and 1.2 ps at the fast one, and every gate is within 20 ps at both corners (-15.3 to +11.5 ps at SS). ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 479 clock gates, which clock the wide registers and, one each, the twelve SRAMs. Its nets are routed on M4 to M7. The tree balances the branch behind each gate against the ungated registers, and the flow then measures each gate and moves or buffers its clock input until its leaves are within 20 ps of the ungated mean, so the gated registers and the SRAMs are clocked near the same mean arrival. On the routed layout the gated leaves arrive 3.9 ps before the ungated ones on average at the slow corner and 1.8 ps at the fast one, and every gate is within 20 ps at both corners (-14.6 to +12.5 ps at SS), as ``make clock-arrivals`` reads them. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
 
 ===== ======= =========== =========== =============== ==============
 Clock Corner  Latency min Latency max Reference early Reference late
 ===== ======= =========== =========== =============== ==============
-clk   slow    202.3 ps    253.4 ps    206.0 ps        246.9 ps
-clk   typical 152.2 ps    191.4 ps    156.4 ps        184.1 ps
-clk   fast    124.1 ps    159.9 ps    128.4 ps        149.8 ps
-pclk  slow    110.8 ps    129.1 ps    110.0 ps        127.6 ps
-pclk  typical 82.1 ps     97.8 ps     81.5 ps         94.3 ps
-pclk  fast    65.9 ps     79.7 ps     65.6 ps         75.6 ps
+clk   slow    209.0 ps    253.6 ps    209.6 ps        247.4 ps
+clk   typical 155.0 ps    193.1 ps    156.4 ps        185.2 ps
+clk   fast    125.0 ps    159.1 ps    127.0 ps        150.2 ps
+pclk  slow    100.2 ps    124.7 ps    102.3 ps        119.6 ps
+pclk  typical 74.0 ps     96.1 ps     75.7 ps         88.2 ps
+pclk  fast    59.3 ps     79.2 ps     60.9 ps         70.4 ps
 ===== ======= =========== =========== =============== ==============
 
 The chip must deliver ``clk`` at 850 MHz (1,176.5 ps), with 35 ps of setup uncertainty and 8 ps of hold, and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
@@ -129,14 +153,14 @@ In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed agai
 ======================== =========== ========== =========== ==========
 Interface                Setup, slow Hold, slow Setup, fast Hold, fast
 ======================== =========== ========== =========== ==========
-decision and implication +208.1 ps   +68.8 ps   +433.4 ps   +26.2 ps
-load port                +96.1 ps    +20.8 ps   +308.5 ps   +9.2 ps
-APB                      +4,757.7 ps +79.2 ps   +4,988.2 ps +31.8 ps
+decision and implication +147.9 ps   +80.1 ps   +379.3 ps   +26.9 ps
+load port                +123.5 ps   +21.7 ps   +314.8 ps   +4.3 ps
+APB                      +4,792.4 ps +75.7 ps   +5,004.0 ps +30.9 ps
 ======================== =========== ========== =========== ==========
 
 In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. On the release layout, with the models written at 850 MHz, all 679 timed port checks at each corner agreed within 0.78 ps at the slow corner and 0.42 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 387.6 ps, block 437.6 ps, off by -50.0 ps against 10.0 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. On this layout, with the models written at 850 MHz, all 679 timed port checks at each corner agreed within 0.79 ps at the slow corner and 0.43 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 352.7 ps, block 402.7 ps, off by -50.0 ps against 10.1 ps allowed``).
 
 Resets
 ------
@@ -155,12 +179,12 @@ The core reset also clears the APB side's reset synchronizer, so the APB side se
 Scan
 ----
 
-The block has 16 scan chains of 1,463 or 1,464 flops, from ``scan_in[i]`` to ``scan_out[i]``. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so 15 chains invert the pattern and one does not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops, the reset synchronizers and the 96 spare flops (section Spare cells) are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan. Their inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, two of 1,192 flops (chains 0 and 8) and fourteen of 1,193. ``test_mode`` = 1 runs the APB side on ``clk`` and bypasses the reset synchronizers, and ``scan_en`` = 1 shifts, at up to 100 MHz on ``clk``. ``test_mode`` selects the APB side's clock through a plain multiplexer, so it may change only while both resets are asserted or while both clocks are stopped, and it must be 0 in functional use. The scan flops have only an inverted output, so the fourteen chains of 1,193 flops invert the pattern and chains 0 and 8 do not. The chain order is fixed by the layout and is read from the netlist by ``scripts/scan_chains.py``. The synchronizer flops, the reset synchronizers and the 96 spare flops (section Spare cells) are not on the chains. ``scan_en`` opens every clock gate, so every flop shifts on each ``clk`` edge. The SRAMs are not on the chains and are not tested by scan, while the queues' front registers, write buffers and pointers are. The SRAMs' inputs come from shifting flops, so they are written at random during a shift, and their contents are undefined after a scan test.
 
 Spare cells
 -----------
 
-The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 28.78 x 27.36 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre. The tile in column 7 of row 5 has no free site, because C3's halo and the keep-out fill it, and its cluster lies at the nearest free point below it. No point of the standard-cell area is more than 21.6 um from a legalized cluster. The 576 cells take 80.5 um2.
+The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 27.81 x 26.64 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, as it does for 22 of the 48. The tile in column 7 of row 5 lies wholly in the keep-out, and its cluster lies at the nearest free point below it. No point of the standard-cell area is more than 19.1 um from a legalized cluster. The 576 cells take 80.5 um2.
 
 =========== ============= ==========================================
 Cell        In a cluster  Instance name
@@ -240,20 +264,24 @@ Each figure is the lowest of the table's rows that the case covers. For clauses 
 Power
 -----
 
-The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
+The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um. Each queue SRAM has a grid of its own, with M5 straps at 2.16 um over its rails and three pairs of M6 straps across it, joined to the M9 strap pair above it (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
 =============================================== ========================
-Figure (run release-1.4, commit 387b4a2)        850 MHz
+Figure (run release-1.5, commit 058025d)        850 MHz
 =============================================== ========================
-power on the sustained workload (typical)       53.8 mW
-of it in the SRAMs (40.0 mW specified)          45.9 mW
-static IR drop, M9 pins as ideal sources        12.9 mV, 1.84%
-share of the 3% drop budget used by the block   61%
+power on the sustained workload (typical)       70.0 mW
+of it in the SRAMs (56.0 mW specified)          62.5 mW
+static IR drop, M9 pins as ideal sources        13.0 mV, 1.85% (VDD);
+                                                11.7 mV, 1.67% (VSS)
+drop at each queue SRAM                         8.9 mV
+share of the 3% drop budget used by the block   62%
 =============================================== ========================
 
-The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle it is estimated at 66 to 71 mW (plan, section Power), an estimate that no run has measured.
+The 16 mW more than release 1.4 are the four queue SRAMs' specified 4 mW each, which the sign-off's power check adds to the macros' own power, as it does for the bank SRAMs.
 
-The block's drop was measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.16% of the supply between its bumps and the block's M9 straps, against 1.42% for release 1.3 at 850 MHz, because the same power is drawn from a smaller block through 11 straps of each net instead of 12.
+The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle the plan estimates 66 to 71 mW for release 1.4's eight SRAMs (plan, section Power). That estimate has not been made again with the queue SRAMs, and no run has measured it.
+
+The block's drop is measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.15% of the supply between its bumps and the block's M9 straps, against 1.16% for release 1.4.
 
 Fill
 ----
@@ -265,6 +293,6 @@ Limits of the views
 
 The SRAMs have a typical timing view and no layout. Every arc through an SRAM in the models, the power figure and the block's DRC and LVS rest on those views, so they are estimates, and the SRAM paths carry a derate of 10% for that reason.
 
-The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 98 ps (``presetn``) and 187 ps (``rst_n``) better than the block's own timing at the slow corner (read in the first run of release 1.1, commit fdbb3b6, and not read again). The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason a scan input whose first flop is in the APB domain, as ``scan_in[4]``'s was in release 1.3's layout, shows a crossing from ``clk`` to ``pclk`` that only the exception bounds. The compact layout's chain order was not read for this.
+The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 102.6 ps (``presetn``) and 206.5 ps (``rst_n``) better than the block's own timing at the slow corner. On the layout of run sram-5 the slow model alone, in a top of the block's ports with the views' constraints whole, gives a slack of 994.1 ps at ``presetn`` and 981.1 ps at ``rst_n``, where the routed block with its parasitics and its own constraints, less the driving cells, gives 891.5 ps and 774.6 ps. The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason a scan input whose first flop is in the APB domain shows a crossing from ``clk`` to ``pclk`` that only the exception bounds. In the routed netlist of run sram-5 that is ``scan_in[4]`` alone, whose first flop is ``u_apb.read_data[30]``, clocked by ``pclk`` through the test clock multiplexer, as it was in release 1.3's layout. The first flops of the other fifteen scan inputs are on ``clk``.
 
 The check compares the models at the ports' own conditions in the views' constraints: no input slew, since the driving cells are removed, and 4 fF on every output. Slews and loads elsewhere in the tables are not compared.
