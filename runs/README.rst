@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2). Rows from speed-1 to release-1.3 are timed at 950 MHz, and rows from speed-1 on give as overflow the gcell edges over capacity after the repair at global route; release-1.3 also meets 850 MHz with +173.6 ps. Rows from compact-1 on are the compact outline at 850 MHz.
+One row a run that reached a stage. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainty: by ideal clocks for the placement runs, and from the sign-off run's own extraction and timing, every mode and corner, for the routed ones (hold is the worst of the fast, typical and slow corners). Overflow is the global router's (for the ECO, the gcell edges over capacity after its incremental route), DRC the sign-off deck's markers in rules that stock blocks keep. A row whose stage is marked (est.) gives the flow's own timing after routing and the router's violations, for a candidate that had no sign-off run. Area is the placed standard-cell area without the macros (8,427 um2). Rows from speed-1 to release-1.3 are timed at 950 MHz, and rows from speed-1 on give as overflow the gcell edges over capacity after the repair at global route; release-1.3 also meets 850 MHz with +173.6 ps. Rows from compact-1 to release-1.4 are the compact outline at 850 MHz, and rows from sram-1 on the hand-back SRAM outline at 850 MHz, with 8,699 um2 of macros. Sram-1's setup and hold come from ``--only placement,slack,clocks,routing`` of the sign-off on its layout.
 
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 Run         Commit   NUM_VARS  Stage reached  WNS (ps)  TNS     Hold     Overflow   DRC       Cells, area (um2)
@@ -29,6 +29,12 @@ compact-4   92cd255  640       sign-off, part +64.7     0       +13.0    1 edge 
 compact-5   92cd255* 640       groute (est.)  +13.3     0       +10.0    19 edges   not run   not read
 compact-6   387b4a2* 640       groute (est.)  +21.4     0       +10.1    6 edges    not run   not read
 release-1.4 387b4a2  640       sign-off       +64.7     0       +13.0    1 edge     0         133,321 placed, 17,586
+sram-1      8d7a2cc* 640       sign-off, part +45.3     0       +10.7    13 edges   router 0  125,476 placed, 15,651
+sram-2      8d7a2cc  640       groute (est.)  +30.5     0       +11.1    10 edges   not run   not read
+sram-3      058025d* 640       groute (est.)  +17.8     0       +10.5    16 edges   not run   not read
+sram-4      058025d* 640       groute (est.)  +8.9      0       +10.5    7 edges    not run   not read
+sram-5      058025d  640       route (est.)   +32.2     0       +10.6    1 edge     router 0  not read
+release-1.5 058025d  640       sign-off       +52.1     0       +10.5    1 edge     0         124,534 placed, 15,561
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -40,6 +46,8 @@ Records
 - ``speed-2.rst``: the spare cells in the flow, the carried reserved slot, and the global-route tries that set M6's reserve.
 - ``release-1.3.rst``: the release run of release 1.3, both grades from one layout.
 - ``release-1.4.rst``: the release run of release 1.4, the compact outline at 850 MHz, open on the throughput goal alone, against release 1.3 at 850 MHz.
+- ``release-1.5.rst``: the release run of release 1.5, the hand-back queues in SRAM on the smaller outline at 850 MHz, open on the throughput goal alone, against release 1.4.
+- ``sram-1.rst`` to ``sram-5.rst``: the queue SRAMs' places and their M6 straps, the setup pass on the global routes, and the keep-out's corner, with the edges over before and after repair of each. Sram-1 ran on the working tree before commit 8d7a2cc, which changed its queue SRAMs' places to sram-2's. Sram-3 and sram-4 ran on the working tree before commit 058025d, which holds their changes and those of the later runs, as their records say.
 - ``compact-1.rst`` to ``compact-4.rst`` and ``compact-6.rst``: release 1.3's flow on the compact outline, the routability-driven placement and the balance on the global routes, the clock layers that put every gated branch within 20 ps after routing, the even placement density (with the spread strap pair of compact-5), and the lower density below the macro band. A commit marked * is the first that holds the run's settings but for the change that its record names, which was tried on the working tree.
 - ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.
 - ``route-2.rst``: the layout on the frozen outline and the second whole sign-off run.
