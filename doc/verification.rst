@@ -329,7 +329,7 @@ The bank uses the slot only in the cycle in which it decides the head insert (``
 
    carry check: 3193 head cycles compared, 16 with a carried slot (banks 0 15 0 1), 16 of 1490 decisions on a carried slot (walkers 0 15 0 1), 0 mismatches
 
-The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (97a7f64, taken with ``git archive``) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
+The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (release 1.4's commit 82240d5 from release 1.5 on, and 97a7f64 of release 1.2 before it, taken with ``git archive``, leaving out the files of units that the base lacks) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
 
 On the RTL of commit ae33e67 (60dea6d before it was taken onto main) every run passed with the check, no mismatch was reported, and all twelve pairs of traces were identical:
 
@@ -461,8 +461,9 @@ The database holds one group for each bank b. Literals a and r of bank b head li
 #. 30 cycles later (``+target_gap``), !r is assigned. Walker b reads the head of r once a is done, so the waiting inserts are handed back while it walks the skips of r. A walker takes a hand-back only with its chase idle, so the queue holds them until the list of r ends.
 #. In groups 2 and 3 every x is assigned true behind r, so the hand-back visits are skips, and the lists of r are short (28 and 12 entries against 60 and 44). Walker b then takes hand-backs while the bank still pushes them, and some pass from the write buffer straight to the front.
 #. A fence ends the level and the closure is checked. In groups 0 and 1 each of the 30 moving clauses must imply its x. Every group must raise HANDBACKS by at least 12. The level is then undone.
+#. The moving clauses stay watched on r after the undo. A second level assigns !r and the three !p together with every x free, so walker b visits each relinked entry with a blocker that is not true and fetches its clause through the pointer that came back from the queue. Each of the 30 moving clauses must imply its x again, and the level is undone. In groups 2 and 3 this is the only step that reads back what a relinked entry carried through the queue's SRAM, because their hand-back visits were skips.
 
-The run ends with a check of every counter. It takes about 4,300 cycles (5 µs simulated) and 0.5 s of Verilator's wall time. For ``make bench`` only, ``tb/bcp_queue_depth.sv`` is built in under ``BCP_QUEUE_DEPTH``. The probe records the most entries of each walker's queue and of its SRAM, the SRAM's writes and reads, and the cycles in which the write buffer forwards to the front. It prints them at the end and fails the run when a walker's queue never held ``DEPTH_MIN`` entries (6 by default). On the RTL of release 1.5 the run gave:
+The run ends with a check of every counter. It takes about 5,100 cycles (6 µs simulated) and 0.4 s of Verilator's wall time. For ``make bench`` only, ``tb/bcp_queue_depth.sv`` is built in under ``BCP_QUEUE_DEPTH``. The probe records the most entries of each walker's queue and of its SRAM, the SRAM's writes and reads, and the cycles in which the write buffer forwards to the front. It prints them at the end and fails the run when a walker's queue never held ``DEPTH_MIN`` entries (6 by default). On the RTL of release 1.5 the run gave:
 
 =========================== ======== ======== ======== ========
 Queue                       Walker 0 Walker 1 Walker 2 Walker 3
@@ -475,6 +476,29 @@ HANDBACKS in the group      23       23       23       23
 =========================== ======== ======== ======== ========
 
 Of the 30 moving clauses of a group, at most 24 can wait for the port, eight in the slots of each of the three other walkers, and 23 were handed back in every group. The depth depends on the gap before !r. With a gap of 10 cycles walker 0 held 5 entries and the run failed at the HANDBACKS check of group 0, and with no gap or 5 cycles nothing was handed back. A gap of 15 cycles gave 14 entries in walkers 0 and 1, and gaps of 25 to 40 cycles gave the figures above. The probe's check catches a change of the walker's timing that takes the depth away.
+
+``make depth-bad`` builds the testbench on a copy of the RTL with the fault of a patch under ``tests/cases``, and passes only if the run fails:
+
+================================ ============================================ ===============================================
+Patch                            Fault                                        First failure
+================================ ============================================ ===============================================
+``handback_sram_clause_bit``     bit 10 of the SRAM's write data (bit 1 of    group 3, second level: ``FENCE_DONE 17: the
+                                 the clause pointer) stuck at 1, walker 3     closure makes +221 true, but no lane said so``
+                                 only
+================================ ============================================ ===============================================
+
+A stuck bit of the SRAM's word is seen only when the entries written to the SRAM hold both values of that bit. Every bit of the clause pointer and of the reserved entry (the slot field) was forced to 0 and to 1 in each walker's SRAM, and the run missed the following:
+
+======== ============================== ============================== ================== ==================
+Walker   Clause bits stuck at 0         Clause bits stuck at 1         Slot bits at 0     Slot bits at 1
+======== ============================== ============================== ================== ==================
+0        6, 7                           none                           4 to 8             8
+1        3, 4, 5, 7                     6                              4 to 8             5, 6
+2        7                              6                              6, 7, 8            6
+3        7                              4, 5, 6                        4 to 8             5, 6, 7
+======== ============================== ============================== ================== ==================
+
+Without the second level, the only faults of the reserved entry that were seen were bit 3 stuck at 1 in walker 2, and the only faults of the clause pointer in walkers 2 and 3 were bit 7 stuck at 1. The head and blocker fields were not part of the sweep.
 
 Netlist simulations
 -------------------
@@ -535,6 +559,7 @@ Target                      Does
 ``make cases``              writes ``tests/cases/bench`` from the model
 ``make moves-cases``        writes ``tests/cases/handback_moves`` from the model
 ``make depth-cases``        writes ``tests/cases/handback_depth`` from the model
+``make depth-bad``          the hand-back depth testbench on a copy of the RTL with a planted fault
 ``make eco-src``            makes the patched copy of release 1.2, whose design.json the bench targets take as
                             ``BENCH_JSON``
 ``make bench``              builds the bench with Verilator and the carry check, runs every run of design.json

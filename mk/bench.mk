@@ -211,15 +211,36 @@ DEPTH_MIN ?= 6
 depth-cases:
 	$(PYTHON) model/gen_handback_depth.py --out tests/cases/handback_depth --num-vars $(NUM_VARS)
 
+# $(call depth_build,BENCH_F,FOLDER)
+depth_build = mkdir -p $(2) && verilator $(BENCH_VERILATOR) -DBCP_QUEUE_DEPTH --top-module bcp_handback_depth_tb \
+	-f $(1) tb/bcp_handback_depth_tb.sv tb/bcp_queue_depth.sv --Mdir $(2)/obj -o depth_bench \
+	> $(2)/build.log 2>&1 || { tail -20 $(2)/build.log; exit 1; }
+
 depth-bench:
 	$(bench_lists)
-	@mkdir -p $(DEPTH_OUT) && verilator $(BENCH_VERILATOR) -DBCP_QUEUE_DEPTH --top-module bcp_handback_depth_tb \
-		-f $(BENCH_LIST) tb/bcp_handback_depth_tb.sv tb/bcp_queue_depth.sv --Mdir $(DEPTH_OUT)/obj -o depth_bench \
-		> $(DEPTH_OUT)/build.log 2>&1 || { tail -20 $(DEPTH_OUT)/build.log; exit 1; }
+	@$(call depth_build,$(BENCH_LIST),$(DEPTH_OUT))
 	@log=$(DEPTH_OUT)/run.log; \
 	$(DEPTH_OUT)/obj/depth_bench +queue_depth_min=$(DEPTH_MIN) +period_ns=1.1765 > $$log 2>&1; \
 	grep -e '^CASE ' -e '^  ' -e '^queue depth: ' -e 'BENCH FAIL' $$log | sed 's/^/  /'; \
 	result="$$(grep -v '^queue depth: ' $$log | $(call bench_last,-))"; \
 	echo "handback depth: $$result"; test "$$result" = "BENCH PASS"
 
-.PHONY: depth-cases depth-bench
+# each patch gives a faulty copy of the RTL, on which the depth run must fail
+DEPTH_BAD = tests/cases/handback_sram_clause_bit.patch
+
+depth-bad:
+	$(bench_lists)
+	@caught=0; for patch in $(DEPTH_BAD); do \
+		name=$$(basename $$patch .patch); folder=$(DEPTH_OUT)/$$name; \
+		rm -rf $$folder && mkdir -p $$folder && cp -r $(BENCH_RTL) $$folder/rtl; \
+		patch -s -p1 -d $$folder < $$patch || exit 1; \
+		sed 's#^$(BENCH_RTL)/#'$$folder'/rtl/#' $(BENCH_LIST) > $$folder/bench.f; \
+		$(call depth_build,$$folder/bench.f,$$folder); \
+		$$folder/obj/depth_bench +queue_depth_min=$(DEPTH_MIN) +period_ns=1.1765 > $$folder/run.log 2>&1; \
+		if grep -q 'BENCH FAIL' $$folder/run.log; then \
+			caught=$$((caught + 1)); echo "$$name: caught, $$(grep -m 1 'BENCH FAIL' $$folder/run.log)"; \
+		else echo "$$name: not caught, $$(grep -v '^queue depth: ' $$folder/run.log | $(call bench_last,-))"; fi; \
+	done; \
+	echo "depth-bad: $$caught of $(words $(DEPTH_BAD)) caught"; test $$caught -eq $(words $(DEPTH_BAD))
+
+.PHONY: depth-cases depth-bench depth-bad

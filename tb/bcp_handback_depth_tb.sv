@@ -373,6 +373,21 @@ module bcp_handback_depth_tb;
       vars_from_level(2, vars);
       push_unassigns(vars);
       fence();
+
+      // The moving clauses stay on r after the undo, and in groups 2 and 3 their hand-backs were skips that
+      // relinked the queued entries unread. r and the sources fall again with every x free, so each entry's
+      // clause is fetched through the pointer it was linked back with and must imply its x.
+      implied = chk.n_implied;
+      chk.current_level = 2;
+      push_assigns({neg(v(group, TARGET_K)), sources});
+      fence();
+      check(chk.n_implied - implied == 3 * MOVERS,
+            $sformatf("group %0d again: %0d implied through the relinked entries, %0d expected", group,
+                      chk.n_implied - implied, 3 * MOVERS));
+
+      vars_from_level(2, vars);
+      push_unassigns(vars);
+      fence();
       chk.current_level = 1;
     end
 
