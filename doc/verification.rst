@@ -25,6 +25,12 @@ File                             Contents
 ``tb/bcp_perf_probe.sv``         the cycle probe, bound into every walker, every watch bank and the engine
 ``tb/bcp_carry_check.sv``        the check of the carried reserve slot, bound into the engine once a bank
 ``tb/bcp_port_trace.sv``         the port trace, one line of every port of the engine a ``clk`` cycle
+``tb/bcp_engine_harness.svh``    clocks, resets, the design and its port processes as in ``bcp_tb``, and case checks, for
+                                 the tops of ``make bench`` alone
+``tb/bcp_control_tb.sv``         the control cases (section Control writes)
+``tb/bcp_handback_depth_tb.sv``  the hand-back depth run (section Hand-back depth)
+``tb/bcp_queue_depth.sv``        the queue depth probe of that run, in ``make bench`` only
+``tb/bcp_handback_queue_tb.sv``  the hand-back queue's own testbench (section Hand-back queue)
 ================================ ==============================================================
 
 ``clk`` runs at the period given by ``+period_ns`` (1.1765 ns by default) and ``pclk`` at 10 ns, with a phase drawn from ``+seed``. With ``test_mode`` high the APB master runs on ``clk``, and ``pclk`` can be parked high or low. All randomness comes from ``$urandom``, seeded from ``+seed``. One clocked process samples both valid/ready ports at each edge of ``clk``, feeds the checker, steps the controller and drives the next cycle, so a controller answers a lane in the cycle after it arrives. Commands and load beats wait in queues with an optional gap before each, which is how the delay sweeps are made. Every APB access passes through one server process, and the long tasks (a load, a counter check) run in one service process, which keeps the compiled bench small.
