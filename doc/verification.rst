@@ -26,7 +26,7 @@ File                             Contents
 ``tb/bcp_carry_check.sv``        the check of the carried reserve slot, bound into the engine once a bank
 ``tb/bcp_port_trace.sv``         the port trace, one line of every port of the engine a ``clk`` cycle
 ``tb/bcp_engine_harness.svh``    clocks, resets, the design and its port processes as in ``bcp_tb``, and case checks, for
-                                 the tops of ``make bench`` alone
+                                 the control and depth tops
 ``tb/bcp_control_tb.sv``         the control cases (section Control writes)
 ``tb/bcp_handback_depth_tb.sv``  the hand-back depth run (section Hand-back depth)
 ``tb/bcp_queue_depth.sv``        the queue depth probe of that run, in ``make bench`` only
