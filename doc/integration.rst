@@ -65,6 +65,8 @@ supply pins                    ``VDD`` and ``VSS`` on M9, 1.6 um wide at a pitch
 short supply pins              one M9 strap of each net, ``VDD`` at x = 146.5 um and ``VSS`` at x = 149.7 um, from y = 35.4 to 57.7 um
 ============================== ===========================================================
 
+The short pair of M9 straps was added by the grid generator, which reports straps added or lengthened where macros cut the grid's straps short (five in this layout, two in release 1.4's, where no short M9 strap arose), and it arose only once the queue SRAMs had grids of their own. It is connected to the grid like every other strap, but was not traced to the strap that it serves. The sign-off's IR drop took it as a supply pin like the others, so the chip's M9 supply must connect to it too.
+
 The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obstructs M1 to M7 over the whole outline, keep-out included, and leaves M8 and M9 free, so the chip router can cross the block and the keep-out on M8 and M9 and nowhere below. The chip's own monitor wiring must therefore reach the keep-out on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to these rules and to the final DEF's outline and pins, and ``make views`` stops on an abstract that fails it.
 
 SRAMs
