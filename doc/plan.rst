@@ -425,7 +425,7 @@ The block now holds twelve SRAM macros where the requirements describe eight. Th
 Queue SRAM places
 ~~~~~~~~~~~~~~~~~
 
-Each queue SRAM is placed in the logic band beside its walker's cells, in R0, so that its pins face west towards the queue logic, with 2 um halos. Its 100 pins lie on a 9.6 um span of its 11.2 um west edge, every other M4 track, and leave westwards on M4 (233 tracks over the edge). The channel west of it holds the front registers, the write buffer and the hold buffers, about 100 um2 in all, which at 70% fill a strip about 13 um wide along the macro. The walkers are placed by the placer, without fences, so the SRAMs are placed at the medians of their walkers' cells on a first placement without the queues' flops, and moved to the nearest place under an M9 strap pair. A first placement without fixed queue SRAMs is not possible, because the macros need places before the placer runs, so the first layout uses release 1.4's walker medians, and the places are read again from it.
+Each queue SRAM is placed in the logic band beside its walker's cells, in R0, so that its pins face west towards the queue logic, with 2 um halos. Its 100 pins lie on a 9.6 um span of its 11.2 um west edge, every other M4 track, and leave westwards on M4 (233 tracks over the edge). The channel west of it holds the front registers, the write buffer and the hold buffers, about 100 um2 in all, which at 70% fill a strip about 13 um wide along the macro. The walkers are placed by the placer, without fences, so the SRAMs are placed at the medians of their walkers' cells on a first placement without the queues' flops, and moved to the nearest place under an M9 strap pair. A first placement without fixed queue SRAMs is not possible, because the macros need places before the placer runs, so the first layout uses release 1.4's walker medians, and the places are read again from it. That first layout (run sram-1) placed each queue's own cells between its walker and its watch bank's logic, 30 to 50 um from the walker's median, so each queue SRAM now sits about 3 um east of its queue's cells there, and walker 2's lower, out of the strip under the macro band (Layout flow document, section Floorplan).
 
 Power
 ~~~~~

@@ -78,7 +78,7 @@ other units        14,685, 3,277      14,716, 3,277      +31, 0
 total              121,855, 23,457    115,460, 19,133    -6,395, -4,324
 ================== ================== ================== ====================
 
-Each walker lost the queue's 1,248 entry flops, its two 5-bit pointers and its 6-bit count, and gained 183 (the two front registers and the write buffer of 39 bits each, their two valid bits, two 5-bit SRAM pointers, a 6-bit word count, a 2-bit buffer count, the read bit and the 6-bit count of all entries), 1,081 fewer. The walkers' area went from 6,232.6 to 5,042.2 um2 with their four queue SRAMs. The changes outside the walkers are synthesis moving logic at the units' edges, since no other RTL changed.
+Each walker lost the queue's 1,248 entry flops, its two 5-bit pointers and its 6-bit count, and gained 183 (the two front registers and the write buffer of 39 bits each, their two valid bits, two 5-bit SRAM pointers, a 6-bit word count, a 2-bit buffer count, the read bit and the 6-bit count of all entries), 1,081 fewer. The walkers' area went from 6,232.6 to 5,042.2 um2 with their four queue SRAMs. Synthesis keeps the queue's register names (``front_entry``, ``front_valid``, ``buffer_entry``, ``buffer_count``, ``read_pointer``, ``write_pointer``, ``stored_count``, ``read_pending`` and ``count`` under ``u_handback_queue``). The changes outside the walkers are synthesis moving logic at the units' edges, since no other RTL changed.
 
 The ten worst setup endpoints at SS, from the sign-off's own timing of the routed layout on its extraction, with the startpoint of each one's worst path:
 
