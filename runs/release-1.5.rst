@@ -122,7 +122,7 @@ The means were 265.0 ps gated and 268.9 ps ungated at SS, and 157.6 and 159.4 ps
 Global routing
 --------------
 
-The global router left 1 gcell edge over capacity by 1 track before the repair and the same edge after it, at (121.4, 20.5) um in the logic band south-east of walker 0's queue SRAM, with a capacity of 21 and a usage of 22 summed over its layers. It was not read by layer. Every layer keeps release 1.4's reserve. Detailed routing was clean. The edge stays listed against the plan's aim of none.
+The global router left 1 gcell edge over capacity by 1 track before the repair and the same edge after it, at (121.4, 20.5) um in the logic band south-east of walker 0's queue SRAM, with a capacity of 21 and a usage of 22 summed over its layers. The router's stored map shows M2, M4 and M6, the three horizontal layers, all at their capacity in that gcell and its neighbours to the east and west, so the edge lies in a dense strip of walker logic rather than at one layer. Which layer the router counts as over was not read. Every layer keeps release 1.4's reserve. Detailed routing was clean. The edge stays listed against the plan's aim of none.
 
 Sign-off
 --------
