@@ -35,6 +35,7 @@ sram-3      058025d* 640       groute (est.)  +17.8     0       +10.5    16 edge
 sram-4      058025d* 640       groute (est.)  +8.9      0       +10.5    7 edges    not run   not read
 sram-5      058025d  640       route (est.)   +32.2     0       +10.6    1 edge     router 0  not read
 release-1.5 058025d  640       sign-off       +52.1     0       +10.5    1 edge     0         124,534 placed, 15,561
+release-1.5 dbf4561  640       sign-off       +52.1     0       +10.5    1 edge     0         124,534 placed, 15,561
 =========== ======== ========= ============== ========= ======= ======== ========== ========= ====================
 
 Records
@@ -46,7 +47,7 @@ Records
 - ``speed-2.rst``: the spare cells in the flow, the carried reserved slot, and the global-route tries that set M6's reserve.
 - ``release-1.3.rst``: the release run of release 1.3, both grades from one layout.
 - ``release-1.4.rst``: the release run of release 1.4, the compact outline at 850 MHz, open on the throughput goal alone, against release 1.3 at 850 MHz.
-- ``release-1.5.rst``: the release run of release 1.5, the hand-back queues in SRAM on the smaller outline at 850 MHz, open on the throughput goal alone, against release 1.4.
+- ``release-1.5.rst``: the release run of release 1.5, the hand-back queues in SRAM on the smaller outline at 850 MHz, open on the throughput goal alone, against release 1.4, and a second whole run of commit dbf4561 with the extra bench (two rows of the table).
 - ``sram-1.rst`` to ``sram-5.rst``: the queue SRAMs' places and their M6 straps, the setup pass on the global routes, and the keep-out's corner, with the edges over before and after repair of each. Sram-1 ran on the working tree before commit 8d7a2cc, which changed its queue SRAMs' places to sram-2's. Sram-3 and sram-4 ran on the working tree before commit 058025d, which holds their changes and those of the later runs, as their records say.
 - ``compact-1.rst`` to ``compact-4.rst`` and ``compact-6.rst``: release 1.3's flow on the compact outline, the routability-driven placement and the balance on the global routes, the clock layers that put every gated branch within 20 ps after routing, the even placement density (with the spread strap pair of compact-5), and the lower density below the macro band. A commit marked * is the first that holds the run's settings but for the change that its record names, which was tried on the working tree.
 - ``route-1.rst``: the first routed layout and the first whole sign-off run, what failed and the fixes.

@@ -3,6 +3,8 @@ release-1.5: make signoff from a clean checkout, the hand-back queues in SRAM
 
 One ``make signoff`` was made from a clean clone of commit 058025d in an empty folder, with ``build`` linked to an empty cache folder, ``../shared`` beside it, an empty ``HOME`` and four threads. It built the layout of the hand-back SRAM outline for 850 MHz, wrote its views, ran the whole sign-off of ``bcp_engine_handback_sram`` with ``--record``, and then the project's own checks once, on that layout. It took 72 minutes. The final DEF is byte for byte that of run sram-5, made from the same files in the working checkout with eight threads.
 
+A second ``make signoff`` was made the same way from a clean clone of commit dbf4561, whose RTL and layout files are those of 058025d and whose configuration adds the extra bench of the hand-back depth run (section Sign-off). It took 61 minutes, gave the same final DEF byte for byte, the same figures in every check, and the own checks 10 of 10, with the coverage and mutants given below for that commit.
+
 The release
 -----------
 
@@ -39,9 +41,9 @@ global-route edges over, repaired 1 (1 track)                       1 (1 track)
 wire length (sign-off)            1,003,642 um                      980,761 um
 SLVT share                        3.68%                             6.30%
 line and branch coverage          99.94%, 99.67%                    98.84%, 98.38%; 99.94%, 99.68%
-                                                                    with the extra bench (see below)
-mutants caught                    29 of 30, 17 of 20                28 of 30, 17 of 20; 29 of 30 with
-                                                                    the extra bench (see below)
+                                                                    at commit dbf4561 (see below)
+mutants caught                    29 of 30, 17 of 20                28 of 30, 17 of 20; 29 of 30, 17
+                                                                    of 20 at commit dbf4561
 bench runs in the sign-off        49 s                              32 s
 DRC, LVS                          clean                             clean
 ================================= ================================= =================================
@@ -145,7 +147,7 @@ The run ended ``SIGNOFF OPEN`` with 27 checks passed. The only failing item is t
 
 The outline goal passed with a die of 37,231 um2 against 37,900, and the power goal with 70.0 mW against 80. The bench's runs took 32 s together, within the 40 s that the sign-off advises.
 
-At commit 058025d the sign-off's benches never fill a walker's hand-back queue beyond its front registers, because the workload hands back about 0.0002 of its visits. Its coverage therefore missed the queue's SRAM path (nine items of ``bcp_handback_queue``), at 98.84% of lines and 98.38% of branches, and its mutants missed a stuck bit of a queue SRAM's write data (survivor 20) besides the survivors 11, 91, 93 and 102 of release 1.4. The extra bench added after the release run (commit 93b23bf, section Hand-back depth of the Verification document) piles hand-backs into every walker's queue. With it the sign-off's coverage reached 99.94% of lines and 99.68% of branches, with only the two trail items of release 1.4 left, in a run of ``--only bench,coverage``. Survivor 20 still survived it, because the handed-back watches that it corrupts were never read again. A further level of that run walks every handed-back entry again with its blocker not true (commit 25dc937), and the sign-off's mutants then caught 29 of 30 and 17 of 20, as in release 1.4, in a run of ``--only mutants``. The extra bench counts at no ``--release`` run of the sign-off, which judges the design's own bench alone.
+At commit 058025d the sign-off's benches never fill a walker's hand-back queue beyond its front registers, because the workload hands back about 0.0002 of its visits. Its coverage therefore missed the queue's SRAM path (nine items of ``bcp_handback_queue``), at 98.84% of lines and 98.38% of branches, and its mutants missed a stuck bit of a queue SRAM's write data (survivor 20) besides the survivors 11, 91, 93 and 102 of release 1.4. The extra bench added after the release run (commit 93b23bf, section Hand-back depth of the Verification document) piles hand-backs into every walker's queue. With it the sign-off's coverage reached 99.94% of lines and 99.68% of branches, with only the two trail items of release 1.4 left, in a run of ``--only bench,coverage``. Survivor 20 still survived it, because the handed-back watches that it corrupts were never read again. A further level of that run walks every handed-back entry again with its blocker not true (commit 25dc937), and the sign-off's mutants then caught 29 of 30 and 17 of 20, as in release 1.4, first in a run of ``--only mutants`` and then in the whole second release run of commit dbf4561, which also gave 99.94% of lines and 99.68% of branches. Its survivors are 11, 91, 93 and 102, those of release 1.4. The extra bench counts at no ``--release`` run of the sign-off, which judges the design's own bench alone.
 
 The layout needed no ECO for violations: the flow's own repair on the routed database, with the changed nets routed again, is its last stage, and it left none.
 
