@@ -166,7 +166,7 @@ queue-bad:
 
 # the control testbench, a top of its own on the engine's file list, with one run a case
 CONTROL_OUT = $(BUILD)/tb_control
-CONTROL_TESTS = clear_error run_restart
+CONTROL_TESTS = clear_error run_restart flush_after_assign
 
 # $(call control_build,BENCH_F,FOLDER)
 control_build = mkdir -p $(2) && verilator $(BENCH_VERILATOR) --top-module bcp_control_tb -f $(1) tb/bcp_control_tb.sv \

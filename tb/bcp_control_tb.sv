@@ -156,6 +156,51 @@ module bcp_control_tb;
     case_pass("BANK_FREE[24:16] restarted in every bank, every other register unchanged");
   endtask
 
+  // a FLUSH taken in the cycle after a two-literal ASSIGN, while B's pass waits behind A's
+  task automatic c_flush_after_assign();
+    int free_vars[$];
+    int x, y, tag;
+    longint conflicts;
+
+    case_begin("flush_after_two_literal_assign");
+    start_up();
+    load_db("basic");
+    for (int index = 0; index < IMAGE_VARS && free_vars.size() < 4; index++)
+      if (!db.used_var[index])
+        free_vars.push_back(index);
+    check(free_vars.size() == 4, $sformatf("%0d variables in no clause of the basic database", free_vars.size()));
+
+    for (int new_level = 0; new_level < 2; new_level++) begin
+      x = free_vars[2 * new_level];
+      y = free_vars[2 * new_level + 1];
+
+      // x false, y unassigned, the engine settled
+      chk.current_level = 1;
+      push_cmd(cmd_assign(neg(x), 1));
+      fence();
+      wait_idle();
+
+      // ASSIGN x y and FLUSH on consecutive edges
+      conflicts = chk.n_conflicts;
+      push_cmd(cmd_assign(pos(x), 1'(new_level), 1, pos(y)));
+      tag = push_flush();
+      wait_tag(tag);
+      check(chk.n_conflicts == conflicts + 1,
+            $sformatf("%0d CONFLICT lanes for A = %s before FLUSH_DONE", chk.n_conflicts - conflicts, lit_name(pos(x))));
+
+      // B must have been written, so its other value meets a conflict
+      conflicts = chk.n_conflicts;
+      push_cmd(cmd_assign(neg(y)));
+      fence();
+      check(chk.n_conflicts == conflicts + 1,
+            $sformatf("ASSIGN %s after FLUSH_DONE: %0d CONFLICT lanes, so B = %s was written (new-level bit %0d)",
+                      lit_name(neg(y)), chk.n_conflicts - conflicts, lit_name(pos(y)), new_level));
+      clear_all();
+    end
+    check_counters("after the flushes");
+    case_pass("an ASSIGN whose A has been dispatched writes B too when a FLUSH follows it at once");
+  endtask
+
   // main sequence
 
   initial begin
@@ -164,6 +209,7 @@ module bcp_control_tb;
     case (test_name)
       "clear_error": c_clear_error();
       "run_restart": c_run_restart();
+      "flush_after_assign": c_flush_after_assign();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     if (!bench_failed)
