@@ -261,7 +261,7 @@ clauses of 4 or more literals, 3 to 5 variables a bank    266      210
 banks of fewer than 34 variables whose counts differ      236      180
 ========================================================= ======== ==========
 
-Each figure is the lowest of the table's rows that the case covers. For clauses of three literals it is 7 entries below the usable entries of the Interface document, because their design drift of 79 entries passes the reserve. Databases of fewer than 12 variables were not run and are not covered. Clauses of 4, 6 and 8 to 10 literals were not run either, and the rule counts them with the wider clauses. The drift was measured only with the testbench's decision order, lowest variable first, which sets the banks whose variables stay unassigned longest, and a controller with another order can gather entries in other banks. The model also lets a bank's count pass its entry slots, where the RTL would have tried the next candidate or stopped with the error lane, so a drift of more than 72 entries on a load of 348 is the drift that the bank would need, not what the RTL would show.
+Each figure is the lowest of the table's rows that the case covers. For clauses of three literals it is 7 entries below the usable entries of the Interface document, because their design drift of 79 entries passes the reserve. Databases of fewer than 12 variables were not run and are not covered. Clauses of 4, 6 and 8 to 10 literals were not run either, and the rule counts them with the wider clauses. The limits were measured on random databases with the testbench's decision order, lowest variable first, and they guarantee nothing. That order sets the banks whose variables stay unassigned longest, and a controller with another order can gather entries in other banks. A database whose relinks gather in one bank can meet no space within the limits, and the engine then stops with the ERROR lane (Interface document, section Lanes). The model also lets a bank's count pass its entry slots, where the RTL would have tried the next candidate or stopped with the error lane, so a drift of more than 72 entries on a load of 348 is the drift that the bank would need, not what the RTL would show.
 
 Power
 -----

@@ -87,7 +87,7 @@ usable entries per bank     slots less the reserve     348        292
 usable clauses, four banks                             696        584
 =========================== ========================== ========== ==========
 
-The usable entries are the most that any database may load into a bank. Relinks drift more entries into a bank the wider the clauses, so the load program loads fewer entries a bank as the widest clause grows. The limits below are derived from the drift that the cycle model measures (Integration notes, section Loading wide clauses), and a database loaded within them is expected never to meet no space.
+The usable entries are the most that any database may load into a bank. Relinks drift more entries into a bank the wider the clauses, so the load program loads fewer entries a bank as the widest clause grows. The limits below come from the drift that the cycle model measures on random databases solved with the lowest free variable decided first (Integration notes, section Loading wide clauses), and they guarantee nothing. A database whose relinks gather in one bank can meet no space within them, and the engine then stops with the ERROR lane (section Lanes).
 
 ========================================================== ========== ==========
 Database                                                   640 vars   1,024 vars
@@ -131,6 +131,7 @@ A watch beat to an entry row also sets the two slots' places in the bank's free 
 
 - write every head row of every bank;
 - give every clause of length two or more exactly two entries, one in the list of slot 0's literal with slot 1's literal as blocker, and one in the list of slot 1's literal with slot 0's literal as blocker;
+- give every clause distinct variables;
 - put no more than the limit of the table above for the widest clause of the database into any bank.
 
 A later beat to the same row replaces the earlier one. The load state is left by writing ``CTRL.RUN``, which takes effect once every accepted beat has been written. If a bank then has fewer free entries than the reserve, ``STATUS.CAPACITY_LOW`` is set and the engine runs anyway. The flag compares with the reserve alone, so it does not show a database of wide clauses loaded past its lower limit.
@@ -153,7 +154,7 @@ others           accepted, dropped and counted in ``BAD_COMMANDS``
 
 Unused fields should be 0 and are ignored. The fields of UNASSIGN are read as literals whose neg bit is ignored.
 
-ASSIGN makes literal A (and B) true. At dispatch the table is written, and the negation of each newly assigned literal is queued for its walker. A literal whose variable already has the same value is ignored. A literal whose variable has the other value is reported as a CONFLICT lane with the no-reason flag, and the table is not changed. With the new-level bit set, the command waits at the head of the queue until the engine is quiescent. The controller must set it on the first ASSIGN of every decision level. Assigns of one level may overlap with the propagation of that level.
+ASSIGN makes literal A (and B) true, and A is taken before B. At dispatch the table is written, and the negation of each newly assigned literal is queued for its walker. A literal whose variable already has the same value is ignored. A literal whose variable has the other value is reported as a CONFLICT lane with the no-reason flag, and the table is not changed. With the new-level bit set, the command waits at the head of the queue until the engine is quiescent. The controller must set it on the first ASSIGN of every decision level. Assigns of one level may overlap with the propagation of that level.
 
 UNASSIGN waits until the engine is quiescent and then clears the table entries of its variables. It is walked by nobody.
 
@@ -161,7 +162,7 @@ PROPAGATE queues the negation of a literal that is already true, for example aft
 
 FENCE waits until the engine is quiescent and then sends a FENCE_DONE lane with its tag.
 
-FLUSH acts as soon as it is accepted. Every command accepted before it and still queued is dropped, and each dropped FENCE is answered by a FENCE_FLUSHED lane, in order. Every queued implied literal is dropped. Every walker stops at the next safe point, where no relink is half done, and every hand-back is linked back into its list. The flush then sends FLUSH_DONE with its tag. Commands accepted after the flush are held until FLUSH_DONE has been sent.
+FLUSH acts as soon as it is accepted. Every command accepted before it and still queued is dropped, and each dropped FENCE is answered by a FENCE_FLUSHED lane, in order. A dropped ASSIGN, UNASSIGN or PROPAGATE is not reported, so the controller must take each one accepted since the last fence answered by FENCE_DONE as run or not run, and undo its variables with the level or send it again. Every queued implied literal is dropped. Every walker stops at the next safe point, where no relink is half done, and every hand-back is linked back into its list. The flush then sends FLUSH_DONE with its tag. Commands accepted after the flush, other than a later FLUSH, are held until FLUSH_DONE has been sent.
 
 The engine is quiescent when the trail holds no implied literal, no literal waits for or is in a walk, no visit, insert or hand-back is in flight, no watch bank is still linking an insert that it has answered, and every lane of earlier work has left on the implication port.
 
@@ -180,7 +181,7 @@ Kind Name            Fields
 4    FENCE_DONE      ``[15:0]`` tag
 5    FENCE_FLUSHED   ``[15:0]`` tag
 6    FLUSH_DONE      ``[15:0]`` tag
-7    ERROR           ``[3:0]`` code (1: no free watch entry), ``[5:4]`` bank
+7    ERROR           ``[3:0]`` code (1: no free watch entry), ``[5:4]`` bank of the relink's last insert answered with no space
 ==== =============== ==========================================================
 
 The kind is in ``[31:29]``, and unused bits are 0.
@@ -202,13 +203,13 @@ The controller must accept implication beats without waiting for ``dec_ready``.
 Registers
 ---------
 
-Registers are 32 bits wide, at word addresses. Reserved addresses read 0 and ignore writes. An access takes several ``pclk`` cycles, because it crosses into the ``clk`` domain and back. An access that meets a core reset ends with ``pslverr`` high, reads 0 and writes nothing.
+Registers are 32 bits wide, at word addresses. Reserved addresses read 0 and ignore writes. An access takes several ``pclk`` cycles, because it crosses into the ``clk`` domain and back.
 
 ======= ============= ==== ==========================================================
 Address Name          Type Description
 ======= ============= ==== ==========================================================
 0x000   CTRL          W    ``[0]`` RUN: leave the load state; ``[1]`` CLEAR: clear the counters. Reads 0.
-0x004   STATUS        R    ``[0]`` LOAD, ``[1]`` RUNNING, ``[2]`` QUIESCENT, ``[3]`` ERROR, ``[4]`` CAPACITY_LOW, ``[5]`` LOAD_ERROR
+0x004   STATUS        R    ``[0]`` LOAD, ``[1]`` RUNNING (outside the load state, the error state included), ``[2]`` QUIESCENT (0 in the load state), ``[3]`` ERROR, ``[4]`` CAPACITY_LOW, ``[5]`` LOAD_ERROR
 0x008   CONFIG        R    ``[10:0]`` NUM_VARS, ``[23:16]`` HEAD_ROWS
 0x010   VISITS        R    watch entries visited, skips and hand-backs included
 0x014   SKIPS         R    visits ended by a true blocker
@@ -224,6 +225,8 @@ Address Name          Type Description
 0x040   BANK_VISITS0  R    visits by walker 0; walkers 1 to 3 at 0x044, 0x048, 0x04C
 0x050   BANK_FREE0    R    bank 0: ``[8:0]`` free entries now, ``[24:16]`` fewest free entries since RUN; banks 1 to 3 at 0x054 to 0x05C
 ======= ============= ==== ==========================================================
+
+Bits that the table does not name read 0. A write to a register of type R is ignored. Only an access that meets a core reset ends with ``pslverr`` high, and it reads 0 and writes nothing.
 
 Counters are 32 bits and wrap. A core reset or CTRL.CLEAR sets them to 0. STATUS.ERROR, CAPACITY_LOW and LOAD_ERROR stay set until a core reset.
 
@@ -271,6 +274,7 @@ held entry released as an insert needs one         the insert is answered with n
 two relinks into one head row or entry row         serialized at the watch bank's port; both entries stay linked
 load beat and command on one edge                  cannot meet: the two ports are never ready together
 FLUSH and a FENCE queued before it                 the fence is answered by FENCE_FLUSHED
+FLUSH while an earlier FLUSH drains                the later FLUSH acts at once and drops the commands between the two, and the earlier FLUSH is kept and sends its FLUSH_DONE first
 APB write of RUN and a load beat in flight         RUN takes effect after the beat is written
 APB access and a core reset                        ``pslverr``, nothing written
 counter increment and CTRL.CLEAR in one cycle      the clear wins
