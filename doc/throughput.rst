@@ -108,7 +108,7 @@ Before commit b543677 the model stopped on five of these instances with its own 
 
 The propagation rule of the specification holds for clauses of any length, and no change to it is needed. The first candidate that is not false replaces the watch, and only when every candidate is false does the other watch decide between keep, implication and conflict. The walker of the RTL follows this rule and does not share the fault. It differs from the model in the order of the tests, which costs throughput but not correctness. The RTL tests the other watch after the candidates, while the model tests it first. A visit whose blocker is out of date and whose other watch is true is therefore relinked by the RTL when some candidate is not false, and kept by the model. ``--other-last`` gives the RTL's order.
 
-========= =============== ======== =============== =========
+========= =============== ======== =============== ================
 In flight Latency bound   Estimate Visits/kcycle   Cycles/decision
 ========= =============== ======== =============== ================
 1         0.166           0.166    166             424.5
@@ -247,6 +247,7 @@ Eight visits in flight a walker give the largest gain that fits the outline (490
 The UNASSIGN passes are not a change against the bounds but a loss against the model's own schedule, and they cost the RTL more than any variant gains. On the bench's stream with the RTL's other departures they take the figure from 448 to 357.
 
 Heads in flops give the largest single gain (577 to 726 on 3-SAT, 665 to 893 on 5-SAT), because they remove two port cycles from every relink and one cycle from every list start. They do not fit the outline at the plan's utilization. The smaller gains of a head-row cache, a shorter relink hold and direct dispatch are each 3% or less on 3-SAT at eight in flight, and together with a fence of five cycles they reach 642.
+
 The RTL on the bench's workload
 -------------------------------
 
@@ -290,6 +291,11 @@ e22c573  a command is picked from the pin register when the queue is empty    51
 
 Against the schedule parameters above, the RTL at commit 6aa62ab still loses cycles in the walk. A relink visit of walker 0 has its first candidate tested 8.6 cycles after its entry read (7 in the schedule), its insert taken by the crossbar at 10.0 (8), its outcome back at 15.4 (11) and retires at 19.0 (13). A visit that implies sends its event at 11.5 (8 or 9). The causes are the walker's single table read port, which serves about two tests a visit, the insert's wait behind walk reads at the bank's port, and the unlink, which reads the predecessor row before it writes it, where this model writes once for a run of relinked entries. The implied literal itself reaches its walker 1.3 cycles after its event, and the first entry read follows the head read by 1.1 cycles, as scheduled. Each UNASSIGN takes one cycle, as here. The classes of the round trip between the engine and the controller (quiescence wait, dispatch, lane out and command in) add up to 6.0 cycles a decision, against 7 for a fence here.
 
+Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. The model on the bench's own instance and command stream gives 542 at eight in flight (section Bench workload), so the RTL at commit 6aa62ab is 13% short of it, and the aim of coming within 5% was not reached.
+
+At commit 37db461 the target bank answers a placed insert in the cycle in which it wins the port, and links the entry after the answer (plan, section Protocol rules, rule 2). The probe compares it with commit 735ac44 on the whole workload run (the 3-SAT phase and the 5-SAT phase together), so its figures differ from the 3-SAT figures above. The times are cycles after the entry read of a relink visit, for walker 0, and the other walkers moved by the same amount within 0.3 cycles.
+
+=============================== ========== ========== ==========
 Relink visit, walker 0          Schedule   735ac44    37db461
 =============================== ========== ========== ==========
 insert taken by the crossbar    8          12.35      12.35
@@ -299,11 +305,3 @@ retired                         13         25.01      24.23
 =============================== ========== ========== ==========
 
 The outcome comes back one cycle sooner, which is the register stage that the change removes between the head read and the answer. It still follows the crossbar's take by 4.4 cycles, against 3 in the schedule, and an insert of bank 0 is held 1.6 cycles on average behind other work at the port (1.8 before). The visit retires about 11 cycles after the schedule, because it retires in list order behind the visits ahead of it. The workload went from 471 to 475 visits per 1,000 cycles (0.8%) and its 5-SAT phase from 475 to 477. The cycle model on the bench's own stream gives 542 at eight in flight and 557 with ``--relink-hold 10``, a gain of 2.8%, so the RTL gains less than a third of what the model gives for this change.
-
-Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. Whether the RTL is within 5% of the model on the bench's own instance is not known, because the model has not been run on it.
-=======
-Walking and the flush drain take 88.4 cycles a decision for 48.6 visits, or 1.82 cycles a visit, against 1.64 in this model on its own instances. The model on the bench's own instance and command stream gives 542 at eight in flight (section Bench workload), so the RTL at commit 6aa62ab is 13% short of it, and the aim of coming within 5% was not reached.
-
-At commit 37db461 the target bank answers a placed insert in the cycle in which it wins the port, and links the entry after the answer (plan, section Protocol rules, rule 2). The probe compares it with commit 735ac44 on the whole workload run (the 3-SAT phase and the 5-SAT phase together), so its figures differ from the 3-SAT figures above. The times are cycles after the entry read of a relink visit, for walker 0, and the other walkers moved by the same amount within 0.3 cycles.
-
-=============================== ========== ========== ===
