@@ -162,7 +162,7 @@ PROPAGATE queues the negation of a literal that is already true, for example aft
 
 FENCE waits until the engine is quiescent and then sends a FENCE_DONE lane with its tag.
 
-FLUSH acts as soon as it is accepted. Every command accepted before it and still queued is dropped, and each dropped FENCE is answered by a FENCE_FLUSHED lane, in order. A dropped ASSIGN, UNASSIGN or PROPAGATE is not reported, so the controller must take each one accepted since the last fence answered by FENCE_DONE as run or not run, and undo its variables with the level or send it again. Every queued implied literal is dropped. Every walker stops at the next safe point, where no relink is half done, and every hand-back is linked back into its list. The flush then sends FLUSH_DONE with its tag. Commands accepted after the flush, other than a later FLUSH, are held until FLUSH_DONE has been sent.
+FLUSH acts as soon as it is accepted. Every command accepted before it and still queued is dropped, and each dropped FENCE is answered by a FENCE_FLUSHED lane, in order. An ASSIGN whose A has been dispatched is no longer queued, so its B is still written. A dropped ASSIGN, UNASSIGN or PROPAGATE is not reported, so the controller must take each one accepted since the last fence answered by FENCE_DONE as run or not run, and undo its variables with the level or send it again. Every queued implied literal is dropped. Every walker stops at the next safe point, where no relink is half done, and every hand-back is linked back into its list. The flush then sends FLUSH_DONE with its tag. Commands accepted after the flush, other than a later FLUSH, are held until FLUSH_DONE has been sent.
 
 The engine is quiescent when the trail holds no implied literal, no literal waits for or is in a walk, no visit, insert or hand-back is in flight, no watch bank is still linking an insert that it has answered, and every lane of earlier work has left on the implication port.
 

@@ -185,7 +185,7 @@ control-bench:
 
 # each case on a copy of the RTL with the fault of its patch, where it must fail
 CONTROL_BAD = clear_error:tests/cases/ctrl_clear_clears_error.patch clear_error:tests/cases/ctrl_clear_clears_status.patch \
-	run_restart:tests/cases/ctrl_run_keeps_fewest.patch
+	run_restart:tests/cases/ctrl_run_keeps_fewest.patch flush_after_assign:tests/cases/flush_drops_assign_b.patch
 
 control-bad:
 	$(bench_lists)

@@ -162,11 +162,13 @@ module bcp_trail
         command_read <= command_read + 4'd1;
         command_live[command_read] <= 1'b0;
       end
-      // FLUSH drops every command queued before it except earlier flushes
+      // FLUSH drops every command queued before it except earlier flushes. An ASSIGN whose A has been
+      // dispatched is finished with B, because the table already holds A.
       if (input_flush) begin
         for (int index = 0; index < COMMAND_DEPTH; index++) begin
           if (command_live[index] && unpack_command(command[index])[31:28] != OP_FLUSH
-              && !(command_pop && 4'(index) == command_read)) begin
+              && !(command_pop && 4'(index) == command_read)
+              && !(head_step && 4'(index) == command_read)) begin
             command_drop[index] <= 1'b1;
           end
         end
