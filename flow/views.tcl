@@ -13,6 +13,25 @@ file mkdir $view_dir
 if {[info exists ::env(VIEW_PHYSICAL)]} {
   write_abstract_lef -bloat_occupied_layers $view_dir/bcp_engine.written.lef
   write_verilog -remove_cells {TAPCELL* FILLER*} $view_dir/bcp_engine.v
+
+  # every supply shape on M8, straps and via landings, for the abstract's supply pins
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set shape_file [open $view_dir/bcp_engine.m8_shapes.txt w]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        set shapes [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}]
+        foreach shape $shapes {
+          if {[[$shape getTechLayer] getName] ne "M8"} continue
+          puts $shape_file [format "%s %.4f %.4f %.4f %.4f" $net_name [expr {[$shape xMin] / double($micron)}] \
+            [expr {[$shape yMin] / double($micron)}] [expr {[$shape xMax] / double($micron)}] \
+            [expr {[$shape yMax] / double($micron)}]]
+        }
+      }
+    }
+  }
+  close $shape_file
 }
 
 # parasitics, extracted in the session that writes the timing model; the kit has one set of extraction rules,

@@ -112,11 +112,13 @@ $(VIEW_DIR)/bcp_engine_%.lib: $(FLOW_DIR)/9_final.odb flow/views.tcl $(FLOW_SDC)
 $(VIEW_DIR)/bcp_engine.shift.%.sdc: $(VIEW_DIR)/bcp_engine_%.lib $(SHIFT_SDC)
 	$(call layout,flow/views.tcl,$(FLOW_DIR)/logs/views_shift_$*.log)
 
-# the abstract with its obstructions set, held to the floorplan before it is handed off
-CHECK_ABSTRACT = $(PYTHON) scripts/check_abstract.py --def $(FINAL_DEF) --keepout $(KEEPOUT_SIZE)
+# the abstract with its obstructions and M8 shapes set, held to the floorplan and the gds before it is handed off
+CHECK_ABSTRACT = $(GDS_PYTHON) scripts/check_abstract.py --def $(FINAL_DEF) --gds $(FLOW_DIR)/9_final.gds \
+	--keepout $(KEEPOUT_SIZE)
 
-$(VIEW_DIR)/bcp_engine.lef: $(VIEW_DIR)/bcp_engine_slow.lib flow/abstract_lef.py scripts/check_abstract.py
-	$(PYTHON) flow/abstract_lef.py $(VIEW_DIR)/bcp_engine.written.lef $@.new $(DESIGN_TOP)
+$(VIEW_DIR)/bcp_engine.lef: $(VIEW_DIR)/bcp_engine_slow.lib $(FLOW_DIR)/9_final.gds flow/abstract_lef.py scripts/check_abstract.py
+	$(PYTHON) flow/abstract_lef.py $(VIEW_DIR)/bcp_engine.written.lef $@.new $(DESIGN_TOP) $(KEEPOUT_SIZE) \
+		$(VIEW_DIR)/bcp_engine.m8_shapes.txt
 	$(CHECK_ABSTRACT) $@.new > $(FLOW_DIR)/logs/check_abstract.log || { cat $(FLOW_DIR)/logs/check_abstract.log; exit 1; }
 	@tail -1 $(FLOW_DIR)/logs/check_abstract.log
 	mv $@.new $@
@@ -124,14 +126,28 @@ $(VIEW_DIR)/bcp_engine.lef: $(VIEW_DIR)/bcp_engine_slow.lib flow/abstract_lef.py
 check-abstract: $(VIEW_DIR)/bcp_engine.lef
 	$(CHECK_ABSTRACT) $<
 
-# a deliberate bad abstract that the check must refuse
+# deliberate bad inputs that the check must refuse: release 1.5's form of the abstract, one with a strap on the
+# wrong net, and the good abstract held to a 40 um keep-out, which the layout's cells and wires enter
+ABSTRACT_FAULTS_closed = 'M3 obstructs' 'no single overlap shape' 'M8 shapes of the GDS' 'pin dec_valid on M5'
+ABSTRACT_FAULTS_swapped = 'V8 cuts on the M8 of VSS'
+ABSTRACT_FAULTS_wide = 'the GDS has .* of M1 in the keep-out' 'the GDS has .* of M7 in the keep-out'
+ABSTRACT_CHECK_wide = --keepout 40
+
 check-abstract-bad: $(VIEW_DIR)/bcp_engine.lef
-	$(PYTHON) tests/cases/abstract_bad.py $< $(FLOW_DIR)/abstract_bad.lef $(KEEPOUT_SIZE)
-	@if $(CHECK_ABSTRACT) $(FLOW_DIR)/abstract_bad.lef > $(FLOW_DIR)/logs/check_abstract_bad.log 2>&1; then \
-		echo "the abstract check passed a bad abstract"; exit 1; fi
-	@for fault in 'M3 is open in the keep-out' 'obstruction on M8' 'pin dec_valid on M5'; do \
-		grep -q "$$fault" $(FLOW_DIR)/logs/check_abstract_bad.log || { echo "the abstract check missed: $$fault"; exit 1; }; done
-	@echo "the abstract check refused the bad abstract for each planted fault"
+	@for kind in closed swapped wide; do \
+		bad=$(FLOW_DIR)/abstract_bad_$$kind.lef; log=$(FLOW_DIR)/logs/check_abstract_bad_$$kind.log; \
+		$(PYTHON) tests/cases/abstract_bad.py $< $$bad $(KEEPOUT_SIZE) $$kind || exit 1; \
+		case $$kind in \
+			closed) faults="$(ABSTRACT_FAULTS_closed)"; options=;; \
+			swapped) faults="$(ABSTRACT_FAULTS_swapped)"; options=;; \
+			wide) faults="$(ABSTRACT_FAULTS_wide)"; options="$(ABSTRACT_CHECK_wide)";; \
+		esac; \
+		if $(CHECK_ABSTRACT) $$options $$bad > $$log 2>&1; then echo "the abstract check passed the bad input $$kind"; exit 1; fi; \
+		eval "set -- $$faults"; for fault in "$$@"; do \
+			grep -q "$$fault" $$log || { echo "the abstract check missed on $$kind: $$fault"; exit 1; }; done; \
+		echo "bad input $$kind: refused for $$(grep -c '^FAIL' $$log) faults"; \
+	done
+	@echo "the abstract check refused every bad input for each planted fault"
 
 # the timing model against the routed block's own timing of the same ports; a Liberty arc is looked up at the
 # check's own slews and loads, so its error against the block stays within the kit's tables, and the tolerance
