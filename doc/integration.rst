@@ -61,13 +61,19 @@ die                            226.8 x 164.16 um, origin 0 0, 37,231 um2
 core                           2.16 um inside the die
 keep-out                       north-east 30 x 30 um, from x = 196.8 um and y = 134.16 um, for the chip's process and thermal monitor
 signal layers                  M1 to M7
-supply pins                    ``VDD`` and ``VSS`` on M9, 1.6 um wide at a pitch of 21.6 um, ten straps of ``VDD`` and eleven of ``VSS`` over the core's height
+supply pins                    ``VDD`` and ``VSS`` on M9, 1.6 um wide at a pitch of 21.6 um, ten straps of ``VDD`` and eleven of ``VSS`` over the core's height, and on M8, every strap (1.6 um wide at a pitch of 21.6 um, east to west) and every via landing of the block's grid on that layer
 short supply pins              one M9 strap of each net, ``VDD`` at x = 146.5 um and ``VSS`` at x = 149.7 um, from y = 35.4 to 57.7 um
 ============================== ===========================================================
 
 The short pair of M9 straps was added by the grid generator, which reports straps added or lengthened where macros cut the grid's straps short (five in this layout, two in release 1.4's, where no short M9 strap arose), and it arose only once the queue SRAMs had grids of their own. It is connected to the grid like every other strap, but was not traced to the strap that it serves. The sign-off's IR drop took it as a supply pin like the others, so the chip's M9 supply must connect to it too.
 
-The keep-out holds no cell and no M1 to M7 shape of the block. The abstract obstructs M1 to M7 over the whole outline, keep-out included, and leaves M8 and M9 free, so the chip router can cross the block and the keep-out on M8 and M9 and nowhere below. The chip's own monitor wiring must therefore reach the keep-out on M8 or M9. ``scripts/check_abstract.py`` holds the abstract to these rules and to the final DEF's outline and pins, and ``make views`` stops on an abstract that fails it.
+The keep-out holds no cell and no shape of the block below M8. The block's M8 and M9 straps cross it like the rest of the core. The abstract obstructs M1 to M7 over the outline less the keep-out and leaves them open over the keep-out, and it carries an overlap shape (layer ``OVERLAP``) of the same L, so the chip can place its monitor in the keep-out. The keep-out touches the block's north and east edges, and the chip wires the monitor there on M1 to M7 from outside the block across those edges. Over the rest of the block, M1 to M7 are the block's.
+
+The supply pins carry every M8 and M9 shape of the block's grid, so the chip sees each strap and via landing of the block on those layers with its net. Over the whole block, keep-out included, the chip may use M8 and M9 only for its own supply grid, joined to the block's pins of the same net or kept at the layer's spacing from them, and must add no signal wire on those layers, as the block carries power only there.
+
+The kit's technology LEF leaves its ``OVERLAP`` layer commented out. A chip whose placer is to take the overlap shape must declare that layer (``TYPE OVERLAP``) in its own technology LEF, since the reader otherwise warns and ignores the shape (seen here with the layout tool) and keeps cells out of the whole rectangle. No chip placement was tried with the abstract. The block's GDS has its outline rectangle on the boundary layer (235/0) over the keep-out too.
+
+``scripts/check_abstract.py`` holds the abstract to the final DEF's outline and pins and to the final GDS: M1 to M7 closed outside the keep-out and open over it, no shape of the GDS below M8 in the keep-out, the overlap shape, the supply pins' M8 equal to the GDS's M8, and every V8 cut under a pin's M8 landing on M9 of the same pin. ``make views`` stops on an abstract that fails it.
 
 SRAMs
 -----
@@ -288,7 +294,7 @@ The block's drop is measured with its M9 pins held ideal, so the chip's grid and
 Fill
 ----
 
-The block carries filler cells in every free row site and no metal fill. The chip's fill must treat the block's area as its own: fill on M1 to M7 over the block is inserted on the merged GDS, where the block's shapes are seen, since the abstract hides them, and stays out of the north-east keep-out, which the monitor owns. Fill on M8 and M9 may use the tracks over the block that the chip's own wiring leaves free.
+The block carries filler cells in every free row site and no metal fill. Fill on M1 to M7 over the block outside the keep-out is inserted on the merged GDS, where the block's shapes are seen, because the abstract obstructs those layers whole there. Over the keep-out M1 to M7 hold no shape of the block, so the chip fills them with its monitor. Fill on M8 and M9 keeps the layer's spacing from the supply pins' shapes, which the abstract gives in full.
 
 Limits of the views
 -------------------

@@ -42,7 +42,7 @@ views        ``views/``           abstract, netlist, and a timing model, parasit
 Views
 -----
 
-The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner, at the layout's grade, extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port with the period written as a number (``bcp_engine_850.func.CORNER.sdc``). The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist and the abstract, whose obstructions ``flow/abstract_lef.py`` then sets to M1 to M7 over the whole outline, because the abstract writer obstructs M8 and M9 too. The abstract is checked before it replaces the last one.
+The views are written from ``9_final.odb`` by ``flow/views.tcl``, in one session for each corner and mode with that corner's libraries alone (slow, typical and fast). The functional session of each corner, at the layout's grade, extracts the parasitics, writes the SPEF and the timing model, and turns the constraints into plain delays from the clock port with the period written as a number (``bcp_engine_850.func.CORNER.sdc``). The shift session reads that SPEF and writes the shift mode's constraints. The slow session also writes the netlist, the abstract and a list of every supply shape on M8. The abstract writer obstructs every layer over the whole die, so ``flow/abstract_lef.py`` then sets the obstructions to M1 to M7 over the outline less the keep-out, adds an overlap shape of the same L, and puts the M8 shapes on the supply pins. The abstract is checked against the final DEF and GDS before it replaces the last one.
 
 Floorplan
 ---------
@@ -121,7 +121,7 @@ Check                             Holds
 ================================= ===============================================================
 ``scripts/check_floorplan.py``    the outline, utilization from 4 points below its target (52% or 70%) up to its ceiling (65% or 76%), keep-out free of cells and of M1 to M7 shapes, pin edges and layers, every signal pin at its place in the pin table, on its layer's tracks, two tracks apart and in the released order along its edge, macro orientation and halos, supply pins on M9, signal wires on M1 to M7, chain count and balance
 ``scripts/audit_cells.py``        no removed cell of any rule, clock, hold and tie cells included, and SLVT share at most 35%, reported to ``reports/audit.txt``
-``scripts/check_abstract.py``     abstract outline and pins equal to the final DEF, pins on their edge and layer, M1 to M7 obstructed over the outline and keep-out, nothing above
+``scripts/check_abstract.py``     abstract outline and pins equal to the final DEF, pins on their edge and layer, M1 to M7 obstructed over the outline less the keep-out and open over it, an overlap shape of that outline, no GDS shape below M8 in the keep-out, the supply pins' M8 equal to the GDS's and on the right net, no obstruction above M7
 ``make timing-model``             the timing models against the routed block's own port timing at the slow and fast corners, within 10 ps or 5%
 ``make scan-sim``                 every chain shifts a pattern from ``scan_in`` to ``scan_out``
 ``make reset-sim``                no control output unknown after both resets, in four states

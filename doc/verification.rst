@@ -441,7 +441,9 @@ Patch                                   Fault                                   
 Control writes
 ~~~~~~~~~~~~~~
 
-``make bench`` then runs ``make control-bench``, which builds ``tb/bcp_control_tb.sv`` on the same file list. It is a top of its own with the ports, checker and tasks of ``bcp_tb`` and two cases on the ``full`` database, each a run of its own. ``+test=clear_error`` reaches the error as the errors run does and writes ``CTRL.CLEAR``. COMMANDS must then read 0, STATUS.ERROR must still read 1 at once and 400 cycles later, ``dec_ready`` must stay low in every cycle with an ASSIGN waiting, and the fence ahead of the error must stay unanswered. ``+test=run_restart`` relinks the clause (a2, b2, z, z2) into bank 2 and back to bank 0, which leaves BANK_FREE2 at 420 with 419 at the fewest, and then writes ``CTRL.RUN``. In every bank the fewest free entries must then equal the free entries, which must not change. STATUS, CONFIG and the 15 counters must read as before, and ``dec_ready`` must stay high through the write. A relink into bank 2 must then bring both fields to 419, and the clause must still imply a2.
+``make bench`` then runs ``make control-bench``, which builds ``tb/bcp_control_tb.sv`` on the same file list. It is a top of its own with the ports, checker and tasks of ``bcp_tb`` and three cases, each a run of its own, the first two on the ``full`` database. ``+test=clear_error`` reaches the error as the errors run does and writes ``CTRL.CLEAR``. COMMANDS must then read 0, STATUS.ERROR must still read 1 at once and 400 cycles later, ``dec_ready`` must stay low in every cycle with an ASSIGN waiting, and the fence ahead of the error must stay unanswered. ``+test=run_restart`` relinks the clause (a2, b2, z, z2) into bank 2 and back to bank 0, which leaves BANK_FREE2 at 420 with 419 at the fewest, and then writes ``CTRL.RUN``. In every bank the fewest free entries must then equal the free entries, which must not change. STATUS, CONFIG and the 15 counters must read as before, and ``dec_ready`` must stay high through the write. A relink into bank 2 must then bring both fields to 419, and the clause must still imply a2.
+
+``+test=flush_after_assign`` loads the ``basic`` database and takes four variables that are in no clause. For each pair (x, y) it sets x false and fences, and then sends ASSIGN x y and a FLUSH on consecutive edges with the engine settled and ``imp_ready`` high, once with the new-level bit clear and once set. A (x) meets the other value, so exactly one CONFLICT lane must come before FLUSH_DONE. B must have been written as well, so an ASSIGN of not-y after FLUSH_DONE must meet a CONFLICT lane before its fence. The checker takes y as true from the transfer on, so a missing lane also fails the checker at the fence.
 
 ``make control-bad`` runs each case on a copy of the RTL with the fault of a patch under ``tests/cases``, and passes only if every copy fails:
 
@@ -454,6 +456,8 @@ Patch                         Fault                                    First fai
                               set only by a new error                  set``
 ``ctrl_run_keeps_fewest``     RUN restarts the fewest free entries     ``BANK_FREE2[24:16] reads 419 after RUN, 419 before,
                               only in the load state                   expected 420``
+``flush_drops_assign_b``      a FLUSH drops the head ASSIGN between    ``ASSIGN -1 met the other value but no CONFLICT lane
+                              its two passes, so B is never written    came before the fence``
 ============================= ======================================== =====================================================
 
 Hand-back depth
