@@ -335,7 +335,7 @@ The bank uses the slot only in the cycle in which it decides the head insert (``
 
    carry check: 3193 head cycles compared, 16 with a carried slot (banks 0 15 0 1), 16 of 1490 decisions on a carried slot (walkers 0 15 0 1), 0 mismatches
 
-The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (release 1.4's commit 82240d5 from release 1.5 on, and 97a7f64 of release 1.2 before it, taken with ``git archive``, leaving out the files of units that the base lacks) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
+The port trace, bound into ``bcp_engine`` when ``BCP_PORT_TRACE`` is defined, writes every port of the engine, inputs and outputs in port order, as one hex line at each falling edge of ``clk`` from the first release of ``rst_n``, to the file given by ``+port_trace=FILE``. ``make port-trace-compare`` builds the bench with ``make bench``'s options on the RTL of ``PORT_TRACE_BASE`` (release 1.5's commit 4d527f9 by default, taken with ``git archive``, leaving out the files of units that the base lacks) and on ``BENCH_RTL`` (``rtl`` of the working tree), with the working tree's bench in both. It runs every run of design.json on each build and compares the two traces of each run with ``cmp``. A missing trace or any difference fails the target, which prints the first differing cycle after reset and both lines.
 
 On the RTL of commit ae33e67 (60dea6d before it was taken onto main) every run passed with the check, no mismatch was reported, and all twelve pairs of traces were identical:
 

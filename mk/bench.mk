@@ -81,7 +81,7 @@ bench-4state:
 
 # Every bench run traced at the engine's ports on the RTL of PORT_TRACE_BASE and on BENCH_RTL, each built with
 # the working tree's bench, and the two traces of each run compared line by line. A line is one clk cycle.
-PORT_TRACE_BASE ?= 82240d5
+PORT_TRACE_BASE ?= 4d527f9
 PORT_TRACE_OUT = $(BUILD)/port_trace
 
 # $(call port_trace_side,NAME,RTL_FOLDER); rtl files that the folder does not hold, such as units added since
