@@ -71,16 +71,16 @@ bcp_engine_handback_sram,bench_peak_visits_per_kcycle,4000
 bcp_engine_handback_sram,bench_relink_fence_cycles,14
 bcp_engine_handback_sram,bench_watch_visits_per_kcycle,475
 bcp_engine_handback_sram,bench_watch_visits_per_kcycle_5sat,477
-bcp_engine_handback_sram,cell_area_um2,15560.5
+bcp_engine_handback_sram,cell_area_um2,15693.1
 bcp_engine_handback_sram,core_area_um2,35561.2
 bcp_engine_handback_sram,die_area_um2,37231.5
 bcp_engine_handback_sram,excepted_endpoints,162
 bcp_engine_handback_sram,exceptions,12
-bcp_engine_handback_sram,hold_slack_ns,0.010483
+bcp_engine_handback_sram,hold_slack_ns,0.013794
 bcp_engine_handback_sram,max_delays_ns,1.1765
 bcp_engine_handback_sram,period_ns,1.1765
-bcp_engine_handback_sram,power_mw,69.9619
-bcp_engine_handback_sram,setup_slack_ns,0.052102
-bcp_engine_handback_sram,synth_cells,112758
+bcp_engine_handback_sram,power_mw,69.8465
+bcp_engine_handback_sram,setup_slack_ns,0.055719
+bcp_engine_handback_sram,synth_cells,114188
 bcp_engine_handback_sram,timed_endpoints,99197
-bcp_engine_handback_sram,wire_length_um,980761
+bcp_engine_handback_sram,wire_length_um,1.00868e+06
