@@ -1,12 +1,14 @@
 Integration notes
 =================
 
-The block is one flat level, 226.8 x 164.16 um on the outline of release 1.5, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the layout of run sram-5 (commit 058025d), whose final DEF the release run (run release-1.5, one ``make signoff`` from a clean checkout of the same commit) rebuilt byte for byte, unless a sentence names another run. That layout holds 124,534 placed cells besides the taps, the filler cells and the twelve SRAMs. The clock and boundary tables were printed by ``scripts/view_figures.py --grade 850`` from views that ``make views`` wrote from a build byte for byte equal to that layout, and from the port timing that ``make timing-model`` took on those views. The power and IR figures are those of the release run (section Power).
+The block is one flat level, 226.8 x 164.16 um on the outline of release 1.5, with its origin at the south-west corner of the die. It is delivered as a routed database and GDS with the views below, all written by ``make views`` from the final layout. Figures in these notes come from the layout of run sram-6 (commit 1d53732, release 1.5.1), whose final DEF the release run (run release-1.5.1, one ``make signoff`` from a clean checkout of commit 5f0f0ea, with the same RTL and layout files) rebuilt byte for byte, unless a sentence names another run. That layout holds 126,625 placed cells besides the taps, the filler cells and the twelve SRAMs. The clock and boundary tables were printed by ``scripts/view_figures.py --grade 850`` from the release run's views and from the port timing that its ``make timing-model`` took on them. The power and IR figures are those of the release run (section Power).
 
 Release 1.5
 -----------
 
 Release 1.5 is an area-recovery derivative of release 1.4 for the 32-engine array. Each walker's hand-back queue is moved from flops into a small SRAM (``fakeram_32x46``), so the block holds twelve SRAMs, and it is built on a smaller outline, sized for 70% utilization, for the product's 850 MHz. The ports and their protocol are release 1.4's, so a controller written for release 1.1 to 1.4 needs no change. The ports' cycle traces equal release 1.4's while no queue spills into its SRAM, as on the bench's workload. While a queue holds words in its SRAM and its takes and pushes together come at more than one a cycle, each later entry can leave the queue a cycle later than in release 1.4, and the results at the ports follow (plan, section Hand-back queues in SRAM). The ports keep their edges, layers and order along each edge, but their places move with the outline (section Pins), so a chip built around release 1.4's abstract must take the new one.
+
+Release 1.5.1 is release 1.5 with two faults mended, laid out anew on the same outline, pins and SRAM places. A FLUSH accepted while a two-literal ASSIGN waits for its second pass no longer drops B after A has been written (Interface document, section Commands). The abstract now shows the block's M8 shapes on its supply pins and leaves the keep-out open below M8 (section Outline and keep-out), so a chip built around release 1.5's abstract must take the new one.
 
 =================================== ========================================= ===================================
 Item                                Release 1.5, hand-back queues in SRAM     Release 1.4, compact
@@ -49,7 +51,7 @@ Each corner's views are written in a session that holds that corner's libraries 
 
 The timing models are written from the functional constraints without their driving cells, so that the chip top's own drivers count once. Each model contains setup and hold arcs at every timed input against its clock, clock-to-output arcs at every timed output, the latency of ``clk`` and ``pclk`` as clock tree path arcs, their minimum period and pulse width, and the capacitance of every pin. The resets carry one arc each, a setup arc to their clock that stands for recovery at the synchronizer. At 640 variables 36 inputs reach no register (``dec_data[25:22]``, ``paddr[1:0]`` and ``pwdata[31:2]``) and 28 bits of ``imp_data`` are constant, so these pins have no arc, like ``test_mode`` and ``scan_en`` under the functional mode's case analysis.
 
-The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so the outputs are timed tighter than by the block's own constraints, while the inputs are timed the same. At the slow corner every output on ``clk`` is 10.7 ps tighter in setup and in hold, and every output on ``pclk`` is 9.8 ps tighter in setup and 9.8 to 17.3 ps tighter in hold, and the inputs agree within 0.001 ps. These figures were read on the layout of run sram-5, each port timed on the routed block with its slow parasitics, once with the written constraints and once with the block's own less the driving cells.
+The constraints are written for each mode and corner. They are the project's own, less the driving cells, with the port budgets turned into plain delays from the clock port at that corner's arrival on the reference register (see Timing at the boundary). An input delay adds the launching arrival, and an output delay takes off the capturing one. The reconvergence credit between that register and the block's other registers is lost in that step, so the outputs are timed tighter than by the block's own constraints, while the inputs are timed the same. At the slow corner every output on ``clk`` is 10.7 ps tighter in setup and in hold, and every output on ``pclk`` is 9.8 ps tighter in setup and 9.8 to 17.3 ps tighter in hold, and the inputs agree within 0.001 ps. These figures were read on release 1.5's layout (run sram-5) and not again on release 1.5.1's, each port timed on the routed block with its slow parasitics, once with the written constraints and once with the block's own less the driving cells.
 
 Outline and keep-out
 --------------------
@@ -138,17 +140,17 @@ Every signal port has a buffer at its pin, but for the 36 inputs that reach no r
 Clocks
 ------
 
-``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 479 clock gates, which clock the wide registers and, one each, the twelve SRAMs. Its nets are routed on M4 to M7. The tree balances the branch behind each gate against the ungated registers, and the flow then measures each gate and moves or buffers its clock input until its leaves are within 20 ps of the ungated mean, so the gated registers and the SRAMs are clocked near the same mean arrival. On the routed layout the gated leaves arrive 3.9 ps before the ungated ones on average at the slow corner and 1.8 ps at the fast one, and every gate is within 20 ps at both corners (-14.6 to +12.5 ps at SS), as ``make clock-arrivals`` reads them. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
+``clk`` enters in the middle of the south edge and drives one tree of LVT buffers to the ungated registers and to 479 clock gates, which clock the wide registers and, one each, the twelve SRAMs. Its nets are routed on M4 to M7. The tree balances the branch behind each gate against the ungated registers, and the flow then measures each gate and moves or buffers its clock input until its leaves are within 20 ps of the ungated mean, so the gated registers and the SRAMs are clocked near the same mean arrival. On the routed layout the gated leaves arrive 2.7 ps after the ungated ones on average at the slow corner and 1.7 ps at the fast one, as ``make clock-arrivals`` reads them. Every gate is within 20 ps at the fast corner (-14.2 to +14.6 ps), and every gate but one at the slow corner (up to +17.0 ps). The gate of C3's SRAM clock (``g_bank[3].u_clause_bank.u_memory.u_ram_gate``) clocks that SRAM 27.6 ps before the ungated mean at the slow corner, and the sign-off's setup, hold and clock checks pass with it. ``pclk`` enters near the APB pins, and its tree is built behind the test clock multiplexer. Both are propagated in every view. The latency below is the model's clock tree path at a clock slew of 0, and the reference arrival is the arrival at the register nearest the mean of all register arrivals, from which the port budgets count.
 
 ===== ======= =========== =========== =============== ==============
 Clock Corner  Latency min Latency max Reference early Reference late
 ===== ======= =========== =========== =============== ==============
-clk   slow    209.0 ps    253.6 ps    209.6 ps        247.4 ps
-clk   typical 155.0 ps    193.1 ps    156.4 ps        185.2 ps
-clk   fast    125.0 ps    159.1 ps    127.0 ps        150.2 ps
-pclk  slow    100.2 ps    124.7 ps    102.3 ps        119.6 ps
-pclk  typical 74.0 ps     96.1 ps     75.7 ps         88.2 ps
-pclk  fast    59.3 ps     79.2 ps     60.9 ps         70.4 ps
+clk   slow    205.4 ps    260.8 ps    215.8 ps        258.2 ps
+clk   typical 155.6 ps    197.5 ps    162.3 ps        193.3 ps
+clk   fast    127.4 ps    163.0 ps    133.0 ps        156.8 ps
+pclk  slow    111.4 ps    129.4 ps    113.8 ps        129.2 ps
+pclk  typical 80.3 ps     93.8 ps     83.4 ps         94.5 ps
+pclk  fast    62.4 ps     73.1 ps     65.8 ps         74.4 ps
 ===== ======= =========== =========== =============== ==============
 
 The chip must deliver ``clk`` at 850 MHz (1,176.5 ps), with 35 ps of setup uncertainty and 8 ps of hold, and ``pclk`` at 100 MHz. A chip that balances its own registers against the block's must account for the latency above at each corner.
@@ -161,14 +163,14 @@ In functional mode (``test_mode`` = 0, ``scan_en`` = 0) the ports are timed agai
 ======================== =========== ========== =========== ==========
 Interface                Setup, slow Hold, slow Setup, fast Hold, fast
 ======================== =========== ========== =========== ==========
-decision and implication +147.9 ps   +80.1 ps   +379.3 ps   +26.9 ps
-load port                +123.5 ps   +21.7 ps   +314.8 ps   +4.3 ps
-APB                      +4,792.4 ps +75.7 ps   +5,004.0 ps +30.9 ps
+decision and implication +216.8 ps   +75.0 ps   +435.1 ps   +25.9 ps
+load port                +170.4 ps   +61.3 ps   +329.5 ps   +24.5 ps
+APB                      +4,705.6 ps +105.0 ps  +4,953.7 ps +39.7 ps
 ======================== =========== ========== =========== ==========
 
 In shift mode (``test_mode`` = 1) ``clk`` runs at 100 MHz and clocks both domains, and every port, the functional ones included, has 4 ns outside the block. The resets and the crossings between ``clk`` and ``pclk`` are bounded by one core period (1,176.5 ps) measured without clock latency, and carry no hold check. These bounds are exceptions of the views' constraints and are not in the timing models (see Limits of the views).
 
-The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. On this layout, with the models written at 850 MHz, all 679 timed port checks at each corner agreed within 0.79 ps at the slow corner and 0.43 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 352.7 ps, block 402.7 ps, off by -50.0 ps against 10.1 ps allowed``).
+The timing models were compared with the routed block at the slow and fast corners by ``make timing-model``. Each port is timed twice with the same constraints, once in the block with its parasitics and once as the model alone in a top of the same ports, and the worst setup and hold slacks must agree within 10 ps or 5% of the path's delay inside the block, whichever is larger. 10 ps is the hold margin that the flow keeps, and 5% is the on-chip variation derate that the constraints already apply to every delay, so a model error inside the tolerance is inside what the block's timing already allows for. On this layout, with the models written at 850 MHz, all 679 timed port checks at each corner agreed within 1.03 ps at the slow corner and 0.53 ps at the fast one. ``make test-timing-model`` makes a copy of the slow model whose ``dec_valid`` setup arc is 50 ps later, and the check refuses it (``dec_valid setup: model slack 393.0 ps, block 443.0 ps, off by -50.0 ps against 10.0 ps allowed``).
 
 Resets
 ------
@@ -192,7 +194,7 @@ The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``, two of 1,1
 Spare cells
 -----------
 
-The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 27.81 x 26.64 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, as it does for 22 of the 48. The tile in column 7 of row 5 lies wholly in the keep-out, and its cluster lies at the nearest free point below it. No point of the standard-cell area is more than 19.1 um from a legalized cluster. The 576 cells take 80.5 um2.
+The block carries 576 spare cells for a later change in the metal layers alone. The flow places them before the clock tree and routes their tie nets with the block. They form 48 clusters on a grid of 8 columns by 6 rows over the core, at a pitch of 27.81 x 26.64 um. Each cluster lies at the centre of its tile, or at the nearest free point of the tile where an SRAM with its halo or the keep-out covers the centre, as it does for 22 of the 48. The tile in column 7 of row 5 lies wholly in the keep-out, and its cluster lies at the nearest free point below it. No point of the standard-cell area is more than 19.3 um from a legalized cluster. The 576 cells take 80.5 um2.
 
 =========== ============= ==========================================
 Cell        In a cluster  Instance name
@@ -275,21 +277,22 @@ Power
 The block is supplied through its M9 straps. The grid runs followpins on M1 and M2, straps on M5 and M6 at a pitch of 10.8 um, and straps on M8 and M9 of 1.6 um at a pitch of 21.6 um. Each queue SRAM has a grid of its own, with M5 straps at 2.16 um over its rails and three pairs of M6 straps across it, joined to the M9 strap pair above it (Layout flow document, section Power grid). The chip's M9 supply must connect to every strap of both nets.
 
 =============================================== ========================
-Figure (run release-1.5, commit 058025d)        850 MHz
+Figure (run release-1.5.1, commit 5f0f0ea)      850 MHz
 =============================================== ========================
-power on the sustained workload (typical)       70.0 mW
+power on the sustained workload (typical)       69.8 mW
 of it in the SRAMs (56.0 mW specified)          62.5 mW
-static IR drop, M9 pins as ideal sources        13.0 mV, 1.85% (VDD);
-                                                11.7 mV, 1.67% (VSS)
-drop at each queue SRAM                         8.9 mV
-share of the 3% drop budget used by the block   62%
+static IR drop, M9 pins as ideal sources        11.6 mV, 1.65% (VDD);
+                                                11.3 mV, 1.61% (VSS)
+drop at each queue SRAM                         8.9 mV (VDD), 10.3 mV
+                                                (VSS)
+share of the 3% drop budget used by the block   55%
 =============================================== ========================
 
 The 16 mW more than release 1.4 are the four queue SRAMs' specified 4 mW each, which the sign-off's power check adds to the macros' own power, as it does for the bank SRAMs.
 
 The wide registers and the SRAM clocks are gated by their write and chip enables (plan, section Clock gating), so the block's power follows its activity. The figure is that of the bench's sustained workload, about 0.48 watch visits a cycle. At the specification's 1.5 visits a cycle the plan estimates 66 to 71 mW for release 1.4's eight SRAMs (plan, section Power). That estimate has not been made again with the queue SRAMs, and no run has measured it.
 
-The block's drop is measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.15% of the supply between its bumps and the block's M9 straps, against 1.16% for release 1.4.
+The block's drop is measured with its M9 pins held ideal, so the chip's grid and bumps add to it. The chip may therefore spend at most 1.35% of the supply between its bumps and the block's M9 straps.
 
 Fill
 ----
@@ -301,6 +304,6 @@ Limits of the views
 
 The SRAMs have a typical timing view and no layout. Every arc through an SRAM in the models, the power figure and the block's DRC and LVS rest on those views, so they are estimates, and the SRAM paths carry a derate of 10% for that reason.
 
-The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 102.6 ps (``presetn``) and 206.5 ps (``rst_n``) better than the block's own timing at the slow corner. On the layout of run sram-5 the slow model alone, in a top of the block's ports with the views' constraints whole, gives a slack of 994.1 ps at ``presetn`` and 981.1 ps at ``rst_n``, where the routed block with its parasitics and its own constraints, less the driving cells, gives 891.5 ps and 774.6 ps. The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason a scan input whose first flop is in the APB domain shows a crossing from ``clk`` to ``pclk`` that only the exception bounds. In the routed netlist of run sram-5 that is ``scan_in[4]`` alone, whose first flop is ``u_apb.read_data[30]``, clocked by ``pclk`` through the test clock multiplexer, as it was in release 1.3's layout. The first flops of the other fifteen scan inputs are on ``clk``.
+The timing models cannot hold the exceptions that ignore clock latency: the bounds on the reset assertion paths and on the crossings between ``clk`` and ``pclk``. A Liberty arc counts from the clock port with the latency in it, so with these bounds applied to the model pins the reset arcs read 102.6 ps (``presetn``) and 206.5 ps (``rst_n``) better than the block's own timing at the slow corner. On release 1.5's layout (run sram-5), where these figures were read and not again on release 1.5.1's, the slow model alone, in a top of the block's ports with the views' constraints whole, gives a slack of 994.1 ps at ``presetn`` and 981.1 ps at ``rst_n``, where the routed block with its parasitics and its own constraints, less the driving cells, gives 891.5 ps and 774.6 ps. The timing model check therefore times both sides without those exceptions, and the chip must check the reset and crossing bounds on the block's netlist and parasitics. For the same reason a scan input whose first flop is in the APB domain shows a crossing from ``clk`` to ``pclk`` that only the exception bounds. In the routed netlist of run sram-6 that is ``scan_in[4]`` alone, whose first flop is ``u_apb.read_valid``, clocked by ``pclk`` through the test clock multiplexer, as it was in release 1.3's layout. The first flops of the other fifteen scan inputs are on ``clk``.
 
 The check compares the models at the ports' own conditions in the views' constraints: no input slew, since the driving cells are removed, and 4 fF on every output. Slews and loads elsewhere in the tables are not compared.

@@ -33,7 +33,7 @@ The implied queue has priority. While it holds a literal, its head is sent to th
 
 A FENCE, a FLUSH, an UNASSIGN and an ASSIGN with the new-level bit are picked only when the engine is quiescent, the second stage is empty and no implied literal is queued. The engine is quiescent when every unit reports idle: no literal queued or in a walk, no visit, insert, hand-back, unlink, swap or row in flight, no lane in the trail or the implication output, and the last beat taken by the controller. The idle signals are combined into a register, and because the trail counts its own second stage as busy, a command picked on that register never overlaps the work that went before it. A FENCE or FLUSH picked this way sends its marker from the first stage straight to the lane register, since the second stage holds nothing that could send a lane, and the trail counts itself busy in that cycle and holds the next pick for one more cycle, until the marker shows in the register. An UNASSIGN starts no walk and sends no lane, so after one that was picked on a quiescent engine the trail counts the engine as still quiescent until it picks any other command. A run of UNASSIGN commands, and the command after it, then go one a cycle without waiting for the register to see the stage empty.
 
-A FLUSH in the pin register marks every queued command except earlier flushes as dropped and holds the command stage for that cycle. From the next cycle the walkers stop at a safe point, the implied queue is emptied and takes nothing more, and the walkers' literal queues are emptied. Dropped commands are removed in order, each dropped FENCE sending FENCE_FLUSHED. The FLUSH itself, when it reaches the head, waits for quiescence like a FENCE and then sends FLUSH_DONE. Commands accepted after the FLUSH stay behind it in the queue.
+A FLUSH in the pin register marks every queued command except earlier flushes as dropped and holds the command stage for that cycle. The head command is not marked while its second pass is due, so an ASSIGN whose A has been written still writes B. From the next cycle the walkers stop at a safe point, the implied queue is emptied and takes nothing more, and the walkers' literal queues are emptied. Dropped commands are removed in order, each dropped FENCE sending FENCE_FLUSHED. The FLUSH itself, when it reaches the head, waits for quiescence like a FENCE and then sends FLUSH_DONE. Commands accepted after the FLUSH stay behind it in the queue.
 
 Walker events are resolved in the cycle after their test. The table reports whether each implication was written, dropped or met the other value. A written implication is pushed into the implied queue if there is room and sent as IMPLIED, otherwise sent as DEFERRED. During a flush it is sent as IMPLIED and not queued. The first ERROR event sets the sticky error, which stops the command stage and the implied queue and holds ``dec_ready`` low. The five lanes of a cycle (the trail's own and one per walker) are registered before the implication output.
 
